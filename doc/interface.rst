@@ -1,0 +1,153 @@
+..  --------------------------------------------------------------------
+..  interface.rst: Blanco-TNR ports and registers
+..  --------------------------------------------------------------------
+
+==============================
+Blanco-TNR ports and registers
+==============================
+
+1 Ports
+=======
+
+Every port is registered at the block boundary, and no path runs from an
+input port to an output port. The ports are listed below.
+
+======================== ===== ====== ======= ==========================================
+Port                     Dir   Width  Clock   Function
+======================== ===== ====== ======= ==========================================
+``clk``                  in    1              core clock, 1.0 GHz
+``cfg_clk``              in    1              register clock, 500 MHz
+``rst_n``                in    1      clk     core reset, active low, synchronous
+``cfg_rst_n``            in    1      cfg_clk register reset, active low, synchronous
+``m_axi_rd_araddr``      out   32     clk     read address, 16-byte aligned
+``m_axi_rd_arlen``       out   8      clk     burst length minus 1 (0 to 6)
+``m_axi_rd_arvalid``     out   1      clk
+``m_axi_rd_arready``     in    1      clk
+``m_axi_rd_rdata``       in    128    clk
+``m_axi_rd_rresp``       in    2      clk
+``m_axi_rd_rlast``       in    1      clk
+``m_axi_rd_rvalid``      in    1      clk
+``m_axi_rd_rready``      out   1      clk
+``m_axi_wr_awaddr``      out   32     clk     write address, 64-byte aligned
+``m_axi_wr_awlen``       out   8      clk     always 3 (four beats)
+``m_axi_wr_awvalid``     out   1      clk
+``m_axi_wr_awready``     in    1      clk
+``m_axi_wr_wdata``       out   128    clk
+``m_axi_wr_wlast``       out   1      clk
+``m_axi_wr_wvalid``      out   1      clk
+``m_axi_wr_wready``      in    1      clk
+``m_axi_wr_bresp``       in    2      clk
+``m_axi_wr_bvalid``      in    1      clk
+``m_axi_wr_bready``      out   1      clk
+``corr_valid``           in    1      clk     pair beat valid
+``corr_ready``           out   1      clk     pair beat accepted
+``corr_data``            in    64     clk     pair (doc spec section 4.1)
+``corr_last``            in    1      clk     last beat of the frame's list
+``corr_empty``           in    1      clk     with ``corr_last``: the list is empty
+``s_axil_awaddr``        in    8      cfg_clk byte address, bits 1:0 ignored
+``s_axil_awvalid``       in    1      cfg_clk
+``s_axil_awready``       out   1      cfg_clk
+``s_axil_wdata``         in    32     cfg_clk
+``s_axil_wstrb``         in    4      cfg_clk byte enables
+``s_axil_wvalid``        in    1      cfg_clk
+``s_axil_wready``        out   1      cfg_clk
+``s_axil_bresp``         out   2      cfg_clk OKAY or SLVERR
+``s_axil_bvalid``        out   1      cfg_clk
+``s_axil_bready``        in    1      cfg_clk
+``s_axil_araddr``        in    8      cfg_clk byte address, bits 1:0 ignored
+``s_axil_arvalid``       in    1      cfg_clk
+``s_axil_arready``       out   1      cfg_clk
+``s_axil_rdata``         out   32     cfg_clk
+``s_axil_rresp``         out   2      cfg_clk OKAY or SLVERR
+``s_axil_rvalid``        out   1      cfg_clk
+``s_axil_rready``        in    1      cfg_clk
+``irq``                  out   1      clk     level, high while an enabled event is set
+``scan_en``              in    1              scan shift enable
+``scan_in``              in    16             scan chain inputs
+``scan_out``             out   16             scan chain outputs
+======================== ===== ====== ======= ==========================================
+
+The AXI4 masters leave out the optional signals whose defaults apply: ARSIZE
+and AWSIZE are the full 16 bytes, ARBURST and AWBURST are INCR, WSTRB is all
+ones, and IDs, caches, protection and QoS are left to the interconnect. Both
+masters use one ID each, so responses return in order.
+
+2 Handshakes
+============
+
+Every channel follows the AXI4 valid and ready rules. A valid, once high,
+stays high with its payload unchanged until the transfer. The block never
+waits for a ready before raising a valid.
+
+On the AXI4-Lite slave, AW and W may arrive in either order or together, and
+a write completes when both have been taken. One write and one read are
+handled at a time, each with its own channels. A read and a write taken in
+the same cycle proceed independently. If they address the same register, the
+read returns the value from before the write. A write's effect is visible to
+a read taken in the cycle after its response is raised.
+
+On the correspondence link, ``corr_ready`` is high while the store is open
+(doc spec section 4.2) and the core is out of reset. It does not depend on
+``corr_valid``.
+
+3 Registers
+===========
+
+The registers are 32 bits wide, at byte offsets that are multiples of 4. The
+register map is listed below. Fields not listed read as 0 and ignore writes.
+Writes honour WSTRB byte by byte.
+
+======= =================== ====== =============== ==========================================
+Offset  Register            Access Reset           Fields
+======= =================== ====== =============== ==========================================
+0x00    CTRL                W      0               0 START, 1 DISCARD (write 1; read 0)
+0x04    IRQ_ENABLE          RW     0               5:0 enable of each EVENTS bit
+0x08    STATUS              R      0               0 BUSY, 1 WAITING, 2 LIST_READY
+0x0C    EVENTS              RW1C   0               0 DONE, 1 FIT_FAIL, 2 START_IGNORED,
+                                                   3 READ_ERROR, 4 WRITE_ERROR, 5 LIST_OVERFLOW
+0x10    PAIR_COUNT          R      0               9:0 pairs in the stored list
+0x14    FIT_INLIERS         R      0               9:0 inlier count of the best hypothesis
+0x18    FIT_COUNTS          R      0               10:0 solved hypotheses, 27:16 draws
+0x1C    FIT_UNBLENDED       R      0               15:0 unblended tiles of the last frame
+0x20    FRAME_SIZE          RW     0               12:0 WIDTH, 28:16 HEIGHT, in samples
+0x24    STRIDE              RW     0               15:6 line stride in bytes
+0x28    REF_LUMA            RW     0               31:6 base address
+0x2C    REF_CHROMA          RW     0               31:6 base address
+0x30    CUR_LUMA            RW     0               31:6 base address
+0x34    CUR_CHROMA          RW     0               31:6 base address
+0x38    OUT_LUMA            RW     0               31:6 base address
+0x3C    OUT_CHROMA          RW     0               31:6 base address
+0x40    FIT_CONFIG          RW     0x0010_0100     9:0 HYPOTHESES, 23:16 THRESHOLD (1/16 sample)
+0x44    SEED                RW     0x0000_0001     31:0 LFSR seed (0 loads 1)
+0x48    COLLINEAR_MIN       RW     0x0000_0040     15:0 minimum doubled area, square samples
+0x4C    HW_CONFIG           R      LANES           1:0 LANES
+0x50    CURVE0              RW     0x5060_7080     entries 0 to 3, entry n in bits 8n+7:8n
+0x54    CURVE1              RW     0x1020_3040     entries 4 to 7
+0x58    CURVE2              RW     0               entries 8 to 11
+0x5C    CURVE3              RW     0               entries 12 to 15
+0x60    H_A                 R      0               homography word A of the last fit, sign-extended
+0x64    H_B                 R      0               word B
+0x68    H_C                 R      0               word C
+0x6C    H_D                 R      0               word D
+0x70    H_E                 R      0               word E
+0x74    H_F                 R      0               word F
+0x78    H_G                 R      0               word G
+0x7C    H_H                 R      0               word H
+======= =================== ====== =============== ==========================================
+
+FRAME_SIZE holds WIDTH in bits 12:0 and HEIGHT in bits 28:16, each in
+samples, with WIDTH bits 4:0 and HEIGHT bits 19:16 reading 0, so a read
+returns the size that the engine uses.
+
+Registers of the core domain (STATUS, EVENTS, the counts and the homography)
+are held by ``tnr_ctrl`` and read through ``tnr_regs``. The counts and words
+of a frame are valid once its fit has ended and stay until the next fit ends.
+EVENTS bits are set by the core and cleared by writing 1. A write of 1 to a
+bit in the same cycle as the core sets it leaves it set. ``irq`` is high
+while ``EVENTS & IRQ_ENABLE`` is not zero.
+
+A write of CTRL with both START and DISCARD set discards first, then starts.
+DISCARD drops a complete stored list while the engine is idle and has no
+effect otherwise.
+
+Addresses from 0x80 up are unmapped and answer SLVERR, with read data 0.

@@ -1,0 +1,482 @@
+..  --------------------------------------------------------------------
+..  spec.rst: Blanco-TNR specification, floorplan and clocking
+..  --------------------------------------------------------------------
+
+=====================================
+Blanco-TNR temporal noise reduction
+=====================================
+
+1 Design
+========
+
+Blanco-TNR is the temporal noise reduction engine of an action camera SoC.
+For each frame it fits a homography that maps positions in the current frame
+to positions in the previous denoised frame (the reference), warps the
+reference by that homography and blends the warped reference into the current
+frame. Samples are 10-bit, 4:2:0. The block is one flat level, ``tnr``, on
+ASAP7 with the metal stack cut to M7, clocked at 1.0 GHz.
+
+A frame runs in two phases.
+
+* Fit. The encoder's motion search sends up to 512 matched corner pairs over
+  the correspondence link into the pair store. The hypothesis generator draws
+  four pairs, rejects near-collinear sets and solves a homography in closed
+  form. The consensus scorer tests every stored pair against each solved
+  hypothesis, one pair per cycle, and keeps the hypothesis with the most
+  inliers.
+* Warp. For each 32x16 output tile the tile fetcher bounds the reference
+  footprint, reads it and the current tile over the AXI4 read master into the
+  tile buffers, and the warp lanes produce one output sample per lane per
+  cycle. The writer sends the blended tile over the AXI4 write master.
+
+The units are listed below.
+
+=================== ========= ====================================================
+Unit                Clock     Function
+=================== ========= ====================================================
+``tnr_regs``        cfg_clk   AXI4-Lite slave, register file, blend curve
+``tnr_ctrl``        clk       frame sequencing, parameter copy, status, interrupt
+``tnr_corr_store``  clk       link receiver, pair store (two 256x64 SRAMs)
+``tnr_hyp_gen``     clk       LFSR draw, collinearity test, closed-form solve
+``tnr_scorer``      clk       projective residual test, inlier count, best keep
+``tnr_tile_fetch``  clk       footprint bound, AXI4 read master, unpack to banks
+``tnr_tap_fetch``   clk       bank reads, row windows, tap select
+``tnr_warp_lane``   clk       projection, reciprocal, bilinear, blend (LANES)
+``tnr_write_out``   clk       pack, AXI4 write master
+=================== ========= ====================================================
+
+LANES is a parameter of ``tnr`` (1 to 3). Section 11 gives the value chosen
+from the cell count.
+
+2 Number formats
+================
+
+All arithmetic in this specification is on integers of unlimited width unless
+a width is stated. ``a >> n`` is an arithmetic shift right (floor division by
+2^n), ``a << n`` a shift left, ``floor`` rounds toward minus infinity and
+``bitlen(v)`` is the number of bits of a non-negative integer (``bitlen(0)``
+is 0). A value "fits sN" when it lies in [-2^(N-1), 2^(N-1)).
+
+Coordinates of correspondence pairs are unsigned 12.4 fixed point (units of
+1/16 sample). Sample centres lie at integer positions, so the top-left sample
+of a plane is at (0, 0).
+
+3 Frames in memory
+==================
+
+A frame is a luma plane and an interleaved CbCr plane. Each sample sits in a
+16-bit container, with the sample in bits 9:0. Bits 15:10 are ignored on
+reads and written as zero. A 128-bit beat carries eight samples, the sample
+at the lowest address in bits 15:0.
+
+The luma plane has WIDTH x HEIGHT samples. The CbCr plane has HEIGHT/2 rows
+of WIDTH samples, holding WIDTH/2 chroma positions a row as Cb, Cr pairs (Cb
+at the even sample). Chroma is co-sited with luma: chroma position (xc, yc)
+lies at luma position (2xc, 2yc).
+
+The sample at column x of row y of a plane starts at byte
+``BASE + y * STRIDE + 2 * x``. Every plane of a frame (reference, current and
+output, luma and CbCr) uses the one STRIDE. Bases and STRIDE are multiples of
+64 bytes. WIDTH is a multiple of 32 and HEIGHT of 16, at most 4096 each, and
+the frame holds WIDTH/32 x HEIGHT/16 tiles.
+
+4 Correspondence link and pair store
+====================================
+
+4.1 Pairs
+---------
+
+A pair is one 64-bit beat, fields from the least significant up.
+
+========== ======= ======================================
+Bits       Field   Meaning
+========== ======= ======================================
+15:0       sx      source x, current frame, 12.4
+31:16      sy      source y, current frame, 12.4
+47:32      dx      destination x, reference frame, 12.4
+63:48      dy      destination y, reference frame, 12.4
+========== ======= ======================================
+
+The source lies in the current frame and the destination in the reference,
+so a fitted homography maps current positions to reference positions. A
+camera pan of three samples to the right moves scene content three samples to
+the left in the current frame, so a pair is then (sx, sy) = (x, y) and
+(dx, dy) = (x + 3, y).
+
+4.2 List lifetime
+-----------------
+
+The pairs of one frame form a list. Beats are numbered from 0 in arrival
+order. Pairs 0 to 511 are kept, in ``corr_ram[0]`` for even and ``corr_ram[1]``
+for odd index at address index/2, and later pairs are accepted and dropped
+(event LIST_OVERFLOW). A beat with ``corr_last`` ends the list. A beat with
+both ``corr_last`` and ``corr_empty`` ends a list of no pairs and is not
+stored itself. ``corr_empty`` without ``corr_last`` is ignored.
+
+The store is open from reset. Once a list is complete, ``corr_ready`` stays
+low until the fit that uses the list ends, so a later list never overwrites
+pairs that are being scored. The list is released when that fit ends, and the
+store opens again for the next list during the warp phase. A complete list
+that no frame will use is dropped by a write of 1 to CTRL.DISCARD while the
+engine is idle.
+
+5 Fit
+=====
+
+5.1 Sequence
+------------
+
+The fit starts when a frame has been started and the stored list is complete.
+N is the number of stored pairs (0 to 512) and K the programmed hypothesis
+count FIT_CONFIG.HYPOTHESES. A draw is a choice of four pairs. The fit
+repeats draws until K hypotheses have been solved or 4K draws have been made,
+whichever comes first. A draw whose set is near-collinear (5.3) or whose solve
+fails (5.4) counts as a draw but not as a solved hypothesis. Every solved
+hypothesis is scored over all N pairs (5.5).
+
+If N < 4 no draw is made. If no hypothesis is solved, or N < 4, the fit fails:
+the whole frame is written unblended (section 6.7) and event FIT_FAIL is set.
+
+5.2 Draw
+--------
+
+The generator holds a 32-bit Galois LFSR, loaded from SEED when the frame
+starts (a SEED of 0 loads 1). One step is::
+
+    s = (s >> 1) ^ (s[0] ? 0x80200003 : 0)
+
+which is the maximal-length polynomial x^32 + x^22 + x^2 + x + 1. One index
+takes 16 steps, after which ``r = s[31:16]`` and the index is
+``(r * N) >> 16``. A draw takes four indices i0, i1, i2, i3 in that order, so
+64 steps. The state runs on from draw to draw through the frame.
+
+5.3 Collinearity test
+---------------------
+
+Let p0 to p3 be the source points of the draw (sx, sy, in 1/16 units) and q0
+to q3 the destination points. For each of the triangles (0,1,2), (0,1,3),
+(0,2,3) and (1,2,3) of each set the doubled signed area is::
+
+    c = (xb - xa) * (yc - ya) - (xc - xa) * (yb - ya)
+
+The draw is rejected if ``|c| < 256 * COLLINEAR_MIN`` for any of the eight
+triangles. COLLINEAR_MIN is in square samples. A draw with a repeated index
+always has a zero area and is rejected.
+
+5.4 Closed-form solve
+---------------------
+
+The solve composes two square-to-quad maps, with a block normalization after
+each step so that every stored value fits s32.
+
+Normalization ``norm(V)`` of a list V of integers: let
+``L(v) = bitlen(v)`` for v >= 0 and ``bitlen(-v - 1)`` for v < 0, and
+``m = max L(v)`` over V. With ``k = m - 31``, every value becomes ``v >> k``
+if k > 0 and ``v << -k`` if k <= 0. The largest value then has L = 31, and an
+all-zero list stays zero.
+
+Square-to-quad map of four points (x0, y0) to (x3, y3), in 1/16 units:
+
+1. ``dx1 = x1 - x2``, ``dx2 = x3 - x2``, ``dx3 = x0 - x1 + x2 - x3``, and dy1,
+   dy2, dy3 likewise from y.
+2. ``den = dx1*dy2 - dx2*dy1``, ``gn = dx3*dy2 - dx2*dy3``,
+   ``hn = dx1*dy3 - dx3*dy1``, then ``(D, G, Hn) = norm(den, gn, hn)``.
+3. The matrix, then ``norm`` over its nine entries::
+
+       S = | (x1-x0)*D + G*x1   (x3-x0)*D + Hn*x3   x0*D |
+           | (y1-y0)*D + G*y1   (y3-y0)*D + Hn*y3   y0*D |
+           |  G                  Hn                  D    |
+
+Ss is the map of the source points and Sd that of the destination points.
+The solve then forms:
+
+4. The adjugate ``Aj = adj(Ss)``, ``Aj[i][j] = (-1)^(i+j) * minor(Ss, j, i)``,
+   written out as::
+
+       Aj00 = s11*s22 - s12*s21   Aj01 = s02*s21 - s01*s22   Aj02 = s01*s12 - s02*s11
+       Aj10 = s12*s20 - s10*s22   Aj11 = s00*s22 - s02*s20   Aj12 = s02*s10 - s00*s12
+       Aj20 = s10*s21 - s11*s20   Aj21 = s01*s20 - s00*s21   Aj22 = s00*s11 - s01*s10
+
+   then ``norm`` over its nine entries.
+5. The product ``M = Sd * Aj``. If M22 < 0 every entry is negated. Then
+   ``(h0 .. h8) = norm(M)`` in row-major order. The solve fails if h8 <= 0.
+6. The homography words. With ``e = bitlen(h8)``, ``n = 31 - e`` and
+   ``R = floor(2^62 / (h8 << n))``, each word k of 0 to 7 is::
+
+       P = h_k * R
+       q = 62 - n - f_k
+       word_k = P >> q   if q >= 0,   P << -q   if q < 0
+
+   with f_k and the word's width from the table below. The solve fails if a
+   word does not fit its width.
+
+The eight words form the homography in sample units, with the ninth entry 1.
+
+====== ====== ======= ======== ===============================================
+Word   From   f_k     Width    Meaning
+====== ====== ======= ======== ===============================================
+A      h0     22      s26      x' coefficient of x, 22 fraction bits
+B      h1     22      s26      x' coefficient of y
+C      h2     12      s30      x' offset, samples, 16 fraction bits
+D      h3     22      s26      y' coefficient of x
+E      h4     22      s26      y' coefficient of y
+F      h5     12      s30      y' offset
+G      h6     38      s26      w coefficient of x, 34 fraction bits
+H      h7     38      s26      w coefficient of y
+====== ====== ======= ======== ===============================================
+
+Reference position (x', y') of current position (x, y), both in samples, is
+``x' = (A x + B y + C) / (G x + H y + 1)`` and ``y'`` likewise with D, E, F.
+
+5.5 Residual test
+-----------------
+
+For a pair (sx, sy, dx, dy) and a hypothesis with words A to H::
+
+    u  = A*sx + B*sy + (C << 10)
+    v  = D*sx + E*sy + (F << 10)
+    w  = G*sx + H*sy + 2^38
+    ex = (u << 16) - dx*w
+    ey = (v << 16) - dy*w
+
+The pair is an inlier if ``|ex| <= T*|w|`` and ``|ey| <= T*|w|``, with T the
+threshold FIT_CONFIG.THRESHOLD in 1/16 samples. This is the test
+``|x' - dx| <= T`` multiplied by w, so it needs no divide.
+
+5.6 Best hypothesis
+-------------------
+
+The inlier count of a hypothesis is the number of its inliers among the N
+stored pairs. The best hypothesis is the first one, in order of solving, with
+the highest count. Its words go to the warp phase and are readable in H_A to
+H_H, and its count in FIT_INLIERS.
+
+6 Warp
+======
+
+6.1 Tile order
+--------------
+
+Tiles are processed and written in raster order, tile row ty from 0 and tile
+column tx from 0 within it. Tile (tx, ty) covers luma columns 32tx to
+32tx + 31 and rows 16ty to 16ty + 15, and chroma positions 16tx to 16tx + 15
+of chroma rows 8ty to 8ty + 7.
+
+6.2 Projection
+--------------
+
+The projection of an integer luma position (x, y), with shift s = 0 for luma
+and s = 1 for chroma, is::
+
+    u  = A*x + B*y + (C << 6)
+    v  = D*x + E*y + (F << 6)
+    w  = G*x + H*y + 2^34
+
+It is valid if ``2^32 <= w < 2^37`` (w from 0.25 to 8). For a valid w::
+
+    p  = bitlen(w) - 1
+    m  = w >> (p - 23)
+    i  = (m >> 16) & 127
+    r0 = floor((2^21 + 257 + 2i) / (2 * (257 + 2i)))
+    t  = (m * r0) >> 19
+    r1 = (r0 * (2^17 - t)) >> 12
+    xq = (u * r1) >> (p - 1 + s)
+    yq = (v * r1) >> (p - 1 + s)
+
+r0 is a 128-entry seed table (4080 down to 2052) and r1 one Newton step of
+the reciprocal of w's mantissa. xq and yq are the reference position in 1/32
+of a luma sample (s = 0) or of a chroma position (s = 1). The integer parts
+are ``xi = xq >> 5`` and ``yi = yq >> 5``, and the bilinear weights
+``fx = xq & 31`` and ``fy = yq & 31``. A chroma position (xc, yc) is
+projected at the luma position (2xc, 2yc) with s = 1.
+
+Because w is affine in (x, y), a tile whose four corners are valid is valid
+throughout.
+
+6.3 Footprint
+-------------
+
+The luma footprint of a tile is bounded from its four corner samples
+(32tx, 16ty), (32tx + 31, 16ty), (32tx, 16ty + 15) and (32tx + 31, 16ty + 15),
+and the chroma footprint from its four corner positions (16tx, 8ty),
+(16tx + 15, 8ty), (16tx, 8ty + 7) and (16tx + 15, 8ty + 7)::
+
+    x0 = min xi          x1 = max xi + 1
+    y0 = min yi          y1 = max yi + 1
+
+The tile is written unblended (6.7) and counted if any of these holds:
+
+* a luma corner is not valid,
+* the luma footprint is wider than 48 or taller than 24 samples
+  (``x1 - x0 + 1 > 48`` or ``y1 - y0 + 1 > 24``),
+* the chroma footprint is wider than 28 or taller than 14 positions,
+* either footprint lies wholly outside its plane (``x1 < 0``,
+  ``x0 > WIDTH - 1``, ``y1 < 0`` or ``y0 > HEIGHT - 1`` for luma, and the
+  same against WIDTH/2 and HEIGHT/2 for chroma).
+
+Otherwise each footprint is clamped to its plane, ``x0 = max(x0, 0)``,
+``x1 = min(x1, WIDTH - 1)`` and so on, and only the clamped footprint is read.
+
+6.4 Taps
+--------
+
+Each output sample takes four taps at columns ``xa = clamp(xi)``,
+``xb = clamp(xi + 1)`` and rows ``ya = clamp(yi)``, ``yb = clamp(yi + 1)``,
+where clamp limits a column to [x0, x1] and a row to [y0, y1] of the clamped
+footprint. This replicates the plane's edge, and it also holds a tap to the
+footprint where the reciprocal's rounding puts an inner sample a fraction
+beyond the corners' bound. Luma taps are luma samples. Chroma taps at
+position (xa, ya) are the samples at columns 2xa (Cb) and 2xa + 1 (Cr) of
+CbCr row ya.
+
+6.5 Bilinear interpolation
+--------------------------
+
+With taps p00 = (xa, ya), p10 = (xb, ya), p01 = (xa, yb) and p11 = (xb, yb)::
+
+    top    = p00 * (32 - fx) + p10 * fx
+    bottom = p01 * (32 - fx) + p11 * fx
+    warped = (top * (32 - fy) + bottom * fy + 512) >> 10
+
+6.6 Blend
+---------
+
+With c the current sample at the output position and k the curve entry
+(CURVE0 to CURVE3, 8 bits each)::
+
+    d   = |c - warped|
+    k   = curve[d >> 6]
+    out = (c * (256 - k) + warped * k + 128) >> 8
+
+Cb and Cr are each blended against their own current sample with the same
+curve. The curve of a frame is the one programmed when the frame started.
+
+6.7 Unblended tiles
+-------------------
+
+An unblended tile is the current tile written unchanged. Every tile of a
+frame whose fit failed is unblended. FIT_UNBLENDED counts the unblended tiles
+of the last frame.
+
+6.8 Memory traffic
+------------------
+
+Each tile reads its current luma rows (16 bursts of 4 beats), current CbCr
+rows (8 bursts of 4 beats) and, unless unblended, the footprint rows. A
+footprint row reads the beats that hold its clamped columns, from the
+16-byte-aligned beat holding x0 to the one holding x1. No burst crosses a
+4 KB boundary: a row that would cross is split into two bursts at the
+boundary. Each tile writes 16 luma and 8 CbCr rows of 4 beats each. The order
+of requests within and across tiles is free, and every read lies inside the
+planes. Reads use one ID and are returned in order. The read master keeps up
+to 32 bursts outstanding and issues the requests of the next tiles before
+their tile buffer is free, so the memory latency is hidden. It holds RREADY
+low while the buffer that the next beat belongs to is still in use by the
+lanes. A tile starts only when its buffer holds the whole tile, so the lanes
+never read a buffer that is being written.
+
+7 Frame sequencing
+==================
+
+A write of 1 to CTRL.START while the engine is idle starts a frame. At that
+moment ``tnr_ctrl`` copies every frame parameter (sizes, STRIDE, bases,
+FIT_CONFIG, SEED, COLLINEAR_MIN and the curve) into the core domain, and the
+frame uses only that copy, so later register writes or a register-domain
+reset do not change it. START while a frame runs is ignored and sets event
+START_IGNORED. A frame that has been started waits for a complete list
+(STATUS.WAITING), fits, then warps every tile. It ends when the last write
+response has been received. The engine then sets event DONE and is idle.
+
+Software that skips a frame while its list is already stored (for example
+after START_IGNORED) writes CTRL.DISCARD before the next START, so every
+later frame is fitted with its own list.
+
+8 Clocks and resets
+===================
+
+8.1 Clocks
+----------
+
+The block has two clocks, each on its own port, and no asynchronous crossing.
+
+========= ========= ============ ============ ==============================
+Clock     Port      Functional   Scan shift   Domain
+========= ========= ============ ============ ==============================
+clk       clk       1.0 GHz      100 MHz      every unit but the register file
+cfg_clk   cfg_clk   500 MHz      100 MHz      AXI4-Lite port and register file
+========= ========= ============ ============ ==============================
+
+cfg_clk is divided from the core clock outside the block. Its rising edges
+coincide at the ports with every other rising edge of clk, and paths between
+the domains are timed as synchronous. The integration notes state the
+insertion delay of each clock port and the allowed skew between the two
+ports, which the SoC tree must hold.
+
+8.2 Resets
+----------
+
+``rst_n`` (clk) and ``cfg_rst_n`` (cfg_clk) are active low and synchronous.
+``rst_n`` must stay low for at least 8 clk cycles and ``cfg_rst_n`` for at
+least 4 cfg_clk cycles. The valid and ready registers at the ports take their
+port's reset directly, so they are low from the first edge at which the reset
+is sampled low and stay low until it is sampled high. The rest of each domain
+takes its reset through two registers and a reset register in each unit.
+Every clock gate is open while its unit is in reset, and the reset and port
+registers are on ungated clocks.
+
+A reset of the core domain alone aborts the frame, empties the pair store and
+clears the engine, both AXI4 masters, the events and the interrupt. The
+register file keeps its values. ``tnr_regs`` samples ``rst_n`` itself and
+holds AWREADY, WREADY and ARREADY low from the first cfg_clk edge at which
+``rst_n`` is low, for as long as the core's internal reset lasts and for one
+cfg_clk cycle after, so no access reaches the core in reset. Responses
+already owed are still returned. A START accepted on the cfg_clk edge at
+which ``rst_n`` is first sampled low is cleared by the reset and starts no
+frame.
+
+A reset of the register domain alone returns the registers to their reset
+values and idles the AXI4-Lite channels. A frame in progress runs to its end
+on its parameter copy, and its events and interrupt are kept.
+
+9 Errors and limit cases
+========================
+
+The cases below are handled as stated.
+
+=============================================== ==============================================
+Case                                            Outcome
+=============================================== ==============================================
+RRESP other than OKAY on a read beat            data used as returned, event READ_ERROR
+BRESP other than OKAY                           event WRITE_ERROR, frame continues
+0, 1, 2 or 3 pairs                              FIT_FAIL, frame unblended
+every draw collinear or failed                  FIT_FAIL after 4K draws, frame unblended
+HYPOTHESES of 0                                 FIT_FAIL, frame unblended
+more than 512 pairs                             first 512 kept, event LIST_OVERFLOW
+START while busy                                ignored, event START_IGNORED
+START with no complete list                     frame waits for ``corr_last``
+footprint over 48x24, outside, or w invalid     tile unblended and counted
+WIDTH or HEIGHT field of 0                      fit runs, no tile is written
+unmapped register address                       SLVERR, read data 0
+write to a read-only register                   OKAY, no effect
+=============================================== ==============================================
+
+10 Throughput
+=============
+
+Each lane makes one sample a cycle. A tile holds 512 luma and 256 chroma
+samples. The lanes first produce the luma rows, then the chroma rows, in
+which lane 0 computes Cb and lane 1 Cr of one position (LANES = 1 computes Cb
+then Cr). At two lanes a tile takes 256 + 128 = 384 cycles. At three lanes
+the third lane idles in the chroma pass, so a tile takes 171 + 128 = 299
+cycles and lane use cannot exceed 86%. Three lanes are therefore not used.
+
+A 4K frame (3840x2160, 12,441,600 samples) at two lanes takes 6.22 ms of
+warp plus 131,072 cycles (0.13 ms) of fit for 256 hypotheses over 512 pairs.
+
+The workload figures are defined at the ports:
+
+* lane_util_pct is 100 times the output samples of the frame, divided by
+  LANES times the cycles from the first to the last W beat of the frame.
+* frame_4k_us is the fit cycles (from the START write to the frame's first
+  read request) for 256 hypotheses over 512 pairs, plus 12,441,600 times the
+  measured cycles per output sample, in microseconds at 1.0 GHz.
