@@ -1,0 +1,188 @@
+..  --------------------------------------------------------------------
+..  design_review.rst: review findings of the Blanco-TNR plan
+..  --------------------------------------------------------------------
+
+=============================
+Blanco-TNR design review
+=============================
+
+1 Method
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. They worked concrete
+cases through it (area and pins against the floorplan, timing budgets across
+boundaries and corners, clocks, power and the design's own hazards) and
+reported only faults that they could show with a failing case. A second
+reading of the plan against the requirements added the cases R-1 to R-6.
+The plan was fixed for each finding, and no requirement was eased. Later
+findings of the project itself are numbered P-1 onward.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix and
+the test or run that covers it. The bench runs are named by their plusargs
+(``test=NAME``) and the layout runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With eight bursts outstanding and a 100 to 150 cycle round trip, a
+       typical tile takes about 540 cycles, so lane use falls near 71% and a
+       4K frame of large footprints misses 4K60.
+     - high
+     - The read master keeps up to 32 bursts outstanding and issues the next
+       tiles' requests before their buffer is free (specification section
+       6.8).
+     - ``test=workload`` with a 150-cycle memory (lane_util_pct, goal at
+       least 95); ``test=large_footprint`` reports its lane use.
+   * - DR-2
+     - A 2 degree roll maps the top-left tile wholly above the reference
+       plane, and a 3-sample pan reads past two edges, so unsigned
+       coordinates wrap.
+     - high
+     - Signed projection, footprints clamped to the plane, taps clamped to
+       the footprint, and tiles outside, oversized or with bad w written
+       unblended and counted (sections 6.3 and 6.4).
+     - ``test=border`` against the model, with a memory model that fails any
+       read outside the planes.
+   * - DR-3
+     - A 7-beat footprint row starting at byte 4032 of a page crosses a 4 KB
+       boundary, which AXI4 forbids.
+     - medium
+     - A row that would cross is split into two bursts (section 6.8).
+     - Bench assertion on every AR and AW; ``test=border`` uses a stride and
+       bases that make rows cross.
+   * - DR-4
+     - If the link partner reports motion from the previous frame to the
+       current one, the fit returns the inverse map.
+     - low
+     - The pair's fields, frames and sample-centre convention are fixed
+       (section 4.1).
+     - ``test=translation`` checks the words and the output for a known
+       (+3, -2) shift.
+   * - DR-5
+     - A core reset during the warp leaves the fit engine's flops behind a
+       closed clock gate with stale values.
+     - high
+     - Every clock gate is open while its unit is in reset, and reset and
+       port registers are on ungated clocks (section 8.2).
+     - ``test=core_reset`` followed by a whole frame against the model;
+       gate-level runs from random starts.
+   * - DR-6
+     - With the core in reset and the register domain running, a START is
+       answered OKAY and lost, and a one-cfg_clk-cycle START is seen twice
+       by the core.
+     - high
+     - The AXI4-Lite readies are low while the core is in reset and one
+       cfg_clk cycle after. START is a pulse that the core takes once by its
+       edge.
+     - ``test=core_reset`` (traffic in flight, an access in the first cycle
+       after) and ``test=registers`` (START during a frame).
+   * - DR-7
+     - The NoC and the link partner leave reset before the block's pipelined
+       reset acts, so an AR accepted in between is forgotten.
+     - medium
+     - Port valid and ready registers take the port reset directly, and the
+       minimum reset widths are stated (section 8.2).
+     - ``test=core_reset`` and ``test=cfg_reset`` with minimum-width pulses,
+       an AW accepted and W beats pending; a bench assertion that no valid
+       is high while its port's reset is low.
+   * - DR-8
+     - A frame with no pairs has no ``corr_last``, and with 3 pairs or a
+       collinear list the fit never ends.
+     - high
+     - ``corr_empty``, draws capped at four times the hypothesis count, and
+       a failed fit written unblended with FIT_FAIL (section 5.1).
+     - ``test=pairs``: 0, 3 and 4 pairs, 512 collinear pairs, duplicates
+       and more than 512 pairs.
+   * - DR-9
+     - A register-domain reset in mid-frame makes the lanes blend the rest
+       of the frame with default parameters.
+     - medium
+     - Every frame parameter is copied into the core domain at START
+       (section 7).
+     - ``test=cfg_reset``: a register-domain reset and a curve write in
+       mid-frame, output against the model.
+   * - DR-10
+     - An outline sized from a plain-flop netlist grows from 52% to about
+       55% once the flops become scan flops.
+     - high
+     - Utilization is measured on the placed scan-mapped design, and the
+       outline is sized from it.
+     - The floorplan check in CI.
+   * - DR-11
+     - The two store SRAMs do not fit stacked below the notch, and the
+       region left beside them is too small for the scorer and generator.
+     - medium
+     - The fit engine takes the strip between the tile path and the notch,
+       and the store SRAMs stand side by side under the notch.
+     - Region densities and the congestion map of the placed design in
+       runs/.
+   * - DR-12
+     - With 99 ps clock-to-output, 25 ps setup, 30 ps uncertainty and 5%
+       derate, a stage has about 800 ps, not 880.
+     - medium
+     - Pipeline cuts are chosen against 800 ps.
+     - Placed timing at the slow corner within 5% of the period.
+   * - R-1
+     - Nothing ties a pair list to its frame. A list sent during the fit
+       overwrites pairs being scored, a START before ``corr_last`` fits a
+       partial list, and after one ignored START every later frame is
+       fitted with the previous frame's list.
+     - high
+     - ``corr_ready`` is low from ``corr_last`` until the fit that uses the
+       list ends, a frame waits for a complete list, and CTRL.DISCARD drops
+       the list of a skipped frame (sections 4.2 and 7).
+     - ``test=list_sync``.
+   * - R-2
+     - Paths between clk and cfg_clk are timed with their port edges
+       coincident, so skew between the two ports delivered by the SoC
+       eats hold slack that the block never budgeted.
+     - medium
+     - The integration notes fix a maximum skew between the two clock
+       ports, and the constraints add it to the setup and hold uncertainty
+       of every path between the clocks.
+     - The sign-off timing runs in ``func`` with the added uncertainty.
+   * - R-3
+     - A tile that starts while its later rows are still arriving needs
+       fetch writes and lane reads in one bank in one cycle, and a current
+       row marked ready shares its last word with the next row.
+     - high
+     - A tile starts only when its buffer is complete, and the read master
+       hides the latency by issuing the next tiles' requests early and
+       holding RREADY low while their buffer is busy (section 6.8). No bank
+       is ever read and written in one tile.
+     - ``test=workload`` (lane use), ``test=backpressure``.
+   * - R-4
+     - A legal 48x24 luma footprint can need 25x13 chroma positions, more
+       than the 24x12 provided.
+     - medium
+     - The chroma footprint is bounded from its own projected corners and
+       may be up to 28x14 positions (section 6.3), ten words a row, 140
+       words in the two banks of a buffer.
+     - ``test=large_footprint`` against the model.
+   * - R-5
+     - With LANES = 3 the third lane idles in the chroma pass, so a tile
+       takes 299 cycles and lane use cannot pass 86%.
+     - medium
+     - Three lanes are not used (section 10). The RTL still elaborates at
+       three.
+     - The cell counts at LANES = 1, 2 and 3 in runs/.
+   * - R-6
+     - A START write can be accepted on the edge where the core's reset has
+       already begun, and a held START would start an unrequested frame
+       after the reset.
+     - high
+     - The register file drops its readies from ``rst_n`` itself, and the
+       core's START detector follows the pulse during reset, so no START
+       survives a core reset (section 8.2).
+     - ``test=core_reset``.
