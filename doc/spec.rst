@@ -480,3 +480,47 @@ The workload figures are defined at the ports:
 * frame_4k_us is the fit cycles (from the START write to the frame's first
   read request) for 256 hypotheses over 512 pairs, plus 12,441,600 times the
   measured cycles per output sample, in microseconds at 1.0 GHz.
+
+11 Implementation
+=================
+
+11.1 Tile buffers
+-----------------
+
+Tile buffers pack six 10-bit samples into a 64-bit word, sample j in bits
+10j + 9 to 10j. A buffer is either being filled or being read by the lanes,
+never both. The ping buffer is ``luma_bank[0:1]``, ``chroma_bank[0:1]`` and
+``cur_bank[0]``, and the pong buffer the others.
+
+========================= ========================= ======================= ==============
+Region                    Word (row r, column j)    Bank                    Address
+========================= ========================= ======================= ==============
+luma footprint            samples x0 + 6j to + 5    luma_bank (r + j) % 2   4r + j/2
+chroma footprint          CbCr samples 2x0 + 6j     chroma_bank (r + j) % 2 5r + j/2
+current tile              tile samples 6k to 6k + 5 cur_bank                k
+========================= ========================= ======================= ==============
+
+A luma footprint row of up to 48 samples takes eight words, so the largest
+footprint (48x24) takes 192 words, 96 in each bank of a pair. A chroma row
+of up to 28 positions (56 samples) takes ten words, so the largest chroma
+footprint takes 140 words, 70 in each bank. The current tile's 768 samples
+(512 luma, then 256 CbCr) take 128 words when packing runs on across rows,
+exactly one bank. Vertically adjacent footprint words never share a bank.
+
+11.2 Fit engine
+---------------
+
+The scorer reads the store in pair order, one pair a cycle from alternate
+SRAMs, so each store SRAM is free every other cycle and the generator's reads
+use those slots. The generator shares one pipelined multiplier and solves a
+hypothesis while the scorer tests the previous one. At 512 pairs the scorer
+spends 512 cycles on a hypothesis, so 256 hypotheses take 131,072 cycles.
+
+11.3 Stage budget
+-----------------
+
+At the slow corner a stage has about 800 ps of logic and wire after 30 ps of
+uncertainty, the scan flop's 99 ps clock-to-output and 25 ps setup, and 5%
+derate on data and clock paths. Pipeline cuts are chosen against 800 ps. The
+SRAM clock-to-output is 218 ps, or 252 ps with its 10% derate, which rests
+on the typical-only SRAM view.
