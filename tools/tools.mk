@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# tools.mk: how each tool of the flow is called
+# ----------------------------------------------------------------------
+
+# Every tool run gets at most THREADS threads, pinned to the same CPUs
+# from run to run. The layout tools take -exit and their script after
+# these words.
+THREADS ?= 8
+CPUS    ?= 0-7
+PINNED  := taskset -c $(CPUS)
+
+# ----------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------
+
+SYNTH    := $(PINNED) gatesyn
+PNR      := $(PINNED) laypnr -threads $(THREADS) -no_init -no_splash
+SIM      := $(PINNED) poppy
+EQCHECK  := $(PINNED) eqcheck
+OPENROAD := $(PINNED) openroad -threads $(THREADS) -no_init -no_splash
+KLAYOUT  := $(PINNED) klayout -zz
+
+# Versions, for the content stamps of the stages that each tool runs
+SYNTH_VERSION   := $(shell gatesyn --version 2>/dev/null)
+EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,DIR,LANES): netlist DIR/$(TOP).v with its reports,
+# stages for eqcheck and DIR/counts.txt
+define synthesize
+rm -rf $1/stages && mkdir -p $1
+SYNTH_TOP=$(TOP) SYNTH_DIR=$1 SYNTH_LANES=$2 SYNTH_THREADS=$(THREADS) \
+SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
+SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC=$(RC_TCL) \
+SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
+$(SYNTH) $(SYNTH_SCRIPT) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
+grep -E "FLOW-04[0-2]|SLVT cells" $1/synth.log
+endef
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQCHECK_JOB := tools/eqcheck/tnr.yaml.in
+
+# eqcheck refuses inputs in its working folder and paths through a
+# symbolic link, so it runs in the real folder with its inputs in in/.
+# $(call prove_equivalence,DIR,NETLIST,STAGES,LANES)
+define prove_equivalence
+rm -rf $1/in && mkdir -p $1/in
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$4 \
+    --hierarchical --remove-port scan_out --findings $1/in/ref.found \
+    -o $1/in/ref.v $(RTL_FILES) > $1/ref.log 2>&1 || { tail -30 $1/ref.log; exit 1; }
+tclsh tools/eqcheck/drop_outputs.tcl $(TOP) $2 $1/in/net.v scan_out
+cp -r $3 $1/in/stages
+sed -e 's|@TOP@|$(TOP)|g' \
+    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
+    -e 's|@THREADS@|$(THREADS)|' $(EQCHECK_JOB) > $1/job.yaml
+cd $1; status=0; $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+    grep "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+endef
