@@ -1,0 +1,267 @@
+# ----------------------------------------------------------------------
+# Makefile: technology, synthesis, checks and sign-off of tnr
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+TOP   := tnr
+LANES ?= 2
+
+BUILD       := build
+TECH_DIR    := $(BUILD)/tech
+SYNTH_DIR   := $(BUILD)/synth
+PNR_DIR     := $(BUILD)/pnr
+SIGNOFF_DIR := $(BUILD)/signoff
+
+# eqcheck needs a folder that no symbolic link leads to
+EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON_EXE   ?= /opt/eda/bin/python3
+SIGNOFF_HOME := /opt/signoff
+
+include tools/tools.mk
+
+SIGNOFF := $(PINNED) signoff
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+FUNC_SDC  := constraints/tnr_func.sdc
+SHIFT_SDC := constraints/tnr_shift.sdc
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# ----------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT only by default. SLVT may be added (VT_FLAVORS="LVT SLVT") and the
+# synthesis script then holds it to a quarter of the cells.
+VT_FLAVORS ?= LVT
+MACROS     := fakeram7_128x64 fakeram_256x64
+
+# $(call cell_libs,CORNER), CORNER one of SS, TT, FF
+cell_libs = $(foreach vt,$(VT_FLAVORS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz)
+
+# The SRAM views are typical only, so every corner reads the same file
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SLOW_LIBS    := $(strip $(call cell_libs,SS) $(MACRO_LIBS))
+TYPICAL_LIBS := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
+FAST_LIBS    := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
+
+CELL_LEFS  := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS   := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+
+# ----------------------------------------------------------------------
+# Seven-layer technology
+# ----------------------------------------------------------------------
+
+TOP_LAYER     := M7
+KIT_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_LEF      := $(TECH_DIR)/tech_m7.lef
+RC_TCL        := $(TECH_DIR)/setRC.tcl
+TRACKS_TCL    := $(TECH_DIR)/make_tracks.tcl
+FASTROUTE_TCL := $(TECH_DIR)/fastroute.tcl
+KLAYOUT_TECH  := $(TECH_DIR)/asap7_m7.lyt
+TECH_OUTPUTS  := $(TECH_LEF) $(RC_TCL) $(TRACKS_TCL) $(FASTROUTE_TCL) $(KLAYOUT_TECH)
+
+export FLOW_HOME PLATFORM_DIR THREADS TECH_LEF RC_TCL TRACKS_TCL FASTROUTE_TCL KLAYOUT_TECH
+export CELL_LEFS MACRO_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on its stamp alone. The stamp holds the checksums of the
+# stage's input files and its settings, and is rewritten only when they
+# change, so a stage is redone on new content and never on a new date.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $1; echo '$(strip $2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------
+
+TECH_INPUTS := tech/write_tech.tcl tech/check_layers.py $(KIT_TECH_LEF) \
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+    $(PLATFORM_DIR)/fastroute.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(PLATFORM_DIR)/KLayout/asap7.lyp $(CELL_LEFS) $(MACRO_LEFS)
+
+$(TECH_DIR)/tech.sum: FORCE
+	$(call stamp,$(TECH_INPUTS),top_layer=$(TOP_LAYER))
+
+$(TECH_OUTPUTS) &: $(TECH_DIR)/tech.sum
+	tclsh tech/write_tech.tcl $(PLATFORM_DIR) $(TOP_LAYER) $(TECH_DIR)
+	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: tech check-layers
+tech: $(TECH_OUTPUTS)
+
+# The technology LEF that the flow reads must pass, and the kit's own
+# nine-layer LEF must fail
+check-layers: $(TECH_OUTPUTS)
+	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+	@if $(PYTHON_EXE) tech/check_layers.py $(KIT_TECH_LEF) > $(TECH_DIR)/kit_lef_check.txt; then \
+	    echo "check-layers: the kit's nine-layer LEF passed, so the check is broken"; exit 1; \
+	fi
+	@tail -1 $(TECH_DIR)/kit_lef_check.txt | sed 's/^/kit LEF, expected to fail: /'
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+export SYNTH_NETLIST
+
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SIGNOFF_HOME)/sdc.tcl \
+    $(SLOW_LIBS) $(TECH_LEF) $(RC_TCL) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_SETTINGS = top=$(TOP) vt=$(VT_FLAVORS) $(SYNTH_VERSION)
+
+check_rtl_files = $(if $(RTL_FILES),,$(error design.json lists no RTL files; set RTL_FILES))
+
+$(SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) FORCE
+	$(check_rtl_files)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) lanes=$(LANES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
+	$(call synthesize,$(SYNTH_DIR),$(LANES))
+
+# Cell counts over the range of lanes that the plan accepts
+COUNT_LANES := 1 2 3
+
+$(SYNTH_DIR)/lanes_%/synth.sum: $(TECH_OUTPUTS) FORCE
+	$(check_rtl_files)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) lanes=$*)
+
+$(SYNTH_DIR)/lanes_%/$(TOP).v: $(SYNTH_DIR)/lanes_%/synth.sum
+	$(call synthesize,$(@D),$*)
+
+$(SYNTH_DIR)/counts_LANES.txt: $(foreach lanes,$(COUNT_LANES),$(SYNTH_DIR)/lanes_$(lanes)/$(TOP).v)
+	{ printf '%-6s %8s %10s %10s %9s\n' lanes cells registers area_um2 slvt_pct; \
+	  for lanes in $(COUNT_LANES); do \
+	      awk -v lanes=$$lanes '{ value[$$1] = $$2 } END { printf "%-6s %8s %10s %10s %9s\n", \
+	          lanes, value["cells"], value["registers"], value["area_um2"], value["slvt_pct"] }' \
+	          $(SYNTH_DIR)/lanes_$$lanes/counts.txt; \
+	  done; } > $@
+	cat $@
+
+.PHONY: synth counts
+synth: $(SYNTH_NETLIST)
+counts: $(SYNTH_DIR)/counts_LANES.txt
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+# The stages read the seven-layer technology and this netlist
+PNR_NETLIST  := $(SYNTH_NETLIST)
+PNR_TECH_LEF := $(TECH_LEF)
+PNR_TRACKS   := $(TRACKS_TCL)
+PNR_RC       := $(RC_TCL)
+PNR_THREADS  := $(THREADS)
+PNR_CPUS     := $(CPUS)
+
+-include flow/stages.mk
+
+# Once flow/stages.mk exists it makes the placed DEF, which then replaces
+# the synthesized netlist in the early sign-off run and in the proof
+PLACED_DEF := $(PNR_DIR)/3_place.def
+ifneq ($(wildcard flow/stages.mk),)
+FLOW_STEPS  := place check-floorplan
+EARLY_INPUT := $(PLACED_DEF)
+EQ_NETLIST  := $(EQ_DIR)/placed.v
+else
+FLOW_STEPS  :=
+EARLY_INPUT := $(SYNTH_NETLIST)
+EQ_NETLIST  := $(SYNTH_NETLIST)
+endif
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# The proof reads the placed DEF as a netlist, without its tap cells
+$(EQ_DIR)/placed.v: $(PLACED_DEF) $(TECH_OUTPUTS)
+	mkdir -p $(@D)
+	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$@ $(OPENROAD) -exit tools/eqcheck/def_to_verilog.tcl \
+	    > $(EQ_DIR)/def_to_verilog.log 2>&1 || \
+	    { tail -20 $(EQ_DIR)/def_to_verilog.log; exit 1; }
+
+$(EQ_DIR)/eqcheck.sum: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(EQCHECK_JOB) $(shell find $(SYNTH_STAGES) -type f | sort), \
+	    lanes=$(LANES) $(EQCHECK_VERSION) $(SYNTH_VERSION))
+
+$(EQ_DIR)/equivalent.txt: $(EQ_DIR)/eqcheck.sum
+	rm -f $@
+	$(call prove_equivalence,$(EQ_DIR),$(abspath $(EQ_NETLIST)),$(SYNTH_STAGES),$(LANES))
+	grep "Verdict" $(EQ_DIR)/eqcheck.out > $@
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/equivalent.txt
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: validate bench early signoff
+validate:
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/$(TOP).bench
+
+early: $(EARLY_INPUT) $(TECH_OUTPUTS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+FINAL_GDS := $(PNR_DIR)/6_final.gds
+
+signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS)
+	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS))
+
+# Every step runs even after one fails, and the last line counts them
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); verdict=passed; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAILED; \
+	    fi; \
+	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
