@@ -79,9 +79,10 @@ foreach cell [get_cells *] {
     }
 }
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
-puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells $share]
-if {$share > 25.0} {
-    error "SLVT cells are [format %.1f $share]% of the standard cells, over 25%"
+set limit $::env(SYNTH_SLVT_LIMIT)
+puts [format "SLVT cells: %d of %d (%.1f%%, at most %s%%)" $slvt $cells $share $limit]
+if {$share > $limit} {
+    error [format "SLVT cells are %.1f%% of the standard cells, over %s%%" $share $limit]
 }
 
 # ----------------------------------------------------------------------

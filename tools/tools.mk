@@ -33,11 +33,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 # $(call synthesize,DIR,LANES): netlist DIR/$(TOP).v with its reports,
 # stages for eqcheck and DIR/counts.txt
 define synthesize
-rm -rf $1/stages && mkdir -p $1
+rm -rf $1/stages $1/$(TOP).v && mkdir -p $1
 SYNTH_TOP=$(TOP) SYNTH_DIR=$1 SYNTH_LANES=$2 SYNTH_THREADS=$(THREADS) \
 SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC=$(RC_TCL) \
-SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
+SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
 $(SYNTH) $(SYNTH_SCRIPT) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
 grep -E "FLOW-04[0-2]|SLVT cells" $1/synth.log
 endef
