@@ -44,10 +44,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
-# LVT only by default. SLVT may be added (VT_FLAVORS="LVT SLVT") and the
-# synthesis script then holds it to a quarter of the cells.
-VT_FLAVORS ?= LVT
-MACROS     := fakeram7_128x64 fakeram_256x64
+# LVT only by default. SLVT may be added (VT_FLAVORS="LVT SLVT"), and
+# synthesis then fails if SLVT cells pass the specification's share.
+VT_FLAVORS     ?= LVT
+SLVT_LIMIT_PCT := 25
+MACROS         := fakeram7_128x64 fakeram_256x64
 
 # $(call cell_libs,CORNER), CORNER one of SS, TT, FF
 cell_libs = $(foreach vt,$(VT_FLAVORS), \
@@ -138,7 +139,7 @@ export SYNTH_NETLIST
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SIGNOFF_HOME)/sdc.tcl \
     $(SLOW_LIBS) $(TECH_LEF) $(RC_TCL) $(CELL_LEFS) $(MACRO_LEFS)
-SYNTH_SETTINGS = top=$(TOP) vt=$(VT_FLAVORS) $(SYNTH_VERSION)
+SYNTH_SETTINGS = top=$(TOP) vt=$(VT_FLAVORS) slvt_limit=$(SLVT_LIMIT_PCT) $(SYNTH_VERSION)
 
 check_rtl_files = $(if $(RTL_FILES),,$(error design.json lists no RTL files; set RTL_FILES))
 
