@@ -161,7 +161,7 @@ to q3 the destination points. For each of the triangles (0,1,2), (0,1,3),
 
 The draw is rejected if ``|c| < 256 * COLLINEAR_MIN`` for any of the eight
 triangles. COLLINEAR_MIN is in square samples. A draw with a repeated index
-always has a zero area and is rejected.
+has a zero area and is rejected whenever COLLINEAR_MIN is above 0.
 
 5.4 Closed-form solve
 ---------------------
@@ -249,7 +249,8 @@ threshold FIT_CONFIG.THRESHOLD in 1/16 samples. This is the test
 The inlier count of a hypothesis is the number of its inliers among the N
 stored pairs. The best hypothesis is the first one, in order of solving, with
 the highest count. Its words go to the warp phase and are readable in H_A to
-H_H, and its count in FIT_INLIERS.
+H_H, and its count in FIT_INLIERS. After a failed fit, H_A to H_H and
+FIT_INLIERS read 0, and FIT_COUNTS holds the draws made.
 
 6 Warp
 ======
