@@ -21,8 +21,8 @@ OPENROAD := $(PINNED) openroad -threads $(THREADS) -no_init -no_splash
 KLAYOUT  := $(PINNED) klayout -zz
 
 # Versions, for the content stamps of the stages that each tool runs
-SYNTH_VERSION   := $(shell gatesyn --version 2>/dev/null)
-EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -46,7 +46,16 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------
 
-EQCHECK_JOB := tools/eqcheck/tnr.yaml.in
+EQUIV_JOB    := tools/eqcheck/tnr.yaml.in
+EQUIV_INPUTS := $(EQUIV_JOB) tools/eqcheck/drop_outputs.tcl tools/eqcheck/def_to_verilog.tcl
+
+# $(call write_placed_netlist,DEF,NETLIST): the placed design without its
+# physical cells, which have no logic and no Liberty view
+define write_placed_netlist
+mkdir -p $(dir $2)
+PLACED_DEF=$1 PLACED_NETLIST=$2 $(OPENROAD) -exit tools/eqcheck/def_to_verilog.tcl \
+    > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
+endef
 
 # eqcheck refuses inputs in its working folder and paths through a
 # symbolic link, so it runs in the real folder with its inputs in in/.
@@ -60,7 +69,10 @@ tclsh tools/eqcheck/drop_outputs.tcl $(TOP) $2 $1/in/net.v scan_out
 cp -r $3 $1/in/stages
 sed -e 's|@TOP@|$(TOP)|g' \
     -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
-    -e 's|@THREADS@|$(THREADS)|' $(EQCHECK_JOB) > $1/job.yaml
+    -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $1/job.yaml
 cd $1; status=0; $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
     grep "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
 endef
+
+# $(call equivalence_verdict,DIR): the verdict line of the last proof
+equivalence_verdict = grep "Verdict" $1/eqcheck.out
