@@ -17,7 +17,7 @@ SYNTH_DIR   := $(BUILD)/synth
 PNR_DIR     := $(BUILD)/pnr
 SIGNOFF_DIR := $(BUILD)/signoff
 
-# eqcheck needs a folder that no symbolic link leads to
+# The equivalence checker needs a folder that no symbolic link leads to
 EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -204,21 +204,18 @@ endif
 # Equivalence
 # ----------------------------------------------------------------------
 
-# The proof reads the placed DEF as a netlist, without its tap cells
+# The proof reads the placed DEF as a netlist
 $(EQ_DIR)/placed.v: $(PLACED_DEF) $(TECH_OUTPUTS)
-	mkdir -p $(@D)
-	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$@ $(OPENROAD) -exit tools/eqcheck/def_to_verilog.tcl \
-	    > $(EQ_DIR)/def_to_verilog.log 2>&1 || \
-	    { tail -20 $(EQ_DIR)/def_to_verilog.log; exit 1; }
+	$(call write_placed_netlist,$(PLACED_DEF),$@)
 
-$(EQ_DIR)/eqcheck.sum: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(EQCHECK_JOB) $(shell find $(SYNTH_STAGES) -type f | sort), \
-	    lanes=$(LANES) $(EQCHECK_VERSION) $(SYNTH_VERSION))
+$(EQ_DIR)/equiv.sum: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(EQUIV_INPUTS) $(shell find $(SYNTH_STAGES) -type f | sort), \
+	    lanes=$(LANES) $(EQUIV_VERSION) $(SYNTH_VERSION))
 
-$(EQ_DIR)/equivalent.txt: $(EQ_DIR)/eqcheck.sum
+$(EQ_DIR)/equivalent.txt: $(EQ_DIR)/equiv.sum
 	rm -f $@
 	$(call prove_equivalence,$(EQ_DIR),$(abspath $(EQ_NETLIST)),$(SYNTH_STAGES),$(LANES))
-	grep "Verdict" $(EQ_DIR)/eqcheck.out > $@
+	$(call equivalence_verdict,$(EQ_DIR)) > $@
 
 .PHONY: eqcheck
 eqcheck: $(EQ_DIR)/equivalent.txt
