@@ -46,8 +46,8 @@ module tnr_project (
   // Input register
   // ------------------------------------------------------------------
 
-  logic              s1_valid;
-  logic              s1_chroma;
+  logic               s1_valid;
+  logic               s1_chroma;
   logic signed [13:0] s1_x;
   logic signed [13:0] s1_y;
 
@@ -58,43 +58,59 @@ module tnr_project (
   end
 
   // ------------------------------------------------------------------
-  // Products
+  // w
   // ------------------------------------------------------------------
 
-  logic              s2_valid;
-  logic              s2_chroma;
-  logic signed [38:0] s2_ax;
-  logic signed [38:0] s2_by;
-  logic signed [38:0] s2_dx;
-  logic signed [38:0] s2_ey;
+  logic               s2_valid;
+  logic               s2_chroma;
+  logic signed [13:0] s2_x;
+  logic signed [13:0] s2_y;
   logic signed [38:0] s2_gx;
   logic signed [38:0] s2_hy;
 
   always_ff @(posedge clk) begin
     s2_chroma <= s1_chroma;
-    s2_ax     <= 39'(word_a * s1_x);
-    s2_by     <= 39'(word_b * s1_y);
-    s2_dx     <= 39'(word_d * s1_x);
-    s2_ey     <= 39'(word_e * s1_y);
+    s2_x      <= s1_x;
+    s2_y      <= s1_y;
     s2_gx     <= 39'(word_g * s1_x);
     s2_hy     <= 39'(word_h * s1_y);
   end
 
-  // ------------------------------------------------------------------
-  // Sums
-  // ------------------------------------------------------------------
-
   logic               s3_valid;
   logic               s3_chroma;
-  logic signed [40:0] s3_u;
-  logic signed [40:0] s3_v;
+  logic signed [13:0] s3_x;
+  logic signed [13:0] s3_y;
   logic signed [40:0] s3_w;
 
   always_ff @(posedge clk) begin
     s3_chroma <= s2_chroma;
-    s3_u      <= 41'(s2_ax) + 41'(s2_by) + 41'($signed({word_c, 6'd0}));
-    s3_v      <= 41'(s2_dx) + 41'(s2_ey) + 41'($signed({word_f, 6'd0}));
+    s3_x      <= s2_x;
+    s3_y      <= s2_y;
     s3_w      <= 41'(s2_gx) + 41'(s2_hy) + 41'(2 ** 34);
+  end
+
+  // ------------------------------------------------------------------
+  // u and v, two cycles behind w
+  // ------------------------------------------------------------------
+
+  logic signed [38:0] s4_ax;
+  logic signed [38:0] s4_by;
+  logic signed [38:0] s4_dx;
+  logic signed [38:0] s4_ey;
+
+  always_ff @(posedge clk) begin
+    s4_ax <= 39'(word_a * s3_x);
+    s4_by <= 39'(word_b * s3_y);
+    s4_dx <= 39'(word_d * s3_x);
+    s4_ey <= 39'(word_e * s3_y);
+  end
+
+  logic signed [40:0] s5_u;
+  logic signed [40:0] s5_v;
+
+  always_ff @(posedge clk) begin
+    s5_u <= 41'(s4_ax) + 41'(s4_by) + 41'($signed({word_c, 6'd0}));
+    s5_v <= 41'(s4_dx) + 41'(s4_ey) + 41'($signed({word_f, 6'd0}));
   end
 
   // ------------------------------------------------------------------
@@ -123,8 +139,8 @@ module tnr_project (
     .enable    (1'b1),
     .in_valid  (s3_valid),
     .in_chroma (s3_chroma),
-    .in_u      (s3_u),
-    .in_v      (s3_v),
+    .in_u      (s5_u),
+    .in_v      (s5_v),
     .in_w      (s3_w),
     .out_valid (out_valid),
     .out_w_ok  (out_w_ok),

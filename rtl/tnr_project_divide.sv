@@ -21,6 +21,10 @@ module tnr_project_divide (
 
   localparam int LATENCY = 5;
 
+  // u and v are taken two cycles after their w, so that the caller
+  // forms them late and no stage carries them
+  localparam int UV_DELAY = 2;
+
   // ------------------------------------------------------------------
   // Stage 1: validity, leading one, mantissa, seed
   // ------------------------------------------------------------------
@@ -60,8 +64,6 @@ module tnr_project_divide (
   logic [2:0]         s1_shift;
   logic [22:0]        s1_mantissa;
   logic [11:0]        s1_seed;
-  logic signed [40:0] s1_u;
-  logic signed [40:0] s1_v;
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -69,8 +71,6 @@ module tnr_project_divide (
       s1_shift    <= lead + {2'd0, in_chroma};
       s1_mantissa <= mantissa;
       s1_seed     <= seed;
-      s1_u        <= in_u;
-      s1_v        <= in_v;
     end
   end
 
@@ -91,8 +91,6 @@ module tnr_project_divide (
   logic [2:0]         s2_shift;
   logic [11:0]        s2_seed;
   logic signed [9:0]  s2_error;
-  logic signed [40:0] s2_u;
-  logic signed [40:0] s2_v;
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -100,8 +98,6 @@ module tnr_project_divide (
       s2_shift <= s1_shift;
       s2_seed  <= s1_seed;
       s2_error <= error;
-      s2_u     <= s1_u;
-      s2_v     <= s1_v;
     end
   end
 
@@ -126,8 +122,8 @@ module tnr_project_divide (
       s3_w_ok       <= s2_w_ok;
       s3_shift      <= s2_shift;
       s3_reciprocal <= refined[27:12];
-      s3_u          <= s2_u;
-      s3_v          <= s2_v;
+      s3_u          <= in_u;
+      s3_v          <= in_v;
     end
   end
 
