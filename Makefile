@@ -191,6 +191,7 @@ PNR_CPUS     := $(CPUS)
 # the synthesized netlist in the early sign-off run and in the proof
 PLACED_DEF := $(PNR_DIR)/3_place.def
 ifneq ($(wildcard flow/stages.mk),)
+$(PNR_DIR)/1_floorplan.odb: $(TECH_OUTPUTS)
 FLOW_STEPS  := place check-floorplan
 EARLY_INPUT := $(PLACED_DEF)
 EQ_NETLIST  := $(EQ_DIR)/placed.v
