@@ -183,9 +183,13 @@ Square-to-quad map of four points (x0, y0) to (x3, y3), in 1/16 units:
    ``hn = dx1*dy3 - dx3*dy1``, then ``(D, G, Hn) = norm(den, gn, hn)``.
 3. The matrix, then ``norm`` over its nine entries::
 
-       S = | (x1-x0)*D + G*x1   (x3-x0)*D + Hn*x3   x0*D |
-           | (y1-y0)*D + G*y1   (y3-y0)*D + Hn*y3   y0*D |
-           |  G                  Hn                  D    |
+       S = | (x1-x0)*D + G*x1   (x3-x0)*D + Hn*x3   x0*D    |
+           | (y1-y0)*D + G*y1   (y3-y0)*D + Hn*y3   y0*D    |
+           |  G << 12            Hn << 12            D << 12 |
+
+   The bottom row is scaled by 2^12 so that it keeps its precision beside
+   the top rows, whose entries grow with the coordinates. This is the map in
+   coordinates of 2^12 units (256 samples), and step 6 undoes it.
 
 Ss is the map of the source points and Sd that of the destination points.
 The solve then forms:
@@ -217,12 +221,12 @@ Word   From   f_k     Width    Meaning
 ====== ====== ======= ======== ===============================================
 A      h0     22      s26      x' coefficient of x, 22 fraction bits
 B      h1     22      s26      x' coefficient of y
-C      h2     12      s30      x' offset, samples, 16 fraction bits
+C      h2     24      s30      x' offset, samples, 16 fraction bits
 D      h3     22      s26      y' coefficient of x
 E      h4     22      s26      y' coefficient of y
-F      h5     12      s30      y' offset
-G      h6     38      s26      w coefficient of x, 34 fraction bits
-H      h7     38      s26      w coefficient of y
+F      h5     24      s30      y' offset
+G      h6     26      s26      w coefficient of x, 34 fraction bits
+H      h7     26      s26      w coefficient of y
 ====== ====== ======= ======== ===============================================
 
 Reference position (x', y') of current position (x, y), both in samples, is
@@ -281,11 +285,13 @@ It is valid if ``2^32 <= w < 2^37`` (w from 0.25 to 8). For a valid w::
     r0 = floor((2^21 + 257 + 2i) / (2 * (257 + 2i)))
     t  = (m * r0) >> 19
     r1 = (r0 * (2^17 - t)) >> 12
-    xq = (u * r1) >> (p - 1 + s)
-    yq = (v * r1) >> (p - 1 + s)
+    xq = (u * r1 + 2^(p - 2 + s)) >> (p - 1 + s)
+    yq = (v * r1 + 2^(p - 2 + s)) >> (p - 1 + s)
 
 r0 is a 128-entry seed table (4080 down to 2052) and r1 one Newton step of
-the reciprocal of w's mantissa. xq and yq are the reference position in 1/32
+the reciprocal of w's mantissa. r1 lies slightly below the true reciprocal,
+so the final shift rounds to nearest, and the identity map then gives
+``xq = 32x`` exactly. xq and yq are the reference position in 1/32
 of a luma sample (s = 0) or of a chroma position (s = 1). The integer parts
 are ``xi = xq >> 5`` and ``yi = yq >> 5``, and the bilinear weights
 ``fx = xq & 31`` and ``fy = yq & 31``. A chroma position (xc, yc) is

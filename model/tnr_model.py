@@ -16,7 +16,7 @@ LFSR_TAPS = 0x80200003
 STEPS_PER_INDEX = 16
 
 WORD_NAMES = "ABCDEFGH"
-WORD_FRACTION = (22, 22, 12, 22, 22, 12, 38, 38)
+WORD_FRACTION = (22, 22, 24, 22, 22, 24, 26, 26)
 WORD_WIDTH = (26, 26, 30, 26, 26, 30, 26, 26)
 IDENTITY = (1 << 22, 0, 0, 0, 1 << 22, 0, 0, 0)
 
@@ -88,7 +88,7 @@ def square_to_quad(points):
 
     return norm([(x1 - x0) * d + g * x1, (x3 - x0) * d + h * x3, x0 * d,
                  (y1 - y0) * d + g * y1, (y3 - y0) * d + h * y3, y0 * d,
-                 g, h, d])
+                 g << 12, h << 12, d << 12])
 
 
 def adjugate(s):
@@ -260,7 +260,8 @@ def project(words, x, y, s):
     u = a * x + b * y + (c << 6)
     v = d * x + e * y + (f << 6)
     p, r1 = reciprocal(w)
-    return (u * r1) >> (p - 1 + s), (v * r1) >> (p - 1 + s)
+    half = 1 << (p - 2 + s)
+    return (u * r1 + half) >> (p - 1 + s), (v * r1 + half) >> (p - 1 + s)
 
 
 # ----------------------------------------------------------------------
