@@ -22,6 +22,14 @@ create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# The SoC may deliver the two clock ports up to 20 ps apart, so paths
+# between them carry that skew on top of the specification's uncertainty.
+set port_skew 20
+set_clock_uncertainty -setup [expr {30 + $port_skew}] -from [get_clocks clk]     -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup [expr {30 + $port_skew}] -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold  [expr {10 + $port_skew}] -from [get_clocks clk]     -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold  [expr {10 + $port_skew}] -from [get_clocks cfg_clk] -to [get_clocks clk]
+
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
