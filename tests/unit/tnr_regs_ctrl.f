@@ -1,0 +1,6 @@
+tests/unit/ICGx1_ASAP7_75t_L.sv
+rtl/tnr_clock_gate.sv
+rtl/tnr_reset_pipe.sv
+rtl/tnr_regs.sv
+rtl/tnr_ctrl.sv
+tests/unit/tnr_regs_ctrl_tb.sv
