@@ -443,7 +443,10 @@ frame.
 
 A reset of the register domain alone returns the registers to their reset
 values and idles the AXI4-Lite channels. A frame in progress runs to its end
-on its parameter copy, and its events and interrupt are kept.
+on its parameter copy, and its events are kept. IRQ_ENABLE returns to 0
+with the other registers, so ``irq`` stays low until software enables it
+again. The first AXI4-Lite access is taken on the fourth cfg_clk edge after
+``cfg_rst_n`` is sampled high.
 
 9 Errors and limit cases
 ========================
