@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# config.tcl: layout settings for tnr, by stage
+# ----------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+set design_name    tnr
+set results_dir    $env(RESULTS_DIR)
+set reports_dir    $env(REPORTS_DIR)
+set netlist_file   $env(NETLIST)
+set sdc_file       $env(SDC_FILE)
+set tech_lef       $env(TECH_LEF)
+set cell_lefs      $env(CELL_LEFS)
+set macro_lefs     $env(MACRO_LEFS)
+set slow_libs      $env(SLOW_LIBS)
+set tracks_file    $env(TRACKS_TCL)
+set rc_file        $env(RC_TCL)
+set thread_count   [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
+
+# ----------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------
+
+set target_utilization   0.52
+set utilization_margin   0.02
+set aspect_ratio         1.5
+set notch_width_share    0.40
+set notch_height_share   0.45
+set core_margin          1.08
+set site_name            asap7sc7p5t
+set row_height           0.27
+set site_width           0.054
+set signal_layers        {M1 M2 M3 M4 M5 M6 M7}
+set min_signal_layer     M2
+set max_signal_layer     M7
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set bank_master          fakeram7_128x64
+set store_master         fakeram_256x64
+set bank_patterns        {luma_bank chroma_bank cur_bank}
+set store_patterns       {corr_ram}
+set macro_halo           2.0
+set macro_grid_x         0.432
+set macro_grid_y         2.16
+set register_strip       16.0
+set lane_channel         45.0
+set bank_gap             2.0
+set store_channel        10.0
+set min_store_channel    8.0
+set min_strip            14.0
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set south_layers         {M3 M5}
+set west_layers          {M4 M6}
+set notch_south_layers   {M3 M5}
+set notch_west_layers    {M4 M6}
+set scan_pin_layer       M6
+set pin_depth            0.4
+set tile_path_east       100.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net            VDD
+set ground_net           VSS
+set rail_width           0.018
+set m5_width             0.12
+set m5_spacing           0.072
+set m5_pitch             5.4
+set m5_offset            0.3
+set m5_macro_pitch       2.7
+set m5_macro_offset      1.0
+set m6_width             0.288
+set m6_spacing           0.096
+set m6_pitch             5.4
+set m6_offset            0.513
+set m7_width             0.544
+set m7_pitch             10.0
+set m7_offset            2.0
+set m67_cut_pitch        0.078
+set max_strap_share      0.25
+set bump_pitch           50.0
+set bump_stagger         25.0
+set bump_edge_clearance  5.0
+set bump_landing_length  5.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chain_count     16
+set max_chain_length     700
+set scan_clocks          {clk cfg_clk}
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_enable_buffer   BUFx4_ASAP7_75t_L
+set scan_enable_trunk    BUFx12f_ASAP7_75t_L
+set scan_enable_fanout   32
+set scan_trunk_fanout    8
+set scan_inverter        INVx1
+set scan_strip_height    4.0
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density        0.62
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+set slow_corner_label    "SS 0.63 V 100 C"

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# stages.mk: floorplan, power grid, placement, checks and picture
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+PNR_DIR          ?= build/pnr
+PNR_REPORTS      ?= $(PNR_DIR)/reports
+PNR_LOGS         ?= $(PNR_DIR)/logs
+PNR_NETLIST      ?= build/synth/tnr.v
+PNR_SDC          ?= $(or $(FUNC_SDC),constraints/tnr_func.sdc)
+PNR_THREADS      ?= $(or $(THREADS),8)
+
+# The seven-layer technology and the views that the top Makefile names,
+# else those of the kit's platform
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+PNR_TECH_LEF     ?= $(or $(TECH_LEF),build/tech/tech_m7.lef)
+PNR_TRACKS       ?= $(or $(TRACKS_TCL),build/tech/make_tracks.tcl)
+PNR_RC           ?= $(or $(RC_TCL),build/tech/setRC.tcl)
+PNR_CELL_LEFS    ?= $(or $(CELL_LEFS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef)
+PNR_MACRO_LEFS   ?= $(or $(MACRO_LEFS),$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+PNR_LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+PNR_SLOW_LIBS    ?= $(or $(SLOW_LIBS), \
+                      $(PNR_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                      $(PNR_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                      $(PNR_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                      $(PNR_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                      $(PNR_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                      $(PNR_LIB_DIR)/fakeram7_128x64.lib $(PNR_LIB_DIR)/fakeram_256x64.lib)
+
+PNR_ENV = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
+          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) THREADS=$(PNR_THREADS) \
+          TECH_LEF=$(PNR_TECH_LEF) TRACKS_TCL=$(PNR_TRACKS) RC_TCL=$(PNR_RC) \
+          CELL_LEFS="$(strip $(PNR_CELL_LEFS))" MACRO_LEFS="$(strip $(PNR_MACRO_LEFS))" \
+          SLOW_LIBS="$(strip $(PNR_SLOW_LIBS))"
+
+PNR_SCRIPTS = flow/config.tcl flow/common.tcl flow/scan.tcl
+
+# Runs a stage script in the layout tool, log kept, tail shown on failure
+define run_stage
+	@mkdir -p $(PNR_DIR) $(PNR_REPORTS) $(PNR_LOGS)
+	@echo "stage $(2): $(PNR_LOGS)/$(2).log"
+	@$(PNR_ENV) $(1) -exit $(3) > $(PNR_LOGS)/$(2).log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
+endef
+
+check_tool = $(if $($(1)),,$(error $(1) is not set: tools/tools.mk must be included first))
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: floorplan power-grid place check-floorplan test-check-floorplan picture
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+power-grid: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.def
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST)
+	$(call check_tool,PNR)
+	$(call run_stage,$(PNR),1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/1_floorplan.odb
+	$(call check_tool,PNR)
+	$(call run_stage,$(PNR),2_pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/3_place.def: flow/place.tcl $(PNR_SCRIPTS) $(PNR_DIR)/2_pdn.odb $(PNR_SDC)
+	$(call check_tool,PNR)
+	$(call run_stage,$(PNR),3_place,flow/place.tcl)
+
+# ----------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------
+
+PNR_CHECK_DEF ?= $(PNR_DIR)/3_place.def
+
+check-floorplan: $(PNR_CHECK_DEF)
+	$(call check_tool,OPENROAD)
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@status=0; \
+	  $(PNR_ENV) CHECK_DEF=$(PNR_CHECK_DEF) CHECK_REPORT=$(PNR_REPORTS)/check_floorplan.rpt \
+	  $(OPENROAD) -exit flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan.log 2>&1 || status=$$?; \
+	  cat $(PNR_REPORTS)/check_floorplan.rpt 2>/dev/null || tail -n 20 $(PNR_LOGS)/check_floorplan.log; \
+	  exit $$status
+
+# Each bad layout must make the check fail
+PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain layer_m8
+
+test-check-floorplan: $(PNR_DIR)/3_place.def
+	$(call check_tool,OPENROAD)
+	@mkdir -p $(PNR_DIR)/bad $(PNR_LOGS)
+	@for case in $(PNR_BAD_CASES); do \
+	  log=$(PNR_LOGS)/bad_$$case.log; report=$(PNR_DIR)/bad/$$case.rpt; \
+	  $(PNR_ENV) CHECK_DEF=$(PNR_DIR)/3_place.def BAD_DIR=$(PNR_DIR)/bad BAD_CASE=$$case \
+	    $(OPENROAD) -exit tests/floorplan/bad_layouts.tcl > $$log 2>&1 \
+	    || { echo "FAIL $$case: the bad layout was not written"; tail -n 20 $$log; exit 1; }; \
+	  if $(PNR_ENV) CHECK_DEF=$(PNR_DIR)/bad/$$case.def CHECK_REPORT=$$report \
+	     $(OPENROAD) -exit flow/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "FAIL $$case: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  echo "ok   $$case: $$(grep -m 1 '^MISS' $$report || echo 'the check did not run')"; \
+	done
+
+picture: $(PNR_DIR)/3_place.def
+	$(call check_tool,OPENROAD)
+	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PNR_DIR)/3_place.def \
+	  $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
+	@cat $(PNR_REPORTS)/3_place_density.rpt
