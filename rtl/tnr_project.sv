@@ -133,6 +133,12 @@ module tnr_project (
   // Reciprocal and division
   // ------------------------------------------------------------------
 
+  logic               scaled_valid;
+  logic               scaled_w_ok;
+  logic [2:0]         scaled_shift;
+  logic signed [25:0] scaled_x;
+  logic signed [25:0] scaled_y;
+
   tnr_project_divide u_divide (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -142,10 +148,26 @@ module tnr_project (
     .in_u      (s5_u),
     .in_v      (s5_v),
     .in_w      (s3_w),
-    .out_valid (out_valid),
-    .out_w_ok  (out_w_ok),
-    .out_xq    (out_xq),
-    .out_yq    (out_yq)
+    .out_valid (scaled_valid),
+    .out_w_ok  (scaled_w_ok),
+    .out_shift (scaled_shift),
+    .out_x     (scaled_x),
+    .out_y     (scaled_y)
   );
+
+  // ------------------------------------------------------------------
+  // Final shift
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= scaled_valid;
+    end
+    out_w_ok <= scaled_w_ok;
+    out_xq   <= 28'(scaled_x >>> scaled_shift);
+    out_yq   <= 28'(scaled_y >>> scaled_shift);
+  end
 
 endmodule

@@ -15,11 +15,13 @@ module tnr_project_divide (
 
   output logic               out_valid,
   output logic               out_w_ok,
-  output logic signed [27:0] out_xq,
-  output logic signed [27:0] out_yq
+  output logic [2:0]         out_shift,
+  output logic signed [25:0] out_x,
+  output logic signed [25:0] out_y
 );
 
-  localparam int LATENCY = 5;
+  // xq is out_x >>> out_shift, which the caller forms in its own stage
+  localparam int LATENCY = 4;
 
   // u and v are taken two cycles after their w, so that the caller
   // forms them late and no stage carries them
@@ -131,36 +133,22 @@ module tnr_project_divide (
   // Stage 4: products
   // ------------------------------------------------------------------
 
-  // The shift is at least 31, so only product bits 56:31 are kept
+  // The rounding half, 2^(30 + shift), is one more addend of each
+  // product. The shift is at least 31, so only bits 56:31 are kept.
+  logic signed [56:0] half;
   logic signed [56:0] product_x;
   logic signed [56:0] product_y;
 
-  assign product_x = s3_u * $signed({1'b0, s3_reciprocal});
-  assign product_y = s3_v * $signed({1'b0, s3_reciprocal});
-
-  logic               s4_w_ok;
-  logic [2:0]         s4_shift;
-  logic signed [25:0] s4_x;
-  logic signed [25:0] s4_y;
+  assign half      = 57'sd1 <<< (30 + int'(s3_shift));
+  assign product_x = s3_u * $signed({1'b0, s3_reciprocal}) + half;
+  assign product_y = s3_v * $signed({1'b0, s3_reciprocal}) + half;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      s4_w_ok  <= s3_w_ok;
-      s4_shift <= s3_shift;
-      s4_x     <= product_x[56:31];
-      s4_y     <= product_y[56:31];
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Stage 5: final shift
-  // ------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      out_w_ok <= s4_w_ok;
-      out_xq   <= 28'(s4_x >>> s4_shift);
-      out_yq   <= 28'(s4_y >>> s4_shift);
+      out_w_ok  <= s3_w_ok;
+      out_shift <= s3_shift;
+      out_x     <= product_x[56:31];
+      out_y     <= product_y[56:31];
     end
   end
 

@@ -4,24 +4,19 @@
 # ----------------------------------------------------------------------
 
 import math
+import os
 import random
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+import tnr_model as model  # noqa: E402
+
 
 def project(x, y, s, words):
-    a, b, c, d, e, f, g, h = words
-    u = a * x + b * y + (c << 6)
-    v = d * x + e * y + (f << 6)
-    w = g * x + h * y + (1 << 34)
-    if not (1 << 32) <= w < (1 << 37):
+    position = model.project(words, x, y, s)
+    if position is None:
         return 0, 0, 0
-    p = w.bit_length() - 1
-    m = w >> (p - 23)
-    i = (m >> 16) & 127
-    r0 = (2 ** 21 + 257 + 2 * i) // (2 * (257 + 2 * i))
-    t = (m * r0) >> 19
-    r1 = (r0 * (2 ** 17 - t)) >> 12
-    return 1, (u * r1) >> (p - 1 + s), (v * r1) >> (p - 1 + s)
+    return 1, position[0], position[1]
 
 
 def rotation_words(angle, scale, pan_x, pan_y, keystone_x, keystone_y):

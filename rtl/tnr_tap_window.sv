@@ -1,0 +1,629 @@
+// ----------------------------------------------------------------------
+// tnr_tap_window.sv: row window, tap reads and tap select
+// ----------------------------------------------------------------------
+
+module tnr_tap_window
+  import tnr_pkg::warp_group_t;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic                        advance,
+
+  // projected-coordinate register of the lanes
+  input  warp_group_t                 coord_group,
+  input  logic [LANES-1:0][5:0]       coord_column_a,
+  input  logic [LANES-1:0][5:0]       coord_column_b,
+  input  logic [LANES-1:0][4:0]       coord_row_a,
+  input  logic [LANES-1:0][4:0]       coord_row_b,
+  input  logic [LANES-1:0][4:0]       coord_fx,
+  input  logic [LANES-1:0][4:0]       coord_fy,
+  output logic                        coord_hold,
+
+  // last footprint row and word, by buffer and pass
+  input  logic [1:0][1:0][4:0]        last_row,
+  input  logic [1:0][1:0][3:0]        last_word,
+
+  // bank reads: port q reads bank q of the pair
+  output logic [1:0]                  read_enable,
+  output logic [1:0][6:0]             read_address,
+  output logic                        read_buffer,
+  output logic                        read_chroma,
+  output logic                        data_buffer,
+  output logic                        data_chroma,
+  input  logic [1:0][59:0]            read_data,
+
+  // group in the select stage, for the current samples
+  output warp_group_t                 select_group,
+
+  // tap register
+  output logic [LANES-1:0][9:0]       tap_00,
+  output logic [LANES-1:0][9:0]       tap_10,
+  output logic [LANES-1:0][9:0]       tap_01,
+  output logic [LANES-1:0][9:0]       tap_11,
+  output logic [LANES-1:0][4:0]       tap_fx,
+  output logic [LANES-1:0][4:0]       tap_fy
+);
+
+  localparam int TAPS    = 4 * LANES;
+  localparam int SLOTS   = 3;
+  localparam int ENTRIES = 2 * SLOTS;
+
+  // ------------------------------------------------------------------
+  // Window entries
+  // ------------------------------------------------------------------
+
+  // Entry 2s + p holds a word of even (p = 0) or odd (p = 1) index, so a
+  // row's two neighbouring words never compete for an entry
+  logic [ENTRIES-1:0]          entry_valid;
+  logic [ENTRIES-1:0]          entry_future;
+  logic [ENTRIES-1:0][4:0]     entry_row;
+  logic [ENTRIES-1:0][3:0]     entry_word;
+  logic [ENTRIES-1:0][5:0][9:0] entry_data;
+
+  // ------------------------------------------------------------------
+  // Skid register
+  // ------------------------------------------------------------------
+
+  // A group that must wait is moved here, because the lanes have already
+  // computed the next one by the time the wait is known
+  warp_group_t                skid_group;
+  logic [LANES-1:0][5:0]      skid_column_a;
+  logic [LANES-1:0][5:0]      skid_column_b;
+  logic [LANES-1:0][4:0]      skid_row_a;
+  logic [LANES-1:0][4:0]      skid_row_b;
+  logic [LANES-1:0][4:0]      skid_fx;
+  logic [LANES-1:0][4:0]      skid_fy;
+
+  warp_group_t                t1_group;
+  logic [LANES-1:0][5:0]      t1_column_a;
+  logic [LANES-1:0][5:0]      t1_column_b;
+  logic [LANES-1:0][4:0]      t1_row_a;
+  logic [LANES-1:0][4:0]      t1_row_b;
+  logic [LANES-1:0][4:0]      t1_fx;
+  logic [LANES-1:0][4:0]      t1_fy;
+
+  assign coord_hold  = skid_group.valid;
+  assign t1_group    = skid_group.valid ? skid_group : coord_group;
+  assign t1_column_a = skid_group.valid ? skid_column_a : coord_column_a;
+  assign t1_column_b = skid_group.valid ? skid_column_b : coord_column_b;
+  assign t1_row_a    = skid_group.valid ? skid_row_a : coord_row_a;
+  assign t1_row_b    = skid_group.valid ? skid_row_b : coord_row_b;
+  assign t1_fx       = skid_group.valid ? skid_fx : coord_fx;
+  assign t1_fy       = skid_group.valid ? skid_fy : coord_fy;
+
+  // ------------------------------------------------------------------
+  // T1: tap words
+  // ------------------------------------------------------------------
+
+  logic                  split;
+  logic [1:0]            split_lane;
+  logic [LANES-1:0]      lane_active;
+  logic [LANES-1:0]      lane_mask;
+  logic [LANES-1:0][3:0] word_a;
+  logic [LANES-1:0][3:0] word_b;
+  logic [LANES-1:0][2:0] offset_a;
+  logic [LANES-1:0][2:0] offset_b;
+
+  // Luma words hold six samples and chroma words three positions, Cb
+  // then Cr
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic component;
+      component = LANES == 1 ? t1_group.component : l[0];
+      if (t1_group.chroma) begin
+        word_a[l]   = 4'(t1_column_a[l] / 6'd3);
+        word_b[l]   = 4'(t1_column_b[l] / 6'd3);
+        offset_a[l] = 3'({t1_column_a[l] % 6'd3, component});
+        offset_b[l] = 3'({t1_column_b[l] % 6'd3, component});
+      end else begin
+        word_a[l]   = 4'(t1_column_a[l] / 6'd6);
+        word_b[l]   = 4'(t1_column_b[l] / 6'd6);
+        offset_a[l] = 3'(t1_column_a[l] % 6'd6);
+        offset_b[l] = 3'(t1_column_b[l] % 6'd6);
+      end
+      lane_active[l] = t1_group.valid && t1_group.blend && (l < int'(t1_group.count));
+    end
+  end
+
+  // A group whose taps span more than three rows or two words of a row
+  // would need more entries than the window has, so its lanes are then
+  // served one at a time
+  always_comb begin
+    logic [4:0] row_low;
+    logic [4:0] row_high;
+    logic [3:0] word_low;
+    logic [3:0] word_high;
+    row_low   = t1_row_a[0];
+    row_high  = t1_row_b[0];
+    word_low  = word_a[0];
+    word_high = word_b[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_active[l]) begin
+        if (t1_row_a[l] < row_low) begin
+          row_low = t1_row_a[l];
+        end
+        if (t1_row_b[l] > row_high) begin
+          row_high = t1_row_b[l];
+        end
+        if (word_a[l] < word_low) begin
+          word_low = word_a[l];
+        end
+        if (word_b[l] > word_high) begin
+          word_high = word_b[l];
+        end
+      end
+    end
+    split = (row_high - row_low > 5'd2) || (word_high - word_low > 4'd1);
+    for (int l = 0; l < LANES; l++) begin
+      lane_mask[l] = lane_active[l] && (!split || split_lane == 2'(l));
+    end
+  end
+
+  logic [TAPS-1:0]      tap_active;
+  logic [TAPS-1:0][4:0] tap_row;
+  logic [TAPS-1:0][3:0] tap_word;
+  logic [TAPS-1:0]      tap_parity;
+  logic [TAPS-1:0]      tap_bank;
+  logic [TAPS-1:0][6:0] tap_address;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      tap_row[4 * l]      = t1_row_a[l];
+      tap_row[4 * l + 1]  = t1_row_a[l];
+      tap_row[4 * l + 2]  = t1_row_b[l];
+      tap_row[4 * l + 3]  = t1_row_b[l];
+      tap_word[4 * l]     = word_a[l];
+      tap_word[4 * l + 1] = word_b[l];
+      tap_word[4 * l + 2] = word_a[l];
+      tap_word[4 * l + 3] = word_b[l];
+      for (int k = 0; k < 4; k++) begin
+        tap_active[4 * l + k] = lane_mask[l];
+      end
+    end
+    for (int t = 0; t < TAPS; t++) begin
+      tap_parity[t]  = tap_word[t][0];
+      tap_bank[t]    = tap_row[t][0] ^ tap_word[t][0];
+      tap_address[t] = 7'(tap_row[t] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(tap_word[t][3:1]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: lookup
+  // ------------------------------------------------------------------
+
+  logic                         fresh;
+  logic                         invalidate;
+  logic [ENTRIES-1:0]           lookup_valid;
+  logic [TAPS-1:0][SLOTS-1:0]   tap_match;
+  logic [TAPS-1:0]              tap_hit;
+  logic [TAPS-1:0]              tap_miss;
+  logic [ENTRIES-1:0]           entry_needed;
+
+  // A new pass starts with an empty window, since its words lie in
+  // other banks
+  assign invalidate   = t1_group.valid && t1_group.pass_first && fresh;
+  assign lookup_valid = invalidate ? '0 : entry_valid;
+
+  always_comb begin
+    entry_needed = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        int e;
+        e = 2 * s + int'(tap_parity[t]);
+        tap_match[t][s] = tap_active[t] && lookup_valid[e] && entry_row[e] == tap_row[t]
+                          && entry_word[e] == tap_word[t];
+        if (tap_match[t][s]) begin
+          entry_needed[e] = 1'b1;
+        end
+      end
+      tap_hit[t]  = |tap_match[t];
+      tap_miss[t] = tap_active[t] && !tap_hit[t];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: demand reads, one per bank
+  // ------------------------------------------------------------------
+
+  logic [1:0]               demand;
+  logic [1:0][4:0]          demand_row;
+  logic [1:0][3:0]          demand_word;
+  logic [1:0][6:0]          demand_address;
+
+  always_comb begin
+    demand         = '0;
+    demand_row     = '0;
+    demand_word    = '0;
+    demand_address = '0;
+    for (int t = TAPS - 1; t >= 0; t--) begin
+      if (tap_miss[t]) begin
+        demand[tap_bank[t]]         = 1'b1;
+        demand_row[tap_bank[t]]     = tap_row[t];
+        demand_word[tap_bank[t]]    = tap_word[t];
+        demand_address[tap_bank[t]] = tap_address[t];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: next-row reads
+  // ------------------------------------------------------------------
+
+  // The first group of an output row gives the rows and word where the
+  // next output row will start. Its lower row is read ahead into a spare
+  // entry, so that a row start costs no cycle.
+  logic       start_valid;
+  logic [4:0] start_row;
+  logic [3:0] start_word;
+  logic       row_record;
+
+  assign row_record = t1_group.valid && t1_group.blend && t1_group.row_first && fresh;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_valid <= 1'b0;
+    end else if (advance && row_record) begin
+      start_valid <= 1'b1;
+    end
+    if (advance && row_record) begin
+      start_row  <= t1_row_a[0];
+      start_word <= word_a[0];
+    end
+  end
+
+  logic [1:0]           ahead;
+  logic [1:0][4:0]      ahead_row;
+  logic [1:0][3:0]      ahead_word;
+  logic [1:0]           ahead_bank;
+  logic [1:0][6:0]      ahead_address;
+  logic [4:0]           group_last_row;
+  logic [3:0]           group_last_word;
+
+  assign group_last_row  = last_row[t1_group.buffer][t1_group.chroma];
+  assign group_last_word = last_word[t1_group.buffer][t1_group.chroma];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic present;
+      ahead_row[k]     = start_row + 5'd2;
+      ahead_word[k]    = start_word + 4'(k);
+      ahead_bank[k]    = ahead_row[k][0] ^ ahead_word[k][0];
+      ahead_address[k] = 7'(ahead_row[k] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(ahead_word[k][3:1]);
+      present = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        int e;
+        e = 2 * s + int'(ahead_word[k][0]);
+        if (lookup_valid[e] && entry_row[e] == ahead_row[k] && entry_word[e] == ahead_word[k]) begin
+          present = 1'b1;
+        end
+      end
+      ahead[k] = start_valid && t1_group.valid && t1_group.blend && !invalidate && !present
+                 && ahead_row[k] <= group_last_row
+                 && ahead_word[k] <= group_last_word;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: entries to fill
+  // ------------------------------------------------------------------
+
+  // Replacement order: an empty entry, then one holding a word already
+  // used, then one read ahead and not yet used. Reads ahead never take an
+  // entry read ahead.
+  function automatic logic [2:0] choose(logic [ENTRIES-1:0] valid, logic [ENTRIES-1:0] future,
+                                        logic [ENTRIES-1:0] taken, logic parity,
+                                        logic allow_future);
+    logic [2:0] choice;
+    int         best;
+    choice = 3'b0;
+    best   = 3;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      int e;
+      int rank;
+      e    = 2 * s + int'(parity);
+      rank = !valid[e] ? 0 : !future[e] ? 1 : allow_future ? 2 : 3;
+      if (!taken[e] && rank <= best && rank < 3) begin
+        best   = rank;
+        choice = {1'b1, 2'(s)};
+      end
+    end
+    return choice;
+  endfunction
+
+  logic [1:0]         demand_fill;
+  logic [1:0]         fill;
+  logic [1:0]         fill_ahead;
+  logic [1:0][2:0]    fill_entry;
+  logic [1:0][4:0]    fill_row;
+  logic [1:0][3:0]    fill_word;
+  logic [1:0][6:0]    fill_address;
+
+  always_comb begin
+    logic [ENTRIES-1:0] taken;
+    taken        = entry_needed;
+    demand_fill  = '0;
+    fill         = '0;
+    fill_ahead   = '0;
+    fill_entry   = '0;
+    fill_row     = '0;
+    fill_word    = '0;
+    fill_address = '0;
+
+    for (int q = 0; q < 2; q++) begin
+      logic [2:0] choice;
+      choice = choose(lookup_valid, entry_future, taken, demand_word[q][0], 1'b1);
+      if (demand[q] && choice[2]) begin
+        demand_fill[q]  = 1'b1;
+        fill[q]         = 1'b1;
+        fill_entry[q]   = {choice[1:0], demand_word[q][0]};
+        fill_row[q]     = demand_row[q];
+        fill_word[q]    = demand_word[q];
+        fill_address[q] = demand_address[q];
+        taken[{choice[1:0], demand_word[q][0]}] = 1'b1;
+      end
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] choice;
+      choice = choose(lookup_valid, entry_future, taken, ahead_word[k][0], 1'b0);
+      if (ahead[k] && !fill[ahead_bank[k]] && !demand[ahead_bank[k]] && choice[2]) begin
+        fill[ahead_bank[k]]         = 1'b1;
+        fill_ahead[ahead_bank[k]]   = 1'b1;
+        fill_entry[ahead_bank[k]]   = {choice[1:0], ahead_word[k][0]};
+        fill_row[ahead_bank[k]]     = ahead_row[k];
+        fill_word[ahead_bank[k]]    = ahead_word[k];
+        fill_address[ahead_bank[k]] = ahead_address[k];
+        taken[{choice[1:0], ahead_word[k][0]}] = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: taps served this cycle
+  // ------------------------------------------------------------------
+
+  logic [TAPS-1:0][1:0] tap_covered;
+  logic                 demand_wait;
+
+  always_comb begin
+    demand_wait = 1'b0;
+    for (int t = 0; t < TAPS; t++) begin
+      for (int q = 0; q < 2; q++) begin
+        tap_covered[t][q] = tap_miss[t] && demand_fill[q] && tap_row[t] == demand_row[q]
+                            && tap_word[t] == demand_word[q];
+      end
+      if (tap_miss[t] && tap_covered[t] == 2'b00) begin
+        demand_wait = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: entry of each tap
+  // ------------------------------------------------------------------
+
+  logic [TAPS-1:0][1:0] tap_slot;
+
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      tap_slot[t] = 2'd0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tap_match[t][s]) begin
+          tap_slot[t] = 2'(s);
+        end
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (tap_covered[t][q]) begin
+          tap_slot[t] = fill_entry[q][2:1];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: progress
+  // ------------------------------------------------------------------
+
+  logic t1_done;
+  logic t1_last;
+  logic t1_take;
+
+  // In a split the group stays until its last active lane is served
+  assign t1_done = !demand_wait;
+  assign t1_last = !split || split_lane == 2'(int'(t1_group.count) - 1);
+  assign t1_take = advance && t1_group.valid && t1_done && t1_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_group <= '0;
+      fresh      <= 1'b1;
+      split_lane <= 2'd0;
+    end else if (advance && t1_group.valid) begin
+      fresh <= t1_take;
+      if (t1_take) begin
+        skid_group <= '0;
+        split_lane <= 2'd0;
+      end else begin
+        if (!skid_group.valid) begin
+          skid_group <= coord_group;
+        end
+        if (t1_done) begin
+          split_lane <= split_lane + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && t1_group.valid && !t1_take && !skid_group.valid) begin
+      skid_column_a <= coord_column_a;
+      skid_column_b <= coord_column_b;
+      skid_row_a    <= coord_row_a;
+      skid_row_b    <= coord_row_b;
+      skid_fx       <= coord_fx;
+      skid_fy       <= coord_fy;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T1: entry state
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+    end else if (advance) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_valid[e] <= lookup_valid[e];
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (fill[q]) begin
+          entry_valid[fill_entry[q]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_needed[e]) begin
+          entry_future[e] <= 1'b0;
+        end
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (fill[q]) begin
+          entry_future[fill_entry[q]] <= fill_ahead[q];
+          entry_row[fill_entry[q]]    <= fill_row[q];
+          entry_word[fill_entry[q]]   <= fill_word[q];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bank reads
+  // ------------------------------------------------------------------
+
+  assign read_enable  = advance ? fill : 2'b00;
+  assign read_address = fill_address;
+  assign read_buffer  = t1_group.buffer;
+  assign read_chroma  = t1_group.chroma;
+
+  // ------------------------------------------------------------------
+  // T2: bank data into the window
+  // ------------------------------------------------------------------
+
+  logic [1:0]      data_pending;
+  logic [1:0][2:0] data_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_pending <= '0;
+    end else if (advance) begin
+      data_pending <= fill;
+    end
+    if (advance) begin
+      data_entry  <= fill_entry;
+      data_buffer <= t1_group.buffer;
+      data_chroma <= t1_group.chroma;
+    end
+  end
+
+  // The bank holds its read data while the pipeline is held, so the
+  // write simply waits for the next advance
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int q = 0; q < 2; q++) begin
+        if (data_pending[q]) begin
+          entry_data[data_entry[q]] <= read_data[q];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Tap descriptors through T1 and T2
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [LANES-1:0]      mask;
+    logic [LANES-1:0][1:0] slot_00;
+    logic [LANES-1:0][1:0] slot_10;
+    logic [LANES-1:0][1:0] slot_01;
+    logic [LANES-1:0][1:0] slot_11;
+    logic [LANES-1:0]      parity_a;
+    logic [LANES-1:0]      parity_b;
+    logic [LANES-1:0][2:0] offset_a;
+    logic [LANES-1:0][2:0] offset_b;
+    logic [LANES-1:0][4:0] fx;
+    logic [LANES-1:0][4:0] fy;
+  } descriptor_t;
+
+  descriptor_t t1_descriptor;
+  warp_group_t t2_group;
+  descriptor_t t2_descriptor;
+  descriptor_t t3_descriptor;
+
+  always_comb begin
+    t1_descriptor.mask = t1_done ? lane_mask : '0;
+    for (int l = 0; l < LANES; l++) begin
+      t1_descriptor.slot_00[l]  = tap_slot[4 * l];
+      t1_descriptor.slot_10[l]  = tap_slot[4 * l + 1];
+      t1_descriptor.slot_01[l]  = tap_slot[4 * l + 2];
+      t1_descriptor.slot_11[l]  = tap_slot[4 * l + 3];
+      t1_descriptor.parity_a[l] = word_a[l][0];
+      t1_descriptor.parity_b[l] = word_b[l][0];
+      t1_descriptor.offset_a[l] = offset_a[l];
+      t1_descriptor.offset_b[l] = offset_b[l];
+      t1_descriptor.fx[l]       = t1_fx[l];
+      t1_descriptor.fy[l]       = t1_fy[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      t2_group     <= '0;
+      select_group <= '0;
+    end else if (advance) begin
+      t2_group           <= t1_group;
+      t2_group.valid     <= t1_take;
+      select_group       <= t2_group;
+    end
+    if (advance) begin
+      t2_descriptor <= t1_descriptor;
+      t3_descriptor <= t2_descriptor;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // T3: sample select
+  // ------------------------------------------------------------------
+
+  logic [ENTRIES*6-1:0][9:0] window_samples;
+
+  assign window_samples = entry_data;
+
+  function automatic logic [9:0] pick(logic [ENTRIES*6-1:0][9:0] samples, logic [1:0] slot,
+                                      logic parity, logic [2:0] offset);
+    return samples[6 * (2 * int'(slot) + int'(parity)) + int'(offset)];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (t3_descriptor.mask[l]) begin
+          tap_00[l] <= pick(window_samples, t3_descriptor.slot_00[l], t3_descriptor.parity_a[l], t3_descriptor.offset_a[l]);
+          tap_10[l] <= pick(window_samples, t3_descriptor.slot_10[l], t3_descriptor.parity_b[l], t3_descriptor.offset_b[l]);
+          tap_01[l] <= pick(window_samples, t3_descriptor.slot_01[l], t3_descriptor.parity_a[l], t3_descriptor.offset_a[l]);
+          tap_11[l] <= pick(window_samples, t3_descriptor.slot_11[l], t3_descriptor.parity_b[l], t3_descriptor.offset_b[l]);
+          tap_fx[l] <= t3_descriptor.fx[l];
+          tap_fy[l] <= t3_descriptor.fy[l];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,292 @@
+// ----------------------------------------------------------------------
+// tnr_warp_lane.sv: stepper, projection, bilinear and blend
+// ----------------------------------------------------------------------
+
+module tnr_warp_lane #(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               front_enable,
+  input  logic               back_enable,
+
+  // frame
+  input  logic [7:0][31:0]   words,
+  input  logic [15:0][7:0]   curve,
+  input  logic signed [39:0] luma_step_u,
+  input  logic signed [39:0] luma_step_v,
+  input  logic signed [39:0] luma_step_w,
+
+  // stepping, at issue
+  input  logic               step_valid,
+  input  logic               step_load,
+  input  logic               step_hold,
+  input  logic               step_chroma,
+  input  logic signed [39:0] line_u,
+  input  logic signed [39:0] line_v,
+  input  logic signed [39:0] line_w,
+
+  // footprint of the group in the clamp stage
+  input  logic [12:0]        bound_x0,
+  input  logic [5:0]         bound_width,
+  input  logic [12:0]        bound_y0,
+  input  logic [4:0]         bound_height,
+
+  // projected-coordinate register
+  output logic [5:0]         coord_column_a,
+  output logic [5:0]         coord_column_b,
+  output logic [4:0]         coord_row_a,
+  output logic [4:0]         coord_row_b,
+  output logic [4:0]         coord_fx,
+  output logic [4:0]         coord_fy,
+
+  // tap register
+  input  logic [9:0]         tap_00,
+  input  logic [9:0]         tap_10,
+  input  logic [9:0]         tap_01,
+  input  logic [9:0]         tap_11,
+  input  logic [4:0]         tap_fx,
+  input  logic [4:0]         tap_fy,
+  input  logic [9:0]         tap_current,
+  input  logic               tap_blend,
+
+  output logic [9:0]         sample
+);
+
+  // ------------------------------------------------------------------
+  // Steps and lane offsets
+  // ------------------------------------------------------------------
+
+  logic signed [39:0] word_a;
+  logic signed [39:0] word_d;
+  logic signed [39:0] word_g;
+
+  assign word_a = 40'($signed(words[0][25:0]));
+  assign word_d = 40'($signed(words[3][25:0]));
+  assign word_g = 40'($signed(words[6][25:0]));
+
+  // A luma row starts LANE samples in, a chroma row at its first
+  // position, where every lane computes the same position
+  function automatic logic signed [39:0] start_offset(logic chroma, logic signed [39:0] word);
+    return chroma ? 40'sd0 : 40'(LANE) * word;
+  endfunction
+
+  function automatic logic signed [39:0] step_size(logic hold, logic chroma,
+                                                   logic signed [39:0] luma_step,
+                                                   logic signed [39:0] word);
+    if (hold) begin
+      return 40'sd0;
+    end
+    return chroma ? (word <<< 1) : luma_step;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // w, at issue
+  // ------------------------------------------------------------------
+
+  logic signed [39:0] acc_w;
+  logic               acc_w_chroma;
+
+  always_ff @(posedge clk) begin
+    if (front_enable && step_valid) begin
+      acc_w_chroma <= step_chroma;
+      if (step_load) begin
+        acc_w <= line_w + start_offset(step_chroma, word_g);
+      end else begin
+        acc_w <= acc_w + step_size(step_hold, step_chroma, luma_step_w, word_g);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // u and v, two groups behind w
+  // ------------------------------------------------------------------
+
+  logic [1:0] delay_valid;
+  logic [1:0] delay_load;
+  logic [1:0] delay_hold;
+  logic [1:0] delay_chroma;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      delay_valid <= '0;
+    end else if (front_enable) begin
+      delay_valid <= {delay_valid[0], step_valid};
+    end
+    if (front_enable) begin
+      delay_load   <= {delay_load[0], step_load};
+      delay_hold   <= {delay_hold[0], step_hold};
+      delay_chroma <= {delay_chroma[0], step_chroma};
+    end
+  end
+
+  logic signed [39:0] acc_u;
+  logic signed [39:0] acc_v;
+
+  always_ff @(posedge clk) begin
+    if (front_enable && delay_valid[1]) begin
+      if (delay_load[1]) begin
+        acc_u <= line_u + start_offset(delay_chroma[1], word_a);
+        acc_v <= line_v + start_offset(delay_chroma[1], word_d);
+      end else begin
+        acc_u <= acc_u + step_size(delay_hold[1], delay_chroma[1], luma_step_u, word_a);
+        acc_v <= acc_v + step_size(delay_hold[1], delay_chroma[1], luma_step_v, word_d);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reciprocal and products
+  // ------------------------------------------------------------------
+
+  logic               scaled_valid;
+  logic               scaled_w_ok;
+  logic [2:0]         scaled_shift;
+  logic signed [25:0] scaled_x;
+  logic signed [25:0] scaled_y;
+
+  tnr_project_divide u_divide (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (front_enable),
+    .in_valid  (1'b0),
+    .in_chroma (acc_w_chroma),
+    .in_u      (41'(acc_u)),
+    .in_v      (41'(acc_v)),
+    .in_w      (41'(acc_w)),
+    .out_valid (scaled_valid),
+    .out_w_ok  (scaled_w_ok),
+    .out_shift (scaled_shift),
+    .out_x     (scaled_x),
+    .out_y     (scaled_y)
+  );
+
+  // ------------------------------------------------------------------
+  // Final shift and tap clamp
+  // ------------------------------------------------------------------
+
+  logic signed [25:0] xq;
+  logic signed [25:0] yq;
+  logic signed [21:0] column;
+  logic signed [21:0] row;
+
+  assign xq     = scaled_x >>> scaled_shift;
+  assign yq     = scaled_y >>> scaled_shift;
+  assign column = 22'(xq >>> 5) - 22'($signed({1'b0, bound_x0}));
+  assign row    = 22'(yq >>> 5) - 22'($signed({1'b0, bound_y0}));
+
+  always_ff @(posedge clk) begin
+    if (front_enable) begin
+      coord_fx <= xq[4:0];
+      coord_fy <= yq[4:0];
+
+      if (column < 0) begin
+        coord_column_a <= 6'd0;
+        coord_column_b <= 6'd0;
+      end else if (column >= 22'($signed({1'b0, bound_width}))) begin
+        coord_column_a <= bound_width;
+        coord_column_b <= bound_width;
+      end else begin
+        coord_column_a <= column[5:0];
+        coord_column_b <= column[5:0] + 6'd1;
+      end
+
+      if (row < 0) begin
+        coord_row_a <= 5'd0;
+        coord_row_b <= 5'd0;
+      end else if (row >= 22'($signed({1'b0, bound_height}))) begin
+        coord_row_a <= bound_height;
+        coord_row_b <= bound_height;
+      end else begin
+        coord_row_a <= row[4:0];
+        coord_row_b <= row[4:0] + 5'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bilinear: rows
+  // ------------------------------------------------------------------
+
+  // p0 * (32 - f) + p1 * f is formed as p0 * 32 + (p1 - p0) * f
+  logic signed [16:0] top;
+  logic signed [16:0] bottom;
+
+  assign top    = $signed({2'b0, tap_00, 5'd0}) + ($signed({1'b0, tap_10}) - $signed({1'b0, tap_00})) * $signed({1'b0, tap_fx});
+  assign bottom = $signed({2'b0, tap_01, 5'd0}) + ($signed({1'b0, tap_11}) - $signed({1'b0, tap_01})) * $signed({1'b0, tap_fx});
+
+  logic [14:0] b1_top;
+  logic [14:0] b1_bottom;
+  logic [4:0]  b1_fy;
+  logic [9:0]  b1_current;
+  logic        b1_blend;
+
+  always_ff @(posedge clk) begin
+    if (back_enable) begin
+      b1_top     <= top[14:0];
+      b1_bottom  <= bottom[14:0];
+      b1_fy      <= tap_fy;
+      b1_current <= tap_current;
+      b1_blend   <= tap_blend;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bilinear: columns
+  // ------------------------------------------------------------------
+
+  logic signed [21:0] vertical;
+
+  assign vertical = $signed({2'b0, b1_top, 5'd0}) + ($signed({1'b0, b1_bottom}) - $signed({1'b0, b1_top})) * $signed({1'b0, b1_fy}) + 22'sd512;
+
+  logic [9:0] b2_warped;
+  logic [9:0] b2_current;
+  logic       b2_blend;
+
+  always_ff @(posedge clk) begin
+    if (back_enable) begin
+      b2_warped  <= vertical[19:10];
+      b2_current <= b1_current;
+      b2_blend   <= b1_blend;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Blend: curve entry
+  // ------------------------------------------------------------------
+
+  logic signed [10:0] difference;
+  logic [9:0]         magnitude;
+  logic signed [10:0] l1_difference;
+  logic [7:0]         l1_weight;
+  logic [9:0]         l1_current;
+  logic               l1_blend;
+
+  assign difference = $signed({1'b0, b2_warped}) - $signed({1'b0, b2_current});
+  assign magnitude  = difference < 0 ? 10'(-difference) : 10'(difference);
+
+  always_ff @(posedge clk) begin
+    if (back_enable) begin
+      l1_difference <= difference;
+      l1_weight     <= curve[magnitude[9:6]];
+      l1_current    <= b2_current;
+      l1_blend      <= b2_blend;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Blend: mix
+  // ------------------------------------------------------------------
+
+  // c * (256 - k) + warped * k is formed as c * 256 + (warped - c) * k
+  logic signed [19:0] mixed;
+
+  assign mixed = $signed({2'b0, l1_current, 8'd0}) + l1_difference * $signed({1'b0, l1_weight}) + 20'sd128;
+
+  always_ff @(posedge clk) begin
+    if (back_enable) begin
+      sample <= l1_blend ? mixed[17:8] : l1_current;
+    end
+  end
+
+endmodule
