@@ -74,6 +74,8 @@ set notch_west_layers    {M4 M6}
 set scan_pin_layer       M6
 set pin_depth            0.4
 set tile_path_east       100.0
+set link_corner_reach    10.0
+set clock_pin_window     0.05
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -101,6 +103,7 @@ set bump_pitch           50.0
 set bump_stagger         25.0
 set bump_edge_clearance  5.0
 set bump_landing_length  5.0
+set min_bump_sites       8
 
 # ----------------------------------------------------------------------
 # Scan

@@ -1,0 +1,551 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl: placed layout against floorplan and scan targets
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/common.tcl
+source $flow_dir/scan.tcl
+
+set misses 0
+set report [open $env(CHECK_REPORT) w]
+
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc result {passed name figure {limit ""}} {
+  set word [expr {$passed ? "ok  " : "MISS"}]
+  if {!$passed} {
+    incr ::misses
+  }
+  say [format "%s %-34s %-28s %s" $word $name $figure $limit]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b {gap 0.0}} {
+  lassign $a alx aly aux auy
+  lassign $b blx bly bux buy
+  return [expr {$alx < $bux + $gap - 1e-6 && $blx < $aux + $gap - 1e-6
+                && $aly < $buy + $gap - 1e-6 && $bly < $auy + $gap - 1e-6}]
+}
+
+# Side of a macro that holds its signal pins, as placed
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
+      return [expr {abs([$pin xMin] - [$box xMin]) < abs([$box xMax] - [$pin xMax]) ? "west" : "east"}]
+    }
+  }
+  return none
+}
+
+proc check_layout {} {
+  global block
+  set tech [ord::get_db_tech]
+
+  # --------------------------------------------------------------------
+  # Outline
+  # --------------------------------------------------------------------
+
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_width  [um [$die xMax]]
+  set die_height [um [$die yMax]]
+  set points $::die_points
+  lassign [notch_corner $points $die] notch_x notch_y
+  set notch_x [um $notch_x]
+  set notch_y [um $notch_y]
+  set ratio [expr {$die_width / $die_height}]
+  set notch_width_share  [expr {($die_width - $notch_x) / $die_width}]
+  set notch_height_share [expr {($die_height - $notch_y) / $die_height}]
+  result [expr {[llength $points] == 6}] "outline vertices" [llength $points] "6 (notched rectangle)"
+  result [expr {abs($ratio - $::aspect_ratio) < 0.01}] "aspect ratio" [format "%.3f" $ratio] \
+    [format "%.2f within 0.01" $::aspect_ratio]
+  result [expr {abs($notch_width_share - $::notch_width_share) < 0.005}] "notch width share" \
+    [format "%.3f of %.2f um" $notch_width_share $die_width] [format "%.2f within 0.005" $::notch_width_share]
+  result [expr {abs($notch_height_share - $::notch_height_share) < 0.005}] "notch height share" \
+    [format "%.3f of %.2f um" $notch_height_share $die_height] [format "%.2f within 0.005" $::notch_height_share]
+
+  set core_notch_x [expr {$notch_x - ($die_width - [um [$core xMax]])}]
+  set core_notch_y [expr {$notch_y - ($die_height - [um [$core yMax]])}]
+  set rows_in_notch 0
+  foreach row [$block getRows] {
+    if {[overlaps [box_um [$row getBBox]] [list $core_notch_x $core_notch_y $die_width $die_height]]} {
+      incr rows_in_notch
+    }
+  }
+  result [expr {$rows_in_notch == 0}] "rows inside the notch" $rows_in_notch 0
+
+  # --------------------------------------------------------------------
+  # Utilization
+  # --------------------------------------------------------------------
+
+  set usage [placed_utilization $block $points]
+  set percent [expr {100.0 * [dict get $usage ratio]}]
+  set target  [expr {100.0 * $::target_utilization}]
+  set margin  [expr {100.0 * $::utilization_margin}]
+  result [expr {abs($percent - $target) <= $margin}] "utilization" \
+    [format "%.2f %%" $percent] [format "%.0f %% within %.0f points" $target $margin]
+  say [format "     %-34s %.1f um2 cells, %.1f um2 macros, %.1f um2 core" "" \
+    [dict get $usage cells] [dict get $usage macros] [dict get $usage core]]
+
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  result [expr {$unplaced == 0}] "unplaced instances" $unplaced 0
+
+  # --------------------------------------------------------------------
+  # Macros
+  # --------------------------------------------------------------------
+
+  set banks {}
+  set stores {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    if {$master eq $::bank_master} {
+      lappend banks $inst
+    } elseif {$master eq $::store_master} {
+      lappend stores $inst
+    }
+  }
+  result [expr {[llength $banks] == 10 && [llength $stores] == 2 && [llength $macros] == 12}] \
+    "macros" "[llength $banks] banks, [llength $stores] stores" "10 and 2"
+
+  # Grids: manufacturing, and the rows' sites
+  set manufacturing [expr {max(1, [$tech getManufacturingGrid])}]
+  set site_step [dbu $::site_width]
+  set row_step  [dbu $::row_height]
+  set off_grid {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] % $manufacturing || [$box yMin] % $manufacturing
+        || ([$box xMin] - [$core xMin]) % $site_step || ([$box yMin] - [$core yMin]) % $row_step} {
+      lappend off_grid [$inst getName]
+    }
+  }
+  result [expr {[llength $off_grid] == 0}] "macros off the grids" [llength $off_grid] 0
+
+  # Inside the notched core, and clear of each other by the halo
+  set outside {}
+  set crowded {}
+  foreach inst $macros {
+    set box [box_um [$inst getBBox]]
+    lassign $box lx ly ux uy
+    if {$lx < [um [$core xMin]] - 1e-6 || $ly < [um [$core yMin]] - 1e-6 || $ux > [um [$core xMax]] + 1e-6
+        || $uy > [um [$core yMax]] + 1e-6 || ($ux > $core_notch_x + 1e-6 && $uy > $core_notch_y + 1e-6)} {
+      lappend outside [$inst getName]
+    }
+    foreach other $macros {
+      if {$other ne $inst && [overlaps $box [box_um [$other getBBox]] $::macro_halo]} {
+        lappend crowded [$inst getName]
+      }
+    }
+  }
+  result [expr {[llength $outside] == 0}] "macros outside the notched core" [llength $outside] 0
+  result [expr {[llength $crowded] == 0}] "macros within a halo of another" [llength $crowded] 0
+
+  # Keep-outs: no standard cell within a halo of a macro
+  set intruders 0
+  set macro_boxes [lmap inst $macros {box_um [$inst getBBox]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [box_um [$inst getBBox]]
+    foreach macro_box $macro_boxes {
+      if {[overlaps $box $macro_box $::macro_halo]} {
+        incr intruders
+        if {$intruders <= 3} {
+          say "     cell [$inst getName] at [lrange $box 0 1] lies in a macro halo"
+        }
+        break
+      }
+    }
+  }
+  result [expr {$intruders == 0}] "cells inside macro halos" $intruders "0 (halo $::macro_halo um)"
+
+
+  # Tile banks: two columns of five in the west part, pins facing the channel
+  set columns {}
+  set center_sum 0.0
+  foreach inst $banks {
+    dict lappend columns [[$inst getBBox] xMin] $inst
+    set center_sum [expr {$center_sum + [lindex [inst_center $inst] 0]}]
+  }
+  set channel_center [expr {[llength $banks] > 0 ? $center_sum / [llength $banks] : 0.0}]
+  set wrong_side {}
+  foreach inst $banks {
+    set side [expr {[lindex [inst_center $inst] 0] < $channel_center ? "east" : "west"}]
+    if {[pin_side $inst] ne $side} {
+      lappend wrong_side "[$inst getName] ([$inst getOrient])"
+    }
+  }
+  set column_x [lsort -integer [dict keys $columns]]
+  set bank_layout_ok [expr {[llength $column_x] == 2}]
+  foreach x $column_x {
+    if {[llength [dict get $columns $x]] != 5} {
+      set bank_layout_ok 0
+    }
+  }
+  result $bank_layout_ok "bank columns" "[llength $column_x] columns" "2 columns of 5"
+  if {$bank_layout_ok} {
+    set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
+    set channel [expr {[um [lindex $column_x 1]] - [um [lindex $column_x 0]] - $bank_width}]
+    set east_edge [expr {[um [lindex $column_x 1]] + $bank_width}]
+    result [expr {abs($channel - $::lane_channel) < $::macro_grid_x}] "lane channel between columns" \
+      [format "%.2f um" $channel] [format "%.0f um" $::lane_channel]
+    result [expr {$east_edge <= $::tile_path_east}] "tile path east edge" [format "%.2f um" $east_edge] \
+      [format "at most %.0f um" $::tile_path_east]
+  }
+  result [expr {[llength $wrong_side] == 0}] "banks with pins away from channel" [llength $wrong_side] 0
+  foreach item [lrange $wrong_side 0 2] {
+    say "     $item"
+  }
+
+  # Store SRAMs: side by side under the notch's south inner edge, facing
+  set link_low  $notch_x
+  set link_high $die_width
+  set store_ok [expr {[llength $stores] == 2}]
+  if {$store_ok} {
+    set stores [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $stores]
+    lassign $stores west_store east_store
+    lassign [box_um [$west_store getBBox]] wlx wly wux wuy
+    lassign [box_um [$east_store getBBox]] elx ely eux euy
+    set gap [expr {$elx - $wux}]
+    set link_low  $wlx
+    set link_high $eux
+    set facing [expr {[pin_side $west_store] eq "east" && [pin_side $east_store] eq "west"}]
+    set under [expr {$wlx >= $notch_x - 1e-6 && $wuy <= $core_notch_y + 1e-6 && $core_notch_y - $wuy < $::macro_grid_y
+                     && abs($wly - $ely) < 1e-6}]
+    result [expr {$gap >= $::min_store_channel}] "store channel" [format "%.2f um" $gap] \
+      [format "at least %.0f um" $::min_store_channel]
+    result $facing "store pins facing each other" "[$west_store getOrient] [$east_store getOrient]" "pins east, west"
+    result $under "stores under the notch edge" [format "tops at %.2f, edge %.2f" $wuy $core_notch_y] \
+      "side by side, below the edge"
+  } else {
+    result 0 "store SRAMs" [llength $stores] 2
+  }
+
+  # --------------------------------------------------------------------
+  # Pins
+  # --------------------------------------------------------------------
+
+  set tolerance [expr {$::pin_depth}]
+  set pin_misses {}
+  set counts {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      lappend pin_misses "$name has no pin"
+      continue
+    }
+    foreach bpin $bpins {
+      foreach box [$bpin getBoxes] {
+        lassign [box_um $box] lx ly ux uy
+        set layer [[$box getTechLayer] getName]
+        set x [expr {($lx + $ux) / 2}]
+        set y [expr {($ly + $uy) / 2}]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+          set edge supply
+        } elseif {$ly <= $tolerance} {
+          set edge south
+        } elseif {$lx <= $tolerance} {
+          set edge west
+        } elseif {abs($uy - $notch_y) <= $tolerance && $x >= $notch_x} {
+          set edge notch_south
+        } elseif {abs($ux - $notch_x) <= $tolerance && $y >= $notch_y} {
+          set edge notch_west
+        } else {
+          set edge other
+        }
+        if {[string match "m_axi_*" $name]} {
+          set group axi
+          set ok [expr {$edge eq "south" && $x <= $::tile_path_east && $layer in $::south_layers}]
+        } elseif {[string match "corr_*" $name]} {
+          set group link
+          set ok [expr {($edge eq "notch_south" && $layer in $::notch_south_layers
+                         && $x >= $link_low && $x <= $link_high)
+                        || ($edge eq "notch_west" && $layer in $::notch_west_layers
+                            && $y - $notch_y <= $::link_corner_reach)}]
+        } elseif {[regexp {^(s_axil_|irq$|clk$|cfg_clk$|rst_n$|cfg_rst_n$|scan_)} $name]} {
+          set group west
+          set ok [expr {$edge eq "west" && $layer in $::west_layers}]
+          if {$name eq "clk"} {
+            result [expr {abs($y - $die_height / 2) <= $::clock_pin_window * $die_height}] "clk pin height" \
+              [format "%.2f of %.2f um" $y $die_height] \
+              [format "within %.0f %% of the middle" [expr {100.0 * $::clock_pin_window}]]
+          }
+        } elseif {$edge eq "supply"} {
+          set group $name
+          set ok [expr {$layer eq $::max_signal_layer}]
+        } else {
+          set group other
+          set ok 0
+        }
+        dict incr counts $group
+        if {!$ok} {
+          lappend pin_misses "$name on $layer at ([format %.2f $x], [format %.2f $y]) edge $edge"
+        }
+      }
+    }
+  }
+  dict for {group count} $counts {
+    say [format "     %-34s %d" "pins of group $group" $count]
+  }
+  foreach net_name [list $::power_net $::ground_net] {
+    set sites [expr {[dict exists $counts $net_name] ? [dict get $counts $net_name] : 0}]
+    result [expr {$sites >= $::min_bump_sites}] "$net_name landing pins on M7" $sites "at least $::min_bump_sites"
+  }
+  result [expr {[llength $pin_misses] == 0}] "pins off their edge or layer" [llength $pin_misses] 0
+  foreach item [lrange $pin_misses 0 4] {
+    say "     $item"
+  }
+
+  # --------------------------------------------------------------------
+  # Scan chains
+  # --------------------------------------------------------------------
+
+  set scan_flops 0
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $master]} {
+      incr scan_flops
+    } elseif {[is_flop $master]} {
+      incr plain_flops
+    }
+  }
+  result [expr {$plain_flops == 0}] "flops without scan" $plain_flops 0
+
+  set chained 0
+  set chain_count 0
+  set longest 0
+  set chain_faults {}
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set in_port [$block findBTerm "$::scan_in_port\[$index\]"]
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+      lappend chain_faults "scan_in\[$index\] is not connected"
+      continue
+    }
+    set net [$in_port getNet]
+    set length 0
+    set domains {}
+    set end ""
+    while {1} {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        set end "[llength $next] scan inputs after flop $length"
+        break
+      }
+      if {[string match "*dbBTerm*" $next]} {
+        set end [$next getName]
+        break
+      }
+      incr length
+      if {$length > $scan_flops} {
+        set end "a loop"
+        break
+      }
+      dict set domains [flop_domain $next] 1
+      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set end "an open QN after flop $length"
+        break
+      }
+    }
+    incr chained $length
+    set longest [expr {max($longest, $length)}]
+    if {$end ne "$::scan_out_port\[$index\]"} {
+      lappend chain_faults "chain $index ends at $end"
+    } elseif {[dict size $domains] != 1} {
+      lappend chain_faults "chain $index mixes [dict keys $domains]"
+    } else {
+      incr chain_count
+    }
+    say [format "     chain %2d %4d flops on %-12s ends at %s" $index $length [join [dict keys $domains] ,] $end]
+  }
+  result [expr {$chain_count == $::scan_chain_count}] "complete single-clock chains" $chain_count $::scan_chain_count
+  result [expr {$longest <= $::max_chain_length}] "longest chain" $longest "at most $::max_chain_length"
+  result [expr {$chained == $scan_flops}] "scan flops on a chain" "$chained of $scan_flops" "all"
+  foreach item [lrange $chain_faults 0 4] {
+    say "     $item"
+  }
+
+  # Scan enable reaches every scan flop through buffers and inverter pairs,
+  # none of its nets driving more than twice the tree's fanout
+  set enable [$block findBTerm $::scan_enable_port]
+  set reached 0
+  set inverted 0
+  set widest 0
+  set levels 0
+  set nets {}
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    set nets [list [list [$enable getNet] 0]]
+  }
+  while {[llength $nets] > 0 && $levels < 32} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net parity
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SE" && [is_scan_flop $master]} {
+          if {$parity} {
+            incr inverted
+          } else {
+            incr reached
+          }
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {[string match "INV*" $master] ? !$parity : $parity}]]
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+    incr levels
+  }
+  result [expr {$reached == $scan_flops && $inverted == 0}] "scan flops on scan_en" \
+    "$reached of $scan_flops, $inverted inverted" "all, none inverted"
+  result [expr {$widest <= 2 * $::scan_enable_fanout}] "scan_en widest net" \
+    "$widest loads, $levels levels" "at most [expr {2 * $::scan_enable_fanout}] loads"
+
+  # --------------------------------------------------------------------
+  # Layers
+  # --------------------------------------------------------------------
+
+  set allowed {}
+  foreach layer $::signal_layers {
+    lappend allowed $layer
+  }
+  set high_shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+        if {$layer ne "" && $layer ni $allowed} {
+          incr high_shapes
+        }
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {[$via getTopLayer] ne "NULL" && [[$via getTopLayer] getName] ni $allowed} {
+            incr high_shapes
+          }
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] ni $allowed} {
+          incr high_shapes
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ni $allowed} {
+          incr high_shapes
+        }
+      }
+    }
+  }
+  # Reading a notched outline blocks every layer over the notch
+  set notch_box [list [dbu $notch_x] [dbu $notch_y] [$die xMax] [$die yMax]]
+  set top_number [[$tech findLayer $::max_signal_layer] getNumber]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $notch_box} {
+      continue
+    }
+    if {[[$box getTechLayer] getNumber] > $top_number} {
+      incr high_shapes
+    }
+  }
+  set high_tracks {}
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ni $allowed} {
+      lappend high_tracks [[$grid getTechLayer] getName]
+    }
+  }
+  result [expr {$high_shapes == 0}] "shapes above $::max_signal_layer" $high_shapes 0
+  result [expr {[llength $high_tracks] == 0}] "tracks above $::max_signal_layer" [llength $high_tracks] 0
+  result [expr {$::max_signal_layer eq "M7" && [lindex $::signal_layers end] eq "M7"}] "flow's top routing layer" \
+    $::max_signal_layer M7
+  set tech_extra {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $allowed} {
+      lappend tech_extra [$layer getName]
+    }
+  }
+  if {[llength $tech_extra] > 0} {
+    say "note technology LEF still has routing layers [join $tech_extra {, }]"
+  }
+
+  # --------------------------------------------------------------------
+  # Power straps
+  # --------------------------------------------------------------------
+
+  foreach layer_name {M6 M7} {
+    set share [strap_share $block $layer_name]
+    result [expr {$share <= $::max_strap_share}] "$layer_name supply strap share" \
+      [format "%.1f %% of tracks" [expr {100.0 * $share}]] [format "at most %.0f %%" [expr {100.0 * $::max_strap_share}]]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------
+
+if {[catch {
+  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $env(CHECK_DEF)
+  set block [ord::get_db_block]
+
+  # The outline's vertices come from the DEF itself, which the database's
+  # Tcl interface cannot list here
+  set def [open $env(CHECK_DEF)]
+  set text [read $def]
+  close $def
+  if {![regexp {DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;} $text -> corners]} {
+    error "no DIEAREA in $env(CHECK_DEF)"
+  }
+  set die_points [lmap {x y} [regexp -all -inline {\-?\d+} $corners] {list $x $y}]
+  say "Floorplan and scan check of $env(CHECK_DEF)"
+  check_layout
+} message]} {
+  say "MISS the check could not run: $message"
+  close $report
+  exit 2
+}
+if {$misses > 0} {
+  say "FAIL $misses misses"
+  close $report
+  exit 1
+}
+say "PASS"
+close $report
+exit 0

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# bad_layouts.tcl: placed layouts that the floorplan check must fail
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. .. flow config.tcl]
+source $flow_dir/common.tcl
+source $flow_dir/scan.tcl
+
+set case_name $env(BAD_CASE)
+set case_file [file join $env(BAD_DIR) $case_name.def]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $env(CHECK_DEF)
+set block [ord::get_db_block]
+
+proc find_bank {block pattern} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master && [string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no bank matches $pattern"
+}
+
+switch $case_name {
+
+  macro_moved {
+    # A luma bank pushed 20 um into the lane channel
+    set bank [find_bank $block "*luma_bank*0*"]
+    set x [[$bank getBBox] xMin]
+    set y [[$bank getBBox] yMin]
+    $bank setPlacementStatus PLACED
+    $bank setLocation [expr {$x + [dbu 20.088]}] $y
+  }
+
+  macro_orient {
+    # A west-column bank with its pins turned away from the channel
+    set bank [find_bank $block "*chroma_bank*2*"]
+    set x [[$bank getBBox] xMin]
+    set y [[$bank getBBox] yMin]
+    $bank setPlacementStatus PLACED
+    $bank setOrient R0
+    $bank setLocation $x $y
+  }
+
+  pin_edge {
+    # An AXI4 read pin moved to the west edge
+    set bterm [$block findBTerm "m_axi_rd_araddr\[0\]"]
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] 0 [dbu 30.0] [dbu $pin_depth] [expr {[dbu 30.0] + 24}]
+    $pin setPlacementStatus PLACED
+  }
+
+  halo_cell {
+    # A logic cell just east of a bank, inside its halo
+    set bank [find_bank $block "*cur_bank*1*"]
+    set x [expr {[[$bank getBBox] xMax] + [dbu 0.54]}]
+    set y [expr {[[$bank getBBox] yMin] + [dbu 2.7]}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation $x $y
+        break
+      }
+    }
+  }
+
+  long_chain {
+    # The last flop of chain 0 feeds the first flop of chain 1, so one chain
+    # holds both and scan_in[1] drives nothing
+    set first [lindex [chain_successors [[$block findBTerm "$scan_in_port\[1\]"] getNet]] 0]
+    set net [[$block findBTerm "$scan_in_port\[0\]"] getNet]
+    set last_net ""
+    while {1} {
+      set next [lindex [chain_successors $net] 0]
+      if {$next eq "" || [string match "*dbBTerm*" $next]} {
+        break
+      }
+      set net [[$next findITerm QN] getNet]
+      set last_net $net
+    }
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect $last_net
+  }
+
+  layer_m8 {
+    # A VDD landing pin moved to M8, which the seven-layer technology lacks,
+    # so the DEF text is edited after it is written
+  }
+
+  default {
+    error "unknown case $case_name"
+  }
+}
+
+write_def $case_file
+
+if {$case_name eq "layer_m8"} {
+  set def [open $case_file]
+  set text [read $def]
+  close $def
+  if {[regsub {(- VDD \+ NET VDD[^;]*?\+ LAYER )M7 } $text {\1M8 } text] != 1} {
+    error "no VDD landing pin to move"
+  }
+  set def [open $case_file w]
+  puts -nonewline $def $text
+  close $def
+}
+puts "wrote $case_file"
