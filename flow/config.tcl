@@ -129,3 +129,13 @@ set scan_strip_height    4.0
 set place_density        0.62
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set slow_corner_label    "SS 0.63 V 100 C"
+
+# ----------------------------------------------------------------------
+# Density and congestion reports
+# ----------------------------------------------------------------------
+
+set density_bin          10.0
+set crowded_density      0.80
+set route_adjustment     0.25
+set picture_width        640
+set picture_grid         4

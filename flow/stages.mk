@@ -104,7 +104,9 @@ test-check-floorplan: $(PNR_DIR)/3_place.def
 	done
 
 picture: $(PNR_DIR)/3_place.def
+	$(call check_tool,PNR)
 	$(call check_tool,OPENROAD)
+	$(call run_stage,$(PNR),3_density,flow/density.tcl)
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PNR_DIR)/3_place.def \
 	  $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
