@@ -366,6 +366,21 @@ module tnr_tb;
   end
 
   // ====================================================================
+  // Case data
+  // ====================================================================
+
+  localparam logic [31:0] NO_WORD   = 32'hdead_beef;
+  localparam logic [15:0] UNWRITTEN = 16'hdead;
+
+  logic [31:0] case_word [32];
+  string       case_name = "";
+  string       case_folder = "";
+  logic [15:0] expected_luma [LUMA_SAMPLES];
+  logic [15:0] expected_chroma [CHROMA_SAMPLES];
+  longint      start_cycle = -1;
+  longint      done_cycle = -1;
+
+  // ====================================================================
   // Register access
   // ====================================================================
 
@@ -449,17 +464,6 @@ module tnr_tb;
   // ====================================================================
   // Cases
   // ====================================================================
-
-  localparam logic [31:0] NO_WORD   = 32'hdead_beef;
-  localparam logic [15:0] UNWRITTEN = 16'hdead;
-
-  logic [31:0] case_word [32];
-  string       case_name = "";
-  string       case_folder = "";
-  logic [15:0] expected_luma [LUMA_SAMPLES];
-  logic [15:0] expected_chroma [CHROMA_SAMPLES];
-  longint      start_cycle = -1;
-  longint      done_cycle = -1;
 
   function automatic int width();
     return int'(case_word[0]);
@@ -940,7 +944,7 @@ module tnr_tb;
     bit          read_done = 1'b0;
     int          quarter;
     memory.latency = 30;
-    load_case("reset_frame");
+    load_case("curve");
     program_frame();
     link.send();
     start_frame();
@@ -1282,6 +1286,7 @@ module tnr_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test);
+      $error("test %s failed", test);
     end
     $finish;
   endtask
