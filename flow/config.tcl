@@ -86,23 +86,23 @@ set ground_net           VSS
 set rail_width           0.018
 set m5_width             0.12
 set m5_spacing           0.072
-set m5_pitch             5.4
+set m5_pitch             2.7
 set m5_offset            0.3
 set m5_macro_pitch       2.7
 set m5_macro_offset      1.0
-set m6_width             0.288
-set m6_spacing           0.096
-set m6_pitch             5.4
-set m6_offset            0.513
+set m6_width             0.544
+set m6_pitch             6.72
+set m6_offset            0.5
 set m7_width             0.544
-set m7_pitch             10.0
-set m7_offset            2.0
+set m7_pairs_per_bump    7
 set m67_cut_pitch        0.078
 set max_strap_share      0.25
 set bump_pitch           50.0
 set bump_stagger         25.0
 set bump_edge_clearance  5.0
-set bump_landing_length  5.0
+set bump_search_step     0.5
+set bump_pad             16.0
+set bump_point_step      4.0
 set min_bump_sites       8
 
 # ----------------------------------------------------------------------
@@ -137,5 +137,7 @@ set slow_corner_label    "SS 0.63 V 100 C"
 set density_bin          10.0
 set crowded_density      0.80
 set route_adjustment     0.25
+set ir_activity          0.2
+set supply_voltage       0.63
 set picture_width        640
 set picture_grid         4

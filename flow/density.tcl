@@ -173,3 +173,60 @@ foreach line [split $route_log \n] {
   }
 }
 close $report
+
+# ----------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------
+
+# Sources are the bump pads over the M7 straps, as listed by the grid
+# stage. Before the clock tree a clock gate drives all its flops alone, so
+# its own pin can read far worse than it will, and the report gives the
+# percentile beside the worst pin.
+set bumps [open [file join $results_dir bumps.toml]]
+set sites {}
+foreach line [split [read $bumps] \n] {
+  if {[regexp {^# (\S+) ([0-9.]+) ([0-9.]+)$} $line -> net_name x y]} {
+    dict lappend sites $net_name [list $x $y]
+  }
+}
+close $bumps
+
+estimate_parasitics -placement
+set_power_activity -global -activity $ir_activity
+tee -variable power_log {report_power}
+set report [open [file join $reports_dir 3_place_density.rpt] a]
+puts $report ""
+puts $report [format "Static IR estimate, activity %.2f, %s, ideal clocks:" $ir_activity $slow_corner_label]
+foreach line [split $power_log \n] {
+  if {[string match "Total*" $line]} {
+    puts $report "  power: [lindex $line 4] W"
+    break
+  }
+}
+foreach net_name [list $power_net $ground_net] {
+  set volts [expr {$net_name eq $power_net ? $supply_voltage : 0.0}]
+  set source_file [file join $results_dir ir_sources_$net_name.txt]
+  set voltage_file [file join $results_dir ir_voltage_$net_name.csv]
+  set sources [open $source_file w]
+  foreach site [dict get $sites $net_name] {
+    puts $sources "[lindex $site 0], [lindex $site 1], $bump_pad, $volts"
+  }
+  close $sources
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+  analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $voltage_file
+  set drops {}
+  set csv [open $voltage_file]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set fields [split $line ,]
+    lappend drops [list [expr {abs([lindex $fields end] - $volts)}] [lindex $fields 0]]
+  }
+  close $csv
+  set drops [lsort -real -decreasing -index 0 $drops]
+  set count [llength $drops]
+  puts $report [format "  %-4s worst %5.2f %% (%s), 1st percentile %5.2f %%, median %5.2f %%" $net_name \
+    [expr {100.0 * [lindex $drops 0 0] / $supply_voltage}] [lindex $drops 0 1] \
+    [expr {100.0 * [lindex $drops [expr {$count / 100}] 0] / $supply_voltage}] \
+    [expr {100.0 * [lindex $drops [expr {$count / 2}] 0] / $supply_voltage}]]
+}
+close $report

@@ -19,19 +19,85 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # ----------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------
+
+set die_box    [$block getDieArea]
+set die_width  [um [$die_box xMax]]
+set die_height [um [$die_box yMax]]
+lassign [notch_corner [[$block getDieAreaPolygon] getPoints] $die_box] notch_x notch_y
+set notch_x [um $notch_x]
+set notch_y [um $notch_y]
+
+proc site_inside {x y} {
+  set clearance $::bump_edge_clearance
+  if {$x < $clearance || $y < $clearance || $x > $::die_width - $clearance || $y > $::die_height - $clearance} {
+    return 0
+  }
+  return [expr {!($x > $::notch_x - $clearance && $y > $::notch_y - $clearance)}]
+}
+
+proc site_grid {x0 y0} {
+  set sites {}
+  for {set x $x0} {$x < $::die_width} {set x [expr {$x + $::bump_pitch}]} {
+    for {set y $y0} {$y < $::die_height} {set y [expr {$y + $::bump_pitch}]} {
+      if {[site_inside $x $y]} {
+        lappend sites [list $x $y]
+      }
+    }
+  }
+  return $sites
+}
+
+# The bumps come first and the M7 straps are laid through them. Every
+# origin in one pitch is tried, and the one kept gives the poorer rail most
+# sites, then both rails most, then the best centred pattern.
+set best_score {}
+for {set x0 0.0} {$x0 < $bump_pitch} {set x0 [expr {$x0 + $bump_search_step}]} {
+  for {set y0 0.0} {$y0 < $bump_pitch} {set y0 [expr {$y0 + $bump_search_step}]} {
+    set vdd_sites [site_grid $x0 $y0]
+    set vss_sites [site_grid [expr {$x0 + $bump_stagger}] [expr {$y0 + $bump_stagger}]]
+    set sites [concat $vdd_sites $vss_sites]
+    if {[llength $sites] == 0} {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach site $sites {
+      set x_sum [expr {$x_sum + [lindex $site 0]}]
+      set y_sum [expr {$y_sum + [lindex $site 1]}]
+    }
+    set offset [expr {abs($x_sum / [llength $sites] - $die_width / 2) + abs($y_sum / [llength $sites] - $die_height / 2)}]
+    set score [expr {10000.0 * min([llength $vdd_sites], [llength $vss_sites]) + 100.0 * [llength $sites] - $offset}]
+    if {$best_score eq "" || $score > $best_score} {
+      set best_score $score
+      set bump_origin [list $x0 $y0]
+      set bump_sites [dict create $power_net $vdd_sites $ground_net $vss_sites]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------
 
-# M7 pairs repeat every 10 um with VSS half a pitch from VDD, so that both
-# rails' bumps (50 um apart, staggered by 25 um) land on a strap of their own.
+# M7 pairs repeat seven times per bump pitch with VSS half a pair pitch
+# from VDD, so that both rails' bumps (staggered by half a bump pitch)
+# land on straps of their own. The first VDD strap is set on the bumps.
+# M6 pairs are spread evenly in the same way.
+set m6_spacing [expr {$m6_pitch / 2.0 - $m6_width}]
+set m7_pitch   [expr {$bump_pitch / $m7_pairs_per_bump}]
 set m7_spacing [expr {$m7_pitch / 2.0 - $m7_width}]
+set core_lx    [um [[$block getCoreArea] xMin]]
+set m7_offset  [expr {fmod([lindex $bump_origin 0] - $core_lx + 10.0 * $m7_pitch, $m7_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -52,73 +118,30 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------
-# Bump sites
+# Supply pins
 # ----------------------------------------------------------------------
 
-proc strap_centers {block net_name layer_name} {
-  set centers {}
+# Vertical straps of a net on a layer, as {x low high} in um
+proc strap_segments {block net_name layer_name} {
+  set segments {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name || [$box getDY] <= [$box getDX]} {
         continue
       }
-      if {[$box getDY] > [$box getDX]} {
-        lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
+      lappend segments [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] [um [$box yMax]]]
     }
   }
-  return [lsort -integer -unique $centers]
+  return $segments
 }
 
-set die_box    [$block getDieArea]
-set die_width  [um [$die_box xMax]]
-set die_height [um [$die_box yMax]]
-lassign [notch_corner [[$block getDieAreaPolygon] getPoints] $die_box] notch_x notch_y
-set notch_x [um $notch_x]
-set notch_y [um $notch_y]
-
-proc site_inside {x y} {
-  set c $::bump_edge_clearance
-  if {$x < $c || $y < $c || $x > $::die_width - $c || $y > $::die_height - $c} {
-    return 0
-  }
-  return [expr {!($x > $::notch_x - $c && $y > $::notch_y - $c)}]
-}
-
-proc site_grid {x0 y0} {
-  set sites {}
-  for {set x $x0} {$x < $::die_width} {set x [expr {$x + $::bump_pitch}]} {
-    for {set y $y0} {$y < $::die_height} {set y [expr {$y + $::bump_pitch}]} {
-      if {[site_inside $x $y]} {
-        lappend sites [list $x $y]
-      }
-    }
-  }
-  return $sites
-}
-
-# Tries every VDD strap in the first pitch and every row height for the
-# grid's origin, and keeps the one that gives the poorer rail most sites.
-set vdd_straps [lmap x [strap_centers $block $power_net M7] {um $x}]
-set best_score -1
-foreach x0 $vdd_straps {
-  if {$x0 >= [lindex $vdd_straps 0] + $bump_pitch} {
-    break
-  }
-  for {set y0 $bump_edge_clearance} {$y0 < $bump_edge_clearance + $bump_pitch} {set y0 [expr {$y0 + $row_height}]} {
-    set vdd_sites [site_grid $x0 $y0]
-    set vss_sites [site_grid [expr {$x0 + $bump_stagger}] [expr {$y0 + $bump_stagger}]]
-    set score [expr {1000 * min([llength $vdd_sites], [llength $vss_sites]) + [llength $vdd_sites] + [llength $vss_sites]}]
-    if {$score > $best_score} {
-      set best_score $score
-      set bump_sites [dict create $power_net $vdd_sites $ground_net $vss_sites]
-    }
-  }
-}
-
-# Supply pins are M7 landing shapes at the bump sites, each no wider than
-# the strap under it, so they add no metal of their own.
+# Supply pins are M7 landing shapes on every strap of the rail under a
+# bump's pad, each no wider than its strap, so they add no metal of their
+# own. The sources for the IR check are points along the same straps,
+# since a single point per bump overstates the drop about twice.
 set m7 [[ord::get_db_tech] findLayer M7]
+set half_pad [expr {$bump_pad / 2.0}]
+set sources {}
 dict for {net_name sites} $bump_sites {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -128,27 +151,43 @@ dict for {net_name sites} $bump_sites {
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net_name eq $power_net ? "POWER" : "GROUND"}]
   $bterm setSpecial
-  set straps [strap_centers $block $net_name M7]
+  set segments [strap_segments $block $net_name M7]
   foreach site $sites {
     lassign $site x y
-    set center [dbu $x]
-    if {$center ni $straps} {
+    set landed 0
+    foreach segment $segments {
+      lassign $segment strap bottom top
+      if {abs($strap - $x) > $half_pad || $bottom > $y || $top < $y} {
+        continue
+      }
+      set low  [expr {max($y - $half_pad, $bottom)}]
+      set high [expr {min($y + $half_pad, $top)}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m7 [dbu [expr {$strap - $m7_width / 2.0}]] [dbu $low] \
+        [dbu [expr {$strap + $m7_width / 2.0}]] [dbu $high]
+      $pin setPlacementStatus FIRM
+      for {set point [expr {$low + $bump_point_step / 2.0}]} {$point < $high} {set point [expr {$point + $bump_point_step}]} {
+        dict lappend sources $net_name [list $strap $point]
+      }
+      incr landed
+    }
+    if {$landed == 0} {
       error "pdn: no $net_name strap on M7 under the bump at ($x, $y)"
     }
-    set half_width [expr {[dbu $m7_width] / 2}]
-    set half_length [expr {[dbu $bump_landing_length] / 2}]
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m7 [expr {$center - $half_width}] [expr {[dbu $y] - $half_length}] \
-      [expr {$center + $half_width}] [expr {[dbu $y] + $half_length}]
-    $pin setPlacementStatus FIRM
   }
 }
 
-# Bump list in the form that the power sources of sign-off take
+# Bump sites, and the source points in the form that the power sources of
+# sign-off take
 set toml [open [file join $results_dir bumps.toml] w]
-puts $toml "# Bump sites of $design_name: layer, x and y in um"
+puts $toml "# Bump sites of $design_name, pads of $bump_pad um: net, x and y in um"
 dict for {net_name sites} $bump_sites {
-  set entries [lmap site $sites {format {["M7", %.3f, %.3f]} {*}$site}]
+  foreach site $sites {
+    puts $toml [format "# %s %.3f %.3f" $net_name {*}$site]
+  }
+}
+dict for {net_name points} $sources {
+  set entries [lmap point $points {format {["M7", %.3f, %.3f]} {*}$point}]
   puts $toml "sources.$net_name = \[[join $entries {, }]\]"
 }
 close $toml
