@@ -189,8 +189,10 @@ module tnr_tap_fetch
   // Lanes
   // ------------------------------------------------------------------
 
-  logic [LANES-1:0][5:0] coord_column_a;
-  logic [LANES-1:0][5:0] coord_column_b;
+  logic [LANES-1:0][3:0] coord_word_a;
+  logic [LANES-1:0][3:0] coord_word_b;
+  logic [LANES-1:0][2:0] coord_place_a;
+  logic [LANES-1:0][2:0] coord_place_b;
   logic [LANES-1:0][4:0] coord_row_a;
   logic [LANES-1:0][4:0] coord_row_b;
   logic [LANES-1:0][4:0] coord_fx;
@@ -224,12 +226,15 @@ module tnr_tap_fetch
       .line_u         (line_u),
       .line_v         (line_v),
       .line_w         (line_w),
+      .bound_chroma   (front_group[4].chroma),
       .bound_x0       (bound_x0),
       .bound_width    (bound_width),
       .bound_y0       (bound_y0),
       .bound_height   (bound_height),
-      .coord_column_a (coord_column_a[i]),
-      .coord_column_b (coord_column_b[i]),
+      .coord_word_a   (coord_word_a[i]),
+      .coord_word_b   (coord_word_b[i]),
+      .coord_place_a  (coord_place_a[i]),
+      .coord_place_b  (coord_place_b[i]),
       .coord_row_a    (coord_row_a[i]),
       .coord_row_b    (coord_row_b[i]),
       .coord_fx       (coord_fx[i]),
@@ -266,8 +271,10 @@ module tnr_tap_fetch
     .reset_n        (reset_n),
     .advance        (advance),
     .coord_group    (front_group[5]),
-    .coord_column_a (coord_column_a),
-    .coord_column_b (coord_column_b),
+    .coord_word_a   (coord_word_a),
+    .coord_word_b   (coord_word_b),
+    .coord_place_a  (coord_place_a),
+    .coord_place_b  (coord_place_b),
     .coord_row_a    (coord_row_a),
     .coord_row_b    (coord_row_b),
     .coord_fx       (coord_fx),

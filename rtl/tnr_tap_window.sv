@@ -13,8 +13,10 @@ module tnr_tap_window
 
   // projected-coordinate register of the lanes
   input  warp_group_t                 coord_group,
-  input  logic [LANES-1:0][5:0]       coord_column_a,
-  input  logic [LANES-1:0][5:0]       coord_column_b,
+  input  logic [LANES-1:0][3:0]       coord_word_a,
+  input  logic [LANES-1:0][3:0]       coord_word_b,
+  input  logic [LANES-1:0][2:0]       coord_place_a,
+  input  logic [LANES-1:0][2:0]       coord_place_b,
   input  logic [LANES-1:0][4:0]       coord_row_a,
   input  logic [LANES-1:0][4:0]       coord_row_b,
   input  logic [LANES-1:0][4:0]       coord_fx,
@@ -68,116 +70,114 @@ module tnr_tap_window
 
   // A group that must wait is moved here, because the lanes have already
   // computed the next one by the time the wait is known
-  warp_group_t                skid_group;
-  logic [LANES-1:0][5:0]      skid_column_a;
-  logic [LANES-1:0][5:0]      skid_column_b;
-  logic [LANES-1:0][4:0]      skid_row_a;
-  logic [LANES-1:0][4:0]      skid_row_b;
-  logic [LANES-1:0][4:0]      skid_fx;
-  logic [LANES-1:0][4:0]      skid_fy;
+  typedef struct packed {
+    logic [LANES-1:0][3:0] word_a;
+    logic [LANES-1:0][3:0] word_b;
+    logic [LANES-1:0][2:0] place_a;
+    logic [LANES-1:0][2:0] place_b;
+    logic [LANES-1:0][4:0] row_a;
+    logic [LANES-1:0][4:0] row_b;
+    logic [LANES-1:0][4:0] fx;
+    logic [LANES-1:0][4:0] fy;
+  } coordinates_t;
 
-  warp_group_t                t1_group;
-  logic [LANES-1:0][5:0]      t1_column_a;
-  logic [LANES-1:0][5:0]      t1_column_b;
-  logic [LANES-1:0][4:0]      t1_row_a;
-  logic [LANES-1:0][4:0]      t1_row_b;
-  logic [LANES-1:0][4:0]      t1_fx;
-  logic [LANES-1:0][4:0]      t1_fy;
+  coordinates_t coord;
+  coordinates_t skid;
+  coordinates_t t1;
+  warp_group_t  skid_group;
+  warp_group_t  t1_group;
 
-  assign coord_hold  = skid_group.valid;
-  assign t1_group    = skid_group.valid ? skid_group : coord_group;
-  assign t1_column_a = skid_group.valid ? skid_column_a : coord_column_a;
-  assign t1_column_b = skid_group.valid ? skid_column_b : coord_column_b;
-  assign t1_row_a    = skid_group.valid ? skid_row_a : coord_row_a;
-  assign t1_row_b    = skid_group.valid ? skid_row_b : coord_row_b;
-  assign t1_fx       = skid_group.valid ? skid_fx : coord_fx;
-  assign t1_fy       = skid_group.valid ? skid_fy : coord_fy;
+  assign coord.word_a  = coord_word_a;
+  assign coord.word_b  = coord_word_b;
+  assign coord.place_a = coord_place_a;
+  assign coord.place_b = coord_place_b;
+  assign coord.row_a   = coord_row_a;
+  assign coord.row_b   = coord_row_b;
+  assign coord.fx      = coord_fx;
+  assign coord.fy      = coord_fy;
+
+  assign coord_hold = skid_group.valid;
+  assign t1_group   = skid_group.valid ? skid_group : coord_group;
+  assign t1         = skid_group.valid ? skid : coord;
 
   // ------------------------------------------------------------------
   // T1: tap words
   // ------------------------------------------------------------------
 
-  logic                  split;
+  logic                  split_now;
+  logic                  split_mode;
   logic [1:0]            split_lane;
   logic [LANES-1:0]      lane_active;
   logic [LANES-1:0]      lane_mask;
-  logic [LANES-1:0][3:0] word_a;
-  logic [LANES-1:0][3:0] word_b;
   logic [LANES-1:0][2:0] offset_a;
   logic [LANES-1:0][2:0] offset_b;
 
-  // Luma words hold six samples and chroma words three positions, Cb
-  // then Cr
+  // Chroma places are positions, each a Cb and a Cr sample
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic component;
-      component = LANES == 1 ? t1_group.component : l[0];
-      if (t1_group.chroma) begin
-        word_a[l]   = 4'(t1_column_a[l] / 6'd3);
-        word_b[l]   = 4'(t1_column_b[l] / 6'd3);
-        offset_a[l] = 3'({t1_column_a[l] % 6'd3, component});
-        offset_b[l] = 3'({t1_column_b[l] % 6'd3, component});
-      end else begin
-        word_a[l]   = 4'(t1_column_a[l] / 6'd6);
-        word_b[l]   = 4'(t1_column_b[l] / 6'd6);
-        offset_a[l] = 3'(t1_column_a[l] % 6'd6);
-        offset_b[l] = 3'(t1_column_b[l] % 6'd6);
-      end
+      component   = LANES == 1 ? t1_group.component : l[0];
+      offset_a[l] = t1_group.chroma ? {t1.place_a[l][1:0], component} : t1.place_a[l];
+      offset_b[l] = t1_group.chroma ? {t1.place_b[l][1:0], component} : t1.place_b[l];
       lane_active[l] = t1_group.valid && t1_group.blend && (l < int'(t1_group.count));
+      lane_mask[l]   = lane_active[l] && (!split_mode || split_lane == 2'(l));
     end
   end
 
   // A group whose taps span more than three rows or two words of a row
-  // would need more entries than the window has, so its lanes are then
-  // served one at a time
+  // needs more entries than the window has. It is found in its first
+  // cycle, which makes no read, and its lanes are then served one at a
+  // time.
   always_comb begin
     logic [4:0] row_low;
     logic [4:0] row_high;
     logic [3:0] word_low;
     logic [3:0] word_high;
-    row_low   = t1_row_a[0];
-    row_high  = t1_row_b[0];
-    word_low  = word_a[0];
-    word_high = word_b[0];
+    row_low   = t1.row_a[0];
+    row_high  = t1.row_b[0];
+    word_low  = t1.word_a[0];
+    word_high = t1.word_b[0];
     for (int l = 1; l < LANES; l++) begin
       if (lane_active[l]) begin
-        if (t1_row_a[l] < row_low) begin
-          row_low = t1_row_a[l];
+        if (t1.row_a[l] < row_low) begin
+          row_low = t1.row_a[l];
         end
-        if (t1_row_b[l] > row_high) begin
-          row_high = t1_row_b[l];
+        if (t1.row_b[l] > row_high) begin
+          row_high = t1.row_b[l];
         end
-        if (word_a[l] < word_low) begin
-          word_low = word_a[l];
+        if (t1.word_a[l] < word_low) begin
+          word_low = t1.word_a[l];
         end
-        if (word_b[l] > word_high) begin
-          word_high = word_b[l];
+        if (t1.word_b[l] > word_high) begin
+          word_high = t1.word_b[l];
         end
       end
     end
-    split = (row_high - row_low > 5'd2) || (word_high - word_low > 4'd1);
-    for (int l = 0; l < LANES; l++) begin
-      lane_mask[l] = lane_active[l] && (!split || split_lane == 2'(l));
-    end
+    split_now = (row_high - row_low > 5'd2) || (word_high - word_low > 4'd1);
   end
 
-  logic [TAPS-1:0]      tap_active;
-  logic [TAPS-1:0][4:0] tap_row;
-  logic [TAPS-1:0][3:0] tap_word;
-  logic [TAPS-1:0]      tap_parity;
-  logic [TAPS-1:0]      tap_bank;
-  logic [TAPS-1:0][6:0] tap_address;
+  logic detect;
+
+  assign detect = split_now && !split_mode;
+
+  logic [TAPS-1:0]            tap_active;
+  logic [TAPS-1:0][4:0]       tap_row;
+  logic [TAPS-1:0][3:0]       tap_word;
+  logic [TAPS-1:0]            tap_parity;
+  logic [TAPS-1:0]            tap_bank;
+  logic [TAPS-1:0][6:0]       tap_address;
+  logic [TAPS-1:0][TAPS-1:0]  tap_same;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      tap_row[4 * l]      = t1_row_a[l];
-      tap_row[4 * l + 1]  = t1_row_a[l];
-      tap_row[4 * l + 2]  = t1_row_b[l];
-      tap_row[4 * l + 3]  = t1_row_b[l];
-      tap_word[4 * l]     = word_a[l];
-      tap_word[4 * l + 1] = word_b[l];
-      tap_word[4 * l + 2] = word_a[l];
-      tap_word[4 * l + 3] = word_b[l];
+      tap_row[4 * l]      = t1.row_a[l];
+      tap_row[4 * l + 1]  = t1.row_a[l];
+      tap_row[4 * l + 2]  = t1.row_b[l];
+      tap_row[4 * l + 3]  = t1.row_b[l];
+      tap_word[4 * l]     = t1.word_a[l];
+      tap_word[4 * l + 1] = t1.word_b[l];
+      tap_word[4 * l + 2] = t1.word_a[l];
+      tap_word[4 * l + 3] = t1.word_b[l];
       for (int k = 0; k < 4; k++) begin
         tap_active[4 * l + k] = lane_mask[l];
       end
@@ -186,6 +186,9 @@ module tnr_tap_window
       tap_parity[t]  = tap_word[t][0];
       tap_bank[t]    = tap_row[t][0] ^ tap_word[t][0];
       tap_address[t] = 7'(tap_row[t] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(tap_word[t][3:1]);
+      for (int u = 0; u < TAPS; u++) begin
+        tap_same[t][u] = tap_row[t] == tap_row[u] && tap_word[t] == tap_word[u];
+      end
     end
   end
 
@@ -197,7 +200,6 @@ module tnr_tap_window
   logic                         invalidate;
   logic [ENTRIES-1:0]           lookup_valid;
   logic [TAPS-1:0][SLOTS-1:0]   tap_match;
-  logic [TAPS-1:0]              tap_hit;
   logic [TAPS-1:0]              tap_miss;
   logic [ENTRIES-1:0]           entry_needed;
 
@@ -218,8 +220,7 @@ module tnr_tap_window
           entry_needed[e] = 1'b1;
         end
       end
-      tap_hit[t]  = |tap_match[t];
-      tap_miss[t] = tap_active[t] && !tap_hit[t];
+      tap_miss[t] = tap_active[t] && tap_match[t] == '0;
     end
   end
 
@@ -227,22 +228,45 @@ module tnr_tap_window
   // T1: demand reads, one per bank
   // ------------------------------------------------------------------
 
-  logic [1:0]               demand;
-  logic [1:0][4:0]          demand_row;
-  logic [1:0][3:0]          demand_word;
-  logic [1:0][6:0]          demand_address;
+  // The first missing tap of each bank is read. Every other tap of the
+  // same word is served by that read.
+  logic [TAPS-1:0]      tap_first;
+  logic [1:0]           demand;
+  logic [1:0][4:0]      demand_row;
+  logic [1:0][3:0]      demand_word;
+  logic [1:0][6:0]      demand_address;
+  logic [TAPS-1:0]      tap_covered;
+  logic                 demand_wait;
 
   always_comb begin
-    demand         = '0;
+    logic [1:0] seen;
+    seen           = '0;
     demand_row     = '0;
     demand_word    = '0;
     demand_address = '0;
-    for (int t = TAPS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAPS; t++) begin
+      tap_first[t] = tap_miss[t] && !seen[tap_bank[t]];
       if (tap_miss[t]) begin
-        demand[tap_bank[t]]         = 1'b1;
-        demand_row[tap_bank[t]]     = tap_row[t];
-        demand_word[tap_bank[t]]    = tap_word[t];
-        demand_address[tap_bank[t]] = tap_address[t];
+        seen[tap_bank[t]] = 1'b1;
+      end
+      if (tap_first[t]) begin
+        demand_row[tap_bank[t]]     = demand_row[tap_bank[t]] | tap_row[t];
+        demand_word[tap_bank[t]]    = demand_word[tap_bank[t]] | tap_word[t];
+        demand_address[tap_bank[t]] = demand_address[tap_bank[t]] | tap_address[t];
+      end
+    end
+    demand = seen;
+
+    demand_wait = 1'b0;
+    for (int t = 0; t < TAPS; t++) begin
+      tap_covered[t] = 1'b0;
+      for (int u = 0; u < TAPS; u++) begin
+        if (tap_first[u] && tap_same[u][t]) begin
+          tap_covered[t] = 1'b1;
+        end
+      end
+      if (tap_miss[t] && !tap_covered[t]) begin
+        demand_wait = 1'b1;
       end
     end
   end
@@ -268,8 +292,8 @@ module tnr_tap_window
       start_valid <= 1'b1;
     end
     if (advance && row_record) begin
-      start_row  <= t1_row_a[0];
-      start_word <= word_a[0];
+      start_row  <= t1.row_a[0];
+      start_word <= t1.word_a[0];
     end
   end
 
@@ -300,8 +324,7 @@ module tnr_tap_window
         end
       end
       ahead[k] = start_valid && t1_group.valid && t1_group.blend && !invalidate && !present
-                 && ahead_row[k] <= group_last_row
-                 && ahead_word[k] <= group_last_word;
+                 && ahead_row[k] <= group_last_row && ahead_word[k] <= group_last_word;
     end
   end
 
@@ -309,30 +332,44 @@ module tnr_tap_window
   // T1: entries to fill
   // ------------------------------------------------------------------
 
-  // Replacement order: an empty entry, then one holding a word already
-  // used, then one read ahead and not yet used. Reads ahead never take an
-  // entry read ahead.
-  function automatic logic [2:0] choose(logic [ENTRIES-1:0] valid, logic [ENTRIES-1:0] future,
-                                        logic [ENTRIES-1:0] taken, logic parity,
-                                        logic allow_future);
-    logic [2:0] choice;
-    int         best;
-    choice = 3'b0;
-    best   = 3;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      int e;
-      int rank;
-      e    = 2 * s + int'(parity);
-      rank = !valid[e] ? 0 : !future[e] ? 1 : allow_future ? 2 : 3;
-      if (!taken[e] && rank <= best && rank < 3) begin
-        best   = rank;
-        choice = {1'b1, 2'(s)};
-      end
-    end
-    return choice;
-  endfunction
+  // For each parity the best and second-best entry for a demand read:
+  // an empty one, then one holding a word already used, then one read
+  // ahead and not yet used. A read ahead takes only an empty or used
+  // entry, and only where no demand read of its parity is made.
+  logic [1:0][1:0] first_slot;
+  logic [1:0][1:0] second_slot;
+  logic [1:0]      ahead_free;
+  logic [1:0][1:0] ahead_slot;
 
-  logic [1:0]         demand_fill;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      int rank [SLOTS];
+      int first;
+      int second;
+      for (int s = 0; s < SLOTS; s++) begin
+        int e;
+        e = 2 * s + p;
+        rank[s] = entry_needed[e] ? 3 : !lookup_valid[e] ? 0 : !entry_future[e] ? 1 : 2;
+      end
+      first  = 0;
+      for (int s = 1; s < SLOTS; s++) begin
+        if (rank[s] < rank[first]) begin
+          first = s;
+        end
+      end
+      second = first == 0 ? 1 : 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s != first && rank[s] < rank[second]) begin
+          second = s;
+        end
+      end
+      first_slot[p]  = 2'(first);
+      second_slot[p] = 2'(second);
+      ahead_free[p]  = rank[first] <= 1;
+      ahead_slot[p]  = 2'(first);
+    end
+  end
+
   logic [1:0]         fill;
   logic [1:0]         fill_ahead;
   logic [1:0][2:0]    fill_entry;
@@ -341,61 +378,39 @@ module tnr_tap_window
   logic [1:0][6:0]    fill_address;
 
   always_comb begin
-    logic [ENTRIES-1:0] taken;
-    taken        = entry_needed;
-    demand_fill  = '0;
+    logic [1:0] demand_parity;
     fill         = '0;
     fill_ahead   = '0;
     fill_entry   = '0;
-    fill_row     = '0;
-    fill_word    = '0;
-    fill_address = '0;
+    fill_row     = demand_row;
+    fill_word    = demand_word;
+    fill_address = demand_address;
+    demand_parity = '0;
 
-    for (int q = 0; q < 2; q++) begin
-      logic [2:0] choice;
-      choice = choose(lookup_valid, entry_future, taken, demand_word[q][0], 1'b1);
-      if (demand[q] && choice[2]) begin
-        demand_fill[q]  = 1'b1;
-        fill[q]         = 1'b1;
-        fill_entry[q]   = {choice[1:0], demand_word[q][0]};
-        fill_row[q]     = demand_row[q];
-        fill_word[q]    = demand_word[q];
-        fill_address[q] = demand_address[q];
-        taken[{choice[1:0], demand_word[q][0]}] = 1'b1;
+    if (demand[0] && !detect) begin
+      fill[0]       = 1'b1;
+      fill_entry[0] = {first_slot[demand_word[0][0]], demand_word[0][0]};
+      demand_parity[demand_word[0][0]] = 1'b1;
+    end
+    if (demand[1] && !detect) begin
+      fill[1] = 1'b1;
+      if (demand[0] && demand_word[0][0] == demand_word[1][0]) begin
+        fill_entry[1] = {second_slot[demand_word[1][0]], demand_word[1][0]};
+      end else begin
+        fill_entry[1] = {first_slot[demand_word[1][0]], demand_word[1][0]};
       end
+      demand_parity[demand_word[1][0]] = 1'b1;
     end
 
     for (int k = 0; k < 2; k++) begin
-      logic [2:0] choice;
-      choice = choose(lookup_valid, entry_future, taken, ahead_word[k][0], 1'b0);
-      if (ahead[k] && !fill[ahead_bank[k]] && !demand[ahead_bank[k]] && choice[2]) begin
+      if (ahead[k] && !demand[ahead_bank[k]] && !demand_parity[ahead_word[k][0]]
+          && ahead_free[ahead_word[k][0]] && !detect) begin
         fill[ahead_bank[k]]         = 1'b1;
         fill_ahead[ahead_bank[k]]   = 1'b1;
-        fill_entry[ahead_bank[k]]   = {choice[1:0], ahead_word[k][0]};
+        fill_entry[ahead_bank[k]]   = {ahead_slot[ahead_word[k][0]], ahead_word[k][0]};
         fill_row[ahead_bank[k]]     = ahead_row[k];
         fill_word[ahead_bank[k]]    = ahead_word[k];
         fill_address[ahead_bank[k]] = ahead_address[k];
-        taken[{choice[1:0], ahead_word[k][0]}] = 1'b1;
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // T1: taps served this cycle
-  // ------------------------------------------------------------------
-
-  logic [TAPS-1:0][1:0] tap_covered;
-  logic                 demand_wait;
-
-  always_comb begin
-    demand_wait = 1'b0;
-    for (int t = 0; t < TAPS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        tap_covered[t][q] = tap_miss[t] && demand_fill[q] && tap_row[t] == demand_row[q]
-                            && tap_word[t] == demand_word[q];
-      end
-      if (tap_miss[t] && tap_covered[t] == 2'b00) begin
-        demand_wait = 1'b1;
       end
     end
   end
@@ -408,15 +423,10 @@ module tnr_tap_window
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      tap_slot[t] = 2'd0;
+      tap_slot[t] = fill_entry[tap_bank[t]][2:1];
       for (int s = 0; s < SLOTS; s++) begin
         if (tap_match[t][s]) begin
           tap_slot[t] = 2'(s);
-        end
-      end
-      for (int q = 0; q < 2; q++) begin
-        if (tap_covered[t][q]) begin
-          tap_slot[t] = fill_entry[q][2:1];
         end
       end
     end
@@ -431,25 +441,30 @@ module tnr_tap_window
   logic t1_take;
 
   // In a split the group stays until its last active lane is served
-  assign t1_done = !demand_wait;
-  assign t1_last = !split || split_lane == 2'(int'(t1_group.count) - 1);
+  assign t1_done = !demand_wait && !detect;
+  assign t1_last = !split_mode || split_lane == 2'(int'(t1_group.count) - 1);
   assign t1_take = advance && t1_group.valid && t1_done && t1_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_group <= '0;
       fresh      <= 1'b1;
+      split_mode <= 1'b0;
       split_lane <= 2'd0;
     end else if (advance && t1_group.valid) begin
       fresh <= t1_take;
       if (t1_take) begin
         skid_group <= '0;
+        split_mode <= 1'b0;
         split_lane <= 2'd0;
       end else begin
         if (!skid_group.valid) begin
           skid_group <= coord_group;
         end
-        if (t1_done) begin
+        if (detect) begin
+          split_mode <= 1'b1;
+        end
+        if (split_mode && t1_done) begin
           split_lane <= split_lane + 2'd1;
         end
       end
@@ -458,12 +473,7 @@ module tnr_tap_window
 
   always_ff @(posedge clk) begin
     if (advance && t1_group.valid && !t1_take && !skid_group.valid) begin
-      skid_column_a <= coord_column_a;
-      skid_column_b <= coord_column_b;
-      skid_row_a    <= coord_row_a;
-      skid_row_b    <= coord_row_b;
-      skid_fx       <= coord_fx;
-      skid_fy       <= coord_fy;
+      skid <= coord;
     end
   end
 
@@ -574,12 +584,12 @@ module tnr_tap_window
       t1_descriptor.slot_10[l]  = tap_slot[4 * l + 1];
       t1_descriptor.slot_01[l]  = tap_slot[4 * l + 2];
       t1_descriptor.slot_11[l]  = tap_slot[4 * l + 3];
-      t1_descriptor.parity_a[l] = word_a[l][0];
-      t1_descriptor.parity_b[l] = word_b[l][0];
+      t1_descriptor.parity_a[l] = t1.word_a[l][0];
+      t1_descriptor.parity_b[l] = t1.word_b[l][0];
       t1_descriptor.offset_a[l] = offset_a[l];
       t1_descriptor.offset_b[l] = offset_b[l];
-      t1_descriptor.fx[l]       = t1_fx[l];
-      t1_descriptor.fy[l]       = t1_fy[l];
+      t1_descriptor.fx[l]       = t1.fx[l];
+      t1_descriptor.fy[l]       = t1.fy[l];
     end
   end
 

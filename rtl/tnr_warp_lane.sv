@@ -27,14 +27,17 @@ module tnr_warp_lane #(
   input  logic signed [39:0] line_w,
 
   // footprint of the group in the clamp stage
+  input  logic               bound_chroma,
   input  logic [12:0]        bound_x0,
   input  logic [5:0]         bound_width,
   input  logic [12:0]        bound_y0,
   input  logic [4:0]         bound_height,
 
-  // projected-coordinate register
-  output logic [5:0]         coord_column_a,
-  output logic [5:0]         coord_column_b,
+  // projected-coordinate register: tap columns as word and place
+  output logic [3:0]         coord_word_a,
+  output logic [3:0]         coord_word_b,
+  output logic [2:0]         coord_place_a,
+  output logic [2:0]         coord_place_b,
   output logic [4:0]         coord_row_a,
   output logic [4:0]         coord_row_b,
   output logic [4:0]         coord_fx,
@@ -84,17 +87,20 @@ module tnr_warp_lane #(
   // w, at issue
   // ------------------------------------------------------------------
 
+  // One adder per coordinate, its operands chosen by the step kind
   logic signed [39:0] acc_w;
   logic               acc_w_chroma;
+  logic signed [39:0] base_w;
+  logic signed [39:0] delta_w;
+
+  assign base_w  = step_load ? line_w : acc_w;
+  assign delta_w = step_load ? start_offset(step_chroma, word_g)
+                             : step_size(step_hold, step_chroma, luma_step_w, word_g);
 
   always_ff @(posedge clk) begin
     if (front_enable && step_valid) begin
       acc_w_chroma <= step_chroma;
-      if (step_load) begin
-        acc_w <= line_w + start_offset(step_chroma, word_g);
-      end else begin
-        acc_w <= acc_w + step_size(step_hold, step_chroma, luma_step_w, word_g);
-      end
+      acc_w        <= base_w + delta_w;
     end
   end
 
@@ -122,16 +128,22 @@ module tnr_warp_lane #(
 
   logic signed [39:0] acc_u;
   logic signed [39:0] acc_v;
+  logic signed [39:0] base_u;
+  logic signed [39:0] base_v;
+  logic signed [39:0] delta_u;
+  logic signed [39:0] delta_v;
+
+  assign base_u  = delay_load[1] ? line_u : acc_u;
+  assign base_v  = delay_load[1] ? line_v : acc_v;
+  assign delta_u = delay_load[1] ? start_offset(delay_chroma[1], word_a)
+                                 : step_size(delay_hold[1], delay_chroma[1], luma_step_u, word_a);
+  assign delta_v = delay_load[1] ? start_offset(delay_chroma[1], word_d)
+                                 : step_size(delay_hold[1], delay_chroma[1], luma_step_v, word_d);
 
   always_ff @(posedge clk) begin
     if (front_enable && delay_valid[1]) begin
-      if (delay_load[1]) begin
-        acc_u <= line_u + start_offset(delay_chroma[1], word_a);
-        acc_v <= line_v + start_offset(delay_chroma[1], word_d);
-      end else begin
-        acc_u <= acc_u + step_size(delay_hold[1], delay_chroma[1], luma_step_u, word_a);
-        acc_v <= acc_v + step_size(delay_hold[1], delay_chroma[1], luma_step_v, word_d);
-      end
+      acc_u <= base_u + delta_u;
+      acc_v <= base_v + delta_v;
     end
   end
 
@@ -175,20 +187,41 @@ module tnr_warp_lane #(
   assign column = 22'(xq >>> 5) - 22'($signed({1'b0, bound_x0}));
   assign row    = 22'(yq >>> 5) - 22'($signed({1'b0, bound_y0}));
 
+  // A luma word holds six samples and a chroma word three positions
+  function automatic logic [6:0] word_place(logic chroma, logic [5:0] value);
+    if (chroma) begin
+      return {4'(value / 6'd3), 3'(value % 6'd3)};
+    end
+    return {4'(value / 6'd6), 3'(value % 6'd6)};
+  endfunction
+
+  function automatic logic [6:0] next_place(logic chroma, logic [6:0] current);
+    if (current[2:0] == (chroma ? 3'd2 : 3'd5)) begin
+      return {current[6:3] + 4'd1, 3'd0};
+    end
+    return {current[6:3], current[2:0] + 3'd1};
+  endfunction
+
+  logic [6:0] inside_a;
+  logic [6:0] edge_a;
+
+  assign inside_a = word_place(bound_chroma, column[5:0]);
+  assign edge_a   = word_place(bound_chroma, bound_width);
+
   always_ff @(posedge clk) begin
     if (front_enable) begin
       coord_fx <= xq[4:0];
       coord_fy <= yq[4:0];
 
       if (column < 0) begin
-        coord_column_a <= 6'd0;
-        coord_column_b <= 6'd0;
+        {coord_word_a, coord_place_a} <= 7'd0;
+        {coord_word_b, coord_place_b} <= 7'd0;
       end else if (column >= 22'($signed({1'b0, bound_width}))) begin
-        coord_column_a <= bound_width;
-        coord_column_b <= bound_width;
+        {coord_word_a, coord_place_a} <= edge_a;
+        {coord_word_b, coord_place_b} <= edge_a;
       end else begin
-        coord_column_a <= column[5:0];
-        coord_column_b <= column[5:0] + 6'd1;
+        {coord_word_a, coord_place_a} <= inside_a;
+        {coord_word_b, coord_place_b} <= next_place(bound_chroma, inside_a);
       end
 
       if (row < 0) begin

@@ -16,23 +16,24 @@ LUMA_ROWS, LUMA_WORDS = 24, 8
 CHROMA_ROWS, CHROMA_WORDS = 14, 10
 
 # name: tiles across, tiles down, rotation (degrees), scale x, scale y,
-# pan x, pan y, perspective g and h
+# shear of y along x, pan x, pan y, perspective g and h
 CASES = {
-    "identity":    (4, 2, 0.0, 1.0, 1.0, 0.0, 0.0, 0.0, 0.0),
-    "translation": (4, 3, 0.0, 1.0, 1.0, 2.5, -1.75, 0.0, 0.0),
-    "rotation":    (6, 4, 0.8, 1.004, 1.004, 1.3, -0.7, 2e-6, -1e-6),
-    "large":       (4, 4, 0.3, 1.45, 1.40, 0.4, 0.2, 0.0, 0.0),
-    "unblended":   (4, 2, 0.5, 1.0, 1.0, 70.0, 3.0, 0.0, 0.0),
-    "workload":    (12, 8, 0.6, 0.996, 0.996, 2.2, 1.4, 1e-6, 1e-6),
+    "identity":    (4, 2, 0.0, 1.0, 1.0, 0.0, 0.0, 0.0, 0.0, 0.0),
+    "translation": (4, 3, 0.0, 1.0, 1.0, 0.0, 2.5, -1.75, 0.0, 0.0),
+    "rotation":    (6, 4, 0.8, 1.004, 1.004, 0.0, 1.3, -0.7, 2e-6, -1e-6),
+    "large":       (4, 4, 0.3, 1.45, 1.40, 0.0, 0.4, 0.2, 0.0, 0.0),
+    "unblended":   (4, 2, 0.5, 1.0, 1.0, 0.0, 70.0, 3.0, 0.0, 0.0),
+    "shear":       (4, 4, 0.0, 1.0, 0.25, 0.6, 0.0, 2.0, 0.0, 0.0),
+    "workload":    (12, 8, 0.6, 0.996, 0.996, 0.0, 2.2, 1.4, 1e-6, 1e-6),
 }
 
 
-def homography_words(width, height, degrees, scale_x, scale_y, pan_x, pan_y, g, h):
-    """Words A..H of a rotation and scale about the frame centre."""
+def homography_words(width, height, degrees, scale_x, scale_y, shear, pan_x, pan_y, g, h):
+    """Words A..H of a rotation, scale and shear about the frame centre."""
     angle = math.radians(degrees)
     centre_x, centre_y = (width - 1) / 2, (height - 1) / 2
     a, b = scale_x * math.cos(angle), -scale_x * math.sin(angle)
-    d, e = scale_y * math.sin(angle), scale_y * math.cos(angle)
+    d, e = scale_y * math.sin(angle) + shear, scale_y * math.cos(angle)
     c = centre_x + pan_x - a * centre_x - b * centre_y
     f = centre_y + pan_y - d * centre_x - e * centre_y
     words = [round(a * 2 ** 22), round(b * 2 ** 22), round(c * 2 ** 16),
@@ -109,11 +110,11 @@ def tile_record(frame, words, curve, tx, ty, out_luma, out_chroma):
 
 
 def write_case(folder, name, seed):
-    across, down, degrees, scale_x, scale_y, pan_x, pan_y, g, h = CASES[name]
+    across, down, degrees, scale_x, scale_y, shear, pan_x, pan_y, g, h = CASES[name]
     width, height = 32 * across, 16 * down
     rng = random.Random(seed)
     frame = make_planes(rng, width, height)
-    words = homography_words(width, height, degrees, scale_x, scale_y, pan_x, pan_y, g, h)
+    words = homography_words(width, height, degrees, scale_x, scale_y, shear, pan_x, pan_y, g, h)
     curve = (0xC0, 0xA0, 0x80, 0x70, 0x60, 0x50, 0x40, 0x30,
              0x20, 0x18, 0x10, 0x08, 0x04, 0x02, 0x01, 0x00)
 

@@ -11,7 +11,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WARP_BUILD:-$root/build/warp}
 lanes_list=${*:-2}
-cases=${WARP_CASES:-"identity translation rotation large unblended workload"}
+cases=${WARP_CASES:-"identity translation rotation large unblended shear workload"}
 stall=${WARP_STALL:-0}
 mkdir -p "$work"
 

@@ -183,8 +183,13 @@ module tnr_tap_fetch_tb;
   int      cycle = 0;
   longint  groups = 0;
 
+  int splits = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (dut.u_window.detect && dut.u_window.advance) begin
+      splits++;
+    end
     if (out_valid && out_ready) begin
       if (first_cycle < 0) begin
         first_cycle = cycle;
@@ -278,9 +283,9 @@ module tnr_tap_fetch_tb;
     // rows of 16 groups, or 32 at one lane
     ideal = tile_count * (16 * ((32 + LANES - 1) / LANES) + 8 * (LANES == 1 ? 32 : 16));
     span  = last_cycle - first_cycle + 1;
-    $display("%s, LANES=%0d: %0d samples, %0d cycles, lane use %.1f%%, stall %.2f%% of %0d cycles",
+    $display("%s, LANES=%0d: %0d samples, %0d cycles, lane use %.1f%%, stall %.2f%% of %0d cycles, %0d split groups",
              folder, LANES, received, span, 100.0 * received / (LANES * span),
-             100.0 * (span - ideal) / span, ideal);
+             100.0 * (span - ideal) / span, ideal, splits);
     $display("%0d passed, %0d failed", received - failed, failed);
     if (failed != 0) begin
       $fatal(1, "warp datapath mismatches");
