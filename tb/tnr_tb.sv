@@ -1241,7 +1241,7 @@ module tnr_tb;
   // Sequence
   // ====================================================================
 
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 150000;
   string  test = "workload";
 
   initial begin
@@ -1249,10 +1249,11 @@ module tnr_tb;
       test = "workload";
     end
     note($sformatf("test %s, clk period %0.3f ns", test, period_ns));
+    // about twice the cycles that each run takes
     case (test)
-      "workload": watchdog_cycles = 600000;
-      "pairs":    watchdog_cycles = 1500000;
-      default:    watchdog_cycles = 400000;
+      "workload":  watchdog_cycles = 400000;
+      "list_sync": watchdog_cycles = 250000;
+      default:     watchdog_cycles = 150000;
     endcase
 
     repeat (16) @(posedge clk);
