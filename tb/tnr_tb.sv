@@ -1248,7 +1248,6 @@ module tnr_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    note($sformatf("test %s, clk period %0.3f ns", test, period_ns));
     // about twice the cycles that each run takes
     case (test)
       "workload":  watchdog_cycles = 400000;
