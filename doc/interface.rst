@@ -105,7 +105,7 @@ Offset  Register            Access Reset           Fields
 0x08    STATUS              R      0               0 BUSY, 1 WAITING, 2 LIST_READY
 0x0C    EVENTS              RW1C   0               0 DONE, 1 FIT_FAIL, 2 START_IGNORED,
                                                    3 READ_ERROR, 4 WRITE_ERROR, 5 LIST_OVERFLOW
-0x10    PAIR_COUNT          R      0               9:0 pairs in the stored list
+0x10    PAIR_COUNT          R      0               9:0 pairs in the list of the last fit
 0x14    FIT_INLIERS         R      0               9:0 inlier count of the best hypothesis
 0x18    FIT_COUNTS          R      0               10:0 solved hypotheses, 27:16 draws
 0x1C    FIT_UNBLENDED       R      0               15:0 unblended tiles of the last frame
