@@ -56,8 +56,8 @@ module tnr_tap_window
   // Window entries
   // ------------------------------------------------------------------
 
-  // Entry 2s + p holds a word of even (p = 0) or odd (p = 1) index, so a
-  // row's two neighbouring words never compete for an entry
+  // Entry 2s + q holds a word of bank q, so a row's two neighbouring words
+  // never compete for an entry and each entry is written by one bank
   logic [ENTRIES-1:0]          entry_valid;
   logic [ENTRIES-1:0]          entry_future;
   logic [ENTRIES-1:0][4:0]     entry_row;
@@ -163,7 +163,6 @@ module tnr_tap_window
   logic [TAPS-1:0]            tap_active;
   logic [TAPS-1:0][4:0]       tap_row;
   logic [TAPS-1:0][3:0]       tap_word;
-  logic [TAPS-1:0]            tap_parity;
   logic [TAPS-1:0]            tap_bank;
   logic [TAPS-1:0][6:0]       tap_address;
   logic [TAPS-1:0][TAPS-1:0]  tap_same;
@@ -183,7 +182,6 @@ module tnr_tap_window
       end
     end
     for (int t = 0; t < TAPS; t++) begin
-      tap_parity[t]  = tap_word[t][0];
       tap_bank[t]    = tap_row[t][0] ^ tap_word[t][0];
       tap_address[t] = 7'(tap_row[t] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(tap_word[t][3:1]);
       for (int u = 0; u < TAPS; u++) begin
@@ -213,7 +211,7 @@ module tnr_tap_window
     for (int t = 0; t < TAPS; t++) begin
       for (int s = 0; s < SLOTS; s++) begin
         int e;
-        e = 2 * s + int'(tap_parity[t]);
+        e = 2 * s + int'(tap_bank[t]);
         tap_match[t][s] = tap_active[t] && lookup_valid[e] && entry_row[e] == tap_row[t]
                           && entry_word[e] == tap_word[t];
         if (tap_match[t][s]) begin
@@ -318,7 +316,7 @@ module tnr_tap_window
       present = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         int e;
-        e = 2 * s + int'(ahead_word[k][0]);
+        e = 2 * s + int'(ahead_bank[k]);
         if (lookup_valid[e] && entry_row[e] == ahead_row[k] && entry_word[e] == ahead_word[k]) begin
           present = 1'b1;
         end
@@ -332,41 +330,30 @@ module tnr_tap_window
   // T1: entries to fill
   // ------------------------------------------------------------------
 
-  // For each parity the best and second-best entry for a demand read:
-  // an empty one, then one holding a word already used, then one read
-  // ahead and not yet used. A read ahead takes only an empty or used
-  // entry, and only where no demand read of its parity is made.
-  logic [1:0][1:0] first_slot;
-  logic [1:0][1:0] second_slot;
+  // For each bank the entry for a demand read: an empty one, then one
+  // holding a word already used, then one read ahead and not yet used. A
+  // read ahead takes only an empty or used entry, and only on a bank with
+  // no demand read.
+  logic [1:0][1:0] fill_slot;
   logic [1:0]      ahead_free;
-  logic [1:0][1:0] ahead_slot;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int q = 0; q < 2; q++) begin
       int rank [SLOTS];
-      int first;
-      int second;
+      int best;
       for (int s = 0; s < SLOTS; s++) begin
         int e;
-        e = 2 * s + p;
+        e = 2 * s + q;
         rank[s] = entry_needed[e] ? 3 : !lookup_valid[e] ? 0 : !entry_future[e] ? 1 : 2;
       end
-      first  = 0;
+      best = 0;
       for (int s = 1; s < SLOTS; s++) begin
-        if (rank[s] < rank[first]) begin
-          first = s;
+        if (rank[s] < rank[best]) begin
+          best = s;
         end
       end
-      second = first == 0 ? 1 : 0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (s != first && rank[s] < rank[second]) begin
-          second = s;
-        end
-      end
-      first_slot[p]  = 2'(first);
-      second_slot[p] = 2'(second);
-      ahead_free[p]  = rank[first] <= 1;
-      ahead_slot[p]  = 2'(first);
+      fill_slot[q]  = 2'(best);
+      ahead_free[q] = rank[best] <= 1;
     end
   end
 
@@ -378,36 +365,22 @@ module tnr_tap_window
   logic [1:0][6:0]    fill_address;
 
   always_comb begin
-    logic [1:0] demand_parity;
     fill         = '0;
     fill_ahead   = '0;
-    fill_entry   = '0;
     fill_row     = demand_row;
     fill_word    = demand_word;
     fill_address = demand_address;
-    demand_parity = '0;
-
-    if (demand[0] && !detect) begin
-      fill[0]       = 1'b1;
-      fill_entry[0] = {first_slot[demand_word[0][0]], demand_word[0][0]};
-      demand_parity[demand_word[0][0]] = 1'b1;
-    end
-    if (demand[1] && !detect) begin
-      fill[1] = 1'b1;
-      if (demand[0] && demand_word[0][0] == demand_word[1][0]) begin
-        fill_entry[1] = {second_slot[demand_word[1][0]], demand_word[1][0]};
-      end else begin
-        fill_entry[1] = {first_slot[demand_word[1][0]], demand_word[1][0]};
+    for (int q = 0; q < 2; q++) begin
+      fill_entry[q] = {fill_slot[q], q[0]};
+      if (demand[q] && !detect) begin
+        fill[q] = 1'b1;
       end
-      demand_parity[demand_word[1][0]] = 1'b1;
     end
 
     for (int k = 0; k < 2; k++) begin
-      if (ahead[k] && !demand[ahead_bank[k]] && !demand_parity[ahead_word[k][0]]
-          && ahead_free[ahead_word[k][0]] && !detect) begin
+      if (ahead[k] && !demand[ahead_bank[k]] && ahead_free[ahead_bank[k]] && !detect) begin
         fill[ahead_bank[k]]         = 1'b1;
         fill_ahead[ahead_bank[k]]   = 1'b1;
-        fill_entry[ahead_bank[k]]   = {ahead_slot[ahead_word[k][0]], ahead_word[k][0]};
         fill_row[ahead_bank[k]]     = ahead_row[k];
         fill_word[ahead_bank[k]]    = ahead_word[k];
         fill_address[ahead_bank[k]] = ahead_address[k];
@@ -527,7 +500,7 @@ module tnr_tap_window
   // ------------------------------------------------------------------
 
   logic [1:0]      data_pending;
-  logic [1:0][2:0] data_entry;
+  logic [1:0][1:0] data_slot;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -536,7 +509,7 @@ module tnr_tap_window
       data_pending <= fill;
     end
     if (advance) begin
-      data_entry  <= fill_entry;
+      data_slot   <= fill_slot;
       data_buffer <= t1_group.buffer;
       data_chroma <= t1_group.chroma;
     end
@@ -548,7 +521,7 @@ module tnr_tap_window
     if (advance) begin
       for (int q = 0; q < 2; q++) begin
         if (data_pending[q]) begin
-          entry_data[data_entry[q]] <= read_data[q];
+          entry_data[2 * int'(data_slot[q]) + q] <= read_data[q];
         end
       end
     end
@@ -564,8 +537,10 @@ module tnr_tap_window
     logic [LANES-1:0][1:0] slot_10;
     logic [LANES-1:0][1:0] slot_01;
     logic [LANES-1:0][1:0] slot_11;
-    logic [LANES-1:0]      parity_a;
-    logic [LANES-1:0]      parity_b;
+    logic [LANES-1:0]      bank_00;
+    logic [LANES-1:0]      bank_10;
+    logic [LANES-1:0]      bank_01;
+    logic [LANES-1:0]      bank_11;
     logic [LANES-1:0][2:0] offset_a;
     logic [LANES-1:0][2:0] offset_b;
     logic [LANES-1:0][4:0] fx;
@@ -584,8 +559,10 @@ module tnr_tap_window
       t1_descriptor.slot_10[l]  = tap_slot[4 * l + 1];
       t1_descriptor.slot_01[l]  = tap_slot[4 * l + 2];
       t1_descriptor.slot_11[l]  = tap_slot[4 * l + 3];
-      t1_descriptor.parity_a[l] = t1.word_a[l][0];
-      t1_descriptor.parity_b[l] = t1.word_b[l][0];
+      t1_descriptor.bank_00[l]  = tap_bank[4 * l];
+      t1_descriptor.bank_10[l]  = tap_bank[4 * l + 1];
+      t1_descriptor.bank_01[l]  = tap_bank[4 * l + 2];
+      t1_descriptor.bank_11[l]  = tap_bank[4 * l + 3];
       t1_descriptor.offset_a[l] = offset_a[l];
       t1_descriptor.offset_b[l] = offset_b[l];
       t1_descriptor.fx[l]       = t1.fx[l];
@@ -612,23 +589,28 @@ module tnr_tap_window
   // T3: sample select
   // ------------------------------------------------------------------
 
-  logic [ENTRIES*6-1:0][9:0] window_samples;
+  // The taps of a lane's two rows share their columns, so each column's
+  // sample is first taken from every entry and the rows then pick theirs
+  logic [LANES-1:0][ENTRIES-1:0][9:0] column_a;
+  logic [LANES-1:0][ENTRIES-1:0][9:0] column_b;
 
-  assign window_samples = entry_data;
-
-  function automatic logic [9:0] pick(logic [ENTRIES*6-1:0][9:0] samples, logic [1:0] slot,
-                                      logic parity, logic [2:0] offset);
-    return samples[6 * (2 * int'(slot) + int'(parity)) + int'(offset)];
-  endfunction
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        column_a[l][e] = entry_data[e][t3_descriptor.offset_a[l]];
+        column_b[l][e] = entry_data[e][t3_descriptor.offset_b[l]];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int l = 0; l < LANES; l++) begin
         if (t3_descriptor.mask[l]) begin
-          tap_00[l] <= pick(window_samples, t3_descriptor.slot_00[l], t3_descriptor.parity_a[l], t3_descriptor.offset_a[l]);
-          tap_10[l] <= pick(window_samples, t3_descriptor.slot_10[l], t3_descriptor.parity_b[l], t3_descriptor.offset_b[l]);
-          tap_01[l] <= pick(window_samples, t3_descriptor.slot_01[l], t3_descriptor.parity_a[l], t3_descriptor.offset_a[l]);
-          tap_11[l] <= pick(window_samples, t3_descriptor.slot_11[l], t3_descriptor.parity_b[l], t3_descriptor.offset_b[l]);
+          tap_00[l] <= column_a[l][{t3_descriptor.slot_00[l], t3_descriptor.bank_00[l]}];
+          tap_10[l] <= column_b[l][{t3_descriptor.slot_10[l], t3_descriptor.bank_10[l]}];
+          tap_01[l] <= column_a[l][{t3_descriptor.slot_01[l], t3_descriptor.bank_01[l]}];
+          tap_11[l] <= column_b[l][{t3_descriptor.slot_11[l], t3_descriptor.bank_11[l]}];
           tap_fx[l] <= t3_descriptor.fx[l];
           tap_fy[l] <= t3_descriptor.fy[l];
         end

@@ -242,6 +242,10 @@ module tnr_tap_fetch_tb;
     frame_width_tiles  = config_words[0][7:0];
     frame_height_tiles = config_words[1][8:0];
     tile_count         = int'(config_words[2]);
+    if ($isunknown(config_words[2]) || tile_count <= 0 || tile_count > MAX_TILES
+        || tile_count != int'(frame_width_tiles) * int'(frame_height_tiles)) begin
+      $fatal(1, "%s holds no usable case", folder);
+    end
     for (int k = 0; k < 8; k++) begin
       frame_words[k] = config_words[3 + k];
     end
