@@ -121,6 +121,7 @@ set scan_enable_fanout   32
 set scan_trunk_fanout    8
 set scan_inverter        INVx1
 set scan_strip_height    4.0
+set chain_search_depth   32
 
 # ----------------------------------------------------------------------
 # Placement

@@ -162,11 +162,19 @@ close $report
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 set congestion_file [file join $reports_dir 3_place_congestion.rpt]
+file delete $congestion_file
 tee -variable route_log [list global_route -allow_congestion -congestion_report_file $congestion_file]
 
 set report [open [file join $reports_dir 3_place_density.rpt] a]
 puts $report ""
 puts $report [format "Global route estimate on %s to %s, adjustment %.2f:" $min_signal_layer $max_signal_layer $route_adjustment]
+set overflows 0
+if {[file exists $congestion_file]} {
+  set congestion [open $congestion_file]
+  set overflows [regexp -all {violation type} [read $congestion]]
+  close $congestion
+}
+puts $report "  gcell edges over their adjusted capacity: $overflows"
 foreach line [split $route_log \n] {
   if {[string match "*GRT-*" $line]} {
     puts $report "  $line"

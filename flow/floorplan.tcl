@@ -164,8 +164,9 @@ foreach inst $macros {
   set ly [um [$box yMin]]
   set ux [um [$box xMax]]
   set uy [um [$box yMax]]
-  if {$lx < $core_lx || $ly < $core_ly || $ux > $core_ux || $uy > $core_uy
-      || ($ux > $core_notch_x && $uy > $core_notch_y)} {
+  set slack 1e-6
+  if {$lx < $core_lx - $slack || $ly < $core_ly - $slack || $ux > $core_ux + $slack || $uy > $core_uy + $slack
+      || ($ux > $core_notch_x + $slack && $uy > $core_notch_y + $slack)} {
     error "floorplan: [$inst getName] at ($lx $ly) lies outside the notched core"
   }
   foreach other $macros {
@@ -173,8 +174,8 @@ foreach inst $macros {
       continue
     }
     set other_box [$other getBBox]
-    if {[um [$other_box xMin]] < $ux + $macro_halo && [um [$other_box xMax]] > $lx - $macro_halo
-        && [um [$other_box yMin]] < $uy + $macro_halo && [um [$other_box yMax]] > $ly - $macro_halo} {
+    if {[um [$other_box xMin]] < $ux + $macro_halo - $slack && [um [$other_box xMax]] > $lx - $macro_halo + $slack
+        && [um [$other_box yMin]] < $uy + $macro_halo - $slack && [um [$other_box yMax]] > $ly - $macro_halo + $slack} {
       error "floorplan: [$inst getName] and [$other getName] are closer than the halo"
     }
   }

@@ -365,11 +365,12 @@ proc stitch_scan_chains {block chains_file} {
 }
 
 # Scan flops and scan-out ports that a chain net reaches, through buffers
-# and inverters only
+# and inverters only. Repair can hang a scan input deep in the buffer tree
+# of a functional net, so the search goes many levels down.
 proc chain_successors {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < $::chain_search_depth && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
