@@ -13,6 +13,8 @@ work=${WARP_BUILD:-$root/build/warp}
 lanes_list=${*:-2}
 cases=${WARP_CASES:-"identity translation rotation large unblended shear workload"}
 stall=${WARP_STALL:-0}
+gap=${WARP_GAP:-0}
+reset_at=${WARP_RESET:-0}
 mkdir -p "$work"
 
 rtl="tnr_pkg tnr_clock_gate tnr_sram_128x64 tnr_recip_seed tnr_project_divide tnr_project
@@ -37,6 +39,6 @@ for lanes in $lanes_list; do
         -GLANES="$lanes" -Mdir "$build" -o sim $sources "$root/tests/unit/tnr_tap_fetch_tb.sv" \
         > "$build.log" 2>&1 || { tail -20 "$build.log"; exit 1; }
     for name in $cases; do
-        "$build/sim" +case="$work/cases/$name" +stall="$stall" | grep -E "LANES|passed|Error|error"
+        "$build/sim" +case="$work/cases/$name" +stall="$stall" +gap="$gap" +reset_at="$reset_at" | grep -E "LANES|passed|Error|error"
     done
 done

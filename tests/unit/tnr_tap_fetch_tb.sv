@@ -89,6 +89,8 @@ module tnr_tap_fetch_tb;
   int          tile_count;
   string       folder;
   int          stall_percent;
+  int          gap_percent;
+  int          reset_cycle;
   int          seed;
 
   function automatic logic [63:0] field(int tile, int index);
@@ -115,9 +117,18 @@ module tnr_tap_fetch_tb;
     end
   end
 
+  // Idle fill cycles, as when the memory is slow
+  task automatic fill_gap();
+    while (($urandom % 100) < gap_percent) begin
+      wr_valid = 2'b00;
+      @(negedge clk);
+    end
+  endtask
+
   task automatic fill_region(int tile, int region, int base, int rows, int columns, int stride);
     for (int row = 0; row < rows; row++) begin
       for (int column = 0; column < columns; column += 2) begin
+        fill_gap();
         wr_valid  = {column + 1 < columns, 1'b1};
         wr_region = 2'(region);
         wr_row[0] = 5'(row);
@@ -146,6 +157,7 @@ module tnr_tap_fetch_tb;
                   32'(field(tile, 6) - field(tile, 5)) / 3 + 1, 10);
     end
     for (int k = 0; k < 128; k++) begin
+      fill_gap();
       wr_valid   = 2'b01;
       wr_region  = 2'd2;
       wr_index   = 7'(k);
@@ -224,6 +236,26 @@ module tnr_tap_fetch_tb;
   // Run
   // ------------------------------------------------------------------
 
+  task automatic run_frame();
+    int start;
+    start = cycle;
+    warp_start = 1'b1;
+    @(negedge clk);
+    warp_start = 1'b0;
+    fork
+      begin
+        for (int tile = 0; tile < tile_count; tile++) begin
+          fill_tile(tile);
+        end
+      end
+      begin
+        while (received < 768 * tile_count && cycle < start + 2000 * tile_count + 5000) begin
+          @(negedge clk);
+        end
+      end
+    join
+  endtask
+
   initial begin
     int ideal;
     int span;
@@ -233,6 +265,12 @@ module tnr_tap_fetch_tb;
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 0;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_cycle)) begin
+      reset_cycle = 0;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -256,22 +294,30 @@ module tnr_tap_fetch_tb;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
-    warp_start = 1'b1;
-    @(negedge clk);
-    warp_start = 1'b0;
 
-    fork
-      begin
-        for (int tile = 0; tile < tile_count; tile++) begin
-          fill_tile(tile);
-        end
+    // A core reset in mid-frame aborts the frame, which then runs again
+    // from its start
+    if (reset_cycle > 0) begin
+      fork
+        run_frame();
+        wait (cycle >= reset_cycle);
+      join_any
+      disable fork;
+      rst_n = 1'b0;
+      wr_valid = 2'b00;
+      buffer_full = 2'b00;
+      buffer_free = 2'b11;
+      repeat (8) @(negedge clk);
+      if (out_valid !== 1'b0 || tile_done !== 2'b00) begin
+        $display("outputs active in reset");
+        failed++;
       end
-      begin
-        while (received < 768 * tile_count && cycle < 2000 * tile_count + 5000) begin
-          @(negedge clk);
-        end
-      end
-    join
+      received = 0;
+      first_cycle = -1;
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+    end
+    run_frame();
 
     repeat (40) @(posedge clk);
     if (received != 768 * tile_count) begin
