@@ -85,7 +85,7 @@ check-floorplan: $(PNR_CHECK_DEF)
 	  cat $(PNR_REPORTS)/check_floorplan.rpt 2>/dev/null || tail -n 20 $(PNR_LOGS)/check_floorplan.log; \
 	  exit $$status
 
-# Each bad layout must make the check fail
+# Each bad layout must make the check fail with the miss that it was made for
 PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain layer_m8
 
 test-check-floorplan: $(PNR_DIR)/3_place.def
@@ -100,7 +100,10 @@ test-check-floorplan: $(PNR_DIR)/3_place.def
 	     $(OPENROAD) -exit flow/check_floorplan.tcl >> $$log 2>&1; then \
 	    echo "FAIL $$case: the check passed a bad layout"; exit 1; \
 	  fi; \
-	  echo "ok   $$case: $$(grep -m 1 '^MISS' $$report || echo 'the check did not run')"; \
+	  expected=$$(cat $(PNR_DIR)/bad/$$case.expect); \
+	  grep -q "^MISS $$expected" $$report \
+	    || { echo "FAIL $$case: no miss of '$$expected'"; exit 1; }; \
+	  echo "ok   $$case: $$(grep -m 1 "^MISS $$expected" $$report)"; \
 	done
 
 picture: $(PNR_DIR)/3_place.def

@@ -29,6 +29,7 @@ switch $case_name {
 
   macro_moved {
     # A luma bank pushed 20 um into the lane channel
+    set expected "cells inside macro halos"
     set bank [find_bank $block "*luma_bank*0*"]
     set x [[$bank getBBox] xMin]
     set y [[$bank getBBox] yMin]
@@ -38,6 +39,7 @@ switch $case_name {
 
   macro_orient {
     # A west-column bank with its pins turned away from the channel
+    set expected "banks with pins away from channel"
     set bank [find_bank $block "*chroma_bank*2*"]
     set x [[$bank getBBox] xMin]
     set y [[$bank getBBox] yMin]
@@ -48,6 +50,7 @@ switch $case_name {
 
   pin_edge {
     # An AXI4 read pin moved to the west edge
+    set expected "pins off their edge or layer"
     set bterm [$block findBTerm "m_axi_rd_araddr\[0\]"]
     odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
     set pin [odb::dbBPin_create $bterm]
@@ -57,6 +60,7 @@ switch $case_name {
 
   halo_cell {
     # A logic cell just east of a bank, inside its halo
+    set expected "cells inside macro halos"
     set bank [find_bank $block "*cur_bank*1*"]
     set x [expr {[[$bank getBBox] xMax] + [dbu 0.54]}]
     set y [expr {[[$bank getBBox] yMin] + [dbu 2.7]}]
@@ -71,6 +75,7 @@ switch $case_name {
   long_chain {
     # The last flop of chain 0 feeds the first flop of chain 1, so one chain
     # holds both and scan_in[1] drives nothing
+    set expected "complete single-clock chains"
     set first [lindex [chain_successors [[$block findBTerm "$scan_in_port\[1\]"] getNet]] 0]
     set net [[$block findBTerm "$scan_in_port\[0\]"] getNet]
     set last_net ""
@@ -89,6 +94,7 @@ switch $case_name {
   layer_m8 {
     # A VDD landing pin moved to M8, which the seven-layer technology lacks,
     # so the DEF text is edited after it is written
+    set expected "the check could not run"
   }
 
   default {
@@ -109,4 +115,7 @@ if {$case_name eq "layer_m8"} {
   puts -nonewline $def $text
   close $def
 }
+set expect [open [file rootname $case_file].expect w]
+puts $expect $expected
+close $expect
 puts "wrote $case_file"
