@@ -25,7 +25,6 @@ module tnr_project_divide (
 
   // u and v are taken two cycles after their w, so that the caller
   // forms them late and no stage carries them
-  localparam int UV_DELAY = 2;
 
   // ------------------------------------------------------------------
   // Stage 1: validity, leading one, mantissa, seed

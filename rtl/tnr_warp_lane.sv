@@ -151,8 +151,9 @@ module tnr_warp_lane #(
   // Reciprocal and products
   // ------------------------------------------------------------------
 
-  logic               scaled_valid;
-  logic               scaled_w_ok;
+  // w is valid at every sample of a blended tile, since it is at the
+  // tile's corners, so the lane leaves the validity unused
+
   logic [2:0]         scaled_shift;
   logic signed [25:0] scaled_x;
   logic signed [25:0] scaled_y;
@@ -166,8 +167,8 @@ module tnr_warp_lane #(
     .in_u      (41'(acc_u)),
     .in_v      (41'(acc_v)),
     .in_w      (41'(acc_w)),
-    .out_valid (scaled_valid),
-    .out_w_ok  (scaled_w_ok),
+    .out_valid (),
+    .out_w_ok  (),
     .out_shift (scaled_shift),
     .out_x     (scaled_x),
     .out_y     (scaled_y)
@@ -248,19 +249,19 @@ module tnr_warp_lane #(
   assign top    = $signed({2'b0, tap_00, 5'd0}) + ($signed({1'b0, tap_10}) - $signed({1'b0, tap_00})) * $signed({1'b0, tap_fx});
   assign bottom = $signed({2'b0, tap_01, 5'd0}) + ($signed({1'b0, tap_11}) - $signed({1'b0, tap_01})) * $signed({1'b0, tap_fx});
 
-  logic [14:0] b1_top;
-  logic [14:0] b1_bottom;
-  logic [4:0]  b1_fy;
-  logic [9:0]  b1_current;
-  logic        b1_blend;
+  logic [14:0] rows_top;
+  logic [14:0] rows_bottom;
+  logic [4:0]  rows_fy;
+  logic [9:0]  rows_current;
+  logic        rows_blend;
 
   always_ff @(posedge clk) begin
     if (back_enable) begin
-      b1_top     <= top[14:0];
-      b1_bottom  <= bottom[14:0];
-      b1_fy      <= tap_fy;
-      b1_current <= tap_current;
-      b1_blend   <= tap_blend;
+      rows_top     <= top[14:0];
+      rows_bottom  <= bottom[14:0];
+      rows_fy      <= tap_fy;
+      rows_current <= tap_current;
+      rows_blend   <= tap_blend;
     end
   end
 
@@ -270,17 +271,17 @@ module tnr_warp_lane #(
 
   logic signed [21:0] vertical;
 
-  assign vertical = $signed({2'b0, b1_top, 5'd0}) + ($signed({1'b0, b1_bottom}) - $signed({1'b0, b1_top})) * $signed({1'b0, b1_fy}) + 22'sd512;
+  assign vertical = $signed({2'b0, rows_top, 5'd0}) + ($signed({1'b0, rows_bottom}) - $signed({1'b0, rows_top})) * $signed({1'b0, rows_fy}) + 22'sd512;
 
-  logic [9:0] b2_warped;
-  logic [9:0] b2_current;
-  logic       b2_blend;
+  logic [9:0] warp_sample;
+  logic [9:0] warp_current;
+  logic       warp_blend;
 
   always_ff @(posedge clk) begin
     if (back_enable) begin
-      b2_warped  <= vertical[19:10];
-      b2_current <= b1_current;
-      b2_blend   <= b1_blend;
+      warp_sample  <= vertical[19:10];
+      warp_current <= rows_current;
+      warp_blend   <= rows_blend;
     end
   end
 
@@ -290,20 +291,20 @@ module tnr_warp_lane #(
 
   logic signed [10:0] difference;
   logic [9:0]         magnitude;
-  logic signed [10:0] l1_difference;
-  logic [7:0]         l1_weight;
-  logic [9:0]         l1_current;
-  logic               l1_blend;
+  logic signed [10:0] mix_difference;
+  logic [7:0]         mix_weight;
+  logic [9:0]         mix_current;
+  logic               mix_blend;
 
-  assign difference = $signed({1'b0, b2_warped}) - $signed({1'b0, b2_current});
+  assign difference = $signed({1'b0, warp_sample}) - $signed({1'b0, warp_current});
   assign magnitude  = difference < 0 ? 10'(-difference) : 10'(difference);
 
   always_ff @(posedge clk) begin
     if (back_enable) begin
-      l1_difference <= difference;
-      l1_weight     <= curve[magnitude[9:6]];
-      l1_current    <= b2_current;
-      l1_blend      <= b2_blend;
+      mix_difference <= difference;
+      mix_weight     <= curve[magnitude[9:6]];
+      mix_current    <= warp_current;
+      mix_blend      <= warp_blend;
     end
   end
 
@@ -314,11 +315,11 @@ module tnr_warp_lane #(
   // c * (256 - k) + warped * k is formed as c * 256 + (warped - c) * k
   logic signed [19:0] mixed;
 
-  assign mixed = $signed({2'b0, l1_current, 8'd0}) + l1_difference * $signed({1'b0, l1_weight}) + 20'sd128;
+  assign mixed = $signed({2'b0, mix_current, 8'd0}) + mix_difference * $signed({1'b0, mix_weight}) + 20'sd128;
 
   always_ff @(posedge clk) begin
     if (back_enable) begin
-      sample <= l1_blend ? mixed[17:8] : l1_current;
+      sample <= mix_blend ? mixed[17:8] : mix_current;
     end
   end
 
