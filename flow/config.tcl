@@ -99,8 +99,9 @@ set m67_cut_pitch        0.078
 set max_strap_share      0.25
 set bump_pitch           50.0
 set bump_stagger         25.0
-set bump_edge_clearance  5.0
-set bump_search_step     0.5
+set bump_edge_clearance  8.0
+set bump_search_step     1.0
+set bump_sample_step     12.0
 set bump_pad             16.0
 set bump_point_step      4.0
 set min_bump_sites       8

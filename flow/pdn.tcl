@@ -49,31 +49,61 @@ proc site_grid {x0 y0} {
   return $sites
 }
 
+# Farthest that a point of the core lies from the nearest site, sampled
+proc coverage {sites points} {
+  set worst 0.0
+  foreach point $points {
+    lassign $point px py
+    set nearest 1e9
+    foreach site $sites {
+      lassign $site sx sy
+      set nearest [expr {min($nearest, hypot($px - $sx, $py - $sy))}]
+    }
+    set worst [expr {max($worst, $nearest)}]
+  }
+  return $worst
+}
+
+set core_box [$block getCoreArea]
+set samples {}
+for {set x [um [$core_box xMin]]} {$x <= [um [$core_box xMax]]} {set x [expr {$x + $bump_sample_step}]} {
+  for {set y [um [$core_box yMin]]} {$y <= [um [$core_box yMax]]} {set y [expr {$y + $bump_sample_step}]} {
+    if {!($x > $notch_x && $y > $notch_y)} {
+      lappend samples [list $x $y]
+    }
+  }
+}
+
 # The bumps come first and the M7 straps are laid through them. Every
-# origin in one pitch is tried, and the one kept gives the poorer rail most
-# sites, then both rails most, then the best centred pattern.
-set best_score {}
+# origin in one pitch is tried. The one kept gives the poorer rail most
+# sites, then both rails most, then leaves no point of the core far from a
+# bump of either rail. The edge clearance keeps each pad inside the outline.
+set origins {}
+set best_counts {-1 -1}
 for {set x0 0.0} {$x0 < $bump_pitch} {set x0 [expr {$x0 + $bump_search_step}]} {
   for {set y0 0.0} {$y0 < $bump_pitch} {set y0 [expr {$y0 + $bump_search_step}]} {
     set vdd_sites [site_grid $x0 $y0]
     set vss_sites [site_grid [expr {$x0 + $bump_stagger}] [expr {$y0 + $bump_stagger}]]
-    set sites [concat $vdd_sites $vss_sites]
-    if {[llength $sites] == 0} {
-      continue
+    set counts [list [expr {min([llength $vdd_sites], [llength $vss_sites])}] \
+                     [expr {[llength $vdd_sites] + [llength $vss_sites]}]]
+    if {[lindex $counts 0] > [lindex $best_counts 0]
+        || ([lindex $counts 0] == [lindex $best_counts 0] && [lindex $counts 1] > [lindex $best_counts 1])} {
+      set best_counts $counts
+      set origins {}
     }
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach site $sites {
-      set x_sum [expr {$x_sum + [lindex $site 0]}]
-      set y_sum [expr {$y_sum + [lindex $site 1]}]
+    if {$counts eq $best_counts} {
+      lappend origins [list $x0 $y0 $vdd_sites $vss_sites]
     }
-    set offset [expr {abs($x_sum / [llength $sites] - $die_width / 2) + abs($y_sum / [llength $sites] - $die_height / 2)}]
-    set score [expr {10000.0 * min([llength $vdd_sites], [llength $vss_sites]) + 100.0 * [llength $sites] - $offset}]
-    if {$best_score eq "" || $score > $best_score} {
-      set best_score $score
-      set bump_origin [list $x0 $y0]
-      set bump_sites [dict create $power_net $vdd_sites $ground_net $vss_sites]
-    }
+  }
+}
+set best_reach 1e9
+foreach origin $origins {
+  lassign $origin x0 y0 vdd_sites vss_sites
+  set reach [expr {max([coverage $vdd_sites $samples], [coverage $vss_sites $samples])}]
+  if {$reach < $best_reach - 1e-6} {
+    set best_reach $reach
+    set bump_origin [list $x0 $y0]
+    set bump_sites [dict create $power_net $vdd_sites $ground_net $vss_sites]
   }
 }
 
