@@ -58,15 +58,30 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 power-grid: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.def
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST)
+# Each stage depends on a stamp that holds the checksums of its scripts and
+# inputs and the previous stage's stamp, so a stage is redone when an input's
+# content changes and never for a new date. The stamp macro comes from the
+# top Makefile.
+PNR_STAGE_SETTINGS = threads=$(PNR_THREADS)
+
+$(PNR_DIR)/1_floorplan.sum: FORCE
+	$(call stamp,flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST) $(PNR_SDC) $(PNR_TECH_LEF) $(PNR_TRACKS) $(PNR_RC),$(PNR_STAGE_SETTINGS))
+
+$(PNR_DIR)/2_pdn.sum: $(PNR_DIR)/1_floorplan.sum FORCE
+	$(call stamp,flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/1_floorplan.sum,$(PNR_STAGE_SETTINGS))
+
+$(PNR_DIR)/3_place.sum: $(PNR_DIR)/2_pdn.sum FORCE
+	$(call stamp,flow/place.tcl $(PNR_SCRIPTS) $(PNR_SDC) $(PNR_DIR)/2_pdn.sum,$(PNR_STAGE_SETTINGS))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
 	$(call check_tool,PNR)
 	$(call run_stage,$(PNR),1_floorplan,flow/floorplan.tcl)
 
-$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sum $(PNR_DIR)/1_floorplan.odb
 	$(call check_tool,PNR)
 	$(call run_stage,$(PNR),2_pdn,flow/pdn.tcl)
 
-$(PNR_DIR)/3_place.def: flow/place.tcl $(PNR_SCRIPTS) $(PNR_DIR)/2_pdn.odb $(PNR_SDC)
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.sum $(PNR_DIR)/2_pdn.odb
 	$(call check_tool,PNR)
 	$(call run_stage,$(PNR),3_place,flow/place.tcl)
 
