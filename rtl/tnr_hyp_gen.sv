@@ -34,9 +34,10 @@ module tnr_hyp_gen (
   // Operation format
   // ------------------------------------------------------------------
 
-  // Operand A is a coordinate difference, the LFSR index value or a
-  // register. Operand B is a difference of y coordinates, N, the
-  // reciprocal R or a register.
+  // Operand A is a difference of x coordinates, the LFSR index value or a
+  // register. Operand B is a coordinate difference, N, the reciprocal R
+  // or a register. B is at most 18 bits wide, so a product with a wide B
+  // is issued twice, low half first, and the high half counts 2^17 times.
   localparam logic [1:0] A_COORDINATE = 2'd0;
   localparam logic [1:0] A_LFSR       = 2'd1;
   localparam logic [1:0] A_REGISTER   = 2'd2;
@@ -48,13 +49,13 @@ module tnr_hyp_gen (
 
   // Coordinate codes of the current point set: x0..x3, y0..y3, 0, and
   // the 2^12 that scales the bottom row of S
-  localparam logic [3:0] X0   = 4'd0;
-  localparam logic [3:0] X1   = 4'd1;
-  localparam logic [3:0] X2   = 4'd2;
-  localparam logic [3:0] X3   = 4'd3;
-  localparam logic [3:0] Y0   = 4'd4;
-  localparam logic [3:0] Y1   = 4'd5;
-  localparam logic [3:0] Y3   = 4'd7;
+  localparam logic [3:0] X0    = 4'd0;
+  localparam logic [3:0] X1    = 4'd1;
+  localparam logic [3:0] X3    = 4'd3;
+  localparam logic [3:0] Y0    = 4'd4;
+  localparam logic [3:0] Y1    = 4'd5;
+  localparam logic [3:0] Y2    = 4'd6;
+  localparam logic [3:0] Y3    = 4'd7;
   localparam logic [3:0] ZERO  = 4'd8;
   localparam logic [3:0] SCALE = 4'd9;
 
@@ -68,37 +69,39 @@ module tnr_hyp_gen (
   localparam logic [2:0] MODE_SIGN    = 3'd6;
   localparam logic [2:0] MODE_WORD    = 3'd7;
 
-  // Register file of 32 words: pairs 0..7 (pair k in 2k and 2k + 1),
-  // cross products 8..13, source matrix 14..22, destination matrix 23..31.
-  // The adjugate takes 0..8 once the pairs and cross products are dead,
-  // and h takes the source matrix once the adjugate is formed.
+  // Register file of 29 words: pairs 0..7 (pair k in 2k and 2k + 1), D, G
+  // and Hn of the current set 8..10, source matrix 11..19, destination
+  // matrix 20..28. The adjugate takes 0..8 once the points and D are
+  // dead, and h takes the source matrix once the adjugate is formed.
+  localparam int         WORDS  = 29;
   localparam logic [4:0] CROSS  = 5'd8;
-  localparam logic [4:0] SOURCE = 5'd14;
-  localparam logic [4:0] TARGET = 5'd23;
+  localparam logic [4:0] SOURCE = 5'd11;
+  localparam logic [4:0] TARGET = 5'd20;
 
   typedef struct packed {
     logic       issue;
     logic [1:0] a_source;
-    logic [3:0] a_plus;
-    logic [3:0] a_minus;
+    logic [1:0] a_plus;
+    logic [1:0] a_minus;
     logic [4:0] a_register;
     logic [1:0] b_source;
-    logic [1:0] b_plus;
-    logic [1:0] b_minus;
+    logic [3:0] b_plus;
+    logic [3:0] b_minus;
     logic [4:0] b_register;
+    logic       high;
     logic       negate;
     logic       by_sign;
     logic       first;
     logic       last;
     logic [2:0] mode;
     logic       clear;
-    logic       slot;
     logic [4:0] target;
   } operation_t;
 
   // Operation fields that travel with the product: those of the
   // accumulation, and those of the result stage
   typedef struct packed {
+    logic       high;
     logic       negate;
     logic       by_sign;
     logic       first;
@@ -108,7 +111,6 @@ module tnr_hyp_gen (
     logic       last;
     logic [2:0] mode;
     logic       clear;
-    logic       slot;
     logic [4:0] target;
   } result_tag_t;
 
@@ -116,10 +118,11 @@ module tnr_hyp_gen (
   // Operation tables
   // ------------------------------------------------------------------
 
-  function automatic operation_t coordinate_product(input logic [3:0] a_plus,
-                                                    input logic [3:0] a_minus,
-                                                    input logic [1:0] b_plus,
-                                                    input logic [1:0] b_minus,
+  // (xb - xa) * (yc - ya), or its negation as the second product
+  function automatic operation_t coordinate_product(input logic [1:0] a_plus,
+                                                    input logic [1:0] a_minus,
+                                                    input logic [3:0] b_plus,
+                                                    input logic [3:0] b_minus,
                                                     input logic       second);
     operation_t operation;
     operation          = '0;
@@ -140,14 +143,14 @@ module tnr_hyp_gen (
   function automatic operation_t area_operation(input logic [2:0] step);
     operation_t operation;
     case (step)
-      3'd0:    operation = coordinate_product(X1, X0, 2'd2, 2'd0, 1'b0);
-      3'd1:    operation = coordinate_product(X2, X0, 2'd1, 2'd0, 1'b1);
-      3'd2:    operation = coordinate_product(X1, X0, 2'd3, 2'd0, 1'b0);
-      3'd3:    operation = coordinate_product(X3, X0, 2'd1, 2'd0, 1'b1);
-      3'd4:    operation = coordinate_product(X2, X0, 2'd3, 2'd0, 1'b0);
-      3'd5:    operation = coordinate_product(X3, X0, 2'd2, 2'd0, 1'b1);
-      3'd6:    operation = coordinate_product(X2, X1, 2'd3, 2'd1, 1'b0);
-      default: operation = coordinate_product(X3, X1, 2'd2, 2'd1, 1'b1);
+      3'd0:    operation = coordinate_product(2'd1, 2'd0, Y2, Y0, 1'b0);
+      3'd1:    operation = coordinate_product(2'd2, 2'd0, Y1, Y0, 1'b1);
+      3'd2:    operation = coordinate_product(2'd1, 2'd0, Y3, Y0, 1'b0);
+      3'd3:    operation = coordinate_product(2'd3, 2'd0, Y1, Y0, 1'b1);
+      3'd4:    operation = coordinate_product(2'd2, 2'd0, Y3, Y0, 1'b0);
+      3'd5:    operation = coordinate_product(2'd3, 2'd0, Y2, Y0, 1'b1);
+      3'd6:    operation = coordinate_product(2'd2, 2'd1, Y3, Y1, 1'b0);
+      default: operation = coordinate_product(2'd3, 2'd1, Y2, Y1, 1'b1);
     endcase
     operation.mode = operation.last ? MODE_AREA : MODE_NONE;
     return operation;
@@ -156,28 +159,26 @@ module tnr_hyp_gen (
   // den, gn and hn as cross products of point differences, equal to the
   // square-to-quad forms dx1*dy2 - dx2*dy1, dx3*dy2 - dx2*dy3 and
   // dx1*dy3 - dx3*dy1 but with every factor a plain difference
-  function automatic operation_t cross_operation(input logic [4:0] step,
-                                                 input logic       set,
+  function automatic operation_t cross_operation(input logic [5:0] step,
                                                  input logic       write);
     operation_t operation;
     case (step[2:0])
-      3'd0:    operation = coordinate_product(X1, X2, 2'd3, 2'd2, 1'b0);
-      3'd1:    operation = coordinate_product(X3, X2, 2'd1, 2'd2, 1'b1);
-      3'd2:    operation = coordinate_product(X0, X1, 2'd3, 2'd2, 1'b0);
-      3'd3:    operation = coordinate_product(X3, X2, 2'd0, 2'd1, 1'b1);
-      3'd4:    operation = coordinate_product(X1, X2, 2'd0, 2'd3, 1'b0);
-      default: operation = coordinate_product(X0, X3, 2'd1, 2'd2, 1'b1);
+      3'd0:    operation = coordinate_product(2'd1, 2'd2, Y3, Y2, 1'b0);
+      3'd1:    operation = coordinate_product(2'd3, 2'd2, Y1, Y2, 1'b1);
+      3'd2:    operation = coordinate_product(2'd0, 2'd1, Y3, Y2, 1'b0);
+      3'd3:    operation = coordinate_product(2'd3, 2'd2, Y0, Y1, 1'b1);
+      3'd4:    operation = coordinate_product(2'd1, 2'd2, Y0, Y3, 1'b0);
+      default: operation = coordinate_product(2'd0, 2'd3, Y1, Y2, 1'b1);
     endcase
     operation.mode   = !operation.last ? MODE_NONE : write ? MODE_WRITE : MODE_MEASURE;
-    operation.clear  = (step == 5'd1);
-    operation.slot   = set;
-    operation.target = CROSS + (set ? 5'd3 : 5'd0) + 5'(step[2:1]);
+    operation.clear  = (step == 6'd1);
+    operation.target = CROSS + 5'(step[2:1]);
     return operation;
   endfunction
 
-  // Square-to-quad matrix S from D, G and Hn of the set, with the bottom
+  // Square-to-quad matrix S of the set from D, G and Hn, with the bottom
   // row G, Hn, D times 2^12
-  function automatic operation_t quad_operation(input logic [4:0] step,
+  function automatic operation_t quad_operation(input logic [5:0] step,
                                                 input logic       set,
                                                 input logic       write);
     operation_t operation;
@@ -185,33 +186,32 @@ module tnr_hyp_gen (
     logic [4:0] g;
     logic [4:0] h;
     logic [3:0] entry;
-    d         = CROSS + (set ? 5'd3 : 5'd0);
-    g         = d + 5'd1;
-    h         = d + 5'd2;
+    d         = CROSS;
+    g         = CROSS + 5'd1;
+    h         = CROSS + 5'd2;
     operation = '0;
-    case (step)
-      5'd0:    begin operation.a_plus = X1;  operation.a_minus = X0;   operation.b_register = d; entry = 4'd0; end
-      5'd1:    begin operation.a_plus = X1;  operation.a_minus = ZERO; operation.b_register = g; entry = 4'd0; end
-      5'd2:    begin operation.a_plus = X3;  operation.a_minus = X0;   operation.b_register = d; entry = 4'd1; end
-      5'd3:    begin operation.a_plus = X3;  operation.a_minus = ZERO; operation.b_register = h; entry = 4'd1; end
-      5'd4:    begin operation.a_plus = X0;  operation.a_minus = ZERO; operation.b_register = d; entry = 4'd2; end
-      5'd5:    begin operation.a_plus = Y1;  operation.a_minus = Y0;   operation.b_register = d; entry = 4'd3; end
-      5'd6:    begin operation.a_plus = Y1;  operation.a_minus = ZERO; operation.b_register = g; entry = 4'd3; end
-      5'd7:    begin operation.a_plus = Y3;  operation.a_minus = Y0;   operation.b_register = d; entry = 4'd4; end
-      5'd8:    begin operation.a_plus = Y3;  operation.a_minus = ZERO; operation.b_register = h; entry = 4'd4; end
-      5'd9:    begin operation.a_plus = Y0;  operation.a_minus = ZERO; operation.b_register = d; entry = 4'd5; end
-      5'd10:   begin operation.a_plus = SCALE; operation.a_minus = ZERO; operation.b_register = g; entry = 4'd6; end
-      5'd11:   begin operation.a_plus = SCALE; operation.a_minus = ZERO; operation.b_register = h; entry = 4'd7; end
-      default: begin operation.a_plus = SCALE; operation.a_minus = ZERO; operation.b_register = d; entry = 4'd8; end
+    case (step[3:0])
+      4'd0:    begin operation.b_plus = X1;    operation.b_minus = X0;   operation.a_register = d; entry = 4'd0; end
+      4'd1:    begin operation.b_plus = X1;    operation.b_minus = ZERO; operation.a_register = g; entry = 4'd0; end
+      4'd2:    begin operation.b_plus = X3;    operation.b_minus = X0;   operation.a_register = d; entry = 4'd1; end
+      4'd3:    begin operation.b_plus = X3;    operation.b_minus = ZERO; operation.a_register = h; entry = 4'd1; end
+      4'd4:    begin operation.b_plus = X0;    operation.b_minus = ZERO; operation.a_register = d; entry = 4'd2; end
+      4'd5:    begin operation.b_plus = Y1;    operation.b_minus = Y0;   operation.a_register = d; entry = 4'd3; end
+      4'd6:    begin operation.b_plus = Y1;    operation.b_minus = ZERO; operation.a_register = g; entry = 4'd3; end
+      4'd7:    begin operation.b_plus = Y3;    operation.b_minus = Y0;   operation.a_register = d; entry = 4'd4; end
+      4'd8:    begin operation.b_plus = Y3;    operation.b_minus = ZERO; operation.a_register = h; entry = 4'd4; end
+      4'd9:    begin operation.b_plus = Y0;    operation.b_minus = ZERO; operation.a_register = d; entry = 4'd5; end
+      4'd10:   begin operation.b_plus = SCALE; operation.b_minus = ZERO; operation.a_register = g; entry = 4'd6; end
+      4'd11:   begin operation.b_plus = SCALE; operation.b_minus = ZERO; operation.a_register = h; entry = 4'd7; end
+      default: begin operation.b_plus = SCALE; operation.b_minus = ZERO; operation.a_register = d; entry = 4'd8; end
     endcase
     operation.issue    = 1'b1;
-    operation.a_source = A_COORDINATE;
-    operation.b_source = B_REGISTER;
-    operation.first    = (step != 5'd1) & (step != 5'd3) & (step != 5'd6) & (step != 5'd8);
-    operation.last     = (step != 5'd0) & (step != 5'd2) & (step != 5'd5) & (step != 5'd7);
+    operation.a_source = A_REGISTER;
+    operation.b_source = B_COORDINATE;
+    operation.first    = (step != 6'd1) & (step != 6'd3) & (step != 6'd6) & (step != 6'd8);
+    operation.last     = (step != 6'd0) & (step != 6'd2) & (step != 6'd5) & (step != 6'd7);
     operation.mode     = !operation.last ? MODE_NONE : write ? MODE_WRITE : MODE_MEASURE;
-    operation.clear    = (step == 5'd1);
-    operation.slot     = set;
+    operation.clear    = (step == 6'd1);
     operation.target   = (set ? TARGET : SOURCE) + 5'(entry);
     return operation;
   endfunction
@@ -219,13 +219,13 @@ module tnr_hyp_gen (
   // Adjugate of the source matrix, column 2 first so that M22 can follow
   // early. Every first factor is in rows 0 and 1 and every second in
   // rows 1 and 2.
-  function automatic operation_t adjugate_operation(input logic [4:0] step,
+  function automatic operation_t adjugate_operation(input logic [5:0] step,
                                                     input logic       write);
     operation_t operation;
     logic [3:0] left;
     logic [3:0] right;
     logic [3:0] entry;
-    case (step)
+    case (step[5:1])
       5'd0:    begin left = 4'd1; right = 4'd5; entry = 4'd2; end
       5'd1:    begin left = 4'd2; right = 4'd4; entry = 4'd2; end
       5'd2:    begin left = 4'd2; right = 4'd3; entry = 4'd5; end
@@ -251,26 +251,27 @@ module tnr_hyp_gen (
     operation.a_register = SOURCE + 5'(left);
     operation.b_source   = B_REGISTER;
     operation.b_register = SOURCE + 5'(right);
-    operation.negate     = step[0];
-    operation.first      = !step[0];
-    operation.last       = step[0];
+    operation.high       = step[0];
+    operation.negate     = step[1];
+    operation.first      = (step[1:0] == 2'd0);
+    operation.last       = (step[1:0] == 2'd3);
     operation.mode       = !operation.last ? MODE_NONE : write ? MODE_WRITE : MODE_MEASURE;
-    operation.clear      = (step == 5'd1);
+    operation.clear      = (step == 6'd3);
     operation.target     = 5'(entry);
     return operation;
   endfunction
 
   // M = Sd * adj(Ss), entry 22 first so that its sign and h8 come early
-  function automatic operation_t product_operation(input logic [4:0] step,
+  function automatic operation_t product_operation(input logic [5:0] step,
                                                    input logic [2:0] mode);
     operation_t operation;
     logic [3:0] row;
     logic [3:0] column;
     logic [3:0] term;
-    logic [4:0] entry;
-    entry = 5'(int'(step) / 3);
-    term  = 4'(int'(step) % 3);
-    case (entry[3:0])
+    logic [3:0] entry;
+    entry = 4'(int'(step[5:1]) / 3);
+    term  = 4'(int'(step[5:1]) % 3);
+    case (entry)
       4'd0:    begin row = 4'd2; column = 4'd2; end
       4'd1:    begin row = 4'd0; column = 4'd0; end
       4'd2:    begin row = 4'd0; column = 4'd1; end
@@ -287,13 +288,13 @@ module tnr_hyp_gen (
     operation.a_register = TARGET + 5'(row * 4'd3 + term);
     operation.b_source   = B_REGISTER;
     operation.b_register = 5'(term * 4'd3 + column);
+    operation.high       = step[0];
     operation.by_sign    = (mode != MODE_SIGN);
-    operation.first      = (term == 4'd0);
-    operation.last       = (term == 4'd2);
+    operation.first      = (term == 4'd0) & !step[0];
+    operation.last       = (term == 4'd2) & step[0];
     operation.mode       = !operation.last ? MODE_NONE
-                         : (mode == MODE_WRITE && entry == 5'd0) ? MODE_H8 : mode;
-    operation.clear      = (step == 5'd2);
-    operation.slot       = 1'b1;
+                         : (mode == MODE_WRITE && entry == 4'd0) ? MODE_H8 : mode;
+    operation.clear      = (step == 6'd5);
     operation.target     = SOURCE + 5'(row * 4'd3 + column);
     return operation;
   endfunction
@@ -330,6 +331,10 @@ module tnr_hyp_gen (
   // Sequencer
   // ------------------------------------------------------------------
 
+  // The source points run through the cross products and S first, then
+  // the destination points, so both sets share D, G and Hn. The words
+  // are checked before the buffer is awaited and written after, so a
+  // solve that fails never waits for the scorer.
   typedef enum logic [4:0] {
     PHASE_IDLE,
     PHASE_DECIDE,
@@ -346,6 +351,8 @@ module tnr_hyp_gen (
     PHASE_PRODUCT_MEASURE,
     PHASE_PRODUCT_WRITE,
     PHASE_WAIT,
+    PHASE_CHECK,
+    PHASE_WAIT_BUFFER,
     PHASE_WORDS,
     PHASE_FINISH,
     PHASE_STOP
@@ -353,12 +360,10 @@ module tnr_hyp_gen (
 
   phase_t     phase;
   logic       set;
-  logic [4:0] step;
+  logic [5:0] step;
   operation_t operation;
-  logic [4:0] phase_steps;
-  logic       two_sets;
+  logic [5:0] phase_steps;
   logic       hold;
-  logic       phase_end;
   logic       pipeline_busy;
   logic       collinear;
   logic       solve_fail;
@@ -377,53 +382,50 @@ module tnr_hyp_gen (
         operation.first    = 1'b1;
         operation.last     = 1'b1;
         operation.mode     = MODE_INDEX;
-        operation.target   = step;
+        operation.target   = 5'(step);
       end
       PHASE_AREA:             operation = area_operation(step[2:0]);
-      PHASE_CROSS_MEASURE:    operation = cross_operation(step, set, 1'b0);
-      PHASE_CROSS_WRITE:      operation = cross_operation(step, set, 1'b1);
+      PHASE_CROSS_MEASURE:    operation = cross_operation(step, 1'b0);
+      PHASE_CROSS_WRITE:      operation = cross_operation(step, 1'b1);
       PHASE_QUAD_MEASURE:     operation = quad_operation(step, set, 1'b0);
       PHASE_QUAD_WRITE:       operation = quad_operation(step, set, 1'b1);
       PHASE_ADJUGATE_MEASURE: operation = adjugate_operation(step, 1'b0);
       PHASE_ADJUGATE_WRITE:   operation = adjugate_operation(step, 1'b1);
       PHASE_SIGN: begin
         operation       = product_operation(step, MODE_SIGN);
-        operation.issue = (step != 5'd3);
+        operation.issue = (step != 6'd6);
       end
       PHASE_PRODUCT_MEASURE:  operation = product_operation(step, MODE_MEASURE);
       PHASE_PRODUCT_WRITE:    operation = product_operation(step, MODE_WRITE);
-      PHASE_WORDS: begin
+      PHASE_CHECK, PHASE_WORDS: begin
         operation.issue      = 1'b1;
         operation.a_source   = A_REGISTER;
-        operation.a_register = SOURCE + step;
+        operation.a_register = SOURCE + 5'(step[3:1]);
         operation.b_source   = B_RECIPROCAL;
-        operation.first      = 1'b1;
-        operation.last       = 1'b1;
-        operation.mode       = MODE_WORD;
-        operation.target     = step;
+        operation.high       = step[0];
+        operation.first      = !step[0];
+        operation.last       = step[0];
+        operation.mode       = step[0] ? MODE_WORD : MODE_NONE;
+        operation.clear      = (phase == PHASE_CHECK);
+        operation.target     = 5'(step[3:1]);
       end
       default: operation = '0;
     endcase
   end
 
-  // Steps of each phase; the sign phase ends on an idle step, because
-  // the products after it are negated by the sign that it finds
+  // Last step of each phase. The sign phase ends on an idle step, because
+  // the products after it are negated by the sign that it finds.
   always_comb begin
-    two_sets = 1'b0;
     case (phase)
-      PHASE_INDEX, PHASE_FETCH, PHASE_SIGN:                 phase_steps = 5'd3;
-      PHASE_AREA:                                           phase_steps = 5'd7;
-      PHASE_CROSS_MEASURE, PHASE_CROSS_WRITE:               phase_steps = 5'd5;
-      PHASE_QUAD_MEASURE, PHASE_QUAD_WRITE:                 phase_steps = 5'd12;
-      PHASE_ADJUGATE_MEASURE, PHASE_ADJUGATE_WRITE:         phase_steps = 5'd17;
-      PHASE_PRODUCT_MEASURE, PHASE_PRODUCT_WRITE:           phase_steps = 5'd26;
-      PHASE_WORDS:                                          phase_steps = 5'd7;
-      default:                                              phase_steps = 5'd0;
-    endcase
-    case (phase)
-      PHASE_AREA, PHASE_CROSS_MEASURE, PHASE_CROSS_WRITE,
-      PHASE_QUAD_MEASURE, PHASE_QUAD_WRITE:                 two_sets = 1'b1;
-      default:                                              two_sets = 1'b0;
+      PHASE_INDEX, PHASE_FETCH:                     phase_steps = 6'd3;
+      PHASE_AREA:                                   phase_steps = 6'd7;
+      PHASE_CROSS_MEASURE, PHASE_CROSS_WRITE:       phase_steps = 6'd5;
+      PHASE_QUAD_MEASURE, PHASE_QUAD_WRITE:         phase_steps = 6'd12;
+      PHASE_ADJUGATE_MEASURE, PHASE_ADJUGATE_WRITE: phase_steps = 6'd35;
+      PHASE_SIGN:                                   phase_steps = 6'd6;
+      PHASE_PRODUCT_MEASURE, PHASE_PRODUCT_WRITE:   phase_steps = 6'd53;
+      PHASE_CHECK, PHASE_WORDS:                     phase_steps = 6'd15;
+      default:                                      phase_steps = 6'd0;
     endcase
   end
 
@@ -435,14 +437,13 @@ module tnr_hyp_gen (
 
   always_comb begin
     case (phase)
-      PHASE_FETCH:  hold = !draw_grant;
-      PHASE_WAIT:   hold = !solve_fail & (!divide_ready | hypothesis_valid);
-      PHASE_FINISH: hold = pipeline_busy;
-      default:      hold = 1'b0;
+      PHASE_FETCH:       hold = !draw_grant;
+      PHASE_WAIT:        hold = !solve_fail & !divide_ready;
+      PHASE_WAIT_BUFFER: hold = pipeline_busy | (!solve_fail & hypothesis_valid);
+      PHASE_FINISH:      hold = pipeline_busy;
+      default:           hold = 1'b0;
     endcase
   end
-
-  assign phase_end = (step == phase_steps) & (!two_sets | set) & !hold;
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -455,27 +456,34 @@ module tnr_hyp_gen (
       step  <= '0;
     end else if (!hold) begin
       if (step != phase_steps) begin
-        step <= step + 5'd1;
+        step <= step + 6'd1;
       end else begin
         step <= '0;
-        set  <= two_sets & !set;
-      end
-      if (phase_end) begin
         case (phase)
           PHASE_DECIDE:           phase <= (hypotheses_reached | draws_exhausted) ? PHASE_STOP : PHASE_INDEX;
           PHASE_INDEX:            phase <= PHASE_FETCH;
           PHASE_FETCH:            phase <= PHASE_AREA;
-          PHASE_AREA:             phase <= PHASE_CROSS_MEASURE;
-          PHASE_CROSS_MEASURE:    phase <= collinear ? PHASE_DECIDE : PHASE_CROSS_WRITE;
+          PHASE_AREA: begin
+            set <= !set;
+            if (set) begin
+              phase <= PHASE_CROSS_MEASURE;
+            end
+          end
+          PHASE_CROSS_MEASURE:    phase <= (collinear && !set) ? PHASE_DECIDE : PHASE_CROSS_WRITE;
           PHASE_CROSS_WRITE:      phase <= PHASE_QUAD_MEASURE;
           PHASE_QUAD_MEASURE:     phase <= PHASE_QUAD_WRITE;
-          PHASE_QUAD_WRITE:       phase <= PHASE_ADJUGATE_MEASURE;
+          PHASE_QUAD_WRITE: begin
+            set   <= !set;
+            phase <= set ? PHASE_ADJUGATE_MEASURE : PHASE_CROSS_MEASURE;
+          end
           PHASE_ADJUGATE_MEASURE: phase <= PHASE_ADJUGATE_WRITE;
           PHASE_ADJUGATE_WRITE:   phase <= PHASE_SIGN;
           PHASE_SIGN:             phase <= PHASE_PRODUCT_MEASURE;
           PHASE_PRODUCT_MEASURE:  phase <= PHASE_PRODUCT_WRITE;
           PHASE_PRODUCT_WRITE:    phase <= PHASE_WAIT;
-          PHASE_WAIT:             phase <= solve_fail ? PHASE_FINISH : PHASE_WORDS;
+          PHASE_WAIT:             phase <= solve_fail ? PHASE_FINISH : PHASE_CHECK;
+          PHASE_CHECK:            phase <= PHASE_WAIT_BUFFER;
+          PHASE_WAIT_BUFFER:      phase <= solve_fail ? PHASE_FINISH : PHASE_WORDS;
           PHASE_WORDS:            phase <= PHASE_FINISH;
           PHASE_FINISH:           phase <= PHASE_DECIDE;
           default:                phase <= phase;
@@ -508,11 +516,7 @@ module tnr_hyp_gen (
   assign solve_ok  = (phase == PHASE_FINISH) & !hold & !solve_fail;
 
   always_ff @(posedge gated_clk) begin
-    if (!reset_n) begin
-      solved_count     <= '0;
-      draw_count       <= '0;
-      hypothesis_valid <= 1'b0;
-    end else if (fit_start) begin
+    if (!reset_n || fit_start) begin
       solved_count     <= '0;
       draw_count       <= '0;
       hypothesis_valid <= 1'b0;
@@ -539,14 +543,17 @@ module tnr_hyp_gen (
   // Register file and operands
   // ------------------------------------------------------------------
 
-  logic [31:0]        file [32];
+  logic [31:0]        file [WORDS];
   logic [15:0]        coordinate [8];
-  logic signed [16:0] coordinate_plus;
-  logic signed [16:0] coordinate_minus;
-  logic signed [16:0] y_plus;
-  logic signed [16:0] y_minus;
+  logic signed [16:0] x_plus;
+  logic signed [16:0] x_minus;
+  logic signed [17:0] b_plus;
+  logic signed [17:0] b_minus;
+  logic [31:0]        read_a;
+  logic [31:0]        read_b;
+  logic signed [33:0] wide_b;
   logic signed [31:0] operand_a;
-  logic signed [33:0] operand_b;
+  logic signed [17:0] operand_b;
   logic [32:0]        reciprocal;
 
   // x0..x3 then y0..y3 of the source (set 0) or destination (set 1) points
@@ -557,33 +564,30 @@ module tnr_hyp_gen (
     end
   end
 
-  function automatic logic signed [16:0] pick(input logic [15:0] values [8],
+  function automatic logic signed [17:0] pick(input logic [15:0] values [8],
                                               input logic [3:0]  code);
     case (code)
-      ZERO:    return 17'sd0;
-      SCALE:   return 17'sd4096;
-      default: return $signed({1'b0, values[code[2:0]]});
+      ZERO:    return 18'sd0;
+      SCALE:   return 18'sd4096;
+      default: return $signed({2'b00, values[code[2:0]]});
     endcase
   endfunction
 
-  assign coordinate_plus  = pick(coordinate, operation.a_plus);
-  assign coordinate_minus = pick(coordinate, operation.a_minus);
-  assign y_plus           = $signed({1'b0, coordinate[{1'b1, operation.b_plus}]});
-  assign y_minus          = $signed({1'b0, coordinate[{1'b1, operation.b_minus}]});
+  assign x_plus  = $signed({1'b0, coordinate[{1'b0, operation.a_plus}]});
+  assign x_minus = $signed({1'b0, coordinate[{1'b0, operation.a_minus}]});
+  assign b_plus  = pick(coordinate, operation.b_plus);
+  assign b_minus = pick(coordinate, operation.b_minus);
 
-  // Port A reads the two matrices, port B the adjugate, the cross
-  // products and rows 1 and 2 of the source matrix
-  logic [31:0] read_a;
-  logic [31:0] read_b;
-
+  // Port A reads D, G, Hn and both matrices, port B the adjugate and rows
+  // 1 and 2 of the source matrix
   always_comb begin
     read_a = '0;
     read_b = '0;
-    for (int r = 0; r < 32; r++) begin
-      if (r >= int'(SOURCE) && operation.a_register == 5'(r)) begin
+    for (int r = 0; r < WORDS; r++) begin
+      if (r >= int'(CROSS) && operation.a_register == 5'(r)) begin
         read_a = file[r];
       end
-      if ((r < int'(SOURCE) || r >= int'(SOURCE) + 3) && r < int'(TARGET)
+      if ((r <= int'(CROSS) || (r >= int'(SOURCE) + 3 && r < int'(TARGET)))
           && operation.b_register == 5'(r)) begin
         read_b = file[r];
       end
@@ -592,18 +596,21 @@ module tnr_hyp_gen (
 
   always_comb begin
     case (operation.a_source)
-      A_COORDINATE: operand_a = 32'(coordinate_plus - coordinate_minus);
+      A_COORDINATE: operand_a = 32'(x_plus - x_minus);
       A_LFSR:       operand_a = $signed({16'd0, lfsr_next[31:16]});
       default:      operand_a = $signed(read_a);
     endcase
   end
 
+  assign wide_b = (operation.b_source == B_RECIPROCAL) ? $signed({1'b0, reciprocal})
+                                                       : 34'($signed(read_b));
+
   always_comb begin
     case (operation.b_source)
-      B_COORDINATE: operand_b = 34'(y_plus - y_minus);
-      B_PAIRS:      operand_b = $signed({24'd0, fit_pairs});
-      B_RECIPROCAL: operand_b = $signed({1'b0, reciprocal});
-      default:      operand_b = 34'($signed(read_b));
+      B_COORDINATE: operand_b = b_plus - b_minus;
+      B_PAIRS:      operand_b = $signed({8'd0, fit_pairs});
+      default:      operand_b = operation.high ? 18'($signed(wide_b[33:17]))
+                                               : $signed({1'b0, wide_b[16:0]});
     endcase
   end
 
@@ -611,20 +618,18 @@ module tnr_hyp_gen (
   // Multiplier and accumulator
   // ------------------------------------------------------------------
 
-  // Operands registered, then two 32 x 17 halves of the product, then the
-  // accumulation, then the result stage: four cycles from issue to write
+  // Operands registered, then the 32 x 18 product, then the accumulation,
+  // then the result stage: four cycles from issue to write
   logic signed [31:0] stage1_a;
-  logic signed [33:0] stage1_b;
-  logic signed [48:0] product_low;
-  logic signed [48:0] product_high;
+  logic signed [17:0] stage1_b;
+  logic signed [49:0] product;
   logic signed [65:0] accumulator;
   logic [2:0]         stage_valid;
   sum_tag_t           sum_tag [2];
   result_tag_t        stage_tag [3];
   logic               sign_m22;
   logic               negate;
-  logic signed [65:0] term_high;
-  logic signed [65:0] term_low;
+  logic signed [65:0] term;
   logic signed [65:0] base;
 
   always_ff @(posedge gated_clk) begin
@@ -633,30 +638,30 @@ module tnr_hyp_gen (
     end else begin
       stage_valid <= {stage_valid[1:0], issue_now};
     end
-    sum_tag[0]   <= '{negate: operation.negate, by_sign: operation.by_sign, first: operation.first};
+    sum_tag[0]   <= '{high:    operation.high,
+                      negate:  operation.negate,
+                      by_sign: operation.by_sign,
+                      first:   operation.first};
     sum_tag[1]   <= sum_tag[0];
     stage_tag[0] <= '{last:   operation.last,
                       mode:   operation.mode,
                       clear:  operation.clear,
-                      slot:   operation.slot,
                       target: operation.target};
     stage_tag[1] <= stage_tag[0];
     stage_tag[2] <= stage_tag[1];
     stage1_a     <= operand_a;
     stage1_b     <= operand_b;
-    product_low  <= stage1_a * $signed({1'b0, stage1_b[16:0]});
-    product_high <= stage1_a * $signed(stage1_b[33:17]);
+    product      <= stage1_a * stage1_b;
   end
 
-  // -(high + low) is taken as ~high + ~low + 2
-  assign negate    = sum_tag[1].negate ^ (sum_tag[1].by_sign & sign_m22);
-  assign term_high = {product_high, 17'd0} ^ {66{negate}};
-  assign term_low  = 66'(product_low) ^ {66{negate}};
-  assign base      = sum_tag[1].first ? 66'sd0 : accumulator;
+  // A negated term is taken as its complement plus one
+  assign negate = sum_tag[1].negate ^ (sum_tag[1].by_sign & sign_m22);
+  assign term   = (sum_tag[1].high ? 66'(product) <<< 17 : 66'(product)) ^ {66{negate}};
+  assign base   = sum_tag[1].first ? 66'sd0 : accumulator;
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[1]) begin
-      accumulator <= base + term_high + term_low + {64'd0, negate, 1'b0};
+      accumulator <= base + term + 66'(negate);
     end
   end
 
@@ -670,7 +675,7 @@ module tnr_hyp_gen (
   logic               result_valid;
   logic [6:0]         length;
   logic [64:0]        magnitude;
-  logic [6:0]         maximum [2];
+  logic [6:0]         maximum;
   logic [6:0]         shift;
   logic [31:0]        shifted;
   logic [96:0]        extended;
@@ -696,25 +701,24 @@ module tnr_hyp_gen (
   end
 
   // The result is the accumulator shifted right by the amount, less 31,
-  // so that a block normalization shifts by its largest length
+  // so that a block normalization shifts by its largest length. A word
+  // is P >> q with q = 62 - n - f.
   always_comb begin
-    case (result_tag.mode)
-      MODE_WORD: begin
-        case (word)
-          3'd2, 3'd5: shift = 7'd69 - 7'(exponent_n);
-          3'd6, 3'd7: shift = 7'd67 - 7'(exponent_n);
-          default:    shift = 7'd71 - 7'(exponent_n);
-        endcase
-      end
-      default: shift = maximum[result_tag.slot];
-    endcase
+    if (result_tag.mode == MODE_WORD) begin
+      case (word)
+        3'd2, 3'd5: shift = 7'd69 - 7'(exponent_n);
+        3'd6, 3'd7: shift = 7'd67 - 7'(exponent_n);
+        default:    shift = 7'd71 - 7'(exponent_n);
+      endcase
+    end else begin
+      shift = maximum;
+    end
   end
 
   assign extended = {accumulator, 31'd0};
   assign shifted  = 32'($signed(extended) >>> shift);
 
-  // A word fits its width W when the product's length is at most
-  // W - 1 + q, with q = 62 - n - f
+  // A word fits its width W when the product's length is at most W - 1 + q
   always_comb begin
     case (word)
       3'd2, 3'd5: word_limit = 7'd67 - 7'(exponent_n);
@@ -762,24 +766,26 @@ module tnr_hyp_gen (
           pair_index[result_tag.target[1:0]] <= accumulator[24:16];
         end
         MODE_MEASURE: begin
-          if (result_tag.clear || length > maximum[result_tag.slot]) begin
-            maximum[result_tag.slot] <= length;
+          if (result_tag.clear || length > maximum) begin
+            maximum <= length;
           end
         end
         MODE_SIGN: begin
           sign_m22 <= accumulator[65];
         end
         MODE_WORD: begin
-          case (word)
-            3'd2:    word_long[0] <= shifted[29:0];
-            3'd5:    word_long[1] <= shifted[29:0];
-            3'd6:    word_short[4] <= shifted[25:0];
-            3'd7:    word_short[5] <= shifted[25:0];
-            3'd0:    word_short[0] <= shifted[25:0];
-            3'd1:    word_short[1] <= shifted[25:0];
-            3'd3:    word_short[2] <= shifted[25:0];
-            default: word_short[3] <= shifted[25:0];
-          endcase
+          if (!result_tag.clear) begin
+            case (word)
+              3'd2:    word_long[0] <= shifted[29:0];
+              3'd5:    word_long[1] <= shifted[29:0];
+              3'd6:    word_short[4] <= shifted[25:0];
+              3'd7:    word_short[5] <= shifted[25:0];
+              3'd0:    word_short[0] <= shifted[25:0];
+              3'd1:    word_short[1] <= shifted[25:0];
+              3'd3:    word_short[2] <= shifted[25:0];
+              default: word_short[3] <= shifted[25:0];
+            endcase
+          end
         end
         default: begin
         end
@@ -810,8 +816,8 @@ module tnr_hyp_gen (
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < 32; r++) begin
-      if (fetch_pending && r / 2 == int'(fetch_pair)) begin
+    for (int r = 0; r < WORDS; r++) begin
+      if (fetch_pending && r < 8 && r / 2 == int'(fetch_pair)) begin
         file[r] <= r[0] ? draw_pair[63:32] : draw_pair[31:0];
       end else if (result_valid && (result_tag.mode == MODE_WRITE || result_tag.mode == MODE_H8)
                    && int'(result_tag.target) == r) begin

@@ -71,37 +71,41 @@ module tnr_scorer (
   // Pair issue
   // ------------------------------------------------------------------
 
-  // Stage tags: 0 read data due, 1 pair, 2 products, 3 u v w, 4 errors,
-  // 5 inlier flag
+  // A hypothesis is copied out of the generator's buffer in the cycle in
+  // which the one before it is compared, so the generator can solve the
+  // next one while this one is scored
   logic [5:0] stage_valid;
   logic [5:0] stage_first;
   logic [5:0] stage_last;
+  logic       scoring;
   logic       issuing;
   logic [8:0] index;
   logic [8:0] final_index;
-  logic       pipeline_clear;
+  logic       begin_hypothesis;
   logic       hypothesis_done;
-  logic       issue_first;
   logic       issue_last;
+  logic [7:0] threshold;
 
-  assign final_index     = 9'(fit_pairs - 10'd1);
-  assign pipeline_clear  = !issuing & (stage_valid == '0);
-  assign hypothesis_take = active & hypothesis_valid & pipeline_clear;
-  assign finishing       = active & !fit_start & solve_done & !hypothesis_valid
-                         & pipeline_clear & !hypothesis_done;
+  assign final_index      = 9'(fit_pairs - 10'd1);
+  assign begin_hypothesis = active & hypothesis_valid & (!scoring | hypothesis_done);
+  assign hypothesis_take  = begin_hypothesis;
+  assign finishing        = active & !fit_start & solve_done & !hypothesis_valid & !scoring;
 
-  assign score_read  = hypothesis_take | issuing;
+  assign score_read  = begin_hypothesis | issuing;
   assign score_index = issuing ? index : 9'd0;
-  assign issue_first = hypothesis_take;
   assign issue_last  = (score_index == final_index);
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n || fit_start) begin
+      scoring <= 1'b0;
       issuing <= 1'b0;
       index   <= '0;
-    end else if (score_read) begin
-      issuing <= !issue_last;
-      index   <= score_index + 9'd1;
+    end else begin
+      scoring <= begin_hypothesis | (scoring & !hypothesis_done);
+      if (score_read) begin
+        issuing <= !issue_last;
+        index   <= score_index + 9'd1;
+      end
     end
   end
 
@@ -111,8 +115,14 @@ module tnr_scorer (
     end else begin
       stage_valid <= {stage_valid[4:0], score_read};
     end
-    stage_first <= {stage_first[4:0], issue_first};
+    stage_first <= {stage_first[4:0], begin_hypothesis};
     stage_last  <= {stage_last[4:0], issue_last};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fit_start) begin
+      threshold <= fit_threshold;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -129,7 +139,7 @@ module tnr_scorer (
   logic signed [25:0] word_h;
 
   always_ff @(posedge gated_clk) begin
-    if (hypothesis_take) begin
+    if (begin_hypothesis) begin
       word_a <= hypothesis_words[0][25:0];
       word_b <= hypothesis_words[1][25:0];
       word_c <= hypothesis_words[2];
@@ -220,7 +230,7 @@ module tnr_scorer (
   always_ff @(posedge gated_clk) begin
     error_x   <= (61'(stage3_u) <<< 16) - stage3_dx * stage3_w;
     error_y   <= (61'(stage3_v) <<< 16) - stage3_dy * stage3_w;
-    tolerance <= fit_threshold * stage3_w_magnitude;
+    tolerance <= threshold * stage3_w_magnitude;
   end
 
   // ------------------------------------------------------------------
