@@ -231,6 +231,21 @@ module tnr_fit_tb;
   end
 
   // ------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------
+
+  int gen_edges = 0;
+  int scorer_edges = 0;
+
+  always @(posedge u_gen.gated_clk) begin
+    gen_edges <= gen_edges + 1;
+  end
+
+  always @(posedge u_scorer.gated_clk) begin
+    scorer_edges <= scorer_edges + 1;
+  end
+
+  // ------------------------------------------------------------------
   // Link
   // ------------------------------------------------------------------
 
@@ -272,9 +287,9 @@ module tnr_fit_tb;
   initial begin
     int          file;
     int          count;
-    int          cases = 0;
-    int          total_cycles = 0;
-    int          total_solved = 0;
+    automatic int cases = 0;
+    automatic int total_cycles = 0;
+    automatic int total_solved = 0;
     string       path;
     string       name;
     logic [31:0] beats, hypotheses, threshold, seed, collinear_min;
@@ -318,6 +333,37 @@ module tnr_fit_tb;
         list.push_back(beat);
       end
       stored = (beats > 512) ? 512 : int'(beats);
+
+      // One case is first cut short by a core reset in mid-fit, during
+      // which both clock gates must be open, and then run in full
+      if (cases == 20) begin
+        send_list(list, 0);
+        while (!list_ready) @(negedge clk);
+        fit_pairs         <= pair_count;
+        fit_hypotheses    <= hypotheses[9:0];
+        fit_threshold     <= threshold[7:0];
+        fit_seed          <= (seed == 0) ? 32'd1 : seed;
+        fit_collinear_min <= collinear_min[15:0];
+        fit_start         <= 1'b1;
+        @(negedge clk);
+        fit_start <= 1'b0;
+        repeat (300 + $urandom_range(900)) @(negedge clk);
+        rst_n_port <= 1'b0;
+        repeat (3) @(negedge clk);
+        start_cycle = gen_edges + scorer_edges;
+        repeat (5) @(negedge clk);
+        if (gen_edges + scorer_edges - start_cycle != 10) begin
+          $display("%s: a clock gate closed in reset", name);
+          failed++;
+        end
+        rst_n_port <= 1'b1;
+        repeat (4) @(negedge clk);
+        if (list_ready || pair_count != 0 || hypothesis_valid || solve_done) begin
+          $display("%s: fit engine not cleared by the reset", name);
+          failed++;
+        end
+        name = {name, " after a reset"};
+      end
 
       // list in over the link
       overflows = 0;
@@ -379,6 +425,14 @@ module tnr_fit_tb;
       total_cycles += cycle - start_cycle;
       total_solved += int'(solved);
       cases++;
+
+      // both clock gates close once the fit has ended
+      start_cycle = gen_edges + scorer_edges;
+      repeat (4) @(negedge clk);
+      if (gen_edges + scorer_edges != start_cycle) begin
+        $display("%s: fit clocks still running after the fit", name);
+        failed++;
+      end
 
       // release the list, and the store opens again
       @(negedge clk);
