@@ -51,7 +51,8 @@ module tnr_fit_tb;
   always #1 clk = ~clk;
 
   // a bench that stops making progress fails
-  int watchdog = 0;
+  int   watchdog = 0;
+  logic list_ready_seen = 1'b0;
 
   always @(posedge clk) begin
     watchdog <= (fit_done || list_ready != list_ready_seen) ? 0 : watchdog + 1;
@@ -59,8 +60,6 @@ module tnr_fit_tb;
       $fatal(1, "no progress for %0d cycles", watchdog);
     end
   end
-
-  logic list_ready_seen = 1'b0;
 
   always @(posedge clk) begin
     list_ready_seen <= list_ready;
@@ -418,7 +417,7 @@ module tnr_fit_tb;
         failed++;
       end
       if (solved >= 8) begin
-        $display("%-24s pairs %3d solved %3d draws %4d: %7d cycles, %4d per hypothesis", name,
+        $display("%s: pairs %0d, solved %0d, draws %0d, %0d cycles, %0d per hypothesis", name,
                  stored, solved, draws, cycle - start_cycle,
                  (cycle - start_cycle) / int'(solved));
       end
