@@ -210,7 +210,7 @@ module tnr_fit_tb;
       buffer_wait <= 0;
     end else if (in_draw) begin
       draw_cycles <= draw_cycles + 1;
-      if (u_gen.phase == u_gen.PHASE_WAIT && hypothesis_valid) begin
+      if (u_gen.phase == u_gen.PHASE_WAIT_BUFFER && u_gen.hold) begin
         buffer_wait <= buffer_wait + 1;
       end
       if (u_gen.solve_ok) begin
