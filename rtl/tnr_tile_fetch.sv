@@ -124,36 +124,27 @@ module tnr_tile_fetch (
   // Corner projection
   // ------------------------------------------------------------------
 
-  // Corners 0 to 3 are the luma corners, 4 to 7 the chroma corners at
-  // their co-sited luma positions, projected with s = 1
-  logic [3:0]         feed_count;
+  logic               project_start;
+  logic               project_started;
   logic [3:0]         result_count;
-  logic               corner_valid;
-  logic [12:0]        corner_x;
-  logic [12:0]        corner_y;
-  logic               corner_chroma;
-  logic               projected_valid;
+  logic               projected_x_valid;
+  logic               projected_y_valid;
   logic               projected_w_ok;
-  logic signed [27:0] projected_xq;
-  logic signed [27:0] projected_yq;
+  logic signed [27:0] projected_position;
 
-  assign corner_valid  = (setup_state == SETUP_PROJECT) & ~feed_count[3];
-  assign corner_chroma = feed_count[2];
-  assign corner_x      = {1'b0, tile_tx, feed_count[0] ? (corner_chroma ? 5'd30 : 5'd31) : 5'd0};
-  assign corner_y      = {1'b0, tile_ty, feed_count[1] ? (corner_chroma ? 4'd14 : 4'd15) : 4'd0};
+  assign project_start = (setup_state == SETUP_PROJECT) & ~project_started;
 
-  tnr_project u_project (
-    .clk       (gated_clk),
-    .reset_n   (reset_n),
-    .in_valid  (corner_valid),
-    .in_x      (corner_x),
-    .in_y      (corner_y),
-    .in_chroma (corner_chroma),
-    .words     (frame_words),
-    .out_valid (projected_valid),
-    .out_w_ok  (projected_w_ok),
-    .out_xq    (projected_xq),
-    .out_yq    (projected_yq)
+  tnr_corner_project u_corners (
+    .clk          (gated_clk),
+    .reset_n      (reset_n),
+    .start        (project_start),
+    .tile_tx      (tile_tx),
+    .tile_ty      (tile_ty),
+    .words        (frame_words),
+    .out_x_valid  (projected_x_valid),
+    .out_y_valid  (projected_y_valid),
+    .out_w_ok     (projected_w_ok),
+    .out_position (projected_position)
   );
 
   // Integer positions are saturated to 14 bits. A corner that saturates
@@ -167,29 +158,30 @@ module tnr_tile_fetch (
     return whole[22] ? -14'sd8192 : 14'sd8191;
   endfunction
 
-  logic signed [13:0] corner_xi;
-  logic signed [13:0] corner_yi;
+  logic signed [13:0] corner_whole;
   logic signed [13:0] min_x;
   logic signed [13:0] max_x;
   logic signed [13:0] min_y;
   logic signed [13:0] max_y;
   logic               corners_w_ok;
 
-  assign corner_xi = saturate(projected_xq[27:5]);
-  assign corner_yi = saturate(projected_yq[27:5]);
+  assign corner_whole = saturate(projected_position[27:5]);
 
   always_ff @(posedge gated_clk) begin
-    if (projected_valid) begin
-      if (result_count[1:0] == 2'd0) begin
-        min_x <= corner_xi;
-        max_x <= corner_xi;
-        min_y <= corner_yi;
-        max_y <= corner_yi;
-      end else begin
-        if (corner_xi < min_x) min_x <= corner_xi;
-        if (corner_xi > max_x) max_x <= corner_xi;
-        if (corner_yi < min_y) min_y <= corner_yi;
-        if (corner_yi > max_y) max_y <= corner_yi;
+    if (projected_x_valid) begin
+      if ((result_count[1:0] == 2'd0) || (corner_whole < min_x)) begin
+        min_x <= corner_whole;
+      end
+      if ((result_count[1:0] == 2'd0) || (corner_whole > max_x)) begin
+        max_x <= corner_whole;
+      end
+    end
+    if (projected_y_valid) begin
+      if ((result_count[1:0] == 2'd0) || (corner_whole < min_y)) begin
+        min_y <= corner_whole;
+      end
+      if ((result_count[1:0] == 2'd0) || (corner_whole > max_y)) begin
+        max_y <= corner_whole;
       end
     end
   end
@@ -198,8 +190,8 @@ module tnr_tile_fetch (
   // Footprint rule
   // ------------------------------------------------------------------
 
-  // One plane at a time: luma while the first chroma corner arrives,
-  // chroma once the last one has
+  // One plane at a time: luma while the first chroma corner's xq
+  // arrives, chroma once the last yq has
   logic               bound_chroma;
   logic signed [14:0] bound_width;
   logic signed [14:0] bound_height;
@@ -279,16 +271,16 @@ module tnr_tile_fetch (
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      setup_state  <= SETUP_IDLE;
-      feed_count   <= 4'd0;
-      result_count <= 4'd0;
+      setup_state     <= SETUP_IDLE;
+      project_started <= 1'b0;
+      result_count    <= 4'd0;
     end else if (warp_start) begin
       tile_tx         <= 7'd0;
       tile_ty         <= 8'd0;
       tile_row_offset <= 18'd0;
       tile_unblended  <= frame_unblend_all;
       corners_w_ok    <= 1'b1;
-      feed_count      <= 4'd0;
+      project_started <= 1'b0;
       result_count    <= 4'd0;
       if ((frame_width_tiles == 8'd0) || (frame_height_tiles == 9'd0)) begin
         setup_state <= SETUP_IDLE;
@@ -300,17 +292,15 @@ module tnr_tile_fetch (
     end else begin
       case (setup_state)
         SETUP_PROJECT: begin
-          if (!feed_count[3]) begin
-            feed_count <= feed_count + 4'd1;
-          end
-          if (projected_valid) begin
+          project_started <= 1'b1;
+          if (projected_y_valid) begin
             result_count <= result_count + 4'd1;
             corners_w_ok <= corners_w_ok & projected_w_ok;
             if (result_count == 4'd7) begin
               setup_state <= SETUP_CHROMA;
             end
           end
-          if (projected_valid && (result_count == 4'd4)) begin
+          if (projected_x_valid && (result_count == 4'd4)) begin
             luma_x0        <= bound_x0_clamped;
             luma_x1        <= bound_x1_clamped;
             luma_y0        <= bound_y0_clamped;
@@ -334,8 +324,8 @@ module tnr_tile_fetch (
 
         SETUP_READY: begin
           if (tile_release) begin
-            feed_count     <= 4'd0;
-            result_count   <= 4'd0;
+            project_started <= 1'b0;
+            result_count    <= 4'd0;
             corners_w_ok   <= 1'b1;
             tile_unblended <= frame_unblend_all;
             if (tile_last) begin
@@ -684,8 +674,10 @@ module tnr_tile_fetch (
   // ------------------------------------------------------------------
 
   // The window holds the previous beat in samples 0 to 7 and the head
-  // beat in 8 to 15. A word starting at position 10 or before ends in
-  // the head beat, and the row's last beat may also close partial words.
+  // beat in 8 to 15. No word starts before position 3, so only the last
+  // five samples of the previous beat are kept. A word starting at
+  // position 10 or before ends in the head beat, and the row's last beat
+  // may also close partial words.
   // A second cycle on the same beat writes the word that finds no slot
   // (a current word, or the third footprint word of a row end).
   logic [1:0]  region;
@@ -695,7 +687,7 @@ module tnr_tile_fetch (
   logic [3:0]  column;
   logic        second;
   logic [6:0]  word_index;
-  logic [79:0] previous_samples;
+  logic [49:0] previous_samples;
 
   logic        region_current;
   logic [4:0]  region_rows;
@@ -754,7 +746,7 @@ module tnr_tile_fetch (
   // six samples from a window position
   logic [20:0][9:0] window;
 
-  assign window = {50'd0, head_samples, previous_samples};
+  assign window = {50'd0, head_samples, previous_samples, 30'd0};
 
   function automatic logic [59:0] word_at(input logic [20:0][9:0] samples, input logic [3:0] position);
     logic [59:0] word;
@@ -813,7 +805,7 @@ module tnr_tile_fetch (
           end
           if (beat_pop) begin
             second           <= 1'b0;
-            previous_samples <= head_samples;
+            previous_samples <= head_samples[79:30];
 
             if (region_end) begin
               row    <= 5'd0;
@@ -877,6 +869,11 @@ module tnr_tile_fetch (
   // Buffer write port
   // ------------------------------------------------------------------
 
+  logic [4:0] write_row;
+
+  assign wr_row[0] = write_row;
+  assign wr_row[1] = write_row;
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       wr_valid <= 2'b00;
@@ -885,8 +882,7 @@ module tnr_tile_fetch (
     end
     wr_region  <= region;
     wr_buffer  <= fill_buffer;
-    wr_row[0]  <= row;
-    wr_row[1]  <= row;
+    write_row  <= row;
     wr_col[0]  <= slot_0_column;
     wr_col[1]  <= column + 4'd1;
     wr_index   <= word_index;

@@ -25,6 +25,16 @@ for lanes in 1 2 3; do
     grep -q "tnr_write_out_tb: PASS" "$build.out"
 done
 
+# corner projection against the reference model
+python3 tests/unit/gen_corner_project.py "$work/corners.hex"
+build=$work/obj_corner_project
+taskset -c 0-7 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module tnr_corner_project_tb \
+    -Mdir "$build" -o sim -f tests/unit/tnr_corner_project.f \
+    > "$build.log" 2>&1 || { tail -20 "$build.log"; exit 1; }
+"$build/sim" +vectors="$work/corners.hex" > "$build.out" 2>&1 || { tail -20 "$build.out"; exit 1; }
+grep -E "corners checked|PASS" "$build.out"
+grep -q "tnr_corner_project_tb: PASS" "$build.out"
+
 # tile fetch, with footprints from the reference model
 python3 tests/unit/gen_tile_fetch.py "$work/tile_fetch.hex"
 build=$work/obj_tile_fetch

@@ -202,10 +202,13 @@ module tnr_tile_fetch_tb;
       fail("ARVALID or RREADY high after the port reset was sampled low");
     end
     port_reset_seen <= !rst_n_port;
+    if (cycle > 2 && $isunknown({arvalid, rready, wr_valid, buffer_full, read_error_event, unblended_count})) begin
+      fail("a control output is unknown after reset");
+    end
     if (arvalid_waiting && (!arvalid || araddr != araddr_waiting || arlen != arlen_waiting)) begin
       fail("AR changed before it was taken");
     end
-    arvalid_waiting <= arvalid && !arready;
+    arvalid_waiting <= arvalid && !arready && rst_n_port;
     araddr_waiting  <= araddr;
     arlen_waiting   <= arlen;
 

@@ -164,6 +164,9 @@ module tnr_write_out_tb;
       fail("valid or ready high after the port reset was sampled low");
     end
     port_reset_seen <= !rst_n_port;
+    if (cycle > 2 && $isunknown({awvalid, wvalid, bready, out_ready, warp_done, write_error_event})) begin
+      fail("a control output is unknown after reset");
+    end
     if (awvalid_seen && !awvalid) begin
       fail("AWVALID dropped before AWREADY");
     end
@@ -176,9 +179,9 @@ module tnr_write_out_tb;
     if (wvalid_seen && wvalid && (wdata != wdata_seen || wlast != wlast_seen)) begin
       fail("W payload changed while waiting");
     end
-    awvalid_seen <= awvalid && !awready;
+    awvalid_seen <= awvalid && !awready && rst_n_port;
     awaddr_seen  <= awaddr;
-    wvalid_seen  <= wvalid && !wready;
+    wvalid_seen  <= wvalid && !wready && rst_n_port;
     wdata_seen   <= wdata;
     wlast_seen   <= wlast;
 
