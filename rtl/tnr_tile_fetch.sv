@@ -326,8 +326,8 @@ module tnr_tile_fetch (
           if (tile_release) begin
             project_started <= 1'b0;
             result_count    <= 4'd0;
-            corners_w_ok   <= 1'b1;
-            tile_unblended <= frame_unblend_all;
+            corners_w_ok    <= 1'b1;
+            tile_unblended  <= frame_unblend_all;
             if (tile_last) begin
               setup_state <= SETUP_IDLE;
             end else if (frame_unblend_all) begin
@@ -365,7 +365,8 @@ module tnr_tile_fetch (
 
   // A tile reads its current luma rows, current CbCr rows, then the luma
   // and CbCr footprint rows. Each sequence walks down the plane by one
-  // stride a row from a start row address in 64-byte units.
+  // stride a row from a start row address in 64-byte units, and its
+  // first beat lies a column offset in 16-byte units to the right.
   logic [1:0]  sequence_index;
   logic        sequence_start;
   logic [4:0]  sequence_row;
@@ -382,12 +383,12 @@ module tnr_tile_fetch (
       2'd0: begin
         sequence_rows   = 5'd16;
         sequence_beats  = 4'd4;
-        sequence_column = 9'd0;
+        sequence_column = {tile_tx, 2'd0};
       end
       2'd1: begin
         sequence_rows   = 5'd8;
         sequence_beats  = 4'd4;
-        sequence_column = 9'd0;
+        sequence_column = {tile_tx, 2'd0};
       end
       2'd2: begin
         sequence_rows   = luma_rows;
@@ -439,8 +440,8 @@ module tnr_tile_fetch (
   always_comb begin
     start_ready = 1'b1;
     case (sequence_index)
-      2'd0: start_address = frame_cur_luma + 26'({tile_row_offset, 4'd0}) + 26'(tile_tx);
-      2'd1: start_address = frame_cur_chroma + 26'({tile_row_offset, 3'd0}) + 26'(tile_tx);
+      2'd0: start_address = frame_cur_luma + 26'({tile_row_offset, 4'd0});
+      2'd1: start_address = frame_cur_chroma + 26'({tile_row_offset, 3'd0});
       2'd2: begin
         start_address = frame_ref_luma + 26'(product);
         start_ready   = multiply_done;
@@ -677,9 +678,9 @@ module tnr_tile_fetch (
   // beat in 8 to 15. No word starts before position 3, so only the last
   // five samples of the previous beat are kept. A word starting at
   // position 10 or before ends in the head beat, and the row's last beat
-  // may also close partial words.
-  // A second cycle on the same beat writes the word that finds no slot
-  // (a current word, or the third footprint word of a row end).
+  // may also close partial words. A second cycle on the same beat writes
+  // the word that finds no slot (a second current word, or the third
+  // footprint word at a row end).
   logic [1:0]  region;
   logic [4:0]  row;
   logic [2:0]  beat;
