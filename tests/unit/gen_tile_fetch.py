@@ -90,6 +90,9 @@ def main():
              stall_percent=20, lane_cycles=90),
         case("workload", 12, 6, rotation(0.5, (192, 48), (2.3, -1.7), (1.005, 1.005)),
              stall_percent=0, min_use_percent=95),
+        case("workload at the 4K stride", 12, 6, rotation(-0.4, (192, 48), (-3.1, 2.2), (0.995, 0.995)),
+             stride=7680, ref_luma=0x0100_0A40, ref_chroma=0x0200_0D80, stall_percent=0,
+             min_use_percent=95, expect_split=1),
     ]
     with open(sys.argv[1], "w") as out:
         out.write(f"{len(cases):08x}\n")
