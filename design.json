@@ -14,6 +14,7 @@
     "rtl/tnr_recip_seed.sv",
     "rtl/tnr_project_divide.sv",
     "rtl/tnr_project.sv",
+    "rtl/tnr_corner_project.sv",
     "rtl/tnr_tile_fetch.sv",
     "rtl/tnr_tap_window.sv",
     "rtl/tnr_warp_sequencer.sv",
