@@ -13,7 +13,6 @@
     "rtl/tnr_scorer.sv",
     "rtl/tnr_recip_seed.sv",
     "rtl/tnr_project_divide.sv",
-    "rtl/tnr_project.sv",
     "rtl/tnr_corner_project.sv",
     "rtl/tnr_tile_fetch.sv",
     "rtl/tnr_tap_window.sv",

@@ -20,7 +20,7 @@ Port                     Dir   Width  Clock   Function
 ``rst_n``                in    1      clk     core reset, active low, synchronous
 ``cfg_rst_n``            in    1      cfg_clk register reset, active low, synchronous
 ``m_axi_rd_araddr``      out   32     clk     read address, 16-byte aligned
-``m_axi_rd_arlen``       out   8      clk     burst length minus 1 (0 to 6)
+``m_axi_rd_arlen``       out   8      clk     burst length minus 1 (0 to 7)
 ``m_axi_rd_arvalid``     out   1      clk
 ``m_axi_rd_arready``     in    1      clk
 ``m_axi_rd_rdata``       in    128    clk
@@ -78,6 +78,12 @@ masters use one ID each, so responses return in order.
 Every channel follows the AXI4 valid and ready rules. A valid, once high,
 stays high with its payload unchanged until the transfer. The block never
 waits for a ready before raising a valid.
+
+The read master has at most 32 bursts outstanding, counted from the AR
+transfer to the last R beat. The write master raises a burst's first
+WVALID only after that burst's AWVALID has been raised, and never waits for
+AWREADY to do so. AW runs at most 4 bursts ahead of W, and at most 32 write
+bursts await their response.
 
 On the AXI4-Lite slave, AW and W may arrive in either order or together, and
 a write completes when both have been taken. One write and one read are

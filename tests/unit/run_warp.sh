@@ -17,19 +17,12 @@ gap=${WARP_GAP:-0}
 reset_at=${WARP_RESET:-0}
 mkdir -p "$work"
 
-rtl="tnr_pkg tnr_clock_gate tnr_sram_128x64 tnr_recip_seed tnr_project_divide tnr_project
+rtl="tnr_pkg tnr_clock_gate tnr_sram_128x64 tnr_recip_seed tnr_project_divide
      tnr_warp_lane tnr_warp_sequencer tnr_tap_window tnr_tap_fetch"
 sources="$root/tests/unit/tnr_unit_cells.sv $root/tb/macros/fakeram7_128x64.sv"
 for module in $rtl; do
     sources="$sources $root/rtl/$module.sv"
 done
-
-# projection
-python3 "$root/tests/unit/gen_project.py" "$work/project.vec"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tnr_project_tb \
-    -Mdir "$work/obj_project" -o sim $sources "$root/tests/unit/tnr_project_tb.sv" \
-    > "$work/obj_project.log" 2>&1 || { tail -20 "$work/obj_project.log"; exit 1; }
-"$work/obj_project/sim" +vectors="$work/project.vec" | grep -E "vectors|passed"
 
 # tap fetch and lanes
 python3 "$root/tests/unit/gen_tap_fetch.py" "$work/cases" $cases

@@ -1,4 +1,4 @@
-tests/unit/ICGx1_ASAP7_75t_L.sv
+tests/unit/tnr_unit_cells.sv
 rtl/tnr_clock_gate.sv
 rtl/tnr_reset_pipe.sv
 rtl/tnr_regs.sv
