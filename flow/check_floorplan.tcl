@@ -386,11 +386,15 @@ proc check_layout {} {
     say "     $item"
   }
 
-  # Scan enable reaches every scan flop through buffers and inverter pairs,
-  # none of its nets driving more than twice the tree's fanout
+  # Scan enable reaches every scan flop and every clock gate's test enable
+  # through buffers and inverter pairs, none of its nets driving more than
+  # twice the tree's fanout
   set enable [$block findBTerm $::scan_enable_port]
   set reached 0
   set inverted 0
+  set gates_reached 0
+  set gates_inverted 0
+  set gates_seen {}
   set widest 0
   set levels 0
   set nets {}
@@ -415,6 +419,13 @@ proc check_layout {} {
           } else {
             incr reached
           }
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [is_clock_gate $master]} {
+          dict set gates_seen [$inst getName] 1
+          if {$parity} {
+            incr gates_inverted
+          } else {
+            incr gates_reached
+          }
         } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {[string match "INV*" $master] ? !$parity : $parity}]]
         }
@@ -428,6 +439,36 @@ proc check_layout {} {
     "$reached of $scan_flops, $inverted inverted" "all, none inverted"
   result [expr {$widest <= 2 * $::scan_enable_fanout}] "scan_en widest net" \
     "$widest loads, $levels levels" "at most [expr {2 * $::scan_enable_fanout}] loads"
+
+  # A clock gate whose test enable is off the tree, on a tie for instance,
+  # holds its registers still in shift
+  set gates 0
+  set stray_gates {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    if {![dict exists $gates_seen [$inst getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      if {$net eq "NULL"} {
+        set source "no net"
+      } elseif {$driver eq ""} {
+        set source "undriven net [$net getName]"
+      } elseif {[string match "*dbBTerm*" $driver]} {
+        set source "port [$driver getName]"
+      } else {
+        set source "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"
+      }
+      lappend stray_gates "[$inst getName] takes SE from $source"
+    }
+  }
+  result [expr {$gates_reached == $gates && $gates_inverted == 0}] "clock gates on scan_en" \
+    "$gates_reached of $gates, $gates_inverted inverted" "all, none inverted"
+  foreach item [lrange $stray_gates 0 2] {
+    say "     $item"
+  }
 
   # --------------------------------------------------------------------
   # Layers

@@ -26,6 +26,10 @@ proc is_flop {master_name} {
   return [regexp {^(DFF|SDF)} $master_name]
 }
 
+proc is_clock_gate {master_name} {
+  return [regexp {^ICGx} $master_name]
+}
+
 proc vt_suffix {master_name} {
   regexp {(ASAP7_75t_[A-Z]+)$} $master_name -> suffix
   return $suffix
@@ -362,6 +366,38 @@ proc stitch_scan_chains {block chains_file} {
     incr index
   }
   close $record
+  connect_clock_gate_enables $block $enable_net
+}
+
+# ----------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of every clock gate that it infers, and
+# such a gate would hold its registers still in shift. Each gate's SE pin
+# goes onto scan_en, and ties that are left without a load are removed.
+proc connect_clock_gate_enables {block enable_net} {
+  set gates 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set pin [$inst findITerm SE]
+    set old_net [$pin getNet]
+    if {$old_net ne "NULL" && [$old_net getId] == [$enable_net getId]} {
+      continue
+    }
+    if {$old_net ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $enable_net
+    remove_dangling_ties $block $old_net
+    incr moved
+  }
+  puts [format "scan: %d clock gates, %d of them moved onto %s" $gates $moved [$enable_net getName]]
+  return $moved
 }
 
 # Scan flops and scan-out ports that a chain net reaches, through buffers

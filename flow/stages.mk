@@ -101,7 +101,7 @@ check-floorplan: $(PNR_CHECK_DEF)
 	  exit $$status
 
 # Each bad layout must make the check fail with the miss that it was made for
-PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain layer_m8
+PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied layer_m8
 
 test-check-floorplan: $(PNR_DIR)/3_place.def
 	$(call check_tool,OPENROAD)

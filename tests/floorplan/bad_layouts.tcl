@@ -91,6 +91,29 @@ switch $case_name {
     [$first findITerm SI] connect $last_net
   }
 
+  gate_tied {
+    # The test enable of one clock gate back on a tie cell of its own, as
+    # synthesis leaves an inferred gate
+    set expected "clock gates on scan_en"
+    set gate ""
+    foreach inst [$block getInsts] {
+      if {[is_clock_gate [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+      }
+    }
+    if {$gate eq ""} {
+      error "no clock gate to tie"
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] [$gate getName]_se_tie]
+    $tie setLocation {*}[$gate getLocation]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block [$gate getName]_se_low]
+    [$tie findITerm L] connect $tie_net
+    [$gate findITerm SE] disconnect
+    [$gate findITerm SE] connect $tie_net
+  }
+
   layer_m8 {
     # A VDD landing pin moved to M8, which the seven-layer technology lacks,
     # so the DEF text is edited after it is written
