@@ -582,6 +582,13 @@ module tnr_tb;
     expect_irq(1'b0, "after EVENTS are cleared");
   endtask
 
+  // PAIR_COUNT to H_H against words 19 to 30 of a case
+  task automatic expect_fit_results(logic [31:0] words [32]);
+    for (int word = 19; word < 31; word++) begin
+      expect_register(word < 23 ? EVENTS + 8'(4 * (word - 18)) : H_A + 8'(4 * (word - 23)), words[word]);
+    end
+  endtask
+
   task automatic compare_planes();
     int          wrong_luma = 0;
     int          wrong_chroma = 0;
@@ -677,8 +684,8 @@ module tnr_tb;
       fail($sformatf("%s: no throughput figure (LANES %0d, %0d W cycles)", case_name, lanes, window));
       return;
     end
-    note($sformatf("%s: %0d lanes, fit %0d cycles, %0.0f samples in %0d W cycles",
-                   case_name, lanes, fit, samples, window));
+    note($sformatf("%s: %0d lanes, fit %0d cycles, %0.0f samples in %0d W cycles, up to %0d bursts outstanding",
+                   case_name, lanes, fit, samples, window, memory.peak_outstanding));
     $display("FIGURE %s %0.2f", utilisation_figure, 100.0 * samples / (real'(lanes) * real'(window)));
     if (frame_figure) begin
       $display("FIGURE frame_4k_us %0.1f", (real'(fit) + 12441600.0 * real'(window) / samples) / 1000.0);
@@ -937,6 +944,28 @@ module tnr_tb;
     start_frame();
     wait_done();
     check_frame();
+
+    // A reset while a pair beat waits empties the store, so the list sent
+    // again after it is the whole list of the next frame.
+    fork
+      link.send();
+    join_none
+    repeat (2) @(posedge clk);
+    while (link.accepted < link.beats / 2) @(posedge clk);
+    if (corr_valid !== 1'b1) fail("core_reset: no pair beat waiting in mid-list");
+    note("core_reset: rst_n low for 8 cycles in mid-list");
+    #(skew);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(skew);
+    rst_n = 1'b1;
+    wait (!link.busy);
+    if (link.accepted >= link.beats) fail("core_reset: the list was complete before the reset");
+    expect_register(STATUS, 32'h0, 32'h7);
+    link.send();
+    start_frame();
+    wait_done();
+    check_frame();
   endtask
 
   task automatic test_cfg_reset();
@@ -993,6 +1022,8 @@ module tnr_tb;
     memory.rgap_pct       = 30;
     memory.stall_pct      = 30;
     memory.bdelay_max     = 12;
+    memory.w_hold_pct     = 3;
+    memory.w_hold_max     = 40;
     memory.noise          = 1'b1;
     link.gap_pct          = 40;
     link.noise            = 1'b1;
@@ -1164,6 +1195,7 @@ module tnr_tb;
 
   task automatic test_list_sync();
     logic [31:0] next_words [32];
+    logic [31:0] previous_words [32];
     longint      fit_cycles;
     bit          sent = 1'b0;
     int          half;
@@ -1198,9 +1230,16 @@ module tnr_tb;
     check_frame();
     check_pair_count = 1'b1;
     while (!sent) @(posedge clk);
+    previous_words = case_word;
     load_case("reset_frame");
     program_frame();
     start_frame();
+
+    // the last fit's results hold until the next fit ends
+    wait_status(BUSY, 1'b1, 200, "after START");
+    wait_status(WAITING, 1'b0, 200, "with the list stored");
+    expect_fit_results(previous_words);
+    if (memory.first_ar_cycle >= 0) fail("list_sync: the fit ended before the previous results were read");
     wait_done();
     check_frame();
 
@@ -1250,9 +1289,10 @@ module tnr_tb;
     end
     // about twice the cycles that each run takes
     case (test)
-      "workload":  watchdog_cycles = 400000;
-      "list_sync": watchdog_cycles = 250000;
-      default:     watchdog_cycles = 150000;
+      "workload":   watchdog_cycles = 400000;
+      "core_reset": watchdog_cycles = 300000;
+      "list_sync":  watchdog_cycles = 250000;
+      default:      watchdog_cycles = 150000;
     endcase
 
     repeat (16) @(posedge clk);

@@ -49,6 +49,10 @@ module tnr_tb_memory (
   localparam int OUT_LUMA   = 4;
   localparam int OUT_CHROMA = 5;
 
+  // The read master keeps at most this many bursts outstanding, and the
+  // memory takes more so that the bound is the design's.
+  localparam int OUTSTANDING_LIMIT = 32;
+
   logic [15:0] ref_luma   [LUMA_SAMPLES];
   logic [15:0] ref_chroma [CHROMA_SAMPLES];
   logic [15:0] cur_luma   [LUMA_SAMPLES];
@@ -67,9 +71,11 @@ module tnr_tb_memory (
 
   int unsigned latency        = 150;
   int unsigned latency_spread = 0;
-  int unsigned capacity       = 32;
+  int unsigned capacity       = 2 * OUTSTANDING_LIMIT;
   int unsigned rgap_pct       = 0;
   int unsigned stall_pct      = 0;
+  int unsigned w_hold_pct     = 0;
+  int unsigned w_hold_max     = 0;
   int unsigned bdelay_max     = 0;
   bit          noise          = 1'b0;
   bit          hold_w         = 1'b0;
@@ -93,6 +99,7 @@ module tnr_tb_memory (
   longint first_ar_cycle = -1;
   longint first_w_cycle = -1;
   longint last_w_cycle = -1;
+  int     peak_outstanding = 0;
 
   // ====================================================================
   // Queues
@@ -120,6 +127,7 @@ module tnr_tb_memory (
   response_t response_queue[$];
   int        read_beat = 0;
   int        write_beat = 0;
+  int        w_hold_left = 0;
   beat_t     beat;
   burst_t    burst;
   bit        final_beat;
@@ -194,14 +202,15 @@ module tnr_tb_memory (
   endtask
 
   task automatic clear_stats();
-    ar_count       = 0;
-    r_count        = 0;
-    aw_count       = 0;
-    w_count        = 0;
-    b_count        = 0;
-    first_ar_cycle = -1;
-    first_w_cycle  = -1;
-    last_w_cycle   = -1;
+    ar_count         = 0;
+    r_count          = 0;
+    aw_count         = 0;
+    w_count          = 0;
+    b_count          = 0;
+    first_ar_cycle   = -1;
+    first_w_cycle    = -1;
+    last_w_cycle     = -1;
+    peak_outstanding = 0;
   endtask
 
   function automatic bit is_idle();
@@ -381,6 +390,14 @@ module tnr_tb_memory (
           rlast  <= 1'b0;
         end
       end
+
+      // outstanding bursts, from AR taken to last R beat taken
+      if (read_queue.size() > OUTSTANDING_LIMIT) begin
+        fail($sformatf("%0d read bursts outstanding, above %0d", read_queue.size(), OUTSTANDING_LIMIT));
+      end
+      if (read_queue.size() > peak_outstanding) begin
+        peak_outstanding = read_queue.size();
+      end
     end
   end
 
@@ -394,6 +411,7 @@ module tnr_tb_memory (
       beat_queue.delete();
       response_queue.delete();
       write_beat = 0;
+      w_hold_left = 0;
       awready <= 1'b0;
       wready  <= 1'b0;
       bvalid  <= 1'b0;
@@ -417,8 +435,15 @@ module tnr_tb_memory (
         last_w_cycle = cycle;
         w_count++;
       end
+
+      // W held off in stretches of up to w_hold_max cycles
+      if (w_hold_left > 0) begin
+        w_hold_left--;
+      end else if (chance(w_hold_pct)) begin
+        w_hold_left = $urandom_range(w_hold_max, 1);
+      end
       awready <= !chance(stall_pct);
-      wready  <= !hold_w && !chance(stall_pct);
+      wready  <= !hold_w && w_hold_left == 0 && !chance(stall_pct);
 
       // W beats to their bursts
       while (write_queue.size() != 0 && beat_queue.size() != 0) begin
