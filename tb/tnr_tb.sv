@@ -1039,7 +1039,8 @@ module tnr_tb;
   endtask
 
   task automatic test_errors();
-    memory.latency = 30;
+    memory.latency    = 30;
+    memory.bdelay_max = 600;
     load_case("reset_frame");
     program_frame();
     link.send();

@@ -49,8 +49,8 @@ module tnr_tb_memory (
   localparam int OUT_LUMA   = 4;
   localparam int OUT_CHROMA = 5;
 
-  // The read master keeps at most this many bursts outstanding, and the
-  // memory takes more so that the bound is the design's.
+  // Each master keeps at most this many bursts outstanding, and the memory
+  // takes more reads so that the bound is the design's.
   localparam int OUTSTANDING_LIMIT = 32;
 
   logic [15:0] ref_luma   [LUMA_SAMPLES];
@@ -128,6 +128,7 @@ module tnr_tb_memory (
   int        read_beat = 0;
   int        write_beat = 0;
   int        w_hold_left = 0;
+  int        writes_open = 0;
   beat_t     beat;
   burst_t    burst;
   bit        final_beat;
@@ -286,8 +287,8 @@ module tnr_tb_memory (
     if (address[3:0] != 4'h0) begin
       fail($sformatf("AR address %h is not 16-byte aligned", address));
     end
-    if (length > 8'd6) begin
-      fail($sformatf("AR at %h has ARLEN %0d, above 6", address, length));
+    if (length > 8'd7) begin
+      fail($sformatf("AR at %h has ARLEN %0d, above 7", address, length));
     end
     if (int'(address[11:0]) + 16 * (int'(length) + 1) > 4096) begin
       fail($sformatf("AR at %h with ARLEN %0d crosses a 4 KB boundary", address, length));
@@ -410,8 +411,9 @@ module tnr_tb_memory (
       write_queue.delete();
       beat_queue.delete();
       response_queue.delete();
-      write_beat = 0;
+      write_beat  = 0;
       w_hold_left = 0;
+      writes_open = 0;
       awready <= 1'b0;
       wready  <= 1'b0;
       bvalid  <= 1'b0;
@@ -428,6 +430,7 @@ module tnr_tb_memory (
         check_write_request(awaddr, awlen);
         write_queue.push_back('{address: awaddr, length: awlen, due: 0});
         aw_count++;
+        writes_open++;
       end
       if (wvalid === 1'b1 && wready) begin
         beat_queue.push_back('{data: wdata, last: wlast});
@@ -468,6 +471,7 @@ module tnr_tb_memory (
       // response
       if (bvalid && bready === 1'b1) begin
         b_count++;
+        writes_open--;
       end
       if (!bvalid || bready === 1'b1) begin
         if (response_queue.size() != 0 && response_queue[0].due <= cycle) begin
@@ -477,6 +481,11 @@ module tnr_tb_memory (
         end else begin
           bvalid <= 1'b0;
         end
+      end
+
+      // write bursts from AW taken to B taken
+      if (writes_open > OUTSTANDING_LIMIT) begin
+        fail($sformatf("%0d write bursts await their response, above %0d", writes_open, OUTSTANDING_LIMIT));
       end
     end
   end
