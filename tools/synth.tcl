@@ -49,9 +49,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The RTL instantiates its clock gates, which stay. None are inferred,
-# because an inferred gate's test enable would not reach scan_en and the
-# registers behind it could not shift.
+# Register enables of 4 to 16 bits become clock gates, beside the coarse
+# gates that the RTL instantiates. An inferred gate's test enable is tied
+# low here, and the scan stage of the layout moves it onto scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 16
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -63,7 +64,10 @@ read_sdc -read_dir $::env(SIGNOFF_HELPERS) $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------
 
+# The hints on gated registers go beside the stages, where eqcheck reads
+# them both
 synthesize -stages $output/stages
+write_hints $output/stages
 
 # ----------------------------------------------------------------------
 # Threshold voltage mix
@@ -95,6 +99,40 @@ report_cell_usage              > $output/cells_by_module.txt
 report_memories                > $output/memories.txt
 write_register_record          $output/registers.tsv
 write_netlist -flat -paths     $output/$top.v
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# The register record names the gate before each register bit. Synthesis
+# names the gates that it infers clockgate$N, so the others are the RTL's.
+set bits_behind {}
+set channel [open $output/registers.tsv r]
+foreach line [split [read $channel] \n] {
+    if {[regexp {behind the clock gate (\S+)} $line -> gate]} {
+        dict incr bits_behind $gate
+    }
+}
+close $channel
+
+set gate_cells [llength [get_cells -filter "ref_name =~ ICG*"]]
+set inferred_gates 0
+set inferred_bits  0
+set channel [open $output/clock_gates.txt w]
+puts $channel [format "%-56s %-8s %5s" gate source bits]
+foreach gate [lsort -dictionary [dict keys $bits_behind]] {
+    set bits [dict get $bits_behind $gate]
+    set source rtl
+    if {[string match {*clockgate$*} $gate]} {
+        set source inferred
+        incr inferred_gates
+        incr inferred_bits $bits
+    }
+    puts $channel [format "%-56s %-8s %5d" $gate $source $bits]
+}
+close $channel
+puts [format "Clock gates: %d cells, %d inferred with %d register bits behind them" \
+    $gate_cells $inferred_gates $inferred_bits]
 
 # ----------------------------------------------------------------------
 # Cell counts
@@ -169,10 +207,13 @@ puts $channel [format "%-24s %9s %8d %10.1f" total "" $all_cells $all_area]
 close $channel
 
 set channel [open $output/counts.txt w]
-puts $channel [format "%-10s %s"   lanes     $::env(SYNTH_LANES)]
-puts $channel [format "%-10s %d"   cells     $all_cells]
 set flops [lmap cell [all_registers -cells] {expr {[get_property $cell is_macro] ? [continue] : $cell}}]
-puts $channel [format "%-10s %d"   registers [llength $flops]]
-puts $channel [format "%-10s %.1f" area_um2  $all_area]
-puts $channel [format "%-10s %.1f" slvt_pct  $share]
+puts $channel [format "%-15s %s"   lanes          $::env(SYNTH_LANES)]
+puts $channel [format "%-15s %d"   cells          $all_cells]
+puts $channel [format "%-15s %d"   registers      [llength $flops]]
+puts $channel [format "%-15s %.1f" area_um2       $all_area]
+puts $channel [format "%-15s %.1f" slvt_pct       $share]
+puts $channel [format "%-15s %d"   clock_gates    $gate_cells]
+puts $channel [format "%-15s %d"   inferred_gates $inferred_gates]
+puts $channel [format "%-15s %d"   gated_bits     $inferred_bits]
 close $channel

@@ -39,7 +39,7 @@ SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC=$(RC_TCL) \
 SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
 $(SYNTH) $(SYNTH_SCRIPT) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
-grep -E "FLOW-04[0-2]|SLVT cells" $1/synth.log
+grep -E "FLOW-04[0-2]|SLVT cells|Clock gates" $1/synth.log
 endef
 
 # ----------------------------------------------------------------------
@@ -70,8 +70,19 @@ cp -r $3 $1/in/stages
 sed -e 's|@TOP@|$(TOP)|g' \
     -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
     -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $1/job.yaml
+$(call check_job_keys,$1/job.yaml,$3/hints.lec)
 cd $1; status=0; $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
     grep "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+endef
+
+# The hints name the job keys that the synthesis settings call for, such
+# as clock_gates: as_enables once gates are inferred, and the proof stops
+# when the job lacks one.
+# $(call check_job_keys,JOB,HINTS)
+define check_job_keys
+awk 'FNR == NR { job[$$0] = 1; next } \
+     sub(/^# the job needs /, "") && !($$0 in job) { print "eqcheck job: the hints need \"" $$0 "\""; missing = 1 } \
+     END { exit missing }' $1 $2
 endef
 
 # $(call equivalence_verdict,DIR): the verdict line of the last proof
