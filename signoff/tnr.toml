@@ -49,7 +49,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace plain flops after the floorplan and are chained after global placement"
+reason = "scan flops replace plain flops after the floorplan and are chained after global placement, and the test enables of the clock gates that synthesis infers move from a tie to scan_en"
 
 # ----------------------------------------------------------------------
 # Structure
