@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 TOP   := tnr
-LANES ?= 2
+LANES ?= 1
 
 BUILD       := build
 TECH_DIR    := $(BUILD)/tech

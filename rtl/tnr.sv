@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module tnr #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // clocks and resets
   input  logic         clk,
