@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# closing_config.tcl: clock tree, routing and ECO settings
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+set fast_libs            $env(FAST_LIBS)
+set rcx_rules            $env(RCX_RULES)
+set corner_names         {slow fast}
+set fast_corner_label    "FF 0.77 V 0 C"
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M4 and above, so its estimate takes M5 (19 ohm/um) instead.
+set clock_wire_layer     M5
+set clock_min_layer      M4
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew       30
+set clock_max_slew       50
+set macro_clock_pin      clk
+set port_skew_share      0.05
+set port_skew_floor      30
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+set setup_margin         10
+set hold_margin          5
+set hold_buffer          BUFx2_ASAP7_75t_L
+set port_buffer          BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Routing uses about a fifth of the tracks, but the SRAM pin columns are
+# tight, and the platform's 0.25 leaves gcell edges over capacity there
+set signal_adjustment    0.15
+set route_iterations     64
+set route_setup_floor    -50
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Endpoints under these slacks are repaired. A margin above zero can be
+# given from make (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) to run a round on a
+# database that meets timing.
+set eco_setup_margin     [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0}]
+set eco_hold_margin      [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : 0}]
+set eco_endpoint_limit   200
