@@ -25,14 +25,23 @@ check_fast_libs = $(if $(strip $(PNR_FAST_LIBS)),,$(error FAST_LIBS is not set: 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: cts
+.PHONY: cts route
 
 cts:   $(PNR_DIR)/4_cts.def
+route: $(PNR_DIR)/5_route.def
 
 $(PNR_DIR)/4_cts.sum: $(PNR_DIR)/3_place.sum FORCE
 	$(call stamp,flow/cts.tcl $(CLOSING_SCRIPTS) $(PNR_SDC) $(PNR_FAST_LIBS) $(PNR_DIR)/3_place.sum,$(PNR_STAGE_SETTINGS))
+
+$(PNR_DIR)/5_route.sum: $(PNR_DIR)/4_cts.sum FORCE
+	$(call stamp,flow/route.tcl $(CLOSING_SCRIPTS) $(PNR_RCX_RULES) $(PNR_DIR)/4_cts.sum,$(PNR_STAGE_SETTINGS))
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.sum $(PNR_DIR)/3_place.def
 	$(call check_tool,PNR)
 	$(check_fast_libs)
 	$(call run_stage,$(CLOSING_ENV) $(PNR),4_cts,flow/cts.tcl)
+
+$(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.sum $(PNR_DIR)/4_cts.def
+	$(call check_tool,PNR)
+	$(check_fast_libs)
+	$(call run_stage,$(CLOSING_ENV) $(PNR),5_route,flow/route.tcl)

@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------
+# route.tcl: global route, antennas, detailed route and fill
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/closing_config.tcl
+source $flow_dir/common.tcl
+source $flow_dir/closing.tcl
+source $flow_dir/scan.tcl
+
+set started [clock seconds]
+load_corners [file join $results_dir 4_cts.odb] 1
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $signal_adjustment
+set congestion_file [file join $reports_dir 5_route_congestion.rpt]
+file delete $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file
+
+set overflow [route_overflow $congestion_file]
+if {$overflow > 0} {
+  error "route: global route left $overflow gcell edges over capacity, see $congestion_file"
+}
+
+estimate_parasitics -global_routing
+stage_report 5_route_global $started [dict create "global route overflow" $overflow]
+
+# ----------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------
+
+set enable_tree [scan_enable_tree_nets $block]
+foreach net $enable_tree {
+  $net setDoNotTouch 1
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+
+foreach net $enable_tree {
+  $net setDoNotTouch 0
+}
+check_placement -verbose
+
+set overflow [route_overflow $congestion_file]
+if {$overflow > 0} {
+  error "route: repair left $overflow gcell edges over capacity, see $congestion_file"
+}
+
+estimate_parasitics -global_routing
+set report [file join $reports_dir 5_route_global_timing.rpt]
+set title [open $report w]
+puts $title "Timing on global routes after repair"
+close $title
+tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1}
+tee -file $report -append {report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1}
+set slacks [stage_report 5_route_repaired $started [dict create "global route overflow" $overflow]]
+if {[dict get $slacks slow max wns] < $route_setup_floor} {
+  error "route: setup misses by [dict get $slacks slow max wns] ps on global routes, too far to route in detail"
+}
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+# The kit's LEF states no antenna rules, so this finds nothing today. A
+# violation would be cured with metal bridges, since the kit has no diode.
+set antenna_nets [check_antennas -report_file [file join $reports_dir 5_route_antennas_global.rpt]]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+}
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+set drc_file [file join $reports_dir 5_route_drc.rpt]
+detailed_route -output_drc $drc_file -droute_end_iter $route_iterations \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+
+set markers [route_markers $drc_file]
+set violations [expr {[dict get $markers all] - [dict get $markers notch]}]
+set antenna_left [check_antennas -report_file [file join $reports_dir 5_route_antennas.rpt]]
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Every row must be full, or its n-well ends without a tap
+set spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set empty_sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if {[dict exists $spans [$box yMin]]} {
+    foreach span [dict get $spans [$box yMin]] {
+      lassign $span low high
+      if {$high > [$box xMin] && $low < [$box xMax]} {
+        incr covered [expr {min($high, [$box xMax]) - max($low, [$box xMin])}]
+      }
+    }
+  }
+  incr empty_sites [expr {round(double([$box dx] - $covered) / [[$row getSite] getWidth])}]
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage 5_route
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+stage_report 5_route $started [dict create \
+  "detailed route violations" $violations \
+  "pin markers at the notch" [dict get $markers notch] \
+  "antenna nets" $antenna_left \
+  "empty row sites" $empty_sites]
+
+if {$violations > 0} {
+  error "route: $violations violations left after detailed routing, see $drc_file"
+}
+if {$empty_sites > 0} {
+  error "route: $empty_sites row sites hold no cell after fill"
+}
