@@ -85,6 +85,16 @@ proc pin_latency {pin clock corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Clock gates and dividers drive a clock, and are no sinks of the tree
+proc is_clock_source {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Registers that take a port's data or drive a port. scan_en is held by
 # case analysis, and reaches every flop, so it is left out.
 proc port_register_clock_pins {} {
@@ -108,7 +118,7 @@ proc port_register_clock_pins {} {
   set clock_pins {}
   foreach name [dict keys $registers] {
     set cell [get_cells $name]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [is_clock_source $cell]} {
       continue
     }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
