@@ -1337,6 +1337,7 @@ module tnr_tb;
     if (cycle == watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
       $display("BENCH FAIL: watchdog");
+      $error("test %s timed out", test);
       $finish;
     end
   end
