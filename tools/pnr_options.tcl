@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# pnr_options.tcl: laypnr options of the clock tree and extraction
+# ----------------------------------------------------------------------
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# Inverters are kept out, so that every leaf below a clock net is upright.
+set clock_tree_options [list -no_inverters -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+
+# laypnr hands extracted wires to the timer with -for_timing, without a SPEF
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
