@@ -34,6 +34,21 @@ proc load_corners {odb_file tree_built} {
 }
 
 # ----------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------
+
+# The tool options of tools/ may give their own way to time extracted
+# wires. Else they are written as SPEF and read back.
+if {[info commands extract_for_timing] eq ""} {
+  proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $::results_dir extracted.spef]
+    write_spef $spef
+    read_spef $spef
+  }
+}
+
+# ----------------------------------------------------------------------
 # Slack by corner
 # ----------------------------------------------------------------------
 
@@ -201,7 +216,7 @@ proc route_overflow {congestion_file} {
 # ----------------------------------------------------------------------
 
 # The router counts the notch as an obstruction on every layer, so every pin
-# on the notch's inner edges touches it and is marked (DRT-9950). The notch
+# on the notch's inner edges touches it and is marked. The notch
 # holds no metal, and the router's checker in a plain OpenROAD session, which
 # sign-off runs, reports nothing there. Such markers are counted apart.
 proc route_markers {drc_file} {

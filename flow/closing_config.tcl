@@ -26,6 +26,7 @@ set clock_max_slew       50
 set macro_clock_pin      clk
 set port_skew_share      0.05
 set port_skew_floor      30
+set clock_tree_options   {}
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -57,3 +58,13 @@ set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set eco_setup_margin     [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0}]
 set eco_hold_margin      [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : 0}]
 set eco_endpoint_limit   200
+
+# ----------------------------------------------------------------------
+# Tool options
+# ----------------------------------------------------------------------
+
+# Options that only the layout tool of tools/ takes, such as a bound on
+# the skew of the tree
+if {[info exists env(PNR_TOOL_OPTIONS)] && $env(PNR_TOOL_OPTIONS) ne ""} {
+  source $env(PNR_TOOL_OPTIONS)
+}

@@ -53,8 +53,7 @@ puts "cts: [dict size $macro_clocks] SRAM clock pins taken off their nets"
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree

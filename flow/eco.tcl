@@ -11,7 +11,7 @@ source $flow_dir/scan.tcl
 set started [clock seconds]
 load_corners [file join $results_dir 5_route.odb] 1
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_for_timing $rcx_rules
 
 # ----------------------------------------------------------------------
 # Endpoints
@@ -140,7 +140,7 @@ check_placement -verbose
 
 save_stage 5_eco
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_for_timing $rcx_rules
 stage_report 5_eco $started [dict create \
   "endpoints repaired" [expr {[llength $setup_ends] / 2 + [llength $hold_ends] / 2}] \
   "hold buffers by hand" $index \

@@ -22,7 +22,7 @@ save_stage 6_final
 # Extracted timing
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_for_timing $rcx_rules
 
 set report [file join $reports_dir 6_final_timing.rpt]
 set title [open $report w]

@@ -11,10 +11,11 @@ PNR_RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
 PNR_KLAYOUT_TECH  ?= $(or $(KLAYOUT_TECH),build/tech/asap7_m7.lyt)
 PNR_CELL_GDS      ?= $(CELL_GDS)
 PNR_TOP           ?= $(or $(TOP),tnr)
+PNR_TOOL_OPTIONS  ?= tools/pnr_options.tcl
 
-CLOSING_ENV     = FAST_LIBS="$(strip $(PNR_FAST_LIBS))" RCX_RULES=$(PNR_RCX_RULES) \
+CLOSING_ENV     = FAST_LIBS="$(strip $(PNR_FAST_LIBS))" RCX_RULES=$(PNR_RCX_RULES) PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) \
                   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-CLOSING_SCRIPTS = $(PNR_SCRIPTS) flow/closing_config.tcl flow/closing.tcl
+CLOSING_SCRIPTS = $(PNR_SCRIPTS) flow/closing_config.tcl flow/closing.tcl $(PNR_TOOL_OPTIONS)
 
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 0

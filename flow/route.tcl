@@ -129,7 +129,7 @@ foreach row [$block getRows] {
 # router's patches
 save_stage 5_route
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_for_timing $rcx_rules
 stage_report 5_route $started [dict create \
   "detailed route violations" $violations \
   "pin markers at the notch" [dict get $markers notch] \
