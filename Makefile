@@ -186,6 +186,7 @@ PNR_THREADS  := $(THREADS)
 PNR_CPUS     := $(CPUS)
 
 -include flow/stages.mk
+-include flow/route.mk
 
 # Once flow/stages.mk exists it makes the placed DEF, which then replaces
 # the synthesized netlist in the early sign-off run and in the proof
