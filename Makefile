@@ -193,6 +193,9 @@ PNR_CPUS     := $(CPUS)
 PLACED_DEF := $(PNR_DIR)/3_place.def
 ifneq ($(wildcard flow/stages.mk),)
 $(PNR_DIR)/1_floorplan.odb: $(TECH_OUTPUTS)
+# The floorplan's stamp reads the technology and the netlist, so both are
+# made first when a stage is asked for on an empty build folder
+$(PNR_DIR)/1_floorplan.sum: $(TECH_OUTPUTS) $(SYNTH_NETLIST)
 FLOW_STEPS  := place check-floorplan
 EARLY_INPUT := $(PLACED_DEF)
 EQ_NETLIST  := $(EQ_DIR)/placed.v
@@ -228,7 +231,7 @@ eqcheck: $(EQ_DIR)/equivalent.txt
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: validate bench early signoff
+.PHONY: validate bench early signoff check-bumps
 validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
 
@@ -240,7 +243,13 @@ early: $(EARLY_INPUT) $(TECH_OUTPUTS)
 
 FINAL_GDS := $(PNR_DIR)/6_final.gds
 
-signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS)
+# The feed points in the configuration must be the grid's own
+check-bumps: $(PNR_DIR)/2_pdn.odb
+	@diff <(grep '^sources\.' $(PNR_DIR)/bumps.toml) <(grep '^sources\.' $(SIGNOFF_CONFIG)) > /dev/null \
+	  || { echo "check-bumps: the feed points in $(SIGNOFF_CONFIG) differ from $(PNR_DIR)/bumps.toml"; exit 1; }
+	@echo "check-bumps: $(SIGNOFF_CONFIG) feeds the grid at its bump sites"
+
+signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps
 	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 
