@@ -28,6 +28,19 @@ set port_skew_share      0.05
 set port_skew_floor      30
 set clock_tree_options   {}
 
+# An SRAM clock copy is fed from up to this many levels nearer the root,
+# while the setup slack into the SRAM stays over the reserve
+set sram_clock_levels_max     3
+set sram_setup_reserve        60
+
+# cfg_clk gets buffers at its root until its mean arrival is within half a
+# buffer of clk's
+set reference_clock           clk
+set balanced_clock            cfg_clk
+set clock_balance_buffer      BUFx4_ASAP7_75t_L
+set clock_balance_step_guess  20
+set clock_balance_limit       12
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
@@ -35,6 +48,10 @@ set clock_tree_options   {}
 set setup_margin         10
 set hold_margin          5
 set hold_buffer          BUFx2_ASAP7_75t_L
+
+# The kit's delay cells are barred with the other fractional sizes, but
+# hold repair may use them, so that a path needs one cell instead of four
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set port_buffer          BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------

@@ -111,6 +111,7 @@ proc leaf_driver {net} {
 # and placed at its clock pin. It then sees the leaf's latency without
 # loading the leaf, whose registers would else see a slower edge.
 set hung {}
+set sram_copies {}
 set index 0
 dict for {name net_name} $macro_clocks {
   set inst [$block findInst $name]
@@ -143,6 +144,7 @@ dict for {name net_name} $macro_clocks {
     $copy setLocation [$pin_box xCenter] [$pin_box yCenter]
     $copy setPlacementStatus PLACED
     $pin connect $clock_net
+    dict set sram_copies $name $copy
     incr index
   } else {
     $pin connect $nearest
@@ -161,6 +163,88 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------
+# Register clock delayed to the core clock
+# ----------------------------------------------------------------------
+
+# The cfg_clk tree has a twelfth of clk's sinks and comes out about 110 ps
+# shallower. The two clocks are related, so every path from the register
+# file into the core would need that much hold delay. Buffers at the
+# cfg_clk root bring its mean register arrival up to clk's instead.
+set balance_root [get_full_name [get_nets -of_objects [get_ports $balanced_clock]]]
+set balance_step $clock_balance_step_guess
+set balance_gap  [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $balanced_clock slow]}]
+set balance_added 0
+puts [format "cts: %s arrives %.1f ps before %s" $balanced_clock $balance_gap $reference_clock]
+while {$balance_gap > $balance_step / 2.0} {
+  if {$balance_added >= $clock_balance_limit} {
+    error "cts: $balanced_clock is still $balance_gap ps early after $balance_added buffers"
+  }
+  set port_box [[$block findBTerm $balanced_clock] getBBox]
+  set buffer [insert_buffer -net $balance_root -buffer_cell $clock_balance_buffer \
+    -buffer_name ${balanced_clock}_delay -net_name ${balanced_clock}_delay \
+    -location [list [um [expr {[$port_box xMax] + [dbu 2.0]}]] [um [$port_box yCenter]]]]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  set gap [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $balanced_clock slow]}]
+  set balance_step [expr {$balance_gap - $gap}]
+  set balance_gap $gap
+  incr balance_added
+}
+puts [format "cts: %d buffers at the %s root, %.1f ps left between the clocks" $balance_added $balanced_clock $balance_gap]
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SRAM clocks earlier where their inputs have time
+# ----------------------------------------------------------------------
+
+# An SRAM asks 50 ps of hold on every input at every corner. Where the
+# paths into an SRAM keep setup slack to spare, its clock copy is fed from
+# a level nearer the root instead, which saves hold cells on its inputs.
+proc worst_input_slack {name} {
+  set pins [get_pins -of_objects [sta::find_instance $name] -filter "direction == input"]
+  set worst 1e30
+  foreach path [sta::find_timing_paths -to $pins -path_delay max -group_path_count 1 -scenes slow] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+proc parent_clock_net {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    return ""
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  return [expr {$input eq "NULL" ? "" : $input}]
+}
+
+set raised {}
+dict for {name copy} $sram_copies {
+  set feed [[$copy findITerm A] getNet]
+  set levels 0
+  while {$levels < $sram_clock_levels_max} {
+    set parent [parent_clock_net $feed]
+    if {$parent eq ""} {
+      break
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $parent
+    estimate_parasitics -placement
+    if {[worst_input_slack $name] < $sram_setup_reserve} {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $parent
+    incr levels
+  }
+  lappend raised [format "  %-48s %d levels up, input slack %6.1f ps" $name $levels [worst_input_slack $name]]
+}
+puts "cts: SRAM clock copies raised while their input setup slack stays over $sram_setup_reserve ps"
+puts [join $raised \n]
+
 set report [file join $reports_dir 4_cts_clocks.rpt]
 set title [open $report w]
 puts $title "Clock trees and worst paths before repair, estimated wires"
@@ -176,7 +260,9 @@ tee -file $report -append {report_checks -path_delay max -scenes slow -format fu
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
