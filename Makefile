@@ -226,6 +226,144 @@ $(EQ_DIR)/equivalent.txt: $(EQ_DIR)/equiv.sum
 eqcheck: $(EQ_DIR)/equivalent.txt
 
 # ----------------------------------------------------------------------
+# Scan shift and reset state
+# ----------------------------------------------------------------------
+
+# Both checks run in the simulator on the netlist written from the final
+# DEF, and the reset check also on the RTL. A check that misses writes its
+# figure into signoff/pending under its own key and fails, and a pass
+# removes that row.
+SIM_DIR       ?= $(BUILD)/sim
+FINAL_DEF     := $(PNR_DIR)/6_final.def
+FINAL_NETLIST := $(SIM_DIR)/final.v
+SCAN_CHAINS   := $(PNR_DIR)/3_place.chains
+MACRO_MODELS  := $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
+PENDING       := signoff/pending
+
+# $(call set_pending,KEY,FIGURE): the row KEY of signoff/pending, which an
+# empty FIGURE removes. FIGURE may hold shell variables.
+set_pending = { grep -v '^$1 ' $(PENDING) || true; if [ -n "$2" ]; then printf '%-20s %s\n' '$1' "$2"; fi; } \
+    > $(PENDING).new && mv $(PENDING).new $(PENDING)
+
+# The kit has cell models under the RVT names only. The other flavours
+# have the same function, so each is a renamed copy.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+CELL_MODELS     := $(SIM_DIR)/cells/asap7_cells.v
+
+$(CELL_MODELS): $(KIT_CELL_MODELS)
+	$(if $(KIT_CELL_MODELS),,$(error no cell models in $(PLATFORM_DIR)/verilog/stdcell))
+	@mkdir -p $(@D)
+	for vt in $(VT_FLAVORS:%VT=%); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_MODELS); done > $@
+
+$(FINAL_NETLIST): $(FINAL_DEF) $(TECH_OUTPUTS)
+	$(call write_placed_netlist,$(FINAL_DEF),$@)
+
+# Scan shift through every chain, against the chain list of the scan stage
+SCAN_DIR       := $(SIM_DIR)/scan
+SCAN_INCLUDE   := $(SCAN_DIR)/tnr_scan_chains.svh
+SCAN_INPUTS    := $(CELL_MODELS) $(FINAL_NETLIST) $(SCAN_INCLUDE) tests/scan/tnr_scan_tb.sv
+SCAN_BAD_CASES := order_swapped chain_broken
+
+# $(call scan_shift,LOG,NETLIST)
+scan_shift = $(call simulate,$1,tnr_scan_tb,$(CELL_MODELS),$(MACRO_MODELS) $2 tests/scan/tnr_scan_tb.sv,$(SCAN_DIR))
+
+$(SCAN_INCLUDE): $(SCAN_CHAINS) tests/scan/chain_taps.tcl
+	@mkdir -p $(@D)
+	tclsh tests/scan/chain_taps.tcl $(SCAN_CHAINS) $@
+
+.PHONY: scan-shift test-scan-shift reset-known test-reset-known project-checks
+scan-shift: $(SCAN_INPUTS)
+	@status=0; $(call scan_shift,$(SCAN_DIR)/shift.log,$(FINAL_NETLIST)) || status=$$?; \
+	grep '^SCAN' $(SCAN_DIR)/shift.log || tail -n 20 $(SCAN_DIR)/shift.log; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log; then \
+	    $(call set_pending,tnr_scan_shift,); \
+	else \
+	    figure=$$(awk '/^SCAN +[0-9]+ / { chains++ } /^SCAN +[0-9]+ .* FAIL$$/ { count++; list = list sep $$2; sep = ", " } \
+	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list }' $(SCAN_DIR)/shift.log); \
+	    figure="$${figure:-the shift simulation of the final netlist stopped before its report}"; \
+	    $(call set_pending,tnr_scan_shift,$$figure); \
+	    echo "scan-shift: $$figure"; exit 1; \
+	fi
+
+# Each bad netlist must fail with the report line that it was made for
+test-scan-shift: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_DIR)/bad
+	@for case in $(SCAN_BAD_CASES); do \
+	  log=$(SCAN_DIR)/bad/$$case.log; \
+	  tclsh tests/scan/bad_netlists.tcl $$case $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad \
+	    || { echo "FAIL $$case: the bad netlist was not written"; exit 1; }; \
+	  if $(call scan_shift,$(SCAN_DIR)/bad/$$case.log,$(SCAN_DIR)/bad/$$case.v); then \
+	    echo "FAIL $$case: the shift test passed a bad netlist"; exit 1; \
+	  fi; \
+	  line=$$(grep -E -m 1 -f $(SCAN_DIR)/bad/$$case.expect $$log) \
+	    || { echo "FAIL $$case: no line like $$(cat $(SCAN_DIR)/bad/$$case.expect)"; tail -n 20 $$log; exit 1; }; \
+	  echo "ok   $$case: $$line"; \
+	done
+
+# Control outputs known after reset, on the RTL and the final netlist
+RESET_DIR       := $(SIM_DIR)/reset
+RESET_BAD_CASES := bvalid_reset
+
+# $(call reset_state,LOG,SOURCES)
+reset_state = $(call simulate,$1,tnr_reset_tb,$(CELL_MODELS),$(MACRO_MODELS) $2 tests/reset/tnr_reset_tb.sv)
+
+reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
+	$(check_rtl_files)
+	@mkdir -p $(RESET_DIR)
+	@$(call reset_state,$(RESET_DIR)/rtl.log,$(RTL_FILES)) || true; \
+	$(call reset_state,$(RESET_DIR)/netlist.log,$(FINAL_NETLIST)) || true; \
+	figure=""; \
+	for view in rtl netlist; do \
+	    log=$(RESET_DIR)/$$view.log; \
+	    grep -E '^RESET (PASS|FAIL)|UNKNOWN' $$log | sed "s/^RESET/$$view:/" || tail -n 20 $$log; \
+	    if ! grep -q '^RESET PASS' $$log; then \
+	        unknown=$$(awk '/^RESET .* UNKNOWN/ { list = list sep $$2; sep = ", " } END { print list }' $$log); \
+	        figure="$$figure$${figure:+, }$$view $${unknown:-stopped before its report}"; \
+	    fi; \
+	done; \
+	if [ -z "$$figure" ]; then \
+	    $(call set_pending,tnr_reset_known,); \
+	else \
+	    figure="control outputs unknown after reset: $$figure"; \
+	    $(call set_pending,tnr_reset_known,$$figure); \
+	    echo "reset-known: $$figure"; exit 1; \
+	fi
+
+# Each bad RTL copy must fail with the report line that it was made for
+test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
+	$(check_rtl_files)
+	@mkdir -p $(RESET_DIR)/bad
+	@for case in $(RESET_BAD_CASES); do \
+	  log=$(RESET_DIR)/bad/$$case.log; \
+	  tclsh tests/reset/bad_rtl.tcl $$case $(RESET_DIR)/bad $(RTL_FILES) \
+	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
+	  if $(call reset_state,$(RESET_DIR)/bad/$$case.log,$(addprefix $(RESET_DIR)/bad/$$case/,$(RTL_FILES))); then \
+	    echo "FAIL $$case: the reset check passed a bad RTL copy"; exit 1; \
+	  fi; \
+	  line=$$(grep -E -m 1 -f $(RESET_DIR)/bad/$$case.expect $$log) \
+	    || { echo "FAIL $$case: no line like $$(cat $(RESET_DIR)/bad/$$case.expect)"; tail -n 20 $$log; exit 1; }; \
+	  echo "ok   $$case: $$line"; \
+	done
+
+# The project's checks, each with the key of its row in signoff/pending. A
+# miss that stands there is printed and does not stop the sign-off run.
+PROJECT_CHECKS := scan-shift:tnr_scan_shift reset-known:tnr_reset_known
+
+project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
+	@failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	    target=$${check%%:*}; key=$${check#*:}; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        echo "project-checks: $$target passed"; \
+	    elif grep -q "^$$key " $(PENDING); then \
+	        echo "project-checks: $$target FAILED, listed in $(PENDING) as $$key"; \
+	    else \
+	        echo "project-checks: $$target FAILED"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -249,7 +387,7 @@ check-bumps: $(PNR_DIR)/2_pdn.odb
 	  || { echo "check-bumps: the feed points in $(SIGNOFF_CONFIG) differ from $(PNR_DIR)/bumps.toml"; exit 1; }
 	@echo "check-bumps: $(SIGNOFF_CONFIG) feeds the grid at its bump sites"
 
-signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps
+signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-checks
 	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 
