@@ -158,7 +158,9 @@ module tnr_tap_window
 
   logic detect;
 
-  assign detect = split_now && !split_mode;
+  // Lane 0's taps are read even with no lane active, and are unknown
+  // before the first tile, so an idle window never starts a split
+  assign detect = split_now && !split_mode && (|lane_active);
 
   logic [TAPS-1:0]            tap_active;
   logic [TAPS-1:0][4:0]       tap_row;

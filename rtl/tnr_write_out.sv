@@ -219,6 +219,7 @@ module tnr_write_out #(
       queue_read  <= 1'b0;
       push_beat   <= 2'd0;
       w_first     <= 1'b1;
+      w_last      <= 1'b0;
       out_ready   <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
@@ -230,6 +231,7 @@ module tnr_write_out #(
       if (queue_pop) begin
         queue_read <= ~queue_read;
         w_first    <= queue_last[queue_read];
+        w_last     <= queue_last[queue_read];
       end
     end
     if (beat_push) begin
@@ -238,7 +240,6 @@ module tnr_write_out #(
     end
     if (queue_pop) begin
       w_samples <= queue_samples[queue_read];
-      w_last    <= queue_last[queue_read];
     end
   end
 
