@@ -389,7 +389,7 @@ check-bumps: $(PNR_DIR)/2_pdn.odb
 
 signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-checks
 	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -55,12 +55,75 @@ reason = "scan flops replace plain flops after the floorplan and are chained aft
 # Structure
 # ----------------------------------------------------------------------
 
-# The AXI4 outputs that the design holds constant go here, one entry with
-# what = "constant_output", the port names and the reason.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_rd_araddr[0]", "m_axi_rd_araddr[1]", "m_axi_rd_araddr[2]", "m_axi_rd_araddr[3]"]
+reason = "read bursts start on a 16-byte beat"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_rd_arlen[3]", "m_axi_rd_arlen[4]", "m_axi_rd_arlen[5]", "m_axi_rd_arlen[6]", "m_axi_rd_arlen[7]"]
+reason = "a read burst is at most eight beats"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_wr_awaddr[0]", "m_axi_wr_awaddr[1]", "m_axi_wr_awaddr[2]",
+          "m_axi_wr_awaddr[3]", "m_axi_wr_awaddr[4]", "m_axi_wr_awaddr[5]", "m_axi_wr_awlen"]
+reason = "every write burst is four beats at a 64-byte aligned address"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_wr_wdata[10]", "m_axi_wr_wdata[11]", "m_axi_wr_wdata[12]", "m_axi_wr_wdata[13]",
+  "m_axi_wr_wdata[14]", "m_axi_wr_wdata[15]", "m_axi_wr_wdata[26]", "m_axi_wr_wdata[27]",
+  "m_axi_wr_wdata[28]", "m_axi_wr_wdata[29]", "m_axi_wr_wdata[30]", "m_axi_wr_wdata[31]",
+  "m_axi_wr_wdata[42]", "m_axi_wr_wdata[43]", "m_axi_wr_wdata[44]", "m_axi_wr_wdata[45]",
+  "m_axi_wr_wdata[46]", "m_axi_wr_wdata[47]", "m_axi_wr_wdata[58]", "m_axi_wr_wdata[59]",
+  "m_axi_wr_wdata[60]", "m_axi_wr_wdata[61]", "m_axi_wr_wdata[62]", "m_axi_wr_wdata[63]",
+  "m_axi_wr_wdata[74]", "m_axi_wr_wdata[75]", "m_axi_wr_wdata[76]", "m_axi_wr_wdata[77]",
+  "m_axi_wr_wdata[78]", "m_axi_wr_wdata[79]", "m_axi_wr_wdata[90]", "m_axi_wr_wdata[91]",
+  "m_axi_wr_wdata[92]", "m_axi_wr_wdata[93]", "m_axi_wr_wdata[94]", "m_axi_wr_wdata[95]",
+  "m_axi_wr_wdata[106]", "m_axi_wr_wdata[107]", "m_axi_wr_wdata[108]", "m_axi_wr_wdata[109]",
+  "m_axi_wr_wdata[110]", "m_axi_wr_wdata[111]", "m_axi_wr_wdata[122]", "m_axi_wr_wdata[123]",
+  "m_axi_wr_wdata[124]", "m_axi_wr_wdata[125]", "m_axi_wr_wdata[126]", "m_axi_wr_wdata[127]",
+]
+reason = "bits 15:10 of each 16-bit sample container are written as zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "m_axi_rd_rdata[10]", "m_axi_rd_rdata[11]", "m_axi_rd_rdata[12]", "m_axi_rd_rdata[13]",
+  "m_axi_rd_rdata[14]", "m_axi_rd_rdata[15]", "m_axi_rd_rdata[26]", "m_axi_rd_rdata[27]",
+  "m_axi_rd_rdata[28]", "m_axi_rd_rdata[29]", "m_axi_rd_rdata[30]", "m_axi_rd_rdata[31]",
+  "m_axi_rd_rdata[42]", "m_axi_rd_rdata[43]", "m_axi_rd_rdata[44]", "m_axi_rd_rdata[45]",
+  "m_axi_rd_rdata[46]", "m_axi_rd_rdata[47]", "m_axi_rd_rdata[58]", "m_axi_rd_rdata[59]",
+  "m_axi_rd_rdata[60]", "m_axi_rd_rdata[61]", "m_axi_rd_rdata[62]", "m_axi_rd_rdata[63]",
+  "m_axi_rd_rdata[74]", "m_axi_rd_rdata[75]", "m_axi_rd_rdata[76]", "m_axi_rd_rdata[77]",
+  "m_axi_rd_rdata[78]", "m_axi_rd_rdata[79]", "m_axi_rd_rdata[90]", "m_axi_rd_rdata[91]",
+  "m_axi_rd_rdata[92]", "m_axi_rd_rdata[93]", "m_axi_rd_rdata[94]", "m_axi_rd_rdata[95]",
+  "m_axi_rd_rdata[106]", "m_axi_rd_rdata[107]", "m_axi_rd_rdata[108]", "m_axi_rd_rdata[109]",
+  "m_axi_rd_rdata[110]", "m_axi_rd_rdata[111]", "m_axi_rd_rdata[122]", "m_axi_rd_rdata[123]",
+  "m_axi_rd_rdata[124]", "m_axi_rd_rdata[125]", "m_axi_rd_rdata[126]", "m_axi_rd_rdata[127]",
+]
+reason = "bits 15:10 of each 16-bit sample container are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored"
 
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
-# The supply feed points are the M7 landing shapes at the bump sites of
-# the power grid, as sources.VDD and sources.VSS lists of [layer, x, y].
+# Feed points: the M7 landing shapes at the bump sites, which the power
+# grid stage writes to build/pnr/bumps.toml. make signoff stops if these
+# lines differ from that file.
+[power]
+sources.VDD = [["M7", 24.143, 44.000], ["M7", 24.143, 48.000], ["M7", 24.143, 52.000], ["M7", 24.143, 56.000], ["M7", 17.000, 44.000], ["M7", 17.000, 48.000], ["M7", 17.000, 52.000], ["M7", 17.000, 56.000], ["M7", 9.857, 44.000], ["M7", 9.857, 48.000], ["M7", 9.857, 52.000], ["M7", 9.857, 56.000], ["M7", 24.143, 94.000], ["M7", 24.143, 98.000], ["M7", 24.143, 102.000], ["M7", 24.143, 106.000], ["M7", 17.000, 94.000], ["M7", 17.000, 98.000], ["M7", 17.000, 102.000], ["M7", 17.000, 106.000], ["M7", 9.857, 94.000], ["M7", 9.857, 98.000], ["M7", 9.857, 102.000], ["M7", 9.857, 106.000], ["M7", 74.144, 44.000], ["M7", 74.144, 48.000], ["M7", 74.144, 52.000], ["M7", 74.144, 56.000], ["M7", 67.001, 44.000], ["M7", 67.001, 48.000], ["M7", 67.001, 52.000], ["M7", 67.001, 56.000], ["M7", 59.858, 44.000], ["M7", 59.858, 48.000], ["M7", 59.858, 52.000], ["M7", 59.858, 56.000], ["M7", 74.144, 94.000], ["M7", 74.144, 98.000], ["M7", 74.144, 102.000], ["M7", 74.144, 106.000], ["M7", 67.001, 94.000], ["M7", 67.001, 98.000], ["M7", 67.001, 102.000], ["M7", 67.001, 106.000], ["M7", 59.858, 94.000], ["M7", 59.858, 98.000], ["M7", 59.858, 102.000], ["M7", 59.858, 106.000], ["M7", 124.145, 44.000], ["M7", 124.145, 48.000], ["M7", 124.145, 52.000], ["M7", 124.145, 56.000], ["M7", 117.002, 44.000], ["M7", 117.002, 48.000], ["M7", 117.002, 52.000], ["M7", 117.002, 56.000], ["M7", 109.859, 44.000], ["M7", 109.859, 48.000], ["M7", 109.859, 52.000], ["M7", 109.859, 56.000], ["M7", 124.145, 94.000], ["M7", 124.145, 98.000], ["M7", 124.145, 102.000], ["M7", 124.145, 106.000], ["M7", 117.002, 94.000], ["M7", 117.002, 98.000], ["M7", 117.002, 102.000], ["M7", 117.002, 106.000], ["M7", 109.859, 94.000], ["M7", 109.859, 98.000], ["M7", 109.859, 102.000], ["M7", 109.859, 106.000], ["M7", 174.146, 44.000], ["M7", 174.146, 48.000], ["M7", 174.146, 52.000], ["M7", 174.146, 56.000], ["M7", 167.003, 44.000], ["M7", 167.003, 48.000], ["M7", 167.003, 52.000], ["M7", 167.003, 56.000], ["M7", 159.860, 44.000], ["M7", 159.860, 48.000], ["M7", 159.860, 52.000], ["M7", 159.860, 56.000]]
+sources.VSS = [["M7", 49.143, 19.000], ["M7", 49.143, 23.000], ["M7", 49.143, 27.000], ["M7", 49.143, 31.000], ["M7", 42.000, 19.000], ["M7", 42.000, 23.000], ["M7", 42.000, 27.000], ["M7", 42.000, 31.000], ["M7", 34.857, 19.000], ["M7", 34.857, 23.000], ["M7", 34.857, 27.000], ["M7", 34.857, 31.000], ["M7", 49.143, 69.000], ["M7", 49.143, 73.000], ["M7", 49.143, 77.000], ["M7", 49.143, 81.000], ["M7", 42.000, 69.000], ["M7", 42.000, 73.000], ["M7", 42.000, 77.000], ["M7", 42.000, 81.000], ["M7", 34.857, 69.000], ["M7", 34.857, 73.000], ["M7", 34.857, 77.000], ["M7", 34.857, 81.000], ["M7", 49.143, 119.000], ["M7", 49.143, 123.000], ["M7", 49.143, 127.000], ["M7", 49.143, 131.000], ["M7", 42.000, 119.000], ["M7", 42.000, 123.000], ["M7", 42.000, 127.000], ["M7", 42.000, 131.000], ["M7", 34.857, 119.000], ["M7", 34.857, 123.000], ["M7", 34.857, 127.000], ["M7", 34.857, 131.000], ["M7", 99.144, 19.000], ["M7", 99.144, 23.000], ["M7", 99.144, 27.000], ["M7", 99.144, 31.000], ["M7", 92.001, 19.000], ["M7", 92.001, 23.000], ["M7", 92.001, 27.000], ["M7", 92.001, 31.000], ["M7", 84.858, 19.000], ["M7", 84.858, 23.000], ["M7", 84.858, 27.000], ["M7", 84.858, 31.000], ["M7", 99.144, 69.000], ["M7", 99.144, 73.000], ["M7", 99.144, 77.000], ["M7", 99.144, 81.000], ["M7", 92.001, 69.000], ["M7", 92.001, 73.000], ["M7", 92.001, 77.000], ["M7", 92.001, 81.000], ["M7", 84.858, 69.000], ["M7", 84.858, 73.000], ["M7", 84.858, 77.000], ["M7", 84.858, 81.000], ["M7", 99.144, 119.000], ["M7", 99.144, 123.000], ["M7", 99.144, 127.000], ["M7", 99.144, 131.000], ["M7", 92.001, 119.000], ["M7", 92.001, 123.000], ["M7", 92.001, 127.000], ["M7", 92.001, 131.000], ["M7", 84.858, 119.000], ["M7", 84.858, 123.000], ["M7", 84.858, 127.000], ["M7", 84.858, 131.000], ["M7", 149.145, 19.000], ["M7", 149.145, 23.000], ["M7", 149.145, 27.000], ["M7", 149.145, 31.000], ["M7", 142.002, 19.000], ["M7", 142.002, 23.000], ["M7", 142.002, 27.000], ["M7", 142.002, 31.000], ["M7", 134.859, 19.000], ["M7", 134.859, 23.000], ["M7", 134.859, 27.000], ["M7", 134.859, 31.000], ["M7", 199.146, 19.000], ["M7", 199.146, 23.000], ["M7", 199.146, 27.000], ["M7", 199.146, 31.000], ["M7", 192.003, 19.000], ["M7", 192.003, 23.000], ["M7", 192.003, 27.000], ["M7", 192.003, 31.000], ["M7", 184.860, 19.000], ["M7", 184.860, 23.000], ["M7", 184.860, 27.000], ["M7", 184.860, 31.000]]
