@@ -303,6 +303,13 @@ def build_cases():
                       collinear_min=16, seed=0x16))
     cases.append(Case("over_512", small, good, hypotheses=32, collinear_min=16, seed=0x17))
 
+    # one tile wide, so every tile is the last of its row
+    rng = random.Random(801)
+    motion = Motion(pan=(1.8, -1.2), degrees=0.6, scale=1.01)
+    scene = frame_scene(32, 48, motion, 802)
+    beats = motion_pairs(motion, 32, 48, 64, rng, outliers=0.15, margin=2)
+    cases.append(Case("narrow", scene, beats, hypotheses=32, collinear_min=16, seed=0x18))
+
     # reset tests
     rng = random.Random(601)
     motion = Motion(pan=(-2.3, 1.6), degrees=-0.4, scale=0.995, perspective=(-2.0e-5, 1.0e-5))

@@ -724,6 +724,7 @@ module tnr_tb;
     memory.latency = 60;
     memory.noise = 1'b1;
     run_case("border");
+    run_case("narrow");
   endtask
 
   // The known shift is (dx, dy) = (sx + 3, sy - 2), so output (x, y) is
@@ -1293,6 +1294,7 @@ module tnr_tb;
       "workload":   watchdog_cycles = 400000;
       "core_reset": watchdog_cycles = 300000;
       "list_sync":  watchdog_cycles = 250000;
+      "border":     watchdog_cycles = 230000;
       default:      watchdog_cycles = 150000;
     endcase
 
