@@ -826,12 +826,86 @@ module tnr_tb;
     check_frame();
   endtask
 
+  function automatic logic [7:0] result_address(int word);
+    return word < 23 ? EVENTS + 8'(4 * (word - 18)) : H_A + 8'(4 * (word - 23));
+  endfunction
+
+  // A SEED of 0 loads 1, so the frame is run with SEED 1 and then with
+  // SEED 0, and the second must repeat the first.
+  task automatic check_seed_zero();
+    logic [31:0] results [32];
+    logic [15:0] luma [LUMA_SAMPLES];
+    logic [15:0] chroma [CHROMA_SAMPLES];
+    int          wrong = 0;
+
+    // SEED 1
+    load_case("pairs_4");
+    program_frame();
+    reg_write(SEED, 32'h1);
+    link.send();
+    start_frame();
+    wait_done();
+    for (int word = 18; word < 31; word++) begin
+      reg_read(result_address(word), results[word]);
+    end
+    if (results[21][10:0] == 11'd0) fail("seed_zero: no hypothesis solved with SEED 1");
+    luma   = memory.out_luma;
+    chroma = memory.out_chroma;
+    reg_write(EVENTS, 32'h3f);
+
+    // SEED 0
+    load_case("pairs_4");
+    program_frame();
+    reg_write(SEED, 32'h0);
+    link.send();
+    start_frame();
+    wait_done();
+    expect_register(SEED, 32'h0);
+    for (int word = 18; word < 31; word++) begin
+      expect_register(result_address(word), results[word]);
+    end
+    for (int i = 0; i < width() * height(); i++) begin
+      if (memory.out_luma[i] !== luma[i]) wrong++;
+    end
+    for (int i = 0; i < width() * height() / 2; i++) begin
+      if (memory.out_chroma[i] !== chroma[i]) wrong++;
+    end
+    if (wrong != 0) fail($sformatf("seed_zero: %0d output samples differ from the frame with SEED 1", wrong));
+    reg_write(EVENTS, 32'h3f);
+  endtask
+
+  // A frame with a WIDTH or HEIGHT field of 0 is fitted and writes no tile.
+  task automatic check_empty_frames();
+    logic [31:0] sizes [2];
+    load_case("pairs_4");
+    sizes = '{case_word[1] << 16, case_word[0]};
+    foreach (sizes[i]) begin
+      program_frame();
+      reg_write(FRAME_SIZE, sizes[i]);
+      link.send();
+      start_frame();
+      wait_done();
+      if (memory.first_ar_cycle >= 0 || memory.aw_count != 0 || memory.w_count != 0) begin
+        fail($sformatf("empty frame: FRAME_SIZE %h gave %0d AR, %0d AW and %0d W beats",
+                       sizes[i], memory.ar_count, memory.aw_count, memory.w_count));
+      end
+      expect_register(FRAME_SIZE, sizes[i]);
+      for (int word = 18; word < 31; word++) begin
+        expect_register(result_address(word), word == 22 ? 32'h0 : case_word[word]);
+      end
+      expect_register(STATUS, 32'h0, 32'h3);
+      reg_write(EVENTS, 32'h3f);
+    end
+  endtask
+
   task automatic test_pairs();
     string names [6] = '{"pairs_0", "pairs_3", "pairs_4", "collinear_512", "duplicates", "over_512"};
     memory.latency = 20;
     foreach (names[i]) begin
       run_case(names[i]);
     end
+    check_seed_zero();
+    check_empty_frames();
   endtask
 
   // Drops rst_n so that it is first sampled low at the cfg_clk edge that
@@ -1295,6 +1369,7 @@ module tnr_tb;
       "core_reset": watchdog_cycles = 300000;
       "list_sync":  watchdog_cycles = 250000;
       "border":     watchdog_cycles = 230000;
+      "pairs":      watchdog_cycles = 220000;
       default:      watchdog_cycles = 150000;
     endcase
 
