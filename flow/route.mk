@@ -86,3 +86,29 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_gds.sum $(PNR_DIR)/6_final.def
 	  > $(PNR_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(PNR_LOGS)/6_gds.log; rm -f $@; exit 1; }
 	@tail -n 2 $(PNR_LOGS)/6_gds.log
 	$(PYTHON_EXE) tech/check_layers.py $@ || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_ENV   = $(CLOSING_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SHIFT_SDC=$(or $(SHIFT_SDC),constraints/tnr_shift.sdc)
+HANDOFF_VIEWS = slow fast shift
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/handoff.sum
+
+$(HANDOFF_DIR)/handoff.sum: $(PNR_DIR)/6_final.sum $(PNR_DIR)/6_final.gds flow/handoff.tcl
+	$(call check_tool,PNR)
+	$(check_fast_libs)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for view in $(HANDOFF_VIEWS); do \
+	  $(MAKE) --no-print-directory handoff-view HANDOFF_VIEW=$$view || exit 1; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(PNR_TOP).gds
+	$(call stamp,$(PNR_DIR)/6_final.sum $(PNR_DIR)/6_final.gds flow/handoff.tcl,views=$(HANDOFF_VIEWS))
+	@ls $(HANDOFF_DIR)
+
+.PHONY: handoff-view
+handoff-view:
+	$(call run_stage,HANDOFF_VIEW=$(HANDOFF_VIEW) $(HANDOFF_ENV) $(PNR),handoff_$(HANDOFF_VIEW),flow/handoff.tcl)
