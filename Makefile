@@ -400,7 +400,7 @@ CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause). They still run and their verdict is printed,
 # but they do not fail the integration run until they are fixed.
-CI_LISTED_MISSES := eqcheck
+CI_LISTED_MISSES :=
 
 # Every step runs even after one fails, and the last line counts them
 .PHONY: ci
