@@ -34,6 +34,16 @@ set core_margin          1.08
 set site_name            asap7sc7p5t
 set row_height           0.27
 set site_width           0.054
+
+# The outline fixed at RTL freeze, in rows and sites of the core. Empty
+# values size it from the netlist for the target utilization instead.
+set frozen_rows          514
+set frozen_sites         3875
+
+# SLVT cells of the kit end in _SL, and at most a quarter of the cells may
+# be SLVT
+set slvt_pattern         *_ASAP7_75t_SL
+set slvt_limit_percent   25
 set signal_layers        {M1 M2 M3 M4 M5 M6 M7}
 set min_signal_layer     M2
 set max_signal_layer     M7

@@ -54,8 +54,17 @@ if {$height < $floor_height} {
 
 set row_count    [expr {$height > $sized_height ? ceil(($height - 2.0 * $m) / $row_height - 1e-6)
                                                  : round(($height - 2.0 * $m) / $row_height)}]
+if {$frozen_rows ne ""} {
+  set row_count $frozen_rows
+}
 set die_height   [expr {2.0 * $m + $row_count * $row_height}]
+if {$die_height < $floor_height} {
+  error [format "floorplan: the frozen outline's %.2f um of height is under the macros' %.2f um" $die_height $floor_height]
+}
 set site_count   [expr {round(($a * $die_height - 2.0 * $m) / $site_width)}]
+if {$frozen_sites ne ""} {
+  set site_count $frozen_sites
+}
 set die_width    [expr {2.0 * $m + $site_count * $site_width}]
 set notch_height [expr {round($notch_height_share * $die_height / $row_height) * $row_height}]
 set notch_width  [expr {round($notch_width_share * $die_width / $site_width) * $site_width}]
