@@ -86,14 +86,41 @@ proc check_layout {} {
   # Utilization
   # --------------------------------------------------------------------
 
+  # The target holds for the placed design. Tree, hold and repair cells
+  # come later, so the final layout's figure is only reported.
   set usage [placed_utilization $block $points]
   set percent [expr {100.0 * [dict get $usage ratio]}]
   set target  [expr {100.0 * $::target_utilization}]
   set margin  [expr {100.0 * $::utilization_margin}]
-  result [expr {abs($percent - $target) <= $margin}] "utilization" \
-    [format "%.2f %%" $percent] [format "%.0f %% within %.0f points" $target $margin]
+  if {$::check_stage eq "final"} {
+    say [format "     %-34s %-28s %s" "utilization, final" [format "%.2f %%" $percent] \
+      [format "placed target %.0f %%" $target]]
+  } else {
+    result [expr {abs($percent - $target) <= $margin}] "utilization" \
+      [format "%.2f %%" $percent] [format "%.0f %% within %.0f points" $target $margin]
+  }
   say [format "     %-34s %.1f um2 cells, %.1f um2 macros, %.1f um2 core" "" \
     [dict get $usage cells] [dict get $usage macros] [dict get $usage core]]
+
+  # --------------------------------------------------------------------
+  # Threshold voltage mix
+  # --------------------------------------------------------------------
+
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      continue
+    }
+    incr logic_cells
+    if {[string match $::slvt_pattern [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+  set slvt_percent [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+  result [expr {$logic_cells > 0 && $slvt_percent <= $::slvt_limit_percent}] "SLVT share" \
+    [format "%.1f %% of %d cells" $slvt_percent $logic_cells] [format "at most %.0f %%" $::slvt_limit_percent]
 
   set unplaced 0
   foreach inst [$block getInsts] {
@@ -564,6 +591,7 @@ if {[catch {
     read_lef $lef
   }
   read_def $env(CHECK_DEF)
+  set check_stage [expr {[info exists env(CHECK_STAGE)] ? $env(CHECK_STAGE) : "placed"}]
   set block [ord::get_db_block]
 
   # The outline's vertices come from the DEF itself, which the database's
