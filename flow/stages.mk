@@ -52,7 +52,7 @@ check_tool = $(if $($(1)),,$(error $(1) is not set: tools/tools.mk must be inclu
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan power-grid place check-floorplan test-check-floorplan picture
+.PHONY: floorplan power-grid place check-floorplan test-check-floorplan picture picture-final
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 power-grid: $(PNR_DIR)/2_pdn.odb
@@ -129,3 +129,10 @@ picture: $(PNR_DIR)/3_place.def
 	  $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
 	@cat $(PNR_REPORTS)/3_place_density.rpt
+
+picture-final: $(PNR_DIR)/6_final.def
+	$(call check_tool,OPENROAD)
+	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PNR_DIR)/6_final.def PICTURE_STAGE=final \
+	  $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_LOGS)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/picture_final.log; exit 1; }
+	@echo "picture: $(PNR_DIR)/6_final.png"
