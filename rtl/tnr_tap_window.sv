@@ -277,7 +277,8 @@ module tnr_tap_window
 
   // The first group of an output row gives the rows and word where the
   // next output row will start. Its lower row is read ahead into a spare
-  // entry, so that a row start costs no cycle.
+  // entry, so that most row starts cost no cycle. A start whose words lie
+  // outside that entry waits one cycle for its read.
   logic       start_valid;
   logic [4:0] start_row;
   logic [3:0] start_word;
@@ -592,15 +593,25 @@ module tnr_tap_window
   // ------------------------------------------------------------------
 
   // The taps of a lane's two rows share their columns, so each column's
-  // sample is first taken from every entry and the rows then pick theirs
-  logic [LANES-1:0][ENTRIES-1:0][9:0] column_a;
-  logic [LANES-1:0][ENTRIES-1:0][9:0] column_b;
+  // sample is first taken from every entry and the rows then pick theirs.
+  // The 3-bit selects also have codes past the six samples of a word and
+  // the six entries. These never occur, and read zero rather than x so
+  // that no select leaves the value open.
+  logic [ENTRIES-1:0][7:0][9:0]   entry_samples;
+  logic [LANES-1:0][7:0][9:0]     column_a;
+  logic [LANES-1:0][7:0][9:0]     column_b;
 
   always_comb begin
+    entry_samples = '0;
+    column_a      = '0;
+    column_b      = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_samples[e][5:0] = entry_data[e];
+    end
     for (int l = 0; l < LANES; l++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        column_a[l][e] = entry_data[e][t3_descriptor.offset_a[l]];
-        column_b[l][e] = entry_data[e][t3_descriptor.offset_b[l]];
+        column_a[l][e] = entry_samples[e][t3_descriptor.offset_a[l]];
+        column_b[l][e] = entry_samples[e][t3_descriptor.offset_b[l]];
       end
     end
   end
