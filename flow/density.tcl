@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
 
-load_stage [file join $results_dir 3_place.odb]
+# The placed design by default. The final layout gets the region table
+# alone, its congestion and drop being judged at sign-off.
+set stage [expr {[info exists env(DENSITY_STAGE)] ? $env(DENSITY_STAGE) : "3_place"}]
+load_stage [file join $results_dir $stage.odb]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -79,7 +82,7 @@ proc box_density {block lx ly ux uy} {
   }
   set used 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
     lassign [inst_center $inst] x y
@@ -90,8 +93,8 @@ proc box_density {block lx ly ux uy} {
   return [list $free $used]
 }
 
-set report [open [file join $reports_dir 3_place_density.rpt] w]
-puts $report "Placed cell density by region (cell area over free row area)"
+set report [open [file join $reports_dir ${stage}_density.rpt] w]
+puts $report "Cell density by region of $stage (cell area over row area, fill left out)"
 puts $report ""
 puts $report [format "%-18s %-28s %10s %10s %8s" region "box (um)" "rows um2" "cells um2" density]
 foreach region $regions {
@@ -123,7 +126,7 @@ foreach row [$block getRows] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   set key [bin_key {*}[inst_center $inst]]
@@ -154,6 +157,9 @@ foreach entry [lrange $densities 0 4] {
     [expr {$core_ly + $row * $density_bin}] [expr {100.0 * $density}]]
 }
 close $report
+if {$stage ne "3_place"} {
+  exit 0
+}
 
 # ----------------------------------------------------------------------
 # Congestion

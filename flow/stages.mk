@@ -136,3 +136,5 @@ picture-final: $(PNR_DIR)/6_final.def
 	  $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_LOGS)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(PNR_LOGS)/picture_final.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/6_final.png"
+	$(call run_stage,DENSITY_STAGE=6_final $(PNR),6_density,flow/density.tcl)
+	@cat $(PNR_REPORTS)/6_final_density.rpt
