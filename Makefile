@@ -395,7 +395,7 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS)) test-check-floorplan
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause). They still run and their verdict is printed,
