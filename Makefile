@@ -329,6 +329,27 @@ reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	    echo "reset-known: $$figure"; exit 1; \
 	fi
 
+# The testbench's runs in four states, where an unknown control value
+# that the two-state run of sign-off hides can stall a run
+BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+FOUR_STATE_DIR := $(SIM_DIR)/four_state
+
+.PHONY: bench-four-state
+bench-four-state: $(CELL_MODELS)
+	$(check_rtl_files)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$${run#+test=}; log=$(FOUR_STATE_DIR)/$$name.log; \
+	    if $(call simulate,$$log,tnr_tb,$(CELL_MODELS),$(RTL_FILES) $(BENCH_FILES) $$run) && grep -q '^BENCH PASS' $$log; then \
+	        echo "bench-four-state: $$name passed"; \
+	    else \
+	        echo "bench-four-state: $$name FAILED ($$log)"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # Each bad RTL copy must fail with the report line that it was made for
 test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 	$(check_rtl_files)
@@ -395,7 +416,7 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause). They still run and their verdict is printed,
