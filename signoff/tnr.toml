@@ -125,5 +125,5 @@ reason = "registers are 32-bit words, so the byte offset is ignored"
 # grid stage writes to build/pnr/bumps.toml. make signoff stops if these
 # lines differ from that file.
 [power]
-sources.VDD = [["M7", 24.143, 44.000], ["M7", 24.143, 48.000], ["M7", 24.143, 52.000], ["M7", 24.143, 56.000], ["M7", 17.000, 44.000], ["M7", 17.000, 48.000], ["M7", 17.000, 52.000], ["M7", 17.000, 56.000], ["M7", 9.857, 44.000], ["M7", 9.857, 48.000], ["M7", 9.857, 52.000], ["M7", 9.857, 56.000], ["M7", 24.143, 94.000], ["M7", 24.143, 98.000], ["M7", 24.143, 102.000], ["M7", 24.143, 106.000], ["M7", 17.000, 94.000], ["M7", 17.000, 98.000], ["M7", 17.000, 102.000], ["M7", 17.000, 106.000], ["M7", 9.857, 94.000], ["M7", 9.857, 98.000], ["M7", 9.857, 102.000], ["M7", 9.857, 106.000], ["M7", 74.144, 44.000], ["M7", 74.144, 48.000], ["M7", 74.144, 52.000], ["M7", 74.144, 56.000], ["M7", 67.001, 44.000], ["M7", 67.001, 48.000], ["M7", 67.001, 52.000], ["M7", 67.001, 56.000], ["M7", 59.858, 44.000], ["M7", 59.858, 48.000], ["M7", 59.858, 52.000], ["M7", 59.858, 56.000], ["M7", 74.144, 94.000], ["M7", 74.144, 98.000], ["M7", 74.144, 102.000], ["M7", 74.144, 106.000], ["M7", 67.001, 94.000], ["M7", 67.001, 98.000], ["M7", 67.001, 102.000], ["M7", 67.001, 106.000], ["M7", 59.858, 94.000], ["M7", 59.858, 98.000], ["M7", 59.858, 102.000], ["M7", 59.858, 106.000], ["M7", 124.145, 44.000], ["M7", 124.145, 48.000], ["M7", 124.145, 52.000], ["M7", 124.145, 56.000], ["M7", 117.002, 44.000], ["M7", 117.002, 48.000], ["M7", 117.002, 52.000], ["M7", 117.002, 56.000], ["M7", 109.859, 44.000], ["M7", 109.859, 48.000], ["M7", 109.859, 52.000], ["M7", 109.859, 56.000], ["M7", 124.145, 94.000], ["M7", 124.145, 98.000], ["M7", 124.145, 102.000], ["M7", 124.145, 106.000], ["M7", 117.002, 94.000], ["M7", 117.002, 98.000], ["M7", 117.002, 102.000], ["M7", 117.002, 106.000], ["M7", 109.859, 94.000], ["M7", 109.859, 98.000], ["M7", 109.859, 102.000], ["M7", 109.859, 106.000], ["M7", 174.146, 44.000], ["M7", 174.146, 48.000], ["M7", 174.146, 52.000], ["M7", 174.146, 56.000], ["M7", 167.003, 44.000], ["M7", 167.003, 48.000], ["M7", 167.003, 52.000], ["M7", 167.003, 56.000], ["M7", 159.860, 44.000], ["M7", 159.860, 48.000], ["M7", 159.860, 52.000], ["M7", 159.860, 56.000]]
-sources.VSS = [["M7", 49.143, 19.000], ["M7", 49.143, 23.000], ["M7", 49.143, 27.000], ["M7", 49.143, 31.000], ["M7", 42.000, 19.000], ["M7", 42.000, 23.000], ["M7", 42.000, 27.000], ["M7", 42.000, 31.000], ["M7", 34.857, 19.000], ["M7", 34.857, 23.000], ["M7", 34.857, 27.000], ["M7", 34.857, 31.000], ["M7", 49.143, 69.000], ["M7", 49.143, 73.000], ["M7", 49.143, 77.000], ["M7", 49.143, 81.000], ["M7", 42.000, 69.000], ["M7", 42.000, 73.000], ["M7", 42.000, 77.000], ["M7", 42.000, 81.000], ["M7", 34.857, 69.000], ["M7", 34.857, 73.000], ["M7", 34.857, 77.000], ["M7", 34.857, 81.000], ["M7", 49.143, 119.000], ["M7", 49.143, 123.000], ["M7", 49.143, 127.000], ["M7", 49.143, 131.000], ["M7", 42.000, 119.000], ["M7", 42.000, 123.000], ["M7", 42.000, 127.000], ["M7", 42.000, 131.000], ["M7", 34.857, 119.000], ["M7", 34.857, 123.000], ["M7", 34.857, 127.000], ["M7", 34.857, 131.000], ["M7", 99.144, 19.000], ["M7", 99.144, 23.000], ["M7", 99.144, 27.000], ["M7", 99.144, 31.000], ["M7", 92.001, 19.000], ["M7", 92.001, 23.000], ["M7", 92.001, 27.000], ["M7", 92.001, 31.000], ["M7", 84.858, 19.000], ["M7", 84.858, 23.000], ["M7", 84.858, 27.000], ["M7", 84.858, 31.000], ["M7", 99.144, 69.000], ["M7", 99.144, 73.000], ["M7", 99.144, 77.000], ["M7", 99.144, 81.000], ["M7", 92.001, 69.000], ["M7", 92.001, 73.000], ["M7", 92.001, 77.000], ["M7", 92.001, 81.000], ["M7", 84.858, 69.000], ["M7", 84.858, 73.000], ["M7", 84.858, 77.000], ["M7", 84.858, 81.000], ["M7", 99.144, 119.000], ["M7", 99.144, 123.000], ["M7", 99.144, 127.000], ["M7", 99.144, 131.000], ["M7", 92.001, 119.000], ["M7", 92.001, 123.000], ["M7", 92.001, 127.000], ["M7", 92.001, 131.000], ["M7", 84.858, 119.000], ["M7", 84.858, 123.000], ["M7", 84.858, 127.000], ["M7", 84.858, 131.000], ["M7", 149.145, 19.000], ["M7", 149.145, 23.000], ["M7", 149.145, 27.000], ["M7", 149.145, 31.000], ["M7", 142.002, 19.000], ["M7", 142.002, 23.000], ["M7", 142.002, 27.000], ["M7", 142.002, 31.000], ["M7", 134.859, 19.000], ["M7", 134.859, 23.000], ["M7", 134.859, 27.000], ["M7", 134.859, 31.000], ["M7", 199.146, 19.000], ["M7", 199.146, 23.000], ["M7", 199.146, 27.000], ["M7", 199.146, 31.000], ["M7", 192.003, 19.000], ["M7", 192.003, 23.000], ["M7", 192.003, 27.000], ["M7", 192.003, 31.000], ["M7", 184.860, 19.000], ["M7", 184.860, 23.000], ["M7", 184.860, 27.000], ["M7", 184.860, 31.000]]
+sources.VDD = [["M7", 25.143, 44.000], ["M7", 25.143, 48.000], ["M7", 25.143, 52.000], ["M7", 25.143, 56.000], ["M7", 18.000, 44.000], ["M7", 18.000, 48.000], ["M7", 18.000, 52.000], ["M7", 18.000, 56.000], ["M7", 10.857, 44.000], ["M7", 10.857, 48.000], ["M7", 10.857, 52.000], ["M7", 10.857, 56.000], ["M7", 25.143, 94.000], ["M7", 25.143, 98.000], ["M7", 25.143, 102.000], ["M7", 25.143, 106.000], ["M7", 18.000, 94.000], ["M7", 18.000, 98.000], ["M7", 18.000, 102.000], ["M7", 18.000, 106.000], ["M7", 10.857, 94.000], ["M7", 10.857, 98.000], ["M7", 10.857, 102.000], ["M7", 10.857, 106.000], ["M7", 75.144, 44.000], ["M7", 75.144, 48.000], ["M7", 75.144, 52.000], ["M7", 75.144, 56.000], ["M7", 68.001, 44.000], ["M7", 68.001, 48.000], ["M7", 68.001, 52.000], ["M7", 68.001, 56.000], ["M7", 60.858, 44.000], ["M7", 60.858, 48.000], ["M7", 60.858, 52.000], ["M7", 60.858, 56.000], ["M7", 75.144, 94.000], ["M7", 75.144, 98.000], ["M7", 75.144, 102.000], ["M7", 75.144, 106.000], ["M7", 68.001, 94.000], ["M7", 68.001, 98.000], ["M7", 68.001, 102.000], ["M7", 68.001, 106.000], ["M7", 60.858, 94.000], ["M7", 60.858, 98.000], ["M7", 60.858, 102.000], ["M7", 60.858, 106.000], ["M7", 125.145, 44.000], ["M7", 125.145, 48.000], ["M7", 125.145, 52.000], ["M7", 125.145, 56.000], ["M7", 118.002, 44.000], ["M7", 118.002, 48.000], ["M7", 118.002, 52.000], ["M7", 118.002, 56.000], ["M7", 110.859, 44.000], ["M7", 110.859, 48.000], ["M7", 110.859, 52.000], ["M7", 110.859, 56.000], ["M7", 125.145, 94.000], ["M7", 125.145, 98.000], ["M7", 125.145, 102.000], ["M7", 125.145, 106.000], ["M7", 118.002, 94.000], ["M7", 118.002, 98.000], ["M7", 118.002, 102.000], ["M7", 118.002, 106.000], ["M7", 110.859, 94.000], ["M7", 110.859, 98.000], ["M7", 110.859, 102.000], ["M7", 110.859, 106.000], ["M7", 175.146, 44.000], ["M7", 175.146, 48.000], ["M7", 175.146, 52.000], ["M7", 175.146, 56.000], ["M7", 168.003, 44.000], ["M7", 168.003, 48.000], ["M7", 168.003, 52.000], ["M7", 168.003, 56.000], ["M7", 160.860, 44.000], ["M7", 160.860, 48.000], ["M7", 160.860, 52.000], ["M7", 160.860, 56.000]]
+sources.VSS = [["M7", 50.143, 19.000], ["M7", 50.143, 23.000], ["M7", 50.143, 27.000], ["M7", 50.143, 31.000], ["M7", 43.000, 19.000], ["M7", 43.000, 23.000], ["M7", 43.000, 27.000], ["M7", 43.000, 31.000], ["M7", 35.857, 19.000], ["M7", 35.857, 23.000], ["M7", 35.857, 27.000], ["M7", 35.857, 31.000], ["M7", 50.143, 69.000], ["M7", 50.143, 73.000], ["M7", 50.143, 77.000], ["M7", 50.143, 81.000], ["M7", 43.000, 69.000], ["M7", 43.000, 73.000], ["M7", 43.000, 77.000], ["M7", 43.000, 81.000], ["M7", 35.857, 69.000], ["M7", 35.857, 73.000], ["M7", 35.857, 77.000], ["M7", 35.857, 81.000], ["M7", 50.143, 119.000], ["M7", 50.143, 123.000], ["M7", 50.143, 127.000], ["M7", 50.143, 131.000], ["M7", 43.000, 119.000], ["M7", 43.000, 123.000], ["M7", 43.000, 127.000], ["M7", 43.000, 131.000], ["M7", 35.857, 119.000], ["M7", 35.857, 123.000], ["M7", 35.857, 127.000], ["M7", 35.857, 131.000], ["M7", 100.144, 19.000], ["M7", 100.144, 23.000], ["M7", 100.144, 27.000], ["M7", 100.144, 31.000], ["M7", 93.001, 19.000], ["M7", 93.001, 23.000], ["M7", 93.001, 27.000], ["M7", 93.001, 31.000], ["M7", 85.858, 19.000], ["M7", 85.858, 23.000], ["M7", 85.858, 27.000], ["M7", 85.858, 31.000], ["M7", 100.144, 69.000], ["M7", 100.144, 73.000], ["M7", 100.144, 77.000], ["M7", 100.144, 81.000], ["M7", 93.001, 69.000], ["M7", 93.001, 73.000], ["M7", 93.001, 77.000], ["M7", 93.001, 81.000], ["M7", 85.858, 69.000], ["M7", 85.858, 73.000], ["M7", 85.858, 77.000], ["M7", 85.858, 81.000], ["M7", 100.144, 119.000], ["M7", 100.144, 123.000], ["M7", 100.144, 127.000], ["M7", 100.144, 131.000], ["M7", 93.001, 119.000], ["M7", 93.001, 123.000], ["M7", 93.001, 127.000], ["M7", 93.001, 131.000], ["M7", 85.858, 119.000], ["M7", 85.858, 123.000], ["M7", 85.858, 127.000], ["M7", 85.858, 131.000], ["M7", 150.145, 19.000], ["M7", 150.145, 23.000], ["M7", 150.145, 27.000], ["M7", 150.145, 31.000], ["M7", 143.002, 19.000], ["M7", 143.002, 23.000], ["M7", 143.002, 27.000], ["M7", 143.002, 31.000], ["M7", 135.859, 19.000], ["M7", 135.859, 23.000], ["M7", 135.859, 27.000], ["M7", 135.859, 31.000], ["M7", 200.146, 19.000], ["M7", 200.146, 23.000], ["M7", 200.146, 27.000], ["M7", 200.146, 31.000], ["M7", 193.003, 19.000], ["M7", 193.003, 23.000], ["M7", 193.003, 27.000], ["M7", 193.003, 31.000], ["M7", 185.860, 19.000], ["M7", 185.860, 23.000], ["M7", 185.860, 27.000], ["M7", 185.860, 31.000]]
