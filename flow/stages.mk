@@ -101,17 +101,21 @@ check-floorplan: $(PNR_CHECK_DEF)
 	  exit $$status
 
 # Each bad layout must make the check fail with the miss that it was made for
-PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied layer_m8
+PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied layer_m8 \
+                slvt_share utilization_high
+
+# The SLVT case needs the kit's SLVT cells beside the flow's own
+PNR_BAD_LEFS  ?= $(PNR_CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 test-check-floorplan: $(PNR_DIR)/3_place.def
 	$(call check_tool,OPENROAD)
 	@mkdir -p $(PNR_DIR)/bad $(PNR_LOGS)
 	@for case in $(PNR_BAD_CASES); do \
 	  log=$(PNR_LOGS)/bad_$$case.log; report=$(PNR_DIR)/bad/$$case.rpt; \
-	  $(PNR_ENV) CHECK_DEF=$(PNR_DIR)/3_place.def BAD_DIR=$(PNR_DIR)/bad BAD_CASE=$$case \
+	  $(PNR_ENV) CELL_LEFS="$(strip $(PNR_BAD_LEFS))" CHECK_DEF=$(PNR_DIR)/3_place.def BAD_DIR=$(PNR_DIR)/bad BAD_CASE=$$case \
 	    $(OPENROAD) -exit tests/floorplan/bad_layouts.tcl > $$log 2>&1 \
 	    || { echo "FAIL $$case: the bad layout was not written"; tail -n 20 $$log; exit 1; }; \
-	  if $(PNR_ENV) CHECK_DEF=$(PNR_DIR)/bad/$$case.def CHECK_REPORT=$$report \
+	  if $(PNR_ENV) CELL_LEFS="$(strip $(PNR_BAD_LEFS))" CHECK_DEF=$(PNR_DIR)/bad/$$case.def CHECK_REPORT=$$report \
 	     $(OPENROAD) -exit flow/check_floorplan.tcl >> $$log 2>&1; then \
 	    echo "FAIL $$case: the check passed a bad layout"; exit 1; \
 	  fi; \

@@ -120,6 +120,44 @@ switch $case_name {
     set expected "the check could not run"
   }
 
+  slvt_share {
+    # Every third logic cell swapped for its SLVT twin, a third of the
+    # cells against the quarter allowed
+    set expected "SLVT share"
+    set index 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      if {[incr index] % 3 == 0} {
+        set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL}]]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr swapped
+        }
+      }
+    }
+    if {$swapped == 0} {
+      error "no cell has an SLVT twin: the SLVT LEF was not read"
+    }
+  }
+
+  utilization_high {
+    # Unconnected buffers that add five points of utilization, as a netlist
+    # grown past the frozen outline would
+    set expected "utilization"
+    set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set count [expr {int(ceil(0.05 * 23674.0 / [master_area $buffer]))}]
+    set core [$block getCoreArea]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block $buffer grown_$index]
+      $inst setLocation [expr {[$core xMin] + [dbu 2.0]}] [expr {[$core yMin] + [dbu 0.27]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+
   default {
     error "unknown case $case_name"
   }
