@@ -341,11 +341,11 @@ bench-four-state: $(CELL_MODELS)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    name=$${run#+test=}; log=$(FOUR_STATE_DIR)/$$name.log; \
-	    if $(call simulate,$$log,tnr_tb,$(CELL_MODELS),$(RTL_FILES) $(BENCH_FILES) $$run) && grep -q '^BENCH PASS' $$log; then \
+	    name=$${run#+test=}; \
+	    if $(call simulate,$(FOUR_STATE_DIR)/$$name.log,tnr_tb,$(CELL_MODELS),$(RTL_FILES) $(BENCH_FILES) $$run) && grep -q "^BENCH PASS" $(FOUR_STATE_DIR)/$$name.log; then \
 	        echo "bench-four-state: $$name passed"; \
 	    else \
-	        echo "bench-four-state: $$name FAILED ($$log)"; tail -n 5 $$log; failed=1; \
+	        echo "bench-four-state: $$name FAILED ($(FOUR_STATE_DIR)/$$name.log)"; tail -n 5 $(FOUR_STATE_DIR)/$$name.log; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed
