@@ -73,10 +73,14 @@ the test or run that covers it. The bench runs are named by their plusargs
      - A core reset during the warp leaves the fit engine's flops behind a
        closed clock gate with stale values.
      - high
-     - Every clock gate is open while its unit is in reset, and reset and
-       port registers are on ungated clocks (section 8.2).
+     - Every clock gate is open while its unit is in reset, and the reset
+       registers and the valid and ready registers at the ports are on
+       ungated clocks (section 8.2).
      - ``test=core_reset`` followed by a whole frame against the model;
-       gate-level runs from random starts.
+       sign-off's gate-level runs of the bench on the synthesized and final
+       netlists from random starts, and the four-state reset check of the
+       RTL and the final netlist (``make reset-known``), in
+       runs/first_pass.rst.
    * - DR-6
      - With the core in reset and the register domain running, a START is
        answered OKAY and lost, and a one-cfg_clk-cycle START is seen twice
@@ -118,7 +122,8 @@ the test or run that covers it. The bench runs are named by their plusargs
      - high
      - Utilization is measured on the placed scan-mapped design, and the
        outline is sized from it.
-     - The floorplan check in CI.
+     - The floorplan check in CI, and the placed (51.98%) and final
+       (54.17%) utilization of the frozen outline in runs/first_pass.rst.
    * - DR-11
      - The two store SRAMs do not fit stacked below the notch, and the
        region left beside them is too small for the scorer and generator.
@@ -126,13 +131,16 @@ the test or run that covers it. The bench runs are named by their plusargs
      - The fit engine takes the strip between the tile path and the notch,
        and the store SRAMs stand side by side under the notch.
      - Region densities and the congestion map of the placed design in
-       runs/.
+       runs/, and the final densities beside the placed ones in
+       runs/first_pass.rst.
    * - DR-12
      - With 99 ps clock-to-output, 25 ps setup, 30 ps uncertainty and 5%
        derate, a stage has about 800 ps, not 880.
      - medium
      - Pipeline cuts are chosen against 800 ps.
-     - Placed timing at the slow corner within 5% of the period.
+     - Placed timing at the slow corner within 5% of the period, and
+       sign-off's setup slack of +10.8 ps at SS on the routed design
+       (runs/first_pass.rst).
    * - R-1
      - Nothing ties a pair list to its frame. A list sent during the fit
        overwrites pairs being scored, a START before ``corr_last`` fits a
@@ -186,3 +194,28 @@ the test or run that covers it. The bench runs are named by their plusargs
        core's START detector follows the pulse during reset, so no START
        survives a core reset (section 8.2).
      - ``test=core_reset``.
+   * - P-1
+     - The cfg_clk tree has a twelfth of clk's registers and is built about
+       110 ps shallower, so every path from the register file into the core
+       needs that much hold delay at the fast corner (391 endpoints).
+     - medium
+     - Delay buffers at the cfg_clk root bring its mean register arrival to
+       clk's (section 13).
+     - The clock tree stage's report and sign-off's hold slack at FF
+       (runs/first_pass.rst).
+   * - P-2
+     - ``m_axi_wr_wlast`` is unknown after reset, since its register loads
+       only when a beat leaves the write queue.
+     - low
+     - The register is reset with the write master.
+     - ``make reset-known`` on the RTL and the final netlist.
+   * - P-3
+     - The tap window selects from six entries and six samples with 3-bit
+       codes. Before the first tile of a frame whose tiles are all
+       unblended, unknown tap coordinates start a split and the bench hangs
+       in four states, and the codes past the end leave unknown values that
+       the equivalence proof cannot match.
+     - medium
+     - An idle window starts no split, and the unused codes read zero.
+     - ``test=pairs`` in the four-state simulator and ``make eqcheck``
+       (runs/equivalence_placed.rst).

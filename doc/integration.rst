@@ -12,8 +12,9 @@ Blanco-TNR integration notes
 ``tnr`` is one flat hard block on ASAP7 with routing and supply on M1 to M7
 only. Its outline is a 1.5:1 rectangle with the northeast corner notched by
 40% of the width and 45% of the height, and the motion-search block that
-drives the correspondence link sits in the notch. The outline is fixed at
-RTL freeze, and until then the floorplan script sizes it from the netlist.
+drives the correspondence link sits in the notch. The outline, fixed at
+RTL freeze, is 211.41 x 140.94 um with a notch of 84.56 x 63.45 um, and the
+notch's inner edges lie at x = 126.85 um and y = 77.49 um.
 
 2 Clocks
 ========
@@ -28,15 +29,17 @@ every path between the two clocks, so a skew within the limit is covered by
 the sign-off.
 
 The insertion delay of each clock port, from the port to the mean register
-clock pin, is measured after the block's clock tree is built and given here
-with its run.
+clock pin, is listed below from the final layout of the first full pass
+(runs/first_pass.rst). The cfg_clk tree carries delay cells at its root so
+that the two means agree within about 15 ps, and the SoC tree must not
+balance them again.
 
-====================== =============================================
-Clock port             Insertion delay at SS and FF
-====================== =============================================
-``clk``                not yet built
-``cfg_clk``            not yet built
-====================== =============================================
+====================== ================== ==================
+Clock port             Insertion at SS    Insertion at FF
+====================== ================== ==================
+``clk``                248.8 ps           146.6 ps
+``cfg_clk``            259.4 ps           151.3 ps
+====================== ================== ==================
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held high.
 
@@ -83,6 +86,8 @@ bump sites, each rail on a 50 um pitch with the two rails staggered by
 ================
 
 ``make handoff`` builds the GDS, the LEF abstract, the Liberty timing model
-at each corner, the netlist, the SPEF and the SDC of each mode under
-build/handoff/. The SRAM macros have typical-only timing views, so every
+at SS and FF, the netlist, the SPEF and the SDC of each mode under
+build/handoff/. Each timing model is written in a session that loads only
+its own corner, from constraints without the port driving cells, since the
+chip drives the ports with its own cells. The SRAM macros have typical-only timing views, so every
 timing figure that passes through an SRAM is an estimate.

@@ -428,8 +428,10 @@ least 4 cfg_clk cycles. The valid and ready registers at the ports take their
 port's reset directly, so they are low from the first edge at which the reset
 is sampled low and stay low until it is sampled high. The rest of each domain
 takes its reset through two registers and a reset register in each unit.
-Every clock gate is open while its unit is in reset, and the reset and port
-registers are on ungated clocks.
+Every clock gate is open while its unit is in reset, and the reset
+registers and the valid and ready registers at the ports are on ungated
+clocks. Data registers at the ports may sit behind clock gates, since the
+reset opens those gates.
 
 A reset of the core domain alone aborts the frame, empties the pair store and
 clears the engine, both AXI4 masters, the events and the interrupt. The
@@ -534,3 +536,107 @@ uncertainty, the scan flop's 99 ps clock-to-output and 25 ps setup, and 5%
 derate on data and clock paths. Pipeline cuts are chosen against 800 ps. The
 SRAM clock-to-output is 218 ps, or 252 ps with its 10% derate, which rests
 on the typical-only SRAM view.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a 1.5:1 rectangle with its northeast corner notched by 40%
+of the width and 45% of the height for the motion-search block. It is sized
+so that the placed cells (scan flops in, before the clock tree) and the
+macros fill 52% of the notched core, and it was fixed at RTL freeze from
+the placed design of that freeze. The core is inset by 1.08 um (four rows)
+on every edge, the notch's inner edges included. Its sizes are listed
+below.
+
+============================ ==================================================
+Item                         Value
+============================ ==================================================
+die                          211.41 x 140.94 um (3,875 sites, 514 rows)
+notch                        84.56 x 63.45 um (1,566 sites, 235 rows)
+die area                     24,430.8 um2 (29,796.1 um2 bounding box)
+notched core area            23,674.1 um2
+macros                       5,016.0 um2 (two 256x64, ten 128x64)
+placed cells                 7,289.2 um2, taps and placement buffers in
+placed utilization           51.98%
+============================ ==================================================
+
+The required core follows from the placed area A over the target u, with
+aspect a, notch shares w and h and inset m, as the positive root of
+a (1 - w h) H^2 - 2 m (a + 1) H + 4 m^2 = A / u. At A = 12,305.2 um2 this
+gives H = 140.9 um, rounded to whole rows.
+
+12.2 Regions and macros
+-----------------------
+
+The tile path takes the west part of the die over its full height. Its ten
+banks stand in two columns of five with a 45 um channel between them, the
+west column mirrored so that both columns face the channel, where the tap
+fetch and the warp lane sit. The fetcher and writer lie in the strip along
+the south edge next to the AXI4 pins, and the register file in a 16 um
+strip along the west edge. The two store SRAMs stand side by side under the
+notch's south inner edge, facing each other across a 10 um channel that
+holds the store logic, and the scorer and generator fill the rest of the
+fit region below the notch. Macros keep a 2 um halo.
+
+12.3 Pins
+---------
+
+The AXI4 masters take the south edge under the tile path on M3 and M5. The
+link's data pins run along the notch's south inner edge above the store,
+and its control pins along the notch's west inner edge next to the inside
+corner. The AXI4-Lite port, the interrupt, the clocks, the resets and the
+scan ports are on the west edge, with ``clk`` within 5% of its middle.
+
+12.4 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 vertical straps, M6 horizontal straps and
+M7 vertical straps, with M5 straps across each macro to its M4 supply pins.
+VDD and VSS bumps each lie on a 50 um pitch, staggered by 25 um, and the
+supply pins are 16 um landing shapes on M7 at the sites that fall inside
+the outline (7 for VDD, 8 for VSS). The M7 straps are laid through the bump
+sites, seven pairs to a bump pitch. Straps take 22.8% of the M6 tracks and
+20.2% of the M7 tracks, under the 25% that leaves room for the AXI4 buses
+and the scorer. The IR analysis feeds each rail at its landing shapes only.
+
+13 Clock trees and scan
+=======================
+
+Each clock has its own tree, built after placement with M5 wire estimates
+and at most 30 ps of skew at the registers. The SRAM clock pins are taken
+off the tree before it is built and hung on copies of register leaf
+buffers afterwards, so that an SRAM is clocked with the registers that it
+talks to. Where the setup slack into an SRAM stays above 60 ps, its copy is
+fed from up to three levels nearer the root, which saves hold cells on its
+write data against its 50 ps hold time. This holds for the two store SRAMs
+and the two current-tile banks.
+
+The cfg_clk tree has a twelfth of clk's registers and comes out about
+110 ps shallower. Because the clocks are related, every path from the
+register file into the core would then need that much hold delay, so the
+cfg_clk root takes delay buffers until its mean register arrival is within
+half a buffer of clk's. The figures of the final layout are listed below.
+
+=================== ============ ============ ============ ===================
+Clock               Registers    Mean at SS   Mean at FF   Root delay cells
+=================== ============ ============ ============ ===================
+clk                 6,956        248.8 ps     146.6 ps     none
+cfg_clk             486          259.4 ps     151.3 ps     4 x BUFx4
+=================== ============ ============ ============ ===================
+
+Port registers lie within max(5% of the period, 30 ps) of their clock's
+mean arrival. Scan flops replace every flop after the floorplan, and 16
+chains of at most 700 flops are stitched by location after the first
+global placement: 15 on clk (463 or 464 flops) and one on cfg_clk (486).
+Every clock gate's test enable is driven from ``scan_en``.
+
+14 RTL freeze
+=============
+
+The RTL was frozen at commit 902534a, after the first whole sign-off run
+and the four-state and equivalence checks had called for their changes.
+The outline in 12.1 is fixed in the floorplan settings from then on, and a
+later RTL change needs a reason from a report, a review or a failing test.

@@ -79,3 +79,8 @@ an estimate of the flow, not the sign-off drop.
   coverage (99.1% of lines, 98.0% of branches) were measured at LANES = 2,
   not yet at 1.
 * Clock tree, routing and sign-off have not been run on this netlist.
+
+Each of these was taken up later. The proof concludes since the tap
+window's reads were bounded (equivalence_placed.rst), the mutants and
+coverage were run again at LANES = 1, and the clock tree, routing and
+sign-off are in first_pass.rst.
