@@ -122,7 +122,7 @@ the test or run that covers it. The bench runs are named by their plusargs
      - high
      - Utilization is measured on the placed scan-mapped design, and the
        outline is sized from it.
-     - The floorplan check in CI, and the placed (51.98%) and final
+     - The floorplan check in CI, and the placed (51.91%) and final
        (54.17%) utilization of the frozen outline in runs/first_pass.rst.
    * - DR-11
      - The two store SRAMs do not fit stacked below the notch, and the

@@ -559,14 +559,15 @@ notch                        84.56 x 63.45 um (1,566 sites, 235 rows)
 die area                     24,430.8 um2 (29,796.1 um2 bounding box)
 notched core area            23,674.1 um2
 macros                       5,016.0 um2 (two 256x64, ten 128x64)
-placed cells                 7,289.2 um2, taps and placement buffers in
-placed utilization           51.98%
+placed cells                 7,273.7 um2, taps and placement buffers in
+placed utilization           51.91%
 ============================ ==================================================
 
 The required core follows from the placed area A over the target u, with
 aspect a, notch shares w and h and inset m, as the positive root of
-a (1 - w h) H^2 - 2 m (a + 1) H + 4 m^2 = A / u. At A = 12,305.2 um2 this
-gives H = 140.9 um, rounded to whole rows.
+a (1 - w h) H^2 - 2 m (a + 1) H + 4 m^2 = A / u. The placed area of the
+netlist just before the freeze, A = 12,305.2 um2, gives H = 140.9 um,
+rounded to whole rows. The frozen RTL places at 51.91% in that outline.
 
 12.2 Regions and macros
 -----------------------

@@ -146,7 +146,7 @@ power, workload, TT            40.5 mW             40.8 mW
 of it in the SRAMs             32.3 mW             32.3 mW
 placed cells, final            51,138              50,828
 hold cells at the tree         2,313               2,239
-utilization, placed / final    51.98% / 54.14%     51.98% / 54.17%
+utilization, placed / final    51.98% / 54.14%     51.91% / 54.17%
 wire                           341,300 um          339,568 um
 router markers, DRC faults     0, 0                0, 0
 mutants caught (control)       96.7% (95.0%)       96.7% (95.0%)
