@@ -607,7 +607,8 @@ and the scorer. The IR analysis feeds each rail at its landing shapes only.
 =======================
 
 Each clock has its own tree, built after placement with M5 wire estimates
-and at most 30 ps of skew at the registers. The SRAM clock pins are taken
+and a skew target of 30 ps at the registers (sign-off measured 31.7 ps on
+the final layout). The SRAM clock pins are taken
 off the tree before it is built and hung on copies of register leaf
 buffers afterwards, so that an SRAM is clocked with the registers that it
 talks to. Where the setup slack into an SRAM stays above 60 ps, its copy is
