@@ -85,6 +85,10 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.sum $(PNR_DIR)/2_pdn.odb
 	$(call check_tool,PNR)
 	$(call run_stage,$(PNR),3_place,flow/place.tcl)
 
+# The scan chain list is written by the placement stage beside its DEF
+$(PNR_DIR)/3_place.chains: $(PNR_DIR)/3_place.def
+	@test -f $@ || { echo "the placement stage wrote no $@"; exit 1; }
+
 # ----------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------
