@@ -160,6 +160,25 @@ adders of the read master's burst count to ``ar_valid``. It stays above
 zero, and no further repair was made. In the frozen layout four delay buffers sit at the
 cfg_clk root (five before), with the clocks' means within 11 ps.
 
+The frozen RTL still synthesizes at every LANES value of the plan
+(``make counts`` in a build folder of its own):
+
+======= ========== ========== ============
+LANES   Cells      Registers  Area um2
+======= ========== ========== ============
+1       43,765     7,442      11,254.9
+2       53,464     8,069      12,454.0
+3       62,017     8,828      13,631.6
+======= ========== ========== ============
+
+``make signoff`` in one call from a clean clone at commit faf71c0, with an
+empty HOME, rebuilt every result from the technology to the GDS, ran the
+project's checks and gave SIGNOFF PASS in about 19 minutes, with the same
+figures as signoff-freeze, setup and hold slack to the last digit. The
+lock comparison found nothing to compare with in that clone and was not
+applicable. CI from a clean clone ran its
+10 steps in 5.6 minutes, all passed.
+
 Not checked by these runs: the SRAMs have no layout in the kit, so DRC and
 LVS took them as their LEF pins, and their power and timing rest on the
 typical-only views (estimates). The kit has no LVS deck, so LVS traced the
