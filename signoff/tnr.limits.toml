@@ -102,3 +102,13 @@ max    = 16667
 [[goal]]
 figure = "bench_lane_util_pct"
 min    = 95
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: 211.41 x 140.94 um bounding box of the notched
+# outline, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 29797
