@@ -18,7 +18,7 @@ PNR_DIR     := $(BUILD)/pnr
 SIGNOFF_DIR := $(BUILD)/signoff
 
 # The equivalence checker needs a folder that no symbolic link leads to
-EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= /opt/eda/bin/python3
@@ -222,8 +222,8 @@ $(EQ_DIR)/equivalent.txt: $(EQ_DIR)/equiv.sum
 	$(call prove_equivalence,$(EQ_DIR),$(abspath $(EQ_NETLIST)),$(SYNTH_STAGES),$(LANES))
 	$(call equivalence_verdict,$(EQ_DIR)) > $@
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/equivalent.txt
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/equivalent.txt
 
 # ----------------------------------------------------------------------
 # Scan shift and reset state
@@ -416,7 +416,7 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) eqcheck early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause). They still run and their verdict is printed,

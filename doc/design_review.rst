@@ -217,5 +217,5 @@ the test or run that covers it. The bench runs are named by their plusargs
        the equivalence proof cannot match.
      - medium
      - An idle window starts no split, and the unused codes read zero.
-     - ``test=pairs`` in the four-state simulator and ``make eqcheck``
+     - ``test=pairs`` in the four-state simulator and ``make equivalence``
        (runs/equivalence_placed.rst).

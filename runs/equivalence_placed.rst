@@ -58,8 +58,8 @@ answer after about 275 s, so the proof fails on them as it must. Neither
 ended as not equivalent, and neither copy is kept as a test.
 
 The RTL was then changed to read zero at the unused select codes (commit
-902534a), and the stricter setting returned. ``make eqcheck`` from an
-empty build folder proved the placed netlist equal in 61 s, the proof
-itself about 30 s.
+902534a), and the stricter setting returned. The equivalence target of
+make (now ``make equivalence``) from an empty build folder proved the
+placed netlist equal in 61 s, the proof itself about 30 s.
 That change was not made here, since it changes the netlist and its
 placement.
