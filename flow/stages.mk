@@ -146,3 +146,21 @@ picture-final: $(PNR_DIR)/6_final.def
 	@echo "picture: $(PNR_DIR)/6_final.png"
 	$(call run_stage,DENSITY_STAGE=6_final $(PNR),6_density,flow/density.tcl)
 	@cat $(PNR_REPORTS)/6_final_density.rpt
+
+# ----------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------
+
+# Worst setup and hold slack by path class on the final database, or the
+# one that CLASS_STAGE names, each corner in a session of its own
+CLASS_STAGE ?= 6_final
+
+.PHONY: path-classes
+path-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
+	$(call check_tool,PNR)
+	@for corner in slow fast; do \
+	  $(PNR_ENV) $(CLOSING_ENV) CLASS_CORNER=$$corner CLASS_STAGE=$(CLASS_STAGE) \
+	    $(PNR) -exit flow/path_classes.tcl > $(PNR_LOGS)/$(CLASS_STAGE)_classes_$$corner.log 2>&1 \
+	    || { tail -n 30 $(PNR_LOGS)/$(CLASS_STAGE)_classes_$$corner.log; exit 1; }; \
+	  cat $(PNR_REPORTS)/$(CLASS_STAGE)_classes_$$corner.rpt; \
+	done
