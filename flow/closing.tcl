@@ -215,10 +215,9 @@ proc route_overflow {congestion_file} {
 # Detailed route markers
 # ----------------------------------------------------------------------
 
-# The router counts the notch as an obstruction on every layer, so every pin
-# on the notch's inner edges touches it and is marked. The notch
-# holds no metal, and the router's checker in a plain OpenROAD session, which
-# sign-off runs, reports nothing there. Such markers are counted apart.
+# Every marker counts. Those between a port and the notch's edges are also
+# counted apart, since the route stage cuts the notch obstruction back
+# around the link pins to keep them out.
 proc route_markers {drc_file} {
   set counts [dict create all 0 notch 0]
   if {![file exists $drc_file]} {

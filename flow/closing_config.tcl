@@ -65,6 +65,11 @@ set route_iterations     64
 set route_setup_floor    -50
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# Pocket cut into the notch obstruction around each link pin, wider than
+# the end-of-line keep-out of M6 (0.05 um) and narrower than a wire with
+# its spacing on both sides
+set notch_pin_pocket     0.08
+
 # ----------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------

@@ -128,7 +128,7 @@ set drc_file [file join $reports_dir 5_eco_drc.rpt]
 detailed_route -output_drc $drc_file -droute_end_iter $route_iterations \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 set markers [route_markers $drc_file]
-set violations [expr {[dict get $markers all] - [dict get $markers notch]}]
+set violations [dict get $markers all]
 
 filler_placement $filler_cells
 global_connect

@@ -13,6 +13,85 @@ load_corners [file join $results_dir 4_cts.odb] 1
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
+# Notch obstruction clear of the link pins
+# ----------------------------------------------------------------------
+
+# The router takes the notch as an obstruction on every layer, and a link
+# pin that ends on the notch's edge then touches it, which it reports as a
+# short and an end-of-line spacing fault. The obstruction on a pin's layer
+# is cut back around each such pin by a pocket, too small for a wire. This
+# is done here and not in the floorplan, because the placer reads the
+# obstruction's shape too, and a cut there moved every cell of the layout.
+proc notch_pockets {block layer obstruction_box margin} {
+  set pockets {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {[$box xMax] < [$obstruction_box xMin] || [$box yMax] < [$obstruction_box yMin]} {
+          continue
+        }
+        lappend pockets [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $pockets
+}
+
+# Spans of [low, high] that the pockets leave free, along one axis
+proc free_spans {low high cuts} {
+  set spans {}
+  set start $low
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut from to
+    if {$from > $start} {
+      lappend spans [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    lappend spans [list $start $high]
+  }
+  return $spans
+}
+
+set pocket_margin [dbu $notch_pin_pocket]
+set pocketed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  set pockets [notch_pockets $block [$layer getName] $box $pocket_margin]
+  if {![llength $pockets]} {
+    continue
+  }
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set south_cuts {}
+  set west_cuts {}
+  foreach pocket $pockets {
+    lassign $pocket px0 py0 px1 py1
+    if {$py0 < $y0} {
+      lappend south_cuts [list $px0 $px1]
+    } else {
+      lappend west_cuts [list $py0 $py1]
+    }
+  }
+  set depth $pocket_margin
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $layer [expr {$x0 + $depth}] [expr {$y0 + $depth}] $x1 $y1
+  foreach span [free_spans $x0 $x1 $south_cuts] {
+    odb::dbObstruction_create $block $layer [lindex $span 0] $y0 [lindex $span 1] [expr {$y0 + $depth}]
+  }
+  foreach span [free_spans [expr {$y0 + $depth}] $y1 $west_cuts] {
+    odb::dbObstruction_create $block $layer $x0 [lindex $span 0] [expr {$x0 + $depth}] [lindex $span 1]
+  }
+  lappend pocketed [format "%s %d" [$layer getName] [llength $pockets]]
+}
+puts "route: notch obstruction cut back around link pins: [join $pocketed {, }]"
+
+# ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 
@@ -87,7 +166,7 @@ detailed_route -output_drc $drc_file -droute_end_iter $route_iterations \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
 set markers [route_markers $drc_file]
-set violations [expr {[dict get $markers all] - [dict get $markers notch]}]
+set violations [dict get $markers all]
 set antenna_left [check_antennas -report_file [file join $reports_dir 5_route_antennas.rpt]]
 
 # ----------------------------------------------------------------------
