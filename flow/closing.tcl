@@ -49,6 +49,40 @@ if {[info commands extract_for_timing] eq ""} {
 }
 
 # ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+
+# Buffers that drive an output port or take an input port, but for those
+# held already
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend found [sta::find_instance [string map {\\ {}} [$inst getName]]]
+      }
+    }
+  }
+  return $found
+}
+
+# A port buffer that hold repair resizes into a delay cell delays every
+# path of the port, the setup-critical ones too. The port buffers are held
+# while hold is repaired, so that delay goes in front of the loads that
+# need it.
+proc repair_hold_at_loads {margin} {
+  set held [port_buffers]
+  set_dont_touch $held
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_reserve
+  unset_dont_touch $held
+}
+
+# ----------------------------------------------------------------------
 # Slack by corner
 # ----------------------------------------------------------------------
 

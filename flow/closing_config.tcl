@@ -47,6 +47,7 @@ set clock_balance_limit       12
 
 set setup_margin         10
 set hold_margin          5
+set hold_setup_reserve   40
 set hold_buffer          BUFx2_ASAP7_75t_L
 
 # The kit's delay cells are barred with the other fractional sizes, but
@@ -59,8 +60,13 @@ set port_buffer          BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------
 
 # Routing uses about a fifth of the tracks, but the SRAM pin columns are
-# tight, and the platform's 0.25 leaves gcell edges over capacity there
+# tight, and the platform's 0.25 leaves gcell edges over capacity there.
+# M6 and M7 hold no pins, and the frame parameter wires from the fit
+# region to the tile path cross the current-tile SRAM on M6 alone, so the
+# two top layers keep less in reserve.
 set signal_adjustment    0.15
+set upper_layers         M6-M7
+set upper_adjustment     0.10
 set route_iterations     64
 set route_setup_floor    -50
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

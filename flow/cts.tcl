@@ -261,7 +261,7 @@ tee -file $report -append {report_checks -path_delay max -scenes slow -format fu
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_loads $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -78,7 +78,7 @@ if {[llength $setup_ends] > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[llength $hold_ends] > 0} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold_at_loads $eco_hold_margin
 }
 
 # Hold repair can leave a few endpoints in every round. Each one left gets a

@@ -96,6 +96,7 @@ puts "route: notch obstruction cut back around link pins: [join $pocketed {, }]"
 # ----------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $signal_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 set congestion_file [file join $reports_dir 5_route_congestion.rpt]
 file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
@@ -120,7 +121,7 @@ foreach net $enable_tree {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_loads $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
