@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=registers",
-      "+test=list_sync"
+      "+test=list_sync",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",

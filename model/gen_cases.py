@@ -50,6 +50,15 @@ class Motion:
         return (a * x + b * y + c) / w, (d * x + e * y + f) / w
 
 
+@dataclass
+class Projective(Motion):
+    """Map given by its eight coefficients, A to H."""
+    coefficients: tuple = (1.0, 0.0, 0.0, 0.0, 1.0, 0.0, 0.0, 0.0)
+
+    def matrix(self):
+        return self.coefficients
+
+
 # ----------------------------------------------------------------------
 # Synthetic scene
 # ----------------------------------------------------------------------
@@ -303,12 +312,36 @@ def build_cases():
                       collinear_min=16, seed=0x16))
     cases.append(Case("over_512", small, good, hypotheses=32, collinear_min=16, seed=0x17))
 
+    # no outliers, and a threshold of 1/8 sample near the matching noise, so
+    # that many residuals lie within a few LSB of u of the inlier limit
+    rng = random.Random(9016)
+    tight = motion_pairs(motion, 64, 32, 64, rng, margin=2)
+    cases.append(Case("threshold", small, tight, hypotheses=32, threshold=2, collinear_min=16,
+                      seed=0x19))
+
     # one tile wide, so every tile is the last of its row
     rng = random.Random(801)
     motion = Motion(pan=(1.8, -1.2), degrees=0.6, scale=1.01)
     scene = frame_scene(32, 48, motion, 802)
     beats = motion_pairs(motion, 32, 48, 64, rng, outliers=0.15, margin=2)
     cases.append(Case("narrow", scene, beats, hypotheses=32, collinear_min=16, seed=0x18))
+
+    # w falls from 1 at the left edge to 0.03 at the right, so the tile
+    # whose right corners pass below 0.25 has a small footprint inside the
+    # plane and is unblended for w alone
+    rng = random.Random(1101)
+    motion = Projective(coefficients=(0.1, 0.0, -28.0, 0.0, 0.2, 0.5, -0.0019, 0.0))
+    scene = Scene(512, 32, motion, seed=1102)
+    beats = motion_pairs(motion, 512, 32, 64, rng, margin=2)
+    cases.append(Case("perspective", scene, beats, hypotheses=32, collinear_min=16, seed=0x1A))
+
+    # y' follows x at -0.73 and hardly y, so footprints are thin diagonal
+    # bands whose chroma bounds reach the full 14 rows
+    rng = random.Random(1470)
+    motion = Projective(coefficients=(0.56, -0.092, 4.5, -0.732, 0.013, 108.8, 0.0, 0.0))
+    scene = Scene(128, 128, motion, seed=1471)
+    beats = motion_pairs(motion, 128, 128, 64, rng, jitter=0.03, margin=2)
+    cases.append(Case("shear", scene, beats, hypotheses=32, collinear_min=16, seed=0x1B))
 
     # reset tests
     rng = random.Random(601)

@@ -524,7 +524,7 @@ module tnr_tb;
     case_name   = case_request;
     case_folder = {"tests/cases/", case_request};
     read_case_words(case_name, case_word);
-    if (width() % 32 != 0 || height() % 16 != 0 || width() > 256 || height() > 128) begin
+    if (width() % 32 != 0 || height() % 16 != 0 || width() * height() > LUMA_SAMPLES) begin
       fail($sformatf("%s: a %0dx%0d frame does not fit the bench", case_name, width(), height()));
       case_word[0] = 0;
       case_word[1] = 0;
@@ -718,6 +718,7 @@ module tnr_tb;
     wait_done();
     check_frame();
     report_throughput("large_lane_util_pct", 1'b0);
+    run_case("shear");
   endtask
 
   task automatic test_border();
@@ -725,6 +726,7 @@ module tnr_tb;
     memory.noise = 1'b1;
     run_case("border");
     run_case("narrow");
+    run_case("perspective");
   endtask
 
   // The known shift is (dx, dy) = (sx + 3, sy - 2), so output (x, y) is
@@ -899,7 +901,7 @@ module tnr_tb;
   endtask
 
   task automatic test_pairs();
-    string names [6] = '{"pairs_0", "pairs_3", "pairs_4", "collinear_512", "duplicates", "over_512"};
+    string names [7] = '{"pairs_0", "pairs_3", "pairs_4", "collinear_512", "duplicates", "over_512", "threshold"};
     memory.latency = 20;
     foreach (names[i]) begin
       run_case(names[i]);
@@ -937,6 +939,81 @@ module tnr_tb;
         rst_n = 1'b1;
       end
     join
+  endtask
+
+  // Sends the loaded list and holds rst_n low for 8 cycles, first sampled
+  // low offset edges after the edge that takes the given beat. With offset
+  // 0 the beat is taken on the edge that samples the reset.
+  task automatic core_reset_on_beat(int beat, int offset);
+    bit dropped = 1'b0;
+    fork
+      link.send();
+      begin
+        while (!dropped && link.busy) begin
+          @(posedge clk);
+          #(2 * skew);
+          if (link.accepted == beat && corr_valid === 1'b1 && corr_ready === 1'b1) begin
+            repeat (offset) begin
+              @(posedge clk);
+              #(2 * skew);
+            end
+            rst_n = 1'b0;
+            dropped = 1'b1;
+          end
+        end
+        if (!dropped) fail($sformatf("core_reset: beat %0d of %s was never offered with corr_ready high", beat, case_name));
+        repeat (8) @(posedge clk);
+        #(skew);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The reset meets the link in each phase of a transfer, and the next
+  // list and frame after it must be whole.
+  task automatic core_reset_link_phases();
+    // beat waiting while the store is closed
+    load_case("pairs_4");
+    link.send();
+    wait_status(LIST_READY, 1'b1, 200, "after the list");
+    fork
+      link.send();
+    join_none
+    wait_cycles(4);
+    if (corr_valid !== 1'b1 || corr_ready !== 1'b0) fail("core_reset: no beat waiting at the closed store");
+    note("core_reset: rst_n low for 8 cycles with a beat waiting at the closed store");
+    #(skew);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(skew);
+    rst_n = 1'b1;
+    wait (!link.busy);
+    expect_register(STATUS, 32'h0, 32'h7);
+    run_case("pairs_4");
+
+    // a middle beat and the last beat, taken on the edge that samples the
+    // reset and on the edge before it
+    for (int last = 0; last < 2; last++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        int beat;
+        load_case("pairs_4");
+        beat = last ? link.beats - 1 : 1;
+        note($sformatf("core_reset: beat %0d of %0d taken %0d edges before rst_n is sampled low",
+                       beat, link.beats, offset));
+        core_reset_on_beat(beat, offset);
+        expect_register(STATUS, 32'h0, 32'h7);
+        run_case("pairs_4");
+      end
+    end
+
+    // the beat of an empty list
+    for (int offset = 0; offset < 2; offset++) begin
+      note($sformatf("core_reset: empty list beat taken %0d edges before rst_n is sampled low", offset));
+      load_case("pairs_0");
+      core_reset_on_beat(0, offset);
+      expect_register(STATUS, 32'h0, 32'h7);
+      run_case("pairs_4");
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1041,6 +1118,8 @@ module tnr_tb;
     start_frame();
     wait_done();
     check_frame();
+
+    core_reset_link_phases();
   endtask
 
   task automatic test_cfg_reset();
@@ -1352,6 +1431,42 @@ module tnr_tb;
     run_case("pairs_4");
   endtask
 
+  task automatic test_stalls();
+    int tiles;
+
+    // memory slower than the lanes, so every tile waits for its own fill
+    memory.latency = 1500;
+    run_case("reset_frame");
+
+    // slaves ready in about one cycle of eight, below the lanes' rate, so
+    // the lanes stop every few samples
+    memory.latency   = 20;
+    memory.stall_pct = 88;
+    run_case("border");
+    memory.stall_pct = 0;
+
+    // The last AW of the frame is held until every W beat has gone out,
+    // which the write master must do without waiting for AWREADY.
+    load_case("pairs_4");
+    program_frame();
+    link.send();
+    tiles = int'(case_word[31]);
+    memory.aw_hold_count = tiles * 24 - 1;
+    start_frame();
+    begin
+      longint deadline = cycle + frame_limit();
+      while (memory.w_count < tiles * 96 && cycle < deadline) @(posedge clk);
+    end
+    if (memory.w_count != tiles * 96 || memory.aw_count != tiles * 24 - 1) begin
+      fail($sformatf("stalls: %0d W beats and %0d AW taken with the last AW held, expected %0d and %0d",
+                     memory.w_count, memory.aw_count, tiles * 96, tiles * 24 - 1));
+    end
+    wait_cycles(50);
+    memory.aw_hold_count = -1;
+    wait_done();
+    check_frame();
+  endtask
+
   // ====================================================================
   // Sequence
   // ====================================================================
@@ -1365,12 +1480,14 @@ module tnr_tb;
     end
     // about twice the cycles that each run takes
     case (test)
-      "workload":   watchdog_cycles = 400000;
-      "core_reset": watchdog_cycles = 300000;
-      "list_sync":  watchdog_cycles = 250000;
-      "border":     watchdog_cycles = 230000;
-      "pairs":      watchdog_cycles = 220000;
-      default:      watchdog_cycles = 150000;
+      "workload":        watchdog_cycles = 400000;
+      "large_footprint": watchdog_cycles = 240000;
+      "core_reset":      watchdog_cycles = 460000;
+      "list_sync":       watchdog_cycles = 250000;
+      "border":          watchdog_cycles = 320000;
+      "pairs":           watchdog_cycles = 220000;
+      "stalls":          watchdog_cycles = 380000;
+      default:           watchdog_cycles = 150000;
     endcase
 
     repeat (16) @(posedge clk);
@@ -1393,6 +1510,7 @@ module tnr_tb;
       "errors":          test_errors();
       "registers":       test_registers();
       "list_sync":       test_list_sync();
+      "stalls":          test_stalls();
       default:           fail({"unknown test ", test});
     endcase
     finish();

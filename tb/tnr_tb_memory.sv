@@ -79,6 +79,7 @@ module tnr_tb_memory (
   int unsigned bdelay_max     = 0;
   bit          noise          = 1'b0;
   bit          hold_w         = 1'b0;
+  int          aw_hold_count  = -1;
   bit          expect_idle    = 1'b0;
 
   // Error responses, by R beat or B response number since clear_stats
@@ -445,7 +446,8 @@ module tnr_tb_memory (
       end else if (chance(w_hold_pct)) begin
         w_hold_left = $urandom_range(w_hold_max, 1);
       end
-      awready <= !chance(stall_pct);
+      // AW held off once aw_hold_count addresses have been taken
+      awready <= aw_count != aw_hold_count && !chance(stall_pct);
       wready  <= !hold_w && w_hold_left == 0 && !chance(stall_pct);
 
       // W beats to their bursts
