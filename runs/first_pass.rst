@@ -101,7 +101,8 @@ specification's 8 cycles could show, since ``corr_ready`` is low through
 the store's reset. The other inverts the read-ahead flag of one tap
 window entry, which changes which entry a new read replaces but never a
 tap, and no run showed a change in any port's timing. Neither has a test,
-and neither is excluded.
+and neither is excluded. Both were taken up again with a second draw of
+mutants in runs/mutants.rst.
 
 
 The scan shift simulation shifted all 16 chains of the final netlist at

@@ -16,7 +16,7 @@ global route. Router counts the detailed router's own markers at the end
 of the route stage (its marker file, ``5_route_drc.rpt``), and DRC counts
 the markers of the kit's deck that sign-off judges. The records are in
 trial_netlist.rst, first_pass.rst, equivalence_placed.rst, notch_pins.rst,
-port_paths.rst, outline.rst and tool_names.rst.
+port_paths.rst, outline.rst, tool_names.rst and mutants.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -49,3 +49,19 @@ describe; the two that stopped at the global route's overflow check have
 no timing. signoff-3ce1da8 is ``make signoff`` from a clean clone of
 3ce1da8. runs/signoff.csv holds the recorded figures of the last
 sign-off run that the README names.
+
+The runs of the testbench's mutants, each ``signoff run --only
+lock,design,bench,mutants,coverage`` with its own draw, are listed below
+(runs/mutants.rst).
+
+=============== ===== ========== ============ ============ ========= ======== =========
+Run             Seed  Bench runs All mutants  Control      Check     Lines    Branches
+=============== ===== ========== ============ ============ ========= ======== =========
+mutants-old-1   1     11         29 of 30     19 of 20     pass      99.0%    98.4%
+mutants-old-2   2     11         26 of 30     13 of 20     fail      99.0%    98.4%
+mutants-1       1     12         29 of 30     19 of 20     pass      99.0%    98.4%
+mutants-2       2     12         28 of 30     18 of 20     pass      99.0%    98.4%
+=============== ===== ========== ============ ============ ========= ======== =========
+
+The old runs were made at 3f44655 and the new ones on the bench of
+125dda7, with the same RTL.

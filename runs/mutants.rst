@@ -1,0 +1,279 @@
+..  --------------------------------------------------------------------
+..  mutants.rst: surviving mutants of the testbench
+..  --------------------------------------------------------------------
+
+==================================
+Surviving mutants of the testbench
+==================================
+
+The testbench's mutants were run with
+``signoff run signoff/tnr.toml --only lock,design,bench,mutants,coverage``
+on the frozen RTL at LANES = 1, with the default draw (seed 1) and with
+``--seed 2``. The RTL was not changed. The RTL and the testbench were the
+same at commits 3f44655 and b9b754e. The first two runs below were made at
+3f44655 and the last two on b9b754e with the bench changes of section 2,
+which landed as commit 125dda7.
+
+============== ===== =============================================
+Run            Seed  Bench
+============== ===== =============================================
+mutants-old-1  1     11 runs, as committed
+mutants-old-2  2     11 runs, as committed
+mutants-1      1     12 runs, section 2
+mutants-2      2     12 runs, section 2
+============== ===== =============================================
+
+1 Survivors
+===========
+
+The default draw left the two survivors that runs/first_pass.rst lists.
+The second draw caught 26 of 30 mutants (bar 26) but only 13 of 20 in
+control logic (bar 14), so the mutant check failed:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 345 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Every survivor of both draws is listed below, with the place of the
+change and what became of it.
+
+====== ==== ======= ================================================== ==========================
+Seed   No.  Draw    Change                                             Outcome
+====== ==== ======= ================================================== ==========================
+1      0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
+1      107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
+2      13   all     address bit 6 of chroma bank 3 stuck at 1         caught, large_footprint
+2      15   all     tile fetch clock gate enable stuck at 1            power only (3.3)
+2      25   all     bit 16 of the scorer's ``word_a * pair_sx`` at 0   caught, pairs
+2      26   all     tap window entry 4 always in use                   timing only (3.4)
+2      94   control tap window entry tags written while held           caught, stalls
+2      97   control tap window entry data written while held           caught, stalls
+2      98   control read enable of current-tile bank 1 inverted        caught, stalls
+2      103  control tile fetch ``corners_w_ok`` reset inverted         caught, border
+2      105  control RREADY compare ``open_beats > 1`` made ``> 0``      timing only (3.5)
+2      106  control last-AW guard of ``aw_raise`` stuck at 0          caught, stalls
+2      108  control ``multiply_chroma`` without its state term         no effect (3.6)
+====== ==== ======= ================================================== ==========================
+
+2 New tests
+===========
+
+Most survivors of the second draw act only when the lanes or the write
+master are held, or when a tile waits for its fill, and the bench had no
+run in which that happens. A twelfth run, ``stalls``, has three frames.
+The first runs the reset_frame case against a memory with 1,500 cycles of
+read latency, so every tile starts on an empty buffer and the current-tile
+reader issues two reads back to back. The second runs the border case with
+the slaves ready in about one cycle of eight, below the lanes' rate, so the
+write master stops the lanes every few samples and the tap window holds
+with reads in flight. The third holds the frame's last AW until all of the
+frame's W beats have gone out, which the interface allows because W never
+waits for AWREADY. For this the memory model holds AWREADY low once a
+given number of AW transfers have been taken.
+
+Three cases were added to the generator. ``threshold`` has 64 pairs without
+outliers, scored at a THRESHOLD of 2 (1/8 sample), which is near their
+matching noise, so that many residuals lie within a few LSB of the limit
+and the low bits of the scorer's products decide inliers. Its pair seed was
+picked by running the model's fit with and without the product bit of
+mutant 25. ``perspective`` is a 512x32 frame whose w falls from 1 to 0.03
+across the width, so tile 12 of each tile row has a footprint of 27x16
+inside the plane while its right corners have a w below 0.25. It is
+unblended for w alone, and 8 of its 32 tiles are unblended that way.
+``shear`` is a 128x128 frame in which y' follows x at -0.73 and hardly
+depends on y, so the footprints are thin diagonal bands and the chroma
+bounds of some tiles reach the full 14 rows. Chroma bank 1 then holds
+words of row 13 at addresses 64 and above, and the taps of tile 9 read
+words of row 0 at the addresses 64 below them. Its homography was picked
+by a search of the model over maps of this kind, for one whose fitted words
+give such a tile in the second buffer. The bench took frames of at most
+256x128 samples before, and now takes any frame of at most that many
+samples. The pairs run takes the threshold case, the border run the
+perspective case and the large footprint run the shear case.
+
+The core reset run also drops rst_n for 8 cycles in each phase of a link
+transfer: with a beat waiting at the closed store, with a middle beat and
+with the last beat taken on the edge that samples the reset and on the
+edge before it, and with the beat of an empty list at the same two edges.
+Each reset is followed by a whole list and frame, which are checked against
+the model. This adds no catch (section 3.1) but covers the link phases
+that the earlier mid-list reset met only by chance.
+
+The failing lines of the caught mutants in mutants-2 are listed below.
+
+==== =============== ====================================================================================
+No.  Run             First failing line
+==== =============== ====================================================================================
+13   large_footprint shear: 0 of 16384 luma and 3 of 8192 CbCr samples differ from the model
+25   pairs           FIT_INLIERS reads 0000001d, expected 0000001c (bits ffffffff) [case threshold]
+94   stalls          border: 18 of 32768 luma and 7 of 16384 CbCr samples differ from the model
+97   stalls          border: 5 of 32768 luma and 1 of 16384 CbCr samples differ from the model
+98   stalls          reset_frame: 46 of 8192 luma and 0 of 4096 CbCr samples differ from the model
+103  border          perspective: 2998 of 16384 luma and 1469 of 8192 CbCr samples differ from the model
+106  stalls          AW at 00109000 with AWLEN 3 writes 00109000, outside the output planes
+==== =============== ====================================================================================
+
+Mutants 13 and 97 are caught by 3 and 6 samples only. Mutant 13 depends on
+the fitted words of the shear case and mutant 97 on where the holds fall
+in the border frame, so a change to the generator or to the bench's random
+draws can lose either.
+
+3 Survivors without a test
+==========================
+
+The survivors below are listed as weaknesses of the bench. None is
+excluded.
+
+3.1 Pair store reset of beat_valid
+----------------------------------
+
+``corr_ready`` takes ``rst_n`` directly, while the store's own
+``reset_n`` comes through the two-register reset pipeline and one more
+register in the store. With rst_n sampled low first at edge 0 and high
+again at edge R, the registers hold the values below after each edge.
+
+================== ====== ====== ====== ============ ====== ====== ====== ======
+After edge         0      1      2      3 to R-1     R      R+1    R+2    R+3
+================== ====== ====== ====== ============ ====== ====== ====== ======
+rst_n sampled      0      0      0      0            1      1      1      1
+``rst_n_core``     old    0      0      0            0      1      1      1
+store ``reset_n``  old    old    0      0            0      0      1      1
+``corr_ready``     0      0      0      0            0      0      0      1
+================== ====== ====== ====== ============ ====== ====== ====== ======
+
+``beat_valid`` takes its reset at edges 3 to R+2, where ``reset_n`` from
+the edge before is low. The mutant loads ``corr_valid & corr_ready`` there
+instead of 0, and ``corr_ready`` from the edge before is low at every one
+of those edges, so both load 0. A beat can still be taken on edge 0, since
+``corr_ready`` was high before it. It is written at edge 1, before the
+reset reaches the store, in the design and in the mutant alike, and the
+list is cleared with the rest of the store. In general the mutant differs
+at edge k only if rst_n is sampled high at k-4 and k-1 and low at k-3, that
+is for a reset of one or two cycles. Any reset of three cycles or more
+hides it, and the specification asks for 8. The seven link phases of
+section 2 ran with the mutant on and passed. A reset shorter than 8 cycles
+is not legal stimulus, and the bench's own port checks fail on one.
+
+3.2 Read-ahead flag of tap window entry 5
+-----------------------------------------
+
+``entry_future`` marks an entry filled by a read ahead and not yet used.
+It only ranks the entries of a bank for replacement (an unused read ahead
+above a used entry) and decides whether a read ahead may take an entry.
+Taps are served by tag match, and a fill never takes an entry that the
+group in T1 needs, so no tap value can change. Only the choice of the
+entry to replace can, and with it whether a later tap misses and waits a
+cycle. The mutant clears entry 5's flag one cycle after its read ahead
+unless the entry is used in that cycle, and keeps it set while the entry
+is used.
+
+A monitor bound into the unmutated tap window (outside the repository)
+tracked the mutant's flag and the replacement decision. In the runs on the
+reset_frame case (core_reset, errors, registers, list_sync, stalls) the
+decision differs a few times a frame: with entry 5 and another entry of
+bank 1 both holding unused read aheads, the mutant replaces entry 5
+instead of the other. A hash of the cycle of every W and R transfer of the
+checked frames was the same with and without the mutant in all twelve
+runs of the final bench, so none of these choices cost a cycle. A tap sequence in which the
+kept read ahead is used at the next row start would cost one cycle there,
+and the specification fixes no cycle count for the lanes other than lane
+use of at least 95% over the workload. A check could only compare with
+this implementation's own count, so none was added.
+
+3.3 Tile fetch clock gate
+-------------------------
+
+The gate is closed only while the fetcher is idle (``busy`` low, no
+``warp_start``, out of reset). Every register behind it then either holds
+because its condition is false (setup and fill state machines in their idle
+states, queue, outstanding counts, ``ar_held``, the finished multiplier,
+``buffer_full``) or is a data register that is read only with a valid that
+is low (the ``wr_`` fill port beside ``wr_valid``, the corner projection
+with ``start`` low). The extra edges change only power.
+
+3.4 Tap window entry 4 always in use
+------------------------------------
+
+With ``entry_needed[4]`` at 1, entry 4 ranks as in use and is never chosen
+for a fill while another entry of bank 0 is free or used, so bank 0 works
+with two entries. A group of one lane needs at most two words of a bank
+and never splits, so a fill never takes an entry that the group needs and
+no tap changes. Only timing moves: the last W beat of most checked frames
+comes 1 to 7 cycles later (7 in the shear frame), and that of the later
+frames of list_sync up to 16 cycles earlier, since the memory's random
+latencies then fall differently. As in 3.2, the specification fixes no
+such count.
+
+3.5 Read ready late to fall
+---------------------------
+
+After the last beat of a tile's fill is taken, the mutant keeps RREADY high
+for another cycle, and a beat of the next tile taken then also takes the
+fill's count of open beats past zero, so RREADY can stay high until the
+two-beat queue is full. Beats of the next tile are thus taken before its
+buffer is free. They wait in the queue in order, and the unpacker counts
+rows and beats from the footprint, so every buffer is written as before,
+and every output matched in all twelve runs. The specification ties
+RREADY to the lanes' use of the buffer, which the ports do not show. A W
+beat shows that samples were made, but not that the lanes have finished
+with a buffer, unless the write master's buffering is assumed, and the
+specification gives no figure for it.
+
+3.6 Chroma footprint multiply
+-----------------------------
+
+Without its state term, ``multiply_chroma`` also starts the footprint row
+multiplier outside SETUP_READY while ``sequence_start`` is set with
+``sequence_index`` at 2 and the multiplier idle. That happens only after
+an unblended tile, whose read sequence ends at index 2, until the next
+SETUP_DERIVE. SETUP_DERIVE starts the luma multiply, which takes priority,
+and resets the sequence to index 0, and ``product`` is read only in
+SETUP_READY at indexes 2 and 3 once the multiplier is done. The extra
+multiplies are overwritten before anything reads them, so no input
+reaches this mutant.
+
+4 Results
+=========
+
+The figures of the runs are listed below. Bench time is the sum of the
+runs' wall times in sign-off's bench logs, which vary with the load of the
+machine (the same bench took 3.9 s and 4.7 s).
+
+=============================== ============== ============== ============== ==============
+Figure                          mutants-old-1  mutants-1      mutants-old-2  mutants-2
+=============================== ============== ============== ============== ==============
+mutants caught, all             29 of 30       29 of 30       26 of 30       28 of 30
+mutants caught, control         19 of 20       19 of 20       13 of 20       18 of 20
+mutant check                    pass           pass           fail           pass
+coverage, lines                 99.0%          99.0%          99.0%          99.0%
+coverage, branches              98.4%          98.4%          98.4%          98.4%
+bench runs                      11             12             11             12
+bench time                      2.7 s          3.9 s          2.9 s          4.7 s
+=============================== ============== ============== ============== ==============
+
+The lines of mutants-2 read:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 55 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 280 s
+           note: survivor 15 (all): rtl/tnr_clock_gate.sv:12: u_tile_fetch.u_gate.enable stuck at 1 ...
+           note: survivor 26 (all): rtl/tnr_tap_window.sv:220: bit 4 of the value after 'entry_needed[e] = 1'b1;' stuck at 1 ...
+           note: survivor 105 (control): rtl/tnr_tile_fetch.sv:639: bit 0 of a constant inverted in 'open_beats > 9'd1' ...
+           note: survivor 108 (control): rtl/tnr_tile_fetch.sv:422: 'setup_state == SETUP_READY' stuck at 1 ...
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The workload figures did not move (lane use 99.91%, 4K frame 12,652 us).
+The bench's twelve runs also pass in the four-state simulator
+(``make bench-four-state``, 13.9 s). ``model/gen_cases.py --check``
+finds every case file as generated.
+
+Not checked: the new runs were not simulated on the synthesized or final
+netlist (sign-off's gatesim check), and no draw other than seeds 1 and 2
+was run. The claims of 3.2 and 3.4 rest on the runs of the bench and a
+monitor kept outside the repository, and those of 3.1, 3.3, 3.5 and 3.6 on
+reading the RTL, which the runs with those mutants on agree with but do
+not prove.
