@@ -18,6 +18,7 @@ PNR      := $(PINNED) laypnr -threads $(THREADS) -no_init -no_splash
 SIM      := $(PINNED) poppy
 EQCHECK  := $(PINNED) eqcheck
 OPENROAD := $(PINNED) openroad -threads $(THREADS) -no_init -no_splash
+STA      := $(PINNED) sta -no_init -no_splash
 KLAYOUT  := $(PINNED) klayout -zz
 
 # Versions, for the content stamps of the stages that each tool runs
