@@ -91,24 +91,92 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_gds.sum $(PNR_DIR)/6_final.def
 # Hand-off views
 # ----------------------------------------------------------------------
 
-HANDOFF_DIR  ?= build/handoff
-HANDOFF_ENV   = $(CLOSING_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SHIFT_SDC=$(or $(SHIFT_SDC),constraints/tnr_shift.sdc)
-HANDOFF_VIEWS = slow fast shift
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/tnr_shift.sdc)
+HANDOFF_ARRIVAL_TCL    ?= $(or $(SIGNOFF_HOME),/opt/signoff)/sdc.tcl
+HANDOFF_ENV        = $(CLOSING_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SHIFT_SDC=$(HANDOFF_SHIFT_SDC)
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/handoff.sum
+# The layout view writes the SPEF that the timing views then read
+HANDOFF_VIEWS  = layout ss ff func shift
+HANDOFF_FILES  = $(addprefix $(HANDOFF_DIR)/$(PNR_TOP), .gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+HANDOFF_LAYOUT = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT) flow/handoff.tcl flow/config.tcl flow/closing_config.tcl $(PNR_SDC) \
+                 $(HANDOFF_SHIFT_SDC) $(HANDOFF_ARRIVAL_TCL) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS) $(PNR_RCX_RULES)
 
-$(HANDOFF_DIR)/handoff.sum: $(PNR_DIR)/6_final.sum $(PNR_DIR)/6_final.gds flow/handoff.tcl
+.PHONY: handoff handoff-view
+handoff: $(HANDOFF_DIR)/$(PNR_TOP).gds
+
+# The views are written from the final layout, which the stages make
+# first where it is missing or out of date
+$(HANDOFF_DIR)/handoff.sum: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds FORCE
+	$(call stamp,$(HANDOFF_INPUTS),views=$(HANDOFF_VIEWS))
+
+# The GDS is copied last, so that it stands for the whole set
+$(HANDOFF_DIR)/$(PNR_TOP).gds: $(HANDOFF_DIR)/handoff.sum
 	$(call check_tool,PNR)
 	$(check_fast_libs)
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_FILES)
 	@for view in $(HANDOFF_VIEWS); do \
 	  $(MAKE) --no-print-directory handoff-view HANDOFF_VIEW=$$view || exit 1; \
 	done
-	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(PNR_TOP).gds
-	$(call stamp,$(PNR_DIR)/6_final.sum $(PNR_DIR)/6_final.gds flow/handoff.tcl,views=$(HANDOFF_VIEWS))
+	cp $(PNR_DIR)/6_final.gds $@
 	@ls $(HANDOFF_DIR)
 
-.PHONY: handoff-view
 handoff-view:
 	$(call run_stage,HANDOFF_VIEW=$(HANDOFF_VIEW) $(HANDOFF_ENV) $(PNR),handoff_$(HANDOFF_VIEW),flow/handoff.tcl)
+
+# ----------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------
+
+HANDOFF_STA       ?= $(or $(STA),sta -no_init -no_splash)
+# The model's port slacks stand within this many ps of the netlist's. Its
+# tables, which interpolate in slew and load, came within 4.0 ps at SS
+# and 8.4 ps at FF on the final layout.
+HANDOFF_MODEL_TOLERANCE ?= 10
+HANDOFF_CHECK_ENV  = $(PNR_ENV) HANDOFF_TOP=$(PNR_TOP) FINAL_DEF=$(PNR_DIR)/6_final.def FINAL_GDS=$(PNR_DIR)/6_final.gds \
+                     SIGNOFF_CONFIG=$(or $(SIGNOFF_CONFIG),signoff/$(PNR_TOP).toml) PYTHON_EXE=$(PYTHON_EXE) \
+                     LAYER_CHECK=tech/check_layers.py MEAN_ARRIVAL=$(HANDOFF_ARRIVAL_TCL) \
+                     FUNC_REPORT=$(PNR_REPORTS)/check_handoff_func.rpt MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE)
+HANDOFF_PARTS      = views func shift model_ss model_ff
+
+# $(call check_handoff_part,PART,VIEW_DIR,REPORT,LOG): the views part runs
+# in the layout reader, a mode's part in the timer
+check_handoff_part = if [ $1 = views ]; then tool="$(OPENROAD)"; else tool="$(HANDOFF_STA)"; fi; \
+    $(HANDOFF_CHECK_ENV) CHECK_PART=$1 HANDOFF_DIR=$2 CHECK_REPORT=$3 $$tool -exit flow/check_handoff.tcl > $4 2>&1
+
+.PHONY: check-handoff test-check-handoff
+check-handoff: $(HANDOFF_DIR)/$(PNR_TOP).gds
+	$(call check_tool,OPENROAD)
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@failed=0; \
+	for part in $(HANDOFF_PARTS); do \
+	  report=$(PNR_REPORTS)/check_handoff_$$part.rpt; \
+	  rm -f $$report; \
+	  $(call check_handoff_part,$$part,$(HANDOFF_DIR),$$report,$(PNR_LOGS)/check_handoff_$$part.log) || failed=1; \
+	  cat $$report 2>/dev/null || { tail -n 20 $(PNR_LOGS)/check_handoff_$$part.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Each bad view set must fail the part of the check named beside it, with
+# the miss that it was made for
+HANDOFF_BAD_CASES = sdc_source:func sdc_unmatched:func sdc_unconstrained:func lef_m8:views \
+                    lef_pin_off_edge:views lef_notch_blocked:views lib_missing_arc:views lib_late_setup:model_ss \
+                    netlist_missing_cell:views gds_changed:views
+
+test-check-handoff: check-handoff
+	$(call check_tool,OPENROAD)
+	@mkdir -p $(HANDOFF_DIR)/bad $(PNR_LOGS)
+	@for item in $(HANDOFF_BAD_CASES); do \
+	  case=$${item%%:*}; part=$${item#*:}; \
+	  views=$(HANDOFF_DIR)/bad/$$case; report=$(HANDOFF_DIR)/bad/$$case.rpt; log=$(PNR_LOGS)/bad_handoff_$$case.log; \
+	  tclsh tests/handoff/bad_views.tcl $$case $(HANDOFF_DIR) $(HANDOFF_DIR)/bad $(PNR_TOP) \
+	    || { echo "FAIL $$case: the bad views were not written"; exit 1; }; \
+	  if $(call check_handoff_part,$$part,$$views,$$report,$$log); then \
+	    echo "FAIL $$case: the check passed bad views"; exit 1; \
+	  fi; \
+	  expected=$$(cat $(HANDOFF_DIR)/bad/$$case.expect); \
+	  grep -q "^MISS $$expected" $$report \
+	    || { echo "FAIL $$case: no miss of '$$expected'"; grep '^MISS' $$report; exit 1; }; \
+	  echo "ok   $$case: $$(grep -m 1 "^MISS $$expected" $$report)"; \
+	done
