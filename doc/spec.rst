@@ -607,8 +607,8 @@ and the scorer. The IR analysis feeds each rail at its landing shapes only.
 =======================
 
 Each clock has its own tree, built after placement with M5 wire estimates
-and a skew target of 30 ps at the registers (sign-off measured 31.7 ps on
-the final layout). The SRAM clock pins are taken
+and a skew target of 30 ps at the registers (sign-off measured 32.0 ps on
+the final layout, run signoff-3ce1da8). The SRAM clock pins are taken
 off the tree before it is built and hung on copies of register leaf
 buffers afterwards, so that an SRAM is clocked with the registers that it
 talks to. Where the setup slack into an SRAM stays above 60 ps, its copy is
@@ -620,17 +620,20 @@ The cfg_clk tree has a twelfth of clk's registers and comes out about
 110 ps shallower. Because the clocks are related, every path from the
 register file into the core would then need that much hold delay, so the
 cfg_clk root takes delay buffers until its mean register arrival is within
-half a buffer of clk's. The figures of the final layout are listed below.
+half a buffer of clk's. Sign-off's figures of the final layout (run
+signoff-3ce1da8) are listed below.
 
 =================== ============ ============ ============ ===================
 Clock               Registers    Mean at SS   Mean at FF   Root delay cells
 =================== ============ ============ ============ ===================
-clk                 6,956        248.8 ps     146.6 ps     none
-cfg_clk             486          259.4 ps     151.3 ps     4 x BUFx4
+clk                 6,956        248.8 ps     147.2 ps     none
+cfg_clk             486          256.5 ps     150.0 ps     4 x BUFx4
 =================== ============ ============ ============ ===================
 
 Port registers lie within max(5% of the period, 30 ps) of their clock's
-mean arrival. Scan flops replace every flop after the floorplan, and 16
+mean arrival. Hold repair holds the port buffers and keeps 40 ps of setup
+in hand, so that its delay cells go before the loads that need them and
+not on a port's shared net. Scan flops replace every flop after the floorplan, and 16
 chains of at most 700 flops are stitched by location after the first
 global placement: 15 on clk (463 or 464 flops) and one on cfg_clk (486).
 Every clock gate's test enable is driven from ``scan_en``.
