@@ -16,7 +16,7 @@ global route. Router counts the detailed router's own markers at the end
 of the route stage (its marker file, ``5_route_drc.rpt``), and DRC counts
 the markers of the kit's deck that sign-off judges. The records are in
 trial_netlist.rst, first_pass.rst, equivalence_placed.rst, notch_pins.rst,
-port_paths.rst, outline.rst, tool_names.rst and mutants.rst.
+port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -34,6 +34,8 @@ port-buffers-held       route    n/a        n/a      n/a        1         n/a   
 upper-reserve           final    +17.3 flow 0        +5.5 flow  0         0      n/a   7,785.1
 gates-raised            route    n/a        n/a      n/a        1         n/a    n/a   n/a
 signoff-3ce1da8         final    +35.0      0        +5.5       0         0      0     7,691.5
+signoff-v1.0            final    +35.0      0        +5.5       0         0      0     7,691.5
+release-v1.0            final    +35.0      0        +5.5       0         0      0     7,691.5
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -47,8 +49,9 @@ port-buffers-held, upper-reserve and gates-raised were built on working
 trees between 16d1a62 and 3ce1da8, as notch_pins.rst and port_paths.rst
 describe; the two that stopped at the global route's overflow check have
 no timing. signoff-3ce1da8 is ``make signoff`` from a clean clone of
-3ce1da8. runs/signoff.csv holds the recorded figures of the last
-sign-off run that the README names.
+3ce1da8, and signoff-v1.0 and release-v1.0 are ``make signoff`` and the
+release run from a clean clone of b8a1144 (runs/release.rst).
+runs/signoff.csv holds the recorded figures of signoff-v1.0.
 
 The runs of the testbench's mutants, each ``signoff run --only
 lock,design,bench,mutants,coverage`` with its own draw, are listed below
