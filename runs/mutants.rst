@@ -43,7 +43,7 @@ Seed   No.  Draw    Change                                             Outcome
 ====== ==== ======= ================================================== ==========================
 1      0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
 1      107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
-2      13   all     address bit 6 of chroma bank 3 stuck at 1         caught, large_footprint
+2      13   all     address bit 6 of chroma bank 3 stuck at 1          caught, large_footprint
 2      15   all     tile fetch clock gate enable stuck at 1            power only (3.3)
 2      25   all     bit 16 of the scorer's ``word_a * pair_sx`` at 0   caught, pairs
 2      26   all     tap window entry 4 always in use                   timing only (3.4)
@@ -52,7 +52,7 @@ Seed   No.  Draw    Change                                             Outcome
 2      98   control read enable of current-tile bank 1 inverted        caught, stalls
 2      103  control tile fetch ``corners_w_ok`` reset inverted         caught, border
 2      105  control RREADY compare ``open_beats > 1`` made ``> 0``      timing only (3.5)
-2      106  control last-AW guard of ``aw_raise`` stuck at 0          caught, stalls
+2      106  control last-AW guard of ``aw_raise`` stuck at 0           caught, stalls
 2      108  control ``multiply_chroma`` without its state term         no effect (3.6)
 ====== ==== ======= ================================================== ==========================
 

@@ -98,8 +98,10 @@ integration notes state.
 4 Not checked
 =============
 
-Tag v1.0 names the commit that adds this record, the README's status and
-nothing else, so the runs above were made on its parent. The limits of
+Tag v1.0 names the commit that adds this record and the README's status,
+and mends the layout of three tables in the README, this folder and
+tests/cases/README.rst. It changes no input of a build, so the runs above
+were made on b8a1144, the commit before those two. The limits of
 the release are those of the README's status: estimates from the SRAMs'
 typical-only views, no DRC or LVS inside the SRAMs, no device-level LVS,
 no chip-level router against the LEF, and 619 compare points of the RTL
