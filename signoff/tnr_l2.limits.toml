@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# tnr_l2.limits.toml: sign-off limits of tnr_l2, the two-lane derivative
+# of tnr for 4K120. Clocks, modes, port budgets, layers and IR drop are
+# those of tnr; the cell ceiling and the frame time differ. Its outline
+# follows from its own first placement at 52% utilization.
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+# Twice the estimate of about 62,000 placed cells at two lanes
+cells = 124000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+# Macro power assumed for IR drop
+[power]
+macro_mw = { fakeram7_128x64 = 1.5, fakeram_256x64 = 2.5 }
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "corr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------
+
+# 4K120: one 3840x2160 frame in 1/120 s
+[[goal]]
+figure = "bench_frame_4k_us"
+max    = 8333
+
+# One sample per lane per cycle
+[[goal]]
+figure = "bench_lane_util_pct"
+min    = 95
