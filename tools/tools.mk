@@ -94,7 +94,8 @@ equivalence_verdict = grep "Verdict" $1/eqcheck.out
 # ----------------------------------------------------------------------
 
 # $(call simulate,LOG,TOP,CELLS,SOURCES,INCLUDES): four-state run of TOP,
-# compiled and run in one call, non-zero on $error. CELLS are library
+# compiled and run in one call with the defines of SIM_DEFINES, non-zero
+# on $error. CELLS are library
 # models, read without their specify blocks. Runs keep their compiled
 # work in a cache folder beside the log.
-simulate = $(SIM) sim --top $2 --timescale 1ns/1ps --threads 1 --cache $(dir $1)cache $(addprefix -v ,$3) $(if $(strip $3),-nospecify) $(addprefix -I ,$5) $4 > $1 2>&1
+simulate = $(SIM) sim --top $2 --timescale 1ns/1ps --threads 1 --cache $(dir $1)cache $(addprefix -D ,$(SIM_DEFINES)) $(addprefix -v ,$3) $(if $(strip $3),-nospecify) $(addprefix -I ,$5) $4 > $1 2>&1
