@@ -2,8 +2,13 @@
 // tnr.sv: temporal noise reduction engine, top level
 // ----------------------------------------------------------------------
 
+// Lanes of a build, chosen by its configuration
+`ifndef TNR_LANES
+`define TNR_LANES 1
+`endif
+
 module tnr #(
-  parameter int LANES = 1
+  parameter int LANES = `TNR_LANES
 ) (
   // clocks and resets
   input  logic         clk,

@@ -112,14 +112,15 @@ module tnr_tap_window
   logic [LANES-1:0][2:0] offset_a;
   logic [LANES-1:0][2:0] offset_b;
 
-  // Chroma places are positions, each a Cb and a Cr sample
+  // Chroma places are positions, each a Cb and a Cr sample. Every group
+  // fills all lanes but at three lanes, so only three lanes read the count.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic component;
       component   = LANES == 1 ? t1_group.component : l[0];
       offset_a[l] = t1_group.chroma ? {t1.place_a[l][1:0], component} : t1.place_a[l];
       offset_b[l] = t1_group.chroma ? {t1.place_b[l][1:0], component} : t1.place_b[l];
-      lane_active[l] = t1_group.valid && t1_group.blend && (l < int'(t1_group.count));
+      lane_active[l] = t1_group.valid && t1_group.blend && (LANES < 3 || l < int'(t1_group.count));
       lane_mask[l]   = lane_active[l] && (!split_mode || split_lane == 2'(l));
     end
   end
@@ -127,33 +128,40 @@ module tnr_tap_window
   // A group whose taps span more than three rows or two words of a row
   // needs more entries than the window has. It is found in its first
   // cycle, which makes no read, and its lanes are then served one at a
-  // time.
-  always_comb begin
-    logic [4:0] row_low;
-    logic [4:0] row_high;
-    logic [3:0] word_low;
-    logic [3:0] word_high;
-    row_low   = t1.row_a[0];
-    row_high  = t1.row_b[0];
-    word_low  = t1.word_a[0];
-    word_high = t1.word_b[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (lane_active[l]) begin
-        if (t1.row_a[l] < row_low) begin
-          row_low = t1.row_a[l];
-        end
-        if (t1.row_b[l] > row_high) begin
-          row_high = t1.row_b[l];
-        end
-        if (t1.word_a[l] < word_low) begin
-          word_low = t1.word_a[l];
-        end
-        if (t1.word_b[l] > word_high) begin
-          word_high = t1.word_b[l];
+  // time. Only three lanes can span so far. One lane's taps span two rows
+  // and two words, and two lanes of a tile within the footprint limit step
+  // less than one row and two samples apart, so the split is built for
+  // three lanes alone.
+  if (LANES >= 3) begin : split
+    always_comb begin
+      logic [4:0] row_low;
+      logic [4:0] row_high;
+      logic [3:0] word_low;
+      logic [3:0] word_high;
+      row_low   = t1.row_a[0];
+      row_high  = t1.row_b[0];
+      word_low  = t1.word_a[0];
+      word_high = t1.word_b[0];
+      for (int l = 1; l < LANES; l++) begin
+        if (lane_active[l]) begin
+          if (t1.row_a[l] < row_low) begin
+            row_low = t1.row_a[l];
+          end
+          if (t1.row_b[l] > row_high) begin
+            row_high = t1.row_b[l];
+          end
+          if (t1.word_a[l] < word_low) begin
+            word_low = t1.word_a[l];
+          end
+          if (t1.word_b[l] > word_high) begin
+            word_high = t1.word_b[l];
+          end
         end
       end
+      split_now = (row_high - row_low > 5'd2) || (word_high - word_low > 4'd1);
     end
-    split_now = (row_high - row_low > 5'd2) || (word_high - word_low > 4'd1);
+  end else begin : no_split
+    assign split_now = 1'b0;
   end
 
   logic detect;
@@ -425,26 +433,38 @@ module tnr_tap_window
     if (!reset_n) begin
       skid_group <= '0;
       fresh      <= 1'b1;
-      split_mode <= 1'b0;
-      split_lane <= 2'd0;
     end else if (advance && t1_group.valid) begin
       fresh <= t1_take;
       if (t1_take) begin
         skid_group <= '0;
+      end else if (!skid_group.valid) begin
+        skid_group <= coord_group;
+      end
+    end
+  end
+
+  if (LANES >= 3) begin : split_state
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
         split_mode <= 1'b0;
         split_lane <= 2'd0;
-      end else begin
-        if (!skid_group.valid) begin
-          skid_group <= coord_group;
-        end
-        if (detect) begin
-          split_mode <= 1'b1;
-        end
-        if (split_mode && t1_done) begin
-          split_lane <= split_lane + 2'd1;
+      end else if (advance && t1_group.valid) begin
+        if (t1_take) begin
+          split_mode <= 1'b0;
+          split_lane <= 2'd0;
+        end else begin
+          if (detect) begin
+            split_mode <= 1'b1;
+          end
+          if (split_mode && t1_done) begin
+            split_lane <= split_lane + 2'd1;
+          end
         end
       end
     end
+  end else begin : no_split_state
+    assign split_mode = 1'b0;
+    assign split_lane = 2'd0;
   end
 
   always_ff @(posedge clk) begin
