@@ -8,14 +8,41 @@ SHELL       := /bin/bash
 .SECONDARY:
 .SUFFIXES:
 
-TOP   := tnr
-LANES ?= 1
+TOP := tnr
 
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# tnr is release 1.0 with one warp lane, and tnr_l2 the two-lane build of
+# the same RTL. Each has its own description, sign-off configuration,
+# layout settings and build folder, and shares the technology.
+DESIGN ?= tnr
+
+ifeq ($(DESIGN),tnr)
+DESIGN_JSON := design.json
 BUILD       := build
-TECH_DIR    := $(BUILD)/tech
+else
+DESIGN_JSON := designs/$(DESIGN).json
+BUILD       := build/$(DESIGN)
+endif
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error DESIGN=$(DESIGN) has no description $(DESIGN_JSON))
+endif
+
+# The lane count is the define that the description gives the RTL
+design_key = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($1)' 2>/dev/null)
+LANES := $(call design_key," ".join(d.split("=")[1] for d in design.get("defines", []) if d.startswith("TNR_LANES=")) or 1)
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FLOW_SETTINGS  := $(wildcard flow/$(DESIGN).tcl)
+export FLOW_SETTINGS
+
+TECH_DIR    := build/tech
 SYNTH_DIR   := $(BUILD)/synth
 PNR_DIR     := $(BUILD)/pnr
 SIGNOFF_DIR := $(BUILD)/signoff
+HANDOFF_DIR := $(BUILD)/handoff
 
 # The equivalence checker needs a folder that no symbolic link leads to
 EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
@@ -29,13 +56,13 @@ include tools/tools.mk
 SIGNOFF := $(PINNED) signoff
 
 # ----------------------------------------------------------------------
-# Design
+# Sources
 # ----------------------------------------------------------------------
 
 FUNC_SDC  := constraints/tnr_func.sdc
 SHIFT_SDC := constraints/tnr_shift.sdc
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(call design_key," ".join(design["files"]))
 
 # ----------------------------------------------------------------------
 # Kit views
@@ -141,7 +168,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SIGNOFF_HOME)/sdc.tcl 
     $(SLOW_LIBS) $(TECH_LEF) $(RC_TCL) $(CELL_LEFS) $(MACRO_LEFS)
 SYNTH_SETTINGS = top=$(TOP) vt=$(VT_FLAVORS) slvt_limit=$(SLVT_LIMIT_PCT) $(SYNTH_VERSION)
 
-check_rtl_files = $(if $(RTL_FILES),,$(error design.json lists no RTL files; set RTL_FILES))
+check_rtl_files = $(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files; set RTL_FILES))
 
 $(SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) FORCE
 	$(check_rtl_files)
@@ -234,6 +261,7 @@ equivalence: $(EQ_DIR)/equivalent.txt
 # figure into signoff/pending under its own key and fails, and a pass
 # removes that row.
 SIM_DIR       ?= $(BUILD)/sim
+SIM_DEFINES   := TNR_LANES=$(LANES)
 FINAL_DEF     := $(PNR_DIR)/6_final.def
 FINAL_NETLIST := $(SIM_DIR)/final.v
 SCAN_CHAINS   := $(PNR_DIR)/3_place.chains
@@ -276,12 +304,12 @@ scan-shift: $(SCAN_INPUTS)
 	@status=0; $(call scan_shift,$(SCAN_DIR)/shift.log,$(FINAL_NETLIST)) || status=$$?; \
 	grep '^SCAN' $(SCAN_DIR)/shift.log || tail -n 20 $(SCAN_DIR)/shift.log; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log; then \
-	    $(call set_pending,tnr_scan_shift,); \
+	    $(call set_pending,$(DESIGN)_scan_shift,); \
 	else \
 	    figure=$$(awk '/^SCAN +[0-9]+ / { chains++ } /^SCAN +[0-9]+ .* FAIL$$/ { count++; list = list sep $$2; sep = ", " } \
 	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list }' $(SCAN_DIR)/shift.log); \
 	    figure="$${figure:-the shift simulation of the final netlist stopped before its report}"; \
-	    $(call set_pending,tnr_scan_shift,$$figure); \
+	    $(call set_pending,$(DESIGN)_scan_shift,$$figure); \
 	    echo "scan-shift: $$figure"; exit 1; \
 	fi
 
@@ -322,17 +350,17 @@ reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	    fi; \
 	done; \
 	if [ -z "$$figure" ]; then \
-	    $(call set_pending,tnr_reset_known,); \
+	    $(call set_pending,$(DESIGN)_reset_known,); \
 	else \
 	    figure="control outputs unknown after reset: $$figure"; \
-	    $(call set_pending,tnr_reset_known,$$figure); \
+	    $(call set_pending,$(DESIGN)_reset_known,$$figure); \
 	    echo "reset-known: $$figure"; exit 1; \
 	fi
 
 # The testbench's runs in four states, where an unknown control value
 # that the two-state run of sign-off hides can stall a run
-BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES    = $(call design_key," ".join(design["bench"]["files"]))
+BENCH_RUNS     = $(call design_key," ".join(design["bench"]["plusargs"]))
 FOUR_STATE_DIR := $(SIM_DIR)/four_state
 
 .PHONY: bench-four-state
@@ -368,7 +396,7 @@ test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 
 # The project's checks, each with the key of its row in signoff/pending. A
 # miss that stands there is printed and does not stop the sign-off run.
-PROJECT_CHECKS := scan-shift:tnr_scan_shift reset-known:tnr_reset_known
+PROJECT_CHECKS := scan-shift:$(DESIGN)_scan_shift reset-known:$(DESIGN)_reset_known
 
 project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
 	@failed=0; \
@@ -388,14 +416,12 @@ project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
 # Sign-off
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-
 .PHONY: validate bench early signoff check-bumps
 validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(TOP).bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
 early: $(EARLY_INPUT) $(TECH_OUTPUTS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -419,24 +445,29 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
-# with its figure and cause). They still run and their verdict is printed,
+# with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,
 # but they do not fail the integration run until they are fixed.
 CI_LISTED_MISSES :=
 
-# Every step runs even after one fails, and the last line counts them
+# Every step runs for each design even after one fails, and the last line
+# counts them
+CI_DESIGNS := tnr tnr_l2
+
 .PHONY: ci
 ci:
 	@passed=0; failed=0; listed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); verdict=passed; \
-	    elif echo " $(CI_LISTED_MISSES) " | grep -q " $$step "; then \
-	        listed=$$((listed + 1)); verdict="FAILED, a listed miss"; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAILED; \
-	    fi; \
-	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	for design in $(CI_DESIGNS); do \
+	    for step in $(CI_STEPS); do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step DESIGN=$$design; then \
+	            passed=$$((passed + 1)); verdict=passed; \
+	        elif echo " $(CI_LISTED_MISSES) " | grep -q " $$design:$$step "; then \
+	            listed=$$((listed + 1)); verdict="FAILED, a listed miss"; \
+	        else \
+	            failed=$$((failed + 1)); verdict=FAILED; \
+	        fi; \
+	        echo "ci: $$design $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	    done; \
 	done; \
 	echo "ci: $$listed listed misses failed as listed: $(CI_LISTED_MISSES)"; \
 	echo "$$passed passed, $$failed failed"; \

@@ -153,3 +153,13 @@ set ir_activity          0.2
 set supply_voltage       0.63
 set picture_width        640
 set picture_grid         4
+
+# ----------------------------------------------------------------------
+# Design settings
+# ----------------------------------------------------------------------
+
+# A build other than tnr changes some of the values above in a file of
+# its own
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
+  source $env(FLOW_SETTINGS)
+}
