@@ -128,11 +128,11 @@ module tnr_tap_window
   // A group whose taps span more than three rows or two words of a row
   // needs more entries than the window has. It is found in its first
   // cycle, which makes no read, and its lanes are then served one at a
-  // time. Only three lanes can span so far. One lane's taps span two rows
-  // and two words, and two lanes of a tile within the footprint limit step
-  // less than one row and two samples apart, so the split is built for
-  // three lanes alone.
-  if (LANES >= 3) begin : split
+  // time. One lane's taps span two rows and two words, so one lane never
+  // splits. Two lanes of a tile within the footprint limit were shown not
+  // to split on planes of up to 2,448 rows only, so the split is built for
+  // two lanes and more.
+  if (LANES >= 2) begin : split
     always_comb begin
       logic [4:0] row_low;
       logic [4:0] row_high;
@@ -443,7 +443,7 @@ module tnr_tap_window
     end
   end
 
-  if (LANES >= 3) begin : split_state
+  if (LANES >= 2) begin : split_state
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         split_mode <= 1'b0;
