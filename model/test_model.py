@@ -90,6 +90,144 @@ class Projection(unittest.TestCase):
         self.assertEqual((x1 - x0 + 1, y1 - y0 + 1), (33, 17))
 
 
+# ----------------------------------------------------------------------
+# Tap window at two lanes
+# ----------------------------------------------------------------------
+
+PLANES = ((3840, 2160), (4096, 4096), (1920, 1088))
+
+
+def tap_span(first, second, box):
+    """Rows and words spanned by two lanes' taps, from the footprint's origin."""
+    x0, _, y0, _ = box
+    rows, words = [], []
+    for position in (first, second):
+        xa, xb, ya, yb, _, _ = model.taps(position, box)
+        rows += [ya - y0, yb - y0]
+        words += [(xa - x0) // 6, (xb - x0) // 6]
+    return max(rows) - min(rows), max(words) - min(words)
+
+
+def extreme(rng, width, near):
+    """A word of the given width, near its largest magnitude if asked."""
+    limit = 1 << (width - 1)
+    magnitude = limit - 1 - rng.randrange(limit >> 6) if near else rng.randrange(limit)
+    return magnitude if rng.random() < 0.5 else -magnitude
+
+
+def corner_tile(rng, g, h, width, height):
+    """A tile whose lowest corner w lies just above 0.25, or None."""
+    if g == 0:
+        return rng.randrange(width // 32), rng.randrange(height // 16)
+    ty = rng.randrange(height // 16)
+    y = 16 * ty + (15 if h < 0 else 0)
+    target = (1 << 32) * rng.uniform(1.0, 1.3)
+    x = (target - (1 << 34) - h * y) / g - (31 if g < 0 else 0)
+    tx = int(x // 32)
+    if not 0 <= tx < width // 32:
+        return None
+    return tx, ty
+
+
+def mapped_words(g, h, tile, target, jacobian):
+    """Words A to H that send the tile's first corner to target with the given slope."""
+    x, y = 32 * tile[0], 16 * tile[1]
+    w = 1 + (g * x + h * y) / 2 ** 34
+    words = []
+    for along, position in zip(jacobian, target):
+        a = along[0] * w + position * g / 2 ** 34
+        b = along[1] * w + position * h / 2 ** 34
+        c = position * w - a * x - b * y
+        words += [round(a * 2 ** 22), round(b * 2 ** 22), round(c * 2 ** 16)]
+    return tuple(words) + (g, h)
+
+
+def corner_extent(words, tile):
+    x, y = 32 * tile[0], 16 * tile[1]
+    corners = [model.project(words, x + i, y + j, 0) for i in (0, 31) for j in (0, 15)]
+    if None in corners:
+        return None
+    return [(max(c[k] for c in corners) - min(c[k] for c in corners)) / 32 for k in (0, 1)]
+
+
+def draw_tile(rng, widths):
+    """A legal draw aimed at the footprint and w limits, or None."""
+    width, height = rng.choice(PLANES)
+    if rng.random() < 0.1:
+        words = tuple(extreme(rng, n, False) for n in widths)
+        return words, (rng.randrange(width // 32), rng.randrange(height // 16)), width, height
+
+    g = 0 if rng.random() < 0.1 else extreme(rng, widths[6], rng.random() < 0.8)
+    h = 0 if rng.random() < 0.2 else extreme(rng, widths[7], rng.random() < 0.5)
+    tile = corner_tile(rng, g, h, width, height)
+    if tile is None:
+        return None
+
+    # A row that carries the reference rows gives the largest row steps
+    limit = (rng.uniform(45.0, 47.0), rng.uniform(21.0, 23.0))
+    shares = (rng.random(), rng.uniform(0.9, 1.0) if rng.random() < 0.6 else rng.random())
+    jacobian = [[rng.choice((-1, 1)) * extent * share / 31,
+                 rng.choice((-1, 1)) * extent * (1 - share) / 15]
+                for extent, share in zip(limit, shares)]
+    bottom = rng.random() < 0.5
+    target = (rng.uniform(-30, width + 30),
+              rng.uniform(height - 25, height + 20) if bottom else rng.uniform(-20, height + 20))
+
+    # Displacements are linear in the slope, so one rescale meets the limit
+    words = mapped_words(g, h, tile, target, jacobian)
+    extent = corner_extent(words, tile)
+    if extent is None or 0 in extent:
+        return None
+    jacobian = [[value * goal / actual for value in row]
+                for row, goal, actual in zip(jacobian, limit, extent)]
+    words = mapped_words(g, h, tile, target, jacobian)
+    if not all(model.fits(word, n) for word, n in zip(words, widths)):
+        return None
+    return words, tile, width, height
+
+
+def lane_pairs(seed, draws, widths=model.WORD_WIDTH):
+    """Tap spans of adjacent luma samples over the blended tiles of many draws."""
+    rng = random.Random(seed)
+    result = {"tiles": 0, "largest": (0, 0), "row_step": 0, "column_step": 0,
+              "rows": 0, "words": 0, "failure": None}
+    for _ in range(draws):
+        drawn = draw_tile(rng, widths)
+        if drawn is None:
+            continue
+        words, (tx, ty), width, height = drawn
+        box = model.footprint(words, tx, ty, width, height)
+        if box.reason:
+            continue
+        result["tiles"] += 1
+        x0, x1, y0, y1 = box.luma
+        size = (x1 - x0 + 1, y1 - y0 + 1)
+        result["largest"] = tuple(max(pair) for pair in zip(result["largest"], size))
+        for y in range(16 * ty, 16 * ty + 16):
+            positions = [model.project(words, x, y, 0) for x in range(32 * tx, 32 * tx + 32)]
+            for first, second in zip(positions, positions[1:]):
+                result["column_step"] = max(result["column_step"], abs(second[0] - first[0]))
+                result["row_step"] = max(result["row_step"], abs(second[1] - first[1]))
+                rows, columns = tap_span(first, second, box.luma)
+                result["rows"] = max(result["rows"], rows)
+                result["words"] = max(result["words"], columns)
+                if (rows > 2 or columns > 1) and result["failure"] is None:
+                    result["failure"] = (words, (tx, ty), (width, height), y, first, second)
+    return result
+
+
+class TapWindow(unittest.TestCase):
+
+    def test_two_lanes_never_split(self):
+        # The split path is built for three lanes alone. Two lanes take
+        # adjacent luma samples of a row, whose taps must lie within three
+        # rows and two words of the footprint, for every legal tile.
+        result = lane_pairs(13, 40000)
+        self.assertIsNone(result["failure"])
+        self.assertGreater(result["tiles"], 2000)
+        self.assertEqual(result["largest"], (48, 24))
+
+
 class TranslationCase(unittest.TestCase):
 
     def setUp(self):

@@ -93,6 +93,11 @@ def main():
         case("workload at the 4K stride", 12, 6, rotation(-0.4, (192, 48), (-3.1, 2.2), (0.995, 0.995)),
              stride=7680, ref_luma=0x0100_0A40, ref_chroma=0x0200_0D80, stall_percent=0,
              min_use_percent=95, expect_split=1),
+        # Tile steps of 40 and 8 samples hold every footprint at 48 samples
+        # from offset 3 (7 beats a row) and at 25 CbCr positions, and 23/32
+        # row a sample holds 24 luma and 13 CbCr rows
+        case("largest footprints at the worst offsets", 12, 15,
+             [[1.25, 0.5, 3.6], [23 / 32, 0.0, 0.6], [0.0, 0.0, 1.0]], stall_percent=0),
     ]
     with open(sys.argv[1], "w") as out:
         out.write(f"{len(cases):08x}\n")

@@ -183,6 +183,8 @@ module tnr_tile_fetch_tb;
   logic [31:0] araddr_waiting;
   logic [7:0]  arlen_waiting;
   logic        port_reset_seen = 1'b1;
+  int          first_ar_cycle = -1;
+  int          first_r_cycle = -1;
 
   function automatic bit inside_plane(logic [31:0] address, int beats, logic [31:0] base, int rows);
     longint offset;
@@ -239,7 +241,12 @@ module tnr_tile_fetch_tb;
       end
       burst_address[bursts_accepted % BURST_QUEUE] = araddr;
       burst_beats[bursts_accepted % BURST_QUEUE]   = beats;
-      burst_due[bursts_accepted % BURST_QUEUE]     = cycle + LATENCY;
+      // due one cycle early, since the beat is registered, so that it is
+      // taken LATENCY cycles after its AR as at the top level
+      burst_due[bursts_accepted % BURST_QUEUE]     = cycle + LATENCY - 1;
+      if (first_ar_cycle < 0) begin
+        first_ar_cycle = cycle;
+      end
       bursts_accepted++;
     end
     arready <= ($urandom % 100) >= stall_percent;
@@ -281,6 +288,10 @@ module tnr_tile_fetch_tb;
       end else begin
         rvalid <= 1'b0;
       end
+    end
+
+    if (rvalid && first_r_cycle < 0) begin
+      first_r_cycle = cycle;
     end
 
     if (read_error_event) begin
@@ -480,6 +491,7 @@ module tnr_tile_fetch_tb;
   int   lane_busy_cycles = 0;
   int   first_start = -1;
   int   last_done = 0;
+  int   tile_end [MAX_TILES];
   logic [1:0] full_seen = '0;
 
   always @(posedge clk) begin
@@ -504,6 +516,7 @@ module tnr_tile_fetch_tb;
         tile_done[tiles_done % 2] <= 1'b1;
         lanes_reading[tiles_done % 2] <= 1'b0;
         clear_writes(tiles_done % 2);
+        tile_end[tiles_done % MAX_TILES] = cycle;
         tiles_done++;
         last_done = cycle;
       end
@@ -527,7 +540,18 @@ module tnr_tile_fetch_tb;
   int second_current = 0;
   int one_beat_rows = 0;
 
+  // port cycles of each tile's fill, a beat or a second word each
+  int fills_started = 0;
+  int fill_cycles [MAX_TILES];
+
   always @(posedge clk) begin
+    if (dut.fill_start) begin
+      fill_cycles[fills_started % MAX_TILES] = 0;
+      fills_started++;
+    end
+    if (dut.fill_cycle && fills_started > 0) begin
+      fill_cycles[(fills_started - 1) % MAX_TILES]++;
+    end
     if (dut.fill_cycle && dut.second) begin
       if (dut.region_current) begin
         second_current++;
@@ -563,6 +587,9 @@ module tnr_tile_fetch_tb;
     beat_tile = 0;
     beat_tile_end = 0;
     lanes_reading = '0;
+    first_ar_cycle = -1;
+    first_r_cycle = -1;
+    fills_started = 0;
     clear_writes(0);
     clear_writes(1);
     rvalid <= 1'b0;
@@ -595,6 +622,11 @@ module tnr_tile_fetch_tb;
     int expected_unblended;
     int expected_beats;
     int use_percent;
+    int waiting;
+    int largest;
+    int steady;
+    int steady_fill;
+    int steady_period;
     start_case(base);
     limit = cycle + 2000 + tiles * 3000;
     while (tiles_done < tiles && cycle < limit) begin
@@ -624,8 +656,36 @@ module tnr_tile_fetch_tb;
       fail("no footprint row was split at a 4 KB boundary");
     end
     use_percent = (last_done > first_start) ? 100 * lane_busy_cycles / (last_done - first_start) : 0;
-    $display("case %0d: %0d tiles, %0d unblended, %0d beats in %0d bursts, %0d split at 4 KB, lane use %0d%%",
-             case_number, tiles, expected_unblended, beats_accepted, bursts_accepted, page_splits, use_percent);
+    waiting = last_done - first_start - lane_busy_cycles;
+    $display("case %0d: %0d tiles, %0d unblended, %0d beats in %0d bursts, %0d split at 4 KB, lane use %0.2f%%, %0d cycles waiting, first beat %0d cycles after its AR",
+             case_number, tiles, expected_unblended, beats_accepted, bursts_accepted, page_splits,
+             (last_done > first_start) ? 100.0 * lane_busy_cycles / (last_done - first_start) : 0.0,
+             waiting, first_r_cycle - first_ar_cycle);
+
+    // Tiles of the case's largest footprint that follow two others, so
+    // that neither buffer holds a smaller tile's slack
+    largest = 0;
+    for (int n = 0; n < tiles; n++) begin
+      if (expected(n, 0) == 0 && tile_beats(n) > largest) begin
+        largest = tile_beats(n);
+      end
+    end
+    steady = 0;
+    steady_fill = 0;
+    steady_period = 0;
+    for (int n = 2; n < tiles && n < MAX_TILES; n++) begin
+      if (tile_beats(n) == largest && tile_beats(n - 1) == largest && tile_beats(n - 2) == largest
+          && expected(n, 0) == 0) begin
+        steady++;
+        steady_fill += fill_cycles[n];
+        steady_period += tile_end[n] - tile_end[n - 1];
+      end
+    end
+    if (steady > 0) begin
+      $display("case %0d: %0d tiles of %0d beats after two others, fill %0.1f port cycles a tile, lane use %0.2f%%, %0.1f cycles waiting a tile",
+               case_number, steady, largest, real'(steady_fill) / steady,
+               100.0 * lane_cycles * steady / steady_period, real'(steady_period - lane_cycles * steady) / steady);
+    end
     if (use_percent < int'(vectors[base + 18])) begin
       fail($sformatf("lane use %0d%% below %0d%%", use_percent, vectors[base + 18]));
     end
