@@ -1,0 +1,895 @@
+// ----------------------------------------------------------------------
+// tnr_extra_tb.sv: directed testbench of tnr for limit cases
+// ----------------------------------------------------------------------
+
+module tnr_extra_tb;
+
+  import tnr_tb_pkg::*;
+
+  // ====================================================================
+  // Register map
+  // ====================================================================
+
+  localparam logic [7:0] CTRL          = 8'h00;
+  localparam logic [7:0] IRQ_ENABLE    = 8'h04;
+  localparam logic [7:0] STATUS        = 8'h08;
+  localparam logic [7:0] EVENTS        = 8'h0c;
+  localparam logic [7:0] FRAME_SIZE    = 8'h20;
+  localparam logic [7:0] STRIDE        = 8'h24;
+  localparam logic [7:0] REF_LUMA      = 8'h28;
+  localparam logic [7:0] SEED          = 8'h44;
+  localparam logic [7:0] COLLINEAR_MIN = 8'h48;
+  localparam logic [7:0] HW_CONFIG     = 8'h4c;
+  localparam logic [7:0] CURVE0        = 8'h50;
+  localparam logic [7:0] H_A           = 8'h60;
+  localparam logic [7:0] UNMAPPED      = 8'h84;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam int          DONE  = 0;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int LUMA_SAMPLES   = 256 * 128;
+  localparam int CHROMA_SAMPLES = 256 * 64;
+  localparam int TILE_LIMIT     = 128;
+
+  // Register names by word offset, for messages
+  string register_name [32] = '{
+    "CTRL", "IRQ_ENABLE", "STATUS", "EVENTS", "PAIR_COUNT", "FIT_INLIERS", "FIT_COUNTS",
+    "FIT_UNBLENDED", "FRAME_SIZE", "STRIDE", "REF_LUMA", "REF_CHROMA", "CUR_LUMA", "CUR_CHROMA",
+    "OUT_LUMA", "OUT_CHROMA", "FIT_CONFIG", "SEED", "COLLINEAR_MIN", "HW_CONFIG", "CURVE0",
+    "CURVE1", "CURVE2", "CURVE3", "H_A", "H_B", "H_C", "H_D", "H_E", "H_F", "H_G", "H_H"};
+
+  function automatic string name_of(logic [7:0] address);
+    return address[7] ? $sformatf("unmapped %h", address) : register_name[address[6:2]];
+  endfunction
+
+  // ====================================================================
+  // Clocks and resets
+  // ====================================================================
+
+  // cfg_clk toggles on every rising edge of clk, so its rising edges fall
+  // on the rising edges of clk where cycle is even.
+  real    period_ns = 1.0;
+  logic   clk = 1'b0;
+  logic   cfg_clk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   cfg_rst_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    skew = period_ns / 8.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ====================================================================
+  // Design
+  // ====================================================================
+
+  logic [31:0]  m_axi_rd_araddr;
+  logic [7:0]   m_axi_rd_arlen;
+  logic         m_axi_rd_arvalid;
+  logic         m_axi_rd_arready;
+  logic [127:0] m_axi_rd_rdata;
+  logic [1:0]   m_axi_rd_rresp;
+  logic         m_axi_rd_rlast;
+  logic         m_axi_rd_rvalid;
+  logic         m_axi_rd_rready;
+  logic [31:0]  m_axi_wr_awaddr;
+  logic [7:0]   m_axi_wr_awlen;
+  logic         m_axi_wr_awvalid;
+  logic         m_axi_wr_awready;
+  logic [127:0] m_axi_wr_wdata;
+  logic         m_axi_wr_wlast;
+  logic         m_axi_wr_wvalid;
+  logic         m_axi_wr_wready;
+  logic [1:0]   m_axi_wr_bresp;
+  logic         m_axi_wr_bvalid;
+  logic         m_axi_wr_bready;
+  logic         corr_valid;
+  logic         corr_ready;
+  logic [63:0]  corr_data;
+  logic         corr_last;
+  logic         corr_empty;
+  logic [7:0]   s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [7:0]   s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+  logic         irq;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = 16'h0;
+  logic [15:0]  scan_out;
+
+  tnr dut (
+    .clk              (clk),
+    .cfg_clk          (cfg_clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .m_axi_rd_araddr  (m_axi_rd_araddr),
+    .m_axi_rd_arlen   (m_axi_rd_arlen),
+    .m_axi_rd_arvalid (m_axi_rd_arvalid),
+    .m_axi_rd_arready (m_axi_rd_arready),
+    .m_axi_rd_rdata   (m_axi_rd_rdata),
+    .m_axi_rd_rresp   (m_axi_rd_rresp),
+    .m_axi_rd_rlast   (m_axi_rd_rlast),
+    .m_axi_rd_rvalid  (m_axi_rd_rvalid),
+    .m_axi_rd_rready  (m_axi_rd_rready),
+    .m_axi_wr_awaddr  (m_axi_wr_awaddr),
+    .m_axi_wr_awlen   (m_axi_wr_awlen),
+    .m_axi_wr_awvalid (m_axi_wr_awvalid),
+    .m_axi_wr_awready (m_axi_wr_awready),
+    .m_axi_wr_wdata   (m_axi_wr_wdata),
+    .m_axi_wr_wlast   (m_axi_wr_wlast),
+    .m_axi_wr_wvalid  (m_axi_wr_wvalid),
+    .m_axi_wr_wready  (m_axi_wr_wready),
+    .m_axi_wr_bresp   (m_axi_wr_bresp),
+    .m_axi_wr_bvalid  (m_axi_wr_bvalid),
+    .m_axi_wr_bready  (m_axi_wr_bready),
+    .corr_valid       (corr_valid),
+    .corr_ready       (corr_ready),
+    .corr_data        (corr_data),
+    .corr_last        (corr_last),
+    .corr_empty       (corr_empty),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .irq              (irq),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ====================================================================
+  // Memory and link
+  // ====================================================================
+
+  tnr_tb_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .cycle   (cycle),
+    .araddr  (m_axi_rd_araddr),
+    .arlen   (m_axi_rd_arlen),
+    .arvalid (m_axi_rd_arvalid),
+    .arready (m_axi_rd_arready),
+    .rdata   (m_axi_rd_rdata),
+    .rresp   (m_axi_rd_rresp),
+    .rlast   (m_axi_rd_rlast),
+    .rvalid  (m_axi_rd_rvalid),
+    .rready  (m_axi_rd_rready),
+    .awaddr  (m_axi_wr_awaddr),
+    .awlen   (m_axi_wr_awlen),
+    .awvalid (m_axi_wr_awvalid),
+    .awready (m_axi_wr_awready),
+    .wdata   (m_axi_wr_wdata),
+    .wlast   (m_axi_wr_wlast),
+    .wvalid  (m_axi_wr_wvalid),
+    .wready  (m_axi_wr_wready),
+    .bresp   (m_axi_wr_bresp),
+    .bvalid  (m_axi_wr_bvalid),
+    .bready  (m_axi_wr_bready)
+  );
+
+  tnr_tb_link link (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .corr_valid (corr_valid),
+    .corr_ready (corr_ready),
+    .corr_data  (corr_data),
+    .corr_last  (corr_last),
+    .corr_empty (corr_empty)
+  );
+
+  // ====================================================================
+  // Protocol checks
+  // ====================================================================
+
+  tnr_tb_handshake #(.NAME("AR"), .WIDTH(40), .BLOCK_VALID(1)) check_ar (
+    .clk(clk), .reset_n(rst_n), .valid(m_axi_rd_arvalid), .ready(m_axi_rd_arready),
+    .payload({m_axi_rd_araddr, m_axi_rd_arlen}));
+
+  tnr_tb_handshake #(.NAME("R"), .WIDTH(131), .BLOCK_READY(1)) check_r (
+    .clk(clk), .reset_n(rst_n), .valid(m_axi_rd_rvalid), .ready(m_axi_rd_rready),
+    .payload({m_axi_rd_rdata, m_axi_rd_rresp, m_axi_rd_rlast}));
+
+  tnr_tb_handshake #(.NAME("AW"), .WIDTH(40), .BLOCK_VALID(1)) check_aw (
+    .clk(clk), .reset_n(rst_n), .valid(m_axi_wr_awvalid), .ready(m_axi_wr_awready),
+    .payload({m_axi_wr_awaddr, m_axi_wr_awlen}));
+
+  tnr_tb_handshake #(.NAME("W"), .WIDTH(129), .BLOCK_VALID(1)) check_w (
+    .clk(clk), .reset_n(rst_n), .valid(m_axi_wr_wvalid), .ready(m_axi_wr_wready),
+    .payload({m_axi_wr_wdata, m_axi_wr_wlast}));
+
+  tnr_tb_handshake #(.NAME("B"), .WIDTH(2), .BLOCK_READY(1)) check_b (
+    .clk(clk), .reset_n(rst_n), .valid(m_axi_wr_bvalid), .ready(m_axi_wr_bready),
+    .payload(m_axi_wr_bresp));
+
+  tnr_tb_handshake #(.NAME("link"), .WIDTH(66), .BLOCK_READY(1), .READY_TAIL(1)) check_link (
+    .clk(clk), .reset_n(rst_n), .valid(corr_valid), .ready(corr_ready),
+    .payload({corr_data, corr_last, corr_empty}));
+
+  tnr_tb_handshake #(.NAME("AXI4-Lite AW"), .WIDTH(8), .BLOCK_READY(1)) check_lite_aw (
+    .clk(cfg_clk), .reset_n(cfg_rst_n), .valid(s_axil_awvalid), .ready(s_axil_awready),
+    .payload(s_axil_awaddr));
+
+  tnr_tb_handshake #(.NAME("AXI4-Lite W"), .WIDTH(36), .BLOCK_READY(1)) check_lite_w (
+    .clk(cfg_clk), .reset_n(cfg_rst_n), .valid(s_axil_wvalid), .ready(s_axil_wready),
+    .payload({s_axil_wdata, s_axil_wstrb}));
+
+  tnr_tb_handshake #(.NAME("AXI4-Lite B"), .WIDTH(2), .BLOCK_VALID(1)) check_lite_b (
+    .clk(cfg_clk), .reset_n(cfg_rst_n), .valid(s_axil_bvalid), .ready(s_axil_bready),
+    .payload(s_axil_bresp));
+
+  tnr_tb_handshake #(.NAME("AXI4-Lite AR"), .WIDTH(8), .BLOCK_READY(1)) check_lite_ar (
+    .clk(cfg_clk), .reset_n(cfg_rst_n), .valid(s_axil_arvalid), .ready(s_axil_arready),
+    .payload(s_axil_araddr));
+
+  tnr_tb_handshake #(.NAME("AXI4-Lite R"), .WIDTH(34), .BLOCK_VALID(1)) check_lite_r (
+    .clk(cfg_clk), .reset_n(cfg_rst_n), .valid(s_axil_rvalid), .ready(s_axil_rready),
+    .payload({s_axil_rdata, s_axil_rresp}));
+
+  // ------------------------------------------------------------------
+  // One AXI4-Lite read and one write at a time
+  // ------------------------------------------------------------------
+
+  // A request taken while an earlier one of its kind still waits for its
+  // response breaks the rule. One taken on the edge that completes the
+  // response is allowed.
+  int lite_reads_open = 0;
+  int lite_aw_open = 0;
+  int lite_w_open = 0;
+
+  always @(posedge cfg_clk) begin
+    bit r_done;
+    bit b_done;
+    if (cfg_rst_n !== 1'b1) begin
+      lite_reads_open = 0;
+      lite_aw_open    = 0;
+      lite_w_open     = 0;
+    end else begin
+      r_done = s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1;
+      b_done = s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1;
+      if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+        if (lite_reads_open > (r_done ? 1 : 0)) begin
+          fail($sformatf("AXI4-Lite AR to %h taken while an earlier read awaits its response", s_axil_araddr));
+        end
+        lite_reads_open++;
+      end
+      if (r_done) lite_reads_open--;
+      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+        if (lite_aw_open > (b_done ? 1 : 0)) begin
+          fail($sformatf("AXI4-Lite AW to %h taken while an earlier write awaits its response", s_axil_awaddr));
+        end
+        lite_aw_open++;
+      end
+      if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+        if (lite_w_open > (b_done ? 1 : 0)) begin
+          fail($sformatf("AXI4-Lite W of %h taken while an earlier write awaits its response", s_axil_wdata));
+        end
+        lite_w_open++;
+      end
+      if (b_done) begin
+        lite_aw_open--;
+        lite_w_open--;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Write address lead
+  // ------------------------------------------------------------------
+
+  // Bursts whose AWVALID has been raised against bursts whose first
+  // WVALID has been raised: W may not lead, and AW may lead by 4 at most.
+  int  aw_raised = 0;
+  int  w_started = 0;
+  int  aw_lead_peak = 0;
+  int  w_beat = 0;
+  bit  aw_waiting = 1'b0;
+  bit  w_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      aw_raised  = 0;
+      w_started  = 0;
+      w_beat     = 0;
+      aw_waiting = 1'b0;
+      w_waiting  = 1'b0;
+    end else begin
+      if (m_axi_wr_awvalid === 1'b1 && !aw_waiting) aw_raised++;
+      if (m_axi_wr_wvalid === 1'b1 && !w_waiting && w_beat == 0) w_started++;
+      if (w_started > aw_raised) begin
+        fail($sformatf("first WVALID of write burst %0d raised before its AWVALID", w_started));
+      end
+      if (aw_raised - w_started > 4) begin
+        fail($sformatf("AWVALID of write burst %0d raised %0d bursts ahead of W, above 4",
+                       aw_raised, aw_raised - w_started));
+      end
+      if (aw_raised - w_started > aw_lead_peak) aw_lead_peak = aw_raised - w_started;
+      aw_waiting = m_axi_wr_awvalid === 1'b1 && m_axi_wr_awready !== 1'b1;
+      w_waiting  = m_axi_wr_wvalid === 1'b1 && m_axi_wr_wready !== 1'b1;
+      if (m_axi_wr_wvalid === 1'b1 && m_axi_wr_wready === 1'b1) begin
+        w_beat = m_axi_wr_wlast === 1'b1 ? 0 : w_beat + 1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read beats while a buffer is held
+  // ------------------------------------------------------------------
+
+  // Beats accepted since the frame started. While read_bound is set, at
+  // most that many may be accepted, and RREADY stays low once they are.
+  int r_accepted = 0;
+  int read_bound = -1;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (read_bound >= 0 && r_accepted >= read_bound && m_axi_rd_rready === 1'b1) begin
+        fail($sformatf("RREADY high after %0d beats, while the buffer of the next beat is in use",
+                       r_accepted));
+      end
+      if (m_axi_rd_rvalid === 1'b1 && m_axi_rd_rready === 1'b1) r_accepted++;
+    end
+  end
+
+  // ====================================================================
+  // AXI4-Lite master
+  // ====================================================================
+
+  // A transfer starts at the next cfg_clk edge and gives up after
+  // LITE_TIMEOUT edges.
+  localparam int LITE_TIMEOUT = 2000;
+
+  localparam int AWREADY = 0;
+  localparam int WREADY  = 1;
+  localparam int BVALID  = 2;
+  localparam int ARREADY = 3;
+  localparam int RVALID  = 4;
+
+  function automatic logic lite_signal(int which);
+    case (which)
+      AWREADY: return s_axil_awready;
+      WREADY:  return s_axil_wready;
+      BVALID:  return s_axil_bvalid;
+      ARREADY: return s_axil_arready;
+      default: return s_axil_rvalid;
+    endcase
+  endfunction
+
+  // Returns at the first edge that samples the signal high.
+  task automatic lite_wait(int which);
+    string names [5] = '{"AWREADY", "WREADY", "BVALID", "ARREADY", "RVALID"};
+    int    count = 0;
+    do begin
+      @(posedge cfg_clk);
+      count++;
+    end while (lite_signal(which) !== 1'b1 && count < LITE_TIMEOUT);
+    if (count >= LITE_TIMEOUT) fail({"AXI4-Lite ", names[which], " never came"});
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, output logic [1:0] response);
+    @(posedge cfg_clk);
+    #(skew);
+    s_axil_awaddr  = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = 4'hf;
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b1;
+    fork
+      begin
+        lite_wait(AWREADY);
+        #(skew);
+        s_axil_awvalid = 1'b0;
+      end
+      begin
+        lite_wait(WREADY);
+        #(skew);
+        s_axil_wvalid = 1'b0;
+      end
+    join
+    lite_wait(BVALID);
+    response = s_axil_bresp;
+    #(skew);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(posedge cfg_clk);
+    #(skew);
+    s_axil_araddr  = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b1;
+    lite_wait(ARREADY);
+    #(skew);
+    s_axil_arvalid = 1'b0;
+    lite_wait(RVALID);
+    data     = s_axil_rdata;
+    response = s_axil_rresp;
+    #(skew);
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [1:0] response;
+    reg_write(address, data, response);
+    if (response !== OKAY) fail($sformatf("write of %h to %s answered %b", data, name_of(address), response));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    logic [1:0]  response;
+    reg_read(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("read of %s answered %b", name_of(address), response));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h (bits %h)", name_of(address), data, expected, mask));
+    end
+  endtask
+
+  // ====================================================================
+  // Cases
+  // ====================================================================
+
+  localparam logic [31:0] NO_WORD   = 32'hdead_beef;
+  localparam logic [15:0] UNWRITTEN = 16'hdead;
+
+  logic [31:0] case_word [32];
+  logic [31:0] tile_reads [TILE_LIMIT];
+  string       case_name = "";
+  string       case_folder = "";
+  logic [15:0] expected_luma [LUMA_SAMPLES];
+  logic [15:0] expected_chroma [CHROMA_SAMPLES];
+
+  function automatic int width();
+    return int'(case_word[0]);
+  endfunction
+
+  function automatic int height();
+    return int'(case_word[1]);
+  endfunction
+
+  task automatic load_case(string name);
+    int luma;
+    case_name   = name;
+    case_folder = {"tests/cases/", name};
+    for (int i = 0; i < 32; i++) begin
+      case_word[i] = NO_WORD;
+    end
+    $readmemh({case_folder, "/case.hex"}, case_word);
+    if (case_word[31] === NO_WORD) fail({case_folder, "/case.hex is missing or short"});
+    memory.load(case_folder, case_word);
+    link.load(case_folder, case_word);
+    luma = width() * height();
+    for (int i = 0; i < LUMA_SAMPLES; i++) begin
+      expected_luma[i] = UNWRITTEN;
+    end
+    for (int i = 0; i < CHROMA_SAMPLES; i++) begin
+      expected_chroma[i] = UNWRITTEN;
+    end
+    if (luma != 0) begin
+      $readmemh({case_folder, "/out_luma.hex"}, expected_luma, 0, luma - 1);
+      $readmemh({case_folder, "/out_chroma.hex"}, expected_chroma, 0, luma / 2 - 1);
+      if (expected_luma[luma - 1] === UNWRITTEN || expected_chroma[luma / 2 - 1] === UNWRITTEN) begin
+        fail({case_folder, ": out_luma.hex or out_chroma.hex is missing or short"});
+      end
+    end
+  endtask
+
+  // Read beats of each tile, from reads.hex of a frame case
+  task automatic load_tile_reads();
+    int tiles = int'(case_word[31]);
+    for (int i = 0; i < TILE_LIMIT; i++) begin
+      tile_reads[i] = NO_WORD;
+    end
+    $readmemh({case_folder, "/reads.hex"}, tile_reads);
+    if (tiles < 3 || tiles > TILE_LIMIT || tile_reads[tiles - 1] === NO_WORD) begin
+      fail({case_folder, "/reads.hex is missing or short, or the case has fewer than 3 tiles"});
+    end
+  endtask
+
+  // FRAME_SIZE, then words 2 to 15 of case.hex from STRIDE to CURVE3
+  task automatic program_frame();
+    write_register(FRAME_SIZE, case_word[0] | (case_word[1] << 16));
+    for (int word = 2; word < 16; word++) begin
+      write_register(word < 12 ? STRIDE + 8'(4 * (word - 2)) : CURVE0 + 8'(4 * (word - 12)), case_word[word]);
+    end
+    write_register(IRQ_ENABLE, 32'h1 << DONE);
+  endtask
+
+  function automatic longint frame_limit();
+    longint hypotheses = longint'(case_word[9][9:0]);
+    longint pairs = longint'(case_word[16]);
+    longint tiles = longint'(case_word[31]);
+    return 4 * hypotheses * (pairs + 400) + tiles * 4000 + 20000;
+  endfunction
+
+  task automatic start_frame();
+    memory.clear_stats();
+    memory.expect_idle = 1'b0;
+    r_accepted = 0;
+    write_register(CTRL, START);
+  endtask
+
+  task automatic wait_done();
+    longint deadline = cycle + frame_limit();
+    while (irq !== 1'b1 && cycle < deadline) @(posedge clk);
+    if (irq !== 1'b1) begin
+      fail($sformatf("%s: no DONE within %0d cycles", case_name, frame_limit()));
+      return;
+    end
+    memory.expect_idle = 1'b1;
+  endtask
+
+  task automatic compare_planes();
+    int wrong = 0;
+    for (int i = 0; i < width() * height(); i++) begin
+      if (memory.out_luma[i] !== expected_luma[i]) begin
+        wrong++;
+        if (wrong <= 8) begin
+          note($sformatf("%s: luma (%0d, %0d) is %h, expected %h", case_name, i % width(), i / width(),
+                         memory.out_luma[i], expected_luma[i]));
+        end
+      end
+    end
+    for (int i = 0; i < width() * height() / 2; i++) begin
+      if (memory.out_chroma[i] !== expected_chroma[i]) begin
+        wrong++;
+        if (wrong <= 8) begin
+          note($sformatf("%s: CbCr (%0d, %0d) is %h, expected %h", case_name, i % width(), i / width(),
+                         memory.out_chroma[i], expected_chroma[i]));
+        end
+      end
+    end
+    if (wrong != 0) fail($sformatf("%s: %0d output samples differ from the model", case_name, wrong));
+  endtask
+
+  // Output planes, then EVENTS to H_H against words 18 to 30 of case.hex
+  task automatic check_frame();
+    int tiles = int'(case_word[31]);
+    if (!memory.is_idle()) fail($sformatf("%s: AXI4 transfers outstanding at DONE", case_name));
+    if (memory.w_count != tiles * 96) begin
+      fail($sformatf("%s: %0d W beats written, expected %0d", case_name, memory.w_count, tiles * 96));
+    end
+    compare_planes();
+    for (int word = 18; word < 31; word++) begin
+      expect_register(word < 23 ? EVENTS + 8'(4 * (word - 18)) : H_A + 8'(4 * (word - 23)), case_word[word]);
+    end
+    expect_register(STATUS, 32'h0, 32'h3);
+    write_register(EVENTS, 32'h3f);
+    expect_register(EVENTS, 32'h0);
+  endtask
+
+  task automatic run_frame();
+    program_frame();
+    link.send();
+    start_frame();
+    wait_done();
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  // Pairs whose residual lies within 2^14 of the limit T * |w|, on either
+  // side of it, in x and in y. FIT_INLIERS counts those inside.
+  task automatic test_inlier_edge();
+    memory.latency = 20;
+    load_case("extra_inlier_edge");
+    run_frame();
+    if (memory.ar_count != 0 || memory.aw_count != 0) fail("inlier_edge: a frame of WIDTH 0 moved data");
+    check_frame();
+  endtask
+
+  // Reads and writes offered back to back, each request raised in the
+  // cycle after the one before is taken, with the responses held off by
+  // 0 to 5 cycles. Every response must carry its own request's value.
+  localparam int LITE_REQUESTS = 12;
+
+  logic [7:0]  burst_address [LITE_REQUESTS];
+  logic [31:0] burst_value [LITE_REQUESTS];
+  logic [1:0]  burst_response [LITE_REQUESTS];
+  logic [31:0] burst_data [LITE_REQUESTS];
+
+  task automatic read_back_to_back(int response_delay);
+    fork
+      begin
+        for (int i = 0; i < LITE_REQUESTS; i++) begin
+          #(skew);
+          s_axil_araddr  = burst_address[i];
+          s_axil_arvalid = 1'b1;
+          lite_wait(ARREADY);
+        end
+        #(skew);
+        s_axil_arvalid = 1'b0;
+      end
+      for (int i = 0; i < LITE_REQUESTS; i++) begin
+        lite_wait(RVALID);
+        repeat (response_delay) @(posedge cfg_clk);
+        #(skew);
+        s_axil_rready = 1'b1;
+        @(posedge cfg_clk);
+        burst_data[i]     = s_axil_rdata;
+        burst_response[i] = s_axil_rresp;
+        #(skew);
+        s_axil_rready = 1'b0;
+      end
+    join
+    for (int i = 0; i < LITE_REQUESTS; i++) begin
+      logic [1:0] expected_response;
+      expected_response = burst_address[i][7] ? SLVERR : OKAY;
+      if (burst_response[i] !== expected_response || burst_data[i] !== burst_value[i]) begin
+        fail($sformatf("back-to-back read %0d of %s (response delay %0d) gave %b and %h, expected %b and %h",
+                       i, name_of(burst_address[i]), response_delay, burst_response[i], burst_data[i],
+                       expected_response, burst_value[i]));
+      end
+    end
+  endtask
+
+  task automatic write_back_to_back(int response_delay);
+    fork
+      begin
+        for (int i = 0; i < LITE_REQUESTS; i++) begin
+          #(skew);
+          s_axil_awaddr  = burst_address[i];
+          s_axil_awvalid = 1'b1;
+          lite_wait(AWREADY);
+        end
+        #(skew);
+        s_axil_awvalid = 1'b0;
+      end
+      begin
+        for (int i = 0; i < LITE_REQUESTS; i++) begin
+          #(skew);
+          s_axil_wdata  = burst_value[i];
+          s_axil_wstrb  = 4'hf;
+          s_axil_wvalid = 1'b1;
+          lite_wait(WREADY);
+        end
+        #(skew);
+        s_axil_wvalid = 1'b0;
+      end
+      for (int i = 0; i < LITE_REQUESTS; i++) begin
+        lite_wait(BVALID);
+        repeat (response_delay) @(posedge cfg_clk);
+        #(skew);
+        s_axil_bready = 1'b1;
+        @(posedge cfg_clk);
+        burst_response[i] = s_axil_bresp;
+        #(skew);
+        s_axil_bready = 1'b0;
+      end
+    join
+    for (int i = 0; i < LITE_REQUESTS; i++) begin
+      logic [1:0] expected_response;
+      expected_response = burst_address[i][7] ? SLVERR : OKAY;
+      if (burst_response[i] !== expected_response) begin
+        fail($sformatf("back-to-back write %0d to %s (response delay %0d) answered %b, expected %b",
+                       i, name_of(burst_address[i]), response_delay, burst_response[i], expected_response));
+      end
+    end
+  endtask
+
+  // Writable registers and their writable bits
+  localparam int PLAIN_REGISTERS = 11;
+
+  logic [7:0]  plain_address [PLAIN_REGISTERS] = '{
+    STRIDE, REF_LUMA, REF_LUMA + 8'h4, REF_LUMA + 8'h8, REF_LUMA + 8'hc, REF_LUMA + 8'h10,
+    REF_LUMA + 8'h14, SEED, COLLINEAR_MIN, CURVE0, CURVE0 + 8'h8};
+  logic [31:0] plain_mask [PLAIN_REGISTERS] = '{
+    32'h0000_ffc0, 32'hffff_ffc0, 32'hffff_ffc0, 32'hffff_ffc0, 32'hffff_ffc0, 32'hffff_ffc0,
+    32'hffff_ffc0, 32'hffff_ffff, 32'h0000_ffff, 32'hffff_ffff, 32'hffff_ffff};
+
+  task automatic test_lite_back_to_back();
+    logic [31:0] value [PLAIN_REGISTERS];
+    logic [31:0] hw_config;
+    logic [1:0]  response;
+
+    // distinct values in every writable register, one write at a time
+    for (int i = 0; i < PLAIN_REGISTERS; i++) begin
+      value[i] = (32'h9e37_79b9 * (i + 1) ^ 32'h5a5a_0f0f) & plain_mask[i];
+      write_register(plain_address[i], value[i]);
+    end
+    reg_read(HW_CONFIG, hw_config, response);
+
+    for (int delay = 0; delay <= 5; delay += (delay < 2 ? 1 : 3)) begin
+      // reads, with an unmapped address among them
+      for (int i = 0; i < LITE_REQUESTS; i++) begin
+        int k = (i * 5 + delay) % PLAIN_REGISTERS;
+        burst_address[i] = plain_address[k];
+        burst_value[i]   = value[k];
+        if (i == 4) begin
+          burst_address[i] = HW_CONFIG;
+          burst_value[i]   = hw_config;
+        end
+        if (i == 7) begin
+          burst_address[i] = UNMAPPED;
+          burst_value[i]   = 32'h0;
+        end
+      end
+      read_back_to_back(delay);
+
+      // writes of new values, one to each register and one unmapped
+      for (int i = 0; i < LITE_REQUESTS; i++) begin
+        int k = (i * 3 + delay) % PLAIN_REGISTERS;
+        if (i < PLAIN_REGISTERS) begin
+          value[k]         = (value[k] * 32'd69069 + 32'd1 + 32'(delay)) & plain_mask[k];
+          burst_address[i] = plain_address[k];
+          burst_value[i]   = value[k];
+        end else begin
+          burst_address[i] = UNMAPPED;
+          burst_value[i]   = 32'hffff_ffff;
+        end
+      end
+      write_back_to_back(delay);
+      for (int i = 0; i < PLAIN_REGISTERS; i++) begin
+        expect_register(plain_address[i], value[i]);
+      end
+    end
+  endtask
+
+  // Write bursts held off in stretches of 150 to 400 cycles while AWREADY
+  // stays high, so the write master runs its addresses as far ahead as it
+  // may.
+  task automatic test_write_ahead();
+    bit finished = 1'b0;
+    memory.latency = 20;
+    load_case("extra_stall");
+    program_frame();
+    link.send();
+    start_frame();
+    fork
+      begin
+        wait_done();
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        int next = memory.w_count + 5 + int'($urandom_range(40));
+        while (!finished && memory.w_count < next) @(posedge clk);
+        memory.hold_w = 1'b1;
+        repeat ($urandom_range(400, 150)) @(posedge clk);
+        memory.hold_w = 1'b0;
+      end
+    join
+    note($sformatf("write_ahead: AW led W by up to %0d bursts", aw_lead_peak));
+    if (aw_lead_peak != 4) fail($sformatf("write_ahead: AW led W by at most %0d bursts, never by 4", aw_lead_peak));
+    check_frame();
+  endtask
+
+  // W is held from the start, so the lanes stop in tile 0 and its buffer
+  // stays in use. The fetcher may fill tiles 0 and 1 and must then hold
+  // RREADY low.
+  task automatic test_read_hold();
+    int     bound;
+    longint deadline;
+    memory.latency = 20;
+    load_case("extra_stall");
+    load_tile_reads();
+    bound = int'(tile_reads[0] + tile_reads[1]);
+    program_frame();
+    link.send();
+    memory.hold_w = 1'b1;
+    start_frame();
+    read_bound = bound;
+    deadline = cycle + frame_limit();
+    while (r_accepted < bound && cycle < deadline) @(posedge clk);
+    if (r_accepted < bound) begin
+      fail($sformatf("read_hold: %0d read beats taken with W held, tiles 0 and 1 need %0d", r_accepted, bound));
+    end
+    repeat (600) @(posedge clk);
+    if (memory.w_count != 0) fail("read_hold: a W beat was taken while W was held");
+    note($sformatf("read_hold: %0d read beats taken with tile 0 held, tiles 0 and 1 have %0d", r_accepted, bound));
+    read_bound = -1;
+    memory.hold_w = 1'b0;
+    wait_done();
+    check_frame();
+  endtask
+
+  // A frame turned by 174 degrees, so that lane 1 lies left of lane 0 in
+  // the reference. A group that enters a new word column and a new lower
+  // row at once misses two words of one bank and must wait for the second.
+  task automatic test_turn();
+    memory.latency = 20;
+    load_case("extra_turn");
+    run_frame();
+    check_frame();
+  endtask
+
+  // ====================================================================
+  // Sequence
+  // ====================================================================
+
+  longint watchdog_cycles = 100000;
+  string  test = "";
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "";
+    end
+
+    repeat (16) @(posedge clk);
+    @(posedge cfg_clk);
+    #(skew);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    memory.expect_idle = 1'b1;
+    repeat (8) @(posedge clk);
+
+    case (test)
+      "inlier_edge":       test_inlier_edge();
+      "lite_back_to_back": test_lite_back_to_back();
+      // the turned frame rides on write_ahead, one of the four listed runs
+      "write_ahead": begin
+        test_write_ahead();
+        test_turn();
+      end
+      "read_hold":         test_read_hold();
+      default:             fail({"unknown test ", test});
+    endcase
+    finish();
+  end
+
+  task automatic finish();
+    repeat (4) @(posedge clk);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+      $error("test %s failed", test);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      $display("BENCH FAIL: watchdog");
+      $error("test %s timed out", test);
+      $finish;
+    end
+  end
+
+endmodule
