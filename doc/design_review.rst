@@ -18,6 +18,12 @@ reading of the plan against the requirements added the cases R-1 to R-6.
 The plan was fixed for each finding, and no requirement was eased. Later
 findings of the project itself are numbered P-1 onward.
 
+The plan of the two-lane derivative ``tnr_l2`` was reviewed in the same way
+before its layout work. Its findings are DR-13 to DR-16, at the end of the
+table, and each names the run or record that answers it. Where the runs
+showed that a finding's own figures were wrong, the table gives the measured
+figures.
+
 2 Findings
 ==========
 
@@ -219,3 +225,68 @@ the test or run that covers it. The bench runs are named by their plusargs
      - An idle window starts no split, and the unused codes read zero.
      - ``test=pairs`` in the four-state simulator and ``make equivalence``
        (runs/equivalence_placed.rst).
+   * - DR-13
+     - At two lanes a tile takes 384 cycles. The largest footprints (48x24
+       luma, 28x14 CbCr) were counted as 376 read beats, but the current
+       bank takes one word a cycle and a row's last beat can close three
+       words, so the fill was put at about 446 port cycles and lane use on
+       such tiles near 86%. The runs show that a blended tile reads at most
+       362 beats in at most 394 port cycles, since a CbCr footprint is at
+       most 25 positions (7 beats) wide and a third word closes only at a
+       few row widths. Tiles of 355 beats measure 387 port cycles and
+       88.82% lane use, set by the loop of DR-14 and not by the port.
+     - medium
+     - The fetch is counted in port cycles (specification section 10). A 4K
+       frame of the largest footprints takes 7.20 ms, inside 8,333 us, so
+       the fetch is not changed.
+     - runs/l2_throughput.rst: the tile fetch bench's largest footprints at
+       the worst offsets (88.82%), and the bench at LANES = 2 (workload
+       99.57%, large footprint 98.05%).
+   * - DR-14
+     - The corner projection of the next tile starts only after the last
+       read request of the tile before, so the loop of request, projection
+       and round trip was put at about 390 cycles against a 384-cycle tile,
+       with about 3% margin to the 95% bar. The workload measures 385.6
+       cycles a tile and waits 1.6 cycles a tile, not about 6.
+     - medium
+     - Lane use at LANES = 2 was measured on the released RTL before the
+       outline was fixed. At 99.57% the projection is not overlapped with
+       the fetch.
+     - runs/l2_throughput.rst: the bench at LANES = 2 (workload 99.57%,
+       large footprint 98.05%).
+   * - DR-15
+     - The limits of ``tnr_l2`` have no outline goal, so its sign-off never
+       judges its outline or its 52% sizing.
+     - medium
+     - The outline is sized from the derivative's own placement at its RTL
+       freeze (541 rows of 4,078 sites, specification section 12.1), which
+       placed at 51.81% when the outline was fixed. The final RTL places at
+       51.71% in it. The bounding box is a goal on die_area_um2. The
+       cell ceiling stays at twice the estimate, as for ``tnr``, because
+       synthesis settings alone move the count by about half.
+     - The die_area_um2 goal of 32,963 um2 in ``signoff/tnr_l2.toml``,
+       judged by run signoff-1.1-tnr_l2 (32,962.2 um2).
+   * - DR-16
+     - The tap window splits a group whose taps span more than three rows
+       or two words. At two lanes a tile within the footprint limit never
+       needs that, so in ``tnr_l2`` the split is logic that no legal input
+       reaches, and mutants and coverage at two lanes predate the freeze.
+       The runs bound this to planes of up to 2,448 rows, because the
+       reciprocal's rounding adds to the row step. Above that height, up to
+       the 4,096 rows that the specification allows, it rests on the
+       model's random test.
+     - medium
+     - The compare of a lane with the group's count is built for LANES = 3
+       alone (commit 2387132). The split was first built for three lanes
+       alone too, and then again for two lanes and more (commit b43d97d),
+       since the argument does not cover the taller planes. Its branches
+       stay uncovered at two lanes, without an exclusion (specification
+       section 11.4). The five reachable survivors at two lanes get their
+       tests in an extra bench, because the testbench is locked.
+     - runs/l2_split.rst (the argument and the model's test),
+       runs/l2_mutants.rst and the two RTL changes. The mutant record holds
+       both designs in three draws (the default and seeds 1 and 2) on the
+       RTL of commit b43d97d, with the four runs of the extra bench
+       ``tnr_extra_tb``, whose turned frame runs within write_ahead. Every
+       ``tnr_l2`` draw catches 29 of 30 mutants, and the ``tnr`` draws
+       catch 28 or 29 of 30.

@@ -15,11 +15,20 @@ chip may be routed over it. The motion-search block that drives the
 correspondence link sits in the notch of its outline, and the block is fed
 from bumps above its M7 landing shapes.
 
-``make handoff`` writes the views below into build/handoff/ from the final
-layout, and ``make check-handoff`` checks them against that layout. Each
-view stands alone: the SDC files source nothing, and nothing outside the
-release is needed beyond the kit's cell Liberty and LEF files and the SRAM
-views.
+Two designs are built from the one RTL. ``tnr`` has one warp lane and
+serves 4K60, and ``tnr_l2`` has two and serves 4K120. Both have the top
+cell ``tnr``, with the same ports, clocks, resets, port budgets and
+memories, and only one of them is placed on a chip. They differ in the
+outline, the pin positions, the clock insertion, the bump sites and the
+supply currents, which are given for each below.
+
+``make handoff`` writes the views of ``tnr`` into build/handoff/, and
+``make handoff DESIGN=tnr_l2`` those of ``tnr_l2`` into build/tnr_l2/handoff/,
+from the final layout. ``make check-handoff``, with the same DESIGN, checks
+them against that layout. The file names are the same in both folders, since
+the top cell is the same. Each view stands alone: the SDC files source
+nothing, and nothing outside the release is needed beyond the kit's cell
+Liberty and LEF files and the SRAM views. The views are listed below.
 
 ==================== ============================================================
 File                 Contents
@@ -37,7 +46,8 @@ File                 Contents
 The netlist leaves out the fill and tap cells (``FILLER_ASAP7_75t_L``,
 ``FILLERxp5_ASAP7_75t_L`` and ``TAPCELL_ASAP7_75t_L``), which have no
 Liberty view and no signal pin. Every other instance of the final DEF is in
-it and in the SPEF, and the check compares the counts master by master.
+it and in the SPEF, and the check compares the counts master by master. The
+netlist holds 52,644 instances for ``tnr`` and 62,414 for ``tnr_l2``.
 
 2 Outline and pins
 ==================
@@ -46,19 +56,21 @@ it and in the SPEF, and the check compares the counts master by master.
 -----------
 
 The outline is the notched polygon below, with the origin at the
-southwest corner. Its bounding box is 211.410 x 140.940 um, and the notch
-is 84.564 x 63.450 um.
+southwest corner. The bounding box of ``tnr`` is 211.410 x 140.940 um with
+a notch of 84.564 x 63.450 um, and that of ``tnr_l2`` is
+222.372 x 148.230 um with a notch of 88.938 x 66.690 um.
 
-======= =========== ===========
-Vertex  x (um)      y (um)
-======= =========== ===========
-1       0.000       0.000
-2       211.410     0.000
-3       211.410     77.490
-4       126.846     77.490
-5       126.846     140.940
-6       0.000       140.940
-======= =========== ===========
+======= =========== =========== =========== ===========
+Vertex  ``tnr``     ``tnr``     ``tnr_l2``  ``tnr_l2``
+        x (um)      y (um)      x (um)      y (um)
+======= =========== =========== =========== ===========
+1       0.000       0.000       0.000       0.000
+2       211.410     0.000       222.372     0.000
+3       211.410     77.490      222.372     81.540
+4       126.846     77.490      133.434     81.540
+5       126.846     140.940     133.434     148.230
+6       0.000       140.940     0.000       148.230
+======= =========== =========== =========== ===========
 
 The seven-layer technology has no OVERLAP layer, because it is made from
 the kit by removing layers only, so the LEF gives the bounding box as its
@@ -70,28 +82,33 @@ reports that overlap, which is expected.
 --------
 
 Signal pins are 0.4 um deep shapes that touch their edge, on the layers
-listed below, taken from the LEF of the final layout. The link control
+listed below, taken from the LEF of each final layout. Both designs keep
+every pin on the same edge, and only the positions differ. The link control
 pins are ``corr_valid``, ``corr_ready``, ``corr_last`` and ``corr_empty``.
-``make check-handoff`` fails if any pin leaves the edge given here or lies
-under an obstruction.
+Each chain has one ``scan_in`` pin, and its ``scan_out`` pin lies beside
+it. ``make check-handoff`` fails if any pin
+leaves the edge given here or lies under an obstruction.
 
-============== ===== ================ ======== ====================================
-Pins           Count Edge             Layers   Position along the edge (um)
-============== ===== ================ ======== ====================================
-``m_axi_rd_*`` 175   south            M3, M5   x 1.224 to 50.418
-``m_axi_wr_*`` 177   south            M3, M5   x 50.688 to 99.882
-``corr_data``  64    notch, south     M3, M5   x 162.324 to 175.944, at y 77.490
-link control   4     notch, west      M4, M6   y 78.720 to 80.224, at x 126.846
-``scan_in``    16    west             M6       y 4.928 to 135.008, one per chain
-``scan_out``   16    west             M6       y 5.888 to 136.032, beside its input
-``rst_n``      1     west             M4       y 65.952
-``cfg_clk``    1     west             M4       y 66.960
-``cfg_rst_n``  1     west             M4       y 67.968
-``scan_en``    1     west             M4       y 68.976
-``clk``        1     west             M4       y 70.464
-``s_axil_*``   98    west             M4       y 72.576 to 91.224
-``irq``        1     west             M4       y 91.392
-============== ===== ================ ======== ====================================
+============== ===== ============ ======== ========================== ==========================
+Pins           Count Edge         Layers   ``tnr`` (um)               ``tnr_l2`` (um)
+============== ===== ============ ======== ========================== ==========================
+``m_axi_rd_*`` 175   south        M3, M5   x 1.224 to 50.418          x 1.224 to 55.890
+``m_axi_wr_*`` 177   south        M3, M5   x 50.688 to 99.882         x 56.196 to 110.862
+``corr_data``  64    notch, south M3, M5   x 162.324 to 175.944       x 171.108 to 184.728
+link control   4     notch, west  M4, M6   y 78.720 to 80.224         y 82.800 to 84.320
+``scan_in``    16    west         M6       y 4.928 to 135.008         y 5.120 to 142.112
+``scan_out``   16    west         M6       y 5.888 to 136.032         y 6.144 to 143.072
+``rst_n``      1     west         M4       y 65.952                   y 69.600
+``cfg_clk``    1     west         M4       y 66.960                   y 70.608
+``cfg_rst_n``  1     west         M4       y 67.968                   y 71.616
+``scan_en``    1     west         M4       y 68.976                   y 72.624
+``clk``        1     west         M4       y 70.464                   y 74.112
+``s_axil_*``   98    west         M4       y 72.576 to 91.224         y 76.176 to 94.824
+``irq``        1     west         M4       y 91.392                   y 94.992
+============== ===== ============ ======== ========================== ==========================
+
+The notch's south inner edge lies at y 77.490 in ``tnr`` and y 81.540 in
+``tnr_l2``, and its west inner edge at x 126.846 and x 133.434.
 
 3 Layers and obstructions
 =========================
@@ -101,8 +118,9 @@ layer check confirms on the GDS and the LEF. In the LEF every
 layer from M1 to M7 is obstructed over the notched outline only. Each pin is
 cleared by one track pitch of its layer on every side, so that a chip router
 reaches it from outside the block and the link pins from the notch. The
-obstructions cover between 98.0% (M7, with the supply landing shapes
-cleared) and 100% of the outline.
+obstructions cover between 97.7% and 100% of the outline on each layer.
+The least is on M7, where the supply landing shapes are cleared (98.0% in
+``tnr`` and 97.7% in ``tnr_l2``).
 
 The abstract that the router writes blocks every layer over the whole
 bounding box, the notch included, and covers the link pins. ``make
@@ -122,19 +140,25 @@ so a skew within the limit is covered by the block's own timing.
 
 The ``cfg_clk`` tree has delay cells at its root that bring its mean
 register arrival to that of ``clk``, and the chip must not balance the two
-trees again. The insertion delays of the final layout are listed below.
+trees again. The insertion delays of each final layout are listed below.
 The mean is sign-off's mean register arrival, as the port budgets count
-it, from run signoff-3ce1da8. The least and most are the clock tree arcs of
-the timing models of the same layout (commit 3ce1da8) at a 10 ps transition
-at the port, derated early and late. The shortest ``clk`` branch is that of
-the SRAMs whose clock is fed from nearer the root.
+it, from runs signoff-1.1-tnr and signoff-1.1-tnr_l2. The least and most
+are the clock tree arcs of the timing models of the same layouts at a 10 ps
+transition at the port, derated early and late. The shortest ``clk`` branch
+is that of the SRAMs whose clock is fed from nearer the root.
 
-=========== ========== ========== ========== ========== ========== ==========
-Clock port  SS mean    SS least   SS most    FF mean    FF least   FF most
-=========== ========== ========== ========== ========== ========== ==========
-``clk``     248.8 ps   163.3 ps   267.7 ps   147.2 ps   98.7 ps    160.1 ps
-``cfg_clk`` 256.5 ps   246.9 ps   265.7 ps   150.0 ps   145.6 ps   154.8 ps
-=========== ========== ========== ========== ========== ========== ==========
+=========== =========== ========= ========= ========= ========= ========= =========
+Design      Clock port  SS mean   SS least  SS most   FF mean   FF least  FF most
+=========== =========== ========= ========= ========= ========= ========= =========
+``tnr``     ``clk``     260.9 ps  178.6 ps  310.1 ps  154.9 ps  110.9 ps  183.3 ps
+``tnr``     ``cfg_clk`` 262.1 ps  249.4 ps  269.1 ps  151.3 ps  145.9 ps  157.2 ps
+``tnr_l2``  ``clk``     298.3 ps  194.3 ps  349.3 ps  179.4 ps  122.7 ps  208.1 ps
+``tnr_l2``  ``cfg_clk`` 310.2 ps  299.5 ps  317.0 ps  180.9 ps  176.6 ps  185.8 ps
+=========== =========== ========= ========= ========= ========= ========= =========
+
+Sign-off finds every port register of ``clk`` within 21.4 ps (``tnr``) and
+14.3 ps (``tnr_l2``) of the mean at SS, and every port register of
+``cfg_clk`` within 4.0 ps and 5.5 ps, against limits of 50 ps and 100 ps.
 
 In scan shift both clocks run at 100 MHz with the same waveform, and
 ``scan_en`` is held high. Every input, the clocks included, must be driven
@@ -165,29 +189,46 @@ The supply pins are 16 um landing shapes on M7 at the bump sites that fall
 inside the outline, three M7 straps to a site. Each rail has its bumps on a
 50 um pitch, and the two rails are staggered by 25 um. The block must be
 fed at these sites only, since its IR drop analysis feeds the grid there.
-The sites are listed below by the centre of their landing shapes.
+The sites of each design are listed below by the centre of their landing
+shapes.
 
-====== ======= ============================================================
-Rail   Sites   Centres (x, y) in um
-====== ======= ============================================================
-VDD    7       (18, 50), (18, 100), (68, 50), (68, 100), (118, 50),
-               (118, 100), (168, 50)
-VSS    8       (43, 25), (43, 75), (43, 125), (93, 25), (93, 75),
-               (93, 125), (143, 25), (193, 25)
-====== ======= ============================================================
+=========== ====== ======= ============================================================
+Design      Rail   Sites   Centres (x, y) in um
+=========== ====== ======= ============================================================
+``tnr``     VDD    7       (18, 50), (18, 100), (68, 50), (68, 100), (118, 50),
+                           (118, 100), (168, 50)
+``tnr``     VSS    8       (43, 25), (43, 75), (43, 125), (93, 25), (93, 75),
+                           (93, 125), (143, 25), (193, 25)
+``tnr_l2``  VDD    10      (50, 15), (50, 65), (50, 115), (100, 15), (100, 65),
+                           (100, 115), (150, 15), (150, 65), (200, 15), (200, 65)
+``tnr_l2``  VSS    10      (25, 40), (25, 90), (25, 140), (75, 40), (75, 90),
+                           (75, 140), (125, 40), (125, 90), (125, 140), (175, 40)
+=========== ====== ======= ============================================================
 
-The workload draws 40.8 mW at the typical corner, so each rail carries
-58 mA at 0.70 V, about 8.3 mA a VDD site and 7.3 mA a VSS site. The largest
-current in one grid segment is 2.5 mA, and the static IR drop is 2.10% of
-the supply. These figures are from run signoff-3ce1da8 and are estimates,
-because 32.3 mW of the power is the SRAMs' own from their typical-only
-views.
+The currents below follow from the power of the workload at the typical
+corner, divided by the 0.70 V supply and shared evenly between the sites of
+a rail. The largest current in one grid segment and the static IR drop are
+sign-off's. The figures are from runs signoff-1.1-tnr and signoff-1.1-tnr_l2
+and are estimates, because most of the power is the SRAMs' own from their
+typical-only views.
+
+================================ ============ ============
+Figure                           ``tnr``      ``tnr_l2``
+================================ ============ ============
+workload power                   40.5 mW      39.2 mW
+of which SRAMs                   32.3 mW      30.0 mW
+current a rail                   58 mA        56 mA
+current a VDD site               8.3 mA       5.6 mA
+current a VSS site               7.2 mA       5.6 mA
+largest segment current          2.6 mA       3.6 mA
+static IR drop, worst rail       2.11%        1.84%
+================================ ============ ============
 
 7 SRAM macros
 =============
 
-The block holds twelve SRAM macros of the kit, whose views are typical
-only. The constraints derate their cell delays by 10% early and late, and
+Both designs hold the same twelve SRAM macros of the kit, whose views are
+typical only. The constraints derate their cell delays by 10% early and late, and
 every timing figure of a path that starts or ends at an SRAM pin, the
 block's power and its IR drop are estimates.
 
@@ -261,39 +302,78 @@ uncertainty, less B + L, less S. ``make check-handoff`` places each model
 in a chip top of its own, timed that way from the arrivals of the SDC's
 reference registers, and compares its port slacks with those of the
 netlist, SPEF and SDC of the same corner. The check fails if they differ by
-more than 10 ps. The least slack of each port group is listed below, from the same
-check of the layout of commit 3ce1da8. The model and the netlist
-agree within 4.0 ps at SS and 8.4 ps at FF, where the model is up to 6.7 ps
-pessimistic on input hold and up to 8 ps optimistic on output hold.
+more than 10 ps.
 
-==================== ========== ========== ========== ==========
-Ports                Setup SS   Setup SS   Hold FF    Hold FF
-                     model      netlist    model      netlist
-==================== ========== ========== ========== ==========
-``m_axi_rd_*`` in    36.2 ps    35.9 ps    24.4 ps    30.7 ps
-``m_axi_wr_*`` in    40.3 ps    39.7 ps    23.6 ps    26.9 ps
-``corr_*`` in        302.4 ps   301.9 ps   14.7 ps    19.5 ps
-``s_axil_*`` in      755.5 ps   755.4 ps   3.8 ps     7.0 ps
-``rst_n``            101.9 ps   101.4 ps   22.2 ps    25.7 ps
-``cfg_rst_n``        1241.2 ps  1241.1 ps  9.3 ps     10.8 ps
-``scan_in``          173.9 ps   173.7 ps   21.1 ps    27.8 ps
-``m_axi_rd_*`` out   266.7 ps   265.8 ps   55.8 ps    47.8 ps
-``m_axi_wr_*`` out   284.8 ps   284.8 ps   44.3 ps    38.8 ps
-``corr_*`` out       405.5 ps   406.5 ps   73.8 ps    67.4 ps
-``s_axil_*`` out     812.5 ps   812.1 ps   46.2 ps    40.9 ps
-``irq``              311.6 ps   312.8 ps   71.4 ps    65.8 ps
-``scan_out``         247.9 ps   246.3 ps   53.9 ps    46.1 ps
-==================== ========== ========== ========== ==========
+The check passes at SS and fails at FF for both designs. At SS the models
+lie within 6.8 ps of the netlist for ``tnr`` and 6.1 ps for ``tnr_l2``. At
+FF they lie within 10.3 ps and 10.6 ps, against the check's 10 ps, and in
+both designs the largest gap is the setup slack of the ``m_axi_wr_*``
+outputs. Every gap above 7 ps lies on an output group. On the output
+groups the models read up to 10.6 ps less setup slack and up to 7.3 ps
+more hold slack than the netlist at FF, and up to 6.8 ps less hold slack
+at SS. On the inputs the two agree within 6.8 ps, and the models read the
+lower hold slack at FF. The cause was not found (runs/dr16_relayout.rst,
+section 3), and the check's tolerance was left at 10 ps.
 
-The netlist column is timed as sign-off times the block. Over the whole
-block, the hand-off netlist, SPEF and SDC give 35.8 ps of setup at SS and
-5.1 ps of hold at FF, where run signoff-3ce1da8 gave +35.0 ps and +5.5 ps.
-On the layout of run signoff-freeze they gave 10.2 ps of setup at SS,
-where sign-off's report shows 10.8 ps on a path from ``m_axi_rd_arready``,
-and 22.8 ps of hold at SS against 21.5 ps. The
-slimmest margins at the ports are setup on the AXI4 read and write inputs
-and hold on the AXI4-Lite inputs at FF, so these are the ports where the
-chip's own clock skew to the block counts most.
+The gap is the error of the models against the block's own netlist and
+parasitics. A chip that times the block with the models must therefore
+keep a margin of 10.3 ps (``tnr``) or 10.6 ps (``tnr_l2``) on every path
+through the block's outputs at FF, above all on hold, where the models
+read high. A chip that cannot spare that margin times the block from the
+netlist, SPEF and SDC of its hand-off views instead.
+
+The least slack of each port group, from the same check of each signed-off
+layout, is listed below for both designs as model / netlist in ps. The
+netlist figures are timed as sign-off times the block. The figures of
+``tnr`` are listed first.
+
+==================== =============== =============== =============== ===============
+Ports                Setup SS        Hold SS         Setup FF        Hold FF
+==================== =============== =============== =============== ===============
+``m_axi_rd_*`` in    75.2 / 79.9     36.6 / 36.3     293.8 / 297.5   4.8 / 11.6
+``m_axi_wr_*`` in    86.8 / 86.4     56.6 / 56.2     298.4 / 301.5   15.4 / 18.4
+``corr_*`` in        274.2 / 273.8   53.7 / 53.3     431.7 / 429.3   17.4 / 21.1
+``s_axil_*`` in      719.0 / 719.0   34.1 / 33.8     842.6 / 842.1   7.8 / 9.6
+``rst_n``            71.0 / 70.6     75.5 / 75.3     269.1 / 268.1   16.2 / 17.2
+``cfg_rst_n``        1247.2 / 1247.2 45.3 / 45.1     1359.2 / 1360.5 10.6 / 11.5
+``scan_in``          214.5 / 214.3   31.2 / 30.9     327.1 / 324.3   4.6 / 10.4
+``m_axi_rd_*`` out   215.5 / 214.4   98.9 / 104.8    333.5 / 339.3   55.9 / 49.6
+``m_axi_wr_*`` out   288.7 / 291.3   82.5 / 89.3     371.7 / 382.0   47.2 / 41.0
+``corr_*`` out       401.6 / 404.8   136.7 / 140.8   478.7 / 486.7   72.4 / 66.7
+``s_axil_*`` out     845.0 / 845.8   81.2 / 83.3     899.2 / 904.2   42.9 / 38.0
+``irq``              309.0 / 312.6   129.9 / 134.2   380.0 / 386.8   71.8 / 67.1
+``scan_out``         243.5 / 245.0   111.1 / 116.4   341.4 / 346.7   59.8 / 52.5
+==================== =============== =============== =============== ===============
+
+The figures of ``tnr_l2`` are listed below.
+
+==================== =============== =============== =============== ===============
+Ports                Setup SS        Hold SS         Setup FF        Hold FF
+==================== =============== =============== =============== ===============
+``m_axi_rd_*`` in    42.3 / 41.2     39.3 / 39.1     271.2 / 270.0   6.3 / 9.9
+``m_axi_wr_*`` in    84.9 / 83.8     53.7 / 53.4     294.6 / 294.9   15.0 / 18.5
+``corr_*`` in        240.1 / 238.9   48.5 / 48.3     418.7 / 417.7   9.5 / 13.0
+``s_axil_*`` in      713.7 / 713.6   28.8 / 28.7     838.0 / 837.6   5.3 / 8.2
+``rst_n``            114.7 / 114.5   59.0 / 58.9     274.1 / 275.0   16.6 / 18.8
+``cfg_rst_n``        1224.9 / 1224.8 51.4 / 51.3     1342.6 / 1344.8 17.7 / 18.4
+``scan_in``          198.6 / 198.5   40.8 / 40.6     322.5 / 318.4   10.0 / 15.9
+``m_axi_rd_*`` out   264.3 / 266.6   88.3 / 94.4     356.5 / 363.7   48.5 / 41.7
+``m_axi_wr_*`` out   284.2 / 287.3   87.2 / 93.3     370.1 / 380.7   47.7 / 41.3
+``corr_*`` out       440.9 / 447.0   100.0 / 105.6   496.1 / 504.9   55.7 / 51.5
+``s_axil_*`` out     842.2 / 843.7   79.2 / 81.9     897.5 / 902.3   43.3 / 39.2
+``irq``              314.0 / 318.5   122.3 / 126.6   384.0 / 390.7   67.9 / 64.7
+``scan_out``         232.0 / 232.7   100.6 / 106.1   345.0 / 350.6   53.4 / 46.4
+==================== =============== =============== =============== ===============
+
+Over the whole block, the hand-off netlist, SPEF and SDC give 32.2 ps of
+setup at SS and 4.2 ps of hold for ``tnr``, where run signoff-1.1-tnr gave
++45.2 ps and +5.7 ps. For ``tnr_l2`` they give 29.8 ps and 1.2 ps, where
+run signoff-1.1-tnr_l2 gave +38.9 ps and +4.0 ps. The hand-off figures are
+the lower in both designs. At the ports the slimmest margins are setup on
+the AXI4 read inputs at SS (and on ``rst_n`` in ``tnr``) and hold on the
+AXI4-Lite inputs at FF. The scan inputs and ``cfg_rst_n`` follow at FF in
+``tnr``, and the AXI4 read inputs in ``tnr_l2``. These are the ports where
+the chip's own clock skew to the block counts most.
 
 The Liberty has no arc at 126 ports: ``scan_en``, which the functional
 mode holds low, and the unread inputs and constant outputs that the
@@ -312,7 +392,7 @@ mode has no model, and its SDC serves for timing the block alone.
   cell level.
 * The scan shift mode in a plain timer. A clock gate whose test enable is
   held at 1 passes no clock there, so with ``scan_en`` held high the gated
-  registers and the ports that they drive come out unconstrained (13,384
-  endpoints). The hand-off check reads the shift SDC with ``scan_en`` free
-  to show that no port or register lacks a constraint. Sign-off times the
-  shift mode in full.
+  registers and the ports that they drive come out unconstrained (13,381
+  endpoints in ``tnr`` and 14,685 in ``tnr_l2``). The hand-off check reads
+  the shift SDC with ``scan_en`` free to show that no port or register
+  lacks a constraint. Sign-off times the shift mode in full.

@@ -45,8 +45,23 @@ Unit                Clock     Function
 ``tnr_write_out``   clk       pack, AXI4 write master
 =================== ========= ====================================================
 
-LANES is a parameter of ``tnr`` (1 to 3). Section 11 gives the value chosen
-from the cell count.
+LANES is a parameter of ``tnr`` (1 to 3). It takes its default from the
+define TNR_LANES, and is 1 where no define is given. Two designs are built
+from the one RTL, each on an outline of its own. Both have the top module
+``tnr`` with the same ports, registers, memories and testbench, and only one
+of them is placed on a chip. The designs are listed below.
+
+============ ====== ============= ========= ================= =========================================
+Design       LANES  Define        Serves    4K frame, limit   Build and build folder
+============ ====== ============= ========= ================= =========================================
+``tnr``      1      none          4K60      16,667 us         ``make``, build/
+``tnr_l2``   2      TNR_LANES=2   4K120     8,333 us          ``make DESIGN=tnr_l2``, build/tnr_l2/
+============ ====== ============= ========= ================= =========================================
+
+The description of each design gives its define, and the build passes it to
+synthesis, the simulator and the equivalence check. The testbench reads
+LANES from HW_CONFIG, so it runs unchanged on either design. Three lanes are
+not built (section 10).
 
 2 Number formats
 ================
@@ -493,6 +508,37 @@ The workload figures are defined at the ports:
   read request) for 256 hypotheses over 512 pairs, plus 12,441,600 times the
   measured cycles per output sample, in microseconds at 1.0 GHz.
 
+At two lanes the tile fetch, and not the lanes, can set the tile rate. A
+tile reads its 96 current beats and its footprint rows through the one read
+port. A beat that closes a second current word or a third footprint word
+takes two cycles. The corner projection of the next tile starts only once
+the last read request of the tile before has gone out. A blended tile reads
+at most 362 beats, so its fill takes at most 394 port cycles against 384
+lane cycles.
+
+The testbench's workload and large_footprint runs give the figures below,
+from runs signoff-1.1-tnr and signoff-1.1-tnr_l2.
+
+=============================== ============= ============= ============================
+Figure                          ``tnr``       ``tnr_l2``    Limit
+=============================== ============= ============= ============================
+lane_util_pct, workload         99.91%        99.57%        at least 95%
+frame_4k_us, workload           12,651.6 us   6,446.5 us    16,667 us and 8,333 us
+lane use, large_footprint       99.98%        98.05%        none
+=============================== ============= ============= ============================
+
+The large_footprint run mixes footprints up to 48x24 with tiles that are
+unblended, so it is not a frame of the largest footprints. For ``tnr_l2``
+that frame is derived from the tile fetch unit bench, whose lanes hold each
+tile for 384 cycles (runs/l2_throughput.rst). Tiles of 355 beats, each
+footprint 48 samples wide at the worst offset, give 88.82% lane use, and the
+tile period of 432.4 cycles is set by the loop of last request, corner
+projection and memory round trip rather than by the port. With the
+workload's fit of 199,073 cycles, a 4K frame of such tiles takes 7,202.9 us,
+inside 8,333 us. A tile at the reachable maximum of 362 beats was not run.
+If each added beat lengthened the period by one cycle, its frame would take
+about 7.32 ms.
+
 11 Implementation
 =================
 
@@ -537,6 +583,38 @@ derate on data and clock paths. Pipeline cuts are chosen against 800 ps. The
 SRAM clock-to-output is 218 ps, or 252 ps with its 10% derate, which rests
 on the typical-only SRAM view.
 
+11.4 Tap window
+---------------
+
+The tap window holds three words of each bank of the footprint pair, six
+entries in all, and serves the taps of one group of lanes a cycle. A group
+whose active lanes' taps span more than three footprint rows or more than
+two words of a row needs more entries. The window finds such a group in its
+first cycle, which makes no read, and then serves its lanes one at a time
+(a split).
+
+One lane's taps lie on two rows and in two words, so one lane never splits.
+At two lanes the CbCr pass gives both lanes one position (Cb and Cr), which
+again spans two rows and two words. In the luma pass the lanes take
+adjacent samples of one output row. Their rows split only if yq steps by at
+least 33 (in 1/32 row) between them, and their words only if xq steps by at
+least 161, since columns c and c + 6 are the nearest that lie two words
+apart. A tile within the footprint limit of section 6.3, with w at least
+0.25, steps by at most 1.87 samples and 0.913 rows on the exact map, so the
+words never split. The rounding of the reciprocal adds to the row step an
+error that grows with the plane's height. The bound of the quantized row
+step stays below 33 on planes of up to 2,448 rows (32.61 at 2,160 rows) and
+passes it above (35.11 at 4,096 rows). On taller planes the absence of a
+split at two lanes rests on the model's random test of legal tiles, which
+found none. The argument and its test are in runs/l2_split.rst.
+
+A group that needed a split and got none would need four words of one
+bank in a window of three, so the split is built for two lanes and more,
+and left out at one lane alone. At two lanes it is logic that no tile of a
+plane up to 2,448 rows reaches, and its branches stay uncovered. The
+compare of a lane with the group's count is built for three lanes alone,
+because every group of one or two lanes is full.
+
 12 Floorplan
 ============
 
@@ -546,41 +624,79 @@ on the typical-only SRAM view.
 The outline is a 1.5:1 rectangle with its northeast corner notched by 40%
 of the width and 45% of the height for the motion-search block. It is sized
 so that the placed cells (scan flops in, before the clock tree) and the
-macros fill 52% of the notched core, and it was fixed at RTL freeze from
-the placed design of that freeze. The core is inset by 1.08 um (four rows)
-on every edge, the notch's inner edges included. Its sizes are listed
-below.
+macros fill 52% of the notched core, and each design's outline was fixed at
+its own RTL freeze (section 14) from the placed design of that freeze. The
+core is inset by 1.08 um (four rows) on every edge, the notch's inner edges
+included. The sizes of both designs are listed below, with the placed and
+final figures of runs signoff-1.1-tnr and signoff-1.1-tnr_l2.
 
-============================ ==================================================
-Item                         Value
-============================ ==================================================
-die                          211.41 x 140.94 um (3,875 sites, 514 rows)
-notch                        84.56 x 63.45 um (1,566 sites, 235 rows)
-die area                     24,430.8 um2 (29,796.1 um2 bounding box)
-notched core area            23,674.1 um2
-macros                       5,016.0 um2 (two 256x64, ten 128x64)
-placed cells                 7,273.7 um2, taps and placement buffers in
-placed utilization           51.91%
-============================ ==================================================
+=========================== ============================== ==============================
+Item                        ``tnr``                        ``tnr_l2``
+=========================== ============================== ==============================
+die                         211.41 x 140.94 um             222.37 x 148.23 um
+sites and rows              3,875 sites, 514 rows          4,078 sites, 541 rows
+notch                       84.56 x 63.45 um               88.94 x 66.69 um
+notch sites and rows        1,566 sites, 235 rows          1,647 sites, 247 rows
+die area                    24,430.5 um2                   27,030.9 um2
+bounding box                29,796.1 um2                   32,962.2 um2
+notched core area           23,674.1 um2                   26,235.1 um2
+macros                      5,016.0 um2                    5,016.0 um2
+placed cells                7,342.0 um2                    8,549.3 um2
+placed utilization          52.20%                         51.71%
+final utilization           54.87%                         54.34%
+=========================== ============================== ==============================
 
-The required core follows from the placed area A over the target u, with
-aspect a, notch shares w and h and inset m, as the positive root of
-a (1 - w h) H^2 - 2 m (a + 1) H + 4 m^2 = A / u. The placed area of the
-netlist just before the freeze, A = 12,305.2 um2, gives H = 140.9 um,
-rounded to whole rows. The frozen RTL places at 51.91% in that outline.
+The macros are two 256x64 and ten 128x64 SRAMs in both designs, and the
+placed cells include taps and placement buffers. The required core follows
+from the placed area A over the target u, with aspect a, notch shares w and
+h and inset m, as the positive root of
+a (1 - w h) H^2 - 2 m (a + 1) H + 4 m^2 = A / u, rounded up to whole rows.
+For ``tnr`` the placed area of the netlist just before its freeze,
+A = 12,305.2 um2, gives H = 140.9 um. For ``tnr_l2`` the placed area of the
+RTL of commit 2387132, A = 13,591.3 um2, gives H = 148.0 um, so 541 rows,
+and the width of 1.5 H gives 4,078 sites. That netlist placed at 51.81%
+in the fixed outline. Both designs were laid out again in their fixed
+outlines after the changes of section 14. ``tnr`` now places at 52.20%,
+and ``tnr_l2``, with its final RTL of commit b43d97d, at 51.71%.
 
 12.2 Regions and macros
 -----------------------
 
 The tile path takes the west part of the die over its full height. Its ten
-banks stand in two columns of five with a 45 um channel between them, the
-west column mirrored so that both columns face the channel, where the tap
-fetch and the warp lane sit. The fetcher and writer lie in the strip along
-the south edge next to the AXI4 pins, and the register file in a 16 um
-strip along the west edge. The two store SRAMs stand side by side under the
-notch's south inner edge, facing each other across a 10 um channel that
-holds the store logic, and the scorer and generator fill the rest of the
-fit region below the notch. Macros keep a 2 um halo.
+banks stand in two columns of five with a channel between them, the west
+column mirrored so that both columns face the channel, where the tap fetch
+and the warp lanes sit. The channel is 45 um wide in ``tnr`` and 56 um in
+``tnr_l2``, which holds the second lane and the wider tap fetch, and the
+tile path with the AXI4 pins below it ends at most 100 um and 111 um from
+the west edge. The fetcher and writer lie in the strip along the south edge
+next to the AXI4 pins, and the register file in a 16 um strip along the
+west edge. The two store SRAMs stand side by side under the notch's south
+inner edge, facing each other across a 10 um channel that holds the store
+logic, and the scorer and generator fill the rest of the fit region below
+the notch. Macros keep a 2 um halo.
+
+The cell density of each region (cell area over row area, fill left out) is
+listed below, after global placement and on the final layout.
+
+=================== ============ ============ ============ ============
+Region              ``tnr``      ``tnr``      ``tnr_l2``   ``tnr_l2``
+                    placed       final        placed       final
+=================== ============ ============ ============ ============
+register strip      13.8%        15.3%        14.6%        17.1%
+lane channel        54.0%        58.4%        50.3%        54.0%
+south strip         45.9%        52.1%        50.6%        56.8%
+fit strip           44.6%        47.5%        40.8%        42.7%
+store channel       28.9%        37.2%        55.4%        64.9%
+under the notch     53.2%        56.9%        53.0%        56.0%
+beside the store    61.0%        65.9%        60.4%        65.4%
+east of store       1.3%         1.3%         1.1%         1.1%
+=================== ============ ============ ============ ============
+
+No 10 um bin of the placed designs is above 80%, and the global route
+estimate after placement has no edge over its capacity. On the final
+layouts 2 bins of ``tnr`` (at most 86.6%) and 3 of ``tnr_l2`` (at most
+96.7%) are above 80%. All of them lie on the west edge of the lane channel,
+except one of ``tnr_l2`` in the store channel.
 
 12.3 Pins
 ---------
@@ -598,50 +714,85 @@ The grid has M1 and M2 rails, M5 vertical straps, M6 horizontal straps and
 M7 vertical straps, with M5 straps across each macro to its M4 supply pins.
 VDD and VSS bumps each lie on a 50 um pitch, staggered by 25 um, and the
 supply pins are 16 um landing shapes on M7 at the sites that fall inside
-the outline (7 for VDD, 8 for VSS). The M7 straps are laid through the bump
-sites, seven pairs to a bump pitch. Straps take 22.8% of the M6 tracks and
-20.2% of the M7 tracks, under the 25% that leaves room for the AXI4 buses
-and the scorer. The IR analysis feeds each rail at its landing shapes only.
+the outline. The M7 straps are laid through the bump sites, seven pairs to
+a bump pitch. The strap shares stay under the 25% of the tracks that leaves
+room for the AXI4 buses and the scorer. The IR analysis feeds each rail at
+its landing shapes only. The grid of each design is listed below.
+
+=========================== ============== ==============
+Item                        ``tnr``        ``tnr_l2``
+=========================== ============== ==============
+VDD bump sites              7              10
+VSS bump sites              8              10
+M6 tracks taken by straps   22.8%          22.2%
+M7 tracks taken by straps   20.2%          19.6%
+static IR drop, worst rail  2.11% (VSS)    1.84% (VSS)
+=========================== ============== ==============
+
+The IR drop is sign-off's, from runs signoff-1.1-tnr and signoff-1.1-tnr_l2
+against the limit of 3%. It is an estimate, because most of the power is
+the SRAMs' own from their typical-only views.
 
 13 Clock trees and scan
 =======================
 
 Each clock has its own tree, built after placement with M5 wire estimates
-and a skew target of 30 ps at the registers (sign-off measured 32.0 ps on
-the final layout, run signoff-3ce1da8). The SRAM clock pins are taken
-off the tree before it is built and hung on copies of register leaf
-buffers afterwards, so that an SRAM is clocked with the registers that it
-talks to. Where the setup slack into an SRAM stays above 60 ps, its copy is
-fed from up to three levels nearer the root, which saves hold cells on its
-write data against its 50 ps hold time. This holds for the two store SRAMs
-and the two current-tile banks.
+and a skew target of 30 ps at the registers. Sign-off's clock skew on the
+final layouts is 41.7 ps for ``tnr`` and 44.1 ps for ``tnr_l2``. The SRAM
+clock pins are taken off the tree before it is built and hung on copies of
+register leaf buffers afterwards, so that an SRAM is clocked with the
+registers that it talks to. Where the setup slack into an SRAM stays above
+60 ps, its copy is fed from up to three levels nearer the root, which saves
+hold cells on its write data against its 50 ps hold time. In both designs
+the two store SRAMs and the two current-tile banks are fed three levels up.
+In ``tnr`` six of the footprint banks are also fed one or two levels up.
 
-The cfg_clk tree has a twelfth of clk's registers and comes out about
-110 ps shallower. Because the clocks are related, every path from the
-register file into the core would then need that much hold delay, so the
-cfg_clk root takes delay buffers until its mean register arrival is within
-half a buffer of clk's. Sign-off's figures of the final layout (run
-signoff-3ce1da8) are listed below.
+The cfg_clk tree has 486 registers, against several thousand on clk, and
+comes out 100 to 150 ps shallower. Because the clocks are related, every
+path from the register file into the core would then need that much hold
+delay, so the cfg_clk root takes delay buffers until its mean register
+arrival is within half a buffer of clk's. Sign-off's figures of the final
+layouts (runs signoff-1.1-tnr and signoff-1.1-tnr_l2) are listed below.
 
-=================== ============ ============ ============ ===================
-Clock               Registers    Mean at SS   Mean at FF   Root delay cells
-=================== ============ ============ ============ ===================
-clk                 6,956        248.8 ps     147.2 ps     none
-cfg_clk             486          256.5 ps     150.0 ps     4 x BUFx4
-=================== ============ ============ ============ ===================
+============ =========== ============ ============ ============ ===================
+Design       Clock       Registers    Mean at SS   Mean at FF   Root delay cells
+============ =========== ============ ============ ============ ===================
+``tnr``      clk         6,953        260.9 ps     154.9 ps     none
+``tnr``      cfg_clk     486          262.1 ps     151.3 ps     4 x BUFx4
+``tnr_l2``   clk         7,584        298.3 ps     179.4 ps     none
+``tnr_l2``   cfg_clk     486          310.2 ps     180.9 ps     6 x BUFx4
+============ =========== ============ ============ ============ ===================
 
 Port registers lie within max(5% of the period, 30 ps) of their clock's
-mean arrival. Hold repair holds the port buffers and keeps 40 ps of setup
-in hand, so that its delay cells go before the loads that need them and
-not on a port's shared net. Scan flops replace every flop after the floorplan, and 16
-chains of at most 700 flops are stitched by location after the first
-global placement: 15 on clk (463 or 464 flops) and one on cfg_clk (486).
-Every clock gate's test enable is driven from ``scan_en``.
+mean arrival. Sign-off finds the clk port registers at most 21.4 ps
+(``tnr``) and 14.3 ps (``tnr_l2``) from the mean at SS, and the cfg_clk
+port registers at most 4.0 ps and 5.5 ps. Hold repair holds the port
+buffers and keeps 40 ps of setup in hand, so that its delay cells go before
+the loads that need them and not on a port's shared net. Scan flops replace every flop
+after the floorplan, and 16 chains of at most 700 flops are stitched by
+location after the first global placement. One chain is on cfg_clk (486
+flops), and 15 are on clk, with 463 or 464 flops in ``tnr`` and 505 or 506
+in ``tnr_l2``. Every clock gate's test enable is driven from ``scan_en``.
 
 14 RTL freeze
 =============
 
-The RTL was frozen at commit 902534a, after the first whole sign-off run
-and the four-state and equivalence checks had called for their changes.
-The outline in 12.1 is fixed in the floorplan settings from then on, and a
-later RTL change needs a reason from a report, a review or a failing test.
+The RTL of ``tnr`` was frozen at commit 902534a, after the first whole
+sign-off run and the four-state and equivalence checks had called for their
+changes. A later RTL change needs a reason from a report, a review or a
+failing test, and the outline stays fixed in the floorplan settings.
+
+The RTL has changed twice since, both times for review finding DR-16
+(design review, section 2). At commit 2387132 the tap window's split and
+its lane-count compare were built for three lanes alone, and LANES took its
+default from the define TNR_LANES. At one lane ``tnr`` lost the split's
+three registers, and it was laid out again in its frozen outline. At commit
+b43d97d the split was built again for two lanes and more, because the
+argument that two lanes never split holds only for planes of up to 2,448
+rows (section 11.4). The one-lane netlist is unchanged by that commit.
+
+The outline of ``tnr_l2`` was sized from its own placement of the RTL of
+commit 2387132 (section 12.1) and fixed at its RTL freeze, where that RTL
+placed at 51.81%. The RTL of commit b43d97d was laid out again in the same
+outline and places at 51.71%. The bounding box is the goal on die_area_um2
+(at most 32,963 um2) in the sign-off configuration of ``tnr_l2``.
