@@ -8,7 +8,8 @@ Surviving mutants of the testbench
 
 The testbench's mutants were run with
 ``signoff run signoff/tnr.toml --only lock,design,bench,mutants,coverage``
-on the frozen RTL at LANES = 1, with the default draw (seed 1) and with
+on the frozen RTL at LANES = 1, with the default draw (named seed 1 below, though ``--seed 1`` draws
+another set) and with
 ``--seed 2``. The RTL was not changed. The RTL and the testbench were the
 same at commits 3f44655 and b9b754e. The first two runs below were made at
 3f44655 and the last two on b9b754e with the bench changes of section 2,
@@ -17,9 +18,9 @@ which landed as commit 125dda7.
 ============== ===== =============================================
 Run            Seed  Bench
 ============== ===== =============================================
-mutants-old-1  1     11 runs, as committed
+mutants-old-1  def.  11 runs, as committed
 mutants-old-2  2     11 runs, as committed
-mutants-1      1     12 runs, section 2
+mutants-1      def.  12 runs, section 2
 mutants-2      2     12 runs, section 2
 ============== ===== =============================================
 
@@ -41,8 +42,8 @@ change and what became of it.
 ====== ==== ======= ================================================== ==========================
 Seed   No.  Draw    Change                                             Outcome
 ====== ==== ======= ================================================== ==========================
-1      0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
-1      107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
+def.   0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
+def.   107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
 2      13   all     address bit 6 of chroma bank 3 stuck at 1          caught, large_footprint
 2      15   all     tile fetch clock gate enable stuck at 1            power only (3.3)
 2      25   all     bit 16 of the scorer's ``word_a * pair_sx`` at 0   caught, pairs

@@ -98,10 +98,11 @@ integration notes state.
 4 Not checked
 =============
 
-Tag v1.0 names the commit that adds this record and the README's status,
-and mends the layout of three tables in the README, this folder and
-tests/cases/README.rst. It changes no input of a build, so the runs above
-were made on b8a1144, the commit before those two. The limits of
+The documents of the release, this record and the README's status with
+three mended tables, are in commits 8bb1ee3 and c7e856a. They change no
+input of a build, so the runs above were made on b8a1144. No tag names
+the release: it is named by these commits in the README's table of
+releases. The limits of
 the release are those of the README's status: estimates from the SRAMs'
 typical-only views, no DRC or LVS inside the SRAMs, no device-level LVS,
 no chip-level router against the LEF, and 619 compare points of the RTL

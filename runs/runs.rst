@@ -1,10 +1,10 @@
 ..  --------------------------------------------------------------------
-..  runs.rst: table of the tnr runs
+..  runs.rst: table of the tnr and tnr_l2 runs
 ..  --------------------------------------------------------------------
 
-=========
-tnr runs
-=========
+=================
+Runs of the block
+=================
 
 Each run that decided something is listed below. Placed runs give the
 slow corner (SS, 0.63 V, 100 C) with ideal clocks, and their hold figure
@@ -16,7 +16,9 @@ global route. Router counts the detailed router's own markers at the end
 of the route stage (its marker file, ``5_route_drc.rpt``), and DRC counts
 the markers of the kit's deck that sign-off judges. The records are in
 trial_netlist.rst, first_pass.rst, equivalence_placed.rst, notch_pins.rst,
-port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst.
+port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst,
+and for release 1.1 in l2_throughput.rst, l2_split.rst, l2_mutants.rst,
+l2_layout.rst, dr16_relayout.rst and release_1_1.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -36,6 +38,16 @@ gates-raised            route    n/a        n/a      n/a        1         n/a   
 signoff-3ce1da8         final    +35.0      0        +5.5       0         0      0     7,691.5
 signoff-v1.0            final    +35.0      0        +5.5       0         0      0     7,691.5
 release-v1.0            final    +35.0      0        +5.5       0         0      0     7,691.5
+place-l2-sizing         place    n/r        n/r      n/r        0 est.    n/a    n/a   8,595.7
+place-l2-freeze         place    0.0        0        -11.7      0 est.    n/a    n/a   8,575.3
+signoff-l2-first        final    +32.3      0        +3.6       0         0      0     9,090.8
+signoff-tnr-dr16        final    +45.2      0        +5.7       0         0      0     7,848.9
+place-l2-split          place    -30.4      -284.9   -17.1      0 est.    n/a    n/a   8,549.3
+signoff-l2-split        final    +38.9      0        +4.0       0         0      0     9,108.9
+signoff-1.1-tnr         final    +45.2      0        +5.7       0         0      0     7,848.9
+signoff-1.1-tnr_l2      final    +38.9      0        +4.0       0         0      0     9,108.9
+release-1.1-tnr         final    +45.2      0        +5.7       0         0      0     7,848.9
+release-1.1-tnr_l2      final    +38.9      0        +4.0       0         0      0     9,108.9
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -53,6 +65,19 @@ no timing. signoff-3ce1da8 is ``make signoff`` from a clean clone of
 release run from a clean clone of b8a1144 (runs/release.rst).
 runs/signoff.csv holds the recorded figures of signoff-v1.0.
 
+The runs from place-l2-sizing on belong to release 1.1. The place-l2 runs
+are the placed ``tnr_l2`` (``make place DESIGN=tnr_l2``): place-l2-sizing
+with the outline sized from its netlist (its slack was not recorded),
+place-l2-freeze in the fixed outline on the RTL of 2387132, and
+place-l2-split on that of b43d97d. Their cell area counts placement
+buffers and their overflow is the placed route estimate. signoff-l2-first
+is ``make signoff DESIGN=tnr_l2`` on the working tree of 9626bed,
+signoff-tnr-dr16 ``make signoff`` on the same tree (runs/dr16_relayout.rst)
+and signoff-l2-split ``make signoff DESIGN=tnr_l2`` on that of b43d97d with
+the extra bench (runs/l2_layout.rst). signoff-1.1-tnr, signoff-1.1-tnr_l2
+and the two release runs were made from clean clones of 89921b8
+(runs/release_1_1.rst), and runs/signoff.csv holds their recorded figures.
+
 The runs of the testbench's mutants, each ``signoff run --only
 lock,design,bench,mutants,coverage`` with its own draw, are listed below
 (runs/mutants.rst).
@@ -60,11 +85,13 @@ lock,design,bench,mutants,coverage`` with its own draw, are listed below
 =============== ===== ========== ============ ============ ========= ======== =========
 Run             Seed  Bench runs All mutants  Control      Check     Lines    Branches
 =============== ===== ========== ============ ============ ========= ======== =========
-mutants-old-1   1     11         29 of 30     19 of 20     pass      99.0%    98.4%
+mutants-old-1   def.  11         29 of 30     19 of 20     pass      99.0%    98.4%
 mutants-old-2   2     11         26 of 30     13 of 20     fail      99.0%    98.4%
-mutants-1       1     12         29 of 30     19 of 20     pass      99.0%    98.4%
+mutants-1       def.  12         29 of 30     19 of 20     pass      99.0%    98.4%
 mutants-2       2     12         28 of 30     18 of 20     pass      99.0%    98.4%
 =============== ===== ========== ============ ============ ========= ======== =========
 
 The old runs were made at 3f44655 and the new ones on the bench of
-125dda7, with the same RTL.
+125dda7, with the same RTL. The fourteen runs of release 1.1, on both
+designs with three draws each and with the extra bench, are listed in
+runs/l2_mutants.rst.
