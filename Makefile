@@ -450,25 +450,44 @@ CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence earl
 CI_LISTED_MISSES :=
 
 # Every step runs for each design even after one fails, and the last line
-# counts them
-CI_DESIGNS := tnr tnr_l2
+# counts them. Where the machine has CPUs for both, the two designs run
+# side by side, each on its own eight, after the technology that they
+# share has been written.
+CI_DESIGNS     := tnr tnr_l2
+CI_CPUS_tnr    := 0-7
+CI_CPUS_tnr_l2 := 7-14
+CI_PARALLEL    := $(shell test "$$(nproc)" -ge 15 && echo yes)
 
-.PHONY: ci
+.PHONY: ci ci-design
 ci:
-	@passed=0; failed=0; listed=0; \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory tech > build/ci_tech.log 2>&1 || { tail -20 build/ci_tech.log; echo "0 passed, 1 failed"; exit 1; }
+	@$(foreach design,$(CI_DESIGNS),$(MAKE) --no-print-directory ci-design DESIGN=$(design) \
+	    $(if $(CI_PARALLEL),CPUS=$(CI_CPUS_$(design))) > build/ci_$(design).log 2>&1 $(if $(CI_PARALLEL),&,;)) \
+	wait; \
+	passed=0; failed=0; \
 	for design in $(CI_DESIGNS); do \
-	    for step in $(CI_STEPS); do \
-	        start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory $$step DESIGN=$$design; then \
-	            passed=$$((passed + 1)); verdict=passed; \
-	        elif echo " $(CI_LISTED_MISSES) " | grep -q " $$design:$$step "; then \
-	            listed=$$((listed + 1)); verdict="FAILED, a listed miss"; \
-	        else \
-	            failed=$$((failed + 1)); verdict=FAILED; \
-	        fi; \
-	        echo "ci: $$design $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	    done; \
+	    cat build/ci_$$design.log; \
+	    counts=$$(grep -E "^ci: $$design [0-9]+ passed, [0-9]+ failed$$" build/ci_$$design.log | tail -1); \
+	    if [ -z "$$counts" ]; then echo "ci: $$design ended before its count"; failed=$$((failed + 1)); continue; fi; \
+	    passed=$$((passed + $$(echo "$$counts" | awk '{print $$3}'))); \
+	    failed=$$((failed + $$(echo "$$counts" | awk '{print $$5}'))); \
 	done; \
-	echo "ci: $$listed listed misses failed as listed: $(CI_LISTED_MISSES)"; \
+	echo "ci: $(if $(CI_PARALLEL),designs side by side,designs one after the other); listed misses: $(CI_LISTED_MISSES)"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-design:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); verdict=passed; \
+	    elif echo " $(CI_LISTED_MISSES) " | grep -q " $(DESIGN):$$step "; then \
+	        verdict="FAILED, a listed miss"; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAILED; \
+	    fi; \
+	    echo "ci: $(DESIGN) $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $(DESIGN) $$passed passed, $$failed failed"

@@ -61,9 +61,10 @@ are estimates.
 check passed every item but one. The timing model at FF read the setup
 slack of ``m_axi_wr_out`` 10.3 ps below the netlist's (371.7 against
 382.0 ps), against the check's 10 ps, so the check failed and its bad view
-sets were not run for ``tnr``. They ran on the first layout of ``tnr_l2``,
-whose models lay within 6.8 ps at SS and 8.6 ps at FF, and each failed as
-it should. The final layout of ``tnr_l2`` misses in the same way, by
+sets were not run. They ran on the first layout of ``tnr_l2``, whose
+models lay within 6.8 ps at SS and 8.6 ps at FF, and later on both final
+layouts with the check taken as done (runs/release_1_1.rst), and each
+failed as it should. The final layout of ``tnr_l2`` misses in the same way, by
 10.6 ps at FF (6.1 ps at SS). The output groups at FF all read
 5 to 10 ps lower setup slack and 5 to 8 ps higher hold slack in the model
 than in the netlist, which points to how the model or the check refers

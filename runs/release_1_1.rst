@@ -109,8 +109,10 @@ and the SDC of both modes for each design. ``make check-handoff`` passed
 every item but the model at FF, whose port slacks lie 10.3 ps (``tnr``)
 and 10.6 ps (``tnr_l2``) from the netlist's on the output groups, against
 the check's 10 ps (runs/dr16_relayout.rst, section 3). Because the check
-failed, ``make test-check-handoff`` stopped before its bad view sets.
-Those ran on the first layout of ``tnr_l2`` and each failed with its miss.
+failed, ``make test-check-handoff`` stopped before its bad view sets. Run
+again in each clone with the check taken as done
+(``make test-check-handoff -o check-handoff``, 6.2 minutes each), all ten
+bad view sets of each design failed with the miss that they were made for.
 The netlist and SPEF hold 52,644 and 62,414 instances, the final DEFs'
 less their fill and tap cells.
 
