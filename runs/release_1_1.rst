@@ -26,7 +26,9 @@ Step                                Result         Time
                                     check failed   misses by 0.3 and 0.6 ps (section 3)
 ``signoff run --release``, both     SIGNOFF PASS   19.3 and 20.5 minutes (runs
                                                    release-1.1-tnr and release-1.1-tnr_l2)
-``.ci/run``, empty HOME             @CI@
+``.ci/run``, empty HOME             20 of 20       9.7 minutes, both designs side by side
+                                                   (commit a32b978); 18.2 minutes one
+                                                   after the other (commit f7de572)
 =================================== ============== ==========================================
 
 The last lines of the two sign-off runs read:
