@@ -122,7 +122,9 @@ less their fill and tap cells.
 =============
 
 The documents of the release are in the commits after 89921b8 and change
-no input of a build. No tag names the release. The limits of the release
+no input of a build. Of those commits, a32b978 also changes how
+``make ci`` runs its steps (both designs side by side), which no sign-off
+input depends on. No tag names the release. The limits of the release
 are those of the README's status: estimates from the SRAMs' typical-only
 views, the hand-off model's miss at FF, no DRC or LVS inside the SRAMs,
 no device-level LVS, no chip-level router against the LEFs, the split
