@@ -88,7 +88,8 @@ east of store      199.9 36.7 221.3 80.5   1.1%      1.1%
 ================== ======================= ========= =========
 
 No 10 um bin of the placed design passes 80%, and its route estimate
-leaves no gcell edge over its adjusted capacity. The placement's static
+leaves no gcell edge over its adjusted capacity, so its congestion map
+has no entry to show. No picture of it was made. The placement's static
 IR estimate (activity 0.2, ideal clocks) reads 2.77% on VDD and 2.94% on
 VSS, against 1.54% and 1.84% at sign-off.
 
