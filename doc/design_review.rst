@@ -264,8 +264,9 @@ the test or run that covers it. The bench runs are named by their plusargs
        51.71% in it. The bounding box is a goal on die_area_um2. The
        cell ceiling stays at twice the estimate, as for ``tnr``, because
        synthesis settings alone move the count by about half.
-     - The die_area_um2 goal of 32,963 um2 in ``signoff/tnr_l2.toml``,
-       judged by run signoff-1.1-tnr_l2 (32,962.2 um2).
+     - The die_area_um2 goal of 32,963 um2, judged by run
+       signoff-1.1-tnr_l2 (32,962.2 um2). It stands in the locked limits of
+       ``tnr_l2`` from release 1.2 on.
    * - DR-16
      - The tap window splits a group whose taps span more than three rows
        or two words. At two lanes a tile within the footprint limit never

@@ -795,4 +795,4 @@ The outline of ``tnr_l2`` was sized from its own placement of the RTL of
 commit 2387132 (section 12.1) and fixed at its RTL freeze, where that RTL
 placed at 51.81%. The RTL of commit b43d97d was laid out again in the same
 outline and places at 51.71%. The bounding box is the goal on die_area_um2
-(at most 32,963 um2) in the sign-off configuration of ``tnr_l2``.
+(at most 32,963 um2) in the locked limits of ``tnr_l2``.

@@ -106,3 +106,13 @@ max    = 8333
 [[goal]]
 figure = "bench_lane_util_pct"
 min    = 95
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: 222.37 x 148.23 um bounding box of the notched
+# outline, sized for 52% utilization of the two-lane placement
+[[goal]]
+figure = "die_area_um2"
+max    = 32963

@@ -8,12 +8,6 @@ design  = "designs/tnr_l2.json"
 # cfg_clk is divided from clk outside the block, with coinciding edges
 related_clocks = [["clk", "cfg_clk"]]
 
-# Fixed at RTL freeze: 222.37 x 148.23 um bounding box of the notched
-# outline, sized for 52% utilization of the placed design
-[[goal]]
-figure = "die_area_um2"
-max    = 32963
-
 [files]
 synth = "build/tnr_l2/synth/tnr.v"
 def   = "build/tnr_l2/pnr/6_final.def"
