@@ -300,7 +300,9 @@ proc stage_report {stage started {extra {}}} {
   puts $report ""
   puts $report [format "%-28s %10.1f um2" "placed cell area" [dict get $usage cells]]
   puts $report [format "%-28s %10.1f um2" "macro area" [dict get $usage macros]]
+  puts $report [format "%-28s %10.1f um2" "spare cell area" [dict get $usage spares]]
   puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * [dict get $usage ratio]}]]
+  puts $report [format "%-28s %10.2f %%" "utilization without spares" [expr {100.0 * [dict get $usage ratio_without_spares]}]]
   dict for {label value} $extra {
     puts $report [format "%-28s %10s" $label $value]
   }

@@ -173,13 +173,19 @@ proc placed_utilization {block points} {
                        - [um [expr {[$core xMax] - $core_notch_x}]] * [um [expr {[$core yMax] - $core_notch_y}]]}]
   set cells 0.0
   set macros 0.0
+  set spares 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macros [expr {$macros + [master_area $master]}]
     } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match "DECAP*" [$master getName]]} {
       set cells [expr {$cells + [master_area $master]}]
+      if {[info exists ::spare_prefix] && [string match "$::spare_prefix*" [$inst getName]]} {
+        set spares [expr {$spares + [master_area $master]}]
+      }
     }
   }
-  return [dict create core $core_area cells $cells macros $macros ratio [expr {($cells + $macros) / $core_area}]]
+  return [dict create core $core_area cells $cells macros $macros spares $spares \
+    ratio [expr {($cells + $macros) / $core_area}] \
+    ratio_without_spares [expr {($cells - $spares + $macros) / $core_area}]]
 }

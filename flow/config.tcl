@@ -74,6 +74,42 @@ set tap_master           TAPCELL_ASAP7_75t_L
 set tap_distance         25
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# One group, in its order along the row. The flop is the registers' own
+# scan flop, and the AOI and OAI are of the 2-2 kind, so that a
+# recirculating mux can be built from a group.
+set spare_prefix         spare_
+set spare_vt             ASAP7_75t_L
+set spare_cells {
+  tie_lo  TIELOx1
+  flop    SDFHx1
+  inv0    INVx1
+  nand0   NAND2x1
+  nor0    NOR2x1
+  aoi     AOI22x1
+  xor     XOR2x1
+  buf     BUFx2
+  oai     OAI22x1
+  nor1    NOR2x1
+  nand1   NAND2x1
+  inv1    INVx1
+  tie_hi  TIEHIx1
+}
+set spare_tie_kinds      {tie_lo tie_hi}
+set spare_tied_high      {nand0 nand1 aoi oai}
+
+# Core grid for reach, and a denser column in the register strip for
+# the capacity that a register change needs there
+set spare_pitch          14.0
+set spare_strip_pitch    11.0
+set spare_search         7.0
+set spare_reach          30.0
+set spare_word_flops     4
+set spare_word_gates     12
+
+# ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 read_libraries
 read_verilog $netlist_file
@@ -237,6 +238,14 @@ foreach row [$block getRows] {
 puts "floorplan: $added_taps taps added in short rows"
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Fixed before placement, so that the placer works round them and no
+# repair moves or resizes them
+set spare_counts [insert_spare_groups $block]
+
+# ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
@@ -347,6 +356,8 @@ puts $report [format "%-28s %8.1f um2" "notched core area" $core_area]
 puts $report [format "%-28s %8.1f um2" "scan-mapped cell area" $cell_area]
 puts $report [format "%-28s %8.1f um2" "macro area" $macro_area]
 puts $report [format "%-28s %8.1f um2" "tap area" $tap_area]
+puts $report [format "%-28s %8d + %d" "spare groups, strip + grid" [dict get $spare_counts strip] [dict get $spare_counts grid]]
+puts $report [format "%-28s %8.1f um2" "spare cell area" [spare_area $block]]
 puts $report [format "%-28s %8.2f %%" "utilization without taps" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "%-28s %8.2f %%" "utilization with taps" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 puts $report ""

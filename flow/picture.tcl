@@ -36,6 +36,11 @@ if {$stage eq "final"} {
   gui::set_heatmap Placement ShowLegend 1
 }
 
+# Spare groups highlighted over the map, where they are wider than a cell
+if {$stage ne "final"} {
+  select -type Inst -name "${spare_prefix}*" -highlight 3
+}
+
 # The whole die must be named, since a polygon outline leaves the view empty
 save_image -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
   -width $picture_width [file join $results_dir [expr {$stage eq "final" ? "6_final.png" : "3_place.png"}]]

@@ -70,7 +70,9 @@ set report [open [file join $reports_dir 3_place_utilization.rpt] w]
 puts $report [format "%-28s %10.1f um2" "notched core area" [dict get $usage core]]
 puts $report [format "%-28s %10.1f um2" "placed cell area" [dict get $usage cells]]
 puts $report [format "%-28s %10.1f um2" "macro area" [dict get $usage macros]]
+puts $report [format "%-28s %10.1f um2" "spare cell area" [dict get $usage spares]]
 puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * [dict get $usage ratio]}]]
+puts $report [format "%-28s %10.2f %%" "utilization without spares" [expr {100.0 * [dict get $usage ratio_without_spares]}]]
 close $report
 puts [exec cat [file join $reports_dir 3_place_utilization.rpt]]
 

@@ -2,6 +2,8 @@
 # scan.tcl: scan flop swap, chain stitching and scan-enable tree
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # ----------------------------------------------------------------------
 # Scan twins
 # ----------------------------------------------------------------------
@@ -319,16 +321,27 @@ proc remove_dangling_ties {block net} {
 
 proc stitch_scan_chains {block chains_file} {
   set domains {}
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop [[$inst getMaster] getName]]} {
-      dict lappend domains [flop_domain $inst] $inst
+    if {![is_scan_flop [[$inst getMaster] getName]]} {
+      continue
     }
+    if {[spare_group_of [$inst getName]] ne ""} {
+      if {![spare_on_own_ties $inst]} {
+        error "scan: spare flop [$inst getName] has an input off its group's ties"
+      }
+      incr spares
+      continue
+    }
+    dict lappend domains [flop_domain $inst] $inst
   }
+  puts "scan: $spares spare flops on their group's ties left off the chains"
   set sizes {}
   dict for {domain flops} $domains {
     lassign [split $domain /] port edge
     if {$port ni $::scan_clocks} {
-      error "scan: [llength $flops] flops are clocked from '$port', not from $::scan_clocks"
+      set names [lmap inst [lrange $flops 0 4] {$inst getName}]
+      error "scan: [llength $flops] flops are clocked from '$port', not from $::scan_clocks: [join $names {, }]"
     }
     lappend sizes $domain [llength $flops]
   }

@@ -36,7 +36,7 @@ PNR_ENV = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
           CELL_LEFS="$(strip $(PNR_CELL_LEFS))" MACRO_LEFS="$(strip $(PNR_MACRO_LEFS))" \
           SLOW_LIBS="$(strip $(PNR_SLOW_LIBS))"
 
-PNR_SCRIPTS = flow/config.tcl flow/common.tcl flow/scan.tcl $(FLOW_SETTINGS)
+PNR_SCRIPTS = flow/config.tcl flow/common.tcl flow/scan.tcl flow/spares.tcl $(FLOW_SETTINGS)
 
 # Runs a stage script in the layout tool, log kept, tail shown on failure
 define run_stage
