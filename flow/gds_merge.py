@@ -81,7 +81,10 @@ for name, number in METAL_LAYERS.items():
     copied += shapes.size()
     top_cell.shapes(target).insert(shapes)
 
-layout.write(out)
+# Time stamps off, so that the same geometry always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds_merge: {out} with {len(used)} cell masters, {copied} pin shapes copied to datatype {DRAWN}")
 if empty:
     print(f"gds_merge: left empty, for want of a kit layout: {', '.join(empty)}")
