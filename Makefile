@@ -264,7 +264,7 @@ SIM_DIR       ?= $(BUILD)/sim
 SIM_DEFINES   := TNR_LANES=$(LANES)
 FINAL_DEF     := $(PNR_DIR)/6_final.def
 FINAL_NETLIST := $(SIM_DIR)/final.v
-SCAN_CHAINS   := $(PNR_DIR)/3_place.chains
+SCAN_CHAINS   := $(PNR_DIR)/4_cts.chains
 MACRO_MODELS  := $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
 PENDING       := signoff/pending
 

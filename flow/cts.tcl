@@ -255,6 +255,17 @@ tee -file $report -append {report_checks -path_delay min -scenes fast -format fu
 tee -file $report -append {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1}
 
 # ----------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so most
+# links joined flops of different leaves, and about 1,400 delay cells went
+# onto shift paths to cover that skew at FF
+set chain_leaves [order_chains_by_leaf $block [file join $results_dir 4_cts.chains]]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
@@ -285,5 +296,6 @@ tee -file $report -append {report_checks -path_delay max -scenes slow -format fu
 tee -file $report -append {report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1}
 tee -file $report -append {report_clock_skew}
 
-stage_report 4_cts $started [dict create "clocks over port allowance" $over]
+stage_report 4_cts $started [dict create "clocks over port allowance" $over \
+  "leaf changes along chains" [lindex $chain_leaves 1]]
 save_stage 4_cts

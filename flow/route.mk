@@ -56,6 +56,11 @@ $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.sum $(PNR_DIR)/3_place.def
 	$(check_fast_libs)
 	$(call run_stage,$(CLOSING_ENV) $(PNR),4_cts,flow/cts.tcl)
 
+# The clock tree stage orders each chain by clock leaf and writes the
+# final chain list beside its DEF
+$(PNR_DIR)/4_cts.chains: $(PNR_DIR)/4_cts.def
+	@test -f $@ || { echo "the clock tree stage wrote no $@"; exit 1; }
+
 $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.sum $(PNR_DIR)/4_cts.def
 	$(call check_tool,PNR)
 	$(check_fast_libs)

@@ -525,3 +525,111 @@ proc scan_enable_tree_nets {block} {
   }
   return $nets
 }
+
+# ----------------------------------------------------------------------
+# Chain order after the clock tree
+# ----------------------------------------------------------------------
+
+# Flops of a chain in shift order, traced from its scan-in port
+proc chain_members {block index} {
+  set net [port_net $block "$::scan_in_port\[$index\]"]
+  set members {}
+  while {1} {
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      error "scan: chain $index forks or stops after [llength $members] flops"
+    }
+    if {[string match "*dbBTerm*" $next]} {
+      break
+    }
+    lappend members $next
+    set net [flop_output_net $block $next]
+  }
+  return $members
+}
+
+# Buffers and inverters left without a load once the chain nets moved,
+# removed level by level
+proc remove_unloaded_buffers {block} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# Links between flops of one leaf of the tree meet hold with no delay
+# cell, while links between leaves carry their skew. Each chain keeps its
+# flops and ports, and takes its leaves in the order in which the chain of
+# the placement first met them, each leaf's flops in their old order.
+proc order_chains_by_leaf {block chains_file} {
+  set record [open $chains_file w]
+  set before 0
+  set after 0
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set members [chain_members $block $index]
+    set rank {}
+    set keyed {}
+    set position 0
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $rank $leaf]} {
+        dict set rank $leaf [dict size $rank]
+      }
+      lappend keyed [list [dict get $rank $leaf] $position $inst $leaf]
+      incr position
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set previous_leaf ""
+    foreach entry $keyed {
+      if {[lindex $entry 3] ne $previous_leaf} {
+        incr before
+      }
+      set previous_leaf [lindex $entry 3]
+    }
+    incr after [dict size $rank]
+
+    set previous [port_net $block "$::scan_in_port\[$index\]"]
+    foreach entry $ordered {
+      set pin [[lindex $entry 2] findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [flop_output_net $block [lindex $entry 2]]
+    }
+    connect_scan_out $block "$::scan_out_port\[$index\]" $previous
+
+    set domain [flop_domain [lindex $members 0]]
+    puts $record [format "chain %2d %-12s %4d flops" $index $domain [llength $members]]
+    foreach entry $ordered {
+      puts $record "  [[lindex $entry 2] getName]"
+    }
+  }
+  close $record
+  set removed [remove_unloaded_buffers $block]
+  puts "scan: chains ordered by clock leaf, $before leaf changes along the chains before and $after after,\
+ $removed chain buffers removed"
+  return [list $before $after]
+}
