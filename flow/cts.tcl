@@ -169,29 +169,62 @@ estimate_parasitics -placement
 
 # The cfg_clk tree has a twelfth of clk's sinks and comes out about 110 ps
 # shallower. The two clocks are related, so every path from the register
-# file into the core would need that much hold delay. Buffers at the
-# cfg_clk root bring its mean register arrival up to clk's instead.
-set balance_root [get_full_name [get_nets -of_objects [get_ports $balanced_clock]]]
-set balance_step $clock_balance_step_guess
-set balance_gap  [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $balanced_clock slow]}]
-set balance_added 0
-puts [format "cts: %s arrives %.1f ps before %s" $balanced_clock $balance_gap $reference_clock]
-while {$balance_gap > $balance_step / 2.0} {
-  if {$balance_added >= $clock_balance_limit} {
-    error "cts: $balanced_clock is still $balance_gap ps early after $balance_added buffers"
+# file into the core would need that much hold delay, and these paths
+# carry the SoC's 20 ps of port skew on top of the hold uncertainty. The
+# frame copy registers that capture them also sit on a gated branch well
+# after clk's mean. Buffers go in at the cfg_clk root for as long as each
+# one lowers the sum of what the paths between the two clocks, either
+# way, lack of the hold margin at FF. Setup between them has most of a
+# cycle.
+proc crossing_hold_deficit {} {
+  set deficit 0.0
+  foreach {from to} [list $::balanced_clock $::reference_clock $::reference_clock $::balanced_clock] {
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -from [all_registers -clock $from -clock_pins] \
+                        -to [all_registers -clock $to -data_pins] -slack_max $::hold_margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set deficit [expr {$deficit + $::hold_margin - [sta::time_sta_ui [$path_end slack]]}]
+    }
   }
+  return $deficit
+}
+
+set balance_root  [get_full_name [get_nets -of_objects [get_ports $balanced_clock]]]
+set balance_deficit [crossing_hold_deficit]
+set balance_added 0
+set balance_buffers {}
+puts [format "cts: paths between %s and %s lack %.0f ps of hold margin in all" $balanced_clock $reference_clock $balance_deficit]
+while {$balance_added < $clock_balance_limit} {
   set port_box [[$block findBTerm $balanced_clock] getBBox]
   set buffer [insert_buffer -net $balance_root -buffer_cell $clock_balance_buffer \
     -buffer_name ${balanced_clock}_delay -net_name ${balanced_clock}_delay \
     -location [list [um [expr {[$port_box xMax] + [dbu 2.0]}]] [um [$port_box yCenter]]]]
-  set_dont_touch $buffer
   estimate_parasitics -placement
-  set gap [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $balanced_clock slow]}]
-  set balance_step [expr {$balance_gap - $gap}]
-  set balance_gap $gap
+  set deficit [crossing_hold_deficit]
+  if {$deficit >= $balance_deficit} {
+    # The last buffer gained nothing, so its loads go back to the root
+    set inst [$block findInst [get_full_name $buffer]]
+    set output [[$inst findITerm Y] getNet]
+    set root [[$inst findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  lappend balance_buffers $buffer
+  set balance_deficit $deficit
   incr balance_added
 }
-puts [format "cts: %d buffers at the %s root, %.1f ps left between the clocks" $balance_added $balanced_clock $balance_gap]
+foreach buffer $balance_buffers {
+  set_dont_touch $buffer
+}
+puts [format "cts: %d buffers at the %s root, %.0f ps of hold margin lacking between the clocks" \
+  $balance_added $balanced_clock $balance_deficit]
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -179,6 +179,56 @@ foreach inst [$block getInsts] {
     incr hold_cells
   }
 }
+# ----------------------------------------------------------------------
+# Hold cells by path class
+# ----------------------------------------------------------------------
+
+# Each hold cell takes the class of the worst hold path through it, with
+# the clocks at both ends
+proc pin_kind {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $cell]} {
+    return SRAM
+  }
+  if {[string match ICG* $cell]} {
+    return "clock gate"
+  }
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    return "scan input"
+  }
+  return register
+}
+
+set hold_classes {}
+foreach inst [$block getInsts] {
+  if {![is_delay_master [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} {
+    continue
+  }
+  set through [get_pins [string map {\\ {}} [$inst getName]]/Y]
+  set paths [find_timing_paths -through $through -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    dict incr hold_classes "untimed"
+    continue
+  }
+  set path [lindex $paths 0]
+  set start_clock [expr {[$path startpoint_clock] eq "NULL" ? "none" : [get_name [$path startpoint_clock]]}]
+  set end_clock   [expr {[$path endpoint_clock] eq "NULL" ? "none" : [get_name [$path endpoint_clock]]}]
+  set start [pin_kind [$path startpoint]]
+  if {$start ne "input"} {
+    set start [expr {$start eq "SRAM" ? "SRAM" : "register"}]
+  }
+  dict incr hold_classes [format "%-9s %-8s to %-11s %s" $start $start_clock [pin_kind [[$path path] pin]] $end_clock]
+}
+puts $report ""
+puts $report "Hold cells by the class of the worst hold path through them, with its clocks"
+puts $report ""
+foreach {class count} [lsort -stride 2 -integer -decreasing -index 1 $hold_classes] {
+  puts $report [format "%6d  %s" $count $class]
+}
+
 puts $report ""
 puts $report [format "%-40s %6d of %d" "input ports with hold cells" $delayed_ports [llength $inputs]]
 puts $report [format "%-40s %6d" "hold cells behind input ports" $delay_cells]
