@@ -505,7 +505,12 @@ proc check_layout {} {
   foreach layer $::signal_layers {
     lappend allowed $layer
   }
+  # The database's Tcl interface lists no shapes of a routed wire, so each
+  # wire is read through the decoder
   set high_shapes 0
+  set decoder [odb::dbWireDecoder]
+  set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                       $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -522,11 +527,22 @@ proc check_layout {} {
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] ni $allowed} {
-          incr high_shapes
-        }
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } elseif {$opcode in $path_codes} {
+        set layer [$decoder getLayer]
+      } else {
+        continue
+      }
+      if {$layer ne "NULL" && [$layer getName] ni $allowed} {
+        incr high_shapes
       }
     }
   }
