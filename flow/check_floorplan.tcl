@@ -347,19 +347,28 @@ proc check_layout {} {
   # Scan chains
   # --------------------------------------------------------------------
 
+  # A spare flop stays off the chains only while every input is on its own
+  # group's ties, so one that a change has wired up must be chained
   set scan_flops 0
   set plain_flops 0
+  set exempt {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[is_scan_flop $master]} {
       incr scan_flops
+      if {[string match "$::spare_prefix*" [$inst getName]] && [spare_on_own_ties $inst]} {
+        dict set exempt [$inst getName] 1
+      }
     } elseif {[is_flop $master]} {
       incr plain_flops
     }
   }
+  set needed [expr {$scan_flops - [dict size $exempt]}]
   result [expr {$plain_flops == 0}] "flops without scan" $plain_flops 0
+  say [format "     %-34s %d" "spare flops exempt, on own ties" [dict size $exempt]]
 
   set chained 0
+  set on_chain {}
   set chain_count 0
   set longest 0
   set chain_faults {}
@@ -388,6 +397,7 @@ proc check_layout {} {
         set end "a loop"
         break
       }
+      dict set on_chain [$next getName] 1
       dict set domains [flop_domain $next] 1
       set net [[$next findITerm QN] getNet]
       if {$net eq "NULL"} {
@@ -408,7 +418,14 @@ proc check_layout {} {
   }
   result [expr {$chain_count == $::scan_chain_count}] "complete single-clock chains" $chain_count $::scan_chain_count
   result [expr {$longest <= $::max_chain_length}] "longest chain" $longest "at most $::max_chain_length"
-  result [expr {$chained == $scan_flops}] "scan flops on a chain" "$chained of $scan_flops" "all"
+  set chained_needed 0
+  foreach name [dict keys $on_chain] {
+    if {![dict exists $exempt $name]} {
+      incr chained_needed
+    }
+  }
+  result [expr {$chained == $chained_needed && $chained_needed == $needed}] "scan flops on a chain" \
+    "$chained_needed of $needed" "all but exempt spares"
   foreach item [lrange $chain_faults 0 4] {
     say "     $item"
   }
@@ -419,6 +436,7 @@ proc check_layout {} {
   set enable [$block findBTerm $::scan_enable_port]
   set reached 0
   set inverted 0
+  set on_enable {}
   set gates_reached 0
   set gates_inverted 0
   set gates_seen {}
@@ -441,9 +459,10 @@ proc check_layout {} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SE" && [is_scan_flop $master]} {
+          dict set on_enable [$inst getName] 1
           if {$parity} {
             incr inverted
-          } else {
+          } elseif {![dict exists $exempt [$inst getName]]} {
             incr reached
           }
         } elseif {[[$iterm getMTerm] getName] eq "SE" && [is_clock_gate $master]} {
@@ -462,8 +481,8 @@ proc check_layout {} {
     set nets $next
     incr levels
   }
-  result [expr {$reached == $scan_flops && $inverted == 0}] "scan flops on scan_en" \
-    "$reached of $scan_flops, $inverted inverted" "all, none inverted"
+  result [expr {$reached == $needed && $inverted == 0}] "scan flops on scan_en" \
+    "$reached of $needed, $inverted inverted" "all but exempt, none inverted"
   result [expr {$widest <= 2 * $::scan_enable_fanout}] "scan_en widest net" \
     "$widest loads, $levels levels" "at most [expr {2 * $::scan_enable_fanout}] loads"
 
