@@ -45,6 +45,77 @@ proc pin_side {inst} {
   return none
 }
 
+# Points {x y ...} in square bins of the given width, keyed "column,row"
+proc bin_points {points width} {
+  set bins {}
+  foreach point $points {
+    lassign $point x y
+    dict lappend bins "[expr {int(floor($x / $width))}],[expr {int(floor($y / $width))}]" $point
+  }
+  return $bins
+}
+
+# Binned points within a Manhattan distance of (x, y), which is at most
+# the bin width
+proc points_near {bins width x y distance} {
+  set found {}
+  set column [expr {int(floor($x / $width))}]
+  set row    [expr {int(floor($y / $width))}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach point [dict get $bins $key] {
+        if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $distance} {
+          lappend found $point
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Manhattan distance to the nearest binned point, or -1 if there is none.
+# A point beyond the nine bins around (x, y) is farther than one bin
+# width, so the full search is needed only when those nine hold nothing
+# that near.
+proc nearest_distance {bins width x y} {
+  set best -1
+  foreach point [points_near $bins $width $x $y $width] {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  if {$best >= 0} {
+    return $best
+  }
+  dict for {key points} $bins {
+    foreach point $points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Class of a spare cell for a register change
+proc spare_class {master_name} {
+  if {[is_scan_flop $master_name]} {
+    return flop
+  }
+  foreach {class pattern} {tie TIE* inverter INV* reset NAND2* reset NOR2* mux AOI22*} {
+    if {[string match $pattern $master_name]} {
+      return $class
+    }
+  }
+  return gate
+}
+
 proc check_layout {} {
   global block
   set tech [ord::get_db_tech]
@@ -514,6 +585,247 @@ proc check_layout {} {
     "$gates_reached of $gates, $gates_inverted inverted" "all, none inverted"
   foreach item [lrange $stray_gates 0 2] {
     say "     $item"
+  }
+
+  # --------------------------------------------------------------------
+  # Spare cells
+  # --------------------------------------------------------------------
+
+  set groups {}
+  foreach inst [$block getInsts] {
+    set prefix [spare_group_of [$inst getName]]
+    if {$prefix ne ""} {
+      dict set groups $prefix [string range [$inst getName] [string length $prefix] end] $inst
+    }
+  }
+
+  # Complete: every kind once, of its own master, placed in one row
+  set complete {}
+  set incomplete {}
+  set kind_counts {}
+  dict for {prefix members} $groups {
+    set faults {}
+    set rows {}
+    dict for {kind inst} $members {
+      if {[dict exists $::spare_cells $kind]} {
+        dict incr kind_counts $kind
+      } else {
+        lappend faults "extra $kind"
+      }
+    }
+    foreach kind [dict keys $::spare_cells] {
+      if {![dict exists $members $kind]} {
+        lappend faults "no $kind"
+        continue
+      }
+      set inst [dict get $members $kind]
+      set master [[$inst getMaster] getName]
+      if {$master ne "[dict get $::spare_cells $kind]_$::spare_vt"} {
+        lappend faults "$kind is $master"
+      }
+      if {![$inst isPlaced]} {
+        lappend faults "$kind unplaced"
+      }
+      dict set rows [[$inst getBBox] yMin] 1
+    }
+    if {[dict size $rows] > 1} {
+      lappend faults "in [dict size $rows] rows"
+    }
+    if {[llength $faults] > 0} {
+      lappend incomplete "$prefix: [join $faults {, }]"
+    } else {
+      lappend complete $prefix
+    }
+  }
+  foreach kind [dict keys $::spare_cells] {
+    set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+    result [expr {$count == [dict size $groups] && $count > 0}] "spare cells $kind" $count \
+      "[dict size $groups], one a group"
+  }
+  result [expr {[llength $complete] == [dict size $groups] && [llength $complete] > 0}] "complete spare groups" \
+    "[llength $complete] of [dict size $groups]" "all, at least 1"
+  foreach item [lrange $incomplete 0 2] {
+    say "     $item"
+  }
+
+  # Ties: every input of a spare on a tie cell of its own group
+  set untied {}
+  dict for {prefix members} $groups {
+    dict for {kind inst} $members {
+      if {$kind ni $::spare_tie_kinds && ![spare_on_own_ties $inst]} {
+        lappend untied [$inst getName]
+      }
+    }
+  }
+  result [expr {[llength $untied] == 0}] "spares off their group's ties" [llength $untied] 0
+  foreach item [lrange $untied 0 2] {
+    say "     $item"
+  }
+
+  # Clock nets: from the clock ports through buffers, inverters and gates
+  set clock_nets {}
+  set frontier {}
+  foreach name $::scan_clocks {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $clock_nets [$net getId]]} {
+        continue
+      }
+      dict set clock_nets [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set output ""
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
+          set output [$inst findITerm Y]
+        } elseif {[is_clock_gate $master] && $pin eq "CLK"} {
+          set output [$inst findITerm GCLK]
+        }
+        if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set spares_chained {}
+  set spares_clocked {}
+  dict for {prefix members} $groups {
+    dict for {kind inst} $members {
+      set name [$inst getName]
+      if {[dict exists $on_chain $name] || [dict exists $on_enable $name]} {
+        lappend spares_chained $name
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getId]]} {
+          lappend spares_clocked "$name/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+        }
+      }
+    }
+  }
+  say [format "     %-34s %d" "clock nets" [dict size $clock_nets]]
+  result [expr {[dict size $clock_nets] > 0 && [llength $spares_chained] == 0}] "spares on a chain or scan_en" \
+    [llength $spares_chained] 0
+  result [expr {[dict size $clock_nets] > 0 && [llength $spares_clocked] == 0}] "spares on a clock net" \
+    [llength $spares_clocked] 0
+  foreach item [lrange [concat $spares_chained $spares_clocked] 0 2] {
+    say "     $item"
+  }
+
+  # Reach: the centre of every logic cell within the reach of the centre
+  # of a complete group
+  set reach $::spare_reach
+  set centres {}
+  set spare_points {}
+  foreach prefix $complete {
+    set lx ""
+    dict for {kind inst} [dict get $groups $prefix] {
+      lassign [box_um [$inst getBBox]] cx1 cy1 cx2 cy2
+      if {$lx eq ""} {
+        lassign [list $cx1 $cy1 $cx2 $cy2] lx ly ux uy
+      }
+      set lx [expr {min($lx, $cx1)}]
+      set ly [expr {min($ly, $cy1)}]
+      set ux [expr {max($ux, $cx2)}]
+      set uy [expr {max($uy, $cy2)}]
+      lassign [inst_center $inst] x y
+      lappend spare_points [list $x $y [spare_class [[$inst getMaster] getName]]]
+    }
+    lappend centres [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $prefix]
+  }
+  set group_bins [bin_points $centres $reach]
+  set worst -1
+  set worst_cell ""
+  set beyond 0
+  set reached_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      continue
+    }
+    incr reached_cells
+    lassign [inst_center $inst] x y
+    set distance [nearest_distance $group_bins $reach $x $y]
+    if {$distance < 0} {
+      set distance Inf
+    }
+    if {$distance > $reach} {
+      incr beyond
+    }
+    if {$worst_cell eq "" || $distance > $worst} {
+      set worst $distance
+      set worst_cell [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+    }
+  }
+  result [expr {$reached_cells > 0 && $beyond == 0}] "spare reach, worst cell" \
+    [expr {$worst eq "Inf" ? "no group" : [format "%.1f um, %d cells over" $worst $beyond]}] \
+    [format "at most %.0f um" $reach]
+  say "     worst cell $worst_cell, of $reached_cells logic cells"
+
+  # Capacity at the register file: each new bit of a word takes a spare
+  # flop with an inverter for Q, a NAND2 or NOR2 for the synchronous reset
+  # and an AOI22 for the enable mux, and further gates come on top
+  set register_pattern u_regs.*
+  set bits $::spare_word_flops
+  set spare_bins [bin_points $spare_points $reach]
+  set words {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $register_pattern $name] || ![is_flop [[$inst getMaster] getName]]
+        || [spare_group_of $name] ne ""} {
+      continue
+    }
+    set word [regsub {\\?\[\d+\\?\]$} [regsub {\$_[A-Z0-9_]*$} $name {}] {}]
+    lassign [inst_center $inst] x y
+    set counts [dict create flop 0 inverter 0 reset 0 mux 0 gate 0 tie 0]
+    foreach point [points_near $spare_bins $reach $x $y $reach] {
+      dict incr counts [lindex $point 2]
+    }
+    dict with counts {
+      set gates [expr {$inverter + $reset + $mux + $gate}]
+      set further [expr {$gates - 3 * $bits}]
+      set margin [expr {min($flop - $bits, $inverter - $bits, $reset - $bits, $mux - $bits,
+                            $further - $::spare_word_gates)}]
+      set figures [format "%d flops, %d INV, %d NAND2 or NOR2, %d AOI22, %d further gates" \
+        $flop $inverter $reset $mux $further]
+    }
+    if {![dict exists $words $word] || $margin < [lindex [dict get $words $word] 0]} {
+      dict set words $word [list $margin [format "%s at (%.1f, %.1f)" $name $x $y] $figures]
+    }
+  }
+  set short 0
+  set worst_word ""
+  set tied_words 0
+  dict for {word entry} $words {
+    set margin [lindex $entry 0]
+    if {$margin < 0} {
+      incr short
+    }
+    if {$worst_word eq "" || $margin < [lindex [dict get $words $worst_word] 0]} {
+      set worst_word $word
+      set tied_words 1
+    } elseif {$margin == [lindex [dict get $words $worst_word] 0]} {
+      incr tied_words
+    }
+  }
+  result [expr {[dict size $words] > 0 && $short == 0}] "register words short of spares" \
+    "$short of [dict size $words]" 0
+  say [format "     needed at every register flop: %d flops, each with INV, NAND2 or NOR2 and AOI22, and %d further gates within %.0f um" \
+    $bits $::spare_word_gates $reach]
+  if {$worst_word ne ""} {
+    lassign [dict get $words $worst_word] margin flop figures
+    say "     worst word $worst_word, margin $margin ($tied_words words at that margin), at $flop"
+    say "     $figures"
   }
 
   # --------------------------------------------------------------------
