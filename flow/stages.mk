@@ -106,7 +106,7 @@ check-floorplan: $(PNR_CHECK_DEF)
 
 # Each bad layout must make the check fail with the miss that it was made for
 PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied layer_m8 \
-                slvt_share utilization_high
+                slvt_share utilization_high spare_hole spare_strip spare_clocked flop_unchained
 
 # The SLVT case needs the kit's SLVT cells beside the flow's own
 PNR_BAD_LEFS  ?= $(PNR_CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef

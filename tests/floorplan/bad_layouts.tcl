@@ -25,6 +25,153 @@ proc find_bank {block pattern} {
   error "no bank matches $pattern"
 }
 
+# ----------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------
+
+# Complete groups as {prefix x y cells}, x and y the centre in microns
+proc complete_spare_groups {block} {
+  set members {}
+  foreach inst [$block getInsts] {
+    set prefix [spare_group_of [$inst getName]]
+    if {$prefix ne ""} {
+      dict lappend members $prefix $inst
+    }
+  }
+  set groups {}
+  dict for {prefix cells} $members {
+    if {[llength $cells] != [dict size $::spare_cells]} {
+      continue
+    }
+    set lx ""
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {$lx eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+      }
+      set lx [expr {min($lx, [$box xMin])}]
+      set ly [expr {min($ly, [$box yMin])}]
+      set ux [expr {max($ux, [$box xMax])}]
+      set uy [expr {max($uy, [$box yMax])}]
+    }
+    lappend groups [list $prefix [expr {([um $lx] + [um $ux]) / 2}] [expr {([um $ly] + [um $uy]) / 2}] $cells]
+  }
+  return $groups
+}
+
+proc remove_spare_group {block prefix} {
+  foreach inst [$block getInsts] {
+    if {[spare_group_of [$inst getName]] eq $prefix} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach level {lo hi} {
+    set net [$block findNet $prefix$level]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Distances to the nearest and second nearest group and the index of the
+# nearest, by Manhattan distance between centres
+proc nearest_groups {groups x y} {
+  set first Inf
+  set second Inf
+  set nearest -1
+  set index 0
+  foreach group $groups {
+    set distance [expr {abs($x - [lindex $group 1]) + abs($y - [lindex $group 2])}]
+    if {$distance < $first} {
+      set second $first
+      set first $distance
+      set nearest $index
+    } elseif {$distance < $second} {
+      set second $distance
+    }
+    incr index
+  }
+  return [list $first $nearest $second]
+}
+
+# Least margin of a flop over the spares that a register change needs
+# within the reach: flops, inverters, NAND2 or NOR2, AOI22 and further gates
+proc capacity_margin {spares x y} {
+  set counts [dict create flop 0 inverter 0 reset 0 mux 0 gate 0 tie 0]
+  foreach spare $spares {
+    lassign $spare sx sy class
+    if {abs($x - $sx) + abs($y - $sy) <= $::spare_reach} {
+      dict incr counts $class
+    }
+  }
+  set bits $::spare_word_flops
+  dict with counts {
+    set further [expr {$inverter + $reset + $mux + $gate - 3 * $bits}]
+    return [expr {min($flop - $bits, $inverter - $bits, $reset - $bits, $mux - $bits,
+                      $further - $::spare_word_gates)}]
+  }
+}
+
+proc spare_points {groups} {
+  set spares {}
+  foreach group $groups {
+    foreach inst [lindex $group 3] {
+      set master [[$inst getMaster] getName]
+      set class gate
+      if {[is_scan_flop $master]} {
+        set class flop
+      } else {
+        foreach {name pattern} {tie TIE* inverter INV* reset NAND2* reset NOR2* mux AOI22*} {
+          if {[string match $pattern $master]} {
+            set class $name
+            break
+          }
+        }
+      }
+      lappend spares [concat [inst_center $inst] $class]
+    }
+  }
+  return $spares
+}
+
+proc register_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_regs.* [$inst getName]] && [is_flop [[$inst getMaster] getName]]
+        && [spare_group_of [$inst getName]] eq ""} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc logic_cell_centres {block} {
+  set centres {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+        || [spare_group_of [$inst getName]] ne ""} {
+      continue
+    }
+    lappend centres [inst_center $inst]
+  }
+  return $centres
+}
+
+# East edge of the register strip, in microns
+proc strip_east {block} {
+  set east ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} {
+      set x [um [[$inst getBBox] xMin]]
+      if {$east eq "" || $x < $east} {
+        set east $x
+      }
+    }
+  }
+  return [expr {$east - $::macro_halo}]
+}
+
 switch $case_name {
 
   macro_moved {
@@ -156,6 +303,141 @@ switch $case_name {
       $inst setLocation [expr {[$core xMin] + [dbu 2.0]}] [expr {[$core yMin] + [dbu 0.27]}]
       $inst setPlacementStatus PLACED
     }
+  }
+
+  spare_hole {
+    # The core grid group whose loss leaves a logic cell farthest from the
+    # others. The placed layout can miss the reach already, so the case
+    # expects the count of cells beyond the reach that the loss gives.
+    set groups [complete_spare_groups $block]
+    set east   [strip_east $block]
+    set loss   [lrepeat [llength $groups] 0.0]
+    set cells  {}
+    set over   0
+    foreach centre [logic_cell_centres $block] {
+      lassign $centre x y
+      lassign [nearest_groups $groups $x $y] first nearest second
+      lappend cells [list $first $nearest $second]
+      if {$first > $spare_reach} {
+        incr over
+      }
+      if {$second > [lindex $loss $nearest]} {
+        lset loss $nearest $second
+      }
+    }
+    set chosen -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[lindex $groups $index 1] > $east && ($chosen < 0 || [lindex $loss $index] > [lindex $loss $chosen])} {
+        set chosen $index
+      }
+    }
+    if {$chosen < 0 || [lindex $loss $chosen] <= $spare_reach} {
+      error "no single core grid group leaves a cell beyond the reach"
+    }
+    foreach cell $cells {
+      lassign $cell first nearest second
+      if {$nearest == $chosen && $first <= $spare_reach && $second > $spare_reach} {
+        incr over
+      }
+    }
+    lassign [lindex $groups $chosen] prefix x y
+    puts [format "removed %s at (%.1f, %.1f), farthest cell then %.1f um from a group, %d cells over" \
+      $prefix $x $y [lindex $loss $chosen] $over]
+    remove_spare_group $block $prefix
+    set expected "spare reach, worst cell *\[0-9.\]* um, $over cells over"
+  }
+
+  spare_strip {
+    # The strip group nearest the register flop with the least capacity
+    # margin
+    set expected "register words short of spares"
+    set groups [complete_spare_groups $block]
+    set east   [strip_east $block]
+    set spares [spare_points $groups]
+    set tightest ""
+    foreach inst [register_flops $block] {
+      lassign [inst_center $inst] x y
+      set margin [capacity_margin $spares $x $y]
+      if {$tightest eq "" || $margin < [lindex $tightest 0]} {
+        set tightest [list $margin $inst $x $y]
+      }
+    }
+    lassign $tightest margin flop fx fy
+    set chosen ""
+    foreach group $groups {
+      lassign $group prefix x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$x < $east && ($chosen eq "" || $distance < [lindex $chosen 0])} {
+        set chosen [list $distance $prefix]
+      }
+    }
+    lassign $chosen distance prefix
+    remove_spare_group $block $prefix
+    set left [capacity_margin [spare_points [complete_spare_groups $block]] $fx $fy]
+    puts [format "removed %s, %.1f um from %s, whose margin goes from %d to %d" \
+      $prefix $distance [$flop getName] $margin $left]
+    if {$left >= 0} {
+      error "removing $prefix leaves [$flop getName] its capacity"
+    }
+  }
+
+  spare_clocked {
+    # The clock pin of the first spare flop moved onto the clock net of the
+    # nearest flop on clk
+    set expected "spares on a clock net"
+    set spare [$block findInst "[spare_group_prefix 0]flop"]
+    lassign [inst_center $spare] sx sy
+    set leaf ""
+    foreach inst [$block getInsts] {
+      if {![is_scan_flop [[$inst getMaster] getName]] || [spare_group_of [$inst getName]] ne ""
+          || [flop_domain $inst] ne "clk/rise"} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$leaf eq "" || $distance < [lindex $leaf 0]} {
+        set leaf [list $distance [[$inst findITerm CLK] getNet]]
+      }
+    }
+    if {$leaf eq ""} {
+      error "no flop on clk"
+    }
+    [$spare findITerm CLK] disconnect
+    [$spare findITerm CLK] connect [lindex $leaf 1]
+    puts "moved [$spare getName]/CLK onto [[lindex $leaf 1] getName]"
+  }
+
+  flop_unchained {
+    # The middle flop of chain 0 taken out of the chain, with its scan
+    # input on a tie cell, while every chain stays complete
+    set expected "scan flops on a chain"
+    set chain {}
+    set net [[$block findBTerm "$scan_in_port\[0\]"] getNet]
+    while {1} {
+      set next [lindex [chain_successors $net] 0]
+      if {$next eq "" || [string match "*dbBTerm*" $next]} {
+        break
+      }
+      lappend chain $next
+      set net [[$next findITerm QN] getNet]
+    }
+    set middle [expr {[llength $chain] / 2}]
+    set flop [lindex $chain $middle]
+    set after [lindex $chain $middle+1]
+    if {$after eq ""} {
+      error "chain 0 is too short"
+    }
+    set before_net [[$flop findITerm SI] getNet]
+    [$after findITerm SI] disconnect
+    [$after findITerm SI] connect $before_net
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] unchained_si_tie]
+    $tie setLocation {*}[$flop getLocation]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block unchained_si_low]
+    [$tie findITerm L] connect $tie_net
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $tie_net
+    puts "took [$flop getName] off chain 0"
   }
 
   default {
