@@ -543,8 +543,8 @@ proc check_layout {} {
           } else {
             incr gates_reached
           }
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend next [list [[$inst findITerm Y] getNet] [expr {[string match "INV*" $master] ? !$parity : $parity}]]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {[regexp {^(CK)?INV} $master] ? !$parity : $parity}]]
         }
       }
       set widest [expr {max($widest, $loads)}]

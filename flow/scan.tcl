@@ -430,7 +430,7 @@ proc chain_successors {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $master]} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           set output [$inst findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]

@@ -139,8 +139,9 @@ proc spare_site_near {block occupancy keepouts width x y} {
 # Keep-outs
 # ----------------------------------------------------------------------
 
-# Macro halos, the store channel under the link data pins, and the corner
-# below the link control pins, in database units
+# Macro halos, the top of the store channel under the link data pins,
+# and the corner below the link control pins, in database units. The rest
+# of the store channel holds store and generator logic and takes groups.
 proc spare_keepouts {block} {
   set halo [dbu $::macro_halo]
   set boxes {}
@@ -166,7 +167,8 @@ proc spare_keepouts {block} {
     if {[$west xMin] > [$east xMin]} {
       lassign $stores east west
     }
-    lappend boxes [list [$west xMax] [$west yMin] [$east xMin] $core_notch_y]
+    set reach [dbu $::link_corner_reach]
+    lappend boxes [list [$west xMax] [expr {$core_notch_y - $reach}] [$east xMin] $core_notch_y]
   }
   set reach [dbu $::link_corner_reach]
   lappend boxes [list [expr {$core_notch_x - $reach}] [expr {$core_notch_y - $reach}] $core_notch_x $core_notch_y]

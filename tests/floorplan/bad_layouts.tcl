@@ -306,45 +306,60 @@ switch $case_name {
   }
 
   spare_hole {
-    # The core grid group whose loss leaves a logic cell farthest from the
-    # others. The placed layout can miss the reach already, so the case
-    # expects the count of cells beyond the reach that the loss gives.
+    # With the core grid at 14 um no single group leaves a cell more than
+    # about 21 um from the rest, so the groups round the grid group nearest
+    # the mean of the logic cells go out, ring by ring, until some logic
+    # cell lies beyond the reach
     set groups [complete_spare_groups $block]
     set east   [strip_east $block]
-    set loss   [lrepeat [llength $groups] 0.0]
-    set cells  {}
-    set over   0
-    foreach centre [logic_cell_centres $block] {
-      lassign $centre x y
-      lassign [nearest_groups $groups $x $y] first nearest second
-      lappend cells [list $first $nearest $second]
-      if {$first > $spare_reach} {
-        incr over
-      }
-      if {$second > [lindex $loss $nearest]} {
-        lset loss $nearest $second
-      }
+    set centres [logic_cell_centres $block]
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach centre $centres {
+      set x_sum [expr {$x_sum + [lindex $centre 0]}]
+      set y_sum [expr {$y_sum + [lindex $centre 1]}]
     }
-    set chosen -1
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {[lindex $groups $index 1] > $east && ($chosen < 0 || [lindex $loss $index] > [lindex $loss $chosen])} {
-        set chosen $index
+    set mean_x [expr {$x_sum / [llength $centres]}]
+    set mean_y [expr {$y_sum / [llength $centres]}]
+    set chosen ""
+    foreach group $groups {
+      lassign $group prefix x y
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$x > $east && ($chosen eq "" || $distance < [lindex $chosen 1])} {
+        set chosen [list $group $distance]
       }
     }
-    if {$chosen < 0 || [lindex $loss $chosen] <= $spare_reach} {
-      error "no single core grid group leaves a cell beyond the reach"
-    }
-    foreach cell $cells {
-      lassign $cell first nearest second
-      if {$nearest == $chosen && $first <= $spare_reach && $second > $spare_reach} {
-        incr over
+    lassign [lindex $chosen 0] chosen_prefix chosen_x chosen_y
+    set worst 0.0
+    for {set radius 0.0} {$radius <= 4.0 * $spare_pitch} {set radius [expr {$radius + $spare_pitch / 2.0}]} {
+      set kept {}
+      set taken {}
+      foreach group $groups {
+        lassign $group prefix x y
+        if {abs($x - $chosen_x) + abs($y - $chosen_y) <= $radius + 1e-6} {
+          lappend taken $prefix
+        } else {
+          lappend kept $group
+        }
+      }
+      set worst 0.0
+      foreach centre $centres {
+        lassign $centre x y
+        set worst [expr {max($worst, [lindex [nearest_groups $kept $x $y] 0])}]
+      }
+      if {$worst > $spare_reach} {
+        break
       }
     }
-    lassign [lindex $groups $chosen] prefix x y
-    puts [format "removed %s at (%.1f, %.1f), farthest cell then %.1f um from a group, %d cells over" \
-      $prefix $x $y [lindex $loss $chosen] $over]
-    remove_spare_group $block $prefix
-    set expected "spare reach, worst cell *\[0-9.\]* um, $over cells over"
+    if {$worst <= $spare_reach} {
+      error "no ring of groups round $chosen_prefix opens a hole beyond the reach"
+    }
+    foreach prefix $taken {
+      remove_spare_group $block $prefix
+    }
+    puts [format "removed %d groups within %.1f um of %s at (%.1f, %.1f), farthest cell then %.1f um from a group" \
+      [llength $taken] $radius $chosen_prefix $chosen_x $chosen_y $worst]
+    set expected "spare reach, worst cell"
   }
 
   spare_strip {
