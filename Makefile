@@ -214,6 +214,7 @@ PNR_CPUS     := $(CPUS)
 
 -include flow/stages.mk
 -include flow/route.mk
+-include tests/eco_trial/eco_trial.mk
 
 # Once flow/stages.mk exists it makes the placed DEF, which then replaces
 # the synthesized netlist in the early sign-off run and in the proof

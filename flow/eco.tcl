@@ -20,11 +20,19 @@ extract_for_timing $rcx_rules
 set setup_ends [failing_endpoints max $eco_setup_margin $eco_endpoint_limit]
 set hold_ends  [failing_endpoints min $eco_hold_margin $eco_endpoint_limit]
 
+# Register file endpoints under their reserve, apart from those above
+set reserve_ends {}
+foreach {pin slack} [failing_endpoints min $register_hold_target $eco_endpoint_limit] {
+  if {[string match $register_file_pattern $pin] && ![dict exists $hold_ends $pin]} {
+    lappend reserve_ends $pin $slack
+  }
+}
+
 set report [open [file join $reports_dir 5_eco_endpoints.rpt] w]
-puts $report [format "Endpoints under %.1f ps of setup slack or %.1f ps of hold slack, extracted wires" \
-  $eco_setup_margin $eco_hold_margin]
+puts $report [format "Endpoints under %.1f ps of setup slack or %.1f ps of hold slack, and register file endpoints under %.1f ps of hold slack, extracted wires" \
+  $eco_setup_margin $eco_hold_margin $register_hold_target]
 puts $report ""
-foreach {label ends} [list setup $setup_ends hold $hold_ends] {
+foreach {label ends} [list setup $setup_ends hold $hold_ends reserve $reserve_ends] {
   foreach {pin slack} $ends {
     puts $report [format "%-6s %9.1f  %s" $label $slack $pin]
   }
@@ -32,7 +40,7 @@ foreach {label ends} [list setup $setup_ends hold $hold_ends] {
 close $report
 puts [exec cat [file join $reports_dir 5_eco_endpoints.rpt]]
 
-if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
+if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0 && [llength $reserve_ends] == 0} {
   puts "eco: no endpoint to repair, the routed database is kept as it is"
   save_stage 5_eco
   stage_report 5_eco $started [dict create "endpoints repaired" 0]
@@ -84,6 +92,11 @@ if {[llength $hold_ends] > 0} {
 # Hold repair can leave a few endpoints in every round. Each one left gets a
 # buffer in front of its pin.
 set left [failing_endpoints min $eco_hold_margin $eco_endpoint_limit]
+foreach {pin slack} [failing_endpoints min $register_hold_target $eco_endpoint_limit] {
+  if {[string match $register_file_pattern $pin] && ![dict exists $left $pin]} {
+    lappend left $pin $slack
+  }
+}
 set index 0
 foreach {pin slack} $left {
   insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_buffer \
@@ -142,7 +155,7 @@ save_stage 5_eco
 
 extract_for_timing $rcx_rules
 stage_report 5_eco $started [dict create \
-  "endpoints repaired" [expr {[llength $setup_ends] / 2 + [llength $hold_ends] / 2}] \
+  "endpoints repaired" [expr {[llength $setup_ends] / 2 + [llength $hold_ends] / 2 + [llength $reserve_ends] / 2}] \
   "hold buffers by hand" $index \
   "nets routed again" $touched \
   "detailed route violations" $violations \

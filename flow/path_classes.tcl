@@ -222,6 +222,24 @@ foreach inst [$block getInsts] {
   }
   dict incr hold_classes [format "%-9s %-8s to %-11s %s" $start $start_clock [pin_kind [[$path path] pin]] $end_clock]
 }
+# Register file endpoints against their hold reserve, which this session
+# of one corner times as sign-off does
+set register_worst ""
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max [expr {$register_hold_reserve + 20.0}]] {
+  set pin [get_full_name [[$path_end path] pin]]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {[string match $register_file_pattern $pin] && ($register_worst eq "" || $slack < [lindex $register_worst 0])} {
+    set register_worst [list $slack $pin]
+  }
+}
+puts $report ""
+if {$register_worst eq ""} {
+  puts $report [format "register file worst hold over %.1f ps, reserve %.1f ps" [expr {$register_hold_reserve + 20.0}] $register_hold_reserve]
+} else {
+  puts $report [format "register file worst hold %.1f ps at %s, reserve %.1f ps" {*}$register_worst $register_hold_reserve]
+}
+
 puts $report ""
 puts $report "Hold cells by the class of the worst hold path through them, with its clocks"
 puts $report ""
