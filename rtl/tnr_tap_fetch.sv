@@ -479,13 +479,22 @@ module tnr_tap_fetch
 
   assign queue_samples = {queue_word[1], queue_word[0]};
 
-  // The reader runs at least one word ahead of the select stage
+  // The reader runs at least one word ahead of the select stage. The
+  // check waits until the unit's reset has been seen low, because a
+  // random start state can hold a group in flight before that.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (reset_n && consume) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && reset_n && consume) begin
       assert (queue_valid[0] && (consumed_end <= 4'd6 || queue_valid[1]))
         else $error("current sample read before its word arrived");
     end
   end
+`endif
 
   always_ff @(posedge gated_clk) begin
     if (consume) begin
