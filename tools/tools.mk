@@ -99,3 +99,8 @@ equivalence_verdict = grep "Verdict" $1/eqcheck.out
 # models, read without their specify blocks. Runs keep their compiled
 # work in a cache folder beside the log.
 simulate = $(SIM) sim --top $2 --timescale 1ns/1ps --threads 1 --cache $(dir $1)cache $(addprefix -D ,$(SIM_DEFINES)) $(addprefix -v ,$3) $(if $(strip $3),-nospecify) $(addprefix -I ,$5) $4 > $1 2>&1
+
+# $(call random_start,SEED): options of a run in which every instance of
+# the top starts in two states from a state drawn from SEED, while the
+# bench stays in four
+random_start = --two-state=random:$1 --two-state-module $(TOP)
