@@ -378,6 +378,66 @@ bench-four-state: $(CELL_MODELS)
 	done; \
 	exit $$failed
 
+# The runs of both benches with the design started from a random state,
+# a set for each seed. Every assertion must hold, so each judges only
+# after its unit's reset. In both designs every one of these seeds starts
+# the tap fetch with a group in flight under the locked bench, and 39 and
+# 40 do so under the extra bench too.
+RANDOM_SEEDS     ?= 10 16 22 30 39 40
+RANDOM_DIR       := $(SIM_DIR)/random_start
+RANDOM_BAD_CASES := reader_one_word
+
+extra_bench_key = $(shell python3 -c 'import tomllib; extra = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"][0]; print($1)' 2>/dev/null)
+BENCH_TOP       = $(call design_key,design["bench"]["top"])
+EXTRA_TOP       = $(call extra_bench_key,extra["top"])
+EXTRA_FILES     = $(call extra_bench_key," ".join(extra["files"]))
+EXTRA_RUNS      = $(call extra_bench_key," ".join(extra["plusargs"]))
+
+# $(call random_start_runs,TOP,FILES,RUNS): every run from every seed,
+# which sets failed on a miss
+define random_start_runs
+for seed in $(RANDOM_SEEDS); do \
+    for run in $3; do \
+        name=$1.$${run#+test=}.$$seed; \
+        if $(call simulate,$(RANDOM_DIR)/$$name.log,$1,$(CELL_MODELS),$(RTL_FILES) $2 $$run $(call random_start,$$seed)) \
+            && grep -q "^BENCH PASS" $(RANDOM_DIR)/$$name.log; then \
+            echo "bench-random-start: $1 $${run#+test=} seed $$seed passed"; \
+        else \
+            echo "bench-random-start: $1 $${run#+test=} seed $$seed FAILED ($(RANDOM_DIR)/$$name.log)"; \
+            tail -n 5 $(RANDOM_DIR)/$$name.log; failed=1; \
+        fi; \
+    done; \
+done
+endef
+
+.PHONY: bench-random-start test-bench-random-start
+bench-random-start: $(CELL_MODELS)
+	$(check_rtl_files)
+	$(if $(EXTRA_RUNS),,$(error $(SIGNOFF_CONFIG) names no extra bench runs))
+	@mkdir -p $(RANDOM_DIR)
+	@failed=0; \
+	$(call random_start_runs,$(BENCH_TOP),$(BENCH_FILES),$(BENCH_RUNS)); \
+	$(call random_start_runs,$(EXTRA_TOP),$(EXTRA_FILES),$(EXTRA_RUNS)); \
+	exit $$failed
+
+# Each bad RTL copy must fail its random-start run with the line that it
+# was made for
+test-bench-random-start: $(CELL_MODELS)
+	$(check_rtl_files)
+	@mkdir -p $(RANDOM_DIR)/bad
+	@seed=$(firstword $(RANDOM_SEEDS)); \
+	for case in $(RANDOM_BAD_CASES); do \
+	  log=$(RANDOM_DIR)/bad/$$case.log; \
+	  tclsh tests/random_start/bad_rtl.tcl $$case $(RANDOM_DIR)/bad $(RTL_FILES) \
+	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
+	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(RANDOM_DIR)/bad/$$case/,$(RTL_FILES)) $(BENCH_FILES) +test=translation $(call random_start,$$seed)); then \
+	    echo "FAIL $$case: the run passed a bad RTL copy"; exit 1; \
+	  fi; \
+	  line=$$(grep -E -m 1 -f $(RANDOM_DIR)/bad/$$case.expect $$log) \
+	    || { echo "FAIL $$case: no line like $$(cat $(RANDOM_DIR)/bad/$$case.expect)"; tail -n 20 $$log; exit 1; }; \
+	  echo "ok   $$case: seed $$seed, $$line"; \
+	done
+
 # Each bad RTL copy must fail with the report line that it was made for
 test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 	$(check_rtl_files)
