@@ -860,12 +860,9 @@ module tnr_extra_tb;
     case (test)
       "inlier_edge":       test_inlier_edge();
       "lite_back_to_back": test_lite_back_to_back();
-      // the turned frame rides on write_ahead, one of the four listed runs
-      "write_ahead": begin
-        test_write_ahead();
-        test_turn();
-      end
+      "write_ahead":       test_write_ahead();
       "read_hold":         test_read_hold();
+      "turn":              test_turn();
       default:             fail({"unknown test ", test});
     endcase
     finish();
