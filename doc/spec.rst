@@ -446,7 +446,12 @@ takes its reset through two registers and a reset register in each unit.
 Every clock gate is open while its unit is in reset, and the reset
 registers and the valid and ready registers at the ports are on ungated
 clocks. Data registers at the ports may sit behind clock gates, since the
-reset opens those gates.
+reset opens those gates. The tap fetch's simulation check that the
+current-tile reader runs a word ahead of the select stage judges only
+after the unit's reset register has been seen low, because a random start
+state can hold a group in flight until reset reaches the unit. The check
+and its flag are left out of synthesis, so the netlist does not depend on
+them.
 
 A reset of the core domain alone aborts the frame, empties the pair store and
 clears the engine, both AXI4 masters, the events and the interrupt. The
