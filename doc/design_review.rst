@@ -20,7 +20,9 @@ findings of the project itself are numbered P-1 onward.
 
 The plan of the two-lane derivative ``tnr_l2`` was reviewed in the same way
 before its layout work. Its findings are DR-13 to DR-16, at the end of the
-table, and each names the run or record that answers it. Where the runs
+table, and each names the run or record that answers it. The plan of the
+spare cells and the metal-only ECO of release 1.2 was reviewed once more
+in the same way, and its findings are DR-17 to DR-21. Where the runs
 showed that a finding's own figures were wrong, the table gives the measured
 figures.
 
@@ -288,6 +290,69 @@ the test or run that covers it. The bench runs are named by their plusargs
        runs/l2_mutants.rst and the two RTL changes. The mutant record holds
        both designs in three draws (the default and seeds 1 and 2) on the
        RTL of commit b43d97d, with the four runs of the extra bench
-       ``tnr_extra_tb``, whose turned frame runs within write_ahead. Every
+       ``tnr_extra_tb``, whose turned frame then ran within write_ahead and
+       from release 1.2 runs as ``turn`` (runs/weak_points_1_2.rst). Every
        ``tnr_l2`` draw catches 29 of 30 mutants, and the ``tnr`` draws
        catch 28 or 29 of 30.
+   * - DR-17
+     - Tied spare flops fail the project's own scripts. The hand-off check
+       passes ``check_setup -no_clock`` only on no output, and the timer
+       lists every register clock pin without a clock, so about 100 spare
+       flops fail it in both modes. The stitcher stops on a flop clocked
+       from a tie, and the floorplan check counts spares in its chain and
+       scan_en items.
+     - high
+     - The stitcher, the floorplan check and the hand-off check exempt a
+       register only when its name starts with ``spare_`` and every input
+       is on its own group's ties, and each prints the count exempted
+       (specification section 12.5).
+     - The floorplan check's bad layout ``flop_unchained`` and the hand-off
+       check's bad view set with a tied clock on a register that is no
+       spare both fail. Exempted counts: 106 and 121 spare flops
+       (runs/release_1_2.rst).
+   * - DR-18
+     - The reach rule gives coverage, not capacity at the register file.
+       A 30 um grid leaves one or two spare flops near a register word, the
+       strip is walled off by the west bank column, and each new bit needs
+       an inverter for Q, a reset gate and an enable mux as well.
+     - high
+     - The target is the capacity within 30 um of every register-file
+       flop (four flops with that overhead and twelve further gates), from
+       an 11 um column in the strip and a 14 um core grid, about 2% of the
+       placed cell area. The share in the plan is corrected to that figure.
+     - The floorplan check's capacity item per register word, and its bad
+       layout ``spare_strip``, which takes out one strip group and leaves
+       13 of 36 words short in ``tnr`` and 15 in ``tnr_l2``.
+   * - DR-19
+     - An ECO flop on the nearest leaf meets clock gating and the FF hold
+       margin: the nearest leaf is usually another word's gated branch, and
+       a new pin and its wire delay the sinks on the leaf, whose hold at FF
+       was +5.6 to +5.9 ps, while a metal-only ECO can add no delay cell.
+     - medium
+     - An ECO flop takes the gated branch of the word that it joins, or an
+       ungated branch with a recirculating mux of spares (AOI22 and
+       inverter). The register file's endpoints keep 5.0 ps of hold at FF,
+       which the ECO stage and the final stage hold in the flow.
+     - runs/eco_hold_trial.rst (largest loss 3.81 ps on a five-pin leaf),
+       and the path classes at FF of release 1.2, which report the worst
+       register file hold against the reserve.
+   * - DR-20
+     - The GDS checksum cannot repeat, because the layout writer stamps
+       the write time into the library and structure records.
+     - medium
+     - The GDS merge writes without time stamps. The DEF checksum is the
+       test that an ECO's start is release 1.2's layout.
+     - Two builds from clean clones give the same DEF and GDS checksums,
+       recorded in runs/release_1_2.rst.
+   * - DR-21
+     - The first lead for the hand-off model's miss at FF was ruled out by
+       the 1.1 data: the model's outputs arrive about 8 ps later than the
+       netlist's at FF but about 2 ps earlier at SS, so the cause is not
+       in proportion to the insertion delay, and the model already holds
+       the derates.
+     - medium
+     - Each output group's gap is split into shift and spread at both
+       corners, and the search starts with what differs between the FF and
+       SS chip tops of the check.
+     - runs/handoff_ff_model.rst and ``make check-handoff`` at SS and FF
+       for both designs.

@@ -674,8 +674,8 @@ and the warp lanes sit. The channel is 45 um wide in ``tnr`` and 56 um in
 ``tnr_l2``, which holds the second lane and the wider tap fetch, and the
 tile path with the AXI4 pins below it ends at most 100 um and 111 um from
 the west edge. The fetcher and writer lie in the strip along the south edge
-next to the AXI4 pins, and the register file in a 16 um strip along the
-west edge. The two store SRAMs stand side by side under the notch's south
+next to the AXI4 pins, and the register file in the 16 um strip along the
+west edge and the west end of the south strip. The two store SRAMs stand side by side under the notch's south
 inner edge, facing each other across a 10 um channel that holds the store
 logic, and the scorer and generator fill the rest of the fit region below
 the notch. Macros keep a 2 um halo.
@@ -737,6 +737,101 @@ static IR drop, worst rail  2.11% (VSS)    1.84% (VSS)
 The IR drop is sign-off's, from runs signoff-1.1-tnr and signoff-1.1-tnr_l2
 against the limit of 3%. It is an estimate, because most of the power is
 the SRAMs' own from their typical-only views.
+
+12.5 Spare cells
+----------------
+
+Both designs carry groups of spare cells from release 1.2 on, so that a
+later logic fix can be made in metal and vias alone on frozen base
+layers. A group stands in one row and is about 1.43 um2 (98 sites). Its
+cells are listed below, all LVT as the rest of the design.
+
+============ ======================= ====== ==========================================
+Kind         Cell                    Count  Use in a fix
+============ ======================= ====== ==========================================
+flop         SDFHx1_ASAP7_75t_L      1      a new register bit, of the registers' kind
+inv0, inv1   INVx1_ASAP7_75t_L       2      Q from QN, or an inverted enable
+nand0, 1     NAND2x1_ASAP7_75t_L     2      synchronous reset or decode
+nor0, 1      NOR2x1_ASAP7_75t_L      2      synchronous reset or decode
+aoi          AOI22x1_ASAP7_75t_L     1      with an inverter, a recirculating mux
+oai          OAI22x1_ASAP7_75t_L     1      the same in the other polarity
+xor          XOR2x1_ASAP7_75t_L      1      compare or parity
+buf          BUFx2_ASAP7_75t_L       1      drive for a long repair wire
+tie_lo       TIELOx1_ASAP7_75t_L     1      the group's 0
+tie_hi       TIEHIx1_ASAP7_75t_L     1      the group's 1
+============ ======================= ====== ==========================================
+
+Every input of a group is tied through its own tie cells, the NAND2, AOI22
+and OAI22 inputs high and the rest low, so that every output is at a
+constant level. The outputs are left open. The flop's CLK, D, SI and SE
+are tied, so it is on no scan chain and no clock tree. Instances are named
+``spare_g<NNN>_<kind>`` and their tie nets ``spare_g<NNN>_lo`` and
+``spare_g<NNN>_hi``, and a fix uses that prefix to find them.
+
+The groups are inserted in the floorplan stage, before the power grid and
+placement, as fixed instances that the placer works round. The instances
+and tie nets are marked don't-touch, so that repair, resizing, buffering
+and hold repair leave them as they are, and the tree builder never meets
+them because no spare pin is on a clock net. The scan stitcher leaves a
+spare flop off the chains only when its name starts with ``spare_`` and
+every input is on its own group's ties, and stops on any other flop whose
+clock comes from a tie. The floorplan check and the hand-off check exempt
+spares by the same rule and print the count.
+
+A core grid of 14 um covers the core east of the register strip, and a
+column at an 11 um pitch runs along the middle of the strip. A grid point
+takes the nearest free place in the rows within 7 um, clear of the macro
+halos, the notch, the top 10 um of the store channel under the link data
+pins and the 10 um corner below the link control pins. A point with no
+such place, on a macro for instance, gets no group. The target for the
+whole core is reach: every placed standard cell lies within 30 um
+(Manhattan, centre to centre) of a complete group. A 30 um grid alone would
+meet it with about 25 groups. The target that sets the pitch is the
+capacity at the register file, which a register change needs: within
+30 um of every register-file flop there must be four spare flops, each
+with an inverter for Q, a NAND2 or NOR2 for the synchronous reset and an
+AOI22 for the recirculating enable mux, and a further twelve gates. The
+register file of ``tnr`` lies only partly in the strip (91 of its 484
+flops, with 198 in the south strip and 195 at the south end of the lane
+channel), and that of ``tnr_l2`` mostly there (359 of 484). The strip is
+walled off from the lane channel by the west bank column, so its own
+column must hold the capacity alone, and the 11 um pitch gives four to
+five groups within 30 um of a flop at the west edge. The 14 um grid gives
+at least six groups to the rest of the register file and leaves every
+cell within 19 um of a group. The spare cells are about 2% of the placed
+cell area, inside the 1% to 3% that a production block usually spends,
+and a change of a few flops and a dozen gates takes four groups near the
+register file while the rest of the block keeps its spares for a later fix.
+
+The figures of the layouts of release 1.2 are listed below, from the
+floorplan check (runs release-1.2-tnr and release-1.2-tnr_l2).
+
+=============================== ================= =================
+Item                            ``tnr``           ``tnr_l2``
+=============================== ================= =================
+groups, strip and core grid     13 + 93           13 + 108
+spare cell area                 151.5 um2         172.9 um2
+share of placed cell area       2.0%              2.0%
+worst reach                     15.1 um           18.7 um
+worst register word             u_regs.aw_full    u_regs.ar_full
+spare flops at it               5                 4
+further gates at it             28                28
+=============================== ================= =================
+
+A spare flop that a fix uses takes the gated clock branch of the register
+word that it joins. Where it joins none, it takes an ungated branch of its
+clock with a recirculating mux built from spares, an AOI22 with an
+inverter. The new pin and up to 30 um of wire on a leaf delay the sinks
+already on it, and a metal-only fix can add no delay cell, so the register
+file's endpoints keep a hold reserve of 5.0 ps at FF. It was sized by a
+trial on copies of the final databases, with the spare flop of each strip
+group hung on its nearest gated cfg_clk leaf, whose largest loss was
+3.81 ps on a five-pin leaf, in about equal parts added load, added wire
+and the slower edge's hold time. The reserve adds 0.5 ps for sign-off's
+timer and 0.5 ps for the leaf's routing. The ECO stage repairs register
+file endpoints under 7.5 ps of hold at FF in its session of both corners,
+which reads up to 1.5 ps above a session of one corner, and the final
+stage fails under that figure.
 
 13 Clock trees and scan
 =======================
