@@ -331,11 +331,12 @@ the test or run that covers it. The bench runs are named by their plusargs
      - medium
      - An ECO flop takes the gated branch of the word that it joins, or an
        ungated branch with a recirculating mux of spares (AOI22 and
-       inverter). The register file's endpoints keep 5.0 ps of hold at FF,
-       which the ECO stage and the final stage hold in the flow.
-     - runs/eco_hold_trial.rst (largest loss 3.81 ps on a five-pin leaf),
-       and the path classes at FF of release 1.2, which report the worst
-       register file hold against the reserve.
+       inverter). The register file's endpoints keep 10.0 ps of hold at
+       FF, which the ECO stage and the final stage hold in the flow.
+     - runs/eco_hold_trial.rst (largest loss 8.53 ps on the release 1.2
+       layout of ``tnr``, on a leaf that took five pins), and the path
+       classes at FF of release 1.2, which report the worst register file
+       hold against the reserve.
    * - DR-20
      - The GDS checksum cannot repeat, because the layout writer stamps
        the write time into the library and structure records.

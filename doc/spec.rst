@@ -823,15 +823,18 @@ word that it joins. Where it joins none, it takes an ungated branch of its
 clock with a recirculating mux built from spares, an AOI22 with an
 inverter. The new pin and up to 30 um of wire on a leaf delay the sinks
 already on it, and a metal-only fix can add no delay cell, so the register
-file's endpoints keep a hold reserve of 5.0 ps at FF. It was sized by a
-trial on copies of the final databases, with the spare flop of each strip
-group hung on its nearest gated cfg_clk leaf, whose largest loss was
-3.81 ps on a five-pin leaf, in about equal parts added load, added wire
-and the slower edge's hold time. The reserve adds 0.5 ps for sign-off's
-timer and 0.5 ps for the leaf's routing. The ECO stage repairs register
-file endpoints under 7.5 ps of hold at FF in its session of both corners,
-which reads up to 1.5 ps above a session of one corner, and the final
-stage fails under that figure.
+file's endpoints keep a hold reserve of 10.0 ps at FF. It was sized by a
+trial on copies of the final databases of release 1.2, with the spare flop
+of each strip group hung on its nearest gated cfg_clk leaf. Its largest
+loss was 8.53 ps in ``tnr``, at the ``w_data`` word, whose 12-sink leaf
+took five of the flops and 55 um of wire. About 4 ps of that came from the
+leaf (a later and slower edge, and with it a longer hold time), and about
+4.5 ps from the port budgets, whose reference register moved to another
+flop with an earlier edge once the mean cfg_clk arrival had changed, so
+that every AXI4-Lite input arrived earlier. The reserve adds 1.0 ps for
+sign-off's timer and the leaf's routing, rounded up. The ECO stage repairs
+register file endpoints under the reserve, and the final stage fails under
+it.
 
 13 Clock trees and scan
 =======================

@@ -87,15 +87,12 @@ set eco_setup_margin     [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_S
 set eco_hold_margin      [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : 0}]
 set eco_endpoint_limit   200
 
-# The register file's endpoints keep 5 ps of hold slack at FF for a later
-# metal-only change on its clock leaves, which can add no delay cell. The
-# late stages hold them at 7.5 ps, because with both corners in one
-# session they read hold at FF up to 1.5 ps above a session of the fast
-# corner alone, as sign-off times it, and sign-off reads up to 0.5 ps
-# lower again.
+# The register file's endpoints keep 10 ps of hold slack at FF for a
+# later metal-only change on its clock leaves, which can add no delay
+# cell. The ECO stage repairs those under it, and the final stage fails
+# under it.
 set register_file_pattern  u_regs.*
-set register_hold_reserve  5.0
-set register_hold_target   7.5
+set register_hold_reserve  10.0
 
 # ----------------------------------------------------------------------
 # Tool options

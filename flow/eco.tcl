@@ -22,7 +22,7 @@ set hold_ends  [failing_endpoints min $eco_hold_margin $eco_endpoint_limit]
 
 # Register file endpoints under their reserve, apart from those above
 set reserve_ends {}
-foreach {pin slack} [failing_endpoints min $register_hold_target $eco_endpoint_limit] {
+foreach {pin slack} [failing_endpoints min $register_hold_reserve $eco_endpoint_limit] {
   if {[string match $register_file_pattern $pin] && ![dict exists $hold_ends $pin]} {
     lappend reserve_ends $pin $slack
   }
@@ -30,7 +30,7 @@ foreach {pin slack} [failing_endpoints min $register_hold_target $eco_endpoint_l
 
 set report [open [file join $reports_dir 5_eco_endpoints.rpt] w]
 puts $report [format "Endpoints under %.1f ps of setup slack or %.1f ps of hold slack, and register file endpoints under %.1f ps of hold slack, extracted wires" \
-  $eco_setup_margin $eco_hold_margin $register_hold_target]
+  $eco_setup_margin $eco_hold_margin $register_hold_reserve]
 puts $report ""
 foreach {label ends} [list setup $setup_ends hold $hold_ends reserve $reserve_ends] {
   foreach {pin slack} $ends {
@@ -92,7 +92,7 @@ if {[llength $hold_ends] > 0} {
 # Hold repair can leave a few endpoints in every round. Each one left gets a
 # buffer in front of its pin.
 set left [failing_endpoints min $eco_hold_margin $eco_endpoint_limit]
-foreach {pin slack} [failing_endpoints min $register_hold_target $eco_endpoint_limit] {
+foreach {pin slack} [failing_endpoints min $register_hold_reserve $eco_endpoint_limit] {
   if {[string match $register_file_pattern $pin] && ![dict exists $left $pin]} {
     lappend left $pin $slack
   }

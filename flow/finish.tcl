@@ -40,25 +40,25 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 
 set over [port_skew_report [file join $reports_dir 6_final_ports.rpt]]
 
-# Register file endpoints must keep their hold target for a later change.
+# Register file endpoints must keep their hold reserve for a later change.
 # Those within 20 ps of it are searched, which holds the worst.
 set under_reserve {}
 set register_worst ""
-foreach {pin slack} [failing_endpoints min [expr {$register_hold_target + 20.0}] 100000] {
+foreach {pin slack} [failing_endpoints min [expr {$register_hold_reserve + 20.0}] 100000] {
   if {![string match $register_file_pattern $pin]} {
     continue
   }
   if {$register_worst eq "" || $slack < $register_worst} {
     set register_worst $slack
   }
-  if {$slack < $register_hold_target} {
+  if {$slack < $register_hold_reserve} {
     lappend under_reserve $pin
   }
 }
 
 stage_report 6_final $started [dict create "clocks over port allowance" $over \
-  "register file worst hold" [expr {$register_worst eq "" ? "over [expr {$register_hold_target + 20.0}] ps" : [format "%.1f ps" $register_worst]}] \
-  "under the hold target" [llength $under_reserve]]
+  "register file worst hold" [expr {$register_worst eq "" ? "over [expr {$register_hold_reserve + 20.0}] ps" : [format "%.1f ps" $register_worst]}] \
+  "under the hold reserve" [llength $under_reserve]]
 if {[llength $under_reserve] > 0} {
-  error "finish: [llength $under_reserve] register file endpoints under the hold target of $register_hold_target ps: [lrange $under_reserve 0 4]"
+  error "finish: [llength $under_reserve] register file endpoints under the hold reserve of $register_hold_reserve ps: [lrange $under_reserve 0 4]"
 }

@@ -167,9 +167,10 @@ c70a8fe   3.58           3.36           5.27             7.49
 7bf8cdc   3.58           3.40           6.93             7.86
 ========= ============== ============== ================ ================
 
-The reserve proposed for every register file endpoint is 5.0 ps of hold
-slack at FF on the final extracted layout. It is the largest loss of any
-run, 3.81 ps, plus a margin of 1.0 ps, rounded up. The margin has two
+The reserve first proposed for every register file endpoint was 5.0 ps
+of hold slack at FF on the final extracted layout, the largest loss of
+these runs, 3.81 ps, plus a margin of 1.0 ps, rounded up. Section 5
+raises it to 10.0 ps on the layouts of the release. The margin has two
 parts:
 
 * 0.5 ps for the timer. Sign-off read hold at FF 0.4 ps below the flow's
@@ -184,7 +185,7 @@ The five-pin leaf stands for a register word of four flops (the spare
 word size of the layout settings) with one more flop on the same leaf.
 A word of more flops, or more wire on one leaf, is not covered.
 
-The untouched layouts of commit 7bf8cdc keep the reserve. Their smallest
+The untouched layouts of commit 7bf8cdc kept that reserve. Their smallest
 hold slack over the register file's endpoints at FF is listed below, in
 ps.
 
@@ -195,14 +196,49 @@ Design       Worst, any pin     Worst, D pins      Over the reserve
 ``tnr_l2``   7.86               9.42               2.86
 ============ ================== ================== =====================
 
-No setting of the flow holds this reserve. Hold repair aims at 5 ps on
-estimated wires at the tree and global route stages, and the extracted
-slack can end below that (sign-off's hold at FF of release 1.1 was
-+4.0 ps in ``tnr_l2``, README section 1). The layouts of c70a8fe kept
-only 0.27 ps over the reserve in ``tnr``, and each flow change since has
-moved the worst register file endpoint by 0.1 to 2.3 ps.
+No setting of the flow held this reserve at first. Hold repair aims at
+5 ps on estimated wires at the tree and global route stages, and the
+extracted slack can end below that (sign-off's hold at FF of release 1.1
+was +4.0 ps in ``tnr_l2``, README section 1). The layouts of c70a8fe kept
+only 0.27 ps over the reserve in ``tnr``.
 
-5 Not checked
+5 Release 1.2
+=============
+
+The trial was run again on the final layouts of commit c921bb4, the
+layouts that release 1.2 signs off but for the ECO stage's reserve
+(``make eco-hold-trial`` and ``make eco-hold-trial DESIGN=tnr_l2``). The
+same thirteen strip flops went to six leaves in ``tnr``, five of them to
+the 12-sink leaf of the ``w_data`` word, whose wire grew from 9.4 to
+64.5 um. The router left no marker and changed no other net.
+
+.. code-block:: text
+
+   class       count    before     after      loss  endpoint of the largest loss
+   u_regs D      484     11.23      3.47      8.53  u_regs.w_data[19]$_DFFE_PP_/D
+   u_regs SI     484      8.44      8.54      3.22  u_regs.w_data[12]$_DFFE_PP_/SI
+
+The largest loss was 8.53 ps in ``tnr`` and 3.40 ps in ``tnr_l2``. The
+path of ``w_data[19]`` shows two parts. The capture edge came 2.8 ps later
+with 5.9 ps more slew, and the hold time grew with the slew, about 4 ps in
+all. The input's arrival moved 4.46 ps earlier (input external delay
+173.98 ps before, 169.52 ps after), because the port budgets count from a
+reference register at the mean cfg_clk arrival, the mean moved from
+184.98 to 185.12 ps, and the register nearest to it became
+``u_regs.w_data[20]``, whose early edge lies 4.46 ps before the old one's.
+Every AXI4-Lite input path lost that much, which is why ``w_strb[2]`` on a
+leaf with one more pin lost 4.96 ps. Sign-off times the port budgets the
+same way, so a real ECO meets the same shift.
+
+The reserve is therefore 10.0 ps: the largest loss, 8.53 ps, with the
+1.0 ps margin of section 4, rounded up. Before the ECO stage held it,
+one endpoint of each design lay under it in a session of the fast corner
+alone: ``u_regs.core_reset_tail`` SI at 8.44 ps in ``tnr`` and the test
+enable of ``u_regs.clockgate$_7`` at 8.6 ps in ``tnr_l2``. The ECO stage
+now repairs every register file endpoint under the reserve with a hold
+buffer, and the final stage fails if one is left under it.
+
+6 Not checked
 =============
 
 * Sign-off was not run on a trial layout. Every figure here is the flow's

@@ -112,9 +112,11 @@ SRAM to register         522.4      115.8      618.1      141.7      417.3      
 ======================== ========== ========== ========== ========== ========== ========== ========== ==========
 
 The register file's worst hold at FF in a session of the fast corner
-alone is 8.4 ps in ``tnr`` (``u_regs.core_reset_tail`` SI) and
-8.6 ps in ``tnr_l2`` (the test enable of ``u_regs.clockgate$_7``), against
-the reserve of 5.0 ps.
+alone was 8.4 ps in ``tnr`` (``u_regs.core_reset_tail`` SI) and 8.6 ps in
+``tnr_l2`` (the test enable of ``u_regs.clockgate$_7``) before the ECO
+stage held the register file's reserve of 10.0 ps (runs/eco_hold_trial.rst,
+section 5). The ECO stage then put one hold buffer before each endpoint
+under it.
 
 4 Runs
 ======
