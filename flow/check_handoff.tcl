@@ -460,7 +460,11 @@ proc check_mode {mode} {
   }
   read_verilog [file join $handoff $top.v]
   link_design $top
-  read_spef [file join $handoff $top.spef]
+  # Read once for both corners, the SPEF left the fast corner with other
+  # parasitics in the timer (its mean clk arrival 7 ps early)
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file join $handoff $top.spef]
+  }
 
   sta::redirect_string_begin
   read_sdc $sdc
