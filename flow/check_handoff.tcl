@@ -620,22 +620,17 @@ proc check_model {corner} {
   read_verilog $wrapper
   link_design ${top}_chip
 
-  # The netlist times an input from its reference register's clock
-  # arrival, late for setup and early for hold, and an output from the
-  # middle of the two, as the timer takes it. The top's delays move by the
-  # same arrivals.
+  # The timer takes the reference register's clock arrival late for setup
+  # and early for hold, at an input and an output alike. The top's delays
+  # move by the same arrivals.
   set func_sdc [read_file [file join $handoff ${top}_func.sdc]]
   set sdc [file rootname $::env(CHECK_REPORT)]_top.sdc
   set channel [open $sdc w]
   foreach line [split $func_sdc \n] {
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$} $line -> kind value clock options ports]} {
       lassign [dict get $arrivals $clock] early late
-      set setup [string match *-max* $options]
-      if {$kind eq "input"} {
-        set value [expr {$value + ($setup ? $late : $early)}]
-      } else {
-        set value [expr {$value - ($early + $late) / 2.0}]
-      }
+      set arrival [expr {[string match *-max* $options] ? $late : $early}]
+      set value [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
       set line "set_${kind}_delay $value -clock \[get_clocks {$clock}\] $options$ports"
     } elseif {[regexp {^(current_design|set_timing_derate|set_case_analysis)} $line]} {
       continue

@@ -179,7 +179,11 @@ if {$view in {ss ff}} {
   set source [open $sdc]
   set stripped [file join $handoff constraints_$view.sdc]
   set kept [open $stripped w]
+  set derates {}
   foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+(\S+)\s+-(cell|net)_delay\s*$} $line -> side value kind]} {
+      dict set derates $side $kind $value
+    }
     if {![regexp {^\s*set_driving_cell\M} $line]} {
       puts $kept $line
     }
@@ -198,12 +202,85 @@ if {$view in {ss ff}} {
 # Timing views
 # ----------------------------------------------------------------------
 
-switch $view {
-  ss {
-    write_timing_model -library_name ${design_name}_ss -cell_name $design_name [file join $handoff ${design_name}_ss.lib]
+# The writer puts the derates into the port checks and the pulse width,
+# but leaves the clock-to-output and clock tree arcs at their plain
+# delays. Those tables are scaled here by the mode's early and late
+# derates, which is exact because every cell and net on a port path has
+# the same derate (no port path passes through an SRAM). The writer puts
+# the early arc of an output in the group with an sdf_cond, the late arc
+# in the one without.
+proc derate_model {path derates} {
+  foreach side {early late} {
+    if {![dict exists $derates $side cell] || ![dict exists $derates $side net]
+        || [dict get $derates $side cell] != [dict get $derates $side net]} {
+      error "handoff: the SDC gives no single $side derate for cells and nets: $derates"
+    }
+    set factor($side) [dict get $derates $side cell]
   }
-  ff {
-    write_timing_model -library_name ${design_name}_ff -cell_name $design_name [file join $handoff ${design_name}_ff.lib]
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  if {[lsearch -glob $lines {*Early times stand in the groups with an sdf_cond*}] < 0} {
+    error "handoff: $path does not say which arcs are early"
+  }
+
+  set pin ""
+  set type ""
+  set early 0
+  set side ""
+  set arcs {}
+  set tables 0
+  set derated {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set type ""
+      set early 0
+    } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      set early 1
+    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      switch $type {
+        rising_edge - falling_edge { set side [expr {$early ? "early" : "late"}] }
+        min_clock_tree_path        { set side early }
+        max_clock_tree_path        { set side late }
+        default { error "handoff: no derate for the $type arc of $pin in $path" }
+      }
+      if {[string match *_edge $type] && [regexp {^\s*cell_rise} $line]} {
+        dict incr arcs $pin,$side
+      }
+      incr tables
+    } elseif {$side ne "" && [regexp {^\s*\}} $line]} {
+      set side ""
+    } elseif {$side ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+      set scaled [lmap value [split $numbers ,] { format %.2f [expr {$value * $factor($side)}] }]
+      set line "$head[join $scaled ,]$tail"
+    }
+    lappend derated $line
+  }
+
+  # Each output must have its early and late arcs in pairs
+  foreach key [dict keys $arcs *,late] {
+    set name [string range $key 0 end-5]
+    if {![dict exists $arcs $name,early] || [dict get $arcs $name,early] != [dict get $arcs $key]} {
+      error "handoff: $name has no early arc beside each late one in $path"
+    }
+  }
+  if {[llength [dict keys $arcs *,early]] != [llength [dict keys $arcs *,late]]} {
+    error "handoff: an output of $path has an early arc without a late one"
+  }
+
+  set channel [open $path w]
+  puts -nonewline $channel [join $derated \n]
+  close $channel
+  puts "handoff: $tables delay tables of $path derated by $factor(early) early and $factor(late) late"
+}
+
+switch $view {
+  ss - ff {
+    set model [file join $handoff ${design_name}_$view.lib]
+    write_timing_model -library_name ${design_name}_$view -cell_name $design_name $model
+    derate_model $model $derates
   }
   func - shift {
     # The writer names the slow corner's library in set_driving_cell and

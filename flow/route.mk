@@ -131,8 +131,9 @@ handoff-view:
 
 HANDOFF_STA       ?= $(or $(STA),sta -no_init -no_splash)
 # The model's port slacks stand within this many ps of the netlist's. Its
-# tables, which interpolate in slew and load, came within 4.0 ps at SS
-# and 8.4 ps at FF on the final layout.
+# tables, which interpolate in slew and load, came within 4.7 ps at SS
+# and 2.4 ps at FF on the final layout of tnr, and within 1.2 and 0.9 ps
+# on that of tnr_l2.
 HANDOFF_MODEL_TOLERANCE ?= 10
 HANDOFF_CHECK_ENV  = $(PNR_ENV) HANDOFF_TOP=$(PNR_TOP) FINAL_DEF=$(PNR_DIR)/6_final.def FINAL_GDS=$(PNR_DIR)/6_final.gds \
                      SIGNOFF_CONFIG=$(or $(SIGNOFF_CONFIG),signoff/$(PNR_TOP).toml) PYTHON_EXE=$(PYTHON_EXE) \
