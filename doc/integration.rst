@@ -150,10 +150,10 @@ is that of the SRAMs whose clock is fed from nearer the root.
 =========== =========== ========= ========= ========= ========= ========= =========
 Design      Clock port  SS mean   SS least  SS most   FF mean   FF least  FF most
 =========== =========== ========= ========= ========= ========= ========= =========
-``tnr``     ``clk``     260.9 ps  178.6 ps  310.1 ps  154.9 ps  110.9 ps  183.3 ps
-``tnr``     ``cfg_clk`` 262.1 ps  249.4 ps  269.1 ps  151.3 ps  145.9 ps  157.2 ps
-``tnr_l2``  ``clk``     298.3 ps  194.3 ps  349.3 ps  179.4 ps  122.7 ps  208.1 ps
-``tnr_l2``  ``cfg_clk`` 310.2 ps  299.5 ps  317.0 ps  180.9 ps  176.6 ps  185.8 ps
+``tnr``     ``clk``     260.9 ps  169.7 ps  325.6 ps  154.9 ps  105.4 ps  192.4 ps
+``tnr``     ``cfg_clk`` 262.1 ps  237.0 ps  282.6 ps  151.3 ps  138.6 ps  165.0 ps
+``tnr_l2``  ``clk``     298.3 ps  184.6 ps  366.7 ps  179.4 ps  116.5 ps  218.5 ps
+``tnr_l2``  ``cfg_clk`` 310.2 ps  284.5 ps  332.8 ps  180.9 ps  167.8 ps  195.0 ps
 =========== =========== ========= ========= ========= ========= ========= =========
 
 Sign-off finds every port register of ``clk`` within 21.4 ps (``tnr``) and
@@ -280,49 +280,56 @@ section 4, so that it times the block alone as sign-off did.
 -----------------------------
 
 The models are written from the functional mode at one corner each, with
-the SPEF above and the 5% derates, and without the port drivers, so the
-chip's own driver and wire come on top in its timing. They hold no clock
-uncertainty. The pins are read as follows.
+the SPEF above and without the port drivers, so the chip's own driver and
+wire come on top in its timing. Every arc holds the block's 5% derates,
+early and late, so the chip must not derate the block's cell again. The
+models hold no clock uncertainty. The pins are read as follows.
 
 * An input's ``setup_rising`` value S and ``hold_rising`` value H are
   taken against the rising edge of the named clock at the block's clock
   port. Data must arrive no later than the next edge less S and the chip's
   uncertainty, and must be held until H after the edge. Both values include
   the block's clock insertion, so S is often negative.
-* An output's ``rising_edge`` arc is the delay from the clock edge at the
-  port to the output, insertion included.
+* An output's two ``rising_edge`` arcs are the delay from the clock edge
+  at the port to the output, insertion included. The one with an
+  ``sdf_cond`` holds the early delays and the other the late ones, and a
+  timer takes the lesser for hold and the greater for setup.
 * A clock pin carries the shortest and longest insertion delay
-  (``min_clock_tree_path``, ``max_clock_tree_path``), the pulse width and
-  the minimum period of the registers behind it.
+  (``min_clock_tree_path``, ``max_clock_tree_path``, derated early and
+  late), the pulse width and the minimum period of the registers behind
+  it.
 
-With the chip's clock ideal at the block's port, a budget B counted from
-the mean arrival L means that data launched B + L after the edge must be
-captured. The block's own margin at an input is then the period, less the
-uncertainty, less B + L, less S. ``make check-handoff`` places each model
-in a chip top of its own, timed that way from the arrivals of the SDC's
-reference registers, and compares its port slacks with those of the
-netlist, SPEF and SDC of the same corner. The check fails if they differ by
-more than 10 ps.
+The SDC counts each budget from the clock arrival at the reference
+register that it names, late for setup and early for hold, as the timer
+takes a ``-reference_pin``. With the chip's clock ideal at the block's
+port, data at an input with a budget B arrives B + L after the edge for
+setup and E after it for hold, where L and E are the late and early
+arrivals listed below. The block's own setup margin at an input is then
+the period, less the uncertainty, less B + L, less S, and its hold margin
+is E less H and the uncertainty. At an output the data is required by the
+next edge plus L less B, and must not change before E. The arrivals were
+measured by ``make check-handoff`` on each final layout, from the clock
+port driven by ``BUFx2_ASAP7_75t_L`` as the SDC drives it.
 
-The check passes at SS and fails at FF for both designs. At SS the models
-lie within 6.8 ps of the netlist for ``tnr`` and 6.1 ps for ``tnr_l2``. At
-FF they lie within 10.3 ps and 10.6 ps, against the check's 10 ps, and in
-both designs the largest gap is the setup slack of the ``m_axi_wr_*``
-outputs. Every gap above 7 ps lies on an output group. On the output
-groups the models read up to 10.6 ps less setup slack and up to 7.3 ps
-more hold slack than the netlist at FF, and up to 6.8 ps less hold slack
-at SS. On the inputs the two agree within 6.8 ps, and the models read the
-lower hold slack at FF. The cause was not found (runs/dr16_relayout.rst,
-section 3), and the check's tolerance was left at 10 ps.
+=========== =========== ========= ========= ========= =========
+Design      Clock port  SS early  SS late   FF early  FF late
+=========== =========== ========= ========= ========= =========
+``tnr``     ``clk``     237.3 ps  286.0 ps  141.9 ps  167.6 ps
+``tnr``     ``cfg_clk`` 243.8 ps  283.4 ps  141.2 ps  162.1 ps
+``tnr_l2``  ``clk``     272.6 ps  325.2 ps  164.7 ps  193.2 ps
+``tnr_l2``  ``cfg_clk`` 287.6 ps  333.1 ps  168.7 ps  193.2 ps
+=========== =========== ========= ========= ========= =========
 
-The gap is the error of the models against the block's own netlist and
-parasitics. A chip that times the block with the models must therefore
-keep a margin of 10.3 ps (``tnr``) or 10.6 ps (``tnr_l2``) on every path
-through the block's outputs at FF, above all on hold, where the models
-read high. A chip that cannot spare that margin times the block from the
-netlist, SPEF and SDC of its hand-off views instead.
+``make check-handoff`` places each model in a chip top of its own, timed
+that way, and compares its port slacks with those of the netlist, SPEF and
+SDC of the same corner. The check fails if they differ by more than 10 ps.
+On the final layouts the models lie within 4.7 ps (``tnr``) and 1.2 ps
+(``tnr_l2``) of the netlist at SS, and within 2.4 ps and 0.9 ps at FF
+(runs/handoff_ff_model.rst). Every output group agrees within 1.1 ps. The
+largest gap is the setup slack of the ``m_axi_rd_*`` inputs of ``tnr``,
+which the model reads the lower.
 
-The least slack of each port group, from the same check of each signed-off
+The least slack of each port group, from the same check of each final
 layout, is listed below for both designs as model / netlist in ps. The
 netlist figures are timed as sign-off times the block. The figures of
 ``tnr`` are listed first.
@@ -330,19 +337,19 @@ netlist figures are timed as sign-off times the block. The figures of
 ==================== =============== =============== =============== ===============
 Ports                Setup SS        Hold SS         Setup FF        Hold FF
 ==================== =============== =============== =============== ===============
-``m_axi_rd_*`` in    75.2 / 79.9     36.6 / 36.3     293.8 / 297.5   4.8 / 11.6
-``m_axi_wr_*`` in    86.8 / 86.4     56.6 / 56.2     298.4 / 301.5   15.4 / 18.4
-``corr_*`` in        274.2 / 273.8   53.7 / 53.3     431.7 / 429.3   17.4 / 21.1
-``s_axil_*`` in      719.0 / 719.0   34.1 / 33.8     842.6 / 842.1   7.8 / 9.6
-``rst_n``            71.0 / 70.6     75.5 / 75.3     269.1 / 268.1   16.2 / 17.2
-``cfg_rst_n``        1247.2 / 1247.2 45.3 / 45.1     1359.2 / 1360.5 10.6 / 11.5
-``scan_in``          214.5 / 214.3   31.2 / 30.9     327.1 / 324.3   4.6 / 10.4
-``m_axi_rd_*`` out   215.5 / 214.4   98.9 / 104.8    333.5 / 339.3   55.9 / 49.6
-``m_axi_wr_*`` out   288.7 / 291.3   82.5 / 89.3     371.7 / 382.0   47.2 / 41.0
-``corr_*`` out       401.6 / 404.8   136.7 / 140.8   478.7 / 486.7   72.4 / 66.7
-``s_axil_*`` out     845.0 / 845.8   81.2 / 83.3     899.2 / 904.2   42.9 / 38.0
-``irq``              309.0 / 312.6   129.9 / 134.2   380.0 / 386.8   71.8 / 67.1
-``scan_out``         243.5 / 245.0   111.1 / 116.4   341.4 / 346.7   59.8 / 52.5
+``m_axi_rd_*`` in    75.2 / 79.9     36.6 / 36.3     286.0 / 288.4   11.9 / 11.7
+``m_axi_wr_*`` in    86.8 / 86.4     56.6 / 56.2     290.6 / 290.2   22.5 / 22.3
+``corr_*`` in        274.2 / 273.8   53.7 / 53.3     423.9 / 423.6   24.5 / 24.3
+``s_axil_*`` in      719.0 / 719.0   34.1 / 33.8     838.5 / 838.5   11.8 / 11.8
+``rst_n``            71.0 / 70.6     75.5 / 75.3     261.3 / 261.0   23.3 / 23.3
+``cfg_rst_n``        1247.2 / 1247.2 45.3 / 45.1     1355.1 / 1355.0 14.6 / 14.5
+``scan_in``          214.5 / 214.3   31.2 / 30.9     319.3 / 319.3   11.7 / 11.6
+``m_axi_rd_*`` out   214.4 / 214.4   105.0 / 104.8   339.9 / 340.1   50.8 / 50.6
+``m_axi_wr_*`` out   291.3 / 291.3   89.5 / 89.3     379.9 / 379.9   42.6 / 42.3
+``corr_*`` out       404.8 / 404.8   140.9 / 140.8   487.3 / 487.4   66.5 / 66.4
+``s_axil_*`` out     845.5 / 845.8   83.4 / 83.3     902.9 / 903.0   39.3 / 39.4
+``irq``              312.6 / 312.6   134.5 / 134.2   388.6 / 388.6   65.9 / 65.7
+``scan_out``         244.6 / 245.0   116.6 / 116.4   349.0 / 349.3   54.5 / 54.2
 ==================== =============== =============== =============== ===============
 
 The figures of ``tnr_l2`` are listed below.
@@ -350,30 +357,31 @@ The figures of ``tnr_l2`` are listed below.
 ==================== =============== =============== =============== ===============
 Ports                Setup SS        Hold SS         Setup FF        Hold FF
 ==================== =============== =============== =============== ===============
-``m_axi_rd_*`` in    42.3 / 41.2     39.3 / 39.1     271.2 / 270.0   6.3 / 9.9
-``m_axi_wr_*`` in    84.9 / 83.8     53.7 / 53.4     294.6 / 294.9   15.0 / 18.5
-``corr_*`` in        240.1 / 238.9   48.5 / 48.3     418.7 / 417.7   9.5 / 13.0
-``s_axil_*`` in      713.7 / 713.6   28.8 / 28.7     838.0 / 837.6   5.3 / 8.2
-``rst_n``            114.7 / 114.5   59.0 / 58.9     274.1 / 275.0   16.6 / 18.8
-``cfg_rst_n``        1224.9 / 1224.8 51.4 / 51.3     1342.6 / 1344.8 17.7 / 18.4
-``scan_in``          198.6 / 198.5   40.8 / 40.6     322.5 / 318.4   10.0 / 15.9
-``m_axi_rd_*`` out   264.3 / 266.6   88.3 / 94.4     356.5 / 363.7   48.5 / 41.7
-``m_axi_wr_*`` out   284.2 / 287.3   87.2 / 93.3     370.1 / 380.7   47.7 / 41.3
-``corr_*`` out       440.9 / 447.0   100.0 / 105.6   496.1 / 504.9   55.7 / 51.5
-``s_axil_*`` out     842.2 / 843.7   79.2 / 81.9     897.5 / 902.3   43.3 / 39.2
-``irq``              314.0 / 318.5   122.3 / 126.6   384.0 / 390.7   67.9 / 64.7
-``scan_out``         232.0 / 232.7   100.6 / 106.1   345.0 / 350.6   53.4 / 46.4
+``m_axi_rd_*`` in    42.3 / 41.2     39.3 / 39.1     263.7 / 262.9   13.5 / 13.7
+``m_axi_wr_*`` in    84.9 / 83.8     53.7 / 53.4     287.1 / 286.2   22.2 / 22.4
+``corr_*`` in        240.1 / 238.9   48.5 / 48.3     411.2 / 410.4   16.7 / 16.9
+``s_axil_*`` in      713.7 / 713.6   28.8 / 28.7     833.2 / 833.1   10.1 / 10.0
+``rst_n``            114.7 / 114.5   59.0 / 58.9     266.6 / 266.6   23.8 / 24.0
+``cfg_rst_n``        1224.9 / 1224.8 51.4 / 51.3     1337.8 / 1337.7 22.5 / 22.4
+``scan_in``          198.6 / 198.5   40.8 / 40.6     315.0 / 314.9   17.2 / 17.4
+``m_axi_rd_*`` out   266.1 / 266.6   95.4 / 94.4     364.3 / 364.7   44.3 / 43.5
+``m_axi_wr_*`` out   287.0 / 287.3   94.3 / 93.3     378.5 / 379.1   43.5 / 42.6
+``corr_*`` out       446.5 / 447.0   106.6 / 105.6   505.9 / 506.3   51.1 / 50.4
+``s_axil_*`` out     843.2 / 843.7   82.1 / 81.9     902.2 / 902.3   39.3 / 39.4
+``irq``              318.3 / 318.5   127.7 / 126.6   393.1 / 393.6   62.6 / 62.0
+``scan_out``         232.2 / 232.7   107.1 / 106.1   352.4 / 352.9   48.9 / 48.1
 ==================== =============== =============== =============== ===============
 
 Over the whole block, the hand-off netlist, SPEF and SDC give 32.2 ps of
-setup at SS and 4.2 ps of hold for ``tnr``, where run signoff-1.1-tnr gave
-+45.2 ps and +5.7 ps. For ``tnr_l2`` they give 29.8 ps and 1.2 ps, where
-run signoff-1.1-tnr_l2 gave +38.9 ps and +4.0 ps. The hand-off figures are
-the lower in both designs. At the ports the slimmest margins are setup on
-the AXI4 read inputs at SS (and on ``rst_n`` in ``tnr``) and hold on the
-AXI4-Lite inputs at FF. The scan inputs and ``cfg_rst_n`` follow at FF in
-``tnr``, and the AXI4 read inputs in ``tnr_l2``. These are the ports where
-the chip's own clock skew to the block counts most.
+setup at SS and 4.5 ps of hold for ``tnr``, where run signoff-1.1-tnr gave
++45.2 ps and +5.7 ps. For ``tnr_l2`` they give 29.8 ps and 5.6 ps, where
+run signoff-1.1-tnr_l2 gave +38.9 ps and +4.0 ps. The hand-off setup
+figures are the lower in both designs, and the causes of these
+differences were not looked into. At the ports the slimmest margins are
+setup on the AXI4 read inputs at SS (and on ``rst_n`` in ``tnr``), and
+hold at FF on the scan, AXI4 read and AXI4-Lite inputs in ``tnr`` (11.6 to
+11.8 ps) and on the AXI4-Lite inputs in ``tnr_l2`` (10.0 ps). These are
+the ports where the chip's own clock skew to the block counts most.
 
 The Liberty has no arc at 126 ports: ``scan_en``, which the functional
 mode holds low, and the unread inputs and constant outputs that the
