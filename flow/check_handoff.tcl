@@ -436,6 +436,35 @@ proc unconstrained_endpoints {} {
   return [expr {[string trim $messages] eq "" ? 0 : -1}]
 }
 
+# A spare is named spare_gNNN_KIND, and each of its inputs is on a net
+# that one tie cell of the same group drives alone
+proc is_spare {instance} {
+  if {![regexp {^(spare_g\d{3}_)} [get_full_name $instance] -> group]} {
+    return 0
+  }
+  set inputs [get_pins -of_objects $instance -filter "direction == input"]
+  if {![llength $inputs]} {
+    return 0
+  }
+  foreach pin $inputs {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set tie [[lindex $drivers 0] instance]
+    set port [[lindex $drivers 0] liberty_port]
+    if {![string match $group* [get_full_name $tie]] || $port eq "NULL" || [$port function] ni {0 1}
+        || [llength [get_pins -of_objects $tie -filter "direction == input"]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc check_mode {mode} {
   global handoff top
   set sdc [file join $handoff ${top}_$mode.sdc]
@@ -473,10 +502,36 @@ proc check_mode {mode} {
   result [expr {![llength $warnings]}] "warnings reading ${top}_$mode.sdc" [llength $warnings] [lindex $warnings 0]
 
   sta::redirect_string_begin
-  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
   set messages [string trim [sta::redirect_string_end]]
-  set lines [expr {$messages eq "" ? 0 : [llength [split $messages \n]]}]
-  result [expr {$lines == 0}] "check_setup lines" $lines [lindex [split $messages \n] 0]
+  set lines [expr {$messages eq "" ? {} : [split $messages \n]}]
+
+  # A spare register has its clock tied, so the timer lists it as
+  # unclocked. Only spares whose every input is tied within their own
+  # group are left out of that list.
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set unclocked [string trim [sta::redirect_string_end]]
+  set header {}
+  set listed 0
+  set kept {}
+  set spares 0
+  foreach line [expr {$unclocked eq "" ? {} : [split $unclocked \n]}] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+      lappend header $line
+      incr listed $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [llength [set pin [get_pins -quiet $name]]] == 1
+              && [is_spare [$pin instance]]} {
+      incr spares
+    } else {
+      lappend kept $line
+    }
+  }
+  if {[llength $kept] || $listed != $spares + [llength $kept]} {
+    lappend lines {*}$header {*}$kept
+  }
+  result [expr {![llength $lines]}] "check_setup lines" [llength $lines] [lindex $lines 0]
+  say [format "     %-36s %d" "spare registers without a clock" $spares]
 
   # The timer passes no clock through a clock gate whose test enable is
   # held at 1, so in shift the gated registers and the ports that they
