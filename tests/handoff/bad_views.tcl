@@ -56,6 +56,19 @@ proc drop_groups {lines start} {
   return $kept
 }
 
+# Netlist text with wires declared ahead of the first wire and cells
+# placed ahead of endmodule
+proc add_to_netlist {text wires cells} {
+  set first [string first "\n wire " $text]
+  set last [string last "endmodule" $text]
+  if {$first < 0 || $last < 0} {
+    puts stderr "bad_views: the netlist has no wire or no endmodule"
+    exit 2
+  }
+  set declared [join [lmap wire $wires { string cat " wire $wire;" }] \n]
+  return "[string range $text 0 $first]$declared[string range $text $first [expr {$last - 1}]][join $cells \n]\n[string range $text $last end]"
+}
+
 switch $case {
   sdc_source {
     write_view ${top}_func.sdc "source /opt/signoff/sdc.tcl\n[read_view ${top}_func.sdc]"
@@ -136,6 +149,37 @@ switch $case {
     }
     write_view $top.v [join [lreplace $lines $first $last] \n]
     expect "instances in $top.v"
+  }
+  netlist_tied_clock {
+    set lines [split [read_view $top.v] \n]
+    set found -1
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+      if {[regexp {^(\s+SDFHx1_ASAP7_75t_L\s+(\S+)\s+\(\.CLK\()[^)]+(\).*)$} [lindex $lines $index] -> head name tail]
+          && ![string match {*spare_*} $name]} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      puts stderr "bad_views: no register with its clock on the first pin in $top.v"
+      exit 2
+    }
+    set lines [lreplace $lines $found $found "${head}bad_clock_lo$tail"]
+    write_view $top.v [add_to_netlist [join $lines \n] {bad_clock_lo} \
+                         [list " TIELOx1_ASAP7_75t_L bad_clock_tie (.L(bad_clock_lo));"]]
+    expect "check_setup lines"
+  }
+  spare_foreign_tie {
+    set text [read_view $top.v]
+    if {[regexp {spare_g99[89]_} $text]} {
+      puts stderr "bad_views: $top.v already has spare groups 998 or 999"
+      exit 2
+    }
+    set cells [list " TIELOx1_ASAP7_75t_L spare_g998_tie_lo (.L(spare_g998_lo));" \
+                    " TIELOx1_ASAP7_75t_L spare_g999_tie_lo (.L(spare_g999_lo));" \
+                    " SDFHx1_ASAP7_75t_L spare_g998_flop (.CLK(spare_g999_lo), .D(spare_g998_lo), .SE(spare_g998_lo), .SI(spare_g998_lo), .QN());"]
+    write_view $top.v [add_to_netlist $text {spare_g998_lo spare_g999_lo} $cells]
+    expect "check_setup lines"
   }
   gds_changed {
     set source [open [file join $views $top.gds] rb]
