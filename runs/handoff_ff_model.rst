@@ -148,12 +148,27 @@ passed in both designs, and ``make test-check-handoff`` failed each of
 its bad view sets with its miss. The figures of the integration notes
 (their sections 4 and 8) are those of these runs.
 
-4 Not checked
+4 Layouts with spare cells
+==========================
+
+The same steps ran on the later final layouts that hold spare cells
+(106 groups in ``tnr`` and 121 in ``tnr_l2``, copied into a build folder
+of their own). ``make check-handoff`` passed in both designs. The models
+lie within 4.8 ps at SS and 4.5 ps at FF of the netlist for ``tnr``, and
+within 3.7 and 2.9 ps for ``tnr_l2``, with every output group within
+0.8 ps. The largest gaps are on the ``scan_in`` and ``m_axi_rd_*``
+inputs. The check's functional and shift parts passed the spare flops,
+106 and 121, as registers without a clock whose inputs are all tied
+within their group, and ``make test-check-handoff`` failed all twelve bad
+view sets with their miss.
+
+5 Not checked
 =============
 
-The largest gap left is on an input group: the setup slack of the
+The largest gaps left are on input groups: the setup slack of the
 ``m_axi_rd_*`` inputs of ``tnr``, which the model reads 4.7 ps low at SS
-and 2.4 ps low at FF. It lies in the writer's setup tables and was not
+and 2.4 ps low at FF, and on the spare layouts the ``scan_in`` inputs
+(4.5 ps). They lie in the writer's setup and hold tables and were not
 looked into. Why the timer gave the fast corner other parasitics from a
 single SPEF was not looked into either. The netlist's worst hold slack of
 ``tnr_l2`` over the whole block now reads 5.6 ps at FF, where sign-off
