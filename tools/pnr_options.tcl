@@ -10,3 +10,7 @@ set clock_tree_options [list -no_inverters -max_skew $::clock_max_skew -max_slew
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# laypnr's timing model writer puts the early arcs of an output in the
+# groups with an sdf_cond, and says so in this comment of the library
+set timing_model_early_note {*Early times stand in the groups with an sdf_cond*}
