@@ -220,7 +220,10 @@ proc derate_model {path derates} {
   set channel [open $path]
   set lines [split [read $channel] \n]
   close $channel
-  if {[lsearch -glob $lines {*Early times stand in the groups with an sdf_cond*}] < 0} {
+  if {![info exists ::timing_model_early_note]} {
+    error "handoff: the tool options name no note of the model's early arcs"
+  }
+  if {[lsearch -glob $lines $::timing_model_early_note] < 0} {
     error "handoff: $path does not say which arcs are early"
   }
 
