@@ -633,7 +633,8 @@ macros fill 52% of the notched core, and each design's outline was fixed at
 its own RTL freeze (section 14) from the placed design of that freeze. The
 core is inset by 1.08 um (four rows) on every edge, the notch's inner edges
 included. The sizes of both designs are listed below, with the placed and
-final figures of runs signoff-1.1-tnr and signoff-1.1-tnr_l2.
+final figures of runs signoff-1.2-tnr and signoff-1.2-tnr_l2, without the
+spare cells of section 12.5 and in brackets with them.
 
 =========================== ============================== ==============================
 Item                        ``tnr``                        ``tnr_l2``
@@ -646,9 +647,9 @@ die area                    24,430.5 um2                   27,030.9 um2
 bounding box                29,796.1 um2                   32,962.2 um2
 notched core area           23,674.1 um2                   26,235.1 um2
 macros                      5,016.0 um2                    5,016.0 um2
-placed cells                7,342.0 um2                    8,549.3 um2
-placed utilization          52.20%                         51.71%
-final utilization           54.87%                         54.34%
+placed cells                7,347.6 um2 (7,499.1 um2)      8,545.0 um2 (8,717.9 um2)
+placed utilization          52.22% (52.86%)                51.69% (52.35%)
+final utilization           54.41% (55.05%)                54.21% (54.87%)
 =========================== ============================== ==============================
 
 The macros are two 256x64 and ten 128x64 SRAMs in both designs, and the
@@ -661,8 +662,9 @@ A = 12,305.2 um2, gives H = 140.9 um. For ``tnr_l2`` the placed area of the
 RTL of commit 2387132, A = 13,591.3 um2, gives H = 148.0 um, so 541 rows,
 and the width of 1.5 H gives 4,078 sites. That netlist placed at 51.81%
 in the fixed outline. Both designs were laid out again in their fixed
-outlines after the changes of section 14. ``tnr`` now places at 52.20%,
-and ``tnr_l2``, with its final RTL of commit b43d97d, at 51.71%.
+outlines after the changes of section 14, and again with the spare cells
+of release 1.2. Without them ``tnr`` places at 52.22% and ``tnr_l2``, with
+its final RTL of commit b43d97d, at 51.69%.
 
 12.2 Regions and macros
 -----------------------
@@ -687,21 +689,25 @@ listed below, after global placement and on the final layout.
 Region              ``tnr``      ``tnr``      ``tnr_l2``   ``tnr_l2``
                     placed       final        placed       final
 =================== ============ ============ ============ ============
-register strip      13.8%        15.3%        14.6%        17.1%
-lane channel        54.0%        58.4%        50.3%        54.0%
-south strip         45.9%        52.1%        50.6%        56.8%
-fit strip           44.6%        47.5%        40.8%        42.7%
-store channel       28.9%        37.2%        55.4%        64.9%
-under the notch     53.2%        56.9%        53.0%        56.0%
-beside the store    61.0%        65.9%        60.4%        65.4%
-east of store       1.3%         1.3%         1.1%         1.1%
+register strip      14.1%        15.7%        18.5%        21.8%
+lane channel        55.2%        58.7%        51.6%        55.2%
+south strip         46.0%        50.9%        49.1%        53.0%
+fit strip           46.2%        48.8%        41.9%        44.4%
+store channel       56.1%        69.7%        56.3%        64.6%
+under the notch     50.5%        53.3%        54.2%        58.5%
+beside the store    58.8%        62.1%        58.3%        60.5%
+east of store       6.0%         6.0%         2.2%         2.2%
 =================== ============ ============ ============ ============
 
-No 10 um bin of the placed designs is above 80%, and the global route
-estimate after placement has no edge over its capacity. On the final
-layouts 2 bins of ``tnr`` (at most 86.6%) and 3 of ``tnr_l2`` (at most
-96.7%) are above 80%. All of them lie on the west edge of the lane channel,
-except one of ``tnr_l2`` in the store channel.
+No 10 um bin of the placed designs is above 80%. The global route
+estimate after placement has no edge over its capacity in ``tnr`` and two
+in ``tnr_l2``, each with free tracks. On the final layouts 3 bins of each
+design are above 80%. In ``tnr`` two of them lie in the store channel,
+whose spare groups fill its short rows (at most 103.2%, since cells are
+counted by their centres), and one on the west edge of the lane channel.
+In ``tnr_l2`` two lie on the west edge of the lane channel and one in the
+store channel (at most 98.2%). The densities are those of release 1.2,
+from the placement stage and the final layout.
 
 12.3 Pins
 ---------
@@ -804,7 +810,8 @@ and a change of a few flops and a dozen gates takes four groups near the
 register file while the rest of the block keeps its spares for a later fix.
 
 The figures of the layouts of release 1.2 are listed below, from the
-floorplan check (runs release-1.2-tnr and release-1.2-tnr_l2).
+floorplan check on the placed layouts of runs signoff-1.2-tnr and
+signoff-1.2-tnr_l2.
 
 =============================== ================= =================
 Item                            ``tnr``           ``tnr_l2``
@@ -841,7 +848,7 @@ it.
 
 Each clock has its own tree, built after placement with M5 wire estimates
 and a skew target of 30 ps at the registers. Sign-off's clock skew on the
-final layouts is 41.7 ps for ``tnr`` and 44.1 ps for ``tnr_l2``. The SRAM
+final layouts is 36.5 ps for ``tnr`` and 50.5 ps for ``tnr_l2``. The SRAM
 clock pins are taken off the tree before it is built and hung on copies of
 register leaf buffers afterwards, so that an SRAM is clocked with the
 registers that it talks to. Where the setup slack into an SRAM stays above
@@ -853,29 +860,44 @@ In ``tnr`` six of the footprint banks are also fed one or two levels up.
 The cfg_clk tree has 486 registers, against several thousand on clk, and
 comes out 100 to 150 ps shallower. Because the clocks are related, every
 path from the register file into the core would then need that much hold
-delay, so the cfg_clk root takes delay buffers until its mean register
-arrival is within half a buffer of clk's. Sign-off's figures of the final
-layouts (runs signoff-1.1-tnr and signoff-1.1-tnr_l2) are listed below.
+delay, on top of the 20 ps of port skew between the clocks that the SDC
+adds to their uncertainty. The frame copy registers that capture these
+paths sit on a gated branch well after clk's mean. The cfg_clk root
+therefore takes delay buffers for as long as each one lowers the sum of
+what the paths between the two clocks, in both directions, lack of the
+hold margin at FF. Setup between the clocks has most of a cycle, so the
+register clock ends later than clk's mean. Sign-off's figures of the final
+layouts (runs signoff-1.2-tnr and signoff-1.2-tnr_l2) are listed below.
 
 ============ =========== ============ ============ ============ ===================
 Design       Clock       Registers    Mean at SS   Mean at FF   Root delay cells
 ============ =========== ============ ============ ============ ===================
-``tnr``      clk         6,953        260.9 ps     154.9 ps     none
-``tnr``      cfg_clk     486          262.1 ps     151.3 ps     4 x BUFx4
-``tnr_l2``   clk         7,584        298.3 ps     179.4 ps     none
-``tnr_l2``   cfg_clk     486          310.2 ps     180.9 ps     6 x BUFx4
+``tnr``      clk         6,953        271.8 ps     161.4 ps     none
+``tnr``      cfg_clk     486          315.4 ps     184.3 ps     7 x BUFx4
+``tnr_l2``   clk         7,584        297.1 ps     177.5 ps     none
+``tnr_l2``   cfg_clk     486          361.4 ps     210.2 ps     9 x BUFx4
 ============ =========== ============ ============ ============ ===================
 
 Port registers lie within max(5% of the period, 30 ps) of their clock's
-mean arrival. Sign-off finds the clk port registers at most 21.4 ps
-(``tnr``) and 14.3 ps (``tnr_l2``) from the mean at SS, and the cfg_clk
-port registers at most 4.0 ps and 5.5 ps. Hold repair holds the port
-buffers and keeps 40 ps of setup in hand, so that its delay cells go before
-the loads that need them and not on a port's shared net. Scan flops replace every flop
-after the floorplan, and 16 chains of at most 700 flops are stitched by
-location after the first global placement. One chain is on cfg_clk (486
-flops), and 15 are on clk, with 463 or 464 flops in ``tnr`` and 505 or 506
-in ``tnr_l2``. Every clock gate's test enable is driven from ``scan_en``.
+mean arrival. The final stage finds the clk port registers at most
+27.9 ps (``tnr``) and 8.6 ps (``tnr_l2``) from the mean at SS, and the
+cfg_clk port registers at most 5.5 ps and 6.3 ps, and sign-off's worst
+port skew is 28.1 ps and 8.7 ps. Hold repair holds the port buffers and
+keeps 40 ps of setup in hand, so that its delay cells go before the loads
+that need them and not on a port's shared net.
+
+Scan flops replace every flop after the floorplan, and 16 chains of at
+most 700 flops are stitched by location after the first global placement.
+One chain is on cfg_clk (486 flops), and 15 are on clk, with 463 or 464
+flops in ``tnr`` and 505 or 506 in ``tnr_l2``. Every clock gate's test
+enable is driven from ``scan_en``. Once the tree stands, each chain is
+ordered again by clock leaf. It keeps its flops and ports, and takes its
+leaves in the order in which the placed chain first met them, each leaf's
+flops in their old order, because a link between flops of one leaf meets
+hold at FF with no delay cell. The links between leaves fall from 4,176 to
+1,046 in ``tnr`` and from 4,339 to 1,150 in ``tnr_l2``. The tree stage
+writes the final chain list, which the scan shift test reads. The spare
+flops stay off the chains (section 12.5).
 
 14 RTL freeze
 =============

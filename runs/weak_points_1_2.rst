@@ -2,9 +2,9 @@
 ..  weak_points_1_2.rst: random-start assertion and the turned-frame run
 ..  --------------------------------------------------------------------
 
-==============================================
+===============================================
 Random-start assertion and the turned-frame run
-==============================================
+===============================================
 
 Release 1.1 left two weak points in its verification. The current-sample
 assertion of the tap fetch could fire from a random start state before
