@@ -71,4 +71,5 @@ than in the netlist, which points to how the model or the check refers
 output delays to the clock, not to one path. The cause was not found, and
 the tolerance was left as it is. Reading the derates into the model's
 chip top as well, tried once, widened the gaps to over 22 ps, so that was
-not the cause. The miss is listed in the README.
+not the cause. The miss was listed in the README of release 1.1, and
+release 1.2 found its cause and mended it (runs/handoff_ff_model.rst).

@@ -116,7 +116,8 @@ again in each clone with the check taken as done
 (``make test-check-handoff -o check-handoff``, 6.2 minutes each), all ten
 bad view sets of each design failed with the miss that they were made for.
 The netlist and SPEF hold 52,644 and 62,414 instances, the final DEFs'
-less their fill and tap cells.
+less their fill and tap cells. The miss at FF was mended at release 1.2
+(runs/handoff_ff_model.rst).
 
 4 Not checked
 =============
