@@ -782,7 +782,11 @@ them because no spare pin is on a clock net. The scan stitcher leaves a
 spare flop off the chains only when its name starts with ``spare_`` and
 every input is on its own group's ties, and stops on any other flop whose
 clock comes from a tie. The floorplan check and the hand-off check exempt
-spares by the same rule and print the count.
+spares by the same rule and print the count. Sign-off reads the spares in
+the final netlist and layout, and none of its checks flagged them in runs
+signoff-1.2-tnr and signoff-1.2-tnr_l2 (structure, equivalence with the
+synthesized netlist and with the RTL, gate-level simulation, power and the
+rest), so its configurations list nothing for them.
 
 A core grid of 14 um covers the core east of the register strip, and a
 column at an 11 um pitch runs along the middle of the strip. A grid point
