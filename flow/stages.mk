@@ -129,6 +129,21 @@ test-check-floorplan: $(PNR_DIR)/3_place.def
 	  echo "ok   $$case: $$(grep -m 1 "^MISS $$expected" $$report)"; \
 	done
 
+# The stitcher must stop on a working register clocked from a tie, and on a
+# spare flop whose inputs are off its own group's ties
+STITCH_BAD_CASES = tied_clock foreign_tie
+
+.PHONY: test-stitch
+test-stitch: $(PNR_DIR)/2_pdn.odb
+	$(call check_tool,PNR)
+	@mkdir -p $(PNR_DIR)/bad $(PNR_LOGS)
+	@for case in $(STITCH_BAD_CASES); do \
+	  $(PNR_ENV) BAD_DIR=$(PNR_DIR)/bad BAD_CASE=$$case $(PNR) -exit tests/scan/bad_stitch.tcl \
+	    > $(PNR_LOGS)/bad_stitch_$$case.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL) " $(PNR_LOGS)/bad_stitch_$$case.log || { tail -n 20 $(PNR_LOGS)/bad_stitch_$$case.log; exit 1; }; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
 picture: $(PNR_DIR)/3_place.def
 	$(call check_tool,PNR)
 	$(call check_tool,OPENROAD)
