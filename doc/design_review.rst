@@ -306,9 +306,10 @@ the test or run that covers it. The bench runs are named by their plusargs
        register only when its name starts with ``spare_`` and every input
        is on its own group's ties, and each prints the count exempted
        (specification section 12.5).
-     - The floorplan check's bad layout ``flop_unchained`` and the hand-off
+     - The floorplan check's bad layout ``flop_unchained``, the hand-off
        check's bad view set with a tied clock on a register that is no
-       spare both fail. Exempted counts: 106 and 121 spare flops
+       spare, and the stitcher's two bad databases (``make test-stitch``)
+       all fail. Exempted counts: 106 and 121 spare flops
        (runs/release_1_2.rst).
    * - DR-18
      - The reach rule gives coverage, not capacity at the register file.
