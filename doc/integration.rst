@@ -47,7 +47,16 @@ The netlist leaves out the fill and tap cells (``FILLER_ASAP7_75t_L``,
 ``FILLERxp5_ASAP7_75t_L`` and ``TAPCELL_ASAP7_75t_L``), which have no
 Liberty view and no signal pin. Every other instance of the final DEF is in
 it and in the SPEF, and the check compares the counts master by master. The
-netlist holds 52,644 instances for ``tnr`` and 62,414 for ``tnr_l2``.
+netlist holds 52,426 instances for ``tnr`` and 63,060 for ``tnr_l2``.
+
+Both layouts hold groups of spare cells (specification section 12.5) that a
+later metal-only change may use, 106 groups in ``tnr`` and 121 in
+``tnr_l2``. Their instances are named ``spare_g<NNN>_*``, and each group
+has its own tie cells, which hold every spare input at a constant level.
+The chip needs to know nothing about them. They are included in the
+hand-off netlist, the SPEF and the LEF, whose obstructions cover them, and
+a timer that reads the netlist reports their flops as registers without a
+clock (106 and 121 in ``make check-handoff``).
 
 2 Outline and pins
 ==================
@@ -138,11 +147,14 @@ differ by at most 20 ps at every corner. The block's constraints add these
 20 ps to the setup and hold uncertainty of every path between the clocks,
 so a skew within the limit is covered by the block's own timing.
 
-The ``cfg_clk`` tree has delay cells at its root that bring its mean
-register arrival to that of ``clk``, and the chip must not balance the two
-trees again. The insertion delays of each final layout are listed below.
+The ``cfg_clk`` tree has delay buffers at its root, 7 ``BUFx4_ASAP7_75t_L``
+in ``tnr`` and 9 in ``tnr_l2``, which the clock tree stage adds for as long
+as each lowers the hold margin that the paths between the two clocks lack
+at FF. Its mean register arrival therefore lies after that of ``clk``, by
+44 ps (``tnr``) and 64 ps (``tnr_l2``) at SS. The chip must not balance the
+two trees again. The insertion delays of each final layout are listed below.
 The mean is sign-off's mean register arrival, as the port budgets count
-it, from runs signoff-1.1-tnr and signoff-1.1-tnr_l2. The least and most
+it, from runs signoff-1.2-tnr and signoff-1.2-tnr_l2. The least and most
 are the clock tree arcs of the timing models of the same layouts at a 10 ps
 transition at the port, derated early and late. The shortest ``clk`` branch
 is that of the SRAMs whose clock is fed from nearer the root.
@@ -150,15 +162,15 @@ is that of the SRAMs whose clock is fed from nearer the root.
 =========== =========== ========= ========= ========= ========= ========= =========
 Design      Clock port  SS mean   SS least  SS most   FF mean   FF least  FF most
 =========== =========== ========= ========= ========= ========= ========= =========
-``tnr``     ``clk``     260.9 ps  169.7 ps  325.6 ps  154.9 ps  105.4 ps  192.4 ps
-``tnr``     ``cfg_clk`` 262.1 ps  237.0 ps  282.6 ps  151.3 ps  138.6 ps  165.0 ps
-``tnr_l2``  ``clk``     298.3 ps  184.6 ps  366.7 ps  179.4 ps  116.5 ps  218.5 ps
-``tnr_l2``  ``cfg_clk`` 310.2 ps  284.5 ps  332.8 ps  180.9 ps  167.8 ps  195.0 ps
+``tnr``     ``clk``     271.8 ps  176.9 ps  336.4 ps  161.4 ps  110.8 ps  196.6 ps
+``tnr``     ``cfg_clk`` 315.4 ps  287.5 ps  339.3 ps  184.3 ps  168.3 ps  199.1 ps
+``tnr_l2``  ``clk``     297.1 ps  188.9 ps  383.1 ps  177.5 ps  116.9 ps  225.4 ps
+``tnr_l2``  ``cfg_clk`` 361.4 ps  329.5 ps  387.3 ps  210.2 ps  194.0 ps  226.1 ps
 =========== =========== ========= ========= ========= ========= ========= =========
 
-Sign-off finds every port register of ``clk`` within 21.4 ps (``tnr``) and
-14.3 ps (``tnr_l2``) of the mean at SS, and every port register of
-``cfg_clk`` within 4.0 ps and 5.5 ps, against limits of 50 ps and 100 ps.
+Sign-off finds every port register of ``clk`` within 28.1 ps (``tnr``) and
+8.7 ps (``tnr_l2``) of the mean at SS, and every port register of
+``cfg_clk`` within 5.2 ps and 5.4 ps, against limits of 50 ps and 100 ps.
 
 In scan shift both clocks run at 100 MHz with the same waveform, and
 ``scan_en`` is held high. Every input, the clocks included, must be driven
@@ -208,20 +220,20 @@ Design      Rail   Sites   Centres (x, y) in um
 The currents below follow from the power of the workload at the typical
 corner, divided by the 0.70 V supply and shared evenly between the sites of
 a rail. The largest current in one grid segment and the static IR drop are
-sign-off's. The figures are from runs signoff-1.1-tnr and signoff-1.1-tnr_l2
+sign-off's. The figures are from runs signoff-1.2-tnr and signoff-1.2-tnr_l2
 and are estimates, because most of the power is the SRAMs' own from their
 typical-only views.
 
 ================================ ============ ============
 Figure                           ``tnr``      ``tnr_l2``
 ================================ ============ ============
-workload power                   40.5 mW      39.2 mW
+workload power                   40.6 mW      38.9 mW
 of which SRAMs                   32.3 mW      30.0 mW
 current a rail                   58 mA        56 mA
 current a VDD site               8.3 mA       5.6 mA
 current a VSS site               7.2 mA       5.6 mA
-largest segment current          2.6 mA       3.6 mA
-static IR drop, worst rail       2.11%        1.84%
+largest segment current          2.5 mA       3.5 mA
+static IR drop, worst rail       2.17%        1.83%
 ================================ ============ ============
 
 7 SRAM macros
@@ -314,20 +326,22 @@ port driven by ``BUFx2_ASAP7_75t_L`` as the SDC drives it.
 =========== =========== ========= ========= ========= =========
 Design      Clock port  SS early  SS late   FF early  FF late
 =========== =========== ========= ========= ========= =========
-``tnr``     ``clk``     237.3 ps  286.0 ps  141.9 ps  167.6 ps
-``tnr``     ``cfg_clk`` 243.8 ps  283.4 ps  141.2 ps  162.1 ps
-``tnr_l2``  ``clk``     272.6 ps  325.2 ps  164.7 ps  193.2 ps
-``tnr_l2``  ``cfg_clk`` 287.6 ps  333.1 ps  168.7 ps  193.2 ps
+``tnr``     ``clk``     248.5 ps  299.6 ps  148.6 ps  175.6 ps
+``tnr``     ``cfg_clk`` 294.5 ps  340.1 ps  172.7 ps  197.3 ps
+``tnr_l2``  ``clk``     267.8 ps  321.2 ps  160.9 ps  190.0 ps
+``tnr_l2``  ``cfg_clk`` 337.4 ps  388.1 ps  197.0 ps  224.3 ps
 =========== =========== ========= ========= ========= =========
 
 ``make check-handoff`` places each model in a chip top of its own, timed
 that way, and compares its port slacks with those of the netlist, SPEF and
 SDC of the same corner. The check fails if they differ by more than 10 ps.
-On the final layouts the models lie within 4.7 ps (``tnr``) and 1.2 ps
-(``tnr_l2``) of the netlist at SS, and within 2.4 ps and 0.9 ps at FF
-(runs/handoff_ff_model.rst). Every output group agrees within 1.1 ps. The
-largest gap is the setup slack of the ``m_axi_rd_*`` inputs of ``tnr``,
-which the model reads the lower.
+On the final layouts the models lie within 4.8 ps (``tnr``) and 3.7 ps
+(``tnr_l2``) of the netlist at SS, and within 4.5 ps and 2.9 ps at FF
+(runs/handoff_ff_model.rst). Every output group agrees within 0.8 ps. The
+largest gaps lie on inputs. In ``tnr`` the model reads the setup slack of
+the ``m_axi_rd_*`` inputs at SS and of the ``scan_in`` inputs at FF the
+lower, and in ``tnr_l2`` the hold slack of the ``scan_in`` inputs the
+higher.
 
 The least slack of each port group, from the same check of each final
 layout, is listed below for both designs as model / netlist in ps. The
@@ -337,19 +351,19 @@ netlist figures are timed as sign-off times the block. The figures of
 ==================== =============== =============== =============== ===============
 Ports                Setup SS        Hold SS         Setup FF        Hold FF
 ==================== =============== =============== =============== ===============
-``m_axi_rd_*`` in    75.2 / 79.9     36.6 / 36.3     286.0 / 288.4   11.9 / 11.7
-``m_axi_wr_*`` in    86.8 / 86.4     56.6 / 56.2     290.6 / 290.2   22.5 / 22.3
-``corr_*`` in        274.2 / 273.8   53.7 / 53.3     423.9 / 423.6   24.5 / 24.3
-``s_axil_*`` in      719.0 / 719.0   34.1 / 33.8     838.5 / 838.5   11.8 / 11.8
-``rst_n``            71.0 / 70.6     75.5 / 75.3     261.3 / 261.0   23.3 / 23.3
-``cfg_rst_n``        1247.2 / 1247.2 45.3 / 45.1     1355.1 / 1355.0 14.6 / 14.5
-``scan_in``          214.5 / 214.3   31.2 / 30.9     319.3 / 319.3   11.7 / 11.6
-``m_axi_rd_*`` out   214.4 / 214.4   105.0 / 104.8   339.9 / 340.1   50.8 / 50.6
-``m_axi_wr_*`` out   291.3 / 291.3   89.5 / 89.3     379.9 / 379.9   42.6 / 42.3
-``corr_*`` out       404.8 / 404.8   140.9 / 140.8   487.3 / 487.4   66.5 / 66.4
-``s_axil_*`` out     845.5 / 845.8   83.4 / 83.3     902.9 / 903.0   39.3 / 39.4
-``irq``              312.6 / 312.6   134.5 / 134.2   388.6 / 388.6   65.9 / 65.7
-``scan_out``         244.6 / 245.0   116.6 / 116.4   349.0 / 349.3   54.5 / 54.2
+``m_axi_rd_*`` in    59.0 / 63.8     55.9 / 55.6     273.8 / 276.3   21.6 / 21.5
+``m_axi_wr_*`` in    74.7 / 74.2     57.9 / 57.6     283.4 / 283.1   23.2 / 23.1
+``corr_*`` in        278.7 / 278.2   80.6 / 80.3     426.2 / 425.9   32.4 / 32.3
+``s_axil_*`` in      636.8 / 636.8   28.6 / 28.5     793.4 / 793.3   10.0 / 9.9
+``rst_n``            106.7 / 106.2   62.3 / 62.1     281.7 / 281.4   20.7 / 20.6
+``cfg_rst_n``        1175.6 / 1175.4 38.5 / 38.4     1316.2 / 1316.1 13.5 / 13.3
+``scan_in``          149.9 / 153.4   47.3 / 42.9     287.9 / 292.4   19.6 / 18.3
+``m_axi_rd_*`` out   261.8 / 261.8   99.7 / 99.4     362.3 / 362.4   46.9 / 46.6
+``m_axi_wr_*`` out   278.7 / 278.7   91.6 / 91.4     375.3 / 375.3   42.3 / 42.0
+``corr_*`` out       403.4 / 403.6   141.4 / 141.2   483.4 / 483.5   70.2 / 70.0
+``s_axil_*`` out     827.7 / 828.0   87.8 / 87.7     899.4 / 899.6   40.6 / 40.8
+``irq``              250.0 / 250.2   192.6 / 192.4   360.7 / 360.9   92.2 / 92.0
+``scan_out``         256.8 / 256.9   97.7 / 97.4     353.0 / 353.1   43.6 / 43.4
 ==================== =============== =============== =============== ===============
 
 The figures of ``tnr_l2`` are listed below.
@@ -357,30 +371,30 @@ The figures of ``tnr_l2`` are listed below.
 ==================== =============== =============== =============== ===============
 Ports                Setup SS        Hold SS         Setup FF        Hold FF
 ==================== =============== =============== =============== ===============
-``m_axi_rd_*`` in    42.3 / 41.2     39.3 / 39.1     263.7 / 262.9   13.5 / 13.7
-``m_axi_wr_*`` in    84.9 / 83.8     53.7 / 53.4     287.1 / 286.2   22.2 / 22.4
-``corr_*`` in        240.1 / 238.9   48.5 / 48.3     411.2 / 410.4   16.7 / 16.9
-``s_axil_*`` in      713.7 / 713.6   28.8 / 28.7     833.2 / 833.1   10.1 / 10.0
-``rst_n``            114.7 / 114.5   59.0 / 58.9     266.6 / 266.6   23.8 / 24.0
-``cfg_rst_n``        1224.9 / 1224.8 51.4 / 51.3     1337.8 / 1337.7 22.5 / 22.4
-``scan_in``          198.6 / 198.5   40.8 / 40.6     315.0 / 314.9   17.2 / 17.4
-``m_axi_rd_*`` out   266.1 / 266.6   95.4 / 94.4     364.3 / 364.7   44.3 / 43.5
-``m_axi_wr_*`` out   287.0 / 287.3   94.3 / 93.3     378.5 / 379.1   43.5 / 42.6
-``corr_*`` out       446.5 / 447.0   106.6 / 105.6   505.9 / 506.3   51.1 / 50.4
-``s_axil_*`` out     843.2 / 843.7   82.1 / 81.9     902.2 / 902.3   39.3 / 39.4
-``irq``              318.3 / 318.5   127.7 / 126.6   393.1 / 393.6   62.6 / 62.0
-``scan_out``         232.2 / 232.7   107.1 / 106.1   352.4 / 352.9   48.9 / 48.1
+``m_axi_rd_*`` in    56.1 / 53.3     50.4 / 49.9     272.1 / 271.3   20.1 / 20.2
+``m_axi_wr_*`` in    76.7 / 75.8     59.2 / 58.9     284.7 / 283.8   24.1 / 24.3
+``corr_*`` in        280.5 / 279.5   46.1 / 45.5     430.1 / 429.3   18.0 / 18.2
+``s_axil_*`` in      602.5 / 602.5   28.0 / 27.8     779.3 / 779.3   10.6 / 10.6
+``rst_n``            116.5 / 115.6   74.2 / 73.8     280.4 / 279.7   29.8 / 29.7
+``cfg_rst_n``        1137.2 / 1137.1 44.7 / 44.4     1299.8 / 1299.7 13.9 / 13.9
+``scan_in``          127.0 / 127.0   28.9 / 25.2     283.1 / 283.4   10.7 / 7.8
+``m_axi_rd_*`` out   228.2 / 228.1   117.5 / 116.7   348.8 / 349.3   55.8 / 55.1
+``m_axi_wr_*`` out   262.7 / 262.6   98.4 / 97.7     366.1 / 366.6   47.8 / 47.1
+``corr_*`` out       433.2 / 433.1   116.8 / 116.2   499.5 / 499.9   57.0 / 56.4
+``s_axil_*`` out     829.7 / 830.1   82.9 / 83.0     896.2 / 896.5   39.4 / 39.4
+``irq``              242.8 / 242.5   203.5 / 202.9   354.5 / 354.9   98.5 / 97.8
+``scan_out``         246.3 / 246.4   119.5 / 118.8   346.2 / 346.4   57.4 / 56.7
 ==================== =============== =============== =============== ===============
 
-Over the whole block, the hand-off netlist, SPEF and SDC give 32.2 ps of
-setup at SS and 4.5 ps of hold for ``tnr``, where run signoff-1.1-tnr gave
-+45.2 ps and +5.7 ps. For ``tnr_l2`` they give 29.8 ps and 5.6 ps, where
-run signoff-1.1-tnr_l2 gave +38.9 ps and +4.0 ps. The hand-off setup
-figures are the lower in both designs, and the causes of these
-differences were not looked into. At the ports the slimmest margins are
-setup on the AXI4 read inputs at SS (and on ``rst_n`` in ``tnr``), and
-hold at FF on the scan, AXI4 read and AXI4-Lite inputs in ``tnr`` (11.6 to
-11.8 ps) and on the AXI4-Lite inputs in ``tnr_l2`` (10.0 ps). These are
+Over the whole block, the hand-off netlist, SPEF and SDC give 27.1 ps of
+setup at SS and 7.4 ps of hold for ``tnr``, where run signoff-1.2-tnr gave
++38.2 ps and +6.9 ps. For ``tnr_l2`` they give 31.4 ps and 6.1 ps, where
+run signoff-1.2-tnr_l2 gave +44.7 ps and +6.1 ps. The hand-off setup
+figures are the lower in both designs, by 11.1 and 13.3 ps, and the causes
+of these differences were not looked into. At the ports the slimmest
+margins are setup on the AXI4 read and write inputs at SS, and hold at FF
+on the AXI4-Lite inputs and ``cfg_rst_n`` in ``tnr`` (9.9 and 13.3 ps) and
+on the scan and AXI4-Lite inputs in ``tnr_l2`` (7.8 and 10.6 ps). These are
 the ports where the chip's own clock skew to the block counts most.
 
 The Liberty has no arc at 126 ports: ``scan_en``, which the functional
