@@ -323,7 +323,7 @@ the test or run that covers it. The bench runs are named by their plusargs
        placed cell area. The share in the plan is corrected to that figure.
      - The floorplan check's capacity item per register word, and its bad
        layout ``spare_strip``, which takes out one strip group and leaves
-       13 of 36 words short in ``tnr`` and 15 in ``tnr_l2``.
+       13 of 36 words short in ``tnr`` and 20 in ``tnr_l2``.
    * - DR-19
      - An ECO flop on the nearest leaf meets clock gating and the FF hold
        margin: the nearest leaf is usually another word's gated branch, and
