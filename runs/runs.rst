@@ -18,7 +18,9 @@ the markers of the kit's deck that sign-off judges. The records are in
 trial_netlist.rst, first_pass.rst, equivalence_placed.rst, notch_pins.rst,
 port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst,
 and for release 1.1 in l2_throughput.rst, l2_split.rst, l2_mutants.rst,
-l2_layout.rst, dr16_relayout.rst and release_1_1.rst.
+l2_layout.rst, dr16_relayout.rst and release_1_1.rst, and for release 1.2
+in layout_1_2.rst, eco_hold_trial.rst, handoff_ff_model.rst,
+weak_points_1_2.rst and release_1_2.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -48,6 +50,17 @@ signoff-1.1-tnr         final    +45.2      0        +5.7       0         0     
 signoff-1.1-tnr_l2      final    +38.9      0        +4.0       0         0      0     9,108.9
 release-1.1-tnr         final    +45.2      0        +5.7       0         0      0     7,848.9
 release-1.1-tnr_l2      final    +38.9      0        +4.0       0         0      0     9,108.9
+spares-first            final    +30.5 flow 0        +5.3 flow  0         0      n/a   8,233.7
+spares-first-l2         final    +33.0 flow 0        +5.1 flow  0         0      n/a   9,352.1
+chains-by-leaf          final    +27.2 flow 0        +6.8 flow  0         0      n/a   8,019.9
+balance-skew            final    +31.9 flow 0        +6.1 flow  0         0      n/a   n/r
+balance-hold            final    +30.2 flow 0        +3.6 flow  0         0      n/a   n/r
+register-region         route    n/a        n/a      n/a        1         n/a    n/a   n/a
+signoff-spares-tnr      final    +38.2      0        +6.9       0         0      0     7,892.3
+signoff-1.2-tnr         final    +38.2      0        +6.9       0         0      0     7,892.4
+signoff-1.2-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
+release-1.2-tnr         final    +38.2      0        +6.9       0         0      0     7,892.4
+release-1.2-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -95,3 +108,15 @@ The old runs were made at 3f44655 and the new ones on the bench of
 125dda7, with the same RTL. The fourteen runs of release 1.1, on both
 designs with three draws each and with the extra bench, are listed in
 runs/l2_mutants.rst.
+
+The runs from spares-first on belong to release 1.2 (runs/layout_1_2.rst).
+spares-first, chains-by-leaf, balance-skew, balance-hold and
+register-region are ``tnr`` (spares-first-l2 ``tnr_l2``) built on working
+trees between 7724949 and c921bb4 in build folders of their own, with the
+flow's own extraction, and their cell area is the final stage's placed
+cell area with the spare cells. signoff-spares-tnr is ``make signoff`` on
+the working tree of c921bb4, before the ECO stage held the register
+file's hold reserve, which added one hold buffer. signoff-1.2-tnr,
+signoff-1.2-tnr_l2 and the two release runs were made from a clean clone
+of 14a08f2 (runs/release_1_2.rst), and runs/signoff.csv holds their
+recorded figures.
