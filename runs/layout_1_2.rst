@@ -106,7 +106,7 @@ input to register        53.9       30.2       273.0      11.2       56.7       
 register to output       223.4      46.9       328.0      20.5       187.9      61.0       323.6      21.7
 register to register     26.9       22.5       460.5      7.4        31.1       24.0       462.0      6.1
 register to clock gate   75.6       126.1      480.6      59.9       63.3       108.2      482.6      52.4
-input to clock gate      103.5      36.7       293.7      18.5       149.5      22.9       315.7      8.6
+input to clock gate      103.5      36.7       293.7      18.5       149.5      28.4       315.7      11.1
 register to SRAM         77.3       63.3       459.1      16.3       55.0       57.0       455.4      12.4
 SRAM to register         522.4      115.8      618.1      141.7      417.3      102.6      569.1      138.9
 ======================== ========== ========== ========== ========== ========== ========== ========== ==========
@@ -116,7 +116,9 @@ alone was 8.4 ps in ``tnr`` (``u_regs.core_reset_tail`` SI) and 8.6 ps in
 ``tnr_l2`` (the test enable of ``u_regs.clockgate$_7``) before the ECO
 stage held the register file's reserve of 10.0 ps (runs/eco_hold_trial.rst,
 section 5). The ECO stage then put one hold buffer before each endpoint
-under it.
+under it, one in ``tnr`` and two in ``tnr_l2``, and the worst register
+file hold became 10.3 ps in both. The table above is of the final layouts
+with those buffers.
 
 4 Runs
 ======
