@@ -61,7 +61,7 @@ Port                     Dir   Width  Clock   Function
 ``s_axil_rresp``         out   2      cfg_clk OKAY or SLVERR
 ``s_axil_rvalid``        out   1      cfg_clk
 ``s_axil_rready``        in    1      cfg_clk
-``irq``                  out   1      clk     level, high while an enabled event is set
+``irq``                  out   1      clk     level, high while an enabled event is set and MASK is 0
 ``scan_en``              in    1              scan shift enable
 ``scan_in``              in    16             scan chain inputs
 ``scan_out``             out   16             scan chain outputs
@@ -100,8 +100,10 @@ On the correspondence link, ``corr_ready`` is high while the store is open
 ===========
 
 The registers are 32 bits wide, at byte offsets that are multiples of 4. The
-register map is listed below. Fields not listed read as 0 and ignore writes.
-Writes honour WSTRB byte by byte.
+register map of revision 1 (release 1.3) is listed below. Revision 0
+(release 1.2) has the same map without IRQ_MASK, and its REVISION field
+reads 0 (section 4). Fields not listed read as 0 and ignore writes. Writes
+honour WSTRB byte by byte.
 
 ======= =================== ====== =============== ==========================================
 Offset  Register            Access Reset           Fields
@@ -126,7 +128,7 @@ Offset  Register            Access Reset           Fields
 0x40    FIT_CONFIG          RW     0x0010_0100     9:0 HYPOTHESES, 23:16 THRESHOLD (1/16 sample)
 0x44    SEED                RW     0x0000_0001     31:0 LFSR seed (0 loads 1)
 0x48    COLLINEAR_MIN       RW     0x0000_0040     15:0 minimum doubled area, square samples
-0x4C    HW_CONFIG           R      LANES           1:0 LANES
+0x4C    HW_CONFIG           R      see fields      1:0 LANES, 11:8 REVISION (section 4)
 0x50    CURVE0              RW     0x5060_7080     entries 0 to 3, entry n in bits 8n+7:8n
 0x54    CURVE1              RW     0x1020_3040     entries 4 to 7
 0x58    CURVE2              RW     0               entries 8 to 11
@@ -139,6 +141,7 @@ Offset  Register            Access Reset           Fields
 0x74    H_F                 R      0               word F
 0x78    H_G                 R      0               word G
 0x7C    H_H                 R      0               word H
+0x80    IRQ_MASK            RW     0               0 MASK (revision 1 only)
 ======= =================== ====== =============== ==========================================
 
 FRAME_SIZE holds WIDTH in bits 12:0 and HEIGHT in bits 28:16, each in
@@ -149,11 +152,67 @@ Registers of the core domain (STATUS, EVENTS, the counts and the homography)
 are held by ``tnr_ctrl`` and read through ``tnr_regs``. The counts and words
 of a frame are valid once its fit has ended and stay until the next fit ends.
 EVENTS bits are set by the core and cleared by writing 1. A write of 1 to a
-bit in the same cycle as the core sets it leaves it set. ``irq`` is high
-while ``EVENTS & IRQ_ENABLE`` is not zero.
+bit in the same cycle as the core sets it leaves it set.
+
+``irq`` is a register of the core clock. At every clk edge it takes
+``!MASK & |(EVENTS & IRQ_ENABLE[5:0])``, where MASK is bit 0 of IRQ_MASK
+(0 in revision 0). A write of IRQ_ENABLE or of IRQ_MASK reaches ``irq`` at
+the first clk edge after the cfg_clk edge at which the register takes the
+write, which is the edge that raises BVALID. While MASK is 1, ``irq`` is
+low, and EVENTS and IRQ_ENABLE keep their values and their function: events
+are still set by the core and cleared by writes, and the enables can be
+read and written. Once MASK is cleared with an enabled event set, ``irq``
+rises after the same delay.
+
+MASK is written from WDATA[0] by a write of IRQ_MASK with WSTRB[0] set. A
+write with WSTRB[0] clear leaves MASK as it is, and bits 31:1 read 0 and
+ignore writes, so a byte copied onto every lane sets MASK from bit 0 alone.
+Every write of IRQ_MASK answers OKAY, whatever its strobes.
+
+A reset of the register domain alone clears MASK with IRQ_ENABLE and the
+other registers, so ``irq`` stays low until software enables an event
+again. A reset of the core domain alone leaves MASK and the enables as they
+are and clears EVENTS and ``irq``. No port accepts a transfer while the
+logic behind it is in reset (specification, section 8.2), and IRQ_MASK is
+reached only through the AXI4-Lite port, like every other register.
 
 A write of CTRL with both START and DISCARD set discards first, then starts.
 DISCARD drops a complete stored list while the engine is idle and has no
 effect otherwise.
 
-Addresses from 0x80 up are unmapped and answer SLVERR, with read data 0.
+Addresses from 0x84 up (0x84 to 0xFC) are unmapped. Reads there answer
+SLVERR with read data 0, and writes answer SLVERR and have no effect. In
+revision 0 the same holds from 0x80 up.
+
+4 Revisions
+===========
+
+Both designs, ``tnr`` and ``tnr_l2``, exist in two revisions. Revision 0 is
+release 1.2 and the releases before it, whose register file is the same.
+Revision 1 is release 1.3, which adds IRQ_MASK and the REVISION field. The ports, the handshakes, the reset rules and every other
+register are the same in both. The differences are listed below.
+
+=========================== ============================ ====================================
+Item                        Revision 0 (release 1.2)     Revision 1 (release 1.3)
+=========================== ============================ ====================================
+HW_CONFIG[11:8] REVISION    0 (reserved field)           1
+HW_CONFIG, whole word       LANES                        0x100 + LANES (0x101 in ``tnr``,
+                                                         0x102 in ``tnr_l2``)
+read of 0x80                SLVERR, read data 0          OKAY, MASK in bit 0
+write of 0x80               SLVERR, no effect            OKAY, MASK from WDATA[0] with WSTRB[0]
+0x84 to 0xFC                SLVERR, read data 0          SLVERR, read data 0
+``irq``                     ``|(EVENTS & IRQ_ENABLE)``   ``!MASK & |(EVENTS & IRQ_ENABLE)``
+=========================== ============================ ====================================
+
+A driver tells the revisions apart by HW_CONFIG.REVISION, and takes LANES
+from bits 1:0 alone. A part that reads REVISION 0 has no IRQ_MASK.
+
+REVISION is the one difference that a driver written for revision 0 can
+see, in a field that revision 0 reserved. Such a driver does not use 0x80,
+because revision 0 answers SLVERR there, so on revision 1 MASK stays 0 and
+``irq`` behaves as before. Reserved bits of the mapped registers still read
+0 and ignore writes in revision 1. All ones written into IRQ_ENABLE, for
+example, enable the six events and nothing else. Software that writes
+unmapped addresses on purpose, such as a register test, sets MASK on a
+revision 1 part when it writes 0x80 with bit 0 set, and must clear it
+again.
