@@ -63,6 +63,11 @@ synthesis, the simulator and the equivalence check. The testbench reads
 LANES from HW_CONFIG, so it runs unchanged on either design. Three lanes are
 not built (section 10).
 
+Release 1.3 of both designs adds the interrupt mask IRQ_MASK and the field
+HW_CONFIG.REVISION to the register file, as a metal-only change on the base
+layers of release 1.2 (section 15). Parts of release 1.3 read REVISION 1,
+and those of release 1.2 read 0.
+
 2 Number formats
 ================
 
@@ -413,6 +418,15 @@ Software that skips a frame while its list is already stored (for example
 after START_IGNORED) writes CTRL.DISCARD before the next START, so every
 later frame is fitted with its own list.
 
+The events of a frame are held in EVENTS in the core domain, and ``irq`` is
+a register of clk that takes ``!MASK & |(EVENTS & IRQ_ENABLE[5:0])`` at
+every edge. MASK, bit 0 of IRQ_MASK, is a register of the register file
+from release 1.3 on. While it is 1, ``irq`` is low, and the events and
+their enables keep their values and their function. It reaches ``irq`` by
+the same path and delay as IRQ_ENABLE, one clk edge after the cfg_clk edge
+that writes it. The registers, byte lanes and revisions are specified in
+Blanco-TNR ports and registers, sections 3 and 4.
+
 8 Clocks and resets
 ===================
 
@@ -455,7 +469,7 @@ them.
 
 A reset of the core domain alone aborts the frame, empties the pair store and
 clears the engine, both AXI4 masters, the events and the interrupt. The
-register file keeps its values. ``tnr_regs`` samples ``rst_n`` itself and
+register file keeps its values, IRQ_ENABLE and MASK included. ``tnr_regs`` samples ``rst_n`` itself and
 holds AWREADY, WREADY and ARREADY low from the first cfg_clk edge at which
 ``rst_n`` is low, for as long as the core's internal reset lasts and for one
 cfg_clk cycle after, so no access reaches the core in reset. Responses
@@ -465,9 +479,9 @@ frame.
 
 A reset of the register domain alone returns the registers to their reset
 values and idles the AXI4-Lite channels. A frame in progress runs to its end
-on its parameter copy, and its events are kept. IRQ_ENABLE returns to 0
-with the other registers, so ``irq`` stays low until software enables it
-again. The first AXI4-Lite access is taken on the fourth cfg_clk edge after
+on its parameter copy, and its events are kept. IRQ_ENABLE and MASK return
+to 0 with the other registers, so ``irq`` stays low until software enables
+an event again. The first AXI4-Lite access is taken on the fourth cfg_clk edge after
 ``cfg_rst_n`` is sampled high.
 
 9 Errors and limit cases
@@ -488,7 +502,8 @@ START while busy                                ignored, event START_IGNORED
 START with no complete list                     frame waits for ``corr_last``
 footprint over 48x24, outside, or w invalid     tile unblended and counted
 WIDTH or HEIGHT field of 0                      fit runs, no tile is written
-unmapped register address                       SLVERR, read data 0
+unmapped address, 0x84 up (0x80 up in 1.2)      SLVERR, read data 0
+write of IRQ_MASK with WSTRB[0] clear           OKAY, MASK unchanged
 write to a read-only register                   OKAY, no effect
 =============================================== ==============================================
 
@@ -832,7 +847,8 @@ further gates at it             28                28
 A spare flop that a fix uses takes the gated clock branch of the register
 word that it joins. Where it joins none, it takes an ungated branch of its
 clock with a recirculating mux built from spares, an AOI22 with an
-inverter. The new pin and up to 30 um of wire on a leaf delay the sinks
+inverter. The change of release 1.3 uses the register file's own clock or
+an ungated leaf (section 15.4). The new pin and up to 30 um of wire on a leaf delay the sinks
 already on it, and a metal-only fix can add no delay cell, so the register
 file's endpoints keep a hold reserve of 10.0 ps at FF. It was sized by a
 trial on copies of the final databases of release 1.2, with the spare flop
@@ -910,6 +926,8 @@ The RTL of ``tnr`` was frozen at commit 902534a, after the first whole
 sign-off run and the four-state and equivalence checks had called for their
 changes. A later RTL change needs a reason from a report, a review or a
 failing test, and the outline stays fixed in the floorplan settings.
+The change of release 1.3 leaves the frozen RTL as it is and applies its
+own patch to a copy (section 15.2).
 
 The RTL has changed twice since, both times for review finding DR-16
 (design review, section 2). At commit 2387132 the tap window's split and
@@ -925,3 +943,197 @@ commit 2387132 (section 12.1) and fixed at its RTL freeze, where that RTL
 placed at 51.81%. The RTL of commit b43d97d was laid out again in the same
 outline and places at 51.71%. The bounding box is the goal on die_area_um2
 (at most 32,963 um2) in the locked limits of ``tnr_l2``.
+
+15 Release 1.3: metal-only change of the register file
+=======================================================
+
+15.1 Function
+-------------
+
+Release 1.3 adds two things to the register file of both designs. The
+register IRQ_MASK at 0x80 holds a bit MASK that keeps ``irq`` low while the
+events and their enables keep their values, and HW_CONFIG[11:8] holds
+REVISION, which reads 1. Both are specified, with what parts of release 1.2
+answer, in Blanco-TNR ports and registers, sections 3 and 4. Section 7 gives
+the interrupt. The change is made in metal and vias alone on the
+base layers of release 1.2, so that parts of release 1.3 are built from the
+base masks of release 1.2.
+
+15.2 Sources and build
+----------------------
+
+The RTL, testbench, constraints and layout scripts of release 1.2 are not
+edited, and make still rebuilds the databases of release 1.2 from them. The
+change is held in eco/, as a patch and a script. The patch changes the RTL,
+and the testbench and the model where they see the registers or ``irq``.
+make applies it to a copy in the design's build folder and synthesizes the
+patched copy with the frozen synthesis script, whose netlist serves the
+equivalence check. The script then makes the change on the final database
+of release 1.2, fill included, as a step of its own, apart from the flow's
+timing ECO stage of section 12.5. Before it starts, it checks that the
+final DEF of the rebuilt layout has the sha256 recorded at release 1.2, and
+it stops on any other checksum. Its bad input is a DEF with one byte
+changed, on which the check must fail.
+
+15.3 Edit rules
+---------------
+
+The change cuts and extends existing nets and rewires spare cells and their
+ties. No cell is added, removed, moved or resized, fill included. The nets
+that it may touch are listed below, and the script holds the same list.
+
+=================================================== ========== ==================================
+Net                                                 Change     Needed for
+=================================================== ========== ==================================
+D of the ``irq`` flop                               cut        the term ``!MASK``
+next state of the write response                    cut        OKAY at 0x80
+next state of the read response                     cut        OKAY at 0x80
+next state of read data bit 0                       cut        MASK read at 0x80
+next state of read data bit 8                       cut        REVISION read at 0x4C
+scan link between two flops of MASK's clock leaf    cut        MASK on the chain
+a leaf of the register clock                        extended   MASK's clock pin
+scan enable at that leaf                            extended   MASK's scan enable pin
+address, strobe, data and reset nets of the file    extended   decode, write select, reset term
+tie nets of the spare groups used                   cut        spare inputs taken off their ties
+=================================================== ========== ==================================
+
+Every existing shape on V4 and above keeps its geometry. Only the new
+pieces of wire are routed, on M1 to M4 with V1 to V3, the clock branch
+included. The clock tree is routed from M4 up and makes its vertical runs
+on M5, so the new clock branch goes below that floor where it runs
+vertically. A cut net keeps the rest of its wire as it was, and the held
+wiring is kept out of the router's reach, because a router that routes a
+touched net again takes it up to M7 and moves its neighbours. The masks
+that change are M1, V1, M2, V2, M3, V3 and M4, and every other mask of
+release 1.2 is used again.
+
+15.4 Spare cells
+----------------
+
+The logic to build is the set of cones that differ between the netlist of
+the patched copy and the netlist of release 1.2. Each function of it is
+mapped to a cell of a spare group (section 12.5) near its loads, and the
+script holds the mapping as a table of function, spare instance, group and
+distance.
+
+MASK is the spare flop (SDFHx1) of a group within reach of the register
+file. It has a recirculating mux of its own, an AOI22 with an inverter,
+selected by a write of IRQ_MASK with WSTRB[0], and a synchronous reset term
+from the register domain's reset, so that it takes WDATA[0] on that write
+alone and clears with IRQ_ENABLE. It is clocked either from ``regs_clk``,
+the register file's gated clock, which runs on every write and in reset,
+or from an ungated leaf of cfg_clk. The gated branch of a register word is
+not used, because its gate opens on every write of that word whatever the
+strobes (review finding DR-23).
+
+The other functions follow the patched RTL. The ``irq`` flop takes its old
+term and MASK through a spare gate. The write and read responses leave
+0x80 out of the unmapped decode, read data bit 0 takes MASK at 0x80, and
+read data bit 8 takes 1 at 0x4C.
+
+MASK joins the cfg_clk chain between two flops of its own leaf, so that
+full scan holds and its two links meet hold at FF without a delay cell, as
+the links within a leaf do (section 13). That chain grows from 486 to 487
+flops, well inside 700. The script writes the chain list of the changed
+netlist, and the scan shift simulation runs through every chain with it.
+A spare cell that the change uses is a working cell from then on. It is on
+a chain if it is a flop, it is clocked, and no check exempts it.
+
+15.5 Timing
+-----------
+
+The change can add no delay cell. Every new or lengthened path is
+therefore timed with its real wiring on a copy of each final database of
+release 1.2, at SS and FF, before the change is fixed. These paths are
+listed below.
+
+=============================================== ================ ==========================
+Path                                            Clocks, mode     Hold uncertainty at FF
+=============================================== ================ ==========================
+MASK to the ``irq`` flop                        cfg_clk to clk   30 ps (10 ps + 20 ps skew)
+scan link into MASK                             cfg_clk, shift   10 ps
+scan link out of MASK                           cfg_clk, shift   10 ps
+the other sinks of MASK's clock leaf            cfg_clk          10 ps
+register file endpoints under the 10 ps reserve cfg_clk          10 ps
+=============================================== ================ ==========================
+
+The 20 ps are the skew allowed between the two clock ports, which the
+constraints add to every path between the clocks. The register file
+endpoints are those that the new loads and the new clock pin take under the
+reserve of section 12.5, the decode, write select and reset paths into MASK
+and the next state of the responses and of read data bits 0 and 8 among
+them. Hold at FF on all of these is closed with the wiring and with spare
+buffers and inverters alone. The spare buffers nearest the ``irq`` flop are
+kept for the path between the clocks, which the delay at the cfg_clk root
+(section 13) helps but does not by itself cover. Every path keeps the
+limits of the specification in both modes at both corners.
+
+The hold of each path at SS and FF, from the trial to sign-off, the nets
+cut and extended, the spare cells used and left, and the number of nets
+rerouted stand in the ECO run record of release 1.3.
+
+15.6 Sign-off
+-------------
+
+Each design has a sign-off configuration of its own for the change,
+``signoff/tnr_eco.toml`` and ``signoff/tnr_l2_eco.toml``. Each includes the
+same locked limits as its base design and points at the patched copy and
+at the netlist, DEF and GDS of the change. Its [frozen] table holds the
+items listed below.
+
+======================= ===============================================================
+Item                    Setting
+======================= ===============================================================
+start                   the final DEF of release 1.2
+keep                    ports, base_layers, pins, pin_order, outline, clock_tree
+clock tree exception    MASK's clock pin, the one new sink, with its reason
+layers held             V4, M5, V5, M6, V6, M7
+goals                   cells_added, cells_removed, cells_moved, cells_resized at most 0
+recorded                nets_rerouted
+======================= ===============================================================
+
+The equivalence check compares the netlist of the change with the
+resynthesized patched copy (``equiv``) and with the patched RTL itself
+(``rtl``). The configurations of release 1.2 stay as they are, and the
+locked testbench keeps passing on them, so release 1.3 signs off four
+configurations. ``make signoff`` rebuilds a design from a clean checkout to
+GDS, the change included, and runs both of its configurations. CI applies
+the patch and runs the lock, design, bench, mutant and coverage checks on
+both configurations of the change, with the bad input of the start check.
+The hand-off views of release 1.3 are written from the layouts of the
+change.
+
+The project's own scripts run on the layouts of the change as on those of
+release 1.2: the layer check, the feed points, the scan shift through every
+chain, the four-state reset check (``irq`` among the control outputs), the
+floorplan check and the hand-off check. The floorplan check reports the
+reach and the register-file capacity that the complete groups left still
+give. Its 30 um and capacity bars stay held on the layouts of release 1.2,
+because the change uses part of that capacity.
+
+15.7 Verification
+-----------------
+
+The patched copy of the testbench tests the change from the interface. Its
+cases are listed below.
+
+=================================== ==========================================================
+Case                                Checked
+=================================== ==========================================================
+IRQ_MASK reset, access, byte lanes  MASK and bits 31:1 after writes with every WSTRB value,
+                                    the byte copied onto every lane
+MASK held                           ``irq`` low while MASK is 1 with an enabled event set,
+                                    EVENTS and IRQ_ENABLE unchanged through it
+MASK cleared                        ``irq`` rising within the enables' delay
+all ones into IRQ_ENABLE            ``irq`` working, MASK still 0
+unmapped addresses                  SLVERR with read data 0 from 0x84 up, reads and writes
+REVISION                            reads 1, the rest of HW_CONFIG as before
+register-domain reset               alone, in mid-traffic with MASK set, clears MASK, and an
+                                    access to IRQ_MASK in the first cycle after each reset
+=================================== ==========================================================
+
+The locked register test writes all ones to 0x80 and expects SLVERR there,
+and expects HW_CONFIG bits 31:2 to read 0. Both expectations change with
+the function, so the patch changes them in the copy, and the ECO run record
+of release 1.3 lists each change with its reason. No locked test is
+dropped, and the mutant and coverage bars hold on the patched copy.
