@@ -22,6 +22,11 @@ memories, and only one of them is placed on a chip. They differ in the
 outline, the pin positions, the clock insertion, the bump sites and the
 supply currents, which are given for each below.
 
+Release 1.3 changes the register file of both designs in metal and vias
+alone, on the base layers of release 1.2. Section 10 lists what that
+changes for the chip and what stays. The figures in sections 4, 6 and 8
+are those of the layouts of release 1.2, as each names its run.
+
 ``make handoff`` writes the views of ``tnr`` into build/handoff/, and
 ``make handoff DESIGN=tnr_l2`` those of ``tnr_l2`` into build/tnr_l2/handoff/,
 from the final layout. ``make check-handoff``, with the same DESIGN, checks
@@ -418,3 +423,51 @@ mode has no model, and its SDC serves for timing the block alone.
   endpoints in ``tnr`` and 14,685 in ``tnr_l2``). The hand-off check reads
   the shift SDC with ``scan_en`` free to show that no port or register
   lacks a constraint. Sign-off times the shift mode in full.
+
+10 Release 1.3
+==============
+
+Release 1.3 adds the register IRQ_MASK at 0x80 and the field
+HW_CONFIG.REVISION, which reads 1 (Blanco-TNR ports and registers, sections
+3 and 4). While MASK is set, ``irq`` stays low. The change is metal-only,
+on the final layouts of release 1.2, and moves no cell, so every item that
+the chip places or connects to stays as it was. What changes and what stays
+is listed below.
+
+=============================== ==================================================
+Item                            Release 1.3
+=============================== ==================================================
+ports, pin names and order      as in release 1.2
+pin shapes, layers, positions   as in release 1.2 (section 2.2)
+outline and notch               as in release 1.2 (section 2.1)
+LEF (``tnr.lef``)               the file of release 1.2, byte for byte
+power grid and bump sites       as in release 1.2 (section 6)
+SRAM macros                     as in release 1.2 (section 7)
+clocks, resets, port budgets    as in release 1.2 (sections 4, 5 and 8.1)
+register map                    IRQ_MASK at 0x80, HW_CONFIG[11:8] REVISION
+GDS (``tnr.gds``)               new shapes on M1 to M4 and V1 to V3 only
+netlist (``tnr.v``)             new connections, the same instances
+SPEF (``tnr.spef``)             extracted from the layout of the change
+Liberty (``tnr_ss.lib``,        written from the layout of the change
+``tnr_ff.lib``)
+SDC (``tnr_func.sdc``,          the same budgets, with reference registers chosen
+``tnr_shift.sdc``)              again on the layout of the change
+masks                           M1, V1, M2, V2, M3, V3 and M4 new, the rest reused
+=============================== ==================================================
+
+The views keep their file names, and ``make handoff`` writes those of
+release 1.3 from the layouts of the change, for each design as in
+section 1. The LEF written from them equals that of release 1.2, and the
+ECO run record of release 1.3 gives the checksums of both. The hand-off
+netlist holds the same instances as in release 1.2, because the change
+adds and removes no cell.
+
+One spare flop of each design becomes the MASK register. It is clocked,
+so a timer that reads the netlist of release 1.3 reports one spare flop
+fewer without a clock than in section 1. It also joins the cfg_clk scan
+chain, which grows by one flop, and scan patterns of the chip must be
+generated from the netlist of release 1.3. The clock insertion, the port
+slacks and the timing models change with the new wires and the one new
+clock sink, and their figures for release 1.3 stand in the ECO run record
+of release 1.3. The chip's clock tree must still align the two clocks at
+the block's ports and must not balance them again.
