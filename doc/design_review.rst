@@ -22,7 +22,9 @@ The plan of the two-lane derivative ``tnr_l2`` was reviewed in the same way
 before its layout work. Its findings are DR-13 to DR-16, at the end of the
 table, and each names the run or record that answers it. The plan of the
 spare cells and the metal-only ECO of release 1.2 was reviewed once more
-in the same way, and its findings are DR-17 to DR-21. Where the runs
+in the same way, and its findings are DR-17 to DR-21. The plan of the
+metal-only change of release 1.3 was reviewed in the same way before the
+change was made, and its findings are DR-22 to DR-25. Where the runs
 showed that a finding's own figures were wrong, the table gives the measured
 figures.
 
@@ -358,3 +360,66 @@ the test or run that covers it. The bench runs are named by their plusargs
        SS chip tops of the check.
      - runs/handoff_ff_model.rst and ``make check-handoff`` at SS and FF
        for both designs.
+   * - DR-22
+     - The change must cut or extend nets that are neither spare nor tie
+       nets (the ``irq`` flop's D, the next state of the responses and of
+       read data bits 0 and 8, a scan link and a register clock leaf), so a
+       rule that lets it rewire only spares and their ties forbids it. A
+       router that routes a touched net again takes it up to M7, and clock
+       leaves run vertically on M5, so V4 and M5 shapes would change under
+       a frozen check that holds them.
+     - high
+     - The nets that the change may cut or extend are named, every
+       existing shape on V4 and above keeps its geometry, and only the new
+       pieces of wire are routed, on M1 to M4 with V1 to V3, the clock
+       branch included (specification section 15.3).
+     - The frozen check of ``tnr_eco`` and ``tnr_l2_eco`` with layers V4 to
+       M7 held, with nets_rerouted recorded, and the new sink's leaf timed
+       at FF (the ECO run record of release 1.3).
+   * - DR-23
+     - A mask bit in IRQ_ENABLE would share the clock gate that synthesis
+       puts on that word, which opens on any write of it. With no mux of its
+       own, a bit in lane 3 takes WDATA[31] when a byte written to lane 0
+       is copied onto every lane, and if the gate's enable takes in
+       WSTRB[0] it misses a write with WSTRB 1000.
+     - high
+     - MASK has its own recirculating mux, selected by a write of IRQ_MASK
+       with WSTRB[0], and a reset term, on ``regs_clk`` or an ungated
+       cfg_clk leaf. The gated branch of a word is not used (specification
+       section 15.4).
+     - The patched testbench's IRQ_MASK byte-lane test: writes of MASK and
+       its neighbours with every WSTRB value and the byte copied onto every
+       lane, with MASK and ``irq`` checked after each.
+   * - DR-24
+     - The 1.2 interface lets a driver write ones into reserved bits, so an
+       all-ones write of IRQ_ENABLE would set a mask bit kept there and
+       hold ``irq`` low for good, as the locked testbench's byte loop does.
+       A driver that takes the whole of HW_CONFIG as LANES reads 0x101.
+     - medium
+     - MASK goes into a register of its own, IRQ_MASK at 0x80, the first
+       unmapped address, where release 1.2 answers SLVERR. REVISION goes
+       into HW_CONFIG[11:8], a field that 1.2 reserved, and the interface
+       names it as the one difference that a 1.2 driver can see (Blanco-TNR
+       ports and registers, section 4).
+     - The patched testbench's SLVERR test from 0x84 up and its test of
+       all ones written into IRQ_ENABLE with ``irq`` working, with its
+       IRQ_MASK reset and access test and its REVISION check. The locked
+       bench passes unchanged on the 1.2 configurations ``tnr`` and
+       ``tnr_l2``.
+   * - DR-25
+     - The 10 ps hold reserve covers only register file endpoints, and the
+       trial that sized it left the spare flop's data, scan pins and output
+       unused. MASK reaches the ``irq`` flop through a spare gate on a path
+       from cfg_clk to clk with 30 ps of hold uncertainty, a class of path
+       that took 366 and 220 hold cells in release 1.2. The two new scan
+       links and the new sink's leaf are covered by nothing, and none of
+       these paths can take a delay cell.
+     - medium
+     - These paths are named in the hold budget and timed with the real
+       wiring on copies of both 1.2 final databases at SS and FF before the
+       change is fixed. MASK sits in the chain between two flops of its own
+       leaf, and spare buffers and inverters near the ``irq`` flop are kept
+       for the path between the clocks (specification section 15.5).
+     - The ECO hold trial, with each new path's hold at FF before and after
+       (the ECO run record of release 1.3), and sign-off hold at FF in both
+       modes on both layouts of the change.
