@@ -657,9 +657,32 @@ proc check_layout {} {
       }
     }
   }
-  result [expr {[llength $untied] == 0}] "spares off their group's ties" [llength $untied] 0
-  foreach item [lrange $untied 0 2] {
-    say "     $item"
+
+  # After a metal-only change the spares off their ties are working cells,
+  # judged as such below, and their groups count as used
+  set used {}
+  set used_groups {}
+  if {$::used_spares} {
+    foreach name $untied {
+      dict set used $name 1
+      dict set used_groups [spare_group_of $name] 1
+    }
+    set unused {}
+    foreach prefix $complete {
+      if {![dict exists $used_groups $prefix]} {
+        lappend unused $prefix
+      }
+    }
+    say [format "     %-34s %d in %d groups" "spares in use" [dict size $used] [dict size $used_groups]]
+    say [format "     %-34s %d of %d" "complete groups left unused" [llength $unused] [dict size $groups]]
+    foreach item [lrange [lsort [dict keys $used]] 0 5] {
+      say "     $item"
+    }
+  } else {
+    result [expr {[llength $untied] == 0}] "spares off their group's ties" [llength $untied] 0
+    foreach item [lrange $untied 0 2] {
+      say "     $item"
+    }
   }
 
   # Clock nets: from the clock ports through buffers, inverters and gates
@@ -700,9 +723,21 @@ proc check_layout {} {
   }
   set spares_chained {}
   set spares_clocked {}
+  set used_flops 0
+  set used_unclocked {}
   dict for {prefix members} $groups {
     dict for {kind inst} $members {
       set name [$inst getName]
+      if {[dict exists $used $name]} {
+        if {[is_scan_flop [[$inst getMaster] getName]]} {
+          incr used_flops
+          set clock [[$inst findITerm CLK] getNet]
+          if {$clock eq "NULL" || ![dict exists $clock_nets [$clock getId]]} {
+            lappend used_unclocked $name
+          }
+        }
+        continue
+      }
       if {[dict exists $on_chain $name] || [dict exists $on_enable $name]} {
         lappend spares_chained $name
       }
@@ -721,13 +756,20 @@ proc check_layout {} {
   foreach item [lrange [concat $spares_chained $spares_clocked] 0 2] {
     say "     $item"
   }
+  if {$::used_spares} {
+    result [expr {[llength $used_unclocked] == 0}] "used spare flops on a clock net" \
+      "[expr {$used_flops - [llength $used_unclocked]}] of $used_flops" all
+    foreach item [lrange $used_unclocked 0 2] {
+      say "     $item"
+    }
+  }
 
   # Reach: the centre of every logic cell within the reach of the centre
   # of a complete group
   set reach $::spare_reach
   set centres {}
   set spare_points {}
-  foreach prefix $complete {
+  foreach prefix [expr {$::used_spares ? $unused : $complete}] {
     set lx ""
     dict for {kind inst} [dict get $groups $prefix] {
       lassign [box_um [$inst getBBox]] cx1 cy1 cx2 cy2
@@ -767,9 +809,12 @@ proc check_layout {} {
       set worst_cell [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
     }
   }
-  result [expr {$reached_cells > 0 && $beyond == 0}] "spare reach, worst cell" \
-    [expr {$worst eq "Inf" ? "no group" : [format "%.1f um, %d cells over" $worst $beyond]}] \
-    [format "at most %.0f um" $reach]
+  set figure [expr {$worst eq "Inf" ? "no group" : [format "%.1f um, %d cells over" $worst $beyond]}]
+  if {$::used_spares} {
+    say [format "     %-34s %-28s %s" "spare reach left, worst cell" $figure [format "reported, %.0f um before use" $reach]]
+  } else {
+    result [expr {$reached_cells > 0 && $beyond == 0}] "spare reach, worst cell" $figure [format "at most %.0f um" $reach]
+  }
   say "     worst cell $worst_cell, of $reached_cells logic cells"
 
   # Capacity at the register file: each new bit of a word takes a spare
@@ -818,8 +863,12 @@ proc check_layout {} {
       incr tied_words
     }
   }
-  result [expr {[dict size $words] > 0 && $short == 0}] "register words short of spares" \
-    "$short of [dict size $words]" 0
+  if {$::used_spares} {
+    say [format "     %-34s %-28s %s" "register words short, left" "$short of [dict size $words]" "reported, 0 before use"]
+  } else {
+    result [expr {[dict size $words] > 0 && $short == 0}] "register words short of spares" \
+      "$short of [dict size $words]" 0
+  }
   say [format "     needed at every register flop: %d flops, each with INV, NAND2 or NOR2 and AOI22, and %d further gates within %.0f um" \
     $bits $::spare_word_gates $reach]
   if {$worst_word ne ""} {
@@ -939,6 +988,7 @@ if {[catch {
   }
   read_def $env(CHECK_DEF)
   set check_stage [expr {[info exists env(CHECK_STAGE)] ? $env(CHECK_STAGE) : "placed"}]
+  set used_spares [expr {[info exists env(CHECK_USED_SPARES)] && $env(CHECK_USED_SPARES) eq "1"}]
   set block [ord::get_db_block]
 
   # The outline's vertices come from the DEF itself, which the database's
