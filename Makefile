@@ -269,6 +269,10 @@ SCAN_CHAINS   := $(PNR_DIR)/4_cts.chains
 MACRO_MODELS  := $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
 PENDING       := signoff/pending
 
+# Keys of the two checks in signoff/pending
+SCAN_PENDING_KEY  ?= $(DESIGN)_scan_shift
+RESET_PENDING_KEY ?= $(DESIGN)_reset_known
+
 # $(call set_pending,KEY,FIGURE): the row KEY of signoff/pending, which an
 # empty FIGURE removes. FIGURE may hold shell variables.
 set_pending = { grep -v '^$1 ' $(PENDING) || true; if [ -n "$2" ]; then printf '%-20s %s\n' '$1' "$2"; fi; } \
@@ -305,12 +309,12 @@ scan-shift: $(SCAN_INPUTS)
 	@status=0; $(call scan_shift,$(SCAN_DIR)/shift.log,$(FINAL_NETLIST)) || status=$$?; \
 	grep '^SCAN' $(SCAN_DIR)/shift.log || tail -n 20 $(SCAN_DIR)/shift.log; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log; then \
-	    $(call set_pending,$(DESIGN)_scan_shift,); \
+	    $(call set_pending,$(SCAN_PENDING_KEY),); \
 	else \
 	    figure=$$(awk '/^SCAN +[0-9]+ / { chains++ } /^SCAN +[0-9]+ .* FAIL$$/ { count++; list = list sep $$2; sep = ", " } \
 	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list }' $(SCAN_DIR)/shift.log); \
 	    figure="$${figure:-the shift simulation of the final netlist stopped before its report}"; \
-	    $(call set_pending,$(DESIGN)_scan_shift,$$figure); \
+	    $(call set_pending,$(SCAN_PENDING_KEY),$$figure); \
 	    echo "scan-shift: $$figure"; exit 1; \
 	fi
 
@@ -351,10 +355,10 @@ reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	    fi; \
 	done; \
 	if [ -z "$$figure" ]; then \
-	    $(call set_pending,$(DESIGN)_reset_known,); \
+	    $(call set_pending,$(RESET_PENDING_KEY),); \
 	else \
 	    figure="control outputs unknown after reset: $$figure"; \
-	    $(call set_pending,$(DESIGN)_reset_known,$$figure); \
+	    $(call set_pending,$(RESET_PENDING_KEY),$$figure); \
 	    echo "reset-known: $$figure"; exit 1; \
 	fi
 
@@ -457,7 +461,7 @@ test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 
 # The project's checks, each with the key of its row in signoff/pending. A
 # miss that stands there is printed and does not stop the sign-off run.
-PROJECT_CHECKS := scan-shift:$(DESIGN)_scan_shift reset-known:$(DESIGN)_reset_known
+PROJECT_CHECKS := scan-shift:$(SCAN_PENDING_KEY) reset-known:$(RESET_PENDING_KEY)
 
 project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
 	@failed=0; \
@@ -495,15 +499,29 @@ check-bumps: $(PNR_DIR)/2_pdn.odb
 	  || { echo "check-bumps: the feed points in $(SIGNOFF_CONFIG) differ from $(PNR_DIR)/bumps.toml"; exit 1; }
 	@echo "check-bumps: $(SIGNOFF_CONFIG) feeds the grid at its bump sites"
 
+# The ECO's layout, checks and sign-off follow the whole run of 1.2, so
+# that two sign-off runs never overlap, and a miss of 1.2 still lets the
+# ECO run
 signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-checks
 	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+	@status=0; \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# ECO of release 1.3
+# ----------------------------------------------------------------------
+
+include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
+            eco-copy eco-bench test-eco-start-case
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,
