@@ -133,6 +133,23 @@ ECO_LOG          := $(ECO_PNR_DIR)/logs/7_eco.log
 eco-layout: $(ECO_DEF)
 eco-gds: $(ECO_GDS)
 
+# The spare mapping is generated from the 1.2 final netlist and the patched
+# synthesis, and the committed map must be what the generator writes
+ECO_MAP_LIBS = $(filter-out %fakeram7_128x64.lib %fakeram_256x64.lib,$(SLOW_LIBS))
+ECO_MAP_ARGS = $(addprefix --lib ,$(ECO_MAP_LIBS)) --design $(DESIGN) --netlist $(FINAL_NETLIST) \
+               --def $(ECO_START_DEF) --chains $(ECO_CHAINS_IN) --patched $(ECO_NETLIST)
+
+.PHONY: eco-map check-eco-map
+eco-map: $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_START_OK)
+	python3 eco/map_spares.py $(ECO_MAP_ARGS) --out $(ECO_MAP)
+
+check-eco-map: $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_START_OK)
+	@mkdir -p $(ECO_BUILD)
+	python3 eco/map_spares.py $(ECO_MAP_ARGS) --out $(ECO_BUILD)/map.tcl
+	@sed 's|^# map.tcl:|# $(DESIGN)_map.tcl:|' $(ECO_BUILD)/map.tcl | diff - $(ECO_MAP) \
+	  || { echo "check-eco-map: $(ECO_MAP) is not what eco/map_spares.py writes; run make eco-map"; exit 1; }
+	@echo "check-eco-map: $(ECO_MAP) is the generator's output"
+
 # The checks below call make again on the ECO layout with ECO_LAYOUT_BUILT
 # set, where these rules are left out. The layout is then taken as built,
 # and nothing of release 1.2 is looked at again under the overrides.
@@ -152,6 +169,17 @@ $(ECO_DEF): $(ECO_PNR_DIR)/7_eco.sum
 	@echo "stage 7_eco: $(ECO_LOG)"
 	@$(PNR_ENV) $(CLOSING_ENV) $(ECO_ENV) $(PNR) -exit eco/eco.tcl > $(ECO_LOG) 2>&1 \
 	  || { tail -n 30 $(ECO_LOG); exit 1; }
+	python3 eco/splice_def.py --edited $(ECO_PNR_DIR)/7_eco_edit.def --scratch $(ECO_PNR_DIR)/7_eco_scratch.def \
+	  --nets $(ECO_PNR_DIR)/7_eco_nets.txt --stubs $(ECO_PNR_DIR)/7_eco_stubs.txt --out $(ECO_PNR_DIR)/7_eco_spliced.def
+	@for run in eco:func:$(ECO_PNR_DIR)/7_eco_spliced.def:$(FUNC_SDC) eco:shift:$(ECO_DEF):$(SHIFT_SDC) \
+	            start:func:$(ECO_START_DEF):$(FUNC_SDC) start:shift:$(ECO_START_DEF):$(SHIFT_SDC); do \
+	  IFS=: read label mode layout sdc <<< "$$run"; \
+	  log=$(ECO_PNR_DIR)/logs/7_eco_$${label}_$${mode}.log; \
+	  echo "stage 7_eco checks and timing, $$label layout, $$mode mode: $$log"; \
+	  $(PNR_ENV) $(CLOSING_ENV) $(ECO_ENV) SDC_FILE=$$sdc ECO_DEF=$$layout ECO_MODE=$$mode ECO_LABEL=$$label \
+	    $(PNR) -exit eco/eco_finish.tcl > $$log 2>&1 || { tail -n 30 $$log; rm -f $(ECO_DEF); exit 1; }; \
+	done
+	@python3 eco/trial_table.py $(ECO_PNR_DIR) $(ECO_PNR_DIR)/7_eco_trial.rpt
 	@for file in $(ECO_DEF) $(ECO_ODB) $(ECO_CHAINS); do \
 	  test -s $$file || { echo "the ECO stage wrote no $$file"; rm -f $(ECO_DEF); exit 1; }; \
 	done
@@ -304,5 +332,5 @@ eco-validate:
 eco-bench: $(ECO_JSON)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(ECO_NAME).bench
 
-eco-signoff: $(TECH_OUTPUTS) $(ECO_NETLIST) $(ECO_GDS) eco-check-layers eco-check-bumps eco-project-checks
+eco-signoff: $(TECH_OUTPUTS) $(ECO_NETLIST) $(ECO_GDS) check-eco-map eco-check-layers eco-check-bumps eco-project-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record

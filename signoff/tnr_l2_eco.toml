@@ -11,7 +11,7 @@ related_clocks = [["clk", "cfg_clk"]]
 # The spare flop that the ECO's map makes the MASK flop. Until it is named
 # here, frozen fails on this value.
 [vars]
-mask_flop = "MASK_FLOP"
+mask_flop = "spare_g006_flop"
 
 # The patched copy's synthesis, for equiv, and the ECO's layout
 [files]
