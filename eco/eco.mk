@@ -304,5 +304,10 @@ eco-validate:
 eco-bench: $(ECO_JSON)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(ECO_NAME).bench
 
-eco-signoff: $(TECH_OUTPUTS) $(ECO_NETLIST) $(ECO_GDS) eco-check-layers eco-check-bumps eco-project-checks
+# The checks that call make again run one after the other, once the
+# layouts are built, so that no two of them rewrite the same stamp
+eco-signoff: $(TECH_OUTPUTS) $(ECO_NETLIST) $(ECO_GDS) $(ECO_JSON) $(PNR_DIR)/2_pdn.odb
+	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(ECO_GDS)
+	@$(MAKE) --no-print-directory eco-check-bumps
+	@$(MAKE) --no-print-directory eco-project-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
