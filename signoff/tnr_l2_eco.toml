@@ -51,7 +51,8 @@ model = ["tb/macros/fakeram_256x64.sv"]
 # Extra bench
 # ----------------------------------------------------------------------
 
-# Limit cases that the locked bench does not reach
+# Limit cases that the locked bench does not reach, and the runs of the
+# register change of release 1.3
 [[extra_bench]]
 top       = "tnr_extra_tb"
 files     = ["build/tnr_l2/eco/src/tb/macros/fakeram7_128x64.sv", "build/tnr_l2/eco/src/tb/macros/fakeram_256x64.sv",
@@ -59,7 +60,8 @@ files     = ["build/tnr_l2/eco/src/tb/macros/fakeram7_128x64.sv", "build/tnr_l2/
              "build/tnr_l2/eco/src/tb/tnr_tb_memory.sv", "build/tnr_l2/eco/src/tb/tnr_tb_link.sv",
              "build/tnr_l2/eco/src/tests/extra/tnr_extra_tb.sv"]
 plusargs  = ["+test=inlier_edge", "+test=lite_back_to_back", "+test=write_ahead", "+test=read_hold",
-             "+test=turn"]
+             "+test=turn", "+test=mask_lanes", "+test=mask_irq", "+test=enable_ones", "+test=unmapped",
+             "+test=revision", "+test=mask_cfg_reset", "+test=mask_core_reset"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------
