@@ -77,6 +77,39 @@ if {$label eq "eco" && $mode eq "func"} {
   }
   check_placement -verbose
 
+  # A DEF lists the supply pins first, where the 1.2 database made them
+  # last (with the grid), and the abstract follows that order. They are
+  # made again so that the abstract of the change is the one of 1.2.
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    lappend supply_pins [list [$bterm getName] [$bterm getNet] [$bterm getIoType] [$bterm getSigType] $pins]
+    odb::dbBTerm_destroy $bterm
+  }
+  foreach supply $supply_pins {
+    lassign $supply name net io_type sig_type pins
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+
   write_db [file join $eco_dir 7_eco.odb]
   write_def [file join $eco_dir 7_eco.def]
 
