@@ -340,3 +340,16 @@ eco-signoff: $(TECH_OUTPUTS) $(ECO_NETLIST) $(ECO_GDS) $(ECO_JSON) $(PNR_DIR)/2_
 	@$(MAKE) --no-print-directory eco-check-bumps
 	@$(MAKE) --no-print-directory eco-project-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
+
+# ----------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	$(call check_tool,OPENROAD)
+	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen ECO_DESIGN=$(DESIGN) ECO_DEF=$(ECO_DEF) \
+	  ECO_PICTURE=$(ECO_PNR_DIR)/7_eco_area.png \
+	  $(OPENROAD) -gui -exit eco/picture_eco.tcl > $(ECO_PNR_DIR)/logs/7_eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/7_eco_picture.log; exit 1; }
+	@grep '^picture_eco:' $(ECO_PNR_DIR)/logs/7_eco_picture.log

@@ -62,5 +62,6 @@ foreach group $eco_used_groups {
 }
 select -type Net -name "eco_*" -highlight 2
 
-save_image -area $area -width $picture_width $env(ECO_PICTURE)
+set eco_picture_width 320
+save_image -area $area -width $eco_picture_width $env(ECO_PICTURE)
 puts "picture_eco: [format {%.1f x %.1f um} [expr {[lindex $area 2] - [lindex $area 0]}] [expr {[lindex $area 3] - [lindex $area 1]}]] around the change, $env(ECO_PICTURE)"
