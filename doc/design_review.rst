@@ -375,7 +375,7 @@ the test or run that covers it. The bench runs are named by their plusargs
        branch included (specification section 15.3).
      - The frozen check of ``tnr_eco`` and ``tnr_l2_eco`` with layers V4 to
        M7 held, with nets_rerouted recorded, and the new sink's leaf timed
-       at FF (the ECO run record of release 1.3).
+       at FF (run record "Metal-only change, release 1.3", section 5).
    * - DR-23
      - A mask bit in IRQ_ENABLE would share the clock gate that synthesis
        puts on that word, which opens on any write of it. With no mux of its
@@ -387,9 +387,9 @@ the test or run that covers it. The bench runs are named by their plusargs
        with WSTRB[0], and a reset term, on ``regs_clk`` or an ungated
        cfg_clk leaf. The gated branch of a word is not used (specification
        section 15.4).
-     - The patched testbench's IRQ_MASK byte-lane test: writes of MASK and
+     - The patched extra bench's ``test=mask_lanes``: writes of MASK and
        its neighbours with every WSTRB value and the byte copied onto every
-       lane, with MASK and ``irq`` checked after each.
+       lane, with MASK and ``irq`` checked after each, and ``test=mask_irq``.
    * - DR-24
      - The 1.2 interface lets a driver write ones into reserved bits, so an
        all-ones write of IRQ_ENABLE would set a mask bit kept there and
@@ -401,9 +401,10 @@ the test or run that covers it. The bench runs are named by their plusargs
        into HW_CONFIG[11:8], a field that 1.2 reserved, and the interface
        names it as the one difference that a 1.2 driver can see (Blanco-TNR
        ports and registers, section 4).
-     - The patched testbench's SLVERR test from 0x84 up and its test of
-       all ones written into IRQ_ENABLE with ``irq`` working, with its
-       IRQ_MASK reset and access test and its REVISION check. The locked
+     - The patched extra bench's ``test=unmapped`` (SLVERR from 0x84 up),
+       ``test=enable_ones`` (all ones into IRQ_ENABLE with ``irq``
+       working) and ``test=revision``, and the patched locked bench's
+       ``test=registers`` with IRQ_MASK's reset and access. The locked
        bench passes unchanged on the 1.2 configurations ``tnr`` and
        ``tnr_l2``.
    * - DR-25
@@ -421,5 +422,5 @@ the test or run that covers it. The bench runs are named by their plusargs
        leaf, and spare buffers and inverters near the ``irq`` flop are kept
        for the path between the clocks (specification section 15.5).
      - The ECO hold trial, with each new path's hold at FF before and after
-       (the ECO run record of release 1.3), and sign-off hold at FF in both
+       (run record "Metal-only change, release 1.3", section 5), and sign-off hold at FF in both
        modes on both layouts of the change.

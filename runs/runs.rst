@@ -61,6 +61,9 @@ signoff-1.2-tnr         final    +38.2      0        +6.9       0         0     
 signoff-1.2-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
 release-1.2-tnr         final    +38.2      0        +6.9       0         0      0     7,892.4
 release-1.2-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
+eco-1.3-tnr             eco      +26.9 flow 0        +7.4 flow  n/a       0      n/a   7,892.4
+eco-1.3-tnr_l2          eco      +31.1 flow 0        +6.1 flow  n/a       0      n/a   9,247.8
+eco-signoff-tnr         eco      +38.2      0        +6.9       n/a       0      0     7,892.4
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -120,3 +123,11 @@ file's hold reserve, which added one hold buffer. signoff-1.2-tnr,
 signoff-1.2-tnr_l2 and the two release runs were made from a clean clone
 of 14a08f2 (runs/release_1_2.rst), and runs/signoff.csv holds their
 recorded figures.
+
+The runs from eco-1.3-tnr on belong to release 1.3 (runs/eco_1_3.rst).
+eco-1.3-tnr and eco-1.3-tnr_l2 are ``make eco-layout`` on the working tree
+after e1672f8, with the flow's own extraction of the whole block; the
+router column counts the markers that the ECO adds to the 1.2 layout.
+eco-signoff-tnr is ``make eco-signoff`` on the same tree, whose equiv
+check fails as listed in signoff/pending; runs/signoff.csv holds its
+figures under ``tnr_eco``.
