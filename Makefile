@@ -118,11 +118,13 @@ export CELL_LEFS MACRO_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS FUNC_SDC S
 # A stage depends on its stamp alone. The stamp holds the checksums of the
 # stage's input files and its settings, and is rewritten only when they
 # change, so a stage is redone on new content and never on a new date.
+# The new stamp has a name of its own shell, since the designs of CI may
+# write the technology's stamp at the same time.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $1; echo '$(strip $2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $1; echo '$(strip $2)'; } > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
