@@ -239,9 +239,18 @@ goals             cells added, removed, moved and resized 0; nets_rerouted 70
 rtl               7 of 7, 621 of 23,468 compare points on 20,000 random cycles
 bench, gatesim    16 of 16 and 24 of 24, the extra bench with the seven new runs
 mutants           2 of 2 bars
-equiv             5 of 6: 272 next states of the scorer's multiplier products
-                  undecided, the same with patience 4
+equiv             5 of 6: 272 next states undecided (scorer, tile fetcher, tap
+                  fetch), the same with patience 4
 ================= =================================================================
+
+``make eco-signoff DESIGN=tnr_l2`` (run eco-signoff-tnr_l2) ended in
+SIGNOFF OPEN with 28 checks passed and equiv open: 306 of 8,072 next
+states undecided (222 in the scorer, 45 in the tile fetcher, 39 in the
+hypothesis generator). Its frozen check passed 13 of 13 items with
+nets_rerouted 71 and no cell added, removed, moved or resized. With the
+rows of signoff/pending, ``tnr_eco`` also ends in SIGNOFF OPEN; its
+undecided points are 186 in the scorer, 46 in the tile fetcher and 40 in
+the tap fetch.
 
 The undecided points lie in logic that the change does not touch. The
 patched copy's synthesis, which equiv takes as its reference, maps the
@@ -249,5 +258,4 @@ unchanged multipliers of the scorer differently from the 1.2 synthesis
 that the ECO netlist keeps, and the prover leaves those products
 undecided at its budget. This stands in signoff/pending as a limit of the
 command, with the rtl check and the signature check of eco/map_spares.py
-in its place. The run of ``tnr_l2_eco`` was started last in this session
-and its result is not part of this record.
+in its place. Neither design is signed off while equiv stays open.

@@ -64,6 +64,7 @@ release-1.2-tnr_l2      final    +44.7      0        +6.1       0         0     
 eco-1.3-tnr             eco      +26.9 flow 0        +7.4 flow  n/a       0      n/a   7,892.4
 eco-1.3-tnr_l2          eco      +31.1 flow 0        +6.1 flow  n/a       0      n/a   9,247.8
 eco-signoff-tnr         eco      +38.2      0        +6.9       n/a       0      0     7,892.4
+eco-signoff-tnr_l2      eco      +44.7      0        +6.1       n/a       0      0     9,247.8
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -128,6 +129,7 @@ The runs from eco-1.3-tnr on belong to release 1.3 (runs/eco_1_3.rst).
 eco-1.3-tnr and eco-1.3-tnr_l2 are ``make eco-layout`` on the working tree
 after e1672f8, with the flow's own extraction of the whole block; the
 router column counts the markers that the ECO adds to the 1.2 layout.
-eco-signoff-tnr is ``make eco-signoff`` on the same tree, whose equiv
-check fails as listed in signoff/pending; runs/signoff.csv holds its
-figures under ``tnr_eco``.
+eco-signoff-tnr and eco-signoff-tnr_l2 are ``make eco-signoff`` on the
+same tree, whose equiv checks stay open as listed in signoff/pending;
+runs/signoff.csv holds their figures under ``tnr_eco`` and
+``tnr_l2_eco``.

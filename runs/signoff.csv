@@ -44,3 +44,18 @@ tnr_l2,setup_slack_ns,0.044676
 tnr_l2,synth_cells,53535
 tnr_l2,timed_endpoints,35140
 tnr_l2,wire_length_um,403454
+tnr_l2_eco,bench_frame_4k_us,6446.5
+tnr_l2_eco,bench_lane_util_pct,99.57
+tnr_l2_eco,bench_large_lane_util_pct,98.05
+tnr_l2_eco,cell_area_um2,9247.77
+tnr_l2_eco,core_area_um2,32166.4
+tnr_l2_eco,die_area_um2,32962.2
+tnr_l2_eco,excepted_endpoints,0
+tnr_l2_eco,exceptions,2
+tnr_l2_eco,hold_slack_ns,0.006076
+tnr_l2_eco,period_ns,1
+tnr_l2_eco,power_mw,38.9122
+tnr_l2_eco,setup_slack_ns,0.044676
+tnr_l2_eco,synth_cells,53786
+tnr_l2_eco,timed_endpoints,35144
+tnr_l2_eco,wire_length_um,404182
