@@ -67,16 +67,37 @@ $(ECO_JSON): $(ECO_BUILD)/copy.sum
 # Synthesis of the copy
 # ----------------------------------------------------------------------
 
-# The frozen script and the settings of the 1.2 synthesis, on the copy
+# The 1.2 RTL runs through the frozen script once more, to record the
+# operator choices of the 1.2 build. The run must give the 1.2 netlist
+# byte for byte, or the choices are not those of release 1.2.
+ECO_BASE_SYNTH_DIR := $(ECO_BUILD)/base_synth
+ECO_CHOICES        := $(ECO_BASE_SYNTH_DIR)/choices.txt
+ECO_BASE_RTL_FILES := $(RTL_FILES)
+
+$(ECO_BASE_SYNTH_DIR)/synth.sum $(ECO_CHOICES): RTL_FILES = $(ECO_BASE_RTL_FILES)
+
+$(ECO_BASE_SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_LIKE_SCRIPT),$(SYNTH_SETTINGS) lanes=$(LANES))
+
+$(ECO_CHOICES): $(ECO_BASE_SYNTH_DIR)/synth.sum $(SYNTH_NETLIST)
+	$(call synthesize,$(ECO_BASE_SYNTH_DIR),$(LANES),$(SYNTH_LIKE_SCRIPT))
+	@cmp -s $(ECO_BASE_SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST) \
+	  || { echo "eco-synth: the recorded run did not give $(SYNTH_NETLIST)"; rm -f $@; exit 1; }
+	@echo "eco-synth: the recorded run gives $(SYNTH_NETLIST) byte for byte"
+
+# The frozen script and the settings of the 1.2 synthesis, on the copy,
+# with the operators built as in 1.2 where the text leaves them alone, so
+# that equiv compares like multipliers in the units that the change does
+# not touch
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_SYNTH_DIR)/synth.sum $(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
 
-$(ECO_SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) $(ECO_JSON) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) lanes=$(LANES))
+$(ECO_SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) $(ECO_JSON) $(ECO_CHOICES) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_LIKE_SCRIPT) $(ECO_CHOICES),$(SYNTH_SETTINGS) lanes=$(LANES))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
-	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES))
+	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(SYNTH_LIKE_SCRIPT),$(ECO_CHOICES))
 
 # ----------------------------------------------------------------------
 # Start check

@@ -213,7 +213,7 @@ hold 7.4 ps at FF in ``tnr``).
   views, as in 1.2.
 * The cone signatures of eco/cones.py and eco/map_spares.py are random
   simulation, not a proof. Sign-off's equiv and rtl checks judge the ECO
-  netlist (section 7).
+  netlist (sections 7 and 8).
 * A later change on this layout has less reach and capacity than 1.2 had
   (section 3).
 
@@ -247,15 +247,45 @@ equiv             5 of 6: 272 next states undecided (scorer, tile fetcher, tap
 SIGNOFF OPEN with 28 checks passed and equiv open: 306 of 8,072 next
 states undecided (222 in the scorer, 45 in the tile fetcher, 39 in the
 hypothesis generator). Its frozen check passed 13 of 13 items with
-nets_rerouted 71 and no cell added, removed, moved or resized. With the
-rows of signoff/pending, ``tnr_eco`` also ends in SIGNOFF OPEN; its
-undecided points are 186 in the scorer, 46 in the tile fetcher and 40 in
-the tap fetch.
+nets_rerouted 71 and no cell added, removed, moved or resized. In
+``tnr_eco`` the undecided points were 186 in the scorer, 46 in the tile
+fetcher and 40 in the tap fetch.
 
-The undecided points lie in logic that the change does not touch. The
-patched copy's synthesis, which equiv takes as its reference, maps the
-unchanged multipliers of the scorer differently from the 1.2 synthesis
-that the ECO netlist keeps, and the prover leaves those products
-undecided at its budget. This stands in signoff/pending as a limit of the
-command, with the rtl check and the signature check of eco/map_spares.py
-in its place. Neither design is signed off while equiv stays open.
+8 Equivalence with the 1.2 operators
+====================================
+
+The undecided points lay in logic that the change does not touch. The
+patched copy's synthesis, which equiv takes as its reference, had built
+the multipliers and adders of the unchanged units anew, because any edit
+of the text draws the whole flat build again (the cell counts of the
+scorer went from 12,334 to 12,700, of the warp sequencer from 2,496 to
+2,294). The ECO netlist keeps the 1.2 structure, so the prover compared
+two independent multiplier forms and left those products undecided, also
+with patience 4. The rows first stood in signoff/pending as a limit of
+the command. The cause was the reference, not the command.
+
+The fix keeps the frozen synthesis script and its settings, and gives
+its one build step the operator choices of the 1.2 build. ``make
+eco-synth`` now runs the 1.2 RTL through the frozen script once more to
+record those choices, checks that this run gives the 1.2 netlist byte for
+byte (seen to fail on a copy of the 1.2 netlist with one cell name
+changed), and then synthesises the patched copy with them. The spare map
+does not change with the new reference (``make check-eco-map``), nor does
+the ECO layout: the rebuilt 7_eco.def of both designs has the same
+checksum as before, also built on CPUs 0 to 7 where the earlier ``tnr``
+layout was built on CPUs 8 to 14. The figures before and after the fix
+are these.
+
+===================================== ============== ==============
+Figure                                ``tnr``        ``tnr_l2``
+===================================== ============== ==============
+operators built as in 1.2             119 of 124     149 of 155
+equiv before (run eco-signoff-*)      272 undecided  306 undecided
+equiv now (run eco-equiv-*)           6 of 6, 112 s  6 of 6, 41 s
+===================================== ============== ==============
+
+Runs eco-equiv-tnr and eco-equiv-tnr_l2 are ``signoff run --only equiv``
+on the working tree after the fix, against the rebuilt patched synthesis,
+which is byte for byte the one that ``make eco-synth`` writes. The two
+pending rows are removed. The release runs of runs/release_1_3.rst judge
+every check again from clean clones.

@@ -65,6 +65,8 @@ eco-1.3-tnr             eco      +26.9 flow 0        +7.4 flow  n/a       0     
 eco-1.3-tnr_l2          eco      +31.1 flow 0        +6.1 flow  n/a       0      n/a   9,247.8
 eco-signoff-tnr         eco      +38.2      0        +6.9       n/a       0      0     7,892.4
 eco-signoff-tnr_l2      eco      +44.7      0        +6.1       n/a       0      0     9,247.8
+eco-equiv-tnr           equiv    n/a        n/a      n/a        n/a       n/a    n/a   n/a
+eco-equiv-tnr_l2        equiv    n/a        n/a      n/a        n/a       n/a    n/a   n/a
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -132,4 +134,6 @@ router column counts the markers that the ECO adds to the 1.2 layout.
 eco-signoff-tnr and eco-signoff-tnr_l2 are ``make eco-signoff`` on the
 same tree, whose equiv checks stay open as listed in signoff/pending;
 runs/signoff.csv holds their figures under ``tnr_eco`` and
-``tnr_l2_eco``.
+``tnr_l2_eco``. eco-equiv-tnr and eco-equiv-tnr_l2 are ``signoff run --only
+equiv`` after the patched copy was synthesised with the 1.2 operator
+choices (6 of 6 items in 112 s and 41 s).

@@ -13,7 +13,8 @@ related_clocks = [["clk", "cfg_clk"]]
 [vars]
 mask_flop = "spare_g006_flop"
 
-# The patched copy's synthesis, for equiv, and the ECO's layout
+# The patched copy's synthesis with the 1.2 operator choices, for equiv,
+# and the ECO's layout
 [files]
 synth = "build/tnr_l2/eco/synth/tnr.v"
 def   = "build/tnr_l2/eco/pnr/7_eco.def"
