@@ -374,3 +374,13 @@ eco-picture: $(ECO_DEF)
 	  $(OPENROAD) -gui -exit eco/picture_eco.tcl > $(ECO_PNR_DIR)/logs/7_eco_picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR_DIR)/logs/7_eco_picture.log; exit 1; }
 	@grep '^picture_eco:' $(ECO_PNR_DIR)/logs/7_eco_picture.log
+
+# The whole ECO layout as the final picture of 1.2 shows it, written as
+# 6_final.png in the ECO's folder
+.PHONY: eco-picture-final
+eco-picture-final: $(ECO_DEF)
+	$(call check_tool,OPENROAD)
+	@$(PNR_ENV) RESULTS_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DEF) PICTURE_STAGE=final \
+	  $(OPENROAD) -gui -exit flow/picture.tcl > $(ECO_PNR_DIR)/logs/7_eco_picture_final.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/7_eco_picture_final.log; exit 1; }
+	@echo "picture: $(ECO_PNR_DIR)/6_final.png"

@@ -284,28 +284,56 @@ proc check_views {} {
 
   set layout {}
   set physical {}
+  set unwired {}
   foreach inst [$block getInsts] {
     set inst_master [$inst getMaster]
     dict incr layout [$inst_master getName]
     set type [$inst_master getType]
     if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
       dict set physical [$inst_master getName] 1
+      continue
+    }
+
+    # A cell whose every signal pin is on a net without a wire, such as a
+    # spare tie cell whose loads an ECO took, has no parasitics to list
+    set wired 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL" || [llength [$net getBTerms]]} {
+        set wired 1
+        break
+      }
+    }
+    if {!$wired} {
+      dict lappend unwired [$inst_master getName] [$inst getName]
     }
   }
   set total [tcl::mathop::+ {*}[dict values $layout]]
   set physical_count [tcl::mathop::+ 0 {*}[lmap name [dict keys $physical] { dict get $layout $name }]]
   say [format "     %-36s %d, of them %d fill and tap cells (%s)" "instances in the final DEF" $total $physical_count \
          [join [lsort [dict keys $physical]] ", "]]
+  set unwired_count [llength [concat {*}[dict values $unwired]]]
+  if {$unwired_count} {
+    say [format "     %-36s %d (%s)" "cells on nets without a wire alone" $unwired_count \
+           [join [lsort [concat {*}[dict values $unwired]]] ", "]]
+  }
   foreach view [list $top.v $top.spef] {
     set path [file join $handoff $view]
     if {![file exists $path]} {
       result 0 "instances in $view" "file missing"
       continue
     }
-    set counts [expr {[file extension $view] eq ".v" ? [netlist_masters $path] : [spef_masters $path]}]
+    set spef [expr {[file extension $view] eq ".spef"}]
+    set counts [expr {$spef ? [spef_masters $path] : [netlist_masters $path]}]
     set differ {}
     dict for {name count} $layout {
       set expected [expr {[dict exists $physical $name] ? 0 : $count}]
+      if {$spef && [dict exists $unwired $name]} {
+        set expected [expr {$expected - [llength [dict get $unwired $name]]}]
+      }
       set found [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
       if {$found != $expected} {
         lappend differ "$name $found of $expected"
@@ -317,8 +345,10 @@ proc check_views {} {
       }
     }
     set count [tcl::mathop::+ 0 {*}[dict values $counts]]
-    result [expr {![llength $differ] && $count == $total - $physical_count}] "instances in $view" $count \
-      "[expr {$total - $physical_count}], the DEF less fill and taps[expr {[llength $differ] ? ": [join [lrange $differ 0 3] {, }]" : ""}]"
+    set expected_count [expr {$total - $physical_count - ($spef ? $unwired_count : 0)}]
+    set what [expr {$spef && $unwired_count ? "the DEF less fill, taps and cells without a wire" : "the DEF less fill and taps"}]
+    result [expr {![llength $differ] && $count == $expected_count}] "instances in $view" $count \
+      "$expected_count, $what[expr {[llength $differ] ? ": [join [lrange $differ 0 3] {, }]" : ""}]"
   }
   # A net that drives nothing has no wire, and so no parasitics, unless a
   # port's own shape carries it

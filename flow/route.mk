@@ -168,7 +168,8 @@ check-handoff: $(HANDOFF_DIR)/$(PNR_TOP).gds
 # the miss that it was made for
 HANDOFF_BAD_CASES = sdc_source:func sdc_unmatched:func sdc_unconstrained:func lef_m8:views \
                     lef_pin_off_edge:views lef_notch_blocked:views lib_missing_arc:views lib_late_setup:model_ss \
-                    netlist_missing_cell:views gds_changed:views netlist_tied_clock:func spare_foreign_tie:func
+                    netlist_missing_cell:views spef_missing_instance:views gds_changed:views netlist_tied_clock:func \
+                    spare_foreign_tie:func
 
 test-check-handoff: check-handoff
 	$(call check_tool,OPENROAD)

@@ -150,6 +150,21 @@ switch $case {
     write_view $top.v [join [lreplace $lines $first $last] \n]
     expect "instances in $top.v"
   }
+  spef_missing_instance {
+    set text [read_view $top.spef]
+    if {![regexp -line {^\*I\s+(\S+):\S+\s+\S+.*\*D\s+BUFx2_ASAP7_75t_L} $text -> name]} {
+      puts stderr "bad_views: no BUFx2 instance in $top.spef"
+      exit 2
+    }
+    set pattern "^\\*I\\s+[regsub -all {[][\\*.$^+?(){}|]} $name {\\&}]:\[^\n\]*\n"
+    set dropped [regsub -all -line $pattern $text "" text]
+    if {!$dropped} {
+      puts stderr "bad_views: the pins of $name were not found again in $top.spef"
+      exit 2
+    }
+    write_view $top.spef $text
+    expect "instances in $top.spef"
+  }
   netlist_tied_clock {
     set lines [split [read_view $top.v] \n]
     set found -1
