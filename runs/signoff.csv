@@ -26,7 +26,7 @@ tnr_eco,hold_slack_ns,0.006867
 tnr_eco,period_ns,1
 tnr_eco,power_mw,40.585
 tnr_eco,setup_slack_ns,0.038199
-tnr_eco,synth_cells,44376
+tnr_eco,synth_cells,44265
 tnr_eco,timed_endpoints,32540
 tnr_eco,wire_length_um,362848
 tnr_l2,bench_frame_4k_us,6446.5
@@ -56,6 +56,6 @@ tnr_l2_eco,hold_slack_ns,0.006076
 tnr_l2_eco,period_ns,1
 tnr_l2_eco,power_mw,38.9122
 tnr_l2_eco,setup_slack_ns,0.044676
-tnr_l2_eco,synth_cells,53786
+tnr_l2_eco,synth_cells,54386
 tnr_l2_eco,timed_endpoints,35144
 tnr_l2_eco,wire_length_um,404182
