@@ -455,12 +455,15 @@ SDC (``tnr_func.sdc``,          the same budgets, with reference registers chose
 masks                           M1, V1, M2, V2, M3, V3 and M4 new, the rest reused
 =============================== ==================================================
 
-The views keep their file names, and ``make handoff`` writes those of
-release 1.3 from the layouts of the change, for each design as in
-section 1. The LEF written from them equals that of release 1.2, and the
-ECO run record of release 1.3 gives the checksums of both. The hand-off
-netlist holds the same instances as in release 1.2, because the change
-adds and removes no cell.
+The views keep their file names. ``make eco-handoff`` writes those of
+release 1.3 from the layouts of the change into build/eco/handoff/
+(build/tnr_l2/eco/handoff/ with DESIGN=tnr_l2), and ``make handoff`` still
+writes those of release 1.2. The LEF of release 1.3 equals that of
+release 1.2, and the release 1.3 record gives the checksums of both. The
+hand-off netlist holds the same instances as in release 1.2, because the
+change adds and removes no cell. In ``tnr_l2`` the SPEF lists one cell
+fewer, the tie cell ``spare_g006_tie_hi``, whose loads the change took and
+whose output net therefore has no wire.
 
 One spare flop of each design becomes the MASK register. It is clocked,
 so a timer that reads the netlist of release 1.3 reports one spare flop

@@ -1094,14 +1094,17 @@ recorded                nets_rerouted
 
 The equivalence check compares the netlist of the change with the
 resynthesized patched copy (``equiv``) and with the patched RTL itself
-(``rtl``). The configurations of release 1.2 stay as they are, and the
+(``rtl``). The patched copy is synthesised by the frozen script with the
+operator choices of the 1.2 build, so that the multipliers and adders of
+the units that the change leaves alone keep their 1.2 form and the proof
+can pair them. The configurations of release 1.2 stay as they are, and the
 locked testbench keeps passing on them, so release 1.3 signs off four
 configurations. ``make signoff`` rebuilds a design from a clean checkout to
 GDS, the change included, and runs both of its configurations. CI applies
 the patch and runs the lock, design, bench, mutant and coverage checks on
 both configurations of the change, with the bad input of the start check.
 The hand-off views of release 1.3 are written from the layouts of the
-change.
+change (``make eco-handoff``).
 
 The project's own scripts run on the layouts of the change as on those of
 release 1.2: the layer check, the feed points, the scan shift through every

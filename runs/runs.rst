@@ -20,7 +20,8 @@ port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst,
 and for release 1.1 in l2_throughput.rst, l2_split.rst, l2_mutants.rst,
 l2_layout.rst, dr16_relayout.rst and release_1_1.rst, and for release 1.2
 in layout_1_2.rst, eco_hold_trial.rst, handoff_ff_model.rst,
-weak_points_1_2.rst and release_1_2.rst.
+weak_points_1_2.rst and release_1_2.rst, and for release 1.3 in
+eco_1_3.rst and release_1_3.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -67,6 +68,14 @@ eco-signoff-tnr         eco      +38.2      0        +6.9       n/a       0     
 eco-signoff-tnr_l2      eco      +44.7      0        +6.1       n/a       0      0     9,247.8
 eco-equiv-tnr           equiv    n/a        n/a      n/a        n/a       n/a    n/a   n/a
 eco-equiv-tnr_l2        equiv    n/a        n/a      n/a        n/a       n/a    n/a   n/a
+signoff-1.3-tnr         final    +38.2      0        +6.9       0         0      0     7,892.4
+signoff-1.3-tnr_eco     eco      +38.2      0        +6.9       n/a       0      0     7,892.4
+signoff-1.3-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
+signoff-1.3-tnr_l2_eco  eco      +44.7      0        +6.1       n/a       0      0     9,247.8
+release-1.3-tnr         final    +38.2      0        +6.9       0         0      0     7,892.4
+release-1.3-tnr_eco     eco      +38.2      0        +6.9       n/a       0      0     7,892.4
+release-1.3-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
+release-1.3-tnr_l2_eco  eco      +44.7      0        +6.1       n/a       0      0     9,247.8
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -136,4 +145,6 @@ same tree, whose equiv checks stay open as listed in signoff/pending;
 runs/signoff.csv holds their figures under ``tnr_eco`` and
 ``tnr_l2_eco``. eco-equiv-tnr and eco-equiv-tnr_l2 are ``signoff run --only
 equiv`` after the patched copy was synthesised with the 1.2 operator
-choices (6 of 6 items in 112 s and 41 s).
+choices (6 of 6 items in 112 s and 41 s). The runs from signoff-1.3-tnr on are
+``make signoff`` and ``signoff run --release`` from clean clones of
+6c067ce and ff1bf34 (runs/release_1_3.rst).
