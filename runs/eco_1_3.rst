@@ -280,8 +280,8 @@ are these.
 Figure                                ``tnr``        ``tnr_l2``
 ===================================== ============== ==============
 operators built as in 1.2             119 of 124     149 of 155
-equiv before (run eco-signoff-*)      272 undecided  306 undecided
-equiv now (run eco-equiv-*)           6 of 6, 112 s  6 of 6, 41 s
+equiv before (runs eco-signoff)       272 undecided  306 undecided
+equiv now (runs eco-equiv)            6 of 6, 112 s  6 of 6, 41 s
 ===================================== ============== ==============
 
 Runs eco-equiv-tnr and eco-equiv-tnr_l2 are ``signoff run --only equiv``
