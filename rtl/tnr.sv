@@ -113,6 +113,7 @@ module tnr #(
   logic [15:0]       cfg_collinear_min;
   logic [15:0][7:0]  cfg_curve;
   logic [5:0]        cfg_irq_enable;
+  logic              cfg_irq_mask;
   logic              start_pulse;
   logic              discard_pulse;
   logic              clear_pulse;
@@ -170,6 +171,7 @@ module tnr #(
     .cfg_collinear_min (cfg_collinear_min),
     .cfg_curve         (cfg_curve),
     .cfg_irq_enable    (cfg_irq_enable),
+    .cfg_irq_mask      (cfg_irq_mask),
     .start_pulse       (start_pulse),
     .discard_pulse     (discard_pulse),
     .clear_pulse       (clear_pulse),
@@ -243,6 +245,7 @@ module tnr #(
     .cfg_collinear_min  (cfg_collinear_min),
     .cfg_curve          (cfg_curve),
     .cfg_irq_enable     (cfg_irq_enable),
+    .cfg_irq_mask       (cfg_irq_mask),
     .start_pulse        (start_pulse),
     .discard_pulse      (discard_pulse),
     .clear_pulse        (clear_pulse),

@@ -24,6 +24,7 @@ module tnr_ctrl (
   input  logic [15:0]       cfg_collinear_min,
   input  logic [15:0][7:0]  cfg_curve,
   input  logic [5:0]        cfg_irq_enable,
+  input  logic              cfg_irq_mask,
   input  logic              start_pulse,
   input  logic              discard_pulse,
   input  logic              clear_pulse,
@@ -313,7 +314,7 @@ module tnr_ctrl (
       irq    <= 1'b0;
     end else begin
       events <= events & ~event_clear | event_set;
-      irq    <= |(events & cfg_irq_enable);
+      irq    <= !cfg_irq_mask & |(events & cfg_irq_enable);
     end
   end
 

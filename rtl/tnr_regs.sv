@@ -47,6 +47,7 @@ module tnr_regs #(
   output logic [15:0]       cfg_collinear_min,
   output logic [15:0][7:0]  cfg_curve,
   output logic [5:0]        cfg_irq_enable,
+  output logic              cfg_irq_mask,
 
   // commands to the core
   output logic              start_pulse,
@@ -103,6 +104,12 @@ module tnr_regs #(
   localparam logic [4:0] REG_H_F           = 5'h1D;
   localparam logic [4:0] REG_H_G           = 5'h1E;
   localparam logic [4:0] REG_H_H           = 5'h1F;
+
+  // IRQ_MASK is the first word above the file, so a driver written for
+  // the earlier revision, which got SLVERR there, never writes it
+  localparam logic [5:0] REG_IRQ_MASK      = 6'h20;
+
+  localparam logic [3:0] REVISION          = 4'd1;
 
   // Reset values
   localparam logic [9:0]        HYPOTHESES_RESET    = 10'd256;
@@ -182,13 +189,16 @@ module tnr_regs #(
   end
 
   // Responses are OKAY (00) or SLVERR (10), so bit 0 is tied low
+  logic write_unmapped;
   logic write_error;
+
+  assign write_unmapped = aw_index[5] & (aw_index[4:0] != 5'h00);
 
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
       write_error <= 1'b0;
     end else if (write_do) begin
-      write_error <= aw_index[5];
+      write_error <= write_unmapped;
     end
   end
 
@@ -287,6 +297,19 @@ module tnr_regs #(
     end
   end
 
+  // Interrupt mask
+  logic mask_write;
+
+  assign mask_write = write_do & (aw_index == REG_IRQ_MASK) & w_strb[0];
+
+  always_ff @(posedge regs_clk) begin
+    if (!reset_n) begin
+      cfg_irq_mask <= 1'b0;
+    end else if (mask_write) begin
+      cfg_irq_mask <= w_data[0];
+    end
+  end
+
   // ------------------------------------------------------------------
   // Commands to the core
   // ------------------------------------------------------------------
@@ -368,7 +391,7 @@ module tnr_regs #(
       REG_FIT_CONFIG:    read_value        = {8'd0, cfg_threshold, 6'd0, cfg_hypotheses};
       REG_SEED:          read_value        = cfg_seed;
       REG_COLLINEAR_MIN: read_value[15:0]  = cfg_collinear_min;
-      REG_HW_CONFIG:     read_value[1:0]   = 2'(LANES);
+      REG_HW_CONFIG:     read_value[11:0]  = {REVISION, 6'd0, 2'(LANES)};
       REG_CURVE0:        read_value        = cfg_curve[3:0];
       REG_CURVE1:        read_value        = cfg_curve[7:4];
       REG_CURVE2:        read_value        = cfg_curve[11:8];
@@ -386,9 +409,15 @@ module tnr_regs #(
     if (ar_index[5]) begin
       read_value = '0;
     end
+    if (ar_index == REG_IRQ_MASK) begin
+      read_value[0] = cfg_irq_mask;
+    end
   end
 
+  logic read_unmapped;
   logic read_error;
+
+  assign read_unmapped = ar_index[5] & (ar_index[4:0] != 5'h00);
 
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
@@ -396,7 +425,7 @@ module tnr_regs #(
       read_error   <= 1'b0;
     end else if (ar_full) begin
       s_axil_rdata <= read_value;
-      read_error   <= ar_index[5];
+      read_error   <= read_unmapped;
     end
   end
 

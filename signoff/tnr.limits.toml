@@ -112,3 +112,14 @@ min    = 95
 [[goal]]
 figure = "die_area_um2"
 max    = 29797
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Release 1.4: the whole workload run at the typical corner, with no
+# window, against 40.6 mW in release 1.2. The figure holds the 20 mW of
+# assumed macro power above.
+[[goal]]
+figure = "power_mw"
+max    = 34

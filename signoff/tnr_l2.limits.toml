@@ -116,3 +116,14 @@ min    = 95
 [[goal]]
 figure = "die_area_um2"
 max    = 32963
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Release 1.4: the whole workload run at the typical corner, with no
+# window, against 38.9 mW in release 1.2. The figure holds the 20 mW of
+# assumed macro power above.
+[[goal]]
+figure = "power_mw"
+max    = 35

@@ -54,18 +54,20 @@ module tnr_tb;
   localparam int CHROMA_SAMPLES = 256 * 64;
 
   // Register names, reset values and writable bits, by word offset
-  string       register_name  [32];
-  logic [31:0] register_reset [32];
-  logic [31:0] register_mask  [32];
-  bit          register_rw    [32];
+  localparam int REGISTERS = 33;
+
+  string       register_name  [REGISTERS];
+  logic [31:0] register_reset [REGISTERS];
+  logic [31:0] register_mask  [REGISTERS];
+  bit          register_rw    [REGISTERS];
 
   initial begin
     register_name = '{"CTRL", "IRQ_ENABLE", "STATUS", "EVENTS", "PAIR_COUNT", "FIT_INLIERS",
                       "FIT_COUNTS", "FIT_UNBLENDED", "FRAME_SIZE", "STRIDE", "REF_LUMA", "REF_CHROMA",
                       "CUR_LUMA", "CUR_CHROMA", "OUT_LUMA", "OUT_CHROMA", "FIT_CONFIG", "SEED",
                       "COLLINEAR_MIN", "HW_CONFIG", "CURVE0", "CURVE1", "CURVE2", "CURVE3",
-                      "H_A", "H_B", "H_C", "H_D", "H_E", "H_F", "H_G", "H_H"};
-    for (int i = 0; i < 32; i++) begin
+                      "H_A", "H_B", "H_C", "H_D", "H_E", "H_F", "H_G", "H_H", "IRQ_MASK"};
+    for (int i = 0; i < REGISTERS; i++) begin
       register_reset[i] = 32'h0;
       register_mask[i]  = 32'h0;
       register_rw[i]    = 1'b0;
@@ -82,7 +84,8 @@ module tnr_tb;
     for (int i = 20; i < 24; i++) begin
       register_mask[i] = 32'hffff_ffff;
     end
-    for (int i = 0; i < 32; i++) begin
+    register_mask[32] = 32'h0000_0001;
+    for (int i = 0; i < REGISTERS; i++) begin
       register_rw[i] = register_mask[i] != 32'h0;
     end
     register_reset[16] = 32'h0010_0100;
@@ -426,16 +429,16 @@ module tnr_tb;
       lite.write(register_address, register_value, register_response, register_strobe);
       if (register_response !== OKAY) begin
         fail($sformatf("write of %h to %s answered %b",
-                       register_value, register_name[register_address[6:2]], register_response));
+                       register_value, register_name[register_address[7:2]], register_response));
       end
     end else begin
       lite.read(register_address, register_data, register_response);
       if (register_response !== OKAY) begin
-        fail($sformatf("read of %s answered %b", register_name[register_address[6:2]], register_response));
+        fail($sformatf("read of %s answered %b", register_name[register_address[7:2]], register_response));
       end else if (register_step == REGISTER_EXPECT
                    && (register_data & register_bits) !== (register_value & register_bits)) begin
         fail($sformatf("%s reads %h, expected %h (bits %h) [case %s]",
-                       register_name[register_address[6:2]], register_data, register_value,
+                       register_name[register_address[7:2]], register_data, register_value,
                        register_bits, case_name));
       end
     end
@@ -1160,7 +1163,7 @@ module tnr_tb;
       fail($sformatf("cfg_reset: the first access was taken %0d cfg_clk edges after cfg_rst_n rose, not 4",
                      (lite.read_taken_cycle - lite.release_cycle) / 2));
     end
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (register_rw[i]) expect_register(8'(4 * i), register_reset[i]);
     end
     expect_register(CTRL, 32'h0);
@@ -1230,22 +1233,22 @@ module tnr_tb;
       end
     join
     if (write_response !== OKAY || read_response !== OKAY) begin
-      fail($sformatf("collision on %s answered %b and %b", register_name[address[6:2]], write_response, read_response));
+      fail($sformatf("collision on %s answered %b and %b", register_name[address[7:2]], write_response, read_response));
     end
     if (lite.read_taken_cycle == lite.write_taken_cycle) begin
       same = 1'b1;
       if (data !== previous) begin
         fail($sformatf("%s read with its write in one cycle gave %h, expected the old %h",
-                       register_name[address[6:2]], data, previous));
+                       register_name[address[7:2]], data, previous));
       end
     end else if (lite.read_taken_cycle >= lite.write_response_cycle + 2 && lite.write_response_cycle >= lite.write_taken_cycle) begin
       if (data !== next) begin
         fail($sformatf("%s read after its write's response gave %h, expected %h",
-                       register_name[address[6:2]], data, next));
+                       register_name[address[7:2]], data, next));
       end
     end else if (data !== previous && data !== next) begin
       fail($sformatf("%s read beside a write gave %h, neither %h nor %h",
-                     register_name[address[6:2]], data, previous, next));
+                     register_name[address[7:2]], data, previous, next));
     end
   endtask
 
@@ -1255,14 +1258,16 @@ module tnr_tb;
     logic [1:0]  response;
     logic [31:0] expected;
     bit          same = 1'b0;
-    logic [7:0]  unmapped [3] = '{8'h80, 8'ha7, 8'hfc};
+    logic [7:0]  unmapped [3] = '{8'h84, 8'ha7, 8'hfc};
     memory.latency = 20;
 
     // reset values
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (i == 19) begin
         reg_read(HW_CONFIG, data);
-        if (data[1:0] == 2'd0 || data[31:2] != 30'h0) fail($sformatf("HW_CONFIG reads %h, not LANES of 1 to 3", data));
+        if (data[1:0] == 2'd0 || data[7:2] != 6'h0 || data[11:8] != 4'd1 || data[31:12] != 20'h0) begin
+          fail($sformatf("HW_CONFIG reads %h, not REVISION 1 with LANES of 1 to 3", data));
+        end
       end else begin
         expect_register(8'(4 * i), register_reset[i]);
       end
@@ -1270,7 +1275,7 @@ module tnr_tb;
     if (irq !== 1'b0) fail("irq is high after reset");
 
     // every writable bit, byte by byte
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (!register_rw[i]) continue;
       reg_write(8'(4 * i), 32'h0);
       expect_register(8'(4 * i), 32'h0);
@@ -1306,7 +1311,7 @@ module tnr_tb;
     // read-only registers ignore writes
     reg_write(CTRL, 32'hffff_fffc);
     expect_register(CTRL, 32'h0);
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (register_rw[i] || i == 0 || i == 3) continue;
       reg_read(8'(4 * i), previous);
       reg_write(8'(4 * i), 32'hffff_ffff);

@@ -9,6 +9,9 @@ module tnr_regs_ctrl_tb;
 
   localparam int LANES = 2;
 
+  localparam logic [3:0]  REVISION        = 4'd1;
+  localparam logic [31:0] HW_CONFIG_VALUE = {20'd0, REVISION, 6'd0, 2'(LANES)};
+
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -32,6 +35,7 @@ module tnr_regs_ctrl_tb;
   localparam logic [7:0] CURVE1        = 8'h54;
   localparam logic [7:0] CURVE2        = 8'h58;
   localparam logic [7:0] H_A           = 8'h60;
+  localparam logic [7:0] IRQ_MASK      = 8'h80;
 
   // STATUS and EVENTS bits
   localparam logic [31:0] BUSY          = 32'h01;
@@ -148,6 +152,7 @@ module tnr_regs_ctrl_tb;
   logic [15:0]       cfg_collinear_min;
   logic [15:0][7:0]  cfg_curve;
   logic [5:0]        cfg_irq_enable;
+  logic              cfg_irq_mask;
   logic              start_pulse;
   logic              discard_pulse;
   logic              clear_pulse;
@@ -240,6 +245,7 @@ module tnr_regs_ctrl_tb;
     .cfg_collinear_min (cfg_collinear_min),
     .cfg_curve         (cfg_curve),
     .cfg_irq_enable    (cfg_irq_enable),
+    .cfg_irq_mask      (cfg_irq_mask),
     .start_pulse       (start_pulse),
     .discard_pulse     (discard_pulse),
     .clear_pulse       (clear_pulse),
@@ -274,6 +280,7 @@ module tnr_regs_ctrl_tb;
     .cfg_collinear_min  (cfg_collinear_min),
     .cfg_curve          (cfg_curve),
     .cfg_irq_enable     (cfg_irq_enable),
+    .cfg_irq_mask       (cfg_irq_mask),
     .start_pulse        (start_pulse),
     .discard_pulse      (discard_pulse),
     .clear_pulse        (clear_pulse),
@@ -328,7 +335,9 @@ module tnr_regs_ctrl_tb;
   // ------------------------------------------------------------------
 
   // Expected value of every writable register, by index
-  logic [31:0] image [32];
+  localparam int REGISTERS = 33;
+
+  logic [31:0] image [REGISTERS];
 
   function automatic logic [31:0] writable(input int index);
     case (index)
@@ -342,12 +351,13 @@ module tnr_regs_ctrl_tb;
       18:      return 32'h0000_FFFF;
       20, 21, 22, 23:
                return 32'hFFFF_FFFF;
+      32:      return 32'h0000_0001;
       default: return 32'h0000_0000;
     endcase
   endfunction
 
   task automatic image_reset();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       image[i] = '0;
     end
     image[16] = 32'h0010_0100;
@@ -357,13 +367,17 @@ module tnr_regs_ctrl_tb;
     image[21] = 32'h1020_3040;
   endtask
 
+  function automatic bit unmapped(input logic [7:0] address);
+    return address[7:2] >= 6'(REGISTERS);
+  endfunction
+
   function automatic logic [31:0] strobe_mask(input logic [3:0] strb);
     return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
   task automatic image_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strb);
     logic [31:0] mask;
-    if (address[7]) begin
+    if (unmapped(address)) begin
       return;
     end
     mask = writable(address[7:2]) & strobe_mask(strb);
@@ -449,7 +463,7 @@ module tnr_regs_ctrl_tb;
       take_b(b_delay, resp);
     join
     check_equal($sformatf("BRESP of the write of 0x%02h", address), 32'(resp),
-                address[7] ? 32'(SLVERR) : 32'(OKAY));
+                unmapped(address) ? 32'(SLVERR) : 32'(OKAY));
     if (b_edge <= aw_edge || b_edge <= w_edge) begin
       fail($sformatf("B of the write of 0x%02h came before its AW or W", address));
     end
@@ -464,7 +478,7 @@ module tnr_regs_ctrl_tb;
       take_r(r_delay, data, resp);
     join
     check_equal($sformatf("RRESP of the read of 0x%02h", address), 32'(resp),
-                address[7] ? 32'(SLVERR) : 32'(OKAY));
+                unmapped(address) ? 32'(SLVERR) : 32'(OKAY));
     if (r_edge <= ar_edge) begin
       fail($sformatf("R of the read of 0x%02h came before its AR", address));
     end
@@ -771,14 +785,14 @@ module tnr_regs_ctrl_tb;
 
   task automatic test_reset_values();
     $display("test reset_values");
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (i == 19) begin
-        expect_reg(HW_CONFIG, 32'(LANES));
+        expect_reg(HW_CONFIG, HW_CONFIG_VALUE);
       end else begin
         expect_image(8'(4 * i));
       end
     end
-    expect_reg(8'h80, 32'h0);
+    expect_reg(8'h84, 32'h0);
     expect_reg(8'hFC, 32'h0);
     check_equal("irq after reset", 32'(irq), 32'd0);
     check_equal("fit starts after reset", 32'(fit_starts), 32'd0);
@@ -788,15 +802,15 @@ module tnr_regs_ctrl_tb;
     $display("test access");
 
     // every field to ones, then read-only and unmapped writes
-    for (int i = 1; i < 32; i++) begin
+    for (int i = 1; i < REGISTERS; i++) begin
       if (i != 3) begin
         write_reg(8'(4 * i), 32'hFFFF_FFFF);
       end
     end
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (i == 19) begin
-        expect_reg(HW_CONFIG, 32'(LANES));
-      end else if (i >= 2 && i <= 7 || i >= 24) begin
+        expect_reg(HW_CONFIG, HW_CONFIG_VALUE);
+      end else if (i >= 2 && i <= 7 || i >= 24 && i < 32) begin
         expect_reg(8'(4 * i), 32'h0);
       end else begin
         expect_image(8'(4 * i));
@@ -808,7 +822,7 @@ module tnr_regs_ctrl_tb;
     write_reg(8'h84, 32'h1234_5678);
     write_reg(8'hC0, 32'hFFFF_FFFF);
     expect_reg(8'h84, 32'h0);
-    for (int i = 1; i < 24; i++) begin
+    for (int i = 1; i < REGISTERS; i++) begin
       if (writable(i) != 0) begin
         expect_image(8'(4 * i));
       end
@@ -816,17 +830,18 @@ module tnr_regs_ctrl_tb;
 
     // random values in every writable register
     for (int pass = 0; pass < 3; pass++) begin
-      for (int i = 1; i < 24; i++) begin
+      for (int i = 1; i < REGISTERS; i++) begin
         if (writable(i) != 0) begin
           write_reg(8'(4 * i), $urandom);
         end
       end
-      for (int i = 1; i < 24; i++) begin
+      for (int i = 1; i < REGISTERS; i++) begin
         if (writable(i) != 0) begin
           expect_image(8'(4 * i));
         end
       end
     end
+    write_reg(IRQ_MASK, 32'h0);
   endtask
 
   task automatic test_strobes();
@@ -839,7 +854,16 @@ module tnr_regs_ctrl_tb;
       expect_image(FRAME_SIZE);
       axil_write(CURVE2, $urandom, 4'(strb), 0, 0, 0);
       expect_image(CURVE2);
+
+      // MASK set and cleared with its byte copied onto every lane
+      write_reg(IRQ_MASK, 32'h0);
+      axil_write(IRQ_MASK, 32'hFFFF_FFFF, 4'(strb), 0, 0, 0);
+      expect_image(IRQ_MASK);
+      write_reg(IRQ_MASK, 32'h1);
+      axil_write(IRQ_MASK, 32'hFEFE_FEFE, 4'(strb), 0, 0, 0);
+      expect_image(IRQ_MASK);
     end
+    write_reg(IRQ_MASK, 32'h0);
 
     // START and DISCARD need byte 0
     store_list(10'd5);
@@ -1099,7 +1123,17 @@ module tnr_regs_ctrl_tb;
     end
   endtask
 
+  // Time of the last irq rise
+  realtime irq_rise_time = 0.0;
+
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
   task automatic test_irq();
+    realtime written;
+    int      mask_delay;
+    int      enable_delay;
     $display("test irq");
     write_reg(IRQ_ENABLE, 32'h3F);
     wait_clk(4);
@@ -1122,6 +1156,57 @@ module tnr_regs_ctrl_tb;
     write_reg(EVENTS, DONE);
     wait_clk(3);
     check_equal("irq after DONE is cleared", 32'(irq), 32'd0);
+
+    // MASK holds irq low and keeps the events and enables
+    write_reg(IRQ_ENABLE, WRITE_ERROR);
+    write_reg(IRQ_MASK, 32'h1);
+    pulse_event(4);
+    for (int i = 0; i < 20; i++) begin
+      wait_clk(1);
+      check_equal($sformatf("irq %0d cycles into MASK", i + 1), 32'(irq), 32'd0);
+    end
+    expect_reg(EVENTS, WRITE_ERROR);
+    expect_reg(IRQ_ENABLE, WRITE_ERROR);
+    axil_write(IRQ_MASK, 32'h0, 4'b1110, 0, 0, 0);
+    wait_clk(3);
+    check_equal("irq after a MASK write without byte 0", 32'(irq), 32'd0);
+    cfg_wait(1);
+    written = $realtime;
+    write_reg(IRQ_MASK, 32'h0);
+    wait_clk(3);
+    check_equal("irq after MASK is cleared", 32'(irq), 32'd1);
+    mask_delay = int'((irq_rise_time - written) * 1000.0);
+    write_reg(IRQ_MASK, 32'h1);
+    wait_clk(3);
+    check_equal("irq after MASK is set again", 32'(irq), 32'd0);
+
+    // irq follows MASK by the delay of the enables
+    write_reg(IRQ_ENABLE, 32'h0);
+    write_reg(IRQ_MASK, 32'h0);
+    wait_clk(3);
+    check_equal("irq with MASK and the enables clear", 32'(irq), 32'd0);
+    cfg_wait(1);
+    written = $realtime;
+    write_reg(IRQ_ENABLE, WRITE_ERROR);
+    wait_clk(3);
+    check_equal("irq after WRITE_ERROR is enabled again", 32'(irq), 32'd1);
+    enable_delay = int'((irq_rise_time - written) * 1000.0);
+    if (mask_delay != enable_delay) begin
+      fail($sformatf("irq rose %0d ps after a MASK write began, %0d ps after an IRQ_ENABLE write",
+                     mask_delay, enable_delay));
+    end
+    write_reg(EVENTS, WRITE_ERROR);
+    wait_clk(3);
+    check_equal("irq after WRITE_ERROR is cleared", 32'(irq), 32'd0);
+
+    // a core reset keeps MASK
+    write_reg(IRQ_MASK, 32'h1);
+    cfg_wait(1);
+    rst_n = 1'b0;
+    #8;
+    rst_n = 1'b1;
+    expect_reg(IRQ_MASK, 32'h1);
+    write_reg(IRQ_MASK, 32'h0);
   endtask
 
   // Core reset of the minimum width in mid-frame, with an AW taken and
@@ -1186,7 +1271,7 @@ module tnr_regs_ctrl_tb;
     expect_reg(PAIR_COUNT, 32'h0);
     expect_reg(FIT_INLIERS, 32'h0);
     expect_reg(FIT_UNBLENDED, 32'h0);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (writable(i) != 0) begin
         expect_image(8'(4 * i));
       end
@@ -1226,7 +1311,7 @@ module tnr_regs_ctrl_tb;
   endtask
 
   // Register-domain reset of the minimum width in mid-frame, after a
-  // curve write, with an AW taken and its W never sent
+  // curve write and with MASK set, with an AW taken and its W never sent
   task automatic test_cfg_reset();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1245,6 +1330,7 @@ module tnr_regs_ctrl_tb;
     warps  = warp_starts;
     write_reg(CTRL, 32'h1);
     write_reg(CURVE0, 32'hDEAD_BEEF);
+    write_reg(IRQ_MASK, 32'h1);
     send_aw(CURVE1, 0);
 
     cfg_wait(1);
@@ -1271,7 +1357,7 @@ module tnr_regs_ctrl_tb;
     check_equal("FRAME_SIZE after the register reset", data, 32'h0);
 
     // defaults are back, the frame ends on its copy with its events
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < REGISTERS; i++) begin
       if (writable(i) != 0) begin
         expect_image(8'(4 * i));
       end
