@@ -501,29 +501,15 @@ check-bumps: $(PNR_DIR)/2_pdn.odb
 	  || { echo "check-bumps: the feed points in $(SIGNOFF_CONFIG) differ from $(PNR_DIR)/bumps.toml"; exit 1; }
 	@echo "check-bumps: $(SIGNOFF_CONFIG) feeds the grid at its bump sites"
 
-# The ECO's layout, checks and sign-off follow the whole run of 1.2, so
-# that two sign-off runs never overlap, and a miss of 1.2 still lets the
-# ECO run
 signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-checks
 	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(FINAL_GDS)
-	@status=0; \
-	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
-# ----------------------------------------------------------------------
-# ECO of release 1.3
-# ----------------------------------------------------------------------
-
-include eco/eco.mk
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
-            eco-copy eco-bench test-eco-start-case
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,

@@ -14,21 +14,6 @@ tnr,setup_slack_ns,0.038199
 tnr,synth_cells,44079
 tnr,timed_endpoints,32536
 tnr,wire_length_um,362237
-tnr_eco,bench_frame_4k_us,12651.6
-tnr_eco,bench_lane_util_pct,99.91
-tnr_eco,bench_large_lane_util_pct,99.98
-tnr_eco,cell_area_um2,7892.36
-tnr_eco,core_area_um2,29039.7
-tnr_eco,die_area_um2,29796.1
-tnr_eco,excepted_endpoints,0
-tnr_eco,exceptions,2
-tnr_eco,hold_slack_ns,0.006867
-tnr_eco,period_ns,1
-tnr_eco,power_mw,40.585
-tnr_eco,setup_slack_ns,0.038199
-tnr_eco,synth_cells,44265
-tnr_eco,timed_endpoints,32540
-tnr_eco,wire_length_um,362848
 tnr_l2,bench_frame_4k_us,6446.5
 tnr_l2,bench_lane_util_pct,99.57
 tnr_l2,bench_large_lane_util_pct,98.05
@@ -44,18 +29,3 @@ tnr_l2,setup_slack_ns,0.044676
 tnr_l2,synth_cells,53535
 tnr_l2,timed_endpoints,35140
 tnr_l2,wire_length_um,403454
-tnr_l2_eco,bench_frame_4k_us,6446.5
-tnr_l2_eco,bench_lane_util_pct,99.57
-tnr_l2_eco,bench_large_lane_util_pct,98.05
-tnr_l2_eco,cell_area_um2,9247.77
-tnr_l2_eco,core_area_um2,32166.4
-tnr_l2_eco,die_area_um2,32962.2
-tnr_l2_eco,excepted_endpoints,0
-tnr_l2_eco,exceptions,2
-tnr_l2_eco,hold_slack_ns,0.006076
-tnr_l2_eco,period_ns,1
-tnr_l2_eco,power_mw,38.9122
-tnr_l2_eco,setup_slack_ns,0.044676
-tnr_l2_eco,synth_cells,54386
-tnr_l2_eco,timed_endpoints,35144
-tnr_l2_eco,wire_length_um,404182
