@@ -3,6 +3,7 @@
   "files": [
     "rtl/tnr_pkg.sv",
     "rtl/tnr_clock_gate.sv",
+    "rtl/tnr_sram_clock_gate.sv",
     "rtl/tnr_reset_pipe.sv",
     "rtl/tnr_sram_128x64.sv",
     "rtl/tnr_sram_256x64.sv",

@@ -142,14 +142,20 @@ module tnr_corr_store (
     assign bank_draw[i]  = draw_grant & (draw_index[0] == i[0]);
     assign bank_write[i] = write & (pair_count[0] == i[0]);
 
+    logic access;
+
+    assign access = bank_score[i] | bank_draw[i] | bank_write[i];
+
     tnr_sram_256x64 u_sram (
-      .clk        (clk),
-      .enable     (bank_score[i] | bank_draw[i] | bank_write[i]),
-      .write      (bank_write[i]),
-      .address    (bank_write[i] ? pair_count[8:1]
-                   : bank_score[i] ? score_index[8:1] : draw_index[8:1]),
-      .write_data (beat_data),
-      .read_data  (bank_data[i])
+      .clk          (clk),
+      .clock_enable (access),
+      .scan_en      (scan_en),
+      .enable       (access),
+      .write        (bank_write[i]),
+      .address      (bank_write[i] ? pair_count[8:1]
+                     : bank_score[i] ? score_index[8:1] : draw_index[8:1]),
+      .write_data   (beat_data),
+      .read_data    (bank_data[i])
     );
   end
 

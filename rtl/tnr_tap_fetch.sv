@@ -340,12 +340,14 @@ module tnr_tap_fetch
     assign address = write ? fill_luma_address[BANK] : read_address[BANK];
 
     tnr_sram_128x64 u_sram (
-      .clk        (gated_clk),
-      .enable     (write | read),
-      .write      (write),
-      .address    (address),
-      .write_data ({4'd0, fill_data[BANK]}),
-      .read_data  (luma_read_data[i])
+      .clk          (gated_clk),
+      .clock_enable (write | read),
+      .scan_en      (scan_en),
+      .enable       (write | read),
+      .write        (write),
+      .address      (address),
+      .write_data   ({4'd0, fill_data[BANK]}),
+      .read_data    (luma_read_data[i])
     );
   end
 
@@ -362,12 +364,14 @@ module tnr_tap_fetch
     assign address = write ? fill_chroma_address[BANK] : read_address[BANK];
 
     tnr_sram_128x64 u_sram (
-      .clk        (gated_clk),
-      .enable     (write | read),
-      .write      (write),
-      .address    (address),
-      .write_data ({4'd0, fill_data[BANK]}),
-      .read_data  (chroma_read_data[i])
+      .clk          (gated_clk),
+      .clock_enable (write | read),
+      .scan_en      (scan_en),
+      .enable       (write | read),
+      .write        (write),
+      .address      (address),
+      .write_data   ({4'd0, fill_data[BANK]}),
+      .read_data    (chroma_read_data[i])
     );
   end
 
@@ -400,12 +404,14 @@ module tnr_tap_fetch
     assign address = write ? wr_index : reader_index;
 
     tnr_sram_128x64 u_sram (
-      .clk        (gated_clk),
-      .enable     (write | read),
-      .write      (write),
-      .address    (address),
-      .write_data ({4'd0, wr_data[0]}),
-      .read_data  (cur_read_data[i])
+      .clk          (gated_clk),
+      .clock_enable (write | read),
+      .scan_en      (scan_en),
+      .enable       (write | read),
+      .write        (write),
+      .address      (address),
+      .write_data   ({4'd0, wr_data[0]}),
+      .read_data    (cur_read_data[i])
     );
   end
 
