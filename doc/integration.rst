@@ -22,18 +22,19 @@ memories, and only one of them is placed on a chip. They differ in the
 outline, the pin positions, the clock insertion, the bump sites and the
 supply currents, which are given for each below.
 
-Release 1.3 changes the register file of both designs in metal and vias
+Release 1.3 changed the register file of both designs in metal and vias
 alone, on the base layers of release 1.2. Section 10 lists what that
-changes for the chip and what stays. The figures in sections 4, 6 and 8
+changed for the chip and what stayed. The figures in sections 4, 6 and 8
 are those of the layouts of release 1.2, as each names its run.
 
 ``make handoff`` writes the views of ``tnr`` into build/handoff/, and
-``make handoff DESIGN=tnr_l2`` those of ``tnr_l2`` into build/tnr_l2/handoff/,
-from the final layout. ``make check-handoff``, with the same DESIGN, checks
-them against that layout. The file names are the same in both folders, since
-the top cell is the same. Each view stands alone: the SDC files source
-nothing, and nothing outside the release is needed beyond the kit's cell
-Liberty and LEF files and the SRAM views. The views are listed below.
+``make handoff DESIGN=tnr_l2`` those of ``tnr_l2`` into
+build/tnr_l2/handoff/, from the final layout that the checkout builds.
+``make check-handoff``, with the same DESIGN, checks them against that
+layout. The file names are the same in both folders, since the top cell is
+the same. Each view stands alone: the SDC files source nothing, and nothing
+outside the release is needed beyond the kit's cell Liberty and LEF files
+and the SRAM views. The views are listed below.
 
 ==================== ============================================================
 File                 Contents
@@ -427,12 +428,12 @@ mode has no model, and its SDC serves for timing the block alone.
 10 Release 1.3
 ==============
 
-Release 1.3 adds the register IRQ_MASK at 0x80 and the field
+Release 1.3 added the register IRQ_MASK at 0x80 and the field
 HW_CONFIG.REVISION, which reads 1 (Blanco-TNR ports and registers, sections
-3 and 4). While MASK is set, ``irq`` stays low. The change is metal-only,
-on the final layouts of release 1.2, and moves no cell, so every item that
-the chip places or connects to stays as it was. What changes and what stays
-is listed below.
+3 and 4). While MASK is set, ``irq`` stays low. The change was metal-only,
+on the final layouts of release 1.2, and moved no cell, so every item that
+the chip places or connects to stayed as it was. What changed and what
+stayed is listed below.
 
 =============================== ==================================================
 Item                            Release 1.3
@@ -455,22 +456,26 @@ SDC (``tnr_func.sdc``,          the same budgets, with reference registers chose
 masks                           M1, V1, M2, V2, M3, V3 and M4 new, the rest reused
 =============================== ==================================================
 
-The views keep their file names. ``make eco-handoff`` writes those of
+The views kept their file names. ``make eco-handoff`` wrote those of
 release 1.3 from the layouts of the change into build/eco/handoff/
-(build/tnr_l2/eco/handoff/ with DESIGN=tnr_l2), and ``make handoff`` still
-writes those of release 1.2. The LEF of release 1.3 equals that of
-release 1.2, and the release 1.3 record gives the checksums of both. The
-hand-off netlist holds the same instances as in release 1.2, because the
-change adds and removes no cell. In ``tnr_l2`` the SPEF lists one cell
-fewer, the tie cell ``spare_g006_tie_hi``, whose loads the change took and
-whose output net therefore has no wire.
+(build/tnr_l2/eco/handoff/ with DESIGN=tnr_l2), while ``make handoff``
+wrote those of release 1.2. That target exists at commit 163c70e, from
+which release 1.3 is rebuilt (README, section 3), and was removed after
+it, so the views of later commits come from ``make handoff`` alone. The
+LEF of release 1.3 equals that of release 1.2, and the release 1.3 record
+gives the checksums of both. The hand-off netlist of release 1.3 held the
+same instances as in release 1.2, because the change added and removed no
+cell. In ``tnr_l2`` its SPEF listed one cell fewer, the tie cell
+``spare_g006_tie_hi``, whose loads the change took and whose output net
+therefore has no wire.
 
-One spare flop of each design becomes the MASK register. It is clocked,
+One spare flop of each design became the MASK register. It is clocked,
 so a timer that reads the netlist of release 1.3 reports one spare flop
-fewer without a clock than in section 1. It also joins the cfg_clk scan
-chain, which grows by one flop, and scan patterns of the chip must be
-generated from the netlist of release 1.3. The clock insertion, the port
-slacks and the timing models change with the new wires and the one new
-clock sink, and their figures for release 1.3 stand in the ECO run record
-of release 1.3. The chip's clock tree must still align the two clocks at
-the block's ports and must not balance them again.
+fewer without a clock than in section 1. It also joined the cfg_clk scan
+chain, which grew by one flop, and scan patterns of a chip with release
+1.3 must be generated from the netlist of release 1.3. The clock
+insertion, the port slacks and the timing models changed with the new
+wires and the one new clock sink, and their figures for release 1.3 stand
+in the ECO run record of release 1.3. The chip's clock tree must still
+align the two clocks at the block's ports and must not balance them
+again.

@@ -100,10 +100,10 @@ On the correspondence link, ``corr_ready`` is high while the store is open
 ===========
 
 The registers are 32 bits wide, at byte offsets that are multiples of 4. The
-register map of revision 1 (release 1.3) is listed below. Revision 0
-(release 1.2) has the same map without IRQ_MASK, and its REVISION field
-reads 0 (section 4). Fields not listed read as 0 and ignore writes. Writes
-honour WSTRB byte by byte.
+register map of revision 1 (releases 1.3 and 1.4) is listed below.
+Revision 0 (release 1.2 and before) has the same map without IRQ_MASK, and
+its REVISION field reads 0 (section 4). Fields not listed read as 0 and
+ignore writes. Writes honour WSTRB byte by byte.
 
 ======= =================== ====== =============== ==========================================
 Offset  Register            Access Reset           Fields
@@ -189,11 +189,16 @@ revision 0 the same holds from 0x80 up.
 
 Both designs, ``tnr`` and ``tnr_l2``, exist in two revisions. Revision 0 is
 release 1.2 and the releases before it, whose register file is the same.
-Revision 1 is release 1.3, which adds IRQ_MASK and the REVISION field. The ports, the handshakes, the reset rules and every other
-register are the same in both. The differences are listed below.
+Revision 1 adds IRQ_MASK and the REVISION field. It is the revision of
+release 1.3, which made the change in metal on the base layers of release
+1.2, and of release 1.4, which has the same function on new base layers.
+REVISION counts changes of the programming interface, so releases 1.3 and
+1.4 both read 1, and software cannot tell them apart by it. The ports, the
+handshakes, the reset rules and every other register are the same in both
+revisions. The differences are listed below.
 
 =========================== ============================ ====================================
-Item                        Revision 0 (release 1.2)     Revision 1 (release 1.3)
+Item                        Revision 0 (release 1.2)     Revision 1 (releases 1.3, 1.4)
 =========================== ============================ ====================================
 HW_CONFIG[11:8] REVISION    0 (reserved field)           1
 HW_CONFIG, whole word       LANES                        0x100 + LANES (0x101 in ``tnr``,

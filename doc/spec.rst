@@ -63,10 +63,22 @@ synthesis, the simulator and the equivalence check. The testbench reads
 LANES from HW_CONFIG, so it runs unchanged on either design. Three lanes are
 not built (section 10).
 
-Release 1.3 of both designs adds the interrupt mask IRQ_MASK and the field
-HW_CONFIG.REVISION to the register file, as a metal-only change on the base
-layers of release 1.2 (section 15). Parts of release 1.3 read REVISION 1,
-and those of release 1.2 read 0.
+The register file of both designs holds the interrupt mask IRQ_MASK and
+the field HW_CONFIG.REVISION, which are part of the RTL from release 1.4
+on. The releases of the register file are listed below.
+
+=========== =================== ============================================ ========
+Release     Base layers         Register file                                REVISION
+=========== =================== ============================================ ========
+1.0 to 1.2  their own           without IRQ_MASK                             0
+1.3         those of 1.2        IRQ_MASK added by a metal-only change        1
+                                (section 15)
+1.4         new                 the function of 1.3, in the RTL (section 14) 1
+=========== =================== ============================================ ========
+
+REVISION counts changes of the programming interface, and release 1.4 has
+the interface of release 1.3, so it reads 1 in both. The stepping of a part
+is identified at the chip level, not by REVISION.
 
 2 Number formats
 ================
@@ -847,21 +859,21 @@ further gates at it             28                28
 A spare flop that a fix uses takes the gated clock branch of the register
 word that it joins. Where it joins none, it takes an ungated branch of its
 clock with a recirculating mux built from spares, an AOI22 with an
-inverter. The change of release 1.3 uses the register file's own clock or
-an ungated leaf (section 15.4). The new pin and up to 30 um of wire on a leaf delay the sinks
-already on it, and a metal-only fix can add no delay cell, so the register
-file's endpoints keep a hold reserve of 10.0 ps at FF. It was sized by a
-trial on copies of the final databases of release 1.2, with the spare flop
-of each strip group hung on its nearest gated cfg_clk leaf. Its largest
-loss was 8.53 ps in ``tnr``, at the ``w_data`` word, whose 12-sink leaf
-took five of the flops and 55 um of wire. About 4 ps of that came from the
-leaf (a later and slower edge, and with it a longer hold time), and about
-4.5 ps from the port budgets, whose reference register moved to another
-flop with an earlier edge once the mean cfg_clk arrival had changed, so
-that every AXI4-Lite input arrived earlier. The reserve adds 1.0 ps for
-sign-off's timer and the leaf's routing, rounded up. The ECO stage repairs
-register file endpoints under the reserve, and the final stage fails under
-it.
+inverter. The change of release 1.3 could use the register file's own clock
+or an ungated leaf, and took an ungated leaf (section 15.4). The new pin
+and up to 30 um of wire on a leaf delay the sinks already on it, and a
+metal-only fix can add no delay cell, so the register file's endpoints keep
+a hold reserve of 10.0 ps at FF. It was sized by a trial on copies of the
+final databases of release 1.2, with the spare flop of each strip group
+hung on its nearest gated cfg_clk leaf. Its largest loss was 8.53 ps in
+``tnr``, at the ``w_data`` word, whose 12-sink leaf took five of the flops
+and 55 um of wire. About 4 ps of that came from the leaf (a later and
+slower edge, and with it a longer hold time), and about 4.5 ps from the
+port budgets, whose reference register moved to another flop with an
+earlier edge once the mean cfg_clk arrival had changed, so that every
+AXI4-Lite input arrived earlier. The reserve adds 1.0 ps for sign-off's
+timer and the leaf's routing, rounded up. The ECO stage repairs register
+file endpoints under the reserve, and the final stage fails under it.
 
 13 Clock trees and scan
 =======================
@@ -926,11 +938,9 @@ The RTL of ``tnr`` was frozen at commit 902534a, after the first whole
 sign-off run and the four-state and equivalence checks had called for their
 changes. A later RTL change needs a reason from a report, a review or a
 failing test, and the outline stays fixed in the floorplan settings.
-The change of release 1.3 leaves the frozen RTL as it is and applies its
-own patch to a copy (section 15.2).
 
-The RTL has changed twice since, both times for review finding DR-16
-(design review, section 2). At commit 2387132 the tap window's split and
+Two of the changes since were made for review finding DR-16 (design
+review, section 2). At commit 2387132 the tap window's split and
 its lane-count compare were built for three lanes alone, and LANES took its
 default from the define TNR_LANES. At one lane ``tnr`` lost the split's
 three registers, and it was laid out again in its frozen outline. At commit
@@ -944,43 +954,58 @@ placed at 51.81%. The RTL of commit b43d97d was laid out again in the same
 outline and places at 51.71%. The bounding box is the goal on die_area_um2
 (at most 32,963 um2) in the locked limits of ``tnr_l2``.
 
+Release 1.3 left the RTL as it was and made its change on a patched copy
+(section 15.2). For release 1.4, whose base layers are new, commit d0decf0
+moves that change into the RTL, the testbench and the extra and unit
+benches. At that commit these files equal those of the patched copy of
+release 1.3, so the locked testbench of release 1.4 is that of release
+1.3.
+
 15 Release 1.3: metal-only change of the register file
 =======================================================
 
 15.1 Function
 -------------
 
-Release 1.3 adds two things to the register file of both designs. The
+Release 1.3 added two things to the register file of both designs. The
 register IRQ_MASK at 0x80 holds a bit MASK that keeps ``irq`` low while the
 events and their enables keep their values, and HW_CONFIG[11:8] holds
 REVISION, which reads 1. Both are specified, with what parts of release 1.2
-answer, in Blanco-TNR ports and registers, sections 3 and 4. Section 7 gives
-the interrupt. The change is made in metal and vias alone on the
-base layers of release 1.2, so that parts of release 1.3 are built from the
-base masks of release 1.2.
+answer, in Blanco-TNR ports and registers, sections 3 and 4. Section 7
+gives the interrupt. In release 1.3 the change was made in metal and vias
+alone on the base layers of release 1.2, so that its parts were built from
+the base masks of release 1.2. Release 1.4 has the same function in its
+RTL (section 14), and this section records how release 1.3 was made.
+Section 12.5 gives the spare cells that a later metal-only change would
+use.
 
 15.2 Sources and build
 ----------------------
 
-The RTL, testbench, constraints and layout scripts of release 1.2 are not
-edited, and make still rebuilds the databases of release 1.2 from them. The
-change is held in eco/, as a patch and a script. The patch changes the RTL,
-and the testbench and the model where they see the registers or ``irq``.
-make applies it to a copy in the design's build folder and synthesizes the
-patched copy with the frozen synthesis script, whose netlist serves the
-equivalence check. The script then makes the change on the final database
-of release 1.2, fill included, as a step of its own, apart from the flow's
-timing ECO stage of section 12.5. Before it starts, it checks that the
-final DEF of the rebuilt layout has the sha256 recorded at release 1.2, and
-it stops on any other checksum. Its bad input is a DEF with one byte
-changed, on which the check must fail.
+The RTL, testbench, constraints and layout scripts of release 1.2 were not
+edited for release 1.3, and make still rebuilt the databases of release
+1.2 from them. The change was held in eco/, as patches and a script. The
+patches changed the RTL and the benches where they see the registers or
+``irq``. make applied them to a copy in the design's build folder and
+synthesized the patched copy with the frozen synthesis script, whose
+netlist served the equivalence check. The script then made the change on
+the final database of release 1.2, fill included, as a step of its own,
+apart from the flow's timing ECO stage of section 12.5. Before it started,
+it checked that the final DEF of the rebuilt layout had the sha256
+recorded at release 1.2, and it stopped on any other checksum. Its bad
+input was a DEF with one byte changed, on which the check failed.
+
+For release 1.4 this build was removed from the head of the repository
+(commit 6e978c6). Release 1.3 is rebuilt from commit 163c70e, as the
+README describes (section 3).
 
 15.3 Edit rules
 ---------------
 
-The change cuts and extends existing nets and rewires spare cells and their
-ties. No cell is added, removed, moved or resized, fill included. The nets
-that it may touch are listed below, and the script holds the same list.
+The change cut and extended existing nets and rewired spare cells and
+their ties. No cell was added, removed, moved or resized, fill included.
+The nets that it was allowed to touch are listed below, and the script
+held the same list.
 
 =================================================== ========== ==================================
 Net                                                 Change     Needed for
@@ -997,54 +1022,55 @@ address, strobe, data and reset nets of the file    extended   decode, write sel
 tie nets of the spare groups used                   cut        spare inputs taken off their ties
 =================================================== ========== ==================================
 
-Every existing shape on V4 and above keeps its geometry. Only the new
-pieces of wire are routed, on M1 to M4 with V1 to V3, the clock branch
+Every existing shape on V4 and above kept its geometry. Only the new
+pieces of wire were routed, on M1 to M4 with V1 to V3, the clock branch
 included. The clock tree is routed from M4 up and makes its vertical runs
-on M5, so the new clock branch goes below that floor where it runs
-vertically. A cut net keeps the rest of its wire as it was, and the held
-wiring is kept out of the router's reach, because a router that routes a
+on M5, so the new clock branch went below that floor where it ran
+vertically. A cut net kept the rest of its wire as it was, and the held
+wiring was kept out of the router's reach, because a router that routes a
 touched net again takes it up to M7 and moves its neighbours. The masks
-that change are M1, V1, M2, V2, M3, V3 and M4, and every other mask of
-release 1.2 is used again.
+that changed were M1, V1, M2, V2, M3, V3 and M4, and every other mask of
+release 1.2 was used again.
 
 15.4 Spare cells
 ----------------
 
-The logic to build is the set of cones that differ between the netlist of
-the patched copy and the netlist of release 1.2. Each function of it is
-mapped to a cell of a spare group (section 12.5) near its loads, and the
-script holds the mapping as a table of function, spare instance, group and
-distance.
+The logic to build was the set of cones that differ between the netlist
+of the patched copy and the netlist of release 1.2. Each function of it
+was mapped to a cell of a spare group (section 12.5) near its loads, and
+the script held the mapping as a table of function, spare instance, group
+and distance.
 
-MASK is the spare flop (SDFHx1) of a group within reach of the register
-file. It has a recirculating mux of its own, an AOI22 with an inverter,
+MASK was the spare flop (SDFHx1) of a group within reach of the register
+file. It had a recirculating mux of its own, an AOI22 with an inverter,
 selected by a write of IRQ_MASK with WSTRB[0], and a synchronous reset term
-from the register domain's reset, so that it takes WDATA[0] on that write
-alone and clears with IRQ_ENABLE. It is clocked either from ``regs_clk``,
+from the register domain's reset, so that it took WDATA[0] on that write
+alone and cleared with IRQ_ENABLE. It could be clocked from ``regs_clk``,
 the register file's gated clock, which runs on every write and in reset,
-or from an ungated leaf of cfg_clk. The gated branch of a register word is
-not used, because its gate opens on every write of that word whatever the
+or from an ungated leaf of cfg_clk, and the change took the ungated leaf
+of its chain neighbours. The gated branch of a register word was not
+used, because its gate opens on every write of that word whatever the
 strobes (review finding DR-23).
 
-The other functions follow the patched RTL. The ``irq`` flop takes its old
-term and MASK through a spare gate. The write and read responses leave
-0x80 out of the unmapped decode, read data bit 0 takes MASK at 0x80, and
-read data bit 8 takes 1 at 0x4C.
+The other functions followed the patched RTL. The ``irq`` flop took its
+old term and MASK through a spare gate. The write and read responses left
+0x80 out of the unmapped decode, read data bit 0 took MASK at 0x80, and
+read data bit 8 took 1 at 0x4C.
 
-MASK joins the cfg_clk chain between two flops of its own leaf, so that
-full scan holds and its two links meet hold at FF without a delay cell, as
-the links within a leaf do (section 13). That chain grows from 486 to 487
-flops, well inside 700. The script writes the chain list of the changed
-netlist, and the scan shift simulation runs through every chain with it.
-A spare cell that the change uses is a working cell from then on. It is on
-a chain if it is a flop, it is clocked, and no check exempts it.
+MASK joined the cfg_clk chain between two flops of its own leaf, so that
+full scan held and its two links met hold at FF without a delay cell, as
+the links within a leaf do (section 13). That chain grew from 486 to 487
+flops, well inside 700. The script wrote the chain list of the changed
+netlist, and the scan shift simulation ran through every chain with it.
+A spare cell that the change used became a working cell. It is on a chain
+if it is a flop, it is clocked, and no check exempts it.
 
 15.5 Timing
 -----------
 
-The change can add no delay cell. Every new or lengthened path is
+The change could add no delay cell. Every new or lengthened path was
 therefore timed with its real wiring on a copy of each final database of
-release 1.2, at SS and FF, before the change is fixed. These paths are
+release 1.2, at SS and FF, before the change was fixed. These paths are
 listed below.
 
 =============================================== ================ ==========================
@@ -1059,14 +1085,14 @@ register file endpoints under the 10 ps reserve cfg_clk          10 ps
 
 The 20 ps are the skew allowed between the two clock ports, which the
 constraints add to every path between the clocks. The register file
-endpoints are those that the new loads and the new clock pin take under the
-reserve of section 12.5, the decode, write select and reset paths into MASK
-and the next state of the responses and of read data bits 0 and 8 among
-them. Hold at FF on all of these is closed with the wiring and with spare
-buffers and inverters alone. The spare buffers nearest the ``irq`` flop are
-kept for the path between the clocks, which the delay at the cfg_clk root
-(section 13) helps but does not by itself cover. Every path keeps the
-limits of the specification in both modes at both corners.
+endpoints are those that the new loads and the new clock pin took under
+the reserve of section 12.5, the decode, write select and reset paths
+into MASK and the next state of the responses and of read data bits 0 and
+8 among them. Hold at FF on all of these was closed with the wiring and
+with spare buffers and inverters alone. The spare buffers nearest the
+``irq`` flop were kept for the path between the clocks, which the delay at
+the cfg_clk root (section 13) helps but does not by itself cover. Every
+path kept the limits of the specification in both modes at both corners.
 
 The hold of each path at SS and FF, from the trial to sign-off, the nets
 cut and extended, the spare cells used and left, and the number of nets
@@ -1075,10 +1101,11 @@ rerouted stand in the ECO run record of release 1.3.
 15.6 Sign-off
 -------------
 
-Each design has a sign-off configuration of its own for the change,
-``signoff/tnr_eco.toml`` and ``signoff/tnr_l2_eco.toml``. Each includes the
-same locked limits as its base design and points at the patched copy and
-at the netlist, DEF and GDS of the change. Its [frozen] table holds the
+Each design had a sign-off configuration of its own for the change,
+``signoff/tnr_eco.toml`` and ``signoff/tnr_l2_eco.toml`` (at commit
+163c70e, and removed from the head with the ECO build). Each included the
+same locked limits as its base design and pointed at the patched copy and
+at the netlist, DEF and GDS of the change. Its [frozen] table held the
 items listed below.
 
 ======================= ===============================================================
@@ -1092,33 +1119,34 @@ goals                   cells_added, cells_removed, cells_moved, cells_resized a
 recorded                nets_rerouted
 ======================= ===============================================================
 
-The equivalence check compares the netlist of the change with the
+The equivalence check compared the netlist of the change with the
 resynthesized patched copy (``equiv``) and with the patched RTL itself
-(``rtl``). The patched copy is synthesised by the frozen script with the
+(``rtl``). The patched copy was synthesised by the frozen script with the
 operator choices of the 1.2 build, so that the multipliers and adders of
-the units that the change leaves alone keep their 1.2 form and the proof
-can pair them. The configurations of release 1.2 stay as they are, and the
-locked testbench keeps passing on them, so release 1.3 signs off four
-configurations. ``make signoff`` rebuilds a design from a clean checkout to
-GDS, the change included, and runs both of its configurations. CI applies
-the patch and runs the lock, design, bench, mutant and coverage checks on
-both configurations of the change, with the bad input of the start check.
-The hand-off views of release 1.3 are written from the layouts of the
-change (``make eco-handoff``).
+the units that the change left alone kept their 1.2 form and the proof
+could pair them. The configurations of release 1.2 stayed as they were,
+and the locked testbench kept passing on them, so release 1.3 signed off
+four configurations. At commit 163c70e ``make signoff`` rebuilds a design
+from a clean checkout to GDS, the change included, and runs both of its
+configurations, and CI applies the patch and runs the lock, design,
+bench, mutant and coverage checks on both configurations of the change,
+with the bad input of the start check. The hand-off views of
+release 1.3 were written from the layouts of the change.
 
-The project's own scripts run on the layouts of the change as on those of
-release 1.2: the layer check, the feed points, the scan shift through every
-chain, the four-state reset check (``irq`` among the control outputs), the
-floorplan check and the hand-off check. The floorplan check reports the
-reach and the register-file capacity that the complete groups left still
-give. Its 30 um and capacity bars stay held on the layouts of release 1.2,
-because the change uses part of that capacity.
+The project's own scripts ran on the layouts of the change as on those of
+release 1.2: the layer check, the feed points, the scan shift through
+every chain, the four-state reset check (``irq`` among the control
+outputs), the floorplan check and the hand-off check. The floorplan check
+reported the reach and the register-file capacity that the complete
+groups left still gave. Its 30 um and capacity bars were held on the
+layouts of release 1.2, because the change used part of that capacity.
 
 15.7 Verification
 -----------------
 
-The patched copy of the testbench tests the change from the interface. Its
-cases are listed below.
+The patched copies of the benches tested the change from the interface.
+The cases are listed below. From release 1.4 they are runs of the extra
+bench itself (tests/extra/README.rst).
 
 =================================== ==========================================================
 Case                                Checked
@@ -1135,8 +1163,10 @@ register-domain reset               alone, in mid-traffic with MASK set, clears 
                                     access to IRQ_MASK in the first cycle after each reset
 =================================== ==========================================================
 
-The locked register test writes all ones to 0x80 and expects SLVERR there,
-and expects HW_CONFIG bits 31:2 to read 0. Both expectations change with
-the function, so the patch changes them in the copy, and the ECO run record
-of release 1.3 lists each change with its reason. No locked test is
-dropped, and the mutant and coverage bars hold on the patched copy.
+The locked register test of release 1.2 wrote all ones to 0x80 and
+expected SLVERR there, and expected HW_CONFIG bits 31:2 to read 0. Both
+expectations change with the function, so the patch changed them in the
+copy, and the ECO run record of release 1.3 lists each change with its
+reason. No locked test was dropped, and the mutant and coverage bars held
+on the patched copy. The locked testbench of release 1.4 holds these two
+changes (section 14).
