@@ -31,23 +31,17 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,DIR,LANES[,SCRIPT[,CHOICES]]): netlist DIR/$(TOP).v
-# with its reports, stages for eqcheck and DIR/counts.txt. SCRIPT
-# replaces the frozen script, and CHOICES goes to it as SYNTH_LIKE.
+# $(call synthesize,DIR,LANES): netlist DIR/$(TOP).v with its reports,
+# stages for eqcheck and DIR/counts.txt
 define synthesize
-rm -rf $1/stages $1/$(TOP).v $1/choices.txt && mkdir -p $1
+rm -rf $1/stages $1/$(TOP).v && mkdir -p $1
 SYNTH_TOP=$(TOP) SYNTH_DIR=$1 SYNTH_LANES=$2 SYNTH_THREADS=$(THREADS) \
 SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC=$(RC_TCL) \
-SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) SIGNOFF_HELPERS=$(SIGNOFF_HOME) SYNTH_LIKE=$4 \
-$(SYNTH) $(or $3,$(SYNTH_SCRIPT)) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
-grep -E "FLOW-04[0-2]|FLOW-063|SLVT cells|Clock gates" $1/synth.log
+SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
+$(SYNTH) $(SYNTH_SCRIPT) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
+grep -E "FLOW-04[0-2]|SLVT cells|Clock gates" $1/synth.log
 endef
-
-# The frozen script with the operator choices of an earlier build
-# (synthesize -like), for a change that is to be proved against the
-# build before it. It writes its own choices to DIR/choices.txt.
-SYNTH_LIKE_SCRIPT := tools/synth_like.tcl
 
 # ----------------------------------------------------------------------
 # Equivalence
