@@ -36,26 +36,30 @@ module tnr_sram_256x64 (
   );
 
 `ifndef SYNTHESIS
-  // Access without a macro clock edge
+  // Access without a macro clock edge. Unknown values before reset are
+  // left to the reset check.
   always_ff @(posedge clk) begin
-    assert (!enable || clock_enable)
+    assert (enable !== 1'b1 || clock_enable === 1'b1)
       else $error("%m: access with the macro clock gated off");
   end
 
   // Macro clock edge without an access. Every unit gives clock_enable
   // as its exact access, so an edge in any other cycle is a gate left
-  // open. The access is taken at the falling edge, where it is stable,
-  // and the check waits for the first one.
+  // open. The access is taken while clk is low, as the gate's own latch
+  // takes its enable, because clk itself may come from a unit gate that
+  // stops it between accesses.
   logic enable_low;
   logic low_seen = 1'b0;
 
-  always @(negedge clk) begin
-    enable_low <= enable;
-    low_seen   <= 1'b1;
+  always_latch begin
+    if (!clk) begin
+      enable_low = enable;
+      low_seen   = 1'b1;
+    end
   end
 
   always @(posedge macro_clk) begin
-    assert (scan_en || !low_seen || enable_low)
+    assert (scan_en || !low_seen || enable_low !== 1'b0)
       else $error("%m: macro clocked in a cycle without an access");
   end
 `endif
