@@ -45,6 +45,44 @@ proc pin_side {inst} {
   return none
 }
 
+# Why a macro's clock pin is not driven by the clock gate of its own
+# wrapper alone, or an empty string if it is
+proc macro_clock_fault {inst} {
+  set pin [$inst findITerm $::macro_clock_pin]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return "has no clock net"
+  }
+  set net [$pin getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return "is on port [[lindex [$net getBTerms] 0] getName]"
+  }
+  set driver ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm getInst] ne $inst} {
+      lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$driver eq ""} {
+    return "is on undriven net [$net getName]"
+  }
+  set gate [$driver getInst]
+  set master [[$gate getMaster] getName]
+  if {![is_clock_gate $master] || [[$driver getMTerm] getName] ne "GCLK"} {
+    return "is driven by $master [$gate getName]"
+  }
+  set wrapper [regsub {[^.]+$} [$inst getName] {}]
+  if {[string first $wrapper [$gate getName]] != 0} {
+    return "is driven by the gate of another wrapper, [$gate getName]"
+  }
+  if {[llength $others] > 0} {
+    return "shares its gate's net [$net getName] with [llength $others] loads, such as [lindex $others 0]"
+  }
+  return ""
+}
+
 # Points {x y ...} in square bins of the given width, keyed "column,row"
 proc bin_points {points width} {
   set bins {}
@@ -336,6 +374,21 @@ proc check_layout {} {
       "side by side, below the edge"
   } else {
     result 0 "store SRAMs" [llength $stores] 2
+  }
+
+  # Macro clocks: each macro clock pin driven by the clock gate of its own
+  # wrapper, whose output net has that pin as its only load
+  set ungated {}
+  foreach inst $macros {
+    set fault [macro_clock_fault $inst]
+    if {$fault ne ""} {
+      lappend ungated "[$inst getName] $fault"
+    }
+  }
+  result [expr {[llength $macros] > 0 && [llength $ungated] == 0}] "macro clocks on their own gate" \
+    "[expr {[llength $macros] - [llength $ungated]}] of [llength $macros]" all
+  foreach item [lrange $ungated 0 2] {
+    say "     $item"
   }
 
   # --------------------------------------------------------------------

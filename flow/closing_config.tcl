@@ -23,13 +23,13 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew       30
 set clock_max_slew       50
-set macro_clock_pin      clk
 set port_skew_share      0.05
 set port_skew_floor      30
 set clock_tree_options   {}
 
-# An SRAM clock copy is fed from up to this many levels nearer the root,
-# while the setup slack into the SRAM stays over the reserve
+# An SRAM clock copy is fed from up to this many levels nearer the root
+# than where its macro pin is balanced with its leaf, while the setup
+# slack into the SRAM and its gate's enable stays over the reserve
 set sram_clock_levels_max     3
 set sram_setup_reserve        60
 

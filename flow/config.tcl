@@ -56,6 +56,7 @@ set bank_master          fakeram7_128x64
 set store_master         fakeram_256x64
 set bank_patterns        {luma_bank chroma_bank cur_bank}
 set store_patterns       {corr_ram}
+set macro_clock_pin      clk
 set macro_halo           2.0
 set macro_grid_x         0.432
 set macro_grid_y         2.16

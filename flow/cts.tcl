@@ -27,26 +27,66 @@ buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
 # ----------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM gate clock pins off the tree
 # ----------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers that they talk to. Their clock pins are taken
-# off here and hung on the register tree once it stands.
-set macro_clocks {}
+# The clock gate of a macro's own wrapper where that gate alone drives the
+# macro's clock pin, else an empty string
+proc own_sram_gate {inst} {
+  set net [[$inst findITerm $::macro_clock_pin] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set wrapper [regsub {[^.]+$} [$inst getName] {}]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} {
+      continue
+    }
+    if {$gate ne "" || ![is_clock_gate [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "GCLK"
+        || [string first $wrapper [$other getName]] != 0} {
+      return ""
+    }
+    set gate $other
+  }
+  return $gate
+}
+
+proc check_sram_gates {block step} {
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [own_sram_gate $inst] eq ""} {
+      lappend faults [$inst getName]
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "cts: after $step, [llength $faults] macro clock pins are not driven by their own gate alone: [lrange $faults 0 3]"
+  }
+}
+
+# Each macro's clock pin stays on the gate of its wrapper. The tree builder
+# would give the gates a tree of their own, clocked well before the
+# registers that the SRAMs talk to, so each gate's clock pin is taken off
+# here and hung on the register tree once it stands.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm $macro_clock_pin]
+  set gate [own_sram_gate $inst]
+  if {$gate eq ""} {
+    error "cts: [$inst getName] is not clocked by the gate of its own wrapper alone"
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} {
-    error "cts: [$inst getName] has no clock on $macro_clock_pin"
+    error "cts: [$gate getName] has no clock on CLK"
   }
-  dict set macro_clocks [$inst getName] [$net getName]
+  dict set sram_gates [$inst getName] [list [$gate getName] [$net getName]]
   $pin disconnect
 }
-puts "cts: [dict size $macro_clocks] SRAM clock pins taken off their nets"
+puts "cts: [dict size $sram_gates] SRAM gate clock pins taken off their nets"
 
 # ----------------------------------------------------------------------
 # Clock trees
@@ -56,7 +96,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # ----------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM gates on the register tree
 # ----------------------------------------------------------------------
 
 proc is_buffer {inst} {
@@ -107,16 +147,35 @@ proc leaf_driver {net} {
   return ""
 }
 
-# Each SRAM gets a copy of the nearest leaf buffer, fed from the same net
-# and placed at its clock pin. It then sees the leaf's latency without
-# loading the leaf, whose registers would else see a slower edge.
+# Lower left corner of a cell of the master placed beside the macro's
+# clock pin, outside the halo, at the given distance from it
+proc beside_clock_pin {inst pin_box master offset} {
+  set box  [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set halo [dbu $::macro_halo]
+  if {[$pin_box xCenter] - [$box xMin] < [$box xMax] - [$pin_box xCenter]} {
+    set x [expr {[$box xMin] - $halo - $offset - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo + $offset}]
+  }
+  set row [dbu $::row_height]
+  set y [expr {[$core yMin] + (([$pin_box yCenter] - [$core yMin]) / $row) * $row}]
+  return [list $x $y]
+}
+
+# Each SRAM gate's clock pin gets a copy of the nearest leaf buffer below
+# its net, fed from the same net. The copy sees the leaf's latency without
+# loading the leaf, whose registers would else see a slower edge. The gate
+# goes beside its macro's clock pin and the copy beside the gate.
 set hung {}
 set sram_copies {}
+set sram_leaves {}
 set index 0
-dict for {name net_name} $macro_clocks {
+dict for {name entry} $sram_gates {
+  lassign $entry gate_name net_name
   set inst [$block findInst $name]
-  set pin [$inst findITerm $macro_clock_pin]
-  set pin_box [$pin getBBox]
+  set gate [$block findInst $gate_name]
+  set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
   set nearest ""
   set nearest_distance 1e12
   foreach leaf [leaf_nets [$block findNet $net_name]] {
@@ -132,8 +191,11 @@ dict for {name net_name} $macro_clocks {
     }
   }
   if {$nearest eq ""} {
-    error "cts: no register tree below $net_name for $name"
+    error "cts: no register tree below $net_name for $gate_name"
   }
+  dict set sram_leaves $name [$nearest getName]
+  $gate setLocation {*}[beside_clock_pin $inst $pin_box [$gate getMaster] 0]
+  $gate setPlacementStatus PLACED
   set leaf_buffer [[leaf_driver $nearest] getInst]
   if {[is_buffer $leaf_buffer]} {
     set copy [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
@@ -141,19 +203,20 @@ dict for {name net_name} $macro_clocks {
     set clock_net [odb::dbNet_create $block sram_clock_net_$index]
     $clock_net setSigType CLOCK
     [$copy findITerm Y] connect $clock_net
-    $copy setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $copy setLocation {*}[beside_clock_pin $inst $pin_box [$copy getMaster] [[$gate getMaster] getWidth]]
     $copy setPlacementStatus PLACED
-    $pin connect $clock_net
+    [$gate findITerm CLK] connect $clock_net
     dict set sram_copies $name $copy
     incr index
   } else {
-    $pin connect $nearest
+    [$gate findITerm CLK] connect $nearest
   }
-  lappend hung [format "  %-48s %-32s %6.1f um" $name [$nearest getName] [um $nearest_distance]]
+  lappend hung [format "  %-48s %-32s %6.1f um" $gate_name [$nearest getName] [um $nearest_distance]]
 }
-puts "cts: SRAM clock pins on copies of the nearest register leaf buffer"
+puts "cts: SRAM gate clock pins on copies of the nearest register leaf buffer"
 puts [join $hung \n]
 detailed_placement
+check_sram_gates $block "hanging the SRAM gates"
 
 # ----------------------------------------------------------------------
 # Constraints after the tree
@@ -228,14 +291,103 @@ puts [format "cts: %d buffers at the %s root, %.0f ps of hold margin lacking bet
 detailed_placement
 
 # ----------------------------------------------------------------------
+# SRAM clocks balanced with their leaf
+# ----------------------------------------------------------------------
+
+# A copy is fed only from nets that tree buffers drive. On the output of a
+# unit's clock gate or on the clock port it would load a driver that
+# serves a whole branch, which then comes later for every register on it.
+proc parent_clock_net {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    return ""
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  set input_driver [leaf_driver $input]
+  if {$input_driver eq "" || ![is_buffer [$input_driver getInst]]} {
+    return ""
+  }
+  return $input
+}
+
+# Mean latency at the slow corner of a clock pin, or of the register clock
+# pins of a net
+proc slow_latency {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set pin [get_pins $name]
+    set clocks [get_property $pin clocks]
+    set latency [expr {[llength $clocks] ? [pin_latency $pin [get_name [lindex $clocks 0]] slow] : ""}]
+    if {$latency eq ""} {
+      error "cts: no clock arrival at $name"
+    }
+    set sum [expr {$sum + $latency}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+# The gate adds its delay, about that of one tree level, between the copy
+# and the macro pin. Each copy is fed from a level nearer the root for as
+# long as that brings the macro pin's latency nearer the mean latency of
+# its leaf's registers. The macro pin so stays balanced with the registers,
+# and the gate's clock pin comes earlier by the gate's delay.
+set balanced {}
+dict for {name copy} $sram_copies {
+  set macro_pin "$name/$macro_clock_pin"
+  set target [slow_latency [register_clock_pins [$block findNet [dict get $sram_leaves $name]]]]
+  set offset [expr {[slow_latency $macro_pin] - $target}]
+  set first_offset $offset
+  set feed [[$copy findITerm A] getNet]
+  set levels 0
+  while {1} {
+    set parent [parent_clock_net $feed]
+    if {$parent eq ""} {
+      break
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $parent
+    estimate_parasitics -placement
+    set next_offset [expr {[slow_latency $macro_pin] - $target}]
+    if {abs($next_offset) >= abs($offset)} {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $parent
+    set offset $next_offset
+    incr levels
+  }
+  lappend balanced [format "  %-48s %d levels up, macro pin %+6.1f ps from its leaf (%+6.1f ps at the leaf's feed)" \
+    $name $levels $offset $first_offset]
+}
+puts "cts: SRAM clock copies fed where the macro pin's latency comes nearest its leaf registers' at the slow corner"
+puts [join $balanced \n]
+
+# ----------------------------------------------------------------------
 # SRAM clocks earlier where their inputs have time
 # ----------------------------------------------------------------------
 
 # An SRAM asks 50 ps of hold on every input at every corner. Where the
-# paths into an SRAM keep setup slack to spare, its clock copy is fed from
-# a level nearer the root instead, which saves hold cells on its inputs.
-proc worst_input_slack {name} {
-  set pins [get_pins -of_objects [sta::find_instance $name] -filter "direction == input"]
+# paths into an SRAM and its gate's enable keep setup slack to spare, its
+# clock copy is fed from a level nearer the root instead, which saves hold
+# cells on its inputs. The enable is captured by the gate's clock, a gate
+# delay before the macro's, so it often binds first.
+proc worst_setup_slack {pins} {
   set worst 1e30
   foreach path [sta::find_timing_paths -to $pins -path_delay max -group_path_count 1 -scenes slow] {
     set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
@@ -243,17 +395,17 @@ proc worst_input_slack {name} {
   return $worst
 }
 
-proc parent_clock_net {net} {
-  set driver [leaf_driver $net]
-  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-    return ""
-  }
-  set input [[[$driver getInst] findITerm A] getNet]
-  return [expr {$input eq "NULL" ? "" : $input}]
+proc sram_input_pins {name} {
+  return [get_pins -of_objects [sta::find_instance $name] -filter "direction == input"]
+}
+
+proc sram_enable_pin {gate_name} {
+  return [get_pins $gate_name/ENA]
 }
 
 set raised {}
 dict for {name copy} $sram_copies {
+  set enable [sram_enable_pin [lindex [dict get $sram_gates $name] 0]]
   set feed [[$copy findITerm A] getNet]
   set levels 0
   while {$levels < $sram_clock_levels_max} {
@@ -264,7 +416,7 @@ dict for {name copy} $sram_copies {
     [$copy findITerm A] disconnect
     [$copy findITerm A] connect $parent
     estimate_parasitics -placement
-    if {[worst_input_slack $name] < $sram_setup_reserve} {
+    if {[worst_setup_slack [concat [sram_input_pins $name] $enable]] < $sram_setup_reserve} {
       [$copy findITerm A] disconnect
       [$copy findITerm A] connect $feed
       estimate_parasitics -placement
@@ -273,9 +425,10 @@ dict for {name copy} $sram_copies {
     set feed $parent
     incr levels
   }
-  lappend raised [format "  %-48s %d levels up, input slack %6.1f ps" $name $levels [worst_input_slack $name]]
+  lappend raised [format "  %-48s %d levels up, input slack %6.1f ps, enable slack %6.1f ps" $name $levels \
+    [worst_setup_slack [sram_input_pins $name]] [worst_setup_slack $enable]]
 }
-puts "cts: SRAM clock copies raised while their input setup slack stays over $sram_setup_reserve ps"
+puts "cts: SRAM clock copies raised while the setup slack of their inputs and gate enables stays over $sram_setup_reserve ps"
 puts [join $raised \n]
 
 set report [file join $reports_dir 4_cts_clocks.rpt]
@@ -313,6 +466,7 @@ check_placement -verbose
 foreach net $enable_tree {
   $net setDoNotTouch 0
 }
+check_sram_gates $block "timing repair"
 
 # ----------------------------------------------------------------------
 # Reports

@@ -106,7 +106,7 @@ check-floorplan: $(PNR_CHECK_DEF)
 
 # Each bad layout must make the check fail with the miss that it was made for
 PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied layer_m8 \
-                slvt_share utilization_high spare_hole spare_strip spare_clocked flop_unchained
+                slvt_share utilization_high spare_hole spare_strip spare_clocked flop_unchained macro_on_leaf
 
 # The SLVT case needs the kit's SLVT cells beside the flow's own
 PNR_BAD_LEFS  ?= $(PNR_CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -178,4 +178,25 @@ path-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
 	    $(PNR) -exit flow/path_classes.tcl > $(PNR_LOGS)/$(CLASS_STAGE)_classes_$$corner.log 2>&1 \
 	    || { tail -n 30 $(PNR_LOGS)/$(CLASS_STAGE)_classes_$$corner.log; exit 1; }; \
 	  cat $(PNR_REPORTS)/$(CLASS_STAGE)_classes_$$corner.rpt; \
+	done
+
+# ----------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------
+
+# Setup into the SRAM gates and macros at SS, hold into them and the hold
+# cells at FF, and the macro clock pins at every corner, on the final
+# database or the one that GATE_STAGE names, each corner in a session of
+# its own
+GATE_STAGE ?= 6_final
+
+.PHONY: gate-report
+gate-report: $(PNR_DIR)/$(GATE_STAGE).odb
+	$(call check_tool,PNR)
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@for corner in slow typical fast; do \
+	  $(PNR_ENV) $(CLOSING_ENV) GATE_CORNER=$$corner GATE_STAGE=$(GATE_STAGE) TYPICAL_LIBS="$(strip $(TYPICAL_LIBS))" \
+	    $(PNR) -exit flow/gate_report.tcl > $(PNR_LOGS)/$(GATE_STAGE)_gates_$$corner.log 2>&1 \
+	    || { tail -n 30 $(PNR_LOGS)/$(GATE_STAGE)_gates_$$corner.log; exit 1; }; \
+	  cat $(PNR_REPORTS)/$(GATE_STAGE)_gates_$$corner.rpt; \
 	done

@@ -455,6 +455,30 @@ switch $case_name {
     puts "took [$flop getName] off chain 0"
   }
 
+  macro_on_leaf {
+    # The clock pin of one bank taken off its gate and hung on the register
+    # clock net that the gate takes, so that the gate is bypassed
+    set expected "macro clocks on their own gate"
+    set bank [find_bank $block "*luma_bank*0*"]
+    set pin [$bank findITerm $macro_clock_pin]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![is_clock_gate [[$gate getMaster] getName]]} {
+      error "[$bank getName] is not clocked by a gate"
+    }
+    set leaf [[$gate findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+      error "[$gate getName] has no clock"
+    }
+    $pin disconnect
+    $pin connect $leaf
+    puts "moved [$bank getName]/$macro_clock_pin from [$gate getName] onto [$leaf getName]"
+  }
+
   default {
     error "unknown case $case_name"
   }
