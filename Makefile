@@ -293,11 +293,12 @@ $(CELL_MODELS): $(KIT_CELL_MODELS)
 $(FINAL_NETLIST): $(FINAL_DEF) $(TECH_OUTPUTS)
 	$(call write_placed_netlist,$(FINAL_DEF),$@)
 
-# Scan shift through every chain, against the chain list of the scan stage
+# Scan shift through every chain, against the chain list of the scan stage,
+# with every macro clock pin running on every shift edge
 SCAN_DIR       := $(SIM_DIR)/scan
 SCAN_INCLUDE   := $(SCAN_DIR)/tnr_scan_chains.svh
 SCAN_INPUTS    := $(CELL_MODELS) $(FINAL_NETLIST) $(SCAN_INCLUDE) tests/scan/tnr_scan_tb.sv
-SCAN_BAD_CASES := order_swapped chain_broken
+SCAN_BAD_CASES := order_swapped chain_broken gate_test_low
 
 # $(call scan_shift,LOG,NETLIST)
 scan_shift = $(call simulate,$1,tnr_scan_tb,$(CELL_MODELS),$(MACRO_MODELS) $2 tests/scan/tnr_scan_tb.sv,$(SCAN_DIR))
@@ -314,7 +315,9 @@ scan-shift: $(SCAN_INPUTS)
 	    $(call set_pending,$(SCAN_PENDING_KEY),); \
 	else \
 	    figure=$$(awk '/^SCAN +[0-9]+ / { chains++ } /^SCAN +[0-9]+ .* FAIL$$/ { count++; list = list sep $$2; sep = ", " } \
-	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list }' $(SCAN_DIR)/shift.log); \
+	        /^SCAN macro .* FAIL$$/ { idle++; pins = pins pin_sep $$3; pin_sep = ", " } \
+	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list; \
+	              if (idle) printf "%s%d macro clock pins miss shift edges (%s)", count ? ", " : "", idle, pins }' $(SCAN_DIR)/shift.log); \
 	    figure="$${figure:-the shift simulation of the final netlist stopped before its report}"; \
 	    $(call set_pending,$(SCAN_PENDING_KEY),$$figure); \
 	    echo "scan-shift: $$figure"; exit 1; \
@@ -335,18 +338,20 @@ test-scan-shift: $(SCAN_INPUTS)
 	  echo "ok   $$case: $$line"; \
 	done
 
-# Control outputs known after reset, on the RTL and the final netlist
+# Control outputs and macro clocks known after reset, on the RTL and the
+# final netlist
 RESET_DIR       := $(SIM_DIR)/reset
-RESET_BAD_CASES := bvalid_reset
+RESET_BAD_CASES := bvalid_reset clock_enable_open
 
-# $(call reset_state,LOG,SOURCES)
+# $(call reset_state,LOG,SOURCES). The netlist run adds -D TNR_NETLIST,
+# under which the testbench reaches the macros by their flat names.
 reset_state = $(call simulate,$1,tnr_reset_tb,$(CELL_MODELS),$(MACRO_MODELS) $2 tests/reset/tnr_reset_tb.sv)
 
 reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	$(check_rtl_files)
 	@mkdir -p $(RESET_DIR)
 	@$(call reset_state,$(RESET_DIR)/rtl.log,$(RTL_FILES)) || true; \
-	$(call reset_state,$(RESET_DIR)/netlist.log,$(FINAL_NETLIST)) || true; \
+	$(call reset_state,$(RESET_DIR)/netlist.log,-D TNR_NETLIST $(FINAL_NETLIST)) || true; \
 	figure=""; \
 	for view in rtl netlist; do \
 	    log=$(RESET_DIR)/$$view.log; \
@@ -359,7 +364,7 @@ reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	if [ -z "$$figure" ]; then \
 	    $(call set_pending,$(RESET_PENDING_KEY),); \
 	else \
-	    figure="control outputs unknown after reset: $$figure"; \
+	    figure="control outputs or macro clocks unknown after reset: $$figure"; \
 	    $(call set_pending,$(RESET_PENDING_KEY),$$figure); \
 	    echo "reset-known: $$figure"; exit 1; \
 	fi
@@ -445,6 +450,37 @@ test-bench-random-start: $(CELL_MODELS)
 	  echo "ok   $$case: seed $$seed, $$line"; \
 	done
 
+# The SRAM wrappers' gate assertions, each seen to fail on a bad RTL copy
+# in a short run of the testbench from a random start. The unchanged RTL
+# must pass the same run first, so that a message of the bad run cannot
+# come from the design itself.
+SRAM_GATE_DIR   := $(SIM_DIR)/sram_gates
+SRAM_GATE_CASES := clock_enable_low clock_enable_high test_enable_high
+
+.PHONY: test-sram-gates
+test-sram-gates: $(CELL_MODELS)
+	$(check_rtl_files)
+	@mkdir -p $(SRAM_GATE_DIR)/bad
+	@seed=$(firstword $(RANDOM_SEEDS)); \
+	log=$(SRAM_GATE_DIR)/good.log; \
+	if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(RTL_FILES) $(BENCH_FILES) +test=translation $(call random_start,$$seed)) \
+	    && grep -q "^BENCH PASS" $$log; then \
+	  echo "ok   unchanged RTL: seed $$seed, translation passed"; \
+	else \
+	  echo "FAIL unchanged RTL: the run failed without a bad copy ($$log)"; grep -m 5 -E 'ERROR|BENCH' $$log; exit 1; \
+	fi; \
+	for case in $(SRAM_GATE_CASES); do \
+	  log=$(SRAM_GATE_DIR)/bad/$$case.log; \
+	  tclsh tests/sram_gates/bad_rtl.tcl $$case $(SRAM_GATE_DIR)/bad $(RTL_FILES) \
+	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
+	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(SRAM_GATE_DIR)/bad/$$case/,$(RTL_FILES)) $(BENCH_FILES) +test=translation $(call random_start,$$seed)); then \
+	    echo "FAIL $$case: the run passed a bad RTL copy"; exit 1; \
+	  fi; \
+	  line=$$(grep -E -m 1 -f $(SRAM_GATE_DIR)/bad/$$case.expect $$log) \
+	    || { echo "FAIL $$case: no line like $$(cat $(SRAM_GATE_DIR)/bad/$$case.expect)"; tail -n 20 $$log; exit 1; }; \
+	  echo "ok   $$case: seed $$seed, $$line"; \
+	done
+
 # Each bad RTL copy must fail with the report line that it was made for
 test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 	$(check_rtl_files)
@@ -509,7 +545,8 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
+            test-sram-gates
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,

@@ -20,6 +20,14 @@ switch $case_name {
     set pattern  {^\s*s_axil_bvalid\s*<=\s*1'b0;\s*$}
     set expected {^RESET +s_axil_bvalid +UNKNOWN}
   }
+  clock_enable_open {
+    # The pair store leaves its SRAM wrappers' clock_enable unconnected,
+    # so both gates latch an unknown enable and their outputs are
+    # unknown while clk is high
+    set target   rtl/tnr_corr_store.sv
+    set pattern  {^\s*\.clock_enable\s*\(access\),\s*$}
+    set expected {^RESET +u_corr_store\.corr_ram\[[01]\]\.clk +UNKNOWN}
+  }
   default {
     error "unknown case $case_name"
   }

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// tnr_reset_tb.sv: control outputs known after reset, four states
+// tnr_reset_tb.sv: control outputs and macro clocks known after reset
 // ----------------------------------------------------------------------
 
 module tnr_reset_tb;
@@ -144,20 +144,78 @@ module tnr_reset_tb;
   end
 
   // ====================================================================
+  // Macro clocks
+  // ====================================================================
+
+  // The clock pin of every SRAM macro, which its wrapper's gate drives. A
+  // gate with an unknown enable gives an unknown clock only while clk is
+  // high, so these pins are sampled in both phases.
+  localparam int MACROS = 12;
+
+  string macro_name [MACROS] = '{
+    "u_corr_store.corr_ram[0]", "u_corr_store.corr_ram[1]", "u_tap_fetch.luma_bank[0]",
+    "u_tap_fetch.luma_bank[1]", "u_tap_fetch.luma_bank[2]", "u_tap_fetch.luma_bank[3]",
+    "u_tap_fetch.chroma_bank[0]", "u_tap_fetch.chroma_bank[1]", "u_tap_fetch.chroma_bank[2]",
+    "u_tap_fetch.chroma_bank[3]", "u_tap_fetch.cur_bank[0]", "u_tap_fetch.cur_bank[1]"};
+  wire   macro_clock [MACROS];
+
+`ifdef TNR_NETLIST
+  assign macro_clock[0]  = dut.\u_corr_store.corr_ram[0].u_sram.u_macro .clk;
+  assign macro_clock[1]  = dut.\u_corr_store.corr_ram[1].u_sram.u_macro .clk;
+  assign macro_clock[2]  = dut.\u_tap_fetch.luma_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[3]  = dut.\u_tap_fetch.luma_bank[1].u_sram.u_macro .clk;
+  assign macro_clock[4]  = dut.\u_tap_fetch.luma_bank[2].u_sram.u_macro .clk;
+  assign macro_clock[5]  = dut.\u_tap_fetch.luma_bank[3].u_sram.u_macro .clk;
+  assign macro_clock[6]  = dut.\u_tap_fetch.chroma_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[7]  = dut.\u_tap_fetch.chroma_bank[1].u_sram.u_macro .clk;
+  assign macro_clock[8]  = dut.\u_tap_fetch.chroma_bank[2].u_sram.u_macro .clk;
+  assign macro_clock[9]  = dut.\u_tap_fetch.chroma_bank[3].u_sram.u_macro .clk;
+  assign macro_clock[10] = dut.\u_tap_fetch.cur_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[11] = dut.\u_tap_fetch.cur_bank[1].u_sram.u_macro .clk;
+`else
+  assign macro_clock[0]  = dut.u_corr_store.corr_ram[0].u_sram.u_macro.clk;
+  assign macro_clock[1]  = dut.u_corr_store.corr_ram[1].u_sram.u_macro.clk;
+  assign macro_clock[2]  = dut.u_tap_fetch.luma_bank[0].u_sram.u_macro.clk;
+  assign macro_clock[3]  = dut.u_tap_fetch.luma_bank[1].u_sram.u_macro.clk;
+  assign macro_clock[4]  = dut.u_tap_fetch.luma_bank[2].u_sram.u_macro.clk;
+  assign macro_clock[5]  = dut.u_tap_fetch.luma_bank[3].u_sram.u_macro.clk;
+  assign macro_clock[6]  = dut.u_tap_fetch.chroma_bank[0].u_sram.u_macro.clk;
+  assign macro_clock[7]  = dut.u_tap_fetch.chroma_bank[1].u_sram.u_macro.clk;
+  assign macro_clock[8]  = dut.u_tap_fetch.chroma_bank[2].u_sram.u_macro.clk;
+  assign macro_clock[9]  = dut.u_tap_fetch.chroma_bank[3].u_sram.u_macro.clk;
+  assign macro_clock[10] = dut.u_tap_fetch.cur_bank[0].u_sram.u_macro.clk;
+  assign macro_clock[11] = dut.u_tap_fetch.cur_bank[1].u_sram.u_macro.clk;
+`endif
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
   // Both resets rise together a quarter period after the eighth rising
   // edge of clk, the fourth of cfg_clk having been the seventh. The
   // outputs are sampled a quarter period before each rising edge of clk
-  // from then on.
+  // from then on, and the macro clocks also a quarter period after it.
   int first_unknown [OUTPUTS];
+  int first_unknown_clock [MACROS];
+
+  task automatic sample_clocks(int cycle);
+    for (int index = 0; index < MACROS; index++) begin
+      if ($isunknown(macro_clock[index]) && first_unknown_clock[index] < 0) begin
+        first_unknown_clock[index] = cycle;
+      end
+    end
+  endtask
 
   initial begin
     int unknown;
+    int unknown_clocks;
     unknown = 0;
+    unknown_clocks = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       first_unknown[index] = -1;
+    end
+    for (int index = 0; index < MACROS; index++) begin
+      first_unknown_clock[index] = -1;
     end
 
     repeat (RESET_CYCLES) @(posedge clk);
@@ -172,7 +230,9 @@ module tnr_reset_tb;
           first_unknown[index] = cycle;
         end
       end
+      sample_clocks(cycle);
       #0.5;
+      sample_clocks(cycle);
     end
 
     $display("RESET output              state after reset");
@@ -184,11 +244,22 @@ module tnr_reset_tb;
         $display("RESET %18s  UNKNOWN from clk cycle %0d after reset", output_name[index], first_unknown[index]);
       end
     end
-    if (unknown == 0) begin
-      $display("RESET PASS: %0d control outputs known for %0d clk cycles after reset", OUTPUTS, WATCH_CYCLES);
+    $display("RESET macro clock         state after reset");
+    for (int index = 0; index < MACROS; index++) begin
+      if (first_unknown_clock[index] < 0) begin
+        $display("RESET %s.clk  known", macro_name[index]);
+      end else begin
+        unknown_clocks++;
+        $display("RESET %s.clk  UNKNOWN from clk cycle %0d after reset", macro_name[index], first_unknown_clock[index]);
+      end
+    end
+    if (unknown == 0 && unknown_clocks == 0) begin
+      $display("RESET PASS: %0d control outputs and %0d macro clocks known for %0d clk cycles after reset",
+               OUTPUTS, MACROS, WATCH_CYCLES);
     end else begin
-      $display("RESET FAIL: %0d of %0d control outputs unknown after reset", unknown, OUTPUTS);
-      $error("%0d control outputs unknown after reset", unknown);
+      $display("RESET FAIL: %0d of %0d control outputs and %0d of %0d macro clocks unknown after reset",
+               unknown, OUTPUTS, unknown_clocks, MACROS);
+      $error("%0d control outputs and %0d macro clocks unknown after reset", unknown, unknown_clocks);
     end
     $finish;
   end

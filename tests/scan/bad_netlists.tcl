@@ -31,19 +31,42 @@ set input [open $netlist_file]
 set netlist [read $input]
 close $input
 
+# Character range of the net on a pin of the instance that starts at
+# index start
+proc pin_range {netlist start name pin} {
+  set open [string first ".$pin\(" $netlist $start]
+  set close [string first ")" $netlist $open]
+  set next [string first ";" $netlist $start]
+  if {$open < 0 || $open > $next || $close > $next} {
+    error "$name has no $pin connection"
+  }
+  return [list [expr {$open + [string length $pin] + 2}] [expr {$close - 1}]]
+}
+
 # Character range of the net on a flop's SI pin
 proc si_range {netlist name} {
   set start [string first "\\$name " $netlist]
   if {$start < 0} {
     error "flop $name is not in the netlist"
   }
-  set pin [string first ".SI(" $netlist $start]
-  set close [string first ")" $netlist $pin]
-  set next [string first ";" $netlist $start]
-  if {$pin < 0 || $pin > $next || $close > $next} {
-    error "flop $name has no SI connection"
+  return [pin_range $netlist $start $name SI]
+}
+
+# Character range of the net on the SE pin of the gate that drives a
+# macro's clock pin, which must be the only cell on that net
+proc gate_se_range {netlist macro} {
+  set start [string first "\\$macro " $netlist]
+  if {$start < 0} {
+    error "macro $macro is not in the netlist"
   }
-  return [list [expr {$pin + 4}] [expr {$close - 1}]]
+  lassign [pin_range $netlist $start $macro clk] from to
+  set net [string range $netlist $from $to]
+  set driver [string first ".GCLK($net)" $netlist]
+  if {$driver < 0 || [string first ".GCLK($net)" $netlist [expr {$driver + 1}]] >= 0} {
+    error "the clock pin of $macro is not driven by exactly one gate"
+  }
+  set gate [expr {[string last ";" $netlist $driver] + 1}]
+  return [pin_range $netlist $gate "the gate of $macro" SE]
 }
 
 proc flop {chain position} {
@@ -54,8 +77,10 @@ proc flop {chain position} {
 # Cases
 # ----------------------------------------------------------------------
 
-# Each edit is {flop net}, with the net taken from the input netlist
+# Each edit is {flop net}, with the net taken from the input netlist, and
+# each tie is {start end net}, a pin's range in the text and its new net
 set edits {}
+set ties {}
 switch $case_name {
 
   order_swapped {
@@ -83,6 +108,14 @@ switch $case_name {
     set expected [format {^SCAN +%d +[^ ]+ +[0-9]+ +-1 .*FAIL$} $chain]
   }
 
+  gate_test_low {
+    # The test enable of one SRAM gate tied low, so its macro is clocked
+    # in shift only where the shifted state happens to enable it
+    set macro u_tap_fetch.cur_bank\[1\].u_sram.u_macro
+    lappend ties [concat [gate_se_range $netlist $macro] [list "1'b0"]]
+    set expected {^SCAN macro +u_tap_fetch\.cur_bank\[1\]\.clk .* FAIL$}
+  }
+
   default {
     error "unknown case $case_name"
   }
@@ -93,7 +126,7 @@ switch $case_name {
 # ----------------------------------------------------------------------
 
 # Edits go in from the end of the text, so earlier ranges stay valid
-set ranges {}
+set ranges $ties
 foreach edit $edits {
   lassign $edit name net
   lappend ranges [concat [si_range $netlist $name] [list $net]]
@@ -110,4 +143,4 @@ close $output
 set output [open [file join $out_dir $case_name.expect] w]
 puts $output $expected
 close $output
-puts "bad_netlists: $case_name, [llength $edits] SI pins moved"
+puts "bad_netlists: $case_name, [llength $edits] SI pins moved, [llength $ties] pins tied"

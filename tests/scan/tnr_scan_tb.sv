@@ -98,6 +98,45 @@ module tnr_scan_tb;
   );
 
   // ====================================================================
+  // Macro clocks
+  // ====================================================================
+
+  // scan_en opens every SRAM gate through its test pin, so the clock pin
+  // of every macro must rise on every shift edge
+  localparam int MACROS = 12;
+
+  string macro_name [MACROS] = '{
+    "u_corr_store.corr_ram[0]", "u_corr_store.corr_ram[1]", "u_tap_fetch.luma_bank[0]",
+    "u_tap_fetch.luma_bank[1]", "u_tap_fetch.luma_bank[2]", "u_tap_fetch.luma_bank[3]",
+    "u_tap_fetch.chroma_bank[0]", "u_tap_fetch.chroma_bank[1]", "u_tap_fetch.chroma_bank[2]",
+    "u_tap_fetch.chroma_bank[3]", "u_tap_fetch.cur_bank[0]", "u_tap_fetch.cur_bank[1]"};
+  wire   macro_clock [MACROS];
+  int    macro_edges [MACROS];
+
+  assign macro_clock[0]  = dut.\u_corr_store.corr_ram[0].u_sram.u_macro .clk;
+  assign macro_clock[1]  = dut.\u_corr_store.corr_ram[1].u_sram.u_macro .clk;
+  assign macro_clock[2]  = dut.\u_tap_fetch.luma_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[3]  = dut.\u_tap_fetch.luma_bank[1].u_sram.u_macro .clk;
+  assign macro_clock[4]  = dut.\u_tap_fetch.luma_bank[2].u_sram.u_macro .clk;
+  assign macro_clock[5]  = dut.\u_tap_fetch.luma_bank[3].u_sram.u_macro .clk;
+  assign macro_clock[6]  = dut.\u_tap_fetch.chroma_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[7]  = dut.\u_tap_fetch.chroma_bank[1].u_sram.u_macro .clk;
+  assign macro_clock[8]  = dut.\u_tap_fetch.chroma_bank[2].u_sram.u_macro .clk;
+  assign macro_clock[9]  = dut.\u_tap_fetch.chroma_bank[3].u_sram.u_macro .clk;
+  assign macro_clock[10] = dut.\u_tap_fetch.cur_bank[0].u_sram.u_macro .clk;
+  assign macro_clock[11] = dut.\u_tap_fetch.cur_bank[1].u_sram.u_macro .clk;
+
+  for (genvar index = 0; index < MACROS; index++) begin : macro_count
+    initial macro_edges[index] = 0;
+
+    always @(posedge macro_clock[index]) begin
+      if (macro_clock[index] === 1'b1) begin
+        macro_edges[index]++;
+      end
+    end
+  end
+
+  // ====================================================================
   // Patterns
   // ====================================================================
 
@@ -196,6 +235,7 @@ module tnr_scan_tb;
   // Every scan flop has only QN, so a chain of odd length inverts
   task automatic report();
     int failed = 0;
+    int idle = 0;
     $display("SCAN chain         clock  length  measured  inverted  flop order  result");
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic  inverted;
@@ -217,11 +257,22 @@ module tnr_scan_tb;
       $display("SCAN %5d  %12s  %6d  %8d  %8s  %10s  %6s", chain, CHAIN_CLOCK[chain], CHAIN_LENGTH[chain],
                length, polarity, order, result);
     end
-    if (failed == 0) begin
-      $display("SCAN PASS: %0d of %0d chains shift as listed", CHAINS, CHAINS);
+    $display("SCAN macro clock pin                        edges  result");
+    for (int index = 0; index < MACROS; index++) begin
+      bit pass;
+      pass = macro_edges[index] == CYCLES;
+      if (!pass) begin
+        idle++;
+      end
+      $display("SCAN macro %-32s %6d of %0d  %s", {macro_name[index], ".clk"}, macro_edges[index], CYCLES,
+               pass ? "pass" : "FAIL");
+    end
+    if (failed == 0 && idle == 0) begin
+      $display("SCAN PASS: %0d of %0d chains shift as listed, %0d macro clocks run on every shift edge",
+               CHAINS, CHAINS, MACROS);
     end else begin
-      $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
-      $error("%0d scan chains failed the shift", failed);
+      $display("SCAN FAIL: %0d of %0d chains, %0d of %0d macro clocks", failed, CHAINS, idle, MACROS);
+      $error("%0d scan chains failed the shift and %0d macro clocks missed shift edges", failed, idle);
     end
   endtask
 
