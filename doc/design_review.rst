@@ -24,7 +24,9 @@ table, and each names the run or record that answers it. The plan of the
 spare cells and the metal-only ECO of release 1.2 was reviewed once more
 in the same way, and its findings are DR-17 to DR-21. The plan of the
 metal-only change of release 1.3 was reviewed in the same way before the
-change was made, and its findings are DR-22 to DR-25. Where the runs
+change was made, and its findings are DR-22 to DR-25. The plan of release
+1.4, the next base layers with the SRAM clocks gated, was reviewed in the
+same way before its RTL was changed, and its findings are DR-26 to DR-29. Where the runs
 showed that a finding's own figures were wrong, the table gives the measured
 figures.
 
@@ -424,3 +426,59 @@ the test or run that covers it. The bench runs are named by their plusargs
      - The ECO hold trial, with each new path's hold at FF before and after
        (run record "Metal-only change, release 1.3", section 5), and sign-off hold at FF in both
        modes on both layouts of the change.
+   * - DR-26
+     - The unit clock gate's ICGx1 cannot drive a macro clock pin. At the
+       25 fF pin it gives 187 ps of slew and 94 ps of delay at TT, and
+       291 ps and 144 ps at SS, above sign-off's clock pin bar, the tree's
+       50 ps and the macros' 227 ps table limit, and the flow never
+       resizes a clock gate.
+     - high
+     - Each SRAM wrapper instantiates the kit's ICGx8DC, chosen in the RTL
+       (specification section 11.5).
+     - Sign-off's electrical and clocks checks on both designs, and the
+       slew and delay at each macro clock pin before and after (run record
+       "Power of release 1.4", section 4).
+   * - DR-27
+     - With the macro pin balanced as in release 1.2, the gate's clock pin
+       leads it by the gate's delay, and the gate's enable setup replaces
+       the chip enable's. The enables come from the same decisions as the
+       addresses, whose worst register-to-SRAM slack at SS was 77.3 and
+       55.0 ps, so with ICGx1 they would end near -59 and -81 ps, and the
+       raise loop, which timed only the macro's inputs, would not see it.
+     - high
+     - The gate of DR-26, the macro pin kept in its 1.2 place with the
+       gate's clock pin hung earlier, and the raise loop timing each gate's
+       enable beside the macro's inputs against the same 60 ps reserve
+       (specification section 13).
+     - The setup of every gate enable at SS and the register-to-macro hold
+       at FF by class, before and after (run record "Power of release 1.4",
+       section 4), and sign-off timing in both modes.
+   * - DR-28
+     - The 1.2 tree step hangs each macro clock pin on a copy of the
+       nearest register leaf buffer below the pin's net. With the gate in
+       the wrapper that net is the gate's output and drives nothing else,
+       so no leaf is found and the stage stops, and a copy found elsewhere
+       would drive the macro pin past its gate.
+     - high
+     - The tree step hangs the gate's clock pin on the leaf copy and
+       leaves the macro pin on its gate alone, and stops otherwise. The
+       floorplan check holds that every macro clock pin is driven by its
+       own gate (specification section 13).
+     - The floorplan check's item, which fails on the bad layout
+       ``macro_on_leaf`` in ``make test-check-floorplan``, and the reset
+       check (macro clocks known after reset) and scan shift check (every
+       macro clock on every shift edge) on both 1.4 layouts.
+   * - DR-29
+     - One ``enable`` drove both the gate and the chip enable, so an enable
+       made a stage early to meet the gate's setup would be a real read.
+       A bank read in cycle n and stalled in cycle n + 1 would read the
+       next address and lose the held word, which the tap window and the
+       current-tile queue rely on.
+     - medium
+     - Each wrapper has a separate ``clock_enable`` for its gate, which may
+       mark more cycles than the accesses, and ``enable`` stays exact. An
+       assertion fails a cycle with ``enable`` high and ``clock_enable``
+       low (specification section 11.5).
+     - ``make test-sram-gates``, in which the assertion fails on a copy with
+       one ``clock_enable`` tied low, and the locked bench's stall and
+       back-pressure runs on the RTL and the netlists.

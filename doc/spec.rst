@@ -647,6 +647,31 @@ plane up to 2,448 rows reaches, and its branches stay uncovered. The
 compare of a lane with the group's count is built for three lanes alone,
 because every group of one or two lanes is full.
 
+11.5 SRAM clock gates
+---------------------
+
+Each SRAM wrapper clocks its macro through a clock gate of its own, which
+passes a clock edge only in a cycle that the wrapper's ``clock_enable``
+input marks. ``enable`` stays the macro's chip enable and is exact, because
+a chip enable in a cycle without an access would be a real read, and the
+tap window and the current-tile queue rely on a bank holding its read data
+through a stall. ``clock_enable`` may mark more cycles than ``enable`` but
+never fewer, so a unit may make it from an earlier stage where its timing
+asks for that. In release 1.4 every unit gives its exact access as
+``clock_enable``: a store SRAM is clocked on a score, a draw or a pair
+write, and a tile bank on a read or a fill write. No cycle is added, so the
+tap fetch still reads and selects a bank in the cycle after its word
+address, and the scorer still takes one decision a cycle. In scan shift
+``scan_en`` holds every gate open, and the macros stay off the chains.
+
+The gate is the kit's ICGx8DC. The macro clock pin is 25 fF, at which the
+ICGx1 of the unit gates gives 144 ps of delay and 291 ps of slew at SS,
+above the macros' 227 ps table limit, and the flow never resizes a clock
+gate, so the strength is chosen in the RTL. The ICGx8DC gives about 36 ps
+of delay at SS there. Two assertions in each wrapper fail a cycle with
+``enable`` high and ``clock_enable`` low, and a macro clock edge in a cycle
+without an access while ``scan_en`` is low.
+
 12 Floorplan
 ============
 
@@ -879,15 +904,21 @@ file endpoints under the reserve, and the final stage fails under it.
 =======================
 
 Each clock has its own tree, built after placement with M5 wire estimates
-and a skew target of 30 ps at the registers. Sign-off's clock skew on the
-final layouts is 36.5 ps for ``tnr`` and 50.5 ps for ``tnr_l2``. The SRAM
-clock pins are taken off the tree before it is built and hung on copies of
-register leaf buffers afterwards, so that an SRAM is clocked with the
-registers that it talks to. Where the setup slack into an SRAM stays above
-60 ps, its copy is fed from up to three levels nearer the root, which saves
-hold cells on its write data against its 50 ps hold time. In both designs
-the two store SRAMs and the two current-tile banks are fed three levels up.
-In ``tnr`` six of the footprint banks are also fed one or two levels up.
+and a skew target of 30 ps at the registers. The clock pins of the SRAM
+gates (section 11.5) are taken off the tree before it is built and hung on
+copies of register leaf buffers afterwards, so that an SRAM is clocked with
+the registers that it talks to, and each macro clock pin stays on its own
+gate alone. A copy stands next to its gate and the gate next to its macro
+pin. Each copy is first fed from the level of the tree at which the macro
+pin's latency at SS comes nearest that of its leaf registers, which puts
+the gate's clock pin earlier by about the gate's delay. Where the setup
+slack into the SRAM and at the gate's enable both stay above 60 ps, the
+copy is then fed from up to three levels nearer the root, which saves hold
+cells on the write data against the macro's 50 ps hold time. A copy is
+fed only from a net that a tree buffer drives, never from a clock gate's
+output, whose delay would grow with the load. The stage stops if a macro
+clock pin is driven by anything but its own gate, and the floorplan check
+holds the same rule.
 
 The cfg_clk tree has 486 registers, against several thousand on clk, and
 comes out 100 to 150 ps shallower. Because the clocks are related, every
