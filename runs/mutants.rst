@@ -278,3 +278,174 @@ was run. The claims of 3.2 and 3.4 rest on the runs of the bench and a
 monitor kept outside the repository, and those of 3.1, 3.3, 3.5 and 3.6 on
 reading the RTL, which the runs with those mutants on agree with but do
 not prove.
+
+5 Release 1.4
+=============
+
+Release 1.4 clocks each SRAM macro through a gate of its own in its
+wrapper, enabled by the bank's exact access, and the pair store and the
+tap fetch connect their SRAMs to it (Blanco-TNR architecture, section 13).
+The tap fetch's unit gate, which clocks the unit's registers and the ten
+tile-bank gates, is unchanged. The default draw moved with these files. It
+was run on both designs with the command below, on CPUs 12 to 14, on the
+RTL of commit 883748a, with the twelve locked runs and the five runs of
+the extra bench.
+
+.. code-block:: text
+
+   signoff run signoff/DESIGN.toml --only lock,design,bench,mutants,coverage -j 2
+
+The figures of both designs are listed below. The extra bench has the same
+five runs as before.
+
+============================ ============ ============
+Figure                       tnr          tnr_l2
+============================ ============ ============
+mutants caught, all          27 of 30     28 of 30
+mutants caught, control      19 of 20     19 of 20
+set aside, all and control   1 and 1      1 and 1
+mutant check                 pass         pass
+mutant check time            749 s        664 s
+coverage, lines              99.214%      99.020%
+coverage, branches           98.656%      98.575%
+============================ ============ ============
+
+The ECO configurations of release 1.3, on the 1.3 RTL without the gates,
+caught 28 of 30 and 19 of 20 (tnr) and 29 of 30 and 19 of 20 (tnr_l2) in
+the default draw (Release 1.3, section 2), so each design has lost one
+mutant of all, number 15 below. Every mutant count equals the count by the
+locked bench alone, which is what binds at a release.
+
+The mutant set aside in control logic is chroma bank 3's chip enable stuck
+at 1 (``write | read``). The same change was caught at release 1.3, by
+backpressure in tnr and by errors in tnr_l2, where a stray read replaces
+the read data that the bank holds through a stall. The bank's gate now
+clocks the macro only on an access, so the stuck enable never meets an
+edge.
+
+The survivors are listed below with what became of each.
+
+====== ==== ======= ================================================== ==============================
+Design No.  Draw    Change                                             Outcome
+====== ==== ======= ================================================== ==============================
+both   0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
+tnr    11   all     read ahead of a start's second word tests bank 1   timing only at one lane
+                    for a free entry, whatever its bank                (Surviving mutants and the
+                                                                       extra bench, section 3.8)
+both   15   all     tap fetch unit clock gate enable stuck at 1        power only (5.1)
+tnr    107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
+tnr_l2 105  control as tnr 107                                         timing only (3.2)
+====== ==== ======= ================================================== ==============================
+
+Only mutant 15 is new. Mutants 0, 11 and 107 of tnr and 0 and 105 of
+tnr_l2 were drawn with the same text in both sign-off configurations of
+release 1.3, where number 15 was a test-enable mutant of the controller's
+clock gates that list_sync caught. Mutant 107 is the mutant of section
+3.2. Its statement moved from line 479 to line 499 of
+rtl/tnr_tap_window.sv with the split logic of commit 2387132, and the tap
+window has not changed since commit b43d97d. The chip enables stay exact,
+and a bank keeps its read data through a stall with its gate closed as it
+did with the unit clock held, so the gates move no cycle of the tile path
+and the reasoning of 3.2 and of section 3.8 of Surviving mutants and the
+extra bench holds.
+
+Each survivor's runs were repeated with the commands beside its logs, and
+all 17 passed. Copies of the RTL with mutants 11, 15 and 107 made by hand
+were also run in the four-state simulator, with the wrappers' assertions
+on, through the twelve locked runs and all twelve tests of the extra
+bench, at one lane and at two. A monitor bound into the design outside the
+repository hashed every output port of ``tnr`` at every clk edge, with 1,
+0 and unknown told apart, and counted the edges of the tap fetch's unit
+clock and of each tile bank's macro clock. Every run passed with no
+assertion failing. The RTL of commit 6e978c6, before the gates, gave the
+port hashes of the 1.4 RTL in all 24 runs at both lane counts. The port
+hashes of the copies are compared with the design's below.
+
+========== ====== ================ ===================================================
+Mutant     Design Runs unchanged   Runs that differ
+========== ====== ================ ===================================================
+11         tnr    24 of 24         none
+11         tnr_l2 24 of 24         none
+15         tnr    24 of 24         none
+15         tnr_l2 24 of 24         none
+107        tnr    22 of 24         read_hold (ends 2 cycles later), write_ahead
+107        tnr_l2 22 of 24         read_hold, write_ahead (both end on the same cycle)
+========== ====== ================ ===================================================
+
+Both runs that mutant 107 moves hold the write channel off over the
+extra_stall frame. A count of the cycles in which the tap window holds a
+group, added to the monitor for these two runs and turn, shows one wait
+more than the design in each of the two (14 against 13 at one lane, 23
+against 22 at two) and the same count in turn. At one lane the W beats of
+read_hold fall one cycle behind from clk edge 18,938 on, and the run ends
+two cycles later. Every output still matched the model, so only the cycle
+of a wait moves, as section 3.2 expected. Mutant 11 changed no port in any
+cycle of these runs.
+
+5.1 Tap fetch clock gate
+------------------------
+
+The tap fetch's unit gate is enabled by ``busy``, ``warp_start``, a fill
+write or the unit's reset. ``busy`` rises with ``warp_start`` and is held
+for 24 advancing cycles more (``DRAIN_CYCLES``) once the sequencer has
+issued the frame's last group. That group needs about 14 of them, with its
+waits, to pass the lanes' six front stages, the window's three and the
+five back stages and to release its buffer. The gate is therefore closed
+only while the unit is idle, between frames and through the fit. The
+mutant holds it open, so the unit's registers also see every edge of that
+time.
+
+While the unit is idle, the sequencer has no pending frame and no active
+tile and issues no group, so every valid of the pipeline stays low (the
+front, skid, T2, select and back groups, ``delay_valid``, the window's
+``data_pending`` and ``tile_done``). Registers with a condition hold: the
+sequencer's state, the window's entries and row start, and the
+current-tile reader and queue, whose reads also need ``buffer_full``,
+which is low once the last tile is done. The others are data registers
+loaded whenever the pipeline advances or on every edge (the lanes' stages,
+the window's tap descriptors, the footprint geometry), which are read only
+beside a low valid and are reloaded by each group before it reads them. At
+the next ``warp_start`` the sequencer loads its origins, the reader and
+queue clear, and the first group of each pass empties the window, under
+either gate.
+
+Since release 1.4 the unit's gated clock feeds the ten tile-bank gates,
+each enabled by that bank's own write or read. An idle unit makes neither,
+so the bank gates stay closed and every macro sees the edges that it sees
+in the design. The wrappers' assertions compare each macro clock edge with
+the bank's access and not with the unit's clock, so they hold with the
+mutant as well, and would not catch it even in a run that kept them. The
+runs of section 5 agree: every macro clock count and every port hash was
+that of the design, while the unit's clock ran on every edge. A copy with
+the tile banks' test enable tied high failed the translation run in the
+same setup with ``macro clocked in a cycle without an access``, so the
+assertions were active.
+
+The unit's clock edges in the workload run and over all 24 runs are listed
+below.
+
+========================== ========= ========= ========== ==========
+Clock edges                tnr       tnr_l2    tnr, 24    tnr_l2, 24
+                           workload  workload  runs       runs
+========================== ========= ========= ========== ==========
+clk                        249,524   225,006   1,655,630  1,444,772
+unit clock, design         49,748    25,230    545,571    334,666
+unit clock, mutant         249,524   225,006   1,655,630  1,444,772
+========================== ========= ========= ========== ==========
+
+The extra edges reach the unit's registers and the gates that synthesis
+infers inside it, and change only power. No bench can see them, because a
+bench may not reach inside the design, and only a power figure of the
+netlist would count them. This is the kind of mutant of section 3.3, in
+the other unit. No test was added.
+
+5.2 Results
+-----------
+
+No survivor of the 1.4 draw changes what the ports show in a way that the
+specification fixes, so the extra bench keeps its five sign-off runs and
+the figures above stand. Not checked: no draw other than the default was
+run on the 1.4 RTL, no copy was simulated as a netlist, the hand-made
+copies follow the mutants' text rather than sign-off's own mutated design,
+and the claims of 5.1 rest on reading the RTL and on the runs of both
+benches, which agree with them but do not prove them.
