@@ -450,12 +450,14 @@ test-bench-random-start: $(CELL_MODELS)
 	  echo "ok   $$case: seed $$seed, $$line"; \
 	done
 
-# The SRAM wrappers' gate assertions, each seen to fail on a bad RTL copy
-# in a short run of the testbench from a random start. The unchanged RTL
-# must pass the same run first, so that a message of the bad run cannot
-# come from the design itself.
+# The SRAM wrappers' gate assertions and the watch bound to the unit
+# gates, each seen to fail on a bad RTL copy in a short run of the
+# testbench from a random start. The unchanged RTL must pass the same run
+# first, so that a message of the bad run cannot come from the design
+# itself.
 SRAM_GATE_DIR   := $(SIM_DIR)/sram_gates
-SRAM_GATE_CASES := clock_enable_low clock_enable_high test_enable_high
+SRAM_GATE_CASES := clock_enable_low clock_enable_high test_enable_high unit_gate_open
+SRAM_GATE_WATCH := tests/sram_gates/tnr_clock_gate_watch.sv
 
 .PHONY: test-sram-gates
 test-sram-gates: $(CELL_MODELS)
@@ -463,7 +465,7 @@ test-sram-gates: $(CELL_MODELS)
 	@mkdir -p $(SRAM_GATE_DIR)/bad
 	@seed=$(firstword $(RANDOM_SEEDS)); \
 	log=$(SRAM_GATE_DIR)/good.log; \
-	if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(RTL_FILES) $(BENCH_FILES) +test=translation $(call random_start,$$seed)) \
+	if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(RTL_FILES) $(SRAM_GATE_WATCH) $(BENCH_FILES) +test=translation $(call random_start,$$seed)) \
 	    && grep -q "^BENCH PASS" $$log; then \
 	  echo "ok   unchanged RTL: seed $$seed, translation passed"; \
 	else \
@@ -473,7 +475,7 @@ test-sram-gates: $(CELL_MODELS)
 	  log=$(SRAM_GATE_DIR)/bad/$$case.log; \
 	  tclsh tests/sram_gates/bad_rtl.tcl $$case $(SRAM_GATE_DIR)/bad $(RTL_FILES) \
 	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
-	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(SRAM_GATE_DIR)/bad/$$case/,$(RTL_FILES)) $(BENCH_FILES) +test=translation $(call random_start,$$seed)); then \
+	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(SRAM_GATE_DIR)/bad/$$case/,$(RTL_FILES)) $(SRAM_GATE_WATCH) $(BENCH_FILES) +test=translation $(call random_start,$$seed)); then \
 	    echo "FAIL $$case: the run passed a bad RTL copy"; exit 1; \
 	  fi; \
 	  line=$$(grep -E -m 1 -f $(SRAM_GATE_DIR)/bad/$$case.expect $$log) \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# bad_rtl.tcl: RTL copies that the SRAM gate assertions must fail
+# bad_rtl.tcl: RTL copies that the clock gate assertions must fail
 # ----------------------------------------------------------------------
 
 # Usage: tclsh tests/sram_gates/bad_rtl.tcl CASE OUT_DIR RTL_FILE...
@@ -36,6 +36,14 @@ switch $case_name {
     set pattern     {^(\s*\.test_enable\s*\()scan_en(\),?\s*)$}
     set replacement {\11'b1\2}
     set expected    {u_tap_fetch\.(luma|chroma|cur)_bank\[[0-3]\]\.u_sram: macro clocked in a cycle without an access}
+  }
+  unit_gate_open {
+    # Every unit gate passes every edge, whatever its enable, which only
+    # costs power
+    set target      rtl/tnr_clock_gate.sv
+    set pattern     {^(\s*\.ENA\s*\()enable(\),\s*)$}
+    set replacement {\11'b1\2}
+    set expected    {u_watch: unit clock edge without its enable}
   }
   default {
     error "unknown case $case_name"
