@@ -437,7 +437,14 @@ The extra edges reach the unit's registers and the gates that synthesis
 infers inside it, and change only power. No bench can see them, because a
 bench may not reach inside the design, and only a power figure of the
 netlist would count them. This is the kind of mutant of section 3.3, in
-the other unit. No test was added.
+the other unit. No bench test was added. The project's own check
+``make test-sram-gates`` now binds a watch to every unit clock gate
+(tests/sram_gates/tnr_clock_gate_watch.sv), which fails a gated clock edge
+after a low phase with the gate's enable and test enable both low. On a
+copy with the enable of every unit gate tied high it fails with
+``u_regs.u_regs_gate.u_watch: unit clock edge without its enable`` on both
+designs, and it passes the unchanged RTL. Sign-off's mutant runs leave
+assertions out, so the mutant stays a survivor there.
 
 5.2 Results
 -----------
