@@ -23,9 +23,11 @@ outline, the pin positions, the clock insertion, the bump sites and the
 supply currents, which are given for each below.
 
 Release 1.3 changed the register file of both designs in metal and vias
-alone, on the base layers of release 1.2. Section 10 lists what that
-changed for the chip and what stayed. The figures in sections 4, 6 and 8
-are those of the layouts of release 1.2, as each names its run.
+alone, on the base layers of release 1.2, and release 1.4 builds the same
+function on new base layers with each SRAM clocked through its own gate.
+Sections 10 and 11 list what each changed for the chip and what stayed.
+The figures in sections 4, 6 and 7 are those of the layouts of release
+1.4, and those of section 8 of release 1.2, as each names its run.
 
 ``make handoff`` writes the views of ``tnr`` into build/handoff/, and
 ``make handoff DESIGN=tnr_l2`` those of ``tnr_l2`` into
@@ -53,7 +55,8 @@ The netlist leaves out the fill and tap cells (``FILLER_ASAP7_75t_L``,
 ``FILLERxp5_ASAP7_75t_L`` and ``TAPCELL_ASAP7_75t_L``), which have no
 Liberty view and no signal pin. Every other instance of the final DEF is in
 it and in the SPEF, and the check compares the counts master by master. The
-netlist holds 52,426 instances for ``tnr`` and 63,060 for ``tnr_l2``.
+netlist holds 52,191 instances for ``tnr`` and 63,271 for ``tnr_l2`` in release
+1.4.
 
 Both layouts hold groups of spare cells (specification section 12.5) that a
 later metal-only change may use, 106 groups in ``tnr`` and 121 in
@@ -153,30 +156,31 @@ differ by at most 20 ps at every corner. The block's constraints add these
 20 ps to the setup and hold uncertainty of every path between the clocks,
 so a skew within the limit is covered by the block's own timing.
 
-The ``cfg_clk`` tree has delay buffers at its root, 7 ``BUFx4_ASAP7_75t_L``
-in ``tnr`` and 9 in ``tnr_l2``, which the clock tree stage adds for as long
+The ``cfg_clk`` tree has delay buffers at its root, 5 ``BUFx4_ASAP7_75t_L``
+in ``tnr`` and 7 in ``tnr_l2``, which the clock tree stage adds for as long
 as each lowers the hold margin that the paths between the two clocks lack
 at FF. Its mean register arrival therefore lies after that of ``clk``, by
-44 ps (``tnr``) and 64 ps (``tnr_l2``) at SS. The chip must not balance the
-two trees again. The insertion delays of each final layout are listed below.
-The mean is sign-off's mean register arrival, as the port budgets count
-it, from runs signoff-1.2-tnr and signoff-1.2-tnr_l2. The least and most
-are the clock tree arcs of the timing models of the same layouts at a 10 ps
-transition at the port, derated early and late. The shortest ``clk`` branch
-is that of the SRAMs whose clock is fed from nearer the root.
+38 ps (``tnr``) and 39 ps (``tnr_l2``) at SS. The chip must not balance the
+two trees again. The insertion delays of each final layout of release 1.4
+are listed below. The mean is sign-off's mean register arrival, as the
+port budgets count it, from runs signoff-1.4-tnr and signoff-1.4-tnr_l2.
+The least and most are the rising clock tree arcs of the timing models of
+the same layouts at a 10 ps transition at the port, derated early and
+late. The shortest ``clk`` branch is that of the SRAM gates whose clock is
+fed from nearer the root (section 7).
 
 =========== =========== ========= ========= ========= ========= ========= =========
 Design      Clock port  SS mean   SS least  SS most   FF mean   FF least  FF most
 =========== =========== ========= ========= ========= ========= ========= =========
-``tnr``     ``clk``     271.8 ps  176.9 ps  336.4 ps  161.4 ps  110.8 ps  196.6 ps
-``tnr``     ``cfg_clk`` 315.4 ps  287.5 ps  339.3 ps  184.3 ps  168.3 ps  199.1 ps
-``tnr_l2``  ``clk``     297.1 ps  188.9 ps  383.1 ps  177.5 ps  116.9 ps  225.4 ps
-``tnr_l2``  ``cfg_clk`` 361.4 ps  329.5 ps  387.3 ps  210.2 ps  194.0 ps  226.1 ps
+``tnr``     ``clk``     258.7 ps  182.8 ps  306.8 ps  154.9 ps  110.4 ps  181.6 ps
+``tnr``     ``cfg_clk`` 296.7 ps  273.3 ps  318.8 ps  173.5 ps  161.2 ps  187.8 ps
+``tnr_l2``  ``clk``     281.3 ps  186.4 ps  342.2 ps  167.7 ps  112.5 ps  203.1 ps
+``tnr_l2``  ``cfg_clk`` 320.4 ps  294.3 ps  343.6 ps  185.7 ps  171.3 ps  200.1 ps
 =========== =========== ========= ========= ========= ========= ========= =========
 
 Sign-off finds every port register of ``clk`` within 28.1 ps (``tnr``) and
-8.7 ps (``tnr_l2``) of the mean at SS, and every port register of
-``cfg_clk`` within 5.2 ps and 5.4 ps, against limits of 50 ps and 100 ps.
+16.7 ps (``tnr_l2``) of the mean at SS, and every port register of
+``cfg_clk`` within 3.2 ps and 2.7 ps, against limits of 50 ps and 100 ps.
 
 In scan shift both clocks run at 100 MHz with the same waveform, and
 ``scan_en`` is held high. Every input, the clocks included, must be driven
@@ -226,20 +230,26 @@ Design      Rail   Sites   Centres (x, y) in um
 The currents below follow from the power of the workload at the typical
 corner, divided by the 0.70 V supply and shared evenly between the sites of
 a rail. The largest current in one grid segment and the static IR drop are
-sign-off's. The figures are from runs signoff-1.2-tnr and signoff-1.2-tnr_l2
-and are estimates, because most of the power is the SRAMs' own from their
-typical-only views.
+sign-off's. The figures are from runs release-1.4-tnr and
+release-1.4-tnr_l2 and are estimates, because most of the power is the
+SRAMs' own from their typical-only views and the 20 mW that the
+specification assumes for them. Over the warp of the workload, which is
+99% of a 4K frame, the designs draw 31.4 mW and 39.6 mW, or 45 mA and
+57 mA a rail (runs/power_1_4.rst). Without the SRAM gates (runs
+power-1.4-before-tnr and power-1.4-before-tnr_l2) the designs drew 40.5 mW
+and 38.8 mW on the workload and 61.2 mW and 66.6 mW over the warp, because
+every SRAM was clocked on every edge of its unit's clock.
 
 ================================ ============ ============
 Figure                           ``tnr``      ``tnr_l2``
 ================================ ============ ============
-workload power                   40.6 mW      38.9 mW
-of which SRAMs                   32.3 mW      30.0 mW
-current a rail                   58 mA        56 mA
-current a VDD site               8.3 mA       5.6 mA
-current a VSS site               7.2 mA       5.6 mA
-largest segment current          2.5 mA       3.5 mA
-static IR drop, worst rail       2.17%        1.83%
+workload power                   31.9 mW      32.8 mW
+of which SRAMs                   23.5 mW      23.7 mW
+current a rail                   46 mA        47 mA
+current a VDD site               6.5 mA       4.7 mA
+current a VSS site               5.7 mA       4.7 mA
+largest segment current          1.7 mA       2.4 mA
+static IR drop, worst rail       1.48%        1.45%
 ================================ ============ ============
 
 7 SRAM macros
@@ -260,6 +270,18 @@ Macro                Count Use
 
 No port path passes through an SRAM, since every port is registered at
 the boundary.
+
+From release 1.4 each SRAM is clocked through a clock gate of its own
+(``ICGx8DC_ASAP7_75t_L``, instance ``u_gate.u_icg`` of its wrapper), which
+passes an edge only in a cycle that accesses the macro, and in scan shift
+on every edge. The gate stands next to the macro's clock pin and is its
+only driver, and its own clock pin is fed from a copy of a register leaf
+buffer, so the macro is clocked with the registers that it talks to. At
+SS the macro clock pins see 32 to 34 ps of slew and the gates 34 to 37 ps
+of delay. The gates draw their clock on every edge, and the macros only on
+their accesses (runs/power_1_4.rst). Nothing of this is visible at the
+ports, and no view changes for it but the netlist, GDS, SPEF and timing
+models.
 
 8 Port timing
 =============
@@ -479,3 +501,30 @@ wires and the one new clock sink, and their figures for release 1.3 stand
 in the ECO run record of release 1.3. The chip's clock tree must still
 align the two clocks at the block's ports and must not balance them
 again.
+
+11 Release 1.4
+==============
+
+Release 1.4 has the function of release 1.3 on new base layers, with the
+register map of release 1.3 in its RTL and each SRAM clocked through its
+own gate (section 7). What changed and what stayed for the chip is listed
+below.
+
+=============================== ==================================================
+Item                            Release 1.4
+=============================== ==================================================
+ports, pin names and order      as in release 1.2 (section 2.2)
+outline, notch, pin shapes      as in release 1.2 (sections 2.1 and 2.2)
+LEF (``tnr.lef``)               the file of release 1.2, byte for byte
+power grid and bump sites       as in release 1.2 (section 6)
+register map                    as in release 1.3, REVISION 1
+power and rail currents         lower (section 6)
+clock insertion delays          new (section 4)
+GDS, netlist, SPEF, Liberty,    written from the new layouts by ``make handoff``
+SDC
+masks                           all new
+=============================== ==================================================
+
+The LEF checksums are those of runs/release_1_3.rst, and runs/release_1_4.rst
+gives the DEF and GDS checksums of both layouts.
+
