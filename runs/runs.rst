@@ -76,6 +76,13 @@ release-1.3-tnr         final    +38.2      0        +6.9       0         0     
 release-1.3-tnr_eco     eco      +38.2      0        +6.9       n/a       0      0     7,892.4
 release-1.3-tnr_l2      final    +44.7      0        +6.1       0         0      0     9,247.8
 release-1.3-tnr_l2_eco  eco      +44.7      0        +6.1       n/a       0      0     9,247.8
+power-1.4-before-tnr    final    +32.1 flow 0        +6.1 flow  0         0      n/a   7,991.6
+power-1.4-before-tnr_l2 final    +28.3 flow 0        +7.5 flow  0         0      n/a   9,248.5
+gates-first-tnr         final    +31.8 flow 0        +3.6 flow  0         n/r    n/a   7,976.0
+signoff-1.4-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
+signoff-1.4-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
+release-1.4-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
+release-1.4-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -148,3 +155,14 @@ equiv`` after the patched copy was synthesised with the 1.2 operator
 choices (6 of 6 items in 112 s and 41 s). The runs from signoff-1.3-tnr on are
 ``make signoff`` and ``signoff run --release`` from clean clones of
 6c067ce and ff1bf34 (runs/release_1_3.rst).
+
+The runs from power-1.4-before-tnr on belong to release 1.4
+(runs/power_1_4.rst, runs/release_1_4.rst). The two before runs are the
+RTL of 6e978c6 without the SRAM gates, laid out by the 1.2 flow in a clean
+clone at six threads, with the flow's own extraction and sign-off's power
+check alone. gates-first-tnr is the first layout with the gates, in a
+working tree, whose tree step fed two SRAM gate copies from the tap
+fetch's own clock gate (3,404 hold cells, one port skew miss of the flow).
+signoff-1.4-tnr, signoff-1.4-tnr_l2 and the two release runs were made
+from clean clones of 8a70396 and ebba2c3 (runs/release_1_4.rst).
+
