@@ -14,9 +14,10 @@ TOP := tnr
 # Design
 # ----------------------------------------------------------------------
 
-# tnr is release 1.0 with one warp lane, and tnr_l2 the two-lane build of
-# the same RTL. Each has its own description, sign-off configuration,
-# layout settings and build folder, and shares the technology.
+# tnr is release 1.0 with one warp lane, tnr_l2 the two-lane build of the
+# same RTL and tnr_1g2 the 1.2 GHz grade of tnr. Each has its own
+# description, sign-off configuration, layout settings and build folder,
+# and shares the technology.
 DESIGN ?= tnr
 
 ifeq ($(DESIGN),tnr)
@@ -33,6 +34,14 @@ endif
 # The lane count is the define that the description gives the RTL
 design_key = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($1)' 2>/dev/null)
 LANES := $(call design_key," ".join(d.split("=")[1] for d in design.get("defines", []) if d.startswith("TNR_LANES=")) or 1)
+
+# The speed grade likewise: 0 for the 1.0 GHz designs, 1 for tnr_1g2
+SPEED_GRADE := $(call design_key," ".join(d.split("=")[1] for d in design.get("defines", []) if d.startswith("TNR_SPEED_GRADE=")) or 0)
+
+# The core period in ps, which the functional constraints take from the
+# environment, so that a speed grade shares them
+CLOCK_PERIOD_PS := $(call design_key,round(1000 * next(c["period_ns"] for c in design["clocks"] if c["port"] == "clk")))
+export CLOCK_PERIOD_PS
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SETTINGS  := $(wildcard flow/$(DESIGN).tcl)
@@ -71,14 +80,17 @@ RTL_FILES ?= $(call design_key," ".join(design["files"]))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
-# LVT only by default. SLVT may be added (VT_FLAVORS="LVT SLVT"), and
-# synthesis then fails if SLVT cells pass the specification's share.
-VT_FLAVORS     ?= LVT
-SLVT_LIMIT_PCT := 25
-MACROS         := fakeram7_128x64 fakeram_256x64
+# Synthesis maps to LVT. The layout of a design may also read SLVT, for
+# the swap steps that move failing paths to it, and the floorplan check
+# fails if SLVT cells pass the specification's share.
+SYNTH_VT_FLAVORS  := LVT
+VT_FLAVORS_tnr_1g2 := LVT SLVT
+VT_FLAVORS        ?= $(or $(VT_FLAVORS_$(DESIGN)),LVT)
+SLVT_LIMIT_PCT    := 25
+MACROS            := fakeram7_128x64 fakeram_256x64
 
-# $(call cell_libs,CORNER), CORNER one of SS, TT, FF
-cell_libs = $(foreach vt,$(VT_FLAVORS), \
+# $(call cell_libs,CORNER[,FLAVORS]), CORNER one of SS, TT, FF
+cell_libs = $(foreach vt,$(or $2,$(VT_FLAVORS)), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
@@ -88,6 +100,7 @@ cell_libs = $(foreach vt,$(VT_FLAVORS), \
 # The SRAM views are typical only, so every corner reads the same file
 MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS    := $(strip $(call cell_libs,SS) $(MACRO_LIBS))
+SYNTH_LIBS   := $(strip $(call cell_libs,SS,$(SYNTH_VT_FLAVORS)) $(MACRO_LIBS))
 TYPICAL_LIBS := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 FAST_LIBS    := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 
@@ -167,14 +180,14 @@ SYNTH_STAGES  := $(SYNTH_DIR)/stages
 export SYNTH_NETLIST
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SIGNOFF_HOME)/sdc.tcl \
-    $(SLOW_LIBS) $(TECH_LEF) $(RC_TCL) $(CELL_LEFS) $(MACRO_LEFS)
-SYNTH_SETTINGS = top=$(TOP) vt=$(VT_FLAVORS) slvt_limit=$(SLVT_LIMIT_PCT) $(SYNTH_VERSION)
+    $(SYNTH_LIBS) $(TECH_LEF) $(RC_TCL) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_SETTINGS = top=$(TOP) vt=$(SYNTH_VT_FLAVORS) slvt_limit=$(SLVT_LIMIT_PCT) period=$(CLOCK_PERIOD_PS) $(SYNTH_VERSION)
 
 check_rtl_files = $(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files; set RTL_FILES))
 
 $(SYNTH_DIR)/synth.sum: $(TECH_OUTPUTS) FORCE
 	$(check_rtl_files)
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) lanes=$(LANES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) lanes=$(LANES) grade=$(SPEED_GRADE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(LANES))
@@ -245,7 +258,7 @@ $(EQ_DIR)/placed.v: $(PLACED_DEF) $(TECH_OUTPUTS)
 
 $(EQ_DIR)/equiv.sum: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(EQUIV_INPUTS) $(shell find $(SYNTH_STAGES) -type f | sort), \
-	    lanes=$(LANES) $(EQUIV_VERSION) $(SYNTH_VERSION))
+	    lanes=$(LANES) grade=$(SPEED_GRADE) $(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQ_DIR)/equivalent.txt: $(EQ_DIR)/equiv.sum
 	rm -f $@
@@ -264,7 +277,7 @@ equivalence: $(EQ_DIR)/equivalent.txt
 # figure into signoff/pending under its own key and fails, and a pass
 # removes that row.
 SIM_DIR       ?= $(BUILD)/sim
-SIM_DEFINES   := TNR_LANES=$(LANES)
+SIM_DEFINES   := TNR_LANES=$(LANES) TNR_SPEED_GRADE=$(SPEED_GRADE)
 FINAL_DEF     := $(PNR_DIR)/6_final.def
 FINAL_NETLIST := $(SIM_DIR)/final.v
 SCAN_CHAINS   := $(PNR_DIR)/4_cts.chains

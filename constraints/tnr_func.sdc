@@ -13,11 +13,21 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ----------------------------------------------------------------------
 
+# The speed grade sets the core period in ps by the variable
+# CLOCK_PERIOD_PS, in the environment of synthesis and layout and in the
+# mode's variables of sign-off. Without it the period is that of tnr.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set core_period $::env(CLOCK_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+set config_period [expr {2 * $core_period}]
+
 # cfg_clk is divided from the core clock outside the block, so its rising
 # edges coincide with every other clk edge. Both clocks start at 0 and are
 # timed together.
-create_clock -name clk     -period 1000 -waveform {0 500}  [get_ports clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+create_clock -name clk     -period $core_period   -waveform [list 0 [expr {$core_period / 2.0}]]   [get_ports clk]
+create_clock -name cfg_clk -period $config_period -waveform [list 0 [expr {$config_period / 2.0}]] [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]

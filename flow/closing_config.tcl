@@ -33,6 +33,13 @@ set clock_tree_options   {}
 set sram_clock_levels_max     3
 set sram_setup_reserve        60
 
+# Where the inputs still miss, a macro's gate clock may come later by up
+# to this many delay buffers; none for a design whose inputs have time
+set sram_later_steps_max      0
+set sram_later_target         10
+set sram_later_buffer         BUFx2_ASAP7_75t_L
+set sram_later_pad_room       100
+
 # cfg_clk gets buffers at its root until its mean arrival is within half a
 # buffer of clk's
 set reference_clock           clk
@@ -69,7 +76,10 @@ set upper_layers         M6-M7
 set upper_adjustment     0.10
 set route_iterations     64
 set route_setup_floor    -50
-set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells         {}
+foreach vt $layout_vt_suffixes {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Pocket cut into the notch obstruction around each link pin, wider than
 # the end-of-line keep-out of M6 (0.05 um) and narrower than a wire with
@@ -102,4 +112,14 @@ set register_hold_reserve  10.0
 # the skew of the tree
 if {[info exists env(PNR_TOOL_OPTIONS)] && $env(PNR_TOOL_OPTIONS) ne ""} {
   source $env(PNR_TOOL_OPTIONS)
+}
+
+# ----------------------------------------------------------------------
+# Design settings
+# ----------------------------------------------------------------------
+
+# The settings of a build other than tnr are read again here, since some
+# of them change the values above
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
+  source $env(FLOW_SETTINGS)
 }

@@ -179,6 +179,14 @@ set place_density        0.62
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set slow_corner_label    "SS 0.63 V 100 C"
 
+# Paths that still miss after placement and after the tree move to SLVT,
+# up to a share of the cells. A design that closes in LVT has no share.
+set layout_vt_suffixes   {L}
+set slvt_cap_percent     0
+set slvt_place_percent   0
+set slvt_speedup         0.18
+set slvt_rounds          8
+
 # ----------------------------------------------------------------------
 # Density and congestion reports
 # ----------------------------------------------------------------------

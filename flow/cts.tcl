@@ -7,6 +7,7 @@ source $flow_dir/closing_config.tcl
 source $flow_dir/common.tcl
 source $flow_dir/closing.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/vt_swap.tcl
 
 set started [clock seconds]
 load_corners [file join $results_dir 3_place.odb] 0
@@ -431,6 +432,91 @@ dict for {name copy} $sram_copies {
 puts "cts: SRAM clock copies raised while the setup slack of their inputs and gate enables stays over $sram_setup_reserve ps"
 puts [join $raised \n]
 
+# ----------------------------------------------------------------------
+# SRAM clocks later where their inputs lack time
+# ----------------------------------------------------------------------
+
+# Where the paths into an SRAM or its gate's enable still miss, the gate's
+# clock comes later instead, by a delay buffer at a time between the copy
+# and the gate. The macro's outputs pay in setup, and its inputs in hold
+# at FF, where the macro asks a flat 50 ps. A step stands only while the
+# paths out of the macro keep the reserve at the slow corner and the hold
+# at the fast one stays over the margin on every input that has no setup
+# to spare for hold cells.
+proc worst_hold_slack {pins} {
+  set worst 1e30
+  foreach path [sta::find_timing_paths -to $pins -path_delay min -group_path_count 1 -scenes fast] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+# Hold at FF into the macro and its gate's enable, counted only on pins
+# whose setup at SS has too little room for hold cells. The fill inputs
+# keep hundreds of ps, so hold repair pads them, while the read address
+# and the enables must keep their hold without help.
+proc tight_hold_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    if {[worst_setup_slack [list $pin]] >= $::sram_later_pad_room} {
+      continue
+    }
+    set worst [expr {min($worst, [worst_hold_slack [list $pin]])}]
+  }
+  return $worst
+}
+
+proc sram_output_slack {name} {
+  set worst 1e30
+  foreach path [sta::find_timing_paths -from [sta::find_instance $name] -path_delay max -group_path_count 1 -scenes slow] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+set delayed {}
+set delay_index 0
+if {$sram_later_steps_max > 0} {
+  dict for {name copy} $sram_copies {
+    set gate_name [lindex [dict get $sram_gates $name] 0]
+    set inputs [concat [sram_input_pins $name] [sram_enable_pin $gate_name]]
+    set first_slack [worst_setup_slack $inputs]
+    set steps 0
+    while {$steps < $sram_later_steps_max && [worst_setup_slack $inputs] < $sram_later_target} {
+      set clock_net [[[$block findInst $gate_name] findITerm CLK] getNet]
+      set buffer [insert_buffer -net [$clock_net getName] -buffer_cell $sram_later_buffer \
+        -buffer_name sram_clock_delay_$delay_index -net_name sram_clock_delay_net_$delay_index \
+        -load_pins [list $gate_name/CLK]]
+      incr delay_index
+      estimate_parasitics -placement
+      set output_slack [sram_output_slack $name]
+      set hold_slack [tight_hold_slack $inputs]
+      if {$output_slack < $sram_setup_reserve || $hold_slack < $hold_margin} {
+        lappend delayed [format "  %-48s step %d undone: output slack %6.1f ps, FF hold %6.1f ps" \
+          $name [expr {$steps + 1}] $output_slack $hold_slack]
+        set inst [$block findInst [get_full_name $buffer]]
+        set output [[$inst findITerm Y] getNet]
+        [[$block findInst $gate_name] findITerm CLK] disconnect
+        [[$block findInst $gate_name] findITerm CLK] connect [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+      }
+      incr steps
+    }
+    if {$steps > 0} {
+      lappend delayed [format "  %-48s %d buffers later, input slack %6.1f to %6.1f ps, output slack %6.1f ps, FF hold %6.1f ps" \
+        $name $steps $first_slack [worst_setup_slack $inputs] [sram_output_slack $name] [tight_hold_slack $inputs]]
+    }
+  }
+}
+if {$sram_later_steps_max > 0} {
+  puts "cts: SRAM gate clocks delayed while inputs or enables miss $sram_later_target ps, [llength $delayed] macros"
+  puts [join $delayed \n]
+  detailed_placement
+}
+
 set report [file join $reports_dir 4_cts_clocks.rpt]
 set title [open $report w]
 puts $title "Clock trees and worst paths before repair, estimated wires"
@@ -456,6 +542,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 repair_design
+if {$slvt_cap_percent > 0} {
+  estimate_parasitics -placement
+  swap_failing_to_slvt $block $setup_margin $slvt_cap_percent $slvt_rounds [file join $reports_dir 4_cts_vt.rpt] slow
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_hold_at_loads $hold_margin

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/vt_swap.tcl
 
 load_stage [file join $results_dir 2_pdn.odb]
 set block [ord::get_db_block]
@@ -42,6 +43,10 @@ foreach net $enable_tree {
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+if {$slvt_place_percent > 0} {
+  estimate_parasitics -placement
+  swap_failing_to_slvt $block 0 $slvt_place_percent $slvt_rounds [file join $reports_dir 3_place_vt.rpt]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,7 +36,7 @@ PNR_ENV = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
           CELL_LEFS="$(strip $(PNR_CELL_LEFS))" MACRO_LEFS="$(strip $(PNR_MACRO_LEFS))" \
           SLOW_LIBS="$(strip $(PNR_SLOW_LIBS))"
 
-PNR_SCRIPTS = flow/config.tcl flow/common.tcl flow/scan.tcl flow/spares.tcl $(FLOW_SETTINGS)
+PNR_SCRIPTS = flow/config.tcl flow/common.tcl flow/scan.tcl flow/spares.tcl flow/vt_swap.tcl $(FLOW_SETTINGS)
 
 # Runs a stage script in the layout tool, log kept, tail shown on failure
 define run_stage
@@ -62,7 +62,7 @@ place: $(PNR_DIR)/3_place.def
 # inputs and the previous stage's stamp, so a stage is redone when an input's
 # content changes and never for a new date. The stamp macro comes from the
 # top Makefile.
-PNR_STAGE_SETTINGS = threads=$(PNR_THREADS)
+PNR_STAGE_SETTINGS = threads=$(PNR_THREADS) period=$(CLOCK_PERIOD_PS)
 
 $(PNR_DIR)/1_floorplan.sum: FORCE
 	$(call stamp,flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST) $(PNR_SDC) $(PNR_TECH_LEF) $(PNR_TRACKS) $(PNR_RC),$(PNR_STAGE_SETTINGS))
@@ -109,7 +109,7 @@ PNR_BAD_CASES = macro_moved macro_orient pin_edge halo_cell long_chain gate_tied
                 slvt_share utilization_high spare_hole spare_strip spare_clocked flop_unchained macro_on_leaf
 
 # The SLVT case needs the kit's SLVT cells beside the flow's own
-PNR_BAD_LEFS  ?= $(PNR_CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+PNR_BAD_LEFS  ?= $(PNR_CELL_LEFS) $(filter-out $(PNR_CELL_LEFS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
 
 test-check-floorplan: $(PNR_DIR)/3_place.def
 	$(call check_tool,OPENROAD)
@@ -200,3 +200,23 @@ gate-report: $(PNR_DIR)/$(GATE_STAGE).odb
 	    || { tail -n 30 $(PNR_LOGS)/$(GATE_STAGE)_gates_$$corner.log; exit 1; }; \
 	  cat $(PNR_REPORTS)/$(GATE_STAGE)_gates_$$corner.rpt; \
 	done
+
+# ----------------------------------------------------------------------
+# Failing endpoints in slack bands
+# ----------------------------------------------------------------------
+
+# Failing setup endpoints at SS and hold endpoints at FF by unit, path
+# class and band of slack, with the tile bank inputs by branch, on the
+# placed database or the one that BANDS_STAGE names
+BANDS_STAGE ?= 3_place
+
+.PHONY: endpoint-bands
+endpoint-bands: $(PNR_DIR)/$(BANDS_STAGE).odb
+	$(call check_tool,PNR)
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@for corner in slow fast; do \
+	  $(PNR_ENV) $(CLOSING_ENV) BANDS_CORNER=$$corner BANDS_STAGE=$(BANDS_STAGE) \
+	    $(PNR) -exit flow/endpoint_bands.tcl > $(PNR_LOGS)/$(BANDS_STAGE)_bands_$$corner.log 2>&1 \
+	    || { tail -n 30 $(PNR_LOGS)/$(BANDS_STAGE)_bands_$$corner.log; exit 1; }; \
+	done
+	@cat $(PNR_REPORTS)/$(BANDS_STAGE)_bands_slow.rpt $(PNR_REPORTS)/$(BANDS_STAGE)_bands_fast.rpt
