@@ -36,7 +36,13 @@ set_thread_count $threads
 # Design
 # ----------------------------------------------------------------------
 
-read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_FILES)
+# The speed grade is given only where it differs from the RTL's default
+# of 0, so that the 1.0 GHz designs are read as before
+set parameters [list -parameter LANES=$::env(SYNTH_LANES)]
+if {[info exists ::env(SYNTH_GRADE)] && $::env(SYNTH_GRADE) ne "" && $::env(SYNTH_GRADE) != 0} {
+    lappend parameters -parameter SPEED_GRADE=$::env(SYNTH_GRADE)
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 set_reset_inputs {rst_n cfg_rst_n}
 
 # Modules are kept for the cell counts and later unit-level proofs, and
@@ -209,6 +215,7 @@ close $channel
 set channel [open $output/counts.txt w]
 set flops [lmap cell [all_registers -cells] {expr {[get_property $cell is_macro] ? [continue] : $cell}}]
 puts $channel [format "%-15s %s"   lanes          $::env(SYNTH_LANES)]
+puts $channel [format "%-15s %s"   speed_grade    [expr {[info exists ::env(SYNTH_GRADE)] ? $::env(SYNTH_GRADE) : 0}]]
 puts $channel [format "%-15s %d"   cells          $all_cells]
 puts $channel [format "%-15s %d"   registers      [llength $flops]]
 puts $channel [format "%-15s %.1f" area_um2       $all_area]

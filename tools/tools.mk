@@ -35,8 +35,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 # stages for eqcheck and DIR/counts.txt
 define synthesize
 rm -rf $1/stages $1/$(TOP).v && mkdir -p $1
-SYNTH_TOP=$(TOP) SYNTH_DIR=$1 SYNTH_LANES=$2 SYNTH_THREADS=$(THREADS) \
-SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
+SYNTH_TOP=$(TOP) SYNTH_DIR=$1 SYNTH_LANES=$2 SYNTH_GRADE=$(SPEED_GRADE) SYNTH_THREADS=$(THREADS) \
+SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC=$(RC_TCL) \
 SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) SIGNOFF_HELPERS=$(SIGNOFF_HOME) \
 $(SYNTH) $(SYNTH_SCRIPT) > $1/synth.log 2>&1 || { tail -30 $1/synth.log; exit 1; }
@@ -63,7 +63,7 @@ endef
 # $(call prove_equivalence,DIR,NETLIST,STAGES,LANES)
 define prove_equivalence
 rm -rf $1/in && mkdir -p $1/in
-$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$4 \
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$4 $(if $(filter-out 0,$(SPEED_GRADE)),-G SPEED_GRADE=$(SPEED_GRADE)) \
     --hierarchical --remove-port scan_out --findings $1/in/ref.found \
     -o $1/in/ref.v $(RTL_FILES) > $1/ref.log 2>&1 || { tail -30 $1/ref.log; exit 1; }
 tclsh tools/eqcheck/drop_outputs.tcl $(TOP) $2 $1/in/net.v scan_out
