@@ -21,6 +21,7 @@
     "rtl/tnr_warp_lane.sv",
     "rtl/tnr_tap_fetch.sv",
     "rtl/tnr_write_out.sv",
+    "rtl/tnr_axi_slice.sv",
     "rtl/tnr.sv"
   ],
   "inc": [],

@@ -21,6 +21,7 @@
     "rtl/tnr_warp_lane.sv",
     "rtl/tnr_tap_fetch.sv",
     "rtl/tnr_write_out.sv",
+    "rtl/tnr_axi_slice.sv",
     "rtl/tnr.sv"
   ],
   "inc": [],
@@ -100,6 +101,7 @@
     "documents": []
   },
   "defines": [
-    "TNR_LANES=1"
+    "TNR_LANES=1",
+    "TNR_SPEED_GRADE=1"
   ]
 }

@@ -2,13 +2,19 @@
 // tnr.sv: temporal noise reduction engine, top level
 // ----------------------------------------------------------------------
 
-// Lanes of a build, chosen by its configuration
+// Lanes and speed grade of a build, chosen by its configuration. Grade 0
+// is the 1.0 GHz design and grade 1 adds the port slices of 1.2 GHz.
 `ifndef TNR_LANES
 `define TNR_LANES 1
 `endif
 
+`ifndef TNR_SPEED_GRADE
+`define TNR_SPEED_GRADE 0
+`endif
+
 module tnr #(
-  parameter int LANES = `TNR_LANES
+  parameter int LANES       = `TNR_LANES,
+  parameter int SPEED_GRADE = `TNR_SPEED_GRADE
 ) (
   // clocks and resets
   input  logic         clk,
@@ -416,7 +422,9 @@ module tnr #(
   logic [LANES-1:0][9:0]   out_sample;
   logic                    out_ready;
 
-  tnr_tile_fetch u_tile_fetch (
+  tnr_tile_fetch #(
+    .SPEED_GRADE (SPEED_GRADE)
+  ) u_tile_fetch (
     .clk                (clk),
     .rst_n_port         (rst_n),
     .rst_n_core         (rst_n_core),
@@ -501,7 +509,8 @@ module tnr #(
   );
 
   tnr_write_out #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .SPEED_GRADE (SPEED_GRADE)
   ) u_write_out (
     .clk                (clk),
     .rst_n_port         (rst_n),

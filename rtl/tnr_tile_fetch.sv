@@ -2,7 +2,9 @@
 // tnr_tile_fetch.sv: footprint bound, AXI4 read master, buffer fill
 // ----------------------------------------------------------------------
 
-module tnr_tile_fetch (
+module tnr_tile_fetch #(
+  parameter int SPEED_GRADE = 0
+) (
   input  logic                 clk,
   input  logic                 rst_n_port,
   input  logic                 rst_n_core,
@@ -457,11 +459,13 @@ module tnr_tile_fetch (
   // Row requests and 4 KB split
   // ------------------------------------------------------------------
 
-  // The AR port register holds one burst. A row that crosses a 4 KB
-  // boundary is split when it is loaded, and its second burst follows
-  // once the first is taken. ARVALID is raised only while fewer than 32
-  // bursts are outstanding.
+  // The AR register holds one burst. A row that crosses a 4 KB boundary
+  // is split when it is loaded, and its second burst follows once the
+  // first is taken. ARVALID is raised only while fewer than 32 bursts are
+  // outstanding. Behind the port slices the count is taken on the unit's
+  // side, where it is never below the count at the port.
   logic        ar_valid;
+  logic        ar_ready;
   logic        ar_held;
   logic [31:4] ar_address;
   logic [2:0]  ar_length;
@@ -478,7 +482,7 @@ module tnr_tile_fetch (
   logic [8:0]  page_room;
   logic        row_crosses;
 
-  assign ar_taken  = ar_valid & m_axi_rd_arready;
+  assign ar_taken  = ar_valid & ar_ready;
   assign ar_free   = ~ar_held | (ar_taken & (ar_rest == 3'd0));
   assign row_issue = (setup_state == SETUP_READY) & ~issue_done & ~sequence_start & ar_free;
 
@@ -541,15 +545,39 @@ module tnr_tile_fetch (
   // Read address port
   // ------------------------------------------------------------------
 
-  assign m_axi_rd_arvalid = ar_valid;
-  assign m_axi_rd_araddr  = {ar_address, 4'd0};
-  assign m_axi_rd_arlen   = {5'd0, ar_length};
+  // The 1.2 GHz grade takes the port through a register slice, so the
+  // unit's AR register hands over to the slice and not to the port. Like
+  // the port registers, the slice is reset by the port and by the unit.
+  if (SPEED_GRADE == 0) begin : g_ar_port
+    assign m_axi_rd_arvalid = ar_valid;
+    assign m_axi_rd_araddr  = {ar_address, 4'd0};
+    assign m_axi_rd_arlen   = {5'd0, ar_length};
+    assign ar_ready         = m_axi_rd_arready;
+  end else begin : g_ar_slice
+    logic [30:0] port_request;
+
+    tnr_axi_slice #(
+      .WIDTH (31)
+    ) u_slice (
+      .clk       (clk),
+      .rst_n     (rst_n_port & reset_n),
+      .in_valid  (ar_valid),
+      .in_ready  (ar_ready),
+      .in_data   ({ar_address, ar_length}),
+      .out_valid (m_axi_rd_arvalid),
+      .out_ready (m_axi_rd_arready),
+      .out_data  (port_request)
+    );
+
+    assign m_axi_rd_araddr = {port_request[30:3], 4'd0};
+    assign m_axi_rd_arlen  = {5'd0, port_request[2:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_port || !reset_n) begin
       ar_valid <= 1'b0;
     end else begin
-      ar_valid <= (ar_valid & ~m_axi_rd_arready)
+      ar_valid <= (ar_valid & ~ar_ready)
                 | (ar_held_next & (outstanding_next < 6'(OUTSTANDING_LIMIT)));
     end
   end
@@ -569,8 +597,12 @@ module tnr_tile_fetch (
   // Beats are written from the port into a two-beat queue. RREADY is
   // registered, so it is raised only while the queue can take a beat in
   // this cycle and another in the next.
+  logic             r_valid;
   logic             r_ready;
   logic             r_accept;
+  logic [127:0]     r_data;
+  logic [1:0]       r_resp;
+  logic             r_last;
   logic [1:0][79:0] queue_samples;
   logic [1:0]       queue_count;
   logic [1:0]       queue_count_next;
@@ -580,9 +612,47 @@ module tnr_tile_fetch (
   logic [79:0]      head_samples;
   logic             beat_pop;
 
-  assign m_axi_rd_rready = r_ready;
-  assign r_accept        = m_axi_rd_rvalid & r_ready;
-  assign burst_end       = r_accept & m_axi_rd_rlast;
+  // The 1.2 GHz grade takes the beats through a register slice, whose own
+  // flop raises RREADY. Only the bits that the queue and the error event
+  // use go through it.
+  if (SPEED_GRADE == 0) begin : g_r_port
+    assign r_valid         = m_axi_rd_rvalid;
+    assign r_data          = m_axi_rd_rdata;
+    assign r_resp          = m_axi_rd_rresp;
+    assign r_last          = m_axi_rd_rlast;
+    assign m_axi_rd_rready = r_ready;
+  end else begin : g_r_slice
+    logic [82:0] port_beat;
+    logic [82:0] unit_beat;
+
+    always_comb begin
+      port_beat = {80'd0, m_axi_rd_rresp, m_axi_rd_rlast};
+      r_data    = '0;
+      for (int k = 0; k < 8; k++) begin
+        port_beat[3 + 10 * k +: 10] = m_axi_rd_rdata[16 * k +: 10];
+        r_data[16 * k +: 10]        = unit_beat[3 + 10 * k +: 10];
+      end
+    end
+
+    tnr_axi_slice #(
+      .WIDTH (83)
+    ) u_slice (
+      .clk       (clk),
+      .rst_n     (rst_n_port & reset_n),
+      .in_valid  (m_axi_rd_rvalid),
+      .in_ready  (m_axi_rd_rready),
+      .in_data   (port_beat),
+      .out_valid (r_valid),
+      .out_ready (r_ready),
+      .out_data  (unit_beat)
+    );
+
+    assign r_resp = unit_beat[2:1];
+    assign r_last = unit_beat[0];
+  end
+
+  assign r_accept  = r_valid & r_ready;
+  assign burst_end = r_accept & r_last;
 
   assign head_valid       = queue_count != 2'd0;
   assign head_samples     = queue_samples[queue_read];
@@ -604,7 +674,7 @@ module tnr_tile_fetch (
     end
     if (r_accept) begin
       for (int k = 0; k < 8; k++) begin
-        queue_samples[queue_write][10 * k +: 10] <= m_axi_rd_rdata[16 * k +: 10];
+        queue_samples[queue_write][10 * k +: 10] <= r_data[16 * k +: 10];
       end
     end
   end
@@ -613,7 +683,7 @@ module tnr_tile_fetch (
     if (!reset_n) begin
       read_error_event <= 1'b0;
     end else begin
-      read_error_event <= r_accept & (m_axi_rd_rresp != 2'b00);
+      read_error_event <= r_accept & (r_resp != 2'b00);
     end
   end
 

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------
 
 module tnr_write_out #(
-  parameter int LANES = 2
+  parameter int LANES       = 2,
+  parameter int SPEED_GRADE = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n_port,
@@ -68,6 +69,7 @@ module tnr_write_out #(
   // ------------------------------------------------------------------
 
   logic        aw_valid;
+  logic        aw_ready;
   logic [31:6] row_address;
   logic        w_valid;
   logic [79:0] w_samples;
@@ -76,8 +78,6 @@ module tnr_write_out #(
   logic        b_valid;
   logic [1:0]  b_resp;
 
-  assign m_axi_wr_awvalid = aw_valid;
-  assign m_axi_wr_awaddr  = {row_address, 6'd0};
   assign m_axi_wr_awlen   = 8'd3;
   assign m_axi_wr_wvalid  = w_valid;
   assign m_axi_wr_wlast   = w_last;
@@ -95,7 +95,7 @@ module tnr_write_out #(
   logic aw_taken;
   logic w_load;
 
-  assign aw_taken = aw_valid & m_axi_wr_awready;
+  assign aw_taken = aw_valid & aw_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n_port || !reset_n) begin
@@ -106,7 +106,7 @@ module tnr_write_out #(
     end else begin
       if (aw_raise) begin
         aw_valid <= 1'b1;
-      end else if (m_axi_wr_awready) begin
+      end else if (aw_ready) begin
         aw_valid <= 1'b0;
       end
       if (w_load) begin
@@ -121,6 +121,32 @@ module tnr_write_out #(
 
   always_ff @(posedge clk) begin
     b_resp <= m_axi_wr_bresp;
+  end
+
+  // The 1.2 GHz grade takes AW through a register slice, so the unit's AW
+  // register hands over to the slice and not to the port. Like the port
+  // registers, the slice is reset by the port and by the unit.
+  if (SPEED_GRADE == 0) begin : g_aw_port
+    assign m_axi_wr_awvalid = aw_valid;
+    assign m_axi_wr_awaddr  = {row_address, 6'd0};
+    assign aw_ready         = m_axi_wr_awready;
+  end else begin : g_aw_slice
+    logic [31:6] port_address;
+
+    tnr_axi_slice #(
+      .WIDTH (26)
+    ) u_slice (
+      .clk       (clk),
+      .rst_n     (rst_n_port & reset_n),
+      .in_valid  (aw_valid),
+      .in_ready  (aw_ready),
+      .in_data   (row_address),
+      .out_valid (m_axi_wr_awvalid),
+      .out_ready (m_axi_wr_awready),
+      .out_data  (port_address)
+    );
+
+    assign m_axi_wr_awaddr = {port_address, 6'd0};
   end
 
   // ------------------------------------------------------------------
@@ -203,11 +229,12 @@ module tnr_write_out #(
   logic [1:0]      queue_count_next;
   logic            queue_pop;
   logic            w_first;
+  logic            w_address_raised;
   logic [2:0]      aw_ahead;
 
   assign queue_pop = (queue_count != 2'd0)
                    & (~w_valid | m_axi_wr_wready)
-                   & (~w_first | (aw_ahead != 3'd0));
+                   & (~w_first | w_address_raised);
   assign w_load    = queue_pop;
 
   assign queue_count_next = queue_count + {1'b0, beat_push} - {1'b0, queue_pop};
@@ -247,8 +274,8 @@ module tnr_write_out #(
   // Row addresses
   // ------------------------------------------------------------------
 
-  // The address register is the AW port register, and it moves to the
-  // next row when its address is taken. Row r + 1 of a tile is one stride
+  // The address register is the AW register, and it moves to the next
+  // row when its address is taken. Row r + 1 of a tile is one stride
   // below row r, and row r of the next tile 64 bytes to the right, so only
   // the first tile of each tile row captures where the next one starts.
   logic [31:6] luma_start;
@@ -268,7 +295,7 @@ module tnr_write_out #(
 
   assign aw_raise = busy & ~aw_finished
                   & ~(aw_taken & (aw_row == 5'(ROWS_PER_TILE - 1)) & tile_last_in_frame)
-                  & (~aw_valid | m_axi_wr_awready)
+                  & (~aw_valid | aw_ready)
                   & (aw_ahead < 3'(AHEAD_LIMIT))
                   & (outstanding < 6'(OUTSTANDING_LIMIT));
 
@@ -328,6 +355,37 @@ module tnr_write_out #(
 
   assign w_burst_start = queue_pop & w_first;
   assign b_taken       = b_valid & (outstanding != 6'd0);
+
+  // A burst's first W beat waits until its address has been raised at the
+  // port. Behind the AW slice that is later than aw_raise, so the addresses
+  // that the slice has raised at the port are counted apart: a new AWVALID
+  // at the port is one after an idle or accepting cycle.
+  if (SPEED_GRADE == 0) begin : g_w_start
+    assign w_address_raised = aw_ahead != 3'd0;
+  end else begin : g_w_start_slice
+    logic       port_fresh;
+    logic       port_raise;
+    logic [2:0] port_ahead;
+
+    assign port_raise       = m_axi_wr_awvalid & port_fresh;
+    assign w_address_raised = (port_ahead != 3'd0) | port_raise;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_port || !reset_n) begin
+        port_fresh <= 1'b1;
+      end else begin
+        port_fresh <= ~m_axi_wr_awvalid | m_axi_wr_awready;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!reset_n) begin
+        port_ahead <= 3'd0;
+      end else begin
+        port_ahead <= port_ahead + {2'b0, port_raise} - {2'b0, w_burst_start};
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin

@@ -2,6 +2,11 @@
 // tnr_extra_tb.sv: directed testbench of tnr for limit cases
 // ----------------------------------------------------------------------
 
+// The speed grade of the design, as the RTL takes it
+`ifndef TNR_SPEED_GRADE
+`define TNR_SPEED_GRADE 0
+`endif
+
 module tnr_extra_tb;
 
   import tnr_tb_pkg::*;
@@ -372,12 +377,16 @@ module tnr_extra_tb;
 
   // Beats accepted since the frame started. While read_bound is set, at
   // most that many may be accepted, and RREADY stays low once they are.
+  // The 1.2 GHz grade's port slice on R takes two beats beyond them and
+  // holds them until the buffer is free.
+  localparam int READ_SLICE_BEATS = `TNR_SPEED_GRADE != 0 ? 2 : 0;
+
   int r_accepted = 0;
   int read_bound = -1;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
-      if (read_bound >= 0 && r_accepted >= read_bound && m_axi_rd_rready === 1'b1) begin
+      if (read_bound >= 0 && r_accepted >= read_bound + READ_SLICE_BEATS && m_axi_rd_rready === 1'b1) begin
         fail($sformatf("RREADY high after %0d beats, while the buffer of the next beat is in use",
                        r_accepted));
       end
@@ -895,6 +904,41 @@ module tnr_extra_tb;
     load_case("extra_turn");
     run_frame();
     check_frame();
+  endtask
+
+  // ====================================================================
+  // Memory latency
+  // ====================================================================
+
+  // The reset_frame case run as the workload is, with the memory answering
+  // after 182 cycles: the NoC's 150 ns round trip at 1.2 GHz and the two
+  // cycles of the read slices. +latency=N sets another latency.
+  task automatic test_long_latency();
+    int     latency = 182;
+    longint start;
+    longint window;
+    real    samples;
+    void'($value$plusargs("latency=%d", latency));
+    memory.latency = latency;
+    load_case("reset_frame");
+    program_frame();
+    link.send();
+    start_frame();
+    start = write_taken_cycle();
+    wait_done();
+    check_frame();
+
+    samples = real'(width()) * real'(height()) * 1.5;
+    window  = memory.last_w_cycle - memory.first_w_cycle;
+    if (window <= 0 || memory.first_ar_cycle < 0) begin
+      fail($sformatf("long_latency: no read or write window (%0d W cycles)", window));
+      return;
+    end
+    note($sformatf("long_latency: %0d tiles at %0d lanes, latency %0d, fit %0d cycles, %0d R beats, %0.0f samples in %0d W cycles, up to %0d bursts outstanding",
+                   case_word[31], LANES, latency, memory.first_ar_cycle - start, memory.r_count, samples, window,
+                   memory.peak_outstanding));
+    $display("FIGURE long_latency_lane_util_pct %0.2f", 100.0 * samples / (real'(LANES) * real'(window)));
+    $display("FIGURE long_latency_frame_cycles %0d", irq_change_cycle - start);
   endtask
 
   // ====================================================================
@@ -1548,6 +1592,7 @@ module tnr_extra_tb;
       "write_ahead":       test_write_ahead();
       "read_hold":         test_read_hold();
       "turn":              test_turn();
+      "long_latency":      test_long_latency();
       "mask_lanes":        test_mask_lanes();
       "mask_irq":          test_mask_irq();
       "enable_ones":       test_enable_ones();
