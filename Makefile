@@ -530,6 +530,10 @@ project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
 	done; \
 	exit $$failed
 
+# The port slice's unit bench and the watches on the two fixed latencies
+include tests/unit/slice.mk
+include tests/latency/latency.mk
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -561,7 +565,12 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # ----------------------------------------------------------------------
 
 CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
-            test-sram-gates
+            test-sram-gates $(CI_STEPS_$(DESIGN))
+
+# The fixed latencies at both grades, and the slice's own bench with the
+# grade that has it
+CI_STEPS_tnr     := test-fixed-latency
+CI_STEPS_tnr_1g2 := test-fixed-latency test-slice test-slice-bad
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,
@@ -569,20 +578,22 @@ CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence earl
 CI_LISTED_MISSES :=
 
 # Every step runs for each design even after one fails, and the last line
-# counts them. Where the machine has CPUs for both, the two designs run
-# side by side, each on its own eight, after the technology that they
+# counts them. Where the machine has CPUs for all three, the designs run
+# side by side, each on its own five, after the technology that they
 # share has been written.
-CI_DESIGNS     := tnr tnr_l2
-CI_CPUS_tnr    := 0-7
-CI_CPUS_tnr_l2 := 7-14
-CI_PARALLEL    := $(shell test "$$(nproc)" -ge 15 && echo yes)
+CI_DESIGNS      := tnr tnr_l2 tnr_1g2
+CI_CPUS_tnr     := 0-4
+CI_CPUS_tnr_l2  := 5-9
+CI_CPUS_tnr_1g2 := 10-14
+CI_THREADS      := 5
+CI_PARALLEL     := $(shell test "$$(nproc)" -ge 15 && echo yes)
 
 .PHONY: ci ci-design
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory tech > build/ci_tech.log 2>&1 || { tail -20 build/ci_tech.log; echo "0 passed, 1 failed"; exit 1; }
 	@$(foreach design,$(CI_DESIGNS),$(MAKE) --no-print-directory ci-design DESIGN=$(design) \
-	    $(if $(CI_PARALLEL),CPUS=$(CI_CPUS_$(design))) > build/ci_$(design).log 2>&1 $(if $(CI_PARALLEL),&,;)) \
+	    $(if $(CI_PARALLEL),CPUS=$(CI_CPUS_$(design)) THREADS=$(CI_THREADS)) > build/ci_$(design).log 2>&1 $(if $(CI_PARALLEL),&,;)) \
 	wait; \
 	passed=0; failed=0; \
 	for design in $(CI_DESIGNS); do \
