@@ -49,6 +49,54 @@ if {[info commands extract_for_timing] eq ""} {
 }
 
 # ----------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------
+
+# Nets of a port's distribution: the port's net, the nets behind buffers
+# on it, and the nets out of the first gates that it reaches, which carry
+# the reset that each unit's port registers take
+proc reset_distribution_nets {block port_name} {
+  set found {}
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set depth 0
+  while {[llength $nets] && $depth < 8} {
+    set next {}
+    foreach net $nets {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|AND|INV)} $master]} {
+          set output ""
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} {
+              set output $term
+            }
+          }
+          if {$output ne "" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return [lsort -unique $found]
+}
+
+# Routing layers for some nets. The tool options of tools/ give the
+# command, and without it the nets keep the layers of every net.
+if {[info commands route_on_layers] eq ""} {
+  proc route_on_layers {nets layers} {
+    puts "route: no command for the layers of single nets, [llength $nets] nets keep every layer"
+  }
+}
+
+# ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------
 

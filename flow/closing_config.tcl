@@ -49,6 +49,16 @@ set clock_balance_step_guess  20
 set clock_balance_limit       12
 
 # ----------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------
+
+# Branches of the core reset at least this long go on the upper layers;
+# none for a design whose reset has time
+set reset_port           rst_n
+set reset_far_span       0
+set reset_far_layers     M5-M7
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 

@@ -170,6 +170,7 @@ set scan_trunk_fanout    8
 set scan_inverter        INVx1
 set scan_strip_height    4.0
 set chain_search_depth   32
+set scan_head_at_port    0
 
 # ----------------------------------------------------------------------
 # Placement

@@ -95,6 +95,23 @@ puts "route: notch obstruction cut back around link pins: [join $pocketed {, }]"
 # Global route
 # ----------------------------------------------------------------------
 
+# Far branches of the core reset
+# rst_n must reach the port registers of every unit in the cycle that
+# samples it, across the die from its west-edge pin, and no register may
+# stand on it. Its long branches are routed on the upper layers, where a
+# wire of 100 um costs a third of the delay that it has on M2 and M3.
+if {$reset_far_span > 0} {
+  set far {}
+  foreach net [reset_distribution_nets $block $reset_port] {
+    set box [$net getTermBBox]
+    if {[um [expr {[$box dx] + [$box dy]}]] >= $reset_far_span} {
+      lappend far $net
+    }
+  }
+  route_on_layers $far $reset_far_layers
+  puts "route: [llength $far] branches of $reset_port over $reset_far_span um on $reset_far_layers: [join [lmap net $far {$net getName}] {, }]"
+}
+
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $signal_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 set congestion_file [file join $reports_dir 5_route_congestion.rpt]

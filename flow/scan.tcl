@@ -585,15 +585,39 @@ proc remove_unloaded_buffers {block} {
 # cell, while links between leaves carry their skew. Each chain keeps its
 # flops and ports, and takes its leaves in the order in which the chain of
 # the placement first met them, each leaf's flops in their old order.
+# Where the design asks for it, each chain starts instead at its flop
+# nearest its scan-in pin, with that flop's leaf first, so that the short
+# budget of the scan inputs in functional mode is spent on no wire.
+proc nearest_to_port {block members port_name} {
+  set box [[$block findBTerm $port_name] getBBox]
+  set nearest ""
+  set nearest_distance 1e30
+  foreach inst $members {
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - [um [$box xCenter]]) + abs($y - [um [$box yCenter]])}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
+
 proc order_chains_by_leaf {block chains_file} {
   set record [open $chains_file w]
   set before 0
   set after 0
+  set heads {}
   for {set index 0} {$index < $::scan_chain_count} {incr index} {
     set members [chain_members $block $index]
     set rank {}
     set keyed {}
     set position 0
+    if {$::scan_head_at_port} {
+      lassign [nearest_to_port $block $members "$::scan_in_port\[$index\]"] head distance
+      set members [concat [list $head] [lsearch -all -inline -not -exact $members $head]]
+      lappend heads [format "  chain %2d starts %5.1f um from its scan-in pin" $index $distance]
+    }
     foreach inst $members {
       set leaf [[[$inst findITerm CLK] getNet] getName]
       if {![dict exists $rank $leaf]} {
@@ -628,6 +652,9 @@ proc order_chains_by_leaf {block chains_file} {
     }
   }
   close $record
+  if {[llength $heads]} {
+    puts "scan: chains start at the flop nearest their scan-in pin\n[join $heads \n]"
+  }
   set removed [remove_unloaded_buffers $block]
   puts "scan: chains ordered by clock leaf, $before leaf changes along the chains before and $after after,\
  $removed chain buffers removed"

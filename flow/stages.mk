@@ -220,3 +220,16 @@ endpoint-bands: $(PNR_DIR)/$(BANDS_STAGE).odb
 	    || { tail -n 30 $(PNR_LOGS)/$(BANDS_STAGE)_bands_$$corner.log; exit 1; }; \
 	done
 	@cat $(PNR_REPORTS)/$(BANDS_STAGE)_bands_slow.rpt $(PNR_REPORTS)/$(BANDS_STAGE)_bands_fast.rpt
+
+# ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+# SLVT share by unit on the final database, or the one that VT_STAGE names
+VT_STAGE ?= 6_final
+
+.PHONY: vt-mix
+vt-mix: $(PNR_DIR)/$(VT_STAGE).odb
+	$(call check_tool,PNR)
+	$(call run_stage,VT_STAGE=$(VT_STAGE) $(PNR),$(VT_STAGE)_vt_mix,flow/vt_mix.tcl)
+	@cat $(PNR_REPORTS)/$(VT_STAGE)_vt.rpt

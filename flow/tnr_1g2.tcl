@@ -25,3 +25,27 @@ set slvt_cap_percent     15
 # Tile bank read addresses and gate enables lack time at 0.833 ns, while
 # the paths out of the banks keep over 300 ps
 set sram_later_steps_max 3
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# scan_in keeps 303 ps in functional mode, so each chain starts beside
+# its pin
+set scan_head_at_port    1
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+
+# The outline is that of tnr, so placed utilization follows from the
+# cells: 57.0% with the port slices (specification section 12.1)
+set target_utilization   0.57
+
+# ----------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------
+
+# rst_n keeps 303 ps into the clk registers, so its far branches go on
+# the upper layers
+set reset_far_span       50
