@@ -14,3 +14,11 @@ proc extract_for_timing {rules} {
 # laypnr's timing model writer puts the early arcs of an output in the
 # groups with an sdf_cond, and says so in this comment of the library
 set timing_model_early_note {*Early times stand in the groups with an sdf_cond*}
+
+# laypnr gives single nets a range of routing layers, which its routers
+# and repairs keep to
+proc route_on_layers {nets layers} {
+  if {[llength $nets]} {
+    set_net_routing -layers $layers [lmap net $nets {$net getName}]
+  }
+}
