@@ -105,6 +105,10 @@ TYPICAL_LIBS := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 FAST_LIBS    := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 
 CELL_LEFS  := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+
+# The technology is shared by every design, so it is checked against the
+# cells of every flavour that some design reads, whatever DESIGN is
+TECH_CELL_LEFS := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS   := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 
@@ -150,14 +154,14 @@ FORCE:
 TECH_INPUTS := tech/write_tech.tcl tech/check_layers.py $(KIT_TECH_LEF) \
     $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
     $(PLATFORM_DIR)/fastroute.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt \
-    $(PLATFORM_DIR)/KLayout/asap7.lyp $(CELL_LEFS) $(MACRO_LEFS)
+    $(PLATFORM_DIR)/KLayout/asap7.lyp $(TECH_CELL_LEFS) $(MACRO_LEFS)
 
 $(TECH_DIR)/tech.sum: FORCE
 	$(call stamp,$(TECH_INPUTS),top_layer=$(TOP_LAYER))
 
 $(TECH_OUTPUTS) &: $(TECH_DIR)/tech.sum
 	tclsh tech/write_tech.tcl $(PLATFORM_DIR) $(TOP_LAYER) $(TECH_DIR)
-	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	$(PYTHON_EXE) tech/check_layers.py $(TECH_LEF) $(TECH_CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: tech check-layers
 tech: $(TECH_OUTPUTS)
