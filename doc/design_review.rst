@@ -26,16 +26,19 @@ in the same way, and its findings are DR-17 to DR-21. The plan of the
 metal-only change of release 1.3 was reviewed in the same way before the
 change was made, and its findings are DR-22 to DR-25. The plan of release
 1.4, the next base layers with the SRAM clocks gated, was reviewed in the
-same way before its RTL was changed, and its findings are DR-26 to DR-29. Where the runs
-showed that a finding's own figures were wrong, the table gives the measured
-figures.
+same way before its RTL was changed, and its findings are DR-26 to DR-29.
+The plan of release 1.5, the 1.2 GHz grade ``tnr_1g2``, was reviewed in the
+same way before its RTL and layout work, and its findings are DR-30 to
+DR-34. Where the runs showed that a finding's own figures were wrong, the
+table gives the measured figures.
 
 2 Findings
 ==========
 
 Each finding is listed below with its failing case, its severity, the fix and
 the test or run that covers it. The bench runs are named by their plusargs
-(``test=NAME``) and the layout runs by their record in runs/.
+(``test=NAME``) and the layout runs by their record in runs/, or from
+release 1.5 on by their run name.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +485,100 @@ the test or run that covers it. The bench runs are named by their plusargs
      - ``make test-sram-gates``, in which the assertion fails on a copy with
        one ``clock_enable`` tied low, and the locked bench's stall and
        back-pressure runs on the RTL and the netlists.
+   * - DR-30
+     - At 0.833 ns the tile bank inputs, the bank gate enables and the
+       store gate enables were put at about -94, -78 and -6 ps. The tree
+       step's raise clocks a macro earlier, which spends register-to-SRAM
+       setup, and it raises nothing under 60 ps of input slack, so the
+       banks needed a later clock and the step had no move for it. A later
+       clock costs hold at FF against the macros' flat 50 ps hold. Run
+       trial-1g2 measured the bank read address at -28.8 ps and the fill
+       paths at +206.2 ps or more.
+     - high
+     - The tree step clocks a macro's gate later by up to three BUFx2
+       delays where its inputs or gate enable still miss 10 ps. A step
+       stands only while the paths out of the macro keep 60 ps at SS and
+       the hold at FF of every input with less than 100 ps of setup stays
+       over the hold margin (specification section 16.6). The read address
+       also takes SLVT. The fill paths were not cut, because they keep
+       over 200 ps at placement and over 120 ps after routing, and hold
+       repair pads them.
+     - Run trial-1g2 (register-to-bank setup by branch), the tree stage's
+       list of delayed macros, and timing in both modes at every corner in
+       run signoff-1.5-tnr_1g2.
+   * - DR-31
+     - A failing gate enable was to become a superset made a stage
+       earlier. Such an enable cannot see the stall of its cycle, so in the
+       back-pressure run a macro clock edge comes without an access, the
+       wrappers' edge assertion of release 1.4 fires and the locked bench
+       fails. Each extra edge also costs 2.70 pJ, about 1.0 mW for the
+       banks of the current pass and 5.9 mW for an enable taken from the
+       unit's busy signal, against the 38 mW goal.
+     - high
+     - No superset enable is used. The gate enables met with SLVT and
+       repair, 57.8 ps at worst on the tile banks in run
+       signoff-1.5-tnr_1g2, and every wrapper keeps its exact enable and its
+       assertion of release 1.4 (specification section 11.5).
+     - The locked bench's ``test=stalls`` and ``test=backpressure`` on the
+       RTL and netlists of ``tnr_1g2``, ``make test-sram-gates`` on
+       ``tnr_1g2``, and power_mw in run signoff-1.5-tnr_1g2.
+   * - DR-32
+     - The budget table left out the ports that keep 500 ps outside in
+       func. At 0.833 ns ``rst_n`` has 303 ps into clk registers and 283 ps
+       into cfg_clk registers, and ``scan_in`` 303 ps, which were put near
+       -61 and -13 ps from their slack at 1.0 GHz. A register on ``rst_n``
+       fails the locked bench, because every port valid and ready must fall
+       on the first edge that samples ``rst_n`` low. Run trial-1g2 measured
+       +52.2 ps on ``rst_n`` and +193.6 ps on ``scan_in`` at placement.
+     - high
+     - ``rst_n`` and ``scan_in`` are rows of the budget and trial tables
+       (specification sections 16.1 and 16.2). The distribution of
+       ``rst_n`` is the port buffer and the gates that combine it with each
+       unit's reset, with no register, and its branches of 50 um or more
+       are routed on M5 to M7 (one of about 98 um so far). Each scan chain
+       starts at its flop nearest its scan_in pin, with that flop's clock
+       leaf first (section 16.4).
+     - Run trial-1g2, the locked bench's ``test=core_reset`` and
+       ``test=cfg_reset`` on the RTL and netlists of ``tnr_1g2``, the bad
+       copies in_ready_high and out_valid_kept of ``make test-slice-bad``,
+       and port budgets and setup in func in run signoff-1.5-tnr_1g2.
+   * - DR-33
+     - Input to clock gate had 103.5 ps at 1.0 GHz, about -63 ps at
+       0.833 ns. Synthesis gates register enables of 4 to 16 bits, and the
+       read data queue and the AR and W registers load on conditions that
+       take in RVALID, ARREADY and WREADY, so a port input already drives a
+       gate enable. A slice built the same way keeps the input on that pin.
+     - medium
+     - Each slice loads on registered conditions. An entry loads on every
+       edge while its full flag, a flop, is clear, and the output register
+       reloads every cycle from the entry that heads the slice, so a port
+       input reaches only mux selects and D pins (specification section
+       16.3). W has no slice, because its port path met in the trial. A
+       trace of every gate enable back to the input ports in the
+       synthesized netlists found ARREADY, RVALID and AWREADY at 6, 11 and
+       11 gates at grade 0 and at none at grade 1, and the timer finds no
+       path from them to a gate enable (``make endpoint-bands``).
+     - The input-to-gate column of run trial-1g2 and of the final layout
+       (``make endpoint-bands``), ``make test-slice`` and
+       ``make test-slice-bad``, and the gating and setup items of run
+       signoff-1.5-tnr_1g2.
+   * - DR-34
+     - Every cut was to go into the one RTL, with ``tnr`` and ``tnr_l2``
+       laid out again on it. Both outlines are locked and place at 52.63%
+       and 52.40% with spares, and about 3,000 cells of slices and cuts
+       take both past the 54% of the floorplan check. The slices and one
+       more cycle in the corner projection would also put the lane use of
+       ``tnr_l2`` near 91 to 93%.
+     - high
+     - The grade's structures stand behind the design parameter
+       SPEED_GRADE, whose default from the define TNR_SPEED_GRADE (0)
+       elaborates the RTL of release 1.4. At grade 0 ``tnr`` and
+       ``tnr_l2`` synthesize to their netlists of release 1.4 byte for
+       byte, and their layouts rebuilt from the head give the DEF and GDS
+       checksums of release 1.4. The trial called
+       for no cut, the slices are 895 cells, and ``tnr_1g2`` has its own
+       window of 57% plus or minus 2 points (specification sections 16.1,
+       16.2 and 16.7).
+     - Runs release-1.5-tnr and release-1.5-tnr_l2, the locked bench's 12
+       runs and ``make test-fixed-latency`` at both grades, and run
+       signoff-1.5-tnr_1g2.

@@ -15,8 +15,8 @@ input port to an output port. The ports are listed below.
 ======================== ===== ====== ======= ==========================================
 Port                     Dir   Width  Clock   Function
 ======================== ===== ====== ======= ==========================================
-``clk``                  in    1              core clock, 1.0 GHz
-``cfg_clk``              in    1              register clock, 500 MHz
+``clk``                  in    1              core clock, 1.0 GHz (1.2 GHz in ``tnr_1g2``)
+``cfg_clk``              in    1              register clock, 500 MHz (600 MHz in ``tnr_1g2``)
 ``rst_n``                in    1      clk     core reset, active low, synchronous
 ``cfg_rst_n``            in    1      cfg_clk register reset, active low, synchronous
 ``m_axi_rd_araddr``      out   32     clk     read address, 16-byte aligned
@@ -100,7 +100,7 @@ On the correspondence link, ``corr_ready`` is high while the store is open
 ===========
 
 The registers are 32 bits wide, at byte offsets that are multiples of 4. The
-register map of revision 1 (releases 1.3 and 1.4) is listed below.
+register map of revision 1 (releases 1.3 to 1.5) is listed below.
 Revision 0 (release 1.2 and before) has the same map without IRQ_MASK, and
 its REVISION field reads 0 (section 4). Fields not listed read as 0 and
 ignore writes. Writes honour WSTRB byte by byte.
@@ -187,22 +187,25 @@ revision 0 the same holds from 0x80 up.
 4 Revisions
 ===========
 
-Both designs, ``tnr`` and ``tnr_l2``, exist in two revisions. Revision 0 is
+The designs ``tnr`` and ``tnr_l2`` exist in two revisions. Revision 0 is
 release 1.2 and the releases before it, whose register file is the same.
 Revision 1 adds IRQ_MASK and the REVISION field. It is the revision of
 release 1.3, which made the change in metal on the base layers of release
-1.2, and of release 1.4, which has the same function on new base layers.
-REVISION counts changes of the programming interface, so releases 1.3 and
-1.4 both read 1, and software cannot tell them apart by it. The ports, the
+1.2, of release 1.4, which has the same function on new base layers, and
+of release 1.5. The 1.2 GHz grade ``tnr_1g2`` of release 1.5 has the ports,
+registers and revision of ``tnr``, and exists in revision 1 only (section
+5). REVISION counts changes of the programming interface, so releases 1.3
+to 1.5 all read 1, and software cannot tell them apart by it. The ports, the
 handshakes, the reset rules and every other register are the same in both
 revisions. The differences are listed below.
 
 =========================== ============================ ====================================
-Item                        Revision 0 (release 1.2)     Revision 1 (releases 1.3, 1.4)
+Item                        Revision 0 (release 1.2)     Revision 1 (releases 1.3 to 1.5)
 =========================== ============================ ====================================
 HW_CONFIG[11:8] REVISION    0 (reserved field)           1
-HW_CONFIG, whole word       LANES                        0x100 + LANES (0x101 in ``tnr``,
-                                                         0x102 in ``tnr_l2``)
+HW_CONFIG, whole word       LANES                        0x100 + LANES (0x101 in ``tnr``
+                                                         and ``tnr_1g2``, 0x102 in
+                                                         ``tnr_l2``)
 read of 0x80                SLVERR, read data 0          OKAY, MASK in bit 0
 write of 0x80               SLVERR, no effect            OKAY, MASK from WDATA[0] with WSTRB[0]
 0x84 to 0xFC                SLVERR, read data 0          SLVERR, read data 0
@@ -221,3 +224,45 @@ example, enable the six events and nothing else. Software that writes
 unmapped addresses on purpose, such as a register test, sets MASK on a
 revision 1 part when it writes 0x80 with bit 0 set, and must clear it
 again.
+
+5 The 1.2 GHz grade
+===================
+
+``tnr_1g2`` runs clk at 1.2 GHz and cfg_clk at 600 MHz, divided from clk
+as before. Its ports, handshake rules, registers and reset rules are those
+of ``tnr``. A register slice of two entries stands on each of the AR, R and
+AW channels of the AXI4 masters, and changes only the cycle in which things
+happen there. The channels are listed below.
+
+================= ====== ======== ===================================================
+Channel           Slice  Cycles   At the port
+                         added
+================= ====== ======== ===================================================
+AR                yes    1        ARVALID rises one cycle later than in ``tnr``
+R                 yes    1        a beat is used one cycle later than in ``tnr``,
+                                  and RREADY comes from a flop of the slice
+AW                yes    1        AWVALID rises one cycle later than in ``tnr``
+W, B              no     0        unchanged
+link, AXI4-Lite   no     0        unchanged
+================= ====== ======== ===================================================
+
+The read round trip inside the block is therefore two cycles longer than
+the memory's latency at the port, and each write address leaves one cycle
+later. Because
+RREADY comes from the slice, the port takes up to two beats beyond those
+that the tile buffer can take, and the slice holds them until the buffer
+is free (specification, section 6.8).
+
+W still never leads its AW at the port. The write master counts the
+AWVALIDs raised at the port, and raises a burst's first WVALID only after
+that burst's AWVALID has been raised there, never waiting for AWREADY. The
+limits of section 2 (32 read bursts, 32 write bursts, AW 4 bursts ahead of
+W) are counted where requests and beats enter and leave the slices on the
+block's side. A count there is never below that at the port, so the limits
+hold at the port.
+
+Reset behaves as in ``tnr``. The slices take ``rst_n`` with no register on
+the path, so their valid and ready are low from the first edge that samples
+``rst_n`` low, no port accepts a transfer while the logic behind it is in
+reset, and the beats held in a slice are dropped (specification, section
+16.3).

@@ -14,7 +14,8 @@ For each frame it fits a homography that maps positions in the current frame
 to positions in the previous denoised frame (the reference), warps the
 reference by that homography and blends the warped reference into the current
 frame. Samples are 10-bit, 4:2:0. The block is one flat level, ``tnr``, on
-ASAP7 with the metal stack cut to M7, clocked at 1.0 GHz.
+ASAP7 with the metal stack cut to M7, clocked at 1.0 GHz, or at 1.2 GHz in
+its speed grade ``tnr_1g2`` (section 16).
 
 A frame runs in two phases.
 
@@ -46,38 +47,43 @@ Unit                Clock     Function
 =================== ========= ====================================================
 
 LANES is a parameter of ``tnr`` (1 to 3). It takes its default from the
-define TNR_LANES, and is 1 where no define is given. Two designs are built
-from the one RTL, each on an outline of its own. Both have the top module
-``tnr`` with the same ports, registers, memories and testbench, and only one
-of them is placed on a chip. The designs are listed below.
+define TNR_LANES, and is 1 where no define is given. Three designs are
+built from the one RTL. ``tnr`` and ``tnr_l2`` each have an outline of
+their own, and ``tnr_1g2``, the 1.2 GHz grade of ``tnr`` from release 1.5,
+is laid out on the outline of ``tnr`` (section 16). All three have the top
+module ``tnr`` with the same ports, registers, memories and testbench, and
+only one of them is placed on a chip. The designs are listed below.
 
-============ ====== ============= ========= ================= =========================================
-Design       LANES  Define        Serves    4K frame, limit   Build and build folder
-============ ====== ============= ========= ================= =========================================
-``tnr``      1      none          4K60      16,667 us         ``make``, build/
-``tnr_l2``   2      TNR_LANES=2   4K120     8,333 us          ``make DESIGN=tnr_l2``, build/tnr_l2/
-============ ====== ============= ========= ================= =========================================
+============ ====== ================== ======== ======= ================= ==========================================
+Design       LANES  Define             clk      Serves  4K frame, limit   Build and build folder
+============ ====== ================== ======== ======= ================= ==========================================
+``tnr``      1      none               1.0 GHz  4K60    16,667 us         ``make``, build/
+``tnr_l2``   2      TNR_LANES=2        1.0 GHz  4K120   8,333 us          ``make DESIGN=tnr_l2``, build/tnr_l2/
+``tnr_1g2``  1      TNR_SPEED_GRADE=1  1.2 GHz  4K60    16,667 us         ``make DESIGN=tnr_1g2``, build/tnr_1g2/
+============ ====== ================== ======== ======= ================= ==========================================
 
-The description of each design gives its define, and the build passes it to
-synthesis, the simulator and the equivalence check. The testbench reads
-LANES from HW_CONFIG, so it runs unchanged on either design. Three lanes are
+The description of each design gives its defines, and the build passes them
+to synthesis, the simulator and the equivalence check. The testbench reads
+LANES from HW_CONFIG, so it runs unchanged on every design. Three lanes are
 not built (section 10).
 
-The register file of both designs holds the interrupt mask IRQ_MASK and
+The register file of every design holds the interrupt mask IRQ_MASK and
 the field HW_CONFIG.REVISION, which are part of the RTL from release 1.4
 on. The releases of the register file are listed below.
 
-=========== =================== ============================================ ========
-Release     Base layers         Register file                                REVISION
-=========== =================== ============================================ ========
-1.0 to 1.2  their own           without IRQ_MASK                             0
-1.3         those of 1.2        IRQ_MASK added by a metal-only change        1
-                                (section 15)
-1.4         new                 the function of 1.3, in the RTL (section 14) 1
-=========== =================== ============================================ ========
+=========== ========================== ============================================ ========
+Release     Base layers                Register file                                REVISION
+=========== ========================== ============================================ ========
+1.0 to 1.2  their own                  without IRQ_MASK                             0
+1.3         those of 1.2               IRQ_MASK added by a metal-only change        1
+                                       (section 15)
+1.4         new                        the function of 1.3, in the RTL (section 14) 1
+1.5         those of 1.4, and new      the function of 1.4 (section 16)             1
+            ones for ``tnr_1g2``
+=========== ========================== ============================================ ========
 
-REVISION counts changes of the programming interface, and release 1.4 has
-the interface of release 1.3, so it reads 1 in both. The stepping of a part
+REVISION counts changes of the programming interface, and releases 1.4 and
+1.5 have the interface of release 1.3, so all three read 1. The stepping of a part
 is identified at the chip level, not by REVISION.
 
 2 Number formats
@@ -414,6 +420,12 @@ low while the buffer that the next beat belongs to is still in use by the
 lanes. A tile starts only when its buffer holds the whole tile, so the lanes
 never read a buffer that is being written.
 
+In ``tnr_1g2`` the R channel passes through a register slice of two entries
+(section 16.3), and RREADY comes from a flop of the slice. The port
+therefore takes up to two beats beyond those that the buffer can take, and
+the slice holds them until the buffer is free. The rule above then holds
+between the slice and the buffer.
+
 7 Frame sequencing
 ==================
 
@@ -454,6 +466,8 @@ clk       clk       1.0 GHz      100 MHz      every unit but the register file
 cfg_clk   cfg_clk   500 MHz      100 MHz      AXI4-Lite port and register file
 ========= ========= ============ ============ ==============================
 
+In ``tnr_1g2`` clk runs at 1.2 GHz and cfg_clk at 600 MHz (section 16.1).
+
 cfg_clk is divided from the core clock outside the block. Its rising edges
 coincide at the ports with every other rising edge of clk, and paths between
 the domains are timed as synchronous. The integration notes state the
@@ -467,7 +481,10 @@ ports, which the SoC tree must hold.
 ``rst_n`` must stay low for at least 8 clk cycles and ``cfg_rst_n`` for at
 least 4 cfg_clk cycles. The valid and ready registers at the ports take their
 port's reset directly, so they are low from the first edge at which the reset
-is sampled low and stay low until it is sampled high. The rest of each domain
+is sampled low and stay low until it is sampled high. In ``tnr_1g2`` the
+valid and ready registers of the port slices (section 16.3) are among them.
+Each slice takes ``rst_n`` combined with its unit's reset by a gate, with no
+register between, and is clocked by the ungated clk. The rest of each domain
 takes its reset through two registers and a reset register in each unit.
 Every clock gate is open while its unit is in reset, and the reset
 registers and the valid and ready registers at the ports are on ungated
@@ -671,6 +688,25 @@ gate, so the strength is chosen in the RTL. The ICGx8DC gives about 36 ps
 of delay at SS there. Two assertions in each wrapper fail a cycle with
 ``enable`` high and ``clock_enable`` low, and a macro clock edge in a cycle
 without an access while ``scan_en`` is low.
+
+11.6 Fixed latencies
+--------------------
+
+Two latencies are fixed in every design. The tap fetch takes three cycles
+from the last cycle in which the tap window forms a group's word addresses
+to the tap register, and the bank read and its bank select share one of
+them. The scorer takes one inlier decision a cycle, and each decision is
+added to the running count in the next cycle. Cycles in which the writer
+holds the warp pipeline are not counted, because every stage of the tap
+fetch holds with it.
+
+A bank gives one word a cycle. A group that needs two new words of one bank
+is formed again in the next cycle for the second read, and the group behind
+it stays in the projected-coordinate register for that cycle. A lane of that
+later group therefore reaches the tap register four cycles after it entered
+the projected-coordinate register. In the workload run this was the case
+for 102 of the 49,152 lanes that were followed (0.2%). Counted from the last
+forming of the word addresses, every lane took three cycles.
 
 12 Floorplan
 ============
@@ -992,6 +1028,9 @@ benches. At that commit these files equal those of the patched copy of
 release 1.3, so the locked testbench of release 1.4 is that of release
 1.3.
 
+Release 1.5 changes the RTL only behind the design parameter SPEED_GRADE,
+whose default elaborates the RTL of release 1.4 (section 16.1).
+
 15 Release 1.3: metal-only change of the register file
 =======================================================
 
@@ -1201,3 +1240,256 @@ copy, and the ECO run record of release 1.3 lists each change with its
 reason. No locked test was dropped, and the mutant and coverage bars held
 on the patched copy. The locked testbench of release 1.4 holds these two
 changes (section 14).
+
+16 Release 1.5: the 1.2 GHz grade
+=================================
+
+16.1 Design and grade parameter
+-------------------------------
+
+``tnr_1g2`` is ``tnr`` closed at 1.2 GHz, for a SoC whose video
+subsystem, NoC and encoder run at that clock. It is the top module ``tnr``
+at one lane, with the ports, register map and function of ``tnr``, and
+HW_CONFIG.REVISION still reads 1. It is laid out on the outline, pins, bump
+sites and power grid of ``tnr``, so its hand-off LEF equals that of
+``tnr`` and a chip can take either grade in the same place. Its clocks are
+listed below.
+
+=========== ========= ========== ==================================================
+Clock       Period    Frequency  Relation
+=========== ========= ========== ==================================================
+clk         0.833 ns  1.2 GHz    core clock
+cfg_clk     1.666 ns  600 MHz    clk divided by two, synchronous, edges coinciding
+scan shift  10 ns     100 MHz    both clocks in the shift mode, as in ``tnr``
+=========== ========= ========== ==================================================
+
+The top module has the design parameter SPEED_GRADE beside LANES. It takes
+its default from the define TNR_SPEED_GRADE, and is 0 where no define is
+given. Grade 0 elaborates the RTL of release 1.4 exactly, and ``tnr`` and
+``tnr_l2`` synthesize to their netlists of release 1.4, byte for byte.
+``tnr_1g2`` sets grade 1, which adds the port slices of section 16.3 and
+nothing else. ``tnr`` and ``tnr_l2`` are laid out again from the head in
+runs release-1.5-tnr and release-1.5-tnr_l2.
+
+The functional constraints are one file for every design. The core period
+comes from the variable CLOCK_PERIOD_PS, which synthesis and the layout
+read from their environment and sign-off from the variables of the
+functional mode in its configuration. It is 1000 by default and 833 in
+``tnr_1g2``, and cfg_clk has twice the core period. The grade has its own
+sign-off configuration (signoff/tnr_1g2.toml), description
+(designs/tnr_1g2.json) and layout settings (flow/tnr_1g2.tcl).
+
+The outside delays of the ports keep their values in ns. The delay of the
+AXI4 masters is mostly the wire across the die to the NoC, which does not
+speed up with the clock, and the other ports are held the same way so that
+the block's side does not depend on how its neighbours are rebuilt. The
+time left inside the block at SS is the period less the outside delay and
+the 30 ps of uncertainty. Paths from ``rst_n`` into cfg_clk registers also
+lose the 20 ps of skew between the clock ports. The budgets are listed
+below.
+
+=================== ========== ============== ===============================================
+Ports               Direction  Outside delay  Time left inside at SS
+=================== ========== ============== ===============================================
+AXI4 masters        in         450 ps         353 ps
+AXI4 masters        out        500 ps         303 ps
+correspondence link in         380 ps         423 ps
+correspondence link out        400 ps         403 ps
+AXI4-Lite           in         1.0 ns         636 ps
+AXI4-Lite           out        1.0 ns         636 ps
+``irq``             out        500 ps         303 ps
+``rst_n``           in         500 ps         303 ps into clk, 283 ps into cfg_clk registers
+``cfg_rst_n``       in         500 ps         1,136 ps
+``scan_in``         in         500 ps         303 ps in the functional mode
+=================== ========== ============== ===============================================
+
+frame_4k_us counts cycles at 1 ns (section 10), so its limit of 16,667 us
+is met as in ``tnr``. At 1.2 GHz a 4K frame takes about 10.5 ms. The goal
+on power_mw is at most 38 mW on the whole workload run at 0.833 ns at TT.
+
+At the slow corner a stage at 0.833 ns has about 645 ps of logic and wire
+after the allowances of section 11.3. SLVT cells are 15 to 20% faster than
+LVT there.
+
+16.2 Trial and decisions
+------------------------
+
+Run trial-1g2 synthesized and placed the RTL of release 1.4 at 0.833 ns
+with LVT cells only, at SS, with scan flops, clock gates, OCV and
+uncertainty in. It placed with a WNS of -74.6 ps and 461 failing setup
+endpoints. Of these, 453 missed by less than 50 ps, 8 by 50 to 100 ps and
+none by more. The worst setup slack of each class at placement is listed
+below with the decision taken for it.
+
+=========================== ========== ==========================================
+Class                       Slack, ps  Decision
+=========================== ========== ==========================================
+AXI4 AR, input              -11.3      port slice (section 16.3)
+AXI4 R, input               -50.3      port slice
+AXI4 AW, input              -74.6      port slice
+AXI4 W                      +14.3      none
+AXI4 B                      +286.4     none
+correspondence link         +233.8     none
+AXI4-Lite                   +488.2     none
+``rst_n``                   +52.2      far branches on M5 to M7 (section 16.4)
+``scan_in``                 +193.6     chains start at their pins (section 16.4)
+scorer                      -55.3      SLVT (section 16.5)
+warp lane divider           -49.8      SLVT
+hypothesis generator        -31.7      SLVT
+corner projection           -42.1      SLVT
+tile bank read address      -28.8      SLVT and a later gate clock (section 16.6)
+tile bank fill address      +342.4     none
+tile bank fill data         +206.2     none
+tile bank write enable      +252.0     none
+=========================== ========== ==========================================
+
+A stage would be cut in the RTL only if it missed by more than SLVT can
+give, which is 15 to 20% of a 645 ps stage, or about 97 to 129 ps. The
+worst stage, the scorer, misses by 55.3 ps, so no stage is cut and the
+corner projection stays as it is. The fill paths are not cut either,
+because they keep over 200 ps of setup at placement and over 120 ps after
+routing.
+
+The generator is unchanged, and so are its cycles per hypothesis. The
+workload's fit of 256 hypotheses over 512 pairs takes 199,073 cycles at
+grade 0 and 199,074 at grade 1. The fit is counted up to the frame's first
+read request at the port (section 10), which the AR slice delays by one
+cycle.
+
+Synthesis at 0.833 ns gives 48,633 cells at grade 0 (trial-1g2) and
+51,536 at grade 1 (signoff-1.5-tnr_1g2). The slices are 895 cells of the
+difference, and synthesis sized the rest of the logic differently.
+
+16.3 Port slices
+----------------
+
+At grade 1 a register slice of two entries (``tnr_axi_slice``) stands on
+three AXI4 channels. They are AR and R of the read master, inside
+``tnr_tile_fetch``, and AW of the write master, inside ``tnr_write_out``.
+W and B, the link and the AXI4-Lite slave have no slice, because their port
+paths met in the trial.
+
+The slice drives in_ready, out_valid and out_data from flops. An entry
+loads the input on every edge while its full flag, itself a flop, is clear.
+The output register reloads on every edge from the entry that heads the
+slice, or from the input while that entry is empty. A port input therefore reaches only
+mux selects and D pins, and no clock gate enable (review finding DR-33).
+The R slice carries only the bits that the unit uses, which are bits 9:0 of
+each sample, RRESP and RLAST.
+
+Each slice adds one cycle on its channel, as listed below.
+
+========= ============================================== ==============
+Channel   Path                                           Cycles added
+========= ============================================== ==============
+AR        from the unit's request to ARVALID             1
+R         from the port to the unit                      1
+AW        from the unit's address to AWVALID             1
+W, B      unchanged                                      0
+========= ============================================== ==============
+
+The read round trip as the unit sees it is therefore two cycles longer, and
+each write address leaves one cycle later. RREADY comes from a flop of the
+R slice, so the port takes up to two beats beyond those that the buffer can
+take (section 6.8).
+
+W still never leads its AW at the port. The writer counts the AWVALIDs
+raised at the port in a register, and raises the first WVALID of a burst
+only after that burst's AWVALID has been raised at the port, never waiting
+for AWREADY. The limits of 32 outstanding read bursts, 32 outstanding write
+bursts and 4 write addresses ahead of W are counted on the unit side, where
+a count is never below that at the port, so they also hold at the port.
+
+Each slice takes ``rst_n`` combined with its unit's reset by a gate, with
+no register on the path. Its valid and ready flops fall on the first edge
+that samples ``rst_n`` low (section 8.2), and the beats that it holds are
+dropped.
+
+16.4 Reset and scan
+-------------------
+
+``rst_n`` keeps 303 ps into the clk registers and 283 ps into the cfg_clk
+registers at SS. No register may stand on it, because the port valid and
+ready registers must fall on the first edge that samples it low. Its
+distribution is the port buffer and the gates in each unit that combine it
+with the unit's reset. Branches of 50 um or more are routed on M5 to M7,
+and run signoff-1.5-tnr_1g2 has one such branch, of about 98 um.
+
+``scan_in`` keeps 303 ps in the functional mode. Each chain therefore
+starts at its flop nearest its scan_in pin, 2.5 to 26.5 um away in run
+signoff-1.5-tnr_1g2, and that
+flop's clock leaf comes first when the chain is ordered by leaf (section
+13). There are 16 chains of at most 700 flops, as in ``tnr``.
+
+16.5 Threshold voltage
+----------------------
+
+LVT is the base, and the targets allow SLVT on at most 25% of the cells.
+Synthesis maps LVT only. The layout reads LVT and SLVT, but SLVT is barred
+from repair and taken only by two swap steps. The first runs after
+placement on the paths with negative slack and stops at 10% of the cells.
+The second runs after the clock tree on the paths under the 10 ps setup
+margin and stops at 15%. Each step ranks the cells of those paths by the
+slack that SLVT is estimated to give them, 18% of the cell's delay up to
+what each path lacks, and swaps the best first until the cap is reached.
+Spare cells, hold cells and clock gates keep their masters. The fillers
+include those of both threshold voltages, and the floorplan check fails a
+layout with more than 25% SLVT cells.
+
+16.6 Clock tree
+---------------
+
+The clock trees are built as in release 1.4 (section 13), with each macro
+on its own gate. One move is added. Where the inputs of a macro or its
+gate's enable still miss 10 ps of setup after the raise, the gate's clock
+is made later by one BUFx2 delay at a time, up to three. A step stands only
+while the paths out of the macro keep 60 ps of setup at SS, and while the
+hold at FF of every input with less than 100 ps of setup stays over the
+5 ps hold margin. Otherwise it is undone. The read address and the gate
+enables must keep their hold without delay cells, since they have no setup
+to spare. The fill inputs have setup to spare, and hold repair pads them.
+
+Sign-off's port skew bar for clk is 5% of 0.833 ns, 41.7 ps.
+
+16.7 Utilization window
+-----------------------
+
+``tnr_1g2`` is placed in the frozen outline of ``tnr`` (514 rows of 3,875
+sites) by the same floorplan, grid and pin scripts, so its placed
+utilization follows from its cells. In run signoff-1.5-tnr_1g2 the placed
+cells take 8,479.0 um2 with the spares, and the macros 5,016.0 um2. On the notched core of
+23,674.1 um2 this gives::
+
+    (8,479.0 + 5,016.0) / 23,674.1 = 57.0%
+
+The RTL of release 1.4, without the slices, placed at 55.0% in trial-1g2.
+The floorplan check of ``tnr_1g2`` therefore holds its placed utilization
+to 57% plus or minus 2 points, where that of ``tnr`` holds 52%.
+
+16.8 Verification
+-----------------
+
+The benches and checks of the grade are listed below.
+
+=============================== ========= ==================================================
+Bench or check                  Grades    Content
+=============================== ========= ==================================================
+locked testbench                0 and 1   all 12 runs, on the RTL and the netlists
+extra bench                     0 and 1   its runs, with the new run long_latency
+``make test-slice``             1         the slice alone, with out_ready low for 300
+                                          cycles while both entries are full, bursts
+                                          back to back, resets in mid-traffic and an
+                                          access in the first cycle after each reset
+``make test-slice-bad``         1         six bad copies of the slice, each of which
+                                          must fail
+``make test-fixed-latency``     0 and 1   watches on the two fixed latencies (section
+                                          11.6), and four bad copies, each of which
+                                          must fail
+sign-off                        1         run signoff-1.5-tnr_1g2
+=============================== ========= ==================================================
+
+In long_latency the memory answers after 182 cycles. That is the NoC's
+150 ns round trip at 1.2 GHz (180 cycles) and the two cycles of the read
+slices. On its frame of 16 tiles the lane use is 99.98% at both grades. At
+grade 1 the extra bench's read_hold run allows exactly the two beats that
+the R slice takes beyond the buffer.
