@@ -528,3 +528,83 @@ masks                           all new
 The LEF checksums are those of runs/release_1_3.rst, and runs/release_1_4.rst
 gives the DEF and GDS checksums of both layouts.
 
+
+12 Release 1.5
+==============
+
+Release 1.5 adds ``tnr_1g2``, the grade of ``tnr`` for a chip whose video
+subsystem, NoC and encoder run at 1.2 GHz (specification section 16). It
+has the ports, pins, outline, bump sites and register map of ``tnr``, and
+its hand-off LEF is the file of ``tnr`` byte for byte, so the chip takes
+either grade in the same place with no floorplan change. ``tnr`` and
+``tnr_l2`` keep the layouts of release 1.4. The views that go with each
+grade are listed below. Every view of a grade comes from ``make handoff``
+with that grade's DESIGN, and the views of one grade must not be mixed
+with those of the other.
+
+=============================== ============================ ============================
+View                            ``tnr``                      ``tnr_1g2``
+=============================== ============================ ============================
+LEF (``tnr.lef``)               build/handoff/               build/tnr_1g2/handoff/,
+                                                             equal to that of ``tnr``
+GDS, netlist, SPEF              build/handoff/               build/tnr_1g2/handoff/
+Liberty at SS and FF            ``tnr_ss.lib``,              ``tnr_ss.lib``,
+                                ``tnr_ff.lib`` of            ``tnr_ff.lib`` of
+                                build/handoff/               build/tnr_1g2/handoff/
+SDC of ``func``                 clk 1.0 ns, cfg_clk 2.0 ns   clk 0.833 ns, cfg_clk 1.666 ns
+SDC of ``shift``                10 ns                        10 ns
+=============================== ============================ ============================
+
+Both files of a grade are named after the top module ``tnr``, so the
+folder tells them apart. The hand-off check passes on the views of
+``tnr_1g2`` at both corners, with the timing model within 7.1 ps of the
+netlist at SS and 3.5 ps at FF, against its bar of 10 ps.
+
+The clock port insertion delays of ``tnr_1g2`` are listed below, in the
+form of section 4, from run signoff-1.5-tnr_1g2 and its timing models. The
+cfg_clk tree lies after the clk tree by 32 ps at SS, as in ``tnr``, and
+every port register lies within 13.6 ps (clk) and 5.2 ps (cfg_clk) of its
+clock's mean at SS, against the 41.7 ps that 5% of 0.833 ns allows.
+
+=========== =========== ========= ========= ========= ========= ========= =========
+Design      Clock port  SS mean   SS least  SS most   FF mean   FF least  FF most
+=========== =========== ========= ========= ========= ========= ========= =========
+``tnr_1g2`` ``clk``     272.0 ps  225.5 ps  316.7 ps  160.6 ps  133.0 ps  186.8 ps
+``tnr_1g2`` ``cfg_clk`` 304.4 ps  277.0 ps  329.8 ps  176.2 ps  161.2 ps  191.9 ps
+=========== =========== ========= ========= ========= ========= ========= =========
+
+The supply figures of ``tnr_1g2`` on the workload at 0.833 ns are listed
+below, in the form of section 6, from run signoff-1.5-tnr_1g2. They are
+estimates for the reasons given there.
+
+================================ ============
+Figure                           ``tnr_1g2``
+================================ ============
+workload power                   36.2 mW
+of which SRAMs                   23.9 mW
+current a rail                   52 mA
+current a VDD site               7.4 mA
+current a VSS site               6.5 mA
+largest segment current          2.0 mA
+static IR drop, worst rail       1.66%
+================================ ============
+
+The ports keep their outside delays of ``tnr`` in ns, so the chip's
+interconnect and the link partner see the same budgets at either grade
+(section 8.1). The NoC's round trip of about 150 ns is 180 cycles at
+1.2 GHz, and the read master's own register slices add two cycles, so the
+block sees about 182 cycles. Its 32 outstanding bursts cover that latency
+at one lane: the extra bench's long_latency run keeps a lane use of
+99.98% with the memory answering after 182 cycles. In ``tnr_1g2`` each of
+the AR, R and AW channels has a register slice of two entries, which adds
+one cycle on its channel and takes up to two read beats ahead of the
+unit's buffer (interface section 5). W and B, the link and the AXI4-Lite
+slave are as in ``tnr``.
+
+The resets keep the rules of section 5, counted in cycles of each grade's
+clocks: ``rst_n`` low for at least 8 clk cycles (6.7 ns at 1.2 GHz) and
+``cfg_rst_n`` for at least 4 cfg_clk cycles (6.7 ns at 600 MHz). Each keeps
+its 500 ps outside delay, so ``rst_n`` has 303 ps inside the block into
+clk registers and 283 ps into cfg_clk registers. The port valid and ready
+registers, the slices' among them, fall on the first edge that samples
+``rst_n`` low, as in ``tnr``.

@@ -248,10 +248,9 @@ link, AXI4-Lite   no     0        unchanged
 
 The read round trip inside the block is therefore two cycles longer than
 the memory's latency at the port, and each write address leaves one cycle
-later. Because
-RREADY comes from the slice, the port takes up to two beats beyond those
-that the tile buffer can take, and the slice holds them until the buffer
-is free (specification, section 6.8).
+later. Because RREADY comes from the slice, the port takes up to two beats
+beyond those that the tile buffer can take, and the slice holds them until
+the buffer is free (specification, section 6.8).
 
 W still never leads its AW at the port. The write master counts the
 AWVALIDs raised at the port, and raises a burst's first WVALID only after

@@ -456,3 +456,49 @@ run on the 1.4 RTL, no copy was simulated as a netlist, the hand-made
 copies follow the mutants' text rather than sign-off's own mutated design,
 and the claims of 5.1 rest on reading the RTL and on the runs of both
 benches, which agree with them but do not prove them.
+
+6 Release 1.5
+=============
+
+Release 1.5 adds ``tnr_1g2``, whose RTL at grade 1 holds the register
+slices of the AR, R and AW channels (specification section 16.3). The RTL
+of ``tnr`` and ``tnr_l2`` is that of release 1.4 at grade 0, so their
+draws did not move. The default draw of ``tnr_1g2`` was made in its
+sign-off run (signoff-1.5-tnr_1g2), with the twelve locked runs and the
+six runs of the extra bench, long_latency among them. Its figures are
+listed below.
+
+============================ ============
+Figure                       tnr_1g2
+============================ ============
+mutants caught, all          27 of 30
+mutants caught, control      19 of 20
+set aside, all and control   1 and 1
+mutant check                 pass
+============================ ============
+
+One mutant of the draw falls in a slice. Number 12 holds bit 20 of an
+entry of the AW slice at 1, and backpressure catches it, since the write
+address that the slice hands on then differs. The survivors are those of
+``tnr`` in release 1.4, by the same text, so their answers stand. They are
+listed below.
+
+==== ======= ================================================== ==============================
+No.  Draw    Change                                             Outcome
+==== ======= ================================================== ==============================
+0    all     pair store's reset of ``beat_valid`` lost          no legal input (3.1)
+11   all     read ahead of a start's second word tests bank 1   timing only at one lane (5)
+                for a free entry, whatever its bank
+16   all     tap fetch unit clock gate enable stuck at 1        power only (5.1), and
+                                                                ``make test-sram-gates``
+                                                                fails it
+107  control read-ahead flag of tap window entry 5 inverted     timing only (3.2)
+==== ======= ================================================== ==============================
+
+Number 16 is number 15 of release 1.4, whose place in the draw moved with
+the slice's file. ``make test-sram-gates`` runs in CI for ``tnr_1g2`` too,
+and its watch on the unit gates fails a copy with every unit gate's
+enable tied high at grade 1 as at grade 0. Not checked: no draw other than
+the default was run at grade 1, so the slices met one mutant only, and
+the slice's own bench and its six bad copies (``make test-slice-bad``)
+stand in for a wider draw.

@@ -30,9 +30,14 @@ trial-1g2                   the RTL of release 1.4 synthesized and placed at 0.8
 trial-1g2-final             the same design taken on to the final layout, LVT only,
                             and ``signoff run --only slack,clocks,electrical,sdc,power``
 nortl-1g2                   the RTL of release 1.4 with the SLVT steps of the flow,
-                            a whole ``signoff run``
-signoff-1.5-tnr_1g2         ``make DESIGN=tnr_1g2 signoff`` with the port slices and
-                            the SLVT steps (commit 4d2ffa8 and later, eight threads)
+                            a whole ``signoff run`` in a working tree, which passed
+                            every check but its record (setup +4.2 ps against
+                            +19.4 ps with the slices, hold +6.9 ps, power
+                            34.70 mW)
+signoff-1.5-tnr_1g2         ``make signoff DESIGN=tnr_1g2`` with the port slices and
+                            the SLVT steps, from a clean clone of commit b2f8594 at
+                            eight threads (runs/release_1_5.rst); a working tree of
+                            the same sources gave the same DEF, GDS and figures
 =========================== ==========================================================
 
 2 Trial
