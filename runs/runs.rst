@@ -1,5 +1,5 @@
 ..  --------------------------------------------------------------------
-..  runs.rst: table of the tnr and tnr_l2 runs
+..  runs.rst: table of the tnr, tnr_l2 and tnr_1g2 runs
 ..  --------------------------------------------------------------------
 
 =================
@@ -20,8 +20,10 @@ port_paths.rst, outline.rst, tool_names.rst, mutants.rst and release.rst,
 and for release 1.1 in l2_throughput.rst, l2_split.rst, l2_mutants.rst,
 l2_layout.rst, dr16_relayout.rst and release_1_1.rst, and for release 1.2
 in layout_1_2.rst, eco_hold_trial.rst, handoff_ff_model.rst,
-weak_points_1_2.rst and release_1_2.rst, and for release 1.3 in
-eco_1_3.rst and release_1_3.rst.
+weak_points_1_2.rst and release_1_2.rst, for release 1.3 in
+eco_1_3.rst and release_1_3.rst, for release 1.4 in power_1_4.rst and
+release_1_4.rst, and for release 1.5 in speed_1g2.rst and
+release_1_5.rst.
 
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 Run                     Stage    WNS ps     TNS ps   Hold ps    Overflow  Router DRC   Cell area um2
@@ -83,6 +85,15 @@ signoff-1.4-tnr         final    +34.6      0        +5.9       0         0     
 signoff-1.4-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
 release-1.4-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
 release-1.4-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
+trial-1g2               place    -74.6      -9,929.0 -10.0      0 est.    n/a    n/a   8,003.7
+trial-1g2-final         final    -21.0      -1,767   +7.7 flow  0         0      n/a   8,744.6
+nortl-1g2               final    +4.2       0        +6.9       0         0      0     8,368.0
+signoff-1.5-tnr_1g2     final    +19.4      0        +7.3       0         0      0     8,858.3
+signoff-1.5-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
+signoff-1.5-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
+release-1.5-tnr_1g2     final    +19.4      0        +7.3       0         0      0     8,858.3
+release-1.5-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
+release-1.5-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -166,3 +177,14 @@ fetch's own clock gate (3,404 hold cells, one port skew miss of the flow).
 signoff-1.4-tnr, signoff-1.4-tnr_l2 and the two release runs were made
 from clean clones of 8a70396 and ebba2c3 (runs/release_1_4.rst).
 
+The runs from trial-1g2 on belong to release 1.5 (runs/speed_1g2.rst,
+runs/release_1_5.rst) and have a clk period of 0.833 ns where they are of
+``tnr_1g2``. trial-1g2 is the RTL of release 1.4 placed at 0.833 ns in LVT
+alone, on the flow of commit 204d42c with ``VT_FLAVORS=LVT``, and its
+overflow is the density report's route estimate. trial-1g2-final took the
+same design to the final layout, and its slack figures are sign-off's
+setup check of that layout (236 endpoints) and the flow's hold. nortl-1g2
+is the RTL of release 1.4 with the SLVT steps of the flow, a whole
+sign-off run in a working tree that failed only its record. The runs from
+signoff-1.5-tnr_1g2 on are ``make signoff`` and ``signoff run --release``
+from clean clones of b2f8594.

@@ -209,6 +209,15 @@ rst_n           +43.7        +19.0        into the port registers, no register b
 scan_in         +47.0        +19.6        chains start 2.5 to 26.5 um from their pin
 =============== ============ ============ =============================================
 
+The distribution of ``rst_n`` is its port buffer, the gates that combine
+it with each unit's reset, and the buffers that repair put on them. Its
+one branch over 50 um (about 100 um, from the west edge to the write-out
+and its AW slice) was routed on M5 to M7. Of the eleven hold cells on the
+distribution, nine stand within 13 um of the pin, on the near branches,
+and two hold buffers stand about 120 um away, in front of port registers
+of the write-out, against the plan's rule of hold cells on the near
+branches only. The setup of ``rst_n`` keeps 43.7 ps with them.
+
 The tile bank inputs by branch at the final layout are listed below.
 
 ============== ========== =========
@@ -335,4 +344,8 @@ the ceiling of 112,000.
 * The trial ran at placement only for the RTL of release 1.4. The table of
   the grade-1 RTL at placement is not a trial, since the SLVT step after
   placement had run.
+* Two hold buffers of the ``rst_n`` distribution stand on its far branch,
+  about 120 um from the pin, where the plan asks for hold cells on the
+  near branches only (section 5). The hold repair places them, and the
+  flow has no rule that keeps them near the pin.
 * Figures that touch the SRAMs rest on their typical-only views.
