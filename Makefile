@@ -568,13 +568,13 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
-            test-sram-gates $(CI_STEPS_$(DESIGN))
-
 # The fixed latencies at both grades, and the slice's own bench with the
 # grade that has it
 CI_STEPS_tnr     := test-fixed-latency
 CI_STEPS_tnr_1g2 := test-fixed-latency test-slice test-slice-bad
+
+CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
+            test-sram-gates $(CI_STEPS_$(DESIGN))
 
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,
