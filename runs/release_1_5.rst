@@ -20,8 +20,12 @@ found the figures of runs/signoff.csv unchanged in all three clones, so
 the release runs were made on the same commit. A further clean clone of
 b2f8594 built ``tnr_1g2`` again for its checksums. The hand-off views of
 ``tnr_1g2`` and ``tnr`` were written and checked in a working tree of the
-same sources, whose layouts had the same DEF and GDS. The steps and
-their results were these:
+same sources, whose layouts had the same DEF and GDS. CI ran alone after
+them, from fresh clones with an empty HOME. Its first run, from commit
+64a4bff, passed 33 of 33 steps but left out the latency watches and the
+slice bench, because the Makefile named each design's own steps after
+the list that used them. Commit d6b8138 mended that, and its run counts
+them. The steps and their results were these:
 
 =================================== ============== ==========================================
 Step                                Result         Time
@@ -45,6 +49,9 @@ second clean clone                  GDS
 ``tnr_1g2``                         sets failed
 ``make check-handoff``, ``tnr``     pass           4.0 minutes; model within 3.2 ps at SS and
                                                    2.7 ps at FF
+``.ci/run``, empty HOME             37 of 37       14.5 minutes, from a fresh clone of d6b8138,
+                                                   the three designs side by side on five
+                                                   CPUs each
 =================================== ============== ==========================================
 
 The last lines of the runs of ``make signoff`` read:
@@ -147,7 +154,7 @@ The hand-off LEF of ``tnr_1g2`` equals that of ``tnr`` byte for byte
 =============
 
 * The release runs were not repeated on the commits after b2f8594, which
-  change documents and records only.
+  change documents, records and the list of CI steps only.
 * The hand-off views and their checks ran in a working tree, not in the
   clean clones, on layouts with the same DEF and GDS.
 * The figures that touch the SRAMs rest on their typical-only views.
