@@ -98,7 +98,7 @@ equivalence_verdict = grep "Verdict" $1/eqcheck.out
 # on $error. CELLS are library
 # models, read without their specify blocks. Runs keep their compiled
 # work in a cache folder beside the log.
-simulate = $(SIM) sim --top $2 --timescale 1ns/1ps --threads 1 --cache $(dir $1)cache $(addprefix -D ,$(SIM_DEFINES)) $(addprefix -v ,$3) $(if $(strip $3),-nospecify) $(addprefix -I ,$5) $4 > $1 2>&1
+simulate = $(SIM) sim --top $2 --timescale 1ns/1ps --threads 1 --cache $$(dirname $1)/cache $(addprefix -D ,$(SIM_DEFINES)) $(addprefix -v ,$3) $(if $(strip $3),-nospecify) $(addprefix -I ,$5) $4 > $1 2>&1
 
 # $(call random_start,SEED): options of a run in which every instance of
 # the top starts in two states from a state drawn from SEED, while the
