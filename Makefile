@@ -288,9 +288,10 @@ SCAN_CHAINS   := $(PNR_DIR)/4_cts.chains
 MACRO_MODELS  := $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
 PENDING       := signoff/pending
 
-# Keys of the two checks in signoff/pending
+# Keys of the project's own checks in signoff/pending
 SCAN_PENDING_KEY  ?= $(DESIGN)_scan_shift
 RESET_PENDING_KEY ?= $(DESIGN)_reset_known
+TAP_PENDING_KEY   ?= $(DESIGN)_tap_latency
 
 # $(call set_pending,KEY,FIGURE): the row KEY of signoff/pending, which an
 # empty FIGURE removes. FIGURE may hold shell variables.
@@ -518,7 +519,7 @@ test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 
 # The project's checks, each with the key of its row in signoff/pending. A
 # miss that stands there is printed and does not stop the sign-off run.
-PROJECT_CHECKS := scan-shift:$(SCAN_PENDING_KEY) reset-known:$(RESET_PENDING_KEY)
+PROJECT_CHECKS := scan-shift:$(SCAN_PENDING_KEY) reset-known:$(RESET_PENDING_KEY) tap-latency:$(TAP_PENDING_KEY)
 
 project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
 	@failed=0; \
@@ -568,10 +569,11 @@ signoff: $(TECH_OUTPUTS) $(SYNTH_NETLIST) $(FINAL_GDS) check-bumps project-check
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The fixed latencies at both grades, and the slice's own bench with the
-# grade that has it
-CI_STEPS_tnr     := test-fixed-latency
-CI_STEPS_tnr_1g2 := test-fixed-latency test-slice test-slice-bad
+# The fixed latencies in every design, the tap fetch's count over every
+# bench run, and the slice's own bench with the grade that has it
+CI_STEPS_tnr     := test-fixed-latency tap-latency
+CI_STEPS_tnr_l2  := test-fixed-latency tap-latency
+CI_STEPS_tnr_1g2 := test-fixed-latency tap-latency test-slice test-slice-bad
 
 CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence early $(word 2,$(FLOW_STEPS)) test-check-floorplan test-reset-known bench-four-state \
             test-sram-gates $(CI_STEPS_$(DESIGN))

@@ -4,11 +4,11 @@
 
 // Bound to the tap fetch. Only cycles in which the writer lets the
 // pipeline advance are counted, because every stage of the fetch holds
-// while out_ready is low. The three cycles run from the last cycle in which
-// the window forms the group's word addresses. A group that waits for a
-// second read of one bank is formed again from the skid register, and the
-// group behind it stays a cycle longer in the coordinate register, so the
-// lanes are also counted by their cycles from the coordinate register.
+// while out_ready is low. A lane's count runs from the edge that loads its
+// coordinates into the projected-coordinate register to the edge that loads
+// its taps, and a lane over three cycles is an error. Such a lane either
+// waited in the window's skid register or was held behind a group that did,
+// and is listed under the case of the group that waited.
 // Expected samples come from the fill writes seen at the footprint banks,
 // never from the window's own entries.
 module tnr_tap_latency_watch
@@ -51,6 +51,26 @@ module tnr_tap_latency_watch
 
   localparam int SLOTS   = 4;
   localparam int LONGEST = 8;
+  localparam int REPORTS = 10;
+
+  // Cases of a wait, by the group that waited
+  typedef enum int {
+    PASS_START_LUMA,
+    PASS_START_CHROMA,
+    ROW_START_LUMA,
+    ROW_START_CHROMA,
+    ROW_AND_WORD_STEP,
+    WORD_STEP_THREE_ROWS,
+    STEEP_STEP,
+    OTHER_STEP,
+    SPLIT,
+    CASES
+  } wait_case_t;
+
+  localparam string CASE_NAME [CASES] = '{
+    "pass start (luma)", "pass start (chroma)", "row start (luma)", "row start (chroma)",
+    "row and word step", "word step over three rows", "steep step (two rows a group)",
+    "other step", "split"};
 
   // ------------------------------------------------------------------
   // Watch state
@@ -69,6 +89,7 @@ module tnr_tap_latency_watch
     logic [LANES-1:0][4:0]       fy;
     longint                      registered;
     bit                          waited;
+    wait_case_t                  cause;
   } coordinates_t;
 
   typedef struct {
@@ -76,6 +97,7 @@ module tnr_tap_latency_watch
     longint                      due;
     longint                      registered;
     bit                          waited;
+    wait_case_t                  cause;
     bit   [LANES-1:0]            active;
     logic [LANES-1:0][3:0][9:0]  taps;
     bit   [LANES-1:0][3:0]       known;
@@ -91,6 +113,9 @@ module tnr_tap_latency_watch
   longint       coord_registered;
   coordinates_t held;
   coordinates_t candidate;
+  coordinates_t formed;
+  bit           hold_seen;
+  wait_case_t   hold_cause;
   expected_t    pending [SLOTS];
   bit   [1:0]   read_pending;
   int           read_bank [2];
@@ -103,13 +128,73 @@ module tnr_tap_latency_watch
   longint stalls        = 0;
   longint lanes_waited  = 0;
   longint lanes_behind  = 0;
+  longint lanes_over    = 0;
+  longint starts_checked = 0;
   longint latency_count [0:LONGEST];
+  longint case_count [CASES];
 
   initial begin
     for (int k = 0; k <= LONGEST; k++) begin
       latency_count[k] = 0;
     end
+    for (int c = 0; c < CASES; c++) begin
+      case_count[c] = 0;
+    end
   end
+
+  // ------------------------------------------------------------------
+  // Case of a group that waits, against the group formed before it
+  // ------------------------------------------------------------------
+
+  function automatic wait_case_t wait_case(input coordinates_t waiting, input coordinates_t previous);
+    int row_low;
+    int row_high;
+    int word_low;
+    int word_high;
+    int previous_row;
+    int previous_word;
+    int previous_word_high;
+    bit word_moved;
+    bit any;
+    any = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (waiting.group.blend && (LANES == 1 || l < int'(waiting.group.count))) begin
+        if (!any || int'(waiting.row_a[l]) < row_low) row_low = int'(waiting.row_a[l]);
+        if (!any || int'(waiting.row_b[l]) > row_high) row_high = int'(waiting.row_b[l]);
+        if (!any || int'(waiting.word_a[l]) < word_low) word_low = int'(waiting.word_a[l]);
+        if (!any || int'(waiting.word_b[l]) > word_high) word_high = int'(waiting.word_b[l]);
+        any = 1'b1;
+      end
+    end
+    if (waiting.group.pass_first) begin
+      return waiting.group.chroma ? PASS_START_CHROMA : PASS_START_LUMA;
+    end
+    if (row_high - row_low > 2 || word_high - word_low > 1) begin
+      return SPLIT;
+    end
+    if (waiting.group.row_first) begin
+      return waiting.group.chroma ? ROW_START_CHROMA : ROW_START_LUMA;
+    end
+    previous_row       = int'(previous.row_a[0]);
+    previous_word      = int'(previous.word_a[0]);
+    previous_word_high = int'(previous.word_b[0]);
+    for (int l = 1; l < LANES; l++) begin
+      if (int'(previous.row_a[l]) < previous_row) previous_row = int'(previous.row_a[l]);
+      if (int'(previous.word_a[l]) < previous_word) previous_word = int'(previous.word_a[l]);
+      if (int'(previous.word_b[l]) > previous_word_high) previous_word_high = int'(previous.word_b[l]);
+    end
+    word_moved = word_low != previous_word || word_high != previous_word_high;
+    if (row_low - previous_row >= 2 || previous_row - row_low >= 2) begin
+      return STEEP_STEP;
+    end
+    if (row_high - row_low == 2 && word_moved) begin
+      return WORD_STEP_THREE_ROWS;
+    end
+    if (row_low != previous_row && word_moved) begin
+      return ROW_AND_WORD_STEP;
+    end
+    return OTHER_STEP;
+  endfunction
 
   // ------------------------------------------------------------------
   // Tap of a lane, from the bank word that the fill wrote
@@ -138,8 +223,9 @@ module tnr_tap_latency_watch
     result.due        = due;
     result.registered = source.registered;
     result.waited     = source.waited;
+    result.cause      = source.cause;
     for (int l = 0; l < LANES; l++) begin
-      result.active[l] = source.group.blend && (LANES < 3 || l < int'(source.group.count));
+      result.active[l] = source.group.blend && (LANES == 1 || l < int'(source.group.count));
       tap_sample(source.group, l, source.row_a[l], source.word_a[l], source.place_a[l],
                  result.taps[l][0], result.known[l][0]);
       tap_sample(source.group, l, source.row_a[l], source.word_b[l], source.place_b[l],
@@ -176,6 +262,8 @@ module tnr_tap_latency_watch
       coord_registered = 0;
       held.valid       = 1'b0;
       candidate.valid  = 1'b0;
+      formed.valid     = 1'b0;
+      hold_seen        = 1'b0;
       read_pending     = '0;
       for (int s = 0; s < SLOTS; s++) begin
         pending[s].valid = 1'b0;
@@ -213,6 +301,13 @@ module tnr_tap_latency_watch
                 end else begin
                   lanes_behind++;
                 end
+                lanes_over++;
+                case_count[pending[s].cause]++;
+                if (lanes_over <= REPORTS) begin
+                  $error("%m: lane %0d took %0d cycles from the projected-coordinate register to the tap register (%s, %s)",
+                         l, steps - pending[s].registered, CASE_NAME[pending[s].cause],
+                         pending[s].waited ? "waited in the window" : "held behind a group that waited");
+                end
               end
               assert (!wrong)
                 else $error("%m: lane %0d taps not in the tap register three cycles after their coordinates (taps %h, expected %h)",
@@ -234,6 +329,12 @@ module tnr_tap_latency_watch
           end
         end
         assert (placed) else $error("%m: more groups in flight than the watch holds");
+        formed = candidate;
+`ifdef TAP_TRIAL_TRACE
+        $display("TRACE form %0d: rows %p words %p/%p place %p | row_first %b pass_first %b chroma %b waited %b",
+                 steps, candidate.row_a, candidate.word_a, candidate.word_b, candidate.place_a, candidate.group.row_first,
+                 candidate.group.pass_first, candidate.group.chroma, candidate.waited);
+`endif
       end
       candidate.valid = 1'b0;
 
@@ -264,9 +365,29 @@ module tnr_tap_latency_watch
 
         // The group in the first stage: the skid copy while the window
         // holds one, else the coordinate register
+`ifdef TAP_TRIAL_TRACE
+        $display("TRACE start %0d: valid %b done %b pass_first %b rows %p/%p words %p/%p | entries valid %b next %b rows %p words %p",
+                 steps, u_window.next_valid, u_window.next_done, u_window.next_pass_first, u_window.next_row_a,
+                 u_window.next_row_b, u_window.next_word_a, u_window.next_word_b, u_window.entry_valid,
+                 u_window.entry_next, u_window.entry_row, u_window.entry_word);
+        $display("TRACE t1 %0d: travel %b down %b right %b row %0d word %0d bank %0d free %b demand %b fill %b fill_travel %b",
+                 steps, u_window.travel, u_window.travel_down, u_window.travel_right, u_window.travel_row,
+                 u_window.travel_word, u_window.travel_bank, u_window.travel_free, u_window.demand, u_window.fill,
+                 u_window.fill_travel);
+`endif
         if (coord_hold === 1'b1) begin
           candidate        = held;
           candidate.waited = 1'b1;
+          if (!hold_seen) begin
+            candidate.cause = wait_case(held, formed);
+`ifdef TAP_TRIAL_TRACE
+            $display("TRACE wait %s: rows %p words %p place %p | before rows %p words %p | row_first %b pass_first %b chroma %b",
+                     CASE_NAME[candidate.cause], held.row_a, held.word_a, held.place_a, formed.row_a, formed.word_a,
+                     held.group.row_first, held.group.pass_first, held.group.chroma);
+`endif
+            hold_cause      = candidate.cause;
+          end
+          hold_seen = 1'b1;
         end else begin
           candidate.valid      = coord_group.valid === 1'b1;
           candidate.group      = coord_group;
@@ -280,6 +401,24 @@ module tnr_tap_latency_watch
           candidate.fy         = coord_fy;
           candidate.registered = coord_registered;
           candidate.waited     = 1'b0;
+
+          // The window's start words for a row are those of the lanes
+          if (candidate.valid && coord_group.row_first === 1'b1 && coord_group.blend === 1'b1) begin
+            starts_checked++;
+            assert (u_window.next_valid === 1'b1)
+              else $error("%m: a row's first group reached the window without its start projection");
+            for (int l = 0; l < LANES; l++) begin
+              if (LANES == 1 || l < int'(coord_group.count)) begin
+                assert (u_window.next_row_a[l] === coord_row_a[l] && u_window.next_row_b[l] === coord_row_b[l]
+                        && u_window.next_word_a[l] === coord_word_a[l] && u_window.next_word_b[l] === coord_word_b[l])
+                  else $error("%m: start projection of lane %0d differs from the lane (rows %0d %0d words %0d %0d, lane rows %0d %0d words %0d %0d)",
+                              l, u_window.next_row_a[l], u_window.next_row_b[l], u_window.next_word_a[l],
+                              u_window.next_word_b[l], coord_row_a[l], coord_row_b[l], coord_word_a[l], coord_word_b[l]);
+              end
+            end
+          end
+          candidate.cause      = hold_seen ? hold_cause : OTHER_STEP;
+          hold_seen            = 1'b0;
           held                 = candidate;
         end
 
@@ -309,8 +448,18 @@ module tnr_tap_latency_watch
              lanes_checked, taps_checked, taps_unknown, reads_checked, stalls);
     $display("%m: lanes by cycles from the coordinate register:%s (%0d after a wait in the window, %0d held behind one)",
              spread, lanes_waited, lanes_behind);
+    $display("%m: %0d row starts checked against the start projection", starts_checked);
+    for (int c = 0; c < CASES; c++) begin
+      if (case_count[c] != 0) begin
+        $display("%m: lanes over three cycles, %s: %0d", CASE_NAME[c], case_count[c]);
+      end
+    end
     if (lanes_checked == 0 || taps_checked == 0 || reads_checked == 0) begin
       $error("%m: no tap fetch checked");
+    end
+    if (lanes_over != 0) begin
+      $error("%m: %0d of %0d lanes took more than three cycles from the projected-coordinate register",
+             lanes_over, lanes_checked);
     end
   end
 

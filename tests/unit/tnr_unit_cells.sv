@@ -1,8 +1,27 @@
 // ----------------------------------------------------------------------
-// tnr_unit_cells.sv: behavioural clock gate cell for unit benches
+// tnr_unit_cells.sv: behavioural clock gate cells for unit benches
 // ----------------------------------------------------------------------
 
 module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
