@@ -14,10 +14,8 @@
     "rtl/tnr_scorer.sv",
     "rtl/tnr_recip_seed.sv",
     "rtl/tnr_project_divide.sv",
-    "rtl/tnr_tap_place.sv",
     "rtl/tnr_corner_project.sv",
     "rtl/tnr_tile_fetch.sv",
-    "rtl/tnr_start_project.sv",
     "rtl/tnr_tap_window.sv",
     "rtl/tnr_warp_sequencer.sv",
     "rtl/tnr_warp_lane.sv",

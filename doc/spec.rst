@@ -642,6 +642,27 @@ two words of a row needs more entries. The window finds such a group in its
 first cycle, which makes no read, and then serves its lanes one at a time
 (a split).
 
+A bank gives one word a cycle, so a group that finds two of its words of
+one bank missing is formed again from the skid register in the next cycle
+for the second read, and the group behind it waits a cycle in the
+projected-coordinate register. Section 11.6 counts both. Two reads ahead
+keep most of those words in the window, each on a bank that has no demand
+read in that cycle:
+
+* The first group of each output row gives the rows and word where the
+  next row will start, and the lower row there is read ahead, so that most
+  row starts find one of their words per bank.
+* At one lane a step that crosses a row and a word at once needs three new
+  words, and two of them share a bank: the next row's word in the leading
+  column and the next column's word in the group's lower row. The first of
+  these is read ahead for every group and kept from replacement, so that
+  such a step finds one of the two present. The direction of travel is
+  taken from the last row and word steps, since the map is monotonic along
+  a row, and a learned direction that points out of the footprint is
+  reversed. A group holds at most two of the three entries of a bank at
+  one lane, so this read always finds an entry. At two lanes a group can
+  hold all three entries of a bank, and only the row start is read ahead.
+
 One lane's taps lie on two rows and in two words, so one lane never splits.
 At two lanes the CbCr pass gives both lanes one position (Cb and Cr), which
 again spans two rows and two words. In the luma pass the lanes take
@@ -692,21 +713,25 @@ without an access while ``scan_en`` is low.
 11.6 Fixed latencies
 --------------------
 
-Two latencies are fixed in every design. The tap fetch takes three cycles
-from the last cycle in which the tap window forms a group's word addresses
-to the tap register, and the bank read and its bank select share one of
-them. The scorer takes one inlier decision a cycle, and each decision is
-added to the running count in the next cycle. Cycles in which the writer
-holds the warp pipeline are not counted, because every stage of the tap
-fetch holds with it.
+Two latencies are fixed in every design. A lane's tap fetch takes at most
+three cycles, counted from the edge that loads its coordinates into the
+projected-coordinate register to the edge that loads its taps into the
+tap register, and the bank read and its bank select share one of them.
+Only cycles in which the writer's back-pressure (``out_ready`` low) holds
+every stage of the warp pipeline are left out, because that hold comes
+from outside the fetch and holds the fetch's own stages with it. A second
+read of one bank, a split, and the wait of a group behind either one all
+count.
 
-A bank gives one word a cycle. A group that needs two new words of one bank
-is formed again in the next cycle for the second read, and the group behind
-it stays in the projected-coordinate register for that cycle. A lane of that
-later group therefore reaches the tap register four cycles after it entered
-the projected-coordinate register. In the workload run this was the case
-for 102 of the 49,152 lanes that were followed (0.2%). Counted from the last
-forming of the word addresses, every lane took three cycles.
+The scorer takes one inlier decision a cycle, and each decision is added
+to the running count in the next cycle.
+
+The one-lane designs meet the tap count in every run of the locked and the
+extra bench. The window of section 11.4 does not make it hold for every
+legal tile: a row or pass start whose words lie outside the row-start
+read-ahead, and a step right after such a start, can still wait. At two
+lanes the count is not met. Both are listed in the README with their
+counts.
 
 12 Floorplan
 ============

@@ -31,7 +31,6 @@ module tnr_tap_fetch
   // tile hand-over, by buffer
   input  logic [1:0]             buffer_full,
   input  logic [1:0]             desc_unblended,
-  input  logic [1:0]             desc_steep,
   input  logic [1:0][12:0]       desc_luma_x0,
   input  logic [1:0][12:0]       desc_luma_x1,
   input  logic [1:0][12:0]       desc_luma_y0,
@@ -135,18 +134,6 @@ module tnr_tap_fetch
   logic signed [39:0] luma_step_v;
   logic signed [39:0] luma_step_w;
   logic               frame_busy;
-  logic               start_request;
-  logic               start_request_pass_first;
-  logic               start_request_chroma;
-  logic               start_request_buffer;
-  logic signed [39:0] start_request_u;
-  logic signed [39:0] start_request_v;
-  logic signed [39:0] start_request_w;
-  logic signed [39:0] lane_step_u;
-  logic signed [39:0] lane_step_v;
-  logic signed [39:0] lane_step_w;
-  logic               start_ready;
-  logic               start_consumed;
 
   tnr_warp_sequencer #(
     .LANES (LANES)
@@ -160,19 +147,6 @@ module tnr_tap_fetch
     .frame_words        (frame_words),
     .buffer_full        (buffer_full),
     .desc_unblended     (desc_unblended),
-    .desc_steep         (desc_steep),
-    .start_request            (start_request),
-    .start_request_pass_first (start_request_pass_first),
-    .start_request_chroma     (start_request_chroma),
-    .start_request_buffer     (start_request_buffer),
-    .start_request_u          (start_request_u),
-    .start_request_v          (start_request_v),
-    .start_request_w          (start_request_w),
-    .lane_step_u              (lane_step_u),
-    .lane_step_v              (lane_step_v),
-    .lane_step_w              (lane_step_w),
-    .start_ready              (start_ready),
-    .start_consumed           (start_consumed),
     .group              (issue_group),
     .step_load          (step_load),
     .step_hold          (step_hold),
@@ -278,64 +252,15 @@ module tnr_tap_fetch
   end
 
   // ------------------------------------------------------------------
-  // Start projection
-  // ------------------------------------------------------------------
-
-  logic                  start_valid;
-  logic                  start_take;
-  logic                  start_pass_first;
-  logic                  start_chroma;
-  logic                  start_buffer;
-  logic                  start_blend;
-  logic [LANES-1:0][4:0] start_row_a;
-  logic [LANES-1:0][4:0] start_row_b;
-  logic [LANES-1:0][3:0] start_word_a;
-  logic [LANES-1:0][3:0] start_word_b;
-
-  tnr_start_project #(
-    .LANES (LANES)
-  ) u_start (
-    .clk                (gated_clk),
-    .reset_n            (reset_n),
-    .request            (start_request),
-    .request_pass_first (start_request_pass_first),
-    .request_chroma     (start_request_chroma),
-    .request_buffer     (start_request_buffer),
-    .request_u          (start_request_u),
-    .request_v          (start_request_v),
-    .request_w          (start_request_w),
-    .lane_step_u        (lane_step_u),
-    .lane_step_v        (lane_step_v),
-    .lane_step_w        (lane_step_w),
-    .buffer_full        (buffer_full),
-    .desc_unblended     (desc_unblended),
-    .desc_steep         (desc_steep),
-    .geometry_x0        (geometry_x0),
-    .geometry_width     (geometry_width),
-    .geometry_y0        (geometry_y0),
-    .geometry_height    (geometry_height),
-    .start_valid        (start_valid),
-    .start_take         (start_take),
-    .start_pass_first   (start_pass_first),
-    .start_chroma       (start_chroma),
-    .start_buffer       (start_buffer),
-    .start_blend        (start_blend),
-    .start_row_a        (start_row_a),
-    .start_row_b        (start_row_b),
-    .start_word_a       (start_word_a),
-    .start_word_b       (start_word_b)
-  );
-
-  // ------------------------------------------------------------------
   // Row window
   // ------------------------------------------------------------------
 
   logic [1:0]       read_enable;
   logic [1:0][6:0]  read_address;
-  logic [1:0]       read_buffer;
-  logic [1:0]       read_chroma;
-  logic [1:0]       data_buffer;
-  logic [1:0]       data_chroma;
+  logic             read_buffer;
+  logic             read_chroma;
+  logic             data_buffer;
+  logic             data_chroma;
   logic [1:0][59:0] read_data;
   warp_group_t      select_group;
 
@@ -357,18 +282,6 @@ module tnr_tap_fetch
     .coord_hold     (coord_hold),
     .last_row       (geometry_height),
     .last_word      (geometry_last_word),
-    .start_valid      (start_valid),
-    .start_take       (start_take),
-    .start_pass_first (start_pass_first),
-    .start_chroma     (start_chroma),
-    .start_buffer     (start_buffer),
-    .start_blend      (start_blend),
-    .start_row_a      (start_row_a),
-    .start_row_b      (start_row_b),
-    .start_word_a     (start_word_a),
-    .start_word_b     (start_word_b),
-    .start_ready      (start_ready),
-    .start_consumed   (start_consumed),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_buffer    (read_buffer),
@@ -423,7 +336,7 @@ module tnr_tap_fetch
     logic [6:0] address;
 
     assign write   = fill_valid[BANK] && wr_region == 2'd0 && wr_buffer == BUFFER[0];
-    assign read    = read_enable[BANK] && !read_chroma[BANK] && read_buffer[BANK] == BUFFER[0];
+    assign read    = read_enable[BANK] && !read_chroma && read_buffer == BUFFER[0];
     assign address = write ? fill_luma_address[BANK] : read_address[BANK];
 
     tnr_sram_128x64 u_sram (
@@ -447,7 +360,7 @@ module tnr_tap_fetch
     logic [6:0] address;
 
     assign write   = fill_valid[BANK] && wr_region == 2'd1 && wr_buffer == BUFFER[0];
-    assign read    = read_enable[BANK] && read_chroma[BANK] && read_buffer[BANK] == BUFFER[0];
+    assign read    = read_enable[BANK] && read_chroma && read_buffer == BUFFER[0];
     assign address = write ? fill_chroma_address[BANK] : read_address[BANK];
 
     tnr_sram_128x64 u_sram (
@@ -464,10 +377,10 @@ module tnr_tap_fetch
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      if (data_chroma[q]) begin
-        read_data[q] = chroma_read_data[2 * int'(data_buffer[q]) + q][59:0];
+      if (data_chroma) begin
+        read_data[q] = chroma_read_data[2 * int'(data_buffer) + q][59:0];
       end else begin
-        read_data[q] = luma_read_data[2 * int'(data_buffer[q]) + q][59:0];
+        read_data[q] = luma_read_data[2 * int'(data_buffer) + q][59:0];
       end
     end
   end

@@ -27,29 +27,13 @@ module tnr_tap_window
   input  logic [1:0][1:0][4:0]        last_row,
   input  logic [1:0][1:0][3:0]        last_word,
 
-  // taps of the next row's first group, from the start projection
-  input  logic                        start_valid,
-  output logic                        start_take,
-  input  logic                        start_pass_first,
-  input  logic                        start_chroma,
-  input  logic                        start_buffer,
-  input  logic                        start_blend,
-  input  logic [LANES-1:0][4:0]       start_row_a,
-  input  logic [LANES-1:0][4:0]       start_row_b,
-  input  logic [LANES-1:0][3:0]       start_word_a,
-  input  logic [LANES-1:0][3:0]       start_word_b,
-
-  // to the sequencer: the next row's first group may be issued
-  output logic                        start_ready,
-  output logic                        start_consumed,
-
-  // bank reads: port q reads bank q of a pair
+  // bank reads: port q reads bank q of the pair
   output logic [1:0]                  read_enable,
   output logic [1:0][6:0]             read_address,
-  output logic [1:0]                  read_buffer,
-  output logic [1:0]                  read_chroma,
-  output logic [1:0]                  data_buffer,
-  output logic [1:0]                  data_chroma,
+  output logic                        read_buffer,
+  output logic                        read_chroma,
+  output logic                        data_buffer,
+  output logic                        data_chroma,
   input  logic [1:0][59:0]            read_data,
 
   // group in the select stage, for the current samples
@@ -65,9 +49,8 @@ module tnr_tap_window
 );
 
   localparam int TAPS    = 4 * LANES;
-  localparam int SLOTS     = LANES == 1 ? 5 : 7;
-  localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int ENTRIES   = 2 * SLOTS;
+  localparam int SLOTS   = 3;
+  localparam int ENTRIES = 2 * SLOTS;
 
   // ------------------------------------------------------------------
   // Window entries
@@ -77,7 +60,6 @@ module tnr_tap_window
   // never compete for an entry and each entry is written by one bank
   logic [ENTRIES-1:0]          entry_valid;
   logic [ENTRIES-1:0]          entry_future;
-  logic [ENTRIES-1:0]          entry_next;
   logic [ENTRIES-1:0][4:0]     entry_row;
   logic [ENTRIES-1:0][3:0]     entry_word;
   logic [ENTRIES-1:0][5:0][9:0] entry_data;
@@ -99,9 +81,6 @@ module tnr_tap_window
     logic [LANES-1:0][4:0] fy;
   } coordinates_t;
 
-  logic         t1_done;
-  logic         t1_last;
-  logic         t1_take;
   coordinates_t coord;
   coordinates_t skid;
   coordinates_t t1;
@@ -133,16 +112,15 @@ module tnr_tap_window
   logic [LANES-1:0][2:0] offset_a;
   logic [LANES-1:0][2:0] offset_b;
 
-  // Chroma places are positions, each a Cb and a Cr sample. A group
-  // fills fewer lanes than there are in the last luma group of a row at
-  // three lanes and in the luma pass of a steep tile at two.
+  // Chroma places are positions, each a Cb and a Cr sample. Every group
+  // fills all lanes but at three lanes, so only three lanes read the count.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic component;
       component   = LANES == 1 ? t1_group.component : l[0];
       offset_a[l] = t1_group.chroma ? {t1.place_a[l][1:0], component} : t1.place_a[l];
       offset_b[l] = t1_group.chroma ? {t1.place_b[l][1:0], component} : t1.place_b[l];
-      lane_active[l] = t1_group.valid && t1_group.blend && (LANES == 1 || l < int'(t1_group.count));
+      lane_active[l] = t1_group.valid && t1_group.blend && (LANES < 3 || l < int'(t1_group.count));
       lane_mask[l]   = lane_active[l] && (!split_mode || split_lane == 2'(l));
     end
   end
@@ -233,11 +211,10 @@ module tnr_tap_window
   logic [TAPS-1:0]              tap_miss;
   logic [ENTRIES-1:0]           entry_needed;
 
-  // A new pass starts with only the words read ahead for it, since the
-  // others lie in other banks. Words read ahead for the next pass are
-  // not seen by the current one.
+  // A new pass starts with an empty window, since its words lie in
+  // other banks
   assign invalidate   = t1_group.valid && t1_group.pass_first && fresh;
-  assign lookup_valid = entry_valid & (invalidate ? entry_next : ~entry_next);
+  assign lookup_valid = invalidate ? '0 : entry_valid;
 
   always_comb begin
     entry_needed = '0;
@@ -303,169 +280,60 @@ module tnr_tap_window
   end
 
   // ------------------------------------------------------------------
-  // Start entries
+  // T1: next-row reads
   // ------------------------------------------------------------------
 
-  // The taps of the next output row's first group come from the start
-  // projection. Its words are read ahead on ports that no demand or
-  // travel read takes, and the sequencer issues that group only when all
-  // of them are present. The group then reads nothing, so its ports are
-  // free for the read ahead that the step after it may need. The words of a pass's
-  // first group lie in the next pass's pair and wait in entries that the
-  // current pass does not see.
-  localparam int START_TAPS = 4 * LANES;
+  // The first group of an output row gives the rows and word where the
+  // next output row will start. Its lower row is read ahead into a spare
+  // entry, so that most row starts cost no cycle. A start whose words lie
+  // outside that entry waits one cycle for its read.
+  logic       start_valid;
+  logic [4:0] start_row;
+  logic [3:0] start_word;
+  logic       row_record;
 
-  logic                   next_valid;
-  logic                   next_done;
-  logic                   next_pass_first;
-  logic                   next_chroma;
-  logic                   next_buffer;
-  logic                   next_blend;
-  logic [LANES-1:0][4:0]  next_row_a;
-  logic [LANES-1:0][4:0]  next_row_b;
-  logic [LANES-1:0][3:0]  next_word_a;
-  logic [LANES-1:0][3:0]  next_word_b;
-  logic                   consume;
-
-  assign consume        = t1_take && t1_group.row_first;
-  assign start_consumed = consume;
-  assign start_take     = start_valid && (!next_valid || consume);
-  assign start_ready    = next_valid && next_done;
+  assign row_record = t1_group.valid && t1_group.blend && t1_group.row_first && fresh;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      next_valid <= 1'b0;
-    end else if (start_take) begin
-      next_valid <= 1'b1;
-    end else if (consume) begin
-      next_valid <= 1'b0;
+      start_valid <= 1'b0;
+    end else if (advance && row_record) begin
+      start_valid <= 1'b1;
     end
-    if (start_take) begin
-      next_pass_first <= start_pass_first;
-      next_chroma     <= start_chroma;
-      next_buffer     <= start_buffer;
-      next_blend      <= start_blend;
-      next_row_a      <= start_row_a;
-      next_row_b      <= start_row_b;
-      next_word_a     <= start_word_a;
-      next_word_b     <= start_word_b;
+    if (advance && row_record) begin
+      start_row  <= t1.row_a[0];
+      start_word <= t1.word_a[0];
     end
   end
 
-  logic [START_TAPS-1:0][4:0] next_tap_row;
-  logic [START_TAPS-1:0][3:0] next_tap_word;
-  logic [START_TAPS-1:0]      next_tap_bank;
-  logic [START_TAPS-1:0]      next_tap_distinct;
-  logic [START_TAPS-1:0]      next_tap_present;
-  logic [START_TAPS-1:0]      next_tap_kept;
-  logic [ENTRIES-1:0]         entry_start;
-  logic [1:0]                 next_missing;
-  logic [1:0]                 next_candidate;
-  logic [1:0][4:0]            next_candidate_row;
-  logic [1:0][3:0]            next_candidate_word;
-  logic [1:0][6:0]            next_candidate_address;
-  logic [1:0]                 next_read;
-  logic [1:0][4:0]            next_read_row;
-  logic [1:0][3:0]            next_read_word;
-  logic [1:0][6:0]            next_read_address;
-  logic                       next_ready_now;
+  logic [1:0]           ahead;
+  logic [1:0][4:0]      ahead_row;
+  logic [1:0][3:0]      ahead_word;
+  logic [1:0]           ahead_bank;
+  logic [1:0][6:0]      ahead_address;
+  logic [4:0]           group_last_row;
+  logic [3:0]           group_last_word;
+
+  assign group_last_row  = last_row[t1_group.buffer][t1_group.chroma];
+  assign group_last_word = last_word[t1_group.buffer][t1_group.chroma];
 
   always_comb begin
-    logic [1:0][3:0] missing_count;
-
-    for (int l = 0; l < LANES; l++) begin
-      next_tap_row[4 * l]      = next_row_a[l];
-      next_tap_row[4 * l + 1]  = next_row_a[l];
-      next_tap_row[4 * l + 2]  = next_row_b[l];
-      next_tap_row[4 * l + 3]  = next_row_b[l];
-      next_tap_word[4 * l]     = next_word_a[l];
-      next_tap_word[4 * l + 1] = next_word_b[l];
-      next_tap_word[4 * l + 2] = next_word_a[l];
-      next_tap_word[4 * l + 3] = next_word_b[l];
-    end
-
-    missing_count = '0;
-    for (int t = 0; t < START_TAPS; t++) begin
-      next_tap_bank[t]     = next_tap_row[t][0] ^ next_tap_word[t][0];
-      next_tap_distinct[t] = 1'b1;
-      for (int u = 0; u < t; u++) begin
-        if (next_tap_row[u] == next_tap_row[t] && next_tap_word[u] == next_tap_word[t]) begin
-          next_tap_distinct[t] = 1'b0;
-        end
-      end
-      next_tap_present[t] = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      logic present;
+      ahead_row[k]     = start_row + 5'd2;
+      ahead_word[k]    = start_word + 4'(k);
+      ahead_bank[k]    = ahead_row[k][0] ^ ahead_word[k][0];
+      ahead_address[k] = 7'(ahead_row[k] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(ahead_word[k][3:1]);
+      present = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         int e;
-        e = 2 * s + int'(next_tap_bank[t]);
-        if (entry_valid[e] && entry_next[e] == next_pass_first && entry_row[e] == next_tap_row[t]
-            && entry_word[e] == next_tap_word[t]) begin
-          next_tap_present[t] = 1'b1;
+        e = 2 * s + int'(ahead_bank[k]);
+        if (lookup_valid[e] && entry_row[e] == ahead_row[k] && entry_word[e] == ahead_word[k]) begin
+          present = 1'b1;
         end
       end
-      if (next_tap_distinct[t] && !next_tap_present[t]) begin
-        missing_count[next_tap_bank[t]] = missing_count[next_tap_bank[t]] + 4'd1;
-      end
-    end
-
-    // Every start word is kept from replacement once present
-    for (int t = 0; t < START_TAPS; t++) begin
-      next_tap_kept[t] = next_valid && next_blend && next_tap_distinct[t] && next_tap_present[t];
-    end
-
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_start[e] = 1'b0;
-      for (int t = 0; t < START_TAPS; t++) begin
-        if (next_tap_kept[t] && entry_next[e] == next_pass_first && entry_row[e] == next_tap_row[t]
-            && entry_word[e] == next_tap_word[t] && (e % 2) == int'(next_tap_bank[t])) begin
-          entry_start[e] = 1'b1;
-        end
-      end
-    end
-
-    // The first missing word of each bank
-    next_candidate         = '0;
-    next_candidate_row     = '0;
-    next_candidate_word    = '0;
-    next_candidate_address = '0;
-    for (int q = 0; q < 2; q++) begin
-      next_missing[q] = missing_count[q] != 4'd0;
-    end
-    for (int t = START_TAPS - 1; t >= 0; t--) begin
-      if (next_tap_distinct[t] && !next_tap_present[t] && next_missing[next_tap_bank[t]]) begin
-        next_candidate[next_tap_bank[t]]         = next_valid && next_blend;
-        next_candidate_row[next_tap_bank[t]]     = next_tap_row[t];
-        next_candidate_word[next_tap_bank[t]]    = next_tap_word[t];
-        next_candidate_address[next_tap_bank[t]] = 7'(next_tap_row[t] * (next_chroma ? 7'd5 : 7'd4))
-                                                   + 7'(next_tap_word[t][3:1]);
-      end
-    end
-
-    next_ready_now = !next_blend || next_missing == 2'b00;
-  end
-
-  // The read is chosen a cycle ahead, so that the bank address only waits
-  // for the demand reads. A bank just read waits a cycle for its entry to
-  // show, so that no word is read twice.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      next_read <= '0;
-    end else if (advance) begin
-      next_read <= start_take || consume ? 2'b00 : next_candidate & ~fill_start;
-    end
-    if (advance) begin
-      next_read_row     <= next_candidate_row;
-      next_read_word    <= next_candidate_word;
-      next_read_address <= next_candidate_address;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      next_done <= 1'b0;
-    end else if (start_take) begin
-      next_done <= 1'b0;
-    end else begin
-      next_done <= next_valid && next_ready_now;
+      ahead[k] = start_valid && t1_group.valid && t1_group.blend && !invalidate && !present
+                 && ahead_row[k] <= group_last_row && ahead_word[k] <= group_last_word;
     end
   end
 
@@ -473,159 +341,76 @@ module tnr_tap_window
   // T1: read ahead in the direction of travel
   // ------------------------------------------------------------------
 
-  // A step that crosses a row and a word at once needs new words of both
-  // the next row and the next column, and at two lanes a word step over
-  // three rows needs three words of the next column. In each case the
-  // words that share a bank are the leading column's words at the group's
-  // edge row and at the row beyond it. Those are read ahead, one at one
-  // lane and both at two lanes, so that a step finds all but one new word
-  // of each bank in the window. The direction along a row is monotonic, so
-  // it is taken from the last row and word steps seen.
-  logic [4:0] group_last_row;
-  logic [3:0] group_last_word;
-  logic [4:0] group_row_low;
-  logic [4:0] group_row_high;
-  logic [3:0] group_word_low;
-  logic [3:0] group_word_high;
+  // At one lane a step that crosses a row and a word at once needs three
+  // new words, and two of them share a bank: the next row's word in the
+  // leading column and the next column's word in the group's lower row.
+  // The first is read ahead for every group on a bank with no demand read,
+  // so that such a step finds one of the two in the window. The direction
+  // along a row is monotonic, so it is taken from the last row and word
+  // steps, and a learned direction that points out of the footprint is
+  // reversed.
+  logic       travel;
+  logic       travel_held;
   logic       travel_down;
   logic       travel_right;
-  logic       travel_seen;
-  logic [4:0] travel_last_row;
-  logic [3:0] travel_last_word;
+  logic [4:0] travel_row;
+  logic [3:0] travel_word;
+  logic       travel_bank;
+  logic [6:0] travel_address;
 
-  assign group_last_row  = last_row[t1_group.buffer][t1_group.chroma];
-  assign group_last_word = last_word[t1_group.buffer][t1_group.chroma];
-
-  always_comb begin
-    group_row_low   = t1.row_a[0];
-    group_row_high  = t1.row_b[0];
-    group_word_low  = t1.word_a[0];
-    group_word_high = t1.word_b[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (lane_active[l]) begin
-        if (t1.row_a[l] < group_row_low) begin
-          group_row_low = t1.row_a[l];
-        end
-        if (t1.row_b[l] > group_row_high) begin
-          group_row_high = t1.row_b[l];
-        end
-        if (t1.word_a[l] < group_word_low) begin
-          group_word_low = t1.word_a[l];
-        end
-        if (t1.word_b[l] > group_word_high) begin
-          group_word_high = t1.word_b[l];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      travel_down  <= 1'b1;
-      travel_right <= 1'b1;
-      travel_seen  <= 1'b0;
-    end else if (t1_take && t1_group.blend) begin
-      travel_seen <= 1'b1;
-      if (travel_seen && !t1_group.row_first) begin
-        if (group_row_low != travel_last_row) begin
-          travel_down <= group_row_low > travel_last_row;
-        end
-        if (group_word_low != travel_last_word) begin
-          travel_right <= group_word_low > travel_last_word;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (t1_take && t1_group.blend) begin
-      travel_last_row  <= group_row_low;
-      travel_last_word <= group_word_low;
-    end
-  end
-
-  logic            travel_down_now;
-  logic [1:0]      travel;
-  logic [1:0][4:0] travel_row;
-  logic [1:0][3:0] travel_word;
-  logic [1:0]      travel_bank;
-  logic [1:0][6:0] travel_address;
-  logic [1:0]      travel_bounded;
-
-  // A learned direction that points out of the footprint is stale, and
-  // the group can only move the other way
-  assign travel_down_now = travel_down ? group_row_high < group_last_row : group_row_low == 5'd0;
-
-  always_comb begin
-    logic [4:0] edge_row;
-    logic [4:0] lead_row;
-    logic       lead_row_bounded;
-    logic [3:0] lead_word;
-    logic       lead_word_bounded;
-
-    edge_row         = travel_down_now ? group_row_high : group_row_low;
-    lead_row         = travel_down_now ? group_row_high + 5'd1 : group_row_low - 5'd1;
-    lead_row_bounded = travel_down_now ? group_row_high < group_last_row : group_row_low != 5'd0;
-    if (LANES == 1) begin
-      lead_word         = travel_right ? group_word_high : group_word_low;
-      lead_word_bounded = 1'b1;
-    end else begin
-      lead_word         = travel_right ? group_word_high + 4'd1 : group_word_low - 4'd1;
-      lead_word_bounded = travel_right ? group_word_high < group_last_word : group_word_low != 4'd0;
-    end
-
-    // At one lane the next row's word of the current leading column, which
-    // shares its bank with the next column's word of the edge row
-    travel_row[0]     = LANES == 1 ? lead_row : edge_row;
-    travel_word[0]    = lead_word;
-    travel_bounded[0] = LANES == 1 ? lead_row_bounded : lead_word_bounded;
-    travel_row[1]     = lead_row;
-    travel_word[1]    = lead_word;
-    travel_bounded[1] = LANES > 1 && lead_row_bounded && lead_word_bounded;
-
-    for (int k = 0; k < 2; k++) begin
+  if (LANES == 1) begin : travel_ahead
+    always_comb begin
+      logic down;
+      logic bounded;
       logic present;
-      travel_bank[k]    = travel_row[k][0] ^ travel_word[k][0];
-      travel_address[k] = 7'(travel_row[k] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(travel_word[k][3:1]);
-      present = demand[travel_bank[k]] && demand_row[travel_bank[k]] == travel_row[k]
-                && demand_word[travel_bank[k]] == travel_word[k];
+      down           = travel_down ? t1.row_b[0] < group_last_row : t1.row_a[0] == 5'd0;
+      travel_row     = down ? t1.row_b[0] + 5'd1 : t1.row_a[0] - 5'd1;
+      travel_word    = travel_right ? t1.word_b[0] : t1.word_a[0];
+      travel_bank    = travel_row[0] ^ travel_word[0];
+      travel_address = 7'(travel_row * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(travel_word[3:1]);
+      bounded        = down ? t1.row_b[0] < group_last_row : t1.row_a[0] != 5'd0;
+      present        = demand[travel_bank] && demand_row[travel_bank] == travel_row
+                       && demand_word[travel_bank] == travel_word;
       for (int s = 0; s < SLOTS; s++) begin
         int e;
-        e = 2 * s + int'(travel_bank[k]);
-        if (lookup_valid[e] && entry_row[e] == travel_row[k] && entry_word[e] == travel_word[k]) begin
+        e = 2 * s + int'(travel_bank);
+        if (lookup_valid[e] && entry_row[e] == travel_row && entry_word[e] == travel_word) begin
           present = 1'b1;
         end
       end
-      travel[k] = lane_active[0] && !split_mode && travel_bounded[k] && !present;
+      travel_held = lane_active[0] && bounded;
+      travel      = travel_held && !present;
     end
-  end
-
-  // Entries that hold the current targets are kept from replacement
-  logic [ENTRIES-1:0] entry_target;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_target[e] = 1'b0;
-      for (int k = 0; k < 2; k++) begin
-        if (travel_bounded[k] && entry_row[e] == travel_row[k] && entry_word[e] == travel_word[k]) begin
-          entry_target[e] = 1'b1;
-        end
-      end
-    end
+  end else begin : no_travel_ahead
+    assign travel         = 1'b0;
+    assign travel_held    = 1'b0;
+    assign travel_row     = '0;
+    assign travel_word    = '0;
+    assign travel_bank    = 1'b0;
+    assign travel_address = '0;
   end
 
   // ------------------------------------------------------------------
   // T1: entries to fill
   // ------------------------------------------------------------------
 
-  // For each bank the entry for a read: an empty one, then one holding a
-  // word already used, then one read ahead and not yet used, then one
-  // that holds a current target of the read ahead in the direction of
-  // travel or a kept start word. A read ahead goes only to a bank with no
-  // demand read. A group holds at most three words of a bank and the
-  // start entries three more, so a bank of seven entries at two lanes,
-  // and of five at one, always has an entry that neither needs.
-  logic [1:0][SLOT_BITS-1:0] fill_slot;
+  // For each bank the entry for a demand read: an empty one, then one
+  // holding a word already used, then one read ahead and not yet used,
+  // then the one that holds the current target of the read ahead in the
+  // direction of travel. A read ahead goes only to a bank with no demand
+  // read. One for a row start takes only an empty or used entry. One in
+  // the direction of travel may also replace a row start's word, and
+  // always finds an entry, since a group holds at most two of the three
+  // entries of a bank at one lane.
+  logic [1:0][1:0]    fill_slot;
+  logic [1:0]         ahead_free;
+  logic [ENTRIES-1:0] entry_target;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_target[e] = travel_held && entry_row[e] == travel_row && entry_word[e] == travel_word;
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -634,8 +419,11 @@ module tnr_tap_window
       for (int s = 0; s < SLOTS; s++) begin
         int e;
         e = 2 * s + q;
-        rank[s] = entry_needed[e] ? 4 : !entry_valid[e] ? 0 : entry_target[e] || entry_start[e] ? 3
-                  : !lookup_valid[e] && !entry_next[e] ? 0 : entry_future[e] ? 2 : 1;
+        if (LANES == 1) begin
+          rank[s] = entry_needed[e] ? 4 : !lookup_valid[e] ? 0 : entry_target[e] ? 3 : !entry_future[e] ? 1 : 2;
+        end else begin
+          rank[s] = entry_needed[e] ? 3 : !lookup_valid[e] ? 0 : !entry_future[e] ? 1 : 2;
+        end
       end
       best = 0;
       for (int s = 1; s < SLOTS; s++) begin
@@ -643,15 +431,15 @@ module tnr_tap_window
           best = s;
         end
       end
-      fill_slot[q]   = SLOT_BITS'(best);
+      fill_slot[q]  = 2'(best);
+      ahead_free[q] = rank[best] <= 1;
     end
   end
 
   logic [1:0]         fill;
   logic [1:0]         fill_ahead;
   logic [1:0]         fill_travel;
-  logic [1:0]         fill_start;
-  logic [1:0][SLOT_BITS:0] fill_entry;
+  logic [1:0][2:0]    fill_entry;
   logic [1:0][4:0]    fill_row;
   logic [1:0][3:0]    fill_word;
   logic [1:0][6:0]    fill_address;
@@ -660,7 +448,6 @@ module tnr_tap_window
     fill         = '0;
     fill_ahead   = '0;
     fill_travel  = '0;
-    fill_start   = '0;
     fill_row     = demand_row;
     fill_word    = demand_word;
     fill_address = demand_address;
@@ -671,25 +458,23 @@ module tnr_tap_window
       end
     end
 
-    for (int k = 0; k < 2; k++) begin
-      if (travel[k] && !demand[travel_bank[k]] && !fill_travel[travel_bank[k]] && !detect) begin
-        fill[travel_bank[k]]         = 1'b1;
-        fill_ahead[travel_bank[k]]   = 1'b1;
-        fill_travel[travel_bank[k]]  = 1'b1;
-        fill_row[travel_bank[k]]     = travel_row[k];
-        fill_word[travel_bank[k]]    = travel_word[k];
-        fill_address[travel_bank[k]] = travel_address[k];
-      end
+    if (travel && !demand[travel_bank] && !detect) begin
+      fill[travel_bank]         = 1'b1;
+      fill_ahead[travel_bank]   = 1'b1;
+      fill_travel[travel_bank]  = 1'b1;
+      fill_row[travel_bank]     = travel_row;
+      fill_word[travel_bank]    = travel_word;
+      fill_address[travel_bank] = travel_address;
     end
 
-    for (int q = 0; q < 2; q++) begin
-      if (next_read[q] && !demand[q] && !fill_travel[q] && !detect) begin
-        fill[q]         = 1'b1;
-        fill_ahead[q]   = 1'b1;
-        fill_start[q]   = 1'b1;
-        fill_row[q]     = next_read_row[q];
-        fill_word[q]    = next_read_word[q];
-        fill_address[q] = next_read_address[q];
+    for (int k = 0; k < 2; k++) begin
+      if (ahead[k] && !demand[ahead_bank[k]] && (LANES > 1 || !fill_travel[ahead_bank[k]]) && ahead_free[ahead_bank[k]]
+          && !detect) begin
+        fill[ahead_bank[k]]         = 1'b1;
+        fill_ahead[ahead_bank[k]]   = 1'b1;
+        fill_row[ahead_bank[k]]     = ahead_row[k];
+        fill_word[ahead_bank[k]]    = ahead_word[k];
+        fill_address[ahead_bank[k]] = ahead_address[k];
       end
     end
   end
@@ -698,14 +483,14 @@ module tnr_tap_window
   // T1: entry of each tap
   // ------------------------------------------------------------------
 
-  logic [TAPS-1:0][SLOT_BITS-1:0] tap_slot;
+  logic [TAPS-1:0][1:0] tap_slot;
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      tap_slot[t] = fill_entry[tap_bank[t]][SLOT_BITS:1];
+      tap_slot[t] = fill_entry[tap_bank[t]][2:1];
       for (int s = 0; s < SLOTS; s++) begin
         if (tap_match[t][s]) begin
-          tap_slot[t] = SLOT_BITS'(s);
+          tap_slot[t] = 2'(s);
         end
       end
     end
@@ -714,6 +499,10 @@ module tnr_tap_window
   // ------------------------------------------------------------------
   // T1: progress
   // ------------------------------------------------------------------
+
+  logic t1_done;
+  logic t1_last;
+  logic t1_take;
 
   // In a split the group stays until its last active lane is served
   assign t1_done = !demand_wait && !detect;
@@ -732,6 +521,41 @@ module tnr_tap_window
         skid_group <= coord_group;
       end
     end
+  end
+
+  // Direction of travel, from the last row and word steps
+  if (LANES == 1) begin : travel_direction
+    logic       travel_seen;
+    logic [4:0] travel_last_row;
+    logic [3:0] travel_last_word;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        travel_down  <= 1'b1;
+        travel_right <= 1'b1;
+        travel_seen  <= 1'b0;
+      end else if (t1_take && t1_group.blend) begin
+        travel_seen <= 1'b1;
+        if (travel_seen && !t1_group.row_first) begin
+          if (t1.row_a[0] != travel_last_row) begin
+            travel_down <= t1.row_a[0] > travel_last_row;
+          end
+          if (t1.word_a[0] != travel_last_word) begin
+            travel_right <= t1.word_a[0] > travel_last_word;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (t1_take && t1_group.blend) begin
+        travel_last_row  <= t1.row_a[0];
+        travel_last_word <= t1.word_a[0];
+      end
+    end
+  end else begin : no_travel_direction
+    assign travel_down  = 1'b1;
+    assign travel_right = 1'b1;
   end
 
   if (LANES >= 2) begin : split_state
@@ -773,7 +597,7 @@ module tnr_tap_window
       entry_valid <= '0;
     end else if (advance) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_valid[e] <= invalidate ? lookup_valid[e] : entry_valid[e];
+        entry_valid[e] <= lookup_valid[e];
       end
       for (int q = 0; q < 2; q++) begin
         if (fill[q]) begin
@@ -789,14 +613,10 @@ module tnr_tap_window
         if (entry_needed[e]) begin
           entry_future[e] <= 1'b0;
         end
-        if (invalidate) begin
-          entry_next[e] <= 1'b0;
-        end
       end
       for (int q = 0; q < 2; q++) begin
         if (fill[q]) begin
           entry_future[fill_entry[q]] <= fill_ahead[q];
-          entry_next[fill_entry[q]]   <= fill_start[q] && next_pass_first;
           entry_row[fill_entry[q]]    <= fill_row[q];
           entry_word[fill_entry[q]]   <= fill_word[q];
         end
@@ -810,19 +630,15 @@ module tnr_tap_window
 
   assign read_enable  = advance ? fill : 2'b00;
   assign read_address = fill_address;
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      read_buffer[q] = fill_start[q] ? next_buffer : t1_group.buffer;
-      read_chroma[q] = fill_start[q] ? next_chroma : t1_group.chroma;
-    end
-  end
+  assign read_buffer  = t1_group.buffer;
+  assign read_chroma  = t1_group.chroma;
 
   // ------------------------------------------------------------------
   // T2: bank data into the window
   // ------------------------------------------------------------------
 
   logic [1:0]      data_pending;
-  logic [1:0][SLOT_BITS-1:0] data_slot;
+  logic [1:0][1:0] data_slot;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -832,8 +648,8 @@ module tnr_tap_window
     end
     if (advance) begin
       data_slot   <= fill_slot;
-      data_buffer <= read_buffer;
-      data_chroma <= read_chroma;
+      data_buffer <= t1_group.buffer;
+      data_chroma <= t1_group.chroma;
     end
   end
 
@@ -855,10 +671,10 @@ module tnr_tap_window
 
   typedef struct packed {
     logic [LANES-1:0]      mask;
-    logic [LANES-1:0][SLOT_BITS-1:0] slot_00;
-    logic [LANES-1:0][SLOT_BITS-1:0] slot_10;
-    logic [LANES-1:0][SLOT_BITS-1:0] slot_01;
-    logic [LANES-1:0][SLOT_BITS-1:0] slot_11;
+    logic [LANES-1:0][1:0] slot_00;
+    logic [LANES-1:0][1:0] slot_10;
+    logic [LANES-1:0][1:0] slot_01;
+    logic [LANES-1:0][1:0] slot_11;
     logic [LANES-1:0]      bank_00;
     logic [LANES-1:0]      bank_10;
     logic [LANES-1:0]      bank_01;
@@ -913,14 +729,12 @@ module tnr_tap_window
 
   // The taps of a lane's two rows share their columns, so each column's
   // sample is first taken from every entry and the rows then pick theirs.
-  // The selects also have codes past the six samples of a word and past
-  // the entries. These never occur, and read zero rather than x so that
-  // no select leaves the value open.
-  localparam int CODES = 2 ** (SLOT_BITS + 1);
-
+  // The 3-bit selects also have codes past the six samples of a word and
+  // the six entries. These never occur, and read zero rather than x so
+  // that no select leaves the value open.
   logic [ENTRIES-1:0][7:0][9:0]   entry_samples;
-  logic [LANES-1:0][CODES-1:0][9:0] column_a;
-  logic [LANES-1:0][CODES-1:0][9:0] column_b;
+  logic [LANES-1:0][7:0][9:0]     column_a;
+  logic [LANES-1:0][7:0][9:0]     column_b;
 
   always_comb begin
     entry_samples = '0;

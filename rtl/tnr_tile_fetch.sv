@@ -50,7 +50,6 @@ module tnr_tile_fetch #(
   output logic [1:0][6:0]      desc_tx,
   output logic [1:0][7:0]      desc_ty,
   output logic [1:0]           desc_unblended,
-  output logic [1:0]           desc_steep,
   output logic [1:0][12:0]     desc_luma_x0,
   output logic [1:0][12:0]     desc_luma_x1,
   output logic [1:0][12:0]     desc_luma_y0,
@@ -169,37 +168,6 @@ module tnr_tile_fetch #(
   logic               corners_w_ok;
 
   assign corner_whole = saturate(projected_position[27:5]);
-
-  // A tile whose source rows advance more than half a row a sample along
-  // its top or bottom output row, as its corners give it. The corners'
-  // rows are compared in 1/32 row, against 15.5 rows over 31 samples.
-  localparam int STEEP_SPAN = 496;
-
-  logic signed [27:0] corner_row [4];
-  logic               corner_steep;
-  logic               tile_steep;
-
-  always_ff @(posedge gated_clk) begin
-    if (projected_y_valid && result_count < 4'd4) begin
-      corner_row[result_count[1:0]] <= projected_position;
-    end
-  end
-
-  always_comb begin
-    logic signed [28:0] top;
-    logic signed [28:0] bottom;
-    top        = 29'(corner_row[1]) - 29'(corner_row[0]);
-    bottom     = 29'(corner_row[3]) - 29'(corner_row[2]);
-    corner_steep = top > 29'(STEEP_SPAN) || top < -29'(STEEP_SPAN) || bottom > 29'(STEEP_SPAN)
-                   || bottom < -29'(STEEP_SPAN);
-  end
-
-  // The luma corners are done two states before the descriptor is taken
-  always_ff @(posedge gated_clk) begin
-    if (setup_state == SETUP_CHROMA) begin
-      tile_steep <= corner_steep;
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (projected_x_valid) begin
@@ -1005,7 +973,6 @@ module tnr_tile_fetch #(
   logic [1:0][10:0] held_chroma_x1;
   logic [1:0][10:0] held_chroma_y0;
   logic [1:0][10:0] held_chroma_y1;
-  logic [1:0]       held_steep;
 
   // The buffer is marked full in the cycle after its last write is on the
   // port, so the lanes never read a bank in the cycle that writes it
@@ -1023,7 +990,6 @@ module tnr_tile_fetch #(
         desc_tx[b]        <= tile_tx;
         desc_ty[b]        <= tile_ty;
         desc_unblended[b] <= tile_unblended;
-        held_steep[b]     <= tile_steep && !tile_unblended;
         held_luma_x0[b]   <= luma_x0;
         held_luma_x1[b]   <= luma_x1;
         held_luma_y0[b]   <= luma_y0;
@@ -1046,7 +1012,6 @@ module tnr_tile_fetch #(
       desc_chroma_x1[b] = {1'b0, held_chroma_x1[b]};
       desc_chroma_y0[b] = {1'b0, held_chroma_y0[b]};
       desc_chroma_y1[b] = {1'b0, held_chroma_y1[b]};
-      desc_steep[b]     = held_steep[b];
     end
   end
 

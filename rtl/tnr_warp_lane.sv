@@ -178,44 +178,63 @@ module tnr_warp_lane #(
   // Final shift and tap clamp
   // ------------------------------------------------------------------
 
-  logic [3:0] place_word_a;
-  logic [3:0] place_word_b;
-  logic [2:0] place_place_a;
-  logic [2:0] place_place_b;
-  logic [4:0] place_row_a;
-  logic [4:0] place_row_b;
-  logic [4:0] place_fx;
-  logic [4:0] place_fy;
+  logic signed [25:0] xq;
+  logic signed [25:0] yq;
+  logic signed [21:0] column;
+  logic signed [21:0] row;
 
-  tnr_tap_place u_place (
-    .chroma       (bound_chroma),
-    .shift        (scaled_shift),
-    .scaled_x     (scaled_x),
-    .scaled_y     (scaled_y),
-    .bound_x0     (bound_x0),
-    .bound_width  (bound_width),
-    .bound_y0     (bound_y0),
-    .bound_height (bound_height),
-    .word_a       (place_word_a),
-    .word_b       (place_word_b),
-    .place_a      (place_place_a),
-    .place_b      (place_place_b),
-    .row_a        (place_row_a),
-    .row_b        (place_row_b),
-    .fx           (place_fx),
-    .fy           (place_fy)
-  );
+  assign xq     = scaled_x >>> scaled_shift;
+  assign yq     = scaled_y >>> scaled_shift;
+  assign column = 22'(xq >>> 5) - 22'($signed({1'b0, bound_x0}));
+  assign row    = 22'(yq >>> 5) - 22'($signed({1'b0, bound_y0}));
+
+  // A luma word holds six samples and a chroma word three positions
+  function automatic logic [6:0] word_place(logic chroma, logic [5:0] value);
+    if (chroma) begin
+      return {4'(value / 6'd3), 3'(value % 6'd3)};
+    end
+    return {4'(value / 6'd6), 3'(value % 6'd6)};
+  endfunction
+
+  function automatic logic [6:0] next_place(logic chroma, logic [6:0] current);
+    if (current[2:0] == (chroma ? 3'd2 : 3'd5)) begin
+      return {current[6:3] + 4'd1, 3'd0};
+    end
+    return {current[6:3], current[2:0] + 3'd1};
+  endfunction
+
+  logic [6:0] inside_a;
+  logic [6:0] edge_a;
+
+  assign inside_a = word_place(bound_chroma, column[5:0]);
+  assign edge_a   = word_place(bound_chroma, bound_width);
 
   always_ff @(posedge clk) begin
     if (front_enable) begin
-      coord_fx      <= place_fx;
-      coord_fy      <= place_fy;
-      coord_word_a  <= place_word_a;
-      coord_word_b  <= place_word_b;
-      coord_place_a <= place_place_a;
-      coord_place_b <= place_place_b;
-      coord_row_a   <= place_row_a;
-      coord_row_b   <= place_row_b;
+      coord_fx <= xq[4:0];
+      coord_fy <= yq[4:0];
+
+      if (column < 0) begin
+        {coord_word_a, coord_place_a} <= 7'd0;
+        {coord_word_b, coord_place_b} <= 7'd0;
+      end else if (column >= 22'($signed({1'b0, bound_width}))) begin
+        {coord_word_a, coord_place_a} <= edge_a;
+        {coord_word_b, coord_place_b} <= edge_a;
+      end else begin
+        {coord_word_a, coord_place_a} <= inside_a;
+        {coord_word_b, coord_place_b} <= next_place(bound_chroma, inside_a);
+      end
+
+      if (row < 0) begin
+        coord_row_a <= 5'd0;
+        coord_row_b <= 5'd0;
+      end else if (row >= 22'($signed({1'b0, bound_height}))) begin
+        coord_row_a <= bound_height;
+        coord_row_b <= bound_height;
+      end else begin
+        coord_row_a <= row[4:0];
+        coord_row_b <= row[4:0] + 5'd1;
+      end
     end
   end
 

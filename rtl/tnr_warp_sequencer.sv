@@ -20,21 +20,6 @@ module tnr_warp_sequencer
   // tile buffers
   input  logic [1:0]         buffer_full,
   input  logic [1:0]         desc_unblended,
-  input  logic [1:0]         desc_steep,
-
-  // start of the next output row, for the start projection
-  output logic               start_request,
-  output logic               start_request_pass_first,
-  output logic               start_request_chroma,
-  output logic               start_request_buffer,
-  output logic signed [39:0] start_request_u,
-  output logic signed [39:0] start_request_v,
-  output logic signed [39:0] start_request_w,
-  output logic signed [39:0] lane_step_u,
-  output logic signed [39:0] lane_step_v,
-  output logic signed [39:0] lane_step_w,
-  input  logic               start_ready,
-  input  logic               start_consumed,
 
   // group issued this cycle
   output warp_group_t        group,
@@ -80,6 +65,24 @@ module tnr_warp_sequencer
   assign word_h = 40'($signed(frame_words[7][25:0]));
 
   // ------------------------------------------------------------------
+  // Luma steps along a row
+  // ------------------------------------------------------------------
+
+  if (LANES == 3) begin : triple_step
+    // The words are stable through the frame, so the sum is registered
+    // and ready well before the first tile
+    always_ff @(posedge clk) begin
+      luma_step_u <= word_a + (word_a <<< 1);
+      luma_step_v <= word_d + (word_d <<< 1);
+      luma_step_w <= word_g + (word_g <<< 1);
+    end
+  end else begin : shifted_step
+    assign luma_step_u = word_a <<< (LANES - 1);
+    assign luma_step_v = word_d <<< (LANES - 1);
+    assign luma_step_w = word_g <<< (LANES - 1);
+  end
+
+  // ------------------------------------------------------------------
   // Tile and group state
   // ------------------------------------------------------------------
 
@@ -105,50 +108,15 @@ module tnr_warp_sequencer
   logic       new_tile_row;
   logic       frame_end;
 
-  // ------------------------------------------------------------------
-  // Luma steps along a row
-  // ------------------------------------------------------------------
-
-  // At two lanes the luma pass of a steep tile is issued one sample a
-  // group, because its rows need more bank reads than two samples a cycle
-  // leave room for. The mode is that of the tile being issued, and it only
-  // changes while a chroma pass runs, which steps by its own size.
-  logic steep;
-
-  assign steep = LANES == 2 && desc_steep[buffer];
-
-  if (LANES == 3) begin : triple_step
-    // The words are stable through the frame, so the sum is registered
-    // and ready well before the first tile
-    always_ff @(posedge clk) begin
-      luma_step_u <= word_a + (word_a <<< 1);
-      luma_step_v <= word_d + (word_d <<< 1);
-      luma_step_w <= word_g + (word_g <<< 1);
-    end
-  end else begin : shifted_step
-    assign luma_step_u = steep ? word_a : word_a <<< (LANES - 1);
-    assign luma_step_v = steep ? word_d : word_d <<< (LANES - 1);
-    assign luma_step_w = steep ? word_g : word_g <<< (LANES - 1);
-  end
-
-  // A row's first group waits until the window holds its start words
-  logic start_claimed;
-  logic start_go;
-
-  assign start_go = start_ready && !start_claimed;
-  assign start    = !active && frame_pending && buffer_full[next_buffer];
-  assign issue    = (active || start) && (issue_position != 5'd0 || start_go);
+  assign start = !active && frame_pending && buffer_full[next_buffer];
+  assign issue = active || start;
 
   assign issue_buffer   = active ? buffer : next_buffer;
   assign issue_chroma   = active && chroma;
   assign issue_row      = active ? row : 4'd0;
   assign issue_position = active ? position : 5'd0;
 
-  logic issue_steep;
-
-  assign issue_steep   = LANES == 2 && desc_steep[issue_buffer];
-  assign last_position = issue_position == (issue_chroma ? 5'(CHROMA_GROUPS - 1)
-                                            : issue_steep ? 5'd31 : 5'(LUMA_GROUPS - 1));
+  assign last_position = issue_position == 5'(issue_chroma ? CHROMA_GROUPS - 1 : LUMA_GROUPS - 1);
   assign last_row      = issue_row == (issue_chroma ? 4'd7 : 4'd15);
   assign tile_end      = issue && issue_chroma && last_row && last_position;
   assign new_tile_row  = tile_x == frame_width_tiles - 8'd1;
@@ -166,8 +134,6 @@ module tnr_warp_sequencer
     group.tile_last  = tile_end;
     if (issue_chroma) begin
       group.count = 2'(CHROMA_COUNT);
-    end else if (issue_steep) begin
-      group.count = 2'd1;
     end else if (last_position) begin
       group.count = 2'(LUMA_LAST_COUNT);
     end
@@ -230,29 +196,6 @@ module tnr_warp_sequencer
   assign frame_busy = frame_pending || active;
 
   // ------------------------------------------------------------------
-  // Start of the next row
-  // ------------------------------------------------------------------
-
-  // Requested when a row's first group is issued, one row ahead, and at
-  // the start of a frame for its first row
-  logic row_start_issue;
-
-  assign row_start_issue = enable && issue && issue_position == 5'd0;
-  assign lane_step_u     = word_a;
-  assign lane_step_v     = word_d;
-  assign lane_step_w     = word_g;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n || warp_start) begin
-      start_claimed <= 1'b0;
-    end else if (start_consumed) begin
-      start_claimed <= 1'b0;
-    end else if (row_start_issue) begin
-      start_claimed <= 1'b1;
-    end
-  end
-
-  // ------------------------------------------------------------------
   // Row starts
   // ------------------------------------------------------------------
 
@@ -267,35 +210,10 @@ module tnr_warp_sequencer
   logic signed [39:0] next_tile_u;
   logic signed [39:0] next_tile_v;
   logic signed [39:0] next_tile_w;
-  logic signed [39:0] next_row_u;
-  logic signed [39:0] next_row_v;
-  logic signed [39:0] next_row_w;
 
   assign next_tile_u = new_tile_row ? base_u + (word_b <<< 4) : tile_u + (word_a <<< 5);
   assign next_tile_v = new_tile_row ? base_v + (word_e <<< 4) : tile_v + (word_d <<< 5);
   assign next_tile_w = new_tile_row ? base_w + (word_h <<< 4) : tile_w + (word_g <<< 5);
-
-  // Start of the row after the one being issued, which the row start
-  // request also takes
-  always_comb begin
-    if (tile_end || (last_row && issue_chroma)) begin
-      next_row_u = next_tile_u;
-      next_row_v = next_tile_v;
-      next_row_w = next_tile_w;
-    end else if (last_row) begin
-      next_row_u = tile_u;
-      next_row_v = tile_v;
-      next_row_w = tile_w;
-    end else if (issue_chroma) begin
-      next_row_u = line_u + (word_b <<< 1);
-      next_row_v = line_v + (word_e <<< 1);
-      next_row_w = line_w + (word_h <<< 1);
-    end else begin
-      next_row_u = line_u + word_b;
-      next_row_v = line_v + word_e;
-      next_row_w = line_w + word_h;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (warp_start) begin
@@ -309,40 +227,32 @@ module tnr_warp_sequencer
       line_v <= word_f <<< 6;
       line_w <= 40'sd1 <<< 34;
     end else if (enable && issue && last_position) begin
-      line_u <= next_row_u;
-      line_v <= next_row_v;
-      line_w <= next_row_w;
       if (tile_end) begin
         tile_u <= next_tile_u;
         tile_v <= next_tile_v;
         tile_w <= next_tile_w;
+        line_u <= next_tile_u;
+        line_v <= next_tile_v;
+        line_w <= next_tile_w;
         if (new_tile_row) begin
           base_u <= next_tile_u;
           base_v <= next_tile_v;
           base_w <= next_tile_w;
         end
+      end else if (last_row) begin
+        line_u <= tile_u;
+        line_v <= tile_v;
+        line_w <= tile_w;
+      end else if (issue_chroma) begin
+        line_u <= line_u + (word_b <<< 1);
+        line_v <= line_v + (word_e <<< 1);
+        line_w <= line_w + (word_h <<< 1);
+      end else begin
+        line_u <= line_u + word_b;
+        line_v <= line_v + word_e;
+        line_w <= line_w + word_h;
       end
     end
   end
-
-  // The first row of a frame is requested in the cycle after the frame
-  // starts, from its own start
-  logic first_request;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      first_request <= 1'b0;
-    end else begin
-      first_request <= warp_start && frame_width_tiles != 8'd0 && frame_height_tiles != 9'd0;
-    end
-  end
-
-  assign start_request            = first_request || (row_start_issue && !(issue_chroma && last_row && frame_end));
-  assign start_request_pass_first = first_request || last_row;
-  assign start_request_chroma     = !first_request && (last_row ? !issue_chroma : issue_chroma);
-  assign start_request_buffer     = !first_request && (last_row && issue_chroma ? !issue_buffer : issue_buffer);
-  assign start_request_u          = first_request ? line_u : next_row_u;
-  assign start_request_v          = first_request ? line_v : next_row_v;
-  assign start_request_w          = first_request ? line_w : next_row_w;
 
 endmodule

@@ -22,11 +22,11 @@ switch $case_name {
     # four cycles after their coordinates
     set target rtl/tnr_tap_window.sv
     set changes {
-      {  logic [1:0][SLOT_BITS-1:0] data_slot;
+      {  logic [1:0][1:0] data_slot;
 }
-      {  logic [1:0][SLOT_BITS-1:0] data_slot;
+      {  logic [1:0][1:0] data_slot;
   logic [1:0]       late_pending;
-  logic [1:0][SLOT_BITS-1:0] late_slot;
+  logic [1:0][1:0]  late_slot;
   logic [1:0][59:0] late_data;
 }
       {      data_pending <= '0;
@@ -76,17 +76,17 @@ switch $case_name {
     # each pass and buffer is taken from the bank read before it
     set target rtl/tnr_tap_window.sv
     set changes {
-      {  logic [1:0][SLOT_BITS-1:0] data_slot;
+      {  logic [1:0][1:0] data_slot;
 }
-      {  logic [1:0][SLOT_BITS-1:0] data_slot;
-  logic [1:0]      late_buffer;
-  logic [1:0]      late_chroma;
+      {  logic [1:0][1:0] data_slot;
+  logic            late_buffer;
+  logic            late_chroma;
 }
-      {      data_buffer <= read_buffer;
-      data_chroma <= read_chroma;
+      {      data_buffer <= t1_group.buffer;
+      data_chroma <= t1_group.chroma;
 }
-      {      late_buffer <= read_buffer;
-      late_chroma <= read_chroma;
+      {      late_buffer <= t1_group.buffer;
+      late_chroma <= t1_group.chroma;
       data_buffer <= late_buffer;
       data_chroma <= late_chroma;
 }
@@ -98,35 +98,12 @@ switch $case_name {
     # row and a word at once finds two new words of one bank
     set target rtl/tnr_tap_window.sv
     set changes {
-      {      travel[k] = lane_active[0] && !split_mode && travel_bounded[k] && !present;
+      {      travel      = travel_held && !present;
 }
-      {      travel[k] = 1'b0;
+      {      travel      = 1'b0;
 }
     }
     set expected {u_tap_latency: lane [0-9]+ took [4-9] cycles from the projected-coordinate register}
-  }
-  start_before_fill {
-    # The start projection and its reads no longer wait for the buffer to
-    # be full, so start words can be read from rows not yet written
-    set target rtl/tnr_start_project.sv
-    set changes {
-      {  assign begin_projection = pending && !request && !running && !start_valid && geometry_ready[buffer];
-}
-      {  assign begin_projection = pending && !request && !running && !start_valid;
-}
-    }
-    set expected {u_tap_latency: (lane [0-9]+ taps not in the tap register|start projection of lane)}
-  }
-  start_off_by_one {
-    # The start projection's y is one 1/32 row off
-    set target rtl/tnr_start_project.sv
-    set changes {
-      {        scaled_y[result / 2] <= divide_x;
-}
-      {        scaled_y[result / 2] <= divide_x + (26'sd1 <<< divide_shift);
-}
-    }
-    set expected {u_tap_latency: start projection of lane [0-9]+ differs from the lane}
   }
   score_increment_late {
     # The decision is registered once more before the count, and the done

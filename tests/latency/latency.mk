@@ -14,13 +14,10 @@ LATENCY_DIR     := $(SIM_DIR)/latency
 LATENCY_WATCHES := tests/latency/tnr_tap_latency_watch.sv tests/latency/tnr_score_latency_watch.sv \
                    tests/latency/tnr_generator_cycles.sv
 LATENCY_RUNS    := +test=translation +test=workload
-LATENCY_CASES   := tap_extra_stage bank_select_late travel_ahead_removed start_off_by_one start_before_fill \
-                   score_increment_late score_every_other
+LATENCY_CASES   := tap_extra_stage bank_select_late travel_ahead_removed score_increment_late score_every_other
 
 # A bad copy runs the translation, or the workload where it needs steps
-# and row starts. The copy that projects and reads a start before its
-# buffer is full runs in the extra bench with the memory answering after
-# 400 cycles, so that a fill ends after the next start is requested.
+# that cross a row and a word at once
 
 .PHONY: test-fixed-latency
 test-fixed-latency: $(CELL_MODELS)
@@ -43,15 +40,13 @@ test-fixed-latency: $(CELL_MODELS)
 	done; \
 	for case in $(LATENCY_CASES); do \
 	  log=$(LATENCY_DIR)/bad/$$case.log; \
-	  top=$(BENCH_TOP); files="$(BENCH_FILES)"; \
 	  case $$case in \
-	    travel_ahead_removed|start_off_by_one) run=+test=workload;; \
-	    start_before_fill) run="+test=long_latency +latency=400"; top=$(EXTRA_TOP); files="$(EXTRA_FILES)";; \
+	    travel_ahead_removed) run=+test=workload;; \
 	    *) run=+test=translation;; \
 	  esac; \
 	  tclsh tests/latency/bad_rtl.tcl $$case $(LATENCY_DIR)/bad $(RTL_FILES) \
 	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
-	  if $(call simulate,$$log,$$top,$(CELL_MODELS),$(addprefix $(LATENCY_DIR)/bad/$$case/,$(RTL_FILES)) $(LATENCY_WATCHES) $$files $$run $(call random_start,$$seed)); then \
+	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(LATENCY_DIR)/bad/$$case/,$(RTL_FILES)) $(LATENCY_WATCHES) $(BENCH_FILES) $$run $(call random_start,$$seed)); then \
 	    echo "FAIL $$case: the run passed a bad RTL copy"; exit 1; \
 	  fi; \
 	  line=$$(grep -E -m 1 -f $(LATENCY_DIR)/bad/$$case.expect $$log) \

@@ -129,7 +129,6 @@ module tnr_tap_latency_watch
   longint lanes_waited  = 0;
   longint lanes_behind  = 0;
   longint lanes_over    = 0;
-  longint starts_checked = 0;
   longint latency_count [0:LONGEST];
   longint case_count [CASES];
 
@@ -158,7 +157,7 @@ module tnr_tap_latency_watch
     bit any;
     any = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (waiting.group.blend && (LANES == 1 || l < int'(waiting.group.count))) begin
+      if (waiting.group.blend && (LANES < 3 || l < int'(waiting.group.count))) begin
         if (!any || int'(waiting.row_a[l]) < row_low) row_low = int'(waiting.row_a[l]);
         if (!any || int'(waiting.row_b[l]) > row_high) row_high = int'(waiting.row_b[l]);
         if (!any || int'(waiting.word_a[l]) < word_low) word_low = int'(waiting.word_a[l]);
@@ -225,7 +224,7 @@ module tnr_tap_latency_watch
     result.waited     = source.waited;
     result.cause      = source.cause;
     for (int l = 0; l < LANES; l++) begin
-      result.active[l] = source.group.blend && (LANES == 1 || l < int'(source.group.count));
+      result.active[l] = source.group.blend && (LANES < 3 || l < int'(source.group.count));
       tap_sample(source.group, l, source.row_a[l], source.word_a[l], source.place_a[l],
                  result.taps[l][0], result.known[l][0]);
       tap_sample(source.group, l, source.row_a[l], source.word_b[l], source.place_b[l],
@@ -366,14 +365,9 @@ module tnr_tap_latency_watch
         // The group in the first stage: the skid copy while the window
         // holds one, else the coordinate register
 `ifdef TAP_TRIAL_TRACE
-        $display("TRACE start %0d: valid %b done %b pass_first %b rows %p/%p words %p/%p | entries valid %b next %b rows %p words %p",
-                 steps, u_window.next_valid, u_window.next_done, u_window.next_pass_first, u_window.next_row_a,
-                 u_window.next_row_b, u_window.next_word_a, u_window.next_word_b, u_window.entry_valid,
-                 u_window.entry_next, u_window.entry_row, u_window.entry_word);
-        $display("TRACE t1 %0d: travel %b down %b right %b row %0d word %0d bank %0d free %b demand %b fill %b fill_travel %b",
-                 steps, u_window.travel, u_window.travel_down, u_window.travel_right, u_window.travel_row,
-                 u_window.travel_word, u_window.travel_bank, u_window.travel_free, u_window.demand, u_window.fill,
-                 u_window.fill_travel);
+        $display("TRACE t1 %0d: travel %b row %0d word %0d bank %0d demand %b fill %b fill_travel %b",
+                 steps, u_window.travel, u_window.travel_row, u_window.travel_word, u_window.travel_bank,
+                 u_window.demand, u_window.fill, u_window.fill_travel);
 `endif
         if (coord_hold === 1'b1) begin
           candidate        = held;
@@ -401,22 +395,6 @@ module tnr_tap_latency_watch
           candidate.fy         = coord_fy;
           candidate.registered = coord_registered;
           candidate.waited     = 1'b0;
-
-          // The window's start words for a row are those of the lanes
-          if (candidate.valid && coord_group.row_first === 1'b1 && coord_group.blend === 1'b1) begin
-            starts_checked++;
-            assert (u_window.next_valid === 1'b1)
-              else $error("%m: a row's first group reached the window without its start projection");
-            for (int l = 0; l < LANES; l++) begin
-              if (LANES == 1 || l < int'(coord_group.count)) begin
-                assert (u_window.next_row_a[l] === coord_row_a[l] && u_window.next_row_b[l] === coord_row_b[l]
-                        && u_window.next_word_a[l] === coord_word_a[l] && u_window.next_word_b[l] === coord_word_b[l])
-                  else $error("%m: start projection of lane %0d differs from the lane (rows %0d %0d words %0d %0d, lane rows %0d %0d words %0d %0d)",
-                              l, u_window.next_row_a[l], u_window.next_row_b[l], u_window.next_word_a[l],
-                              u_window.next_word_b[l], coord_row_a[l], coord_row_b[l], coord_word_a[l], coord_word_b[l]);
-              end
-            end
-          end
           candidate.cause      = hold_seen ? hold_cause : OTHER_STEP;
           hold_seen            = 1'b0;
           held                 = candidate;
@@ -448,7 +426,6 @@ module tnr_tap_latency_watch
              lanes_checked, taps_checked, taps_unknown, reads_checked, stalls);
     $display("%m: lanes by cycles from the coordinate register:%s (%0d after a wait in the window, %0d held behind one)",
              spread, lanes_waited, lanes_behind);
-    $display("%m: %0d row starts checked against the start projection", starts_checked);
     for (int c = 0; c < CASES; c++) begin
       if (case_count[c] != 0) begin
         $display("%m: lanes over three cycles, %s: %0d", CASE_NAME[c], case_count[c]);

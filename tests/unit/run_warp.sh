@@ -17,8 +17,8 @@ gap=${WARP_GAP:-0}
 reset_at=${WARP_RESET:-0}
 mkdir -p "$work"
 
-rtl="tnr_pkg tnr_clock_gate tnr_sram_clock_gate tnr_sram_128x64 tnr_recip_seed tnr_project_divide tnr_tap_place
-     tnr_warp_lane tnr_warp_sequencer tnr_start_project tnr_tap_window tnr_tap_fetch"
+rtl="tnr_pkg tnr_clock_gate tnr_sram_clock_gate tnr_sram_128x64 tnr_recip_seed tnr_project_divide
+     tnr_warp_lane tnr_warp_sequencer tnr_tap_window tnr_tap_fetch"
 sources="$root/tests/unit/tnr_unit_cells.sv $root/tb/macros/fakeram7_128x64.sv"
 for module in $rtl; do
     sources="$sources $root/rtl/$module.sv"
