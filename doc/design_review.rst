@@ -30,7 +30,10 @@ same way before its RTL was changed, and its findings are DR-26 to DR-29.
 The plan of release 1.5, the 1.2 GHz grade ``tnr_1g2``, was reviewed in the
 same way before its RTL and layout work, and its findings are DR-30 to
 DR-34. Where the runs showed that a finding's own figures were wrong, the
-table gives the measured figures.
+table gives the measured figures. The plan of release 1.6, the tap fetch
+within three cycles of the projected-coordinate register, was reviewed in
+the same way, and its findings are DR-35 to DR-38. Release 1.6 is not
+complete, and the table says which of them are open.
 
 2 Findings
 ==========
@@ -582,3 +585,52 @@ release 1.5 on by their run name.
      - Runs release-1.5-tnr and release-1.5-tnr_l2, the locked bench's 12
        runs and ``make test-fixed-latency`` at both grades, and run
        signoff-1.5-tnr_1g2.
+   * - DR-35
+     - At two lanes a tile rotated 90 degrees at zoom 1/0.70 (footprint
+       12 x 24) advances 1.4 source rows a group, and its output row needs
+       24 reads of a bank in 16 cycles, so no read ahead keeps up and the
+       groups wait after the projected-coordinate register.
+     - high
+     - Not fixed in the RTL. The trial design marked such a tile from its
+       corners (more than 15.5 rows along its top or bottom row) and issued
+       its luma pass one sample a group, which took every steep wait of
+       the bench out, but its window and timing did not fit ``tnr_l2``.
+       ``tnr_l2`` keeps the window of release 1.5 and its count is listed
+       as not met.
+     - runs/tap_latency.rst sections 2 and 3 (the cycle model's steep draw
+       and the trial of commit 6b0e99e); ``make tap-latency
+       DESIGN=tnr_l2``.
+   * - DR-36
+     - At two lanes a group can hold three words of each bank, so a window
+       of four entries a bank cannot serve a row start that needs three new
+       words of one bank.
+     - medium
+     - Not fixed. The trial design used seven entries a bank at two lanes,
+       and the seven-way lookup put the bank address at about 1.1 ns from
+       the coordinate register at placement (-329 ps with the rest of that
+       design) and ``tnr_l2`` at 59.21% against its 52% +/- 2 window.
+     - The trial placements of runs/tap_latency.rst section 3.
+   * - DR-37
+     - On the largest footprints at two lanes the fetch loop is longer than
+       a tile, so a start entry read ahead can meet rows of its buffer not
+       yet written.
+     - medium
+     - The trial design projected and read a start only once its buffer
+       was full, and a bad copy without that wait failed the extra bench
+       with the memory at 400 cycles. The kept design has no start entries:
+       its row-start read ahead reads only the buffer of the group in the
+       window, which is full.
+     - ``make test-fixed-latency`` at commit 6b0e99e (start_before_fill);
+       runs/tap_latency.rst section 3.
+   * - DR-38
+     - A row start predicted from the last two row starts is not exact
+       for a projective map, and an early issue of every row's first group
+       costs 3.1% of lane cycles at one lane and 6.25% at two.
+     - medium
+     - The trial design projected the next row's start with the lanes'
+       divide and tap clamp, bit for bit, and the watch compared it with
+       the lanes at every row start of every bench run (a copy one 1/32
+       row off failed). It cost about 470 um2 at one lane and was not
+       kept, so row starts keep the read ahead of release 1.5 and can still
+       wait on tiles outside the bench.
+     - runs/tap_latency.rst sections 3 and 5.

@@ -94,6 +94,10 @@ signoff-1.5-tnr_l2      final    +40.9      0        +6.0       0         0     
 release-1.5-tnr_1g2     final    +19.4      0        +7.3       0         0      0     8,858.3
 release-1.5-tnr         final    +34.6      0        +5.9       0         0      0     7,814.4
 release-1.5-tnr_l2      final    +40.9      0        +6.0       0         0      0     9,222.0
+trial-1.6-keep-tnr      place    -32.6      -34.4    -10.6      0 est.    n/a    n/a   7,597.4
+trial-1.6-keep-1g2      place    -22.1      -451.0   -13.7      0 est.    n/a    n/a   8,248.0
+signoff-1.6-tnr         final    +42.0      0        +4.2       0         0      0     7,954.9
+signoff-1.6-tnr_1g2     final    +15.1      0        +5.9       0         0      0     8,712.1
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -188,3 +192,12 @@ is the RTL of release 1.4 with the SLVT steps of the flow, a whole
 sign-off run in a working tree that failed only its record. The runs from
 signoff-1.5-tnr_1g2 on are ``make signoff`` and ``signoff run --release``
 from clean clones of b2f8594.
+
+The runs from trial-1.6-keep-tnr on belong to the work of release 1.6
+(runs/tap_latency.rst). The two trials are ``make place`` at eight threads
+in a working tree with the RTL of commit bf1b722 before its last edit,
+which rebuilt the two-lane rank and direction logic so that ``tnr_l2``
+synthesizes to its netlist of release 1.5; the trial placements of the
+first design of commit 6b0e99e are given in that record by utilization and
+slack. signoff-1.6-tnr and signoff-1.6-tnr_1g2 are ``make signoff`` from
+clean clones of bf1b722 at eight threads.

@@ -1,0 +1,183 @@
+..  --------------------------------------------------------------------
+..  tap_latency.rst: tap fetch counted from the coordinate register
+..  --------------------------------------------------------------------
+
+=========================================================
+Tap fetch counted from the projected-coordinate register
+=========================================================
+
+1 The count
+===========
+
+The requirements fix the tap fetch at three cycles at most from the
+projected-coordinate register to the tap register. Release 1.5 counted the
+three cycles from the last forming of a group's word addresses. The count
+is now the one of the specification, section 11.6: from the edge that loads
+a lane's coordinates into the projected-coordinate register to the edge that
+loads its taps, leaving out only cycles in which the writer holds every
+stage of the warp pipeline. A second read of one bank, a split and the wait
+of a group behind either one count.
+
+``tests/latency/tnr_tap_latency_watch.sv`` counts that way. It reports the
+spread of cycles, files each lane over three under the case of the group
+that waited (the group behind it gets the same case), and fails on any lane
+over three. ``make tap-latency`` binds it into every run of the locked bench
+and of the extra bench, in every design. It is a project check of
+``make signoff`` and a CI step of all three designs, and a miss stands in
+signoff/pending under ``DESIGN_tap_latency``.
+
+2 Trial on the RTL of release 1.5
+=================================
+
+On the RTL of release 1.5 the watch fails, which is its first bad input.
+The table gives the lanes over three cycles by bench run, from
+``make tap-latency`` at commit 6b0e99e's watch on the RTL of 54a9a74 (logs
+kept outside the repository). Every lane over three took four cycles, but
+232 lanes in large_footprint and 2 in border at two lanes, which took five.
+
+======================= ======== ======== ========
+Run                     tnr      tnr_l2   tnr_1g2
+======================= ======== ======== ========
+workload                102      436      102
+large_footprint         474      1,396    474
+border                  298      1,074    298
+translation             0        0        0
+pairs                   32       120      32
+core_reset              110      396      110
+cfg_reset               0        0        0
+backpressure            0        0        0
+errors                  22       80       22
+registers               22       80       22
+list_sync               60       216      60
+stalls                  316      1,124    316
+extra write_ahead       26       88       26
+extra read_hold         26       88       26
+extra turn              72       432      72
+extra long_latency      not run  not run  22
+total                   1,560    5,530    1,582
+lanes followed          381,709  381,720  393,997
+======================= ======== ======== ========
+
+The cases of the specification's plan split the same lanes as follows. At
+one lane 1,542 of the 1,560 are steps that cross a row and a word at once
+and 18 are other steps. At two lanes, summed over the runs: pass starts 28,
+row starts 356, steps that cross a row and a word 2,742, word steps over
+three rows 1,820, steep steps (rows two apart between groups) 468 and other
+steps 116. The watch of that commit filed a group that waited twice under
+the case it had on leaving the coordinate register, which moved 80 lanes of
+large_footprint at two lanes from steep steps to other steps; the cycle
+model below gives the corrected split, and the watch was mended.
+
+A cycle model of the window's bank reads (``model/tap_window.py``,
+``ReleaseWindow``) replays the bench frames group by group and gives the
+same counts by run and by case at one and two lanes. Over 3,000 random
+legal tiles at each lane count (``--random 3000 --seed 1``, ``draw_tile``
+of ``model/test_model.py`` and a draw of steep rotations from 60 to 90
+degrees at zoom 0.55 to 0.72, mirrored maps and plane edges) it gives:
+
+======================================= ========== ========== ========== ==========
+Lanes over three cycles                 1 lane,    1 lane,    2 lanes,   2 lanes,
+                                        draw_tile  steep      draw_tile  steep
+======================================= ========== ========== ========== ==========
+pass start (luma and chroma)            898        532        4,704      2,766
+row start (luma and chroma)             12,554     5,746      54,602     25,590
+step across a row and a word            140,047    11,420     172,162    16,624
+word step over three rows               n/a        n/a        147,042    15,482
+steep step                              n/a        n/a        98,304     12,808
+other                                   34         26         5,734      8,136
+total                                   153,533    17,724     482,548    81,406
+lanes followed                          1,536,000  768,000    1,536,000  768,000
+======================================= ========== ========== ========== ==========
+
+At two lanes 8,302 of 32,000 ``draw_tile`` luma rows and 427 of 16,000
+steep rows need more distinct words of one bank than the row has cycles (up
+to 24 against 16), so no read ahead can serve them at two samples a cycle.
+
+3 Mechanisms tried
+==================
+
+The first design (commit 6b0e99e) took every wait ahead of the
+projected-coordinate register:
+
+* a read ahead in the direction of travel, one word at one lane and two at
+  two lanes;
+* the next row's and the next pass's start projected one row ahead with
+  the lanes' own divide and tap clamp (``tnr_start_project``,
+  ``tnr_tap_place``), its words read ahead, one pass ahead into entries the
+  current pass does not see, and only once their buffer was full;
+* a wait at issue for a row's first group until all its words were present;
+* five entries a bank at one lane and seven at two;
+* at two lanes a steep mark from the tile's corners (more than 15.5 rows
+  along its top or bottom row) and one sample a group for such a tile.
+
+In simulation it left no lane over three cycles in any bench run of the
+three designs, and its bad copies failed: the read ahead removed (a lane at
+four cycles), the start projection one 1/32 row off (the watch's start check
+at every row start) and a start projected and read before its buffer was
+full (the extra bench with the memory at 400 cycles). Those bad copies ran
+on a version before the last two edits of that commit, which registered the
+start projection's operands and the steep mark.
+
+Its trial placements at the design clocks missed the budgets:
+
+============ ============== ================ ========== ==================
+Design       Synthesized    Placed           Window     Placed WNS at SS
+             area (um2)     utilization
+============ ============== ================ ========== ==================
+tnr          12,214.7       56.94%           52 +/- 2   0.0 ps
+tnr_1g2      12,540.3       59.14%           57 +/- 2   -55.4 ps (LVT)
+tnr_l2       13,918.1       59.21%           52 +/- 2   -329.3 ps
+============ ============== ================ ========== ==================
+
+Against release 1.5 at one lane the window grew by 392 um2, the start
+projection's divide by 329 um2 and its own registers by 140 um2. At two
+lanes the seven-entry lookup put the bank address at about 1.1 ns from the
+coordinate register, and synthesis, unable to reach the clock, let other
+paths slip as well.
+
+The design kept (commit bf1b722) is the read ahead in the direction of
+travel at one lane, in the three-entry window of release 1.5. A step that
+crosses a row and a word needs three new words, and the two that share a
+bank are the next row's word in the leading column and the next column's
+word in the lower row. The first is read ahead for every group and kept
+from replacement. At one lane a group holds at most two entries of a bank,
+so the read always finds an entry. At two lanes the logic is not built, and
+``tnr_l2`` synthesizes to the netlist of release 1.5 byte for byte.
+
+4 Results of the kept design
+============================
+
+``make tap-latency`` at commit bf1b722:
+
+======================= ======================== =============================
+Design                  Lanes over three cycles  Lanes followed
+======================= ======================== =============================
+tnr                     0                        381,708
+tnr_1g2                 0                        393,996
+tnr_l2                  5,530                    381,720 (as in release 1.5)
+======================= ======================== =============================
+
+The bad copy without the read ahead fails the workload with a lane at four
+cycles (``make test-fixed-latency``). Trial placement at eight threads gave
+53.28% for ``tnr`` and 56.03% for ``tnr_1g2``, inside their windows, with
+-32.6 ps and -22.1 ps before repair and the SLVT step.
+
+5 Not met or not checked
+========================
+
+* The kept design is not shown to hold for every legal tile. Row and pass
+  starts whose words lie outside the row-start read-ahead can still wait at
+  one lane. The cycle model of the first design found that a one-word row
+  start followed at once by a step across a row and a word was its main
+  remaining case, and the kept design has no start entries at all. The
+  random-tile counts of the kept design were not run.
+* ``tnr_l2`` does not meet the count: 5,530 bench lanes over three cycles,
+  listed in signoff/pending. Closing it needs a larger window, start entries
+  and a lower issue rate for dense tiles within its 52 +/- 2 window and at
+  1.0 GHz, which the first design did not manage.
+* The argument over the legal geometry that the plan asks for is not
+  written, and the trial of the first design did not reach the steep and
+  dense tiles of the random test at two lanes.
+* The watch runs on RTL only. It binds to ``tnr_tap_fetch``, which the
+  netlists flatten, and eqcheck's proof of each netlist against the RTL is
+  what carries the count to the netlists.
