@@ -512,6 +512,155 @@ class EntryWait(ReleaseWindow):
 
 
 # ----------------------------------------------------------------------
+# Window as kept: release window and read ahead in the direction of travel
+# ----------------------------------------------------------------------
+
+class KeptWindow(ReleaseWindow):
+    """Release window with the next row's word in the leading column read ahead."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.down = True
+        self.right = True
+        self.seen = False
+        self.last_step = (0, 0)
+        self.held = []
+
+    def travel_targets(self, lanes, last_row, last_word):
+        """Words to read ahead in the direction of travel, one per bank."""
+        row_low = min(lane.row_a for lane in lanes)
+        row_high = max(lane.row_b for lane in lanes)
+        word_low = min(lane.word_a for lane in lanes)
+        word_high = max(lane.word_b for lane in lanes)
+        down = row_high < last_row if self.down else row_low == 0
+        edge_row = row_high if down else row_low
+        lead_row = (row_high + 1) % 32 if down else (row_low - 1) % 32
+        row_bounded = row_high < last_row if down else row_low != 0
+
+        if self.lanes == 1:
+            word = word_high if self.right else word_low
+            return [(lead_row, word)] if row_bounded else []
+
+        # At two lanes the leading column lies past the group's words
+        word = (word_high + 1) % 16 if self.right else (word_low - 1) % 16
+        word_bounded = word_high < last_word if self.right else word_low != 0
+        if not word_bounded:
+            return []
+        targets = [(edge_row, word)]
+        if row_bounded:
+            targets.append((lead_row, word))
+        return targets
+
+    def rank(self, bank, slot, needed):
+        if (bank, slot) in needed:
+            return 4
+        if not self.valid[bank][slot]:
+            return 0
+        if self.tag[bank][slot] in self.held:
+            return 3
+        return 2 if self.future[bank][slot] else 1
+
+    def form(self, group):
+        self.read_log = []
+        invalidate = group.pass_first and self.fresh
+        if invalidate:
+            for bank in (0, 1):
+                self.valid[bank] = [False] * self.slots
+
+        # split of a group whose taps span over three rows or two words
+        lanes = group.lanes
+        detect = False
+        if self.lanes >= 2 and lanes and not self.split_mode:
+            row_low = min(lane.row_a for lane in lanes)
+            row_high = max(lane.row_b for lane in lanes)
+            word_low = min(lane.word_a for lane in lanes)
+            word_high = max(lane.word_b for lane in lanes)
+            detect = row_high - row_low > 2 or word_high - word_low > 1
+        served = lanes
+        if self.split_mode:
+            served = lanes[self.split_lane:self.split_lane + 1]
+
+        # lookup and demand reads
+        needed = set()
+        demand = [None, None]
+        waiting = False
+        for lane in served:
+            for row, word in lane.taps():
+                bank = (row ^ word) & 1
+                slot = self.find(bank, row, word)
+                if slot is not None:
+                    needed.add((bank, slot))
+                elif demand[bank] is None:
+                    demand[bank] = (row, word)
+                elif demand[bank] != (row, word):
+                    waiting = True
+
+        # row-start read ahead
+        ahead = [None, None]
+        if lanes and not invalidate:
+            for row, word in self.ahead_words(group):
+                bank = (row ^ word) & 1
+                if (ahead[bank] is None and self.find(bank, row, word) is None
+                        and row <= group.last_row and word <= group.last_word):
+                    ahead[bank] = (row, word)
+
+        # read ahead in the direction of travel
+        self.held = []
+        travel = [None, None]
+        if lanes and not self.split_mode:
+            self.held = self.travel_targets(lanes, group.last_row, group.last_word)
+            for row, word in self.held:
+                bank = (row ^ word) & 1
+                if demand[bank] != (row, word) and self.find(bank, row, word) is None:
+                    travel[bank] = (row, word)
+
+        # entries to fill: demand, then travel, then row start
+        fills = []
+        if not detect:
+            for bank in (0, 1):
+                best, rank = self.best_slot(bank, needed)
+                if demand[bank] is not None:
+                    fills.append((bank, best, demand[bank], False))
+                elif travel[bank] is not None and (self.lanes == 1 or rank <= 2):
+                    fills.append((bank, best, travel[bank], True))
+                elif ahead[bank] is not None and travel[bank] is None and self.ahead_allowed(rank):
+                    fills.append((bank, best, ahead[bank], True))
+
+        # progress
+        done = not waiting and not detect
+        last = not self.split_mode or self.split_lane == len(lanes) - 1
+        taken = done and last
+        if taken:
+            self.split_mode, self.split_lane = False, 0
+        else:
+            if detect:
+                self.split_mode = True
+            if self.split_mode and done:
+                self.split_lane += 1
+
+        # direction of travel, from lane 0's steps within a row
+        if taken and lanes:
+            row, word = lanes[0].row_a, lanes[0].word_a
+            if self.seen and not group.row_first:
+                if row != self.last_step[0]:
+                    self.down = row > self.last_step[0]
+                if word != self.last_step[1]:
+                    self.right = word > self.last_step[1]
+            self.seen = True
+            self.last_step = (row, word)
+
+        # entry state
+        for bank, slot in needed:
+            self.future[bank][slot] = False
+        self.write(fills)
+
+        if lanes and group.row_first and self.fresh:
+            self.start = (lanes[0].row_a, lanes[0].word_a)
+        self.fresh = taken
+        return taken
+
+
+# ----------------------------------------------------------------------
 # Window with read ahead in the direction of travel and start entries
 # ----------------------------------------------------------------------
 
@@ -1021,8 +1170,15 @@ def steep_policy(span, wide_columns=None):
     return type("SteepStartVariant", (SteepStart,), {"rule": IssueRule(span, wide_columns)})
 
 
+class KeptSteep(KeptWindow):
+    """Kept window, with a steep tile's luma pass one sample a group at two lanes."""
+
+    rule = IssueRule(STEEP_SPAN)
+
+
 POLICIES = {"release": ReleaseWindow, "no_ahead": NoReadAhead, "four_slots": FourSlots,
-            "entry_wait": EntryWait, "travel_start": TravelStart, "steep_start": SteepStart}
+            "entry_wait": EntryWait, "kept": KeptWindow, "kept_steep": KeptSteep,
+            "travel_start": TravelStart, "steep_start": SteepStart}
 
 
 # ----------------------------------------------------------------------

@@ -146,6 +146,59 @@ class NoTravel(tap_window.TravelStart):
         return state
 
 
+class Kept(unittest.TestCase):
+
+    # Figures of the RTL's latency watch on the workload run
+    def test_one_lane_workload_within_three_cycles(self):
+        counts = tap_window.case_counts([WORKLOAD], 1, tap_window.KeptWindow)
+        self.assertEqual(counts.latency, {3: 49152})
+
+    def test_row_and_word_step_served_by_travel_read(self):
+        # The step from rows 0-1, words 2-3 to rows 1-2, words 3-4 needs
+        # (1, 4) and (2, 3) of bank 1. The second is read ahead while the
+        # group before it repeats its words.
+        words = [(0, 0), (0, 0), (0, 1), (1, 1), (1, 2), (2, 2), (2, 3), (2, 3)]
+        groups = [Group((0, 0), False, 0, position, (lane(0, word_a, word_b),), 23, 7)
+                  for position, (word_a, word_b) in enumerate(words)]
+        groups.append(Group((0, 0), False, 0, len(words), (lane(1, 3, 4),), 23, 7))
+
+        window = tap_window.KeptWindow(1)
+        reads = []
+        for group in groups:
+            self.assertTrue(window.form(group))
+            reads.append(window.read_log)
+        self.assertEqual([(bank, tag, ahead) for bank, _, tag, ahead in reads[7]], [(1, (2, 3), True)])
+        self.assertEqual(sorted((bank, tag) for bank, _, tag, ahead in reads[8] if not ahead),
+                         [(0, (2, 4)), (1, (1, 4))])
+
+        kept = tap_window.replay(tap_window.KeptWindow(1), groups)
+        self.assertEqual((kept.latency, kept.wait_cycles), ({3: 9}, 0))
+        release = tap_window.replay(tap_window.ReleaseWindow(1), groups)
+        self.assertEqual((release.lanes_by_case, release.wait_cycles), ({"row and word step": 1}, 1))
+
+    def test_two_lane_targets_on_both_banks(self):
+        # Rows 0-1 and word 0 lead to word 1 in rows 1 and 2, one word of
+        # each bank. The groups follow no row start, so no row-start read
+        # can stand in for either target.
+        groups = [Group((0, 0), False, 0, position, (lane(0, 0, 0), lane(0, 0, 0)), 23, 7)
+                  for position in (1, 2)]
+        window = tap_window.KeptWindow(2)
+        self.assertTrue(window.form(groups[0]))
+        self.assertTrue(window.form(groups[1]))
+        self.assertEqual(sorted((bank, tag, ahead) for bank, _, tag, ahead in window.read_log),
+                         [(0, (1, 1), True), (1, (2, 1), True)])
+
+    def test_two_lane_target_not_read_over_needed_entry(self):
+        # Rows 0-2 and words 0-1 need all three entries of each bank
+        groups = [Group((0, 0), False, 0, position, (lane(0, 0, 1), lane(1, 0, 1)), 23, 7)
+                  for position in range(2)]
+        window = tap_window.KeptWindow(2)
+        while not window.form(groups[0]):
+            pass
+        self.assertTrue(window.form(groups[1]))
+        self.assertEqual(window.read_log, [])
+
+
 class RandomTiles(unittest.TestCase):
 
     def test_every_lane_counted(self):

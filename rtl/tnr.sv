@@ -407,6 +407,7 @@ module tnr #(
   logic [1:0]              buffer_full;
   logic [1:0]              tile_done;
   logic [1:0]              desc_unblended;
+  logic [1:0]              desc_steep;
   logic [1:0][12:0]        desc_luma_x0;
   logic [1:0][12:0]        desc_luma_x1;
   logic [1:0][12:0]        desc_luma_y0;
@@ -423,6 +424,7 @@ module tnr #(
   logic                    out_ready;
 
   tnr_tile_fetch #(
+    .LANES       (LANES),
     .SPEED_GRADE (SPEED_GRADE)
   ) u_tile_fetch (
     .clk                (clk),
@@ -462,6 +464,7 @@ module tnr #(
     .desc_tx            (),
     .desc_ty            (),
     .desc_unblended     (desc_unblended),
+    .desc_steep         (desc_steep),
     .desc_luma_x0       (desc_luma_x0),
     .desc_luma_x1       (desc_luma_x1),
     .desc_luma_y0       (desc_luma_y0),
@@ -494,6 +497,7 @@ module tnr #(
     .buffer_full        (buffer_full),
     .tile_done          (tile_done),
     .desc_unblended     (desc_unblended),
+    .desc_steep         (desc_steep),
     .desc_luma_x0       (desc_luma_x0),
     .desc_luma_x1       (desc_luma_x1),
     .desc_luma_y0       (desc_luma_y0),

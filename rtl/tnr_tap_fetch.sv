@@ -31,6 +31,7 @@ module tnr_tap_fetch
   // tile hand-over, by buffer
   input  logic [1:0]             buffer_full,
   input  logic [1:0]             desc_unblended,
+  input  logic [1:0]             desc_steep,
   input  logic [1:0][12:0]       desc_luma_x0,
   input  logic [1:0][12:0]       desc_luma_x1,
   input  logic [1:0][12:0]       desc_luma_y0,
@@ -147,6 +148,7 @@ module tnr_tap_fetch
     .frame_words        (frame_words),
     .buffer_full        (buffer_full),
     .desc_unblended     (desc_unblended),
+    .desc_steep         (desc_steep),
     .group              (issue_group),
     .step_load          (step_load),
     .step_hold          (step_hold),

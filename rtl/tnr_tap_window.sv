@@ -112,15 +112,15 @@ module tnr_tap_window
   logic [LANES-1:0][2:0] offset_a;
   logic [LANES-1:0][2:0] offset_b;
 
-  // Chroma places are positions, each a Cb and a Cr sample. Every group
-  // fills all lanes but at three lanes, so only three lanes read the count.
+  // Chroma places are positions, each a Cb and a Cr sample. At one lane
+  // every group fills the lane, so only two and three lanes read the count.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic component;
       component   = LANES == 1 ? t1_group.component : l[0];
       offset_a[l] = t1_group.chroma ? {t1.place_a[l][1:0], component} : t1.place_a[l];
       offset_b[l] = t1_group.chroma ? {t1.place_b[l][1:0], component} : t1.place_b[l];
-      lane_active[l] = t1_group.valid && t1_group.blend && (LANES < 3 || l < int'(t1_group.count));
+      lane_active[l] = t1_group.valid && t1_group.blend && (LANES == 1 || l < int'(t1_group.count));
       lane_mask[l]   = lane_active[l] && (!split_mode || split_lane == 2'(l));
     end
   end
@@ -390,6 +390,80 @@ module tnr_tap_window
     assign travel_address = '0;
   end
 
+  // At two lanes a group spans up to three rows, and a word step can need
+  // a new word of each bank in its leading column. Both are read ahead:
+  // the leading column's word in the group's edge row and in the next row.
+  // Their rows differ by one, so each bank has at most one target.
+  logic [1:0]      bank_travel;
+  logic [1:0]      bank_travel_held;
+  logic [1:0][4:0] bank_travel_row;
+  logic [1:0][3:0] bank_travel_word;
+  logic [1:0][6:0] bank_travel_address;
+
+  if (LANES == 2) begin : bank_travel_ahead
+    always_comb begin
+      logic [4:0] row_low;
+      logic [4:0] row_high;
+      logic [3:0] word_low;
+      logic [3:0] word_high;
+      logic       down;
+      logic       row_bounded;
+      logic       word_bounded;
+      logic [4:0] edge_row;
+      logic [4:0] lead_row;
+      logic [3:0] lead_word;
+      logic       edge_bank;
+      row_low   = t1.row_a[0];
+      row_high  = t1.row_b[0];
+      word_low  = t1.word_a[0];
+      word_high = t1.word_b[0];
+      if (lane_active[1]) begin
+        if (t1.row_a[1] < row_low) begin
+          row_low = t1.row_a[1];
+        end
+        if (t1.row_b[1] > row_high) begin
+          row_high = t1.row_b[1];
+        end
+        if (t1.word_a[1] < word_low) begin
+          word_low = t1.word_a[1];
+        end
+        if (t1.word_b[1] > word_high) begin
+          word_high = t1.word_b[1];
+        end
+      end
+      down         = travel_down ? row_high < group_last_row : row_low == 5'd0;
+      row_bounded  = down ? row_high < group_last_row : row_low != 5'd0;
+      edge_row     = down ? row_high : row_low;
+      lead_row     = down ? row_high + 5'd1 : row_low - 5'd1;
+      word_bounded = travel_right ? word_high < group_last_word : word_low != 4'd0;
+      lead_word    = travel_right ? word_high + 4'd1 : word_low - 4'd1;
+      edge_bank    = edge_row[0] ^ lead_word[0];
+      for (int q = 0; q < 2; q++) begin
+        logic on_edge;
+        logic present;
+        on_edge                = edge_bank == q[0];
+        bank_travel_row[q]     = on_edge ? edge_row : lead_row;
+        bank_travel_word[q]    = lead_word;
+        bank_travel_address[q] = 7'(bank_travel_row[q] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(lead_word[3:1]);
+        present = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (lookup_valid[2 * s + q] && entry_row[2 * s + q] == bank_travel_row[q]
+              && entry_word[2 * s + q] == lead_word) begin
+            present = 1'b1;
+          end
+        end
+        bank_travel_held[q] = lane_active[0] && !split_mode && word_bounded && (on_edge || row_bounded);
+        bank_travel[q]      = bank_travel_held[q] && !present;
+      end
+    end
+  end else begin : no_bank_travel_ahead
+    assign bank_travel         = '0;
+    assign bank_travel_held    = '0;
+    assign bank_travel_row     = '0;
+    assign bank_travel_word    = '0;
+    assign bank_travel_address = '0;
+  end
+
   // ------------------------------------------------------------------
   // T1: entries to fill
   // ------------------------------------------------------------------
@@ -400,15 +474,22 @@ module tnr_tap_window
   // direction of travel. A read ahead goes only to a bank with no demand
   // read. One for a row start takes only an empty or used entry. One in
   // the direction of travel may also replace a row start's word, and
-  // always finds an entry, since a group holds at most two of the three
-  // entries of a bank at one lane.
+  // always finds an entry at one lane, since a group holds at most two of
+  // the three entries of a bank. At two lanes a group can hold all three,
+  // so the read is made only when an entry below the targets is free.
   logic [1:0][1:0]    fill_slot;
   logic [1:0]         ahead_free;
+  logic [1:0]         travel_free;
   logic [ENTRIES-1:0] entry_target;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_target[e] = travel_held && entry_row[e] == travel_row && entry_word[e] == travel_word;
+      if (LANES == 2) begin
+        entry_target[e] = bank_travel_held[e % 2] && entry_row[e] == bank_travel_row[e % 2]
+                          && entry_word[e] == bank_travel_word[e % 2];
+      end else begin
+        entry_target[e] = travel_held && entry_row[e] == travel_row && entry_word[e] == travel_word;
+      end
     end
   end
 
@@ -419,7 +500,7 @@ module tnr_tap_window
       for (int s = 0; s < SLOTS; s++) begin
         int e;
         e = 2 * s + q;
-        if (LANES == 1) begin
+        if (LANES <= 2) begin
           rank[s] = entry_needed[e] ? 4 : !lookup_valid[e] ? 0 : entry_target[e] ? 3 : !entry_future[e] ? 1 : 2;
         end else begin
           rank[s] = entry_needed[e] ? 3 : !lookup_valid[e] ? 0 : !entry_future[e] ? 1 : 2;
@@ -431,8 +512,9 @@ module tnr_tap_window
           best = s;
         end
       end
-      fill_slot[q]  = 2'(best);
-      ahead_free[q] = rank[best] <= 1;
+      fill_slot[q]   = 2'(best);
+      ahead_free[q]  = rank[best] <= 1;
+      travel_free[q] = rank[best] <= 2;
     end
   end
 
@@ -467,8 +549,19 @@ module tnr_tap_window
       fill_address[travel_bank] = travel_address;
     end
 
+    for (int q = 0; q < 2; q++) begin
+      if (bank_travel[q] && !demand[q] && travel_free[q] && !detect) begin
+        fill[q]         = 1'b1;
+        fill_ahead[q]   = 1'b1;
+        fill_travel[q]  = 1'b1;
+        fill_row[q]     = bank_travel_row[q];
+        fill_word[q]    = bank_travel_word[q];
+        fill_address[q] = bank_travel_address[q];
+      end
+    end
+
     for (int k = 0; k < 2; k++) begin
-      if (ahead[k] && !demand[ahead_bank[k]] && (LANES > 1 || !fill_travel[ahead_bank[k]]) && ahead_free[ahead_bank[k]]
+      if (ahead[k] && !demand[ahead_bank[k]] && (LANES > 2 || !fill_travel[ahead_bank[k]]) && ahead_free[ahead_bank[k]]
           && !detect) begin
         fill[ahead_bank[k]]         = 1'b1;
         fill_ahead[ahead_bank[k]]   = 1'b1;
@@ -524,7 +617,7 @@ module tnr_tap_window
   end
 
   // Direction of travel, from the last row and word steps
-  if (LANES == 1) begin : travel_direction
+  if (LANES <= 2) begin : travel_direction
     logic       travel_seen;
     logic [4:0] travel_last_row;
     logic [3:0] travel_last_word;

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------
 
 module tnr_tile_fetch #(
+  parameter int LANES       = 1,
   parameter int SPEED_GRADE = 0
 ) (
   input  logic                 clk,
@@ -50,6 +51,7 @@ module tnr_tile_fetch #(
   output logic [1:0][6:0]      desc_tx,
   output logic [1:0][7:0]      desc_ty,
   output logic [1:0]           desc_unblended,
+  output logic [1:0]           desc_steep,
   output logic [1:0][12:0]     desc_luma_x0,
   output logic [1:0][12:0]     desc_luma_x1,
   output logic [1:0][12:0]     desc_luma_y0,
@@ -1013,6 +1015,61 @@ module tnr_tile_fetch #(
       desc_chroma_y0[b] = {1'b0, held_chroma_y0[b]};
       desc_chroma_y1[b] = {1'b0, held_chroma_y1[b]};
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Steep mark
+  // ------------------------------------------------------------------
+
+  // At two lanes a tile whose source rows advance more than half a row a
+  // sample along its top or bottom output row is issued one sample a
+  // group, because such a row needs more bank reads than two samples a
+  // cycle leave room for. The corners' rows are compared in 1/32 row,
+  // against 15.5 rows over 31 samples.
+  if (LANES == 2) begin : steep_mark
+    localparam int STEEP_SPAN = 496;
+
+    logic signed [27:0] left_row;
+    logic signed [28:0] top_rise;
+    logic signed [28:0] bottom_rise;
+    logic               corner_steep;
+    logic               tile_steep;
+    logic [1:0]         held_steep;
+
+    // Corners 0 and 1 are the top row's ends, 2 and 3 the bottom row's
+    always_ff @(posedge gated_clk) begin
+      if (projected_y_valid && result_count < 4'd4) begin
+        if (!result_count[0]) begin
+          left_row <= projected_position;
+        end else if (!result_count[1]) begin
+          top_rise <= 29'(projected_position) - 29'(left_row);
+        end else begin
+          bottom_rise <= 29'(projected_position) - 29'(left_row);
+        end
+      end
+    end
+
+    assign corner_steep = top_rise > 29'(STEEP_SPAN) || top_rise < -29'(STEEP_SPAN)
+                          || bottom_rise > 29'(STEEP_SPAN) || bottom_rise < -29'(STEEP_SPAN);
+
+    // The luma corners are done two states before the descriptor is taken
+    always_ff @(posedge gated_clk) begin
+      if (setup_state == SETUP_CHROMA) begin
+        tile_steep <= corner_steep;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      for (int b = 0; b < 2; b++) begin
+        if (fill_start && (fill_buffer == 1'(b))) begin
+          held_steep[b] <= tile_steep && !tile_unblended;
+        end
+      end
+    end
+
+    assign desc_steep = held_steep;
+  end else begin : no_steep_mark
+    assign desc_steep = 2'b00;
   end
 
 endmodule

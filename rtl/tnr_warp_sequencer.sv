@@ -20,6 +20,7 @@ module tnr_warp_sequencer
   // tile buffers
   input  logic [1:0]         buffer_full,
   input  logic [1:0]         desc_unblended,
+  input  logic [1:0]         desc_steep,
 
   // group issued this cycle
   output warp_group_t        group,
@@ -68,6 +69,11 @@ module tnr_warp_sequencer
   // Luma steps along a row
   // ------------------------------------------------------------------
 
+  // At two lanes the luma pass of a steep tile is issued one sample a
+  // group. The mode follows the tile being issued, and it changes only
+  // while a chroma pass runs, which steps by its own size.
+  logic steep;
+
   if (LANES == 3) begin : triple_step
     // The words are stable through the frame, so the sum is registered
     // and ready well before the first tile
@@ -77,9 +83,9 @@ module tnr_warp_sequencer
       luma_step_w <= word_g + (word_g <<< 1);
     end
   end else begin : shifted_step
-    assign luma_step_u = word_a <<< (LANES - 1);
-    assign luma_step_v = word_d <<< (LANES - 1);
-    assign luma_step_w = word_g <<< (LANES - 1);
+    assign luma_step_u = steep ? word_a : word_a <<< (LANES - 1);
+    assign luma_step_v = steep ? word_d : word_d <<< (LANES - 1);
+    assign luma_step_w = steep ? word_g : word_g <<< (LANES - 1);
   end
 
   // ------------------------------------------------------------------
@@ -116,7 +122,12 @@ module tnr_warp_sequencer
   assign issue_row      = active ? row : 4'd0;
   assign issue_position = active ? position : 5'd0;
 
-  assign last_position = issue_position == 5'(issue_chroma ? CHROMA_GROUPS - 1 : LUMA_GROUPS - 1);
+  logic issue_steep;
+
+  assign steep         = LANES == 2 && desc_steep[buffer];
+  assign issue_steep   = LANES == 2 && desc_steep[issue_buffer];
+  assign last_position = issue_position == (issue_chroma ? 5'(CHROMA_GROUPS - 1)
+                                            : issue_steep ? 5'd31 : 5'(LUMA_GROUPS - 1));
   assign last_row      = issue_row == (issue_chroma ? 4'd7 : 4'd15);
   assign tile_end      = issue && issue_chroma && last_row && last_position;
   assign new_tile_row  = tile_x == frame_width_tiles - 8'd1;
@@ -134,6 +145,8 @@ module tnr_warp_sequencer
     group.tile_last  = tile_end;
     if (issue_chroma) begin
       group.count = 2'(CHROMA_COUNT);
+    end else if (issue_steep) begin
+      group.count = 2'd1;
     end else if (last_position) begin
       group.count = 2'(LUMA_LAST_COUNT);
     end

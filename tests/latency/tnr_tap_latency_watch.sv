@@ -157,7 +157,7 @@ module tnr_tap_latency_watch
     bit any;
     any = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (waiting.group.blend && (LANES < 3 || l < int'(waiting.group.count))) begin
+      if (waiting.group.blend && (LANES == 1 || l < int'(waiting.group.count))) begin
         if (!any || int'(waiting.row_a[l]) < row_low) row_low = int'(waiting.row_a[l]);
         if (!any || int'(waiting.row_b[l]) > row_high) row_high = int'(waiting.row_b[l]);
         if (!any || int'(waiting.word_a[l]) < word_low) word_low = int'(waiting.word_a[l]);
@@ -224,7 +224,7 @@ module tnr_tap_latency_watch
     result.waited     = source.waited;
     result.cause      = source.cause;
     for (int l = 0; l < LANES; l++) begin
-      result.active[l] = source.group.blend && (LANES < 3 || l < int'(source.group.count));
+      result.active[l] = source.group.blend && (LANES == 1 || l < int'(source.group.count));
       tap_sample(source.group, l, source.row_a[l], source.word_a[l], source.place_a[l],
                  result.taps[l][0], result.known[l][0]);
       tap_sample(source.group, l, source.row_a[l], source.word_b[l], source.place_b[l],
