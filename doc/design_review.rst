@@ -591,25 +591,29 @@ release 1.5 on by their run name.
        24 reads of a bank in 16 cycles, so no read ahead keeps up and the
        groups wait after the projected-coordinate register.
      - high
-     - Not fixed in the RTL. The trial design marked such a tile from its
-       corners (more than 15.5 rows along its top or bottom row) and issued
-       its luma pass one sample a group, which took every steep wait of
-       the bench out, but its window and timing did not fit ``tnr_l2``.
-       ``tnr_l2`` keeps the window of release 1.5 and its count is listed
-       as not met.
-     - runs/tap_latency.rst sections 2 and 3 (the cycle model's steep draw
-       and the trial of commit 6b0e99e); ``make tap-latency
-       DESIGN=tnr_l2``.
+     - Fixed at two lanes (commit 96803f9). The tile fetch marks such a tile
+       from its luma corners (more than 15.5 rows along its top or bottom
+       row) and the sequencer issues its luma pass one sample a group
+       (specification section 11.4). With it the bench's steep waits at two
+       lanes went from 580 lanes to none, and large_footprint from 936 to
+       32 lanes over three cycles.
+     - ``make tap-latency DESIGN=tnr_l2`` (runs/tap_latency.rst section 4);
+       the cycle model's ``kept_steep`` policy against a trace of the RTL.
    * - DR-36
      - At two lanes a group can hold three words of each bank, so a window
        of four entries a bank cannot serve a row start that needs three new
        words of one bank.
      - medium
-     - Not fixed. The trial design used seven entries a bank at two lanes,
-       and the seven-way lookup put the bank address at about 1.1 ns from
-       the coordinate register at placement (-329 ps with the rest of that
-       design) and ``tnr_l2`` at 59.21% against its 52% +/- 2 window.
-     - The trial placements of runs/tap_latency.rst section 3.
+     - Not fixed. The first trial design used seven entries a bank at two
+       lanes, and the seven-way lookup put the bank address at about 1.1 ns
+       from the coordinate register at placement (-329 ps with the rest of
+       that design) and ``tnr_l2`` at 59.21% against its 52% +/- 2 window.
+       With four entries and the same start entries ``tnr_l2`` placed at
+       57.01%. The kept design reads ahead in the direction of travel in
+       both banks within three entries, and the row starts that need three
+       new words of one bank still wait (396 bench lanes).
+     - The trial placements of runs/tap_latency.rst section 3, and its
+       section 4.
    * - DR-37
      - On the largest footprints at two lanes the fetch loop is longer than
        a tile, so a start entry read ahead can meet rows of its buffer not
@@ -631,6 +635,8 @@ release 1.5 on by their run name.
        divide and tap clamp, bit for bit, and the watch compared it with
        the lanes at every row start of every bench run (a copy one 1/32
        row off failed). It cost about 470 um2 at one lane and was not
-       kept, so row starts keep the read ahead of release 1.5 and can still
-       wait on tiles outside the bench.
-     - runs/tap_latency.rst sections 3 and 5.
+       kept, so row starts keep the read ahead of release 1.5. They wait in
+       none of the bench runs at one lane, in 1.0% of the random test's
+       lanes at one lane, and in 420 bench lanes at two lanes, where the
+       projection's 491 um2 finds no room (attempt 2).
+     - runs/tap_latency.rst sections 3 to 5.

@@ -660,8 +660,24 @@ read in that cycle:
   taken from the last row and word steps, since the map is monotonic along
   a row, and a learned direction that points out of the footprint is
   reversed. A group holds at most two of the three entries of a bank at
-  one lane, so this read always finds an entry. At two lanes a group can
-  hold all three entries of a bank, and only the row start is read ahead.
+  one lane, so this read always finds an entry.
+* At two lanes a group spans up to three rows, and a word step can need a
+  new word of each bank in its leading column. The leading column is the
+  word past the group's last word in the direction of travel, and its words
+  in the group's edge row and in the next row are read ahead. Their rows
+  differ by one, so each bank has one target. A group can hold all three
+  entries of a bank at two lanes, so this read is made only into an entry
+  that neither the group nor a target holds, and the row start is then not
+  read ahead on that bank.
+
+At two lanes a tile whose source rows advance more than half a row a
+sample along its top or bottom output row is marked steep, and its luma
+pass is issued one sample a group. Such a row touches up to 24 rows in two
+words, more reads of a bank than its 16 cycles at two samples a cycle give.
+The tile fetch compares the rows of the tile's projected luma corners, in
+1/32 row, against 15.5 rows over the row's 31 samples, and hands the mark
+over with the tile's other descriptor fields. An unblended tile is never
+marked.
 
 One lane's taps lie on two rows and in two words, so one lane never splits.
 At two lanes the CbCr pass gives both lanes one position (Cb and Cr), which
@@ -681,9 +697,10 @@ found none. The argument and its test are in runs/l2_split.rst.
 A group that needed a split and got none would need four words of one
 bank in a window of three, so the split is built for two lanes and more,
 and left out at one lane alone. At two lanes it is logic that no tile of a
-plane up to 2,448 rows reaches, and its branches stay uncovered. The
-compare of a lane with the group's count is built for three lanes alone,
-because every group of one or two lanes is full.
+plane up to 2,448 rows reaches, and its branches stay uncovered. A lane is
+active when its index is below the group's count at two and three lanes,
+since a steep tile's luma groups hold one sample at two lanes and the last
+group of a row holds two at three lanes.
 
 11.5 SRAM clock gates
 ---------------------
@@ -729,9 +746,13 @@ to the running count in the next cycle.
 The one-lane designs meet the tap count in every run of the locked and the
 extra bench. The window of section 11.4 does not make it hold for every
 legal tile: a row or pass start whose words lie outside the row-start
-read-ahead, and a step right after such a start, can still wait. At two
-lanes the count is not met. Both are listed in the README with their
-counts.
+read-ahead, and a step right after such a start, can still wait. The
+cycle model's random test of legal tiles finds such lanes at one lane
+(runs/tap_latency.rst). At two lanes the count is not met in the bench
+either: row and pass starts need their words read ahead from an exact
+start position, which takes a start projection that the two-lane
+placement has no room for, and a few steps of a turned frame still wait.
+Both are listed in the README with their counts.
 
 12 Floorplan
 ============

@@ -135,49 +135,121 @@ lanes the seven-entry lookup put the bank address at about 1.1 ns from the
 coordinate register, and synthesis, unable to reach the clock, let other
 paths slip as well.
 
-The design kept (commit bf1b722) is the read ahead in the direction of
-travel at one lane, in the three-entry window of release 1.5. A step that
+A second trial (attempt 2) kept every mechanism of the first design and
+cut the window at two lanes from seven entries a bank to four, the fewest
+with which the cycle model leaves no lane over three cycles in its five
+bench frames. Built from commit 6b0e99e with that one change, ``tnr_l2``
+synthesized to 13,583.5 um2 (12,446.0 um2 in release 1.5) and placed at
+57.01%, outside its window, with -48.5 ps before repair. Of the 1,137 um2
+that it adds, the start projection takes 491 um2 (its divide 334 um2), the
+window 457 um2 and the start entries in the tap fetch 373 um2. The window
+of ``tnr_l2`` has about 1.6 points, some 350 um2 of synthesized area, above
+release 1.5, so the start projection alone does not fit.
+
+The design kept at one lane (commit bf1b722) is the read ahead in the
+direction of travel, in the three-entry window of release 1.5. A step that
 crosses a row and a word needs three new words, and the two that share a
 bank are the next row's word in the leading column and the next column's
 word in the lower row. The first is read ahead for every group and kept
 from replacement. At one lane a group holds at most two entries of a bank,
-so the read always finds an entry. At two lanes the logic is not built, and
-``tnr_l2`` synthesizes to the netlist of release 1.5 byte for byte.
+so the read always finds an entry.
 
-4 Results of the kept design
-============================
+The design kept at two lanes (commit 96803f9, attempt 3) adds two
+mechanisms of the plan that need no start projection, and keeps the
+window of release 1.5:
 
-``make tap-latency`` at commit bf1b722:
+* the read ahead in the direction of travel in both banks, the leading
+  column's word in the group's edge row and in the next row, into an entry
+  that neither the group nor a target holds;
+* the steep mark of a tile from its luma corners, with its luma pass issued
+  one sample a group.
 
-======================= ======================== =============================
-Design                  Lanes over three cycles  Lanes followed
-======================= ======================== =============================
-tnr                     0                        381,708
-tnr_1g2                 0                        393,996
-tnr_l2                  5,530                    381,720 (as in release 1.5)
-======================= ======================== =============================
+Both are built only at two lanes, and ``tnr`` and ``tnr_1g2`` synthesize to
+their netlists of commit bf1b722 byte for byte. ``tnr_l2`` synthesized to
+12,583.8 um2 (+137.8 um2) and placed at 52.99% with -10.1 ps before repair.
 
-The bad copy without the read ahead fails the workload with a lane at four
-cycles (``make test-fixed-latency``). Trial placement at eight threads gave
-53.28% for ``tnr`` and 56.03% for ``tnr_1g2``, inside their windows, with
--32.6 ps and -22.1 ps before repair and the SLVT step.
+4 Results
+=========
+
+``make tap-latency`` gives these lanes over three cycles by bench run. The
+release 1.5 column is from section 2, the middle column from the read ahead
+at two lanes without the steep mark (a working copy before commit 96803f9).
+
+======================= ======== ======== =========== ===========
+Run                     tnr      tnr_1g2  tnr_l2,     tnr_l2,
+                                          1.5         96803f9
+======================= ======== ======== =========== ===========
+workload                0        0        436         36
+large_footprint         0        0        1,396       32
+border                  0        0        1,074       128
+translation             0        0        0           0
+pairs                   0        0        120         28
+core_reset              0        0        396         48
+cfg_reset               0        0        0           0
+backpressure            0        0        0           0
+errors                  0        0        80          8
+registers               0        0        80          8
+list_sync               0        0        216         24
+stalls                  0        0        1,124       112
+extra write_ahead       0        0        88          4
+extra read_hold         0        0        88          4
+extra turn              0        0        432         108
+extra long_latency      not run  0        not run     not run
+total                   0        0        5,530       540
+lanes followed          381,708  393,996  381,720     381,722
+======================= ======== ======== =========== ===========
+
+The read ahead alone at two lanes gave 1,444 lanes, 936 of them in
+large_footprint, whose steep steps the steep mark removes. The 540 lanes
+left at two lanes are row starts (396), pass starts (24), steps that cross
+a row and a word (64, 56 of them in the turned frame) and word steps over
+three rows (56, 52 in the turned frame). Every run of the locked and the
+extra bench passes in every design.
+
+The cycle model's ``kept`` and ``kept_steep`` policies follow the RTL of
+commit 96803f9. A trace of the window's reads in the simulator matched the
+model on every cycle of the five bench frames that it replays, at one lane
+and at two. The model's random test of legal tiles (``--random 3000
+--seed 1``) gives:
+
+======================================= ========== ========== ========== ==========
+Lanes over three cycles                 1 lane,    1 lane,    2 lanes,   2 lanes,
+                                        draw_tile  steep      draw_tile  steep
+======================================= ========== ========== ========== ==========
+release 1.5                             153,533    17,724     482,548    81,406
+kept window, no steep mark              15,548     6,774      279,292    66,910
+kept window with the steep mark         n/a        n/a        41,985     12,259
+lanes followed                          1,536,000  768,000    1,536,000  768,000
+======================================= ========== ========== ========== ==========
+
+At one lane 13,068 of the 15,548 ``draw_tile`` lanes are row starts and
+898 pass starts, and 1,582 are steps across a row and a word, each of
+them a step right after a row start. The random draws are far steeper and
+more zoomed than the bench: the steep mark catches 1,460 of the 2,000
+``draw_tile`` tiles, and lane use at two lanes drops from 91.1% to 66.5% on
+them. In the model's replay of the bench no workload tile is marked, and
+5 of the 96 tiles of large_footprint are.
 
 5 Not met or not checked
 ========================
 
-* The kept design is not shown to hold for every legal tile. Row and pass
-  starts whose words lie outside the row-start read-ahead can still wait at
-  one lane. The cycle model of the first design found that a one-word row
-  start followed at once by a step across a row and a word was its main
-  remaining case, and the kept design has no start entries at all. The
-  random-tile counts of the kept design were not run.
-* ``tnr_l2`` does not meet the count: 5,530 bench lanes over three cycles,
-  listed in signoff/pending. Closing it needs a larger window, start entries
-  and a lower issue rate for dense tiles within its 52 +/- 2 window and at
-  1.0 GHz, which the first design did not manage.
-* The argument over the legal geometry that the plan asks for is not
-  written, and the trial of the first design did not reach the steep and
-  dense tiles of the random test at two lanes.
+* The count is met in every bench run at one lane, but not for every legal
+  tile. Row and pass starts whose words lie outside the row-start read
+  ahead still wait, 1.0% of the random test's lanes at one lane. Closing
+  them needs start entries filled from an exact start projection, which
+  the first design built and which did not fit the windows of ``tnr`` and
+  ``tnr_1g2``. The argument over the legal geometry that the plan asks for
+  therefore holds only for steps within a row, not for row and pass
+  starts, and it is not written as a proof.
+* ``tnr_l2`` does not meet the count: 540 bench lanes over three cycles,
+  listed in signoff/pending. Three designs were tried: the first design
+  (59.21%, -329 ps), the same with four entries a bank (57.01%), and the
+  kept one. The cause of the remaining lanes is the start projection,
+  which takes 491 um2 against some 350 um2 of room in the window.
+* At two lanes the tap watch fails on the unchanged RTL, so a bad copy of
+  the new logic cannot be told from it by its verdict. Its effect is shown
+  by the counts above instead (5,530 without either mechanism, 1,444
+  without the steep mark).
 * The watch runs on RTL only. It binds to ``tnr_tap_fetch``, which the
-  netlists flatten, and eqcheck's proof of each netlist against the RTL is
-  what carries the count to the netlists.
+  netlists flatten, and the equivalence proof of each netlist against the
+  RTL is what carries the count to the netlists.
