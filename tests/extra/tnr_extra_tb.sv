@@ -900,10 +900,25 @@ module tnr_extra_tb;
   // the reference. A group that enters a new word column and a new lower
   // row at once misses two words of one bank and must wait for the second.
   task automatic test_turn();
+    longint window;
+    real    samples;
+    real    lane_use;
     memory.latency = 20;
     load_case("extra_turn");
     run_frame();
     check_frame();
+
+    // The turn is far from steep, so at two lanes every luma group must
+    // keep both samples. A tile marked steep by mistake halves its issue
+    // rate, which only the lane use shows.
+    samples  = real'(width()) * real'(height()) * 1.5;
+    window   = memory.last_w_cycle - memory.first_w_cycle;
+    lane_use = window > 0 ? 100.0 * samples / (real'(LANES) * real'(window)) : 0.0;
+    note($sformatf("turn: %0.0f samples in %0d W cycles at %0d lanes, lane use %0.2f%%", samples, window, LANES,
+                   lane_use));
+    if (lane_use < 95.0) begin
+      fail($sformatf("turn: lane use %0.2f%% over the warp, under 95%%", lane_use));
+    end
   endtask
 
   // ====================================================================
