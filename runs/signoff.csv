@@ -29,18 +29,18 @@ tnr_1g2,setup_slack_ns,0.015149
 tnr_1g2,synth_cells,50147
 tnr_1g2,timed_endpoints,34416
 tnr_1g2,wire_length_um,382159
-tnr_l2,bench_frame_4k_us,6446.5
-tnr_l2,bench_lane_util_pct,99.57
-tnr_l2,bench_large_lane_util_pct,98.05
-tnr_l2,cell_area_um2,9222
+tnr_l2,bench_frame_4k_us,6421.1
+tnr_l2,bench_lane_util_pct,99.98
+tnr_l2,bench_large_lane_util_pct,98.16
+tnr_l2,cell_area_um2,9298.16
 tnr_l2,core_area_um2,32166.4
 tnr_l2,die_area_um2,32962.2
 tnr_l2,excepted_endpoints,0
 tnr_l2,exceptions,2
-tnr_l2,hold_slack_ns,0.006047
+tnr_l2,hold_slack_ns,0.005978
 tnr_l2,period_ns,1
-tnr_l2,power_mw,32.8367
-tnr_l2,setup_slack_ns,0.040946
-tnr_l2,synth_cells,53114
-tnr_l2,timed_endpoints,35164
-tnr_l2,wire_length_um,404406
+tnr_l2,power_mw,32.5914
+tnr_l2,setup_slack_ns,0.026972
+tnr_l2,synth_cells,54169
+tnr_l2,timed_endpoints,35592
+tnr_l2,wire_length_um,401167
