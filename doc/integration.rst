@@ -608,3 +608,71 @@ its 500 ps outside delay, so ``rst_n`` has 303 ps inside the block into
 clk registers and 283 ps into cfg_clk registers. The port valid and ready
 registers, the slices' among them, fall on the first edge that samples
 ``rst_n`` low, as in ``tnr``.
+
+
+13 Release 1.6
+==============
+
+Release 1.6 builds all three designs on new base layers with the tap
+window of specification section 11.4. Nothing changes at the ports: the
+function, the register map (REVISION 1), the pins, the outlines, the bump
+sites and the LEFs are those of release 1.5. What changed and what stayed
+for the chip is listed below.
+
+=============================== ==================================================
+Item                            Release 1.6
+=============================== ==================================================
+ports, pin names and order      as in release 1.2 (section 2.2)
+outline, notch, pin shapes      as in release 1.2 (sections 2.1 and 2.2)
+LEF (``tnr.lef``)               the file of release 1.5 of each design, byte for
+                                byte, and that of ``tnr_1g2`` equals that of ``tnr``
+power grid and bump sites       as in release 1.2 (section 6)
+register map                    as in release 1.3, REVISION 1
+power and rail currents         within 1% of release 1.5 (below)
+clock insertion delays          new (below)
+GDS, netlist, SPEF, Liberty,    written from the new layouts by ``make handoff``
+SDC
+masks                           all new
+=============================== ==================================================
+
+The frame time of ``tnr_l2`` on the workload falls from 6,446.5 us to
+6,421.1 us for a 4K frame, since fewer groups wait in the tap window. The
+other designs keep their throughput. The supply figures on the workload
+are listed below in the form of section 6, from runs signoff-1.6b-tnr,
+signoff-1.6-tnr_l2 and release-1.6-tnr_1g2, and they are estimates for the reasons
+given there.
+
+================================ ============ ============ ============
+Figure                           ``tnr``      ``tnr_l2``   ``tnr_1g2``
+================================ ============ ============ ============
+workload power                   31.96 mW     32.59 mW     36.26 mW
+of which SRAMs                   23.6 mW      23.9 mW      24.1 mW
+current a rail                   46 mA        47 mA        52 mA
+current a VDD site               6.5 mA       4.7 mA       7.4 mA
+current a VSS site               5.7 mA       4.7 mA       6.5 mA
+largest segment current          1.7 mA       2.5 mA       2.1 mA
+static IR drop, worst rail       1.46%        1.52%        1.85%
+================================ ============ ============ ============
+
+The mean clock arrival at the port registers is listed below from the same
+runs. Every port register lies within 15.4 ps (``tnr``), 27.2 ps
+(``tnr_l2``) and 21.8 ps (``tnr_1g2``) of its clock's mean at SS, within
+the 5% of the period that section 4 allows (41.7 ps at 1.2 GHz). The chip must take the new
+values from the hand-off Liberty of each design.
+
+=========== =========== ========== ==========
+Design      Clock port  SS mean    FF mean
+=========== =========== ========== ==========
+``tnr``     ``clk``     283.0 ps   170.7 ps
+``tnr``     ``cfg_clk`` 333.2 ps   194.7 ps
+``tnr_l2``  ``clk``     265.0 ps   157.5 ps
+``tnr_l2``  ``cfg_clk`` 309.3 ps   179.8 ps
+``tnr_1g2`` ``clk``     273.9 ps   161.5 ps
+``tnr_1g2`` ``cfg_clk`` 303.3 ps   175.4 ps
+=========== =========== ========== ==========
+
+The hand-off check passes on the views of all three designs at both
+corners, with each timing model within 2.6 ps (``tnr``), 2.4 ps
+(``tnr_l2``) and 7.6 ps (``tnr_1g2``) of its netlist at SS and 3.1, 0.7 and
+4.7 ps at FF, against its bar of 10 ps. The DEF and GDS checksums of the
+three layouts are in runs/release_1_6.rst.

@@ -98,6 +98,13 @@ trial-1.6-keep-tnr      place    -32.6      -34.4    -10.6      0 est.    n/a   
 trial-1.6-keep-1g2      place    -22.1      -451.0   -13.7      0 est.    n/a    n/a   8,248.0
 signoff-1.6-tnr         final    +42.0      0        +4.2       0         0      0     7,954.9
 signoff-1.6-tnr_1g2     final    +15.1      0        +5.9       0         0      0     8,712.1
+trial-1.6-four-l2       place    -48.5      -921.2   -19.5      0 est.    n/a    n/a   9,941.3
+trial-1.6-keep-l2       place    -10.1      -59.8    -15.8      0 est.    n/a    n/a   8,885.5
+signoff-1.6b-tnr        final    +42.0      0        +4.2       0         0      0     7,954.9
+signoff-1.6-tnr_l2      final    +27.0      0        +6.0       0         0      0     9,298.2
+release-1.6-tnr         final    +42.0      0        +4.2       0         0      0     7,954.9
+release-1.6-tnr_1g2     final    +15.1      0        +5.9       0         0      0     8,712.1
+release-1.6-tnr_l2      final    +27.0      0        +6.0       0         0      0     9,298.2
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -139,12 +146,15 @@ mutants-old-1   def.  11         29 of 30     19 of 20     pass      99.0%    98
 mutants-old-2   2     11         26 of 30     13 of 20     fail      99.0%    98.4%
 mutants-1       def.  12         29 of 30     19 of 20     pass      99.0%    98.4%
 mutants-2       2     12         28 of 30     18 of 20     pass      99.0%    98.4%
+bench-1.6-l2    def.  12 + 5     28 of 30     18 of 20     pass      99.1%    98.6%
 =============== ===== ========== ============ ============ ========= ======== =========
 
 The old runs were made at 3f44655 and the new ones on the bench of
 125dda7, with the same RTL. The fourteen runs of release 1.1, on both
 designs with three draws each and with the extra bench, are listed in
-runs/l2_mutants.rst.
+runs/l2_mutants.rst. bench-1.6-l2 is ``make bench DESIGN=tnr_l2`` at
+a87c5c1, with the twelve locked runs and the five extra ones, and its
+coverage is that of both benches (runs/release_1_6.rst section 5).
 
 The runs from spares-first on belong to release 1.2 (runs/layout_1_2.rst).
 spares-first, chains-by-leaf, balance-skew, balance-hold and
@@ -200,4 +210,11 @@ which rebuilt the two-lane rank and direction logic so that ``tnr_l2``
 synthesizes to its netlist of release 1.5; the trial placements of the
 first design of commit 6b0e99e are given in that record by utilization and
 slack. signoff-1.6-tnr and signoff-1.6-tnr_1g2 are ``make signoff`` from
-clean clones of bf1b722 at eight threads.
+clean clones of bf1b722 at eight threads. trial-1.6-four-l2 is the first
+design of 6b0e99e with four entries a bank at two lanes, and
+trial-1.6-keep-l2 the RTL of 96803f9, each ``make check-floorplan`` at
+eight threads in a working tree. signoff-1.6b-tnr and signoff-1.6-tnr_l2
+are ``make signoff`` from clean clones of 9deb88b and 1658ef8 on another
+machine, and the release runs were made in the same clones, the one of
+``tnr_1g2`` on 9deb88b and that of ``tnr_l2`` on 2758112
+(runs/release_1_6.rst).

@@ -1,0 +1,283 @@
+..  --------------------------------------------------------------------
+..  release_1_6.rst: release 1.6 of tnr, tnr_l2 and tnr_1g2
+..  --------------------------------------------------------------------
+
+=================
+Release 1.6
+=================
+
+1 Runs
+======
+
+Release 1.6 counts the tap fetch from the projected-coordinate register
+and builds all three designs on new base layers with the tap window of
+runs/tap_latency.rst: the read ahead in the direction of travel at one
+lane, and at two lanes the read ahead in both banks and the steep mark.
+The ports, register map and LEFs are those of release 1.5.
+
+Each design was built and judged from a clean clone of its own beside the
+folder of the locked limits, with an empty build folder, at eight threads,
+one whole sign-off run at a time on CPUs 0 to 7. ``tnr`` was judged on
+commit 9deb88b, whose sources for it are those of bf1b722. ``tnr_1g2`` was
+signed off from a clean clone of bf1b722 in run signoff-1.6-tnr_1g2, and
+its release run was made on 9deb88b after a clean build there gave the same
+DEF and GDS. ``tnr_l2`` was judged on 1658ef8 and, for its release run, on
+2758112, which adds only its recorded figures. ``tnr`` and ``tnr_1g2`` synthesize to the same
+netlists at every later commit, since their RTL changed only in logic built
+at two lanes (checked byte for byte at 96803f9). The hand-off views were
+written and checked in the clean clones of ``tnr`` and ``tnr_1g2`` and in a
+working tree for ``tnr_l2``, whose layout had the DEF and GDS of its clean
+clone. The steps and their results were these:
+
+=================================== ============== ==========================================
+Step                                Result         Time
+=================================== ============== ==========================================
+``make signoff``, ``tnr``           SIGNOFF PASS   every stage to GDS, then 37 minutes of
+                                                   sign-off (run signoff-1.6b-tnr)
+``make signoff DESIGN=tnr_l2``      SIGNOFF PASS,  every stage and 39 minutes of sign-off
+                                    tap count      (run signoff-1.6-tnr_l2); the project's
+                                    listed         tap check failed and stands in
+                                                   signoff/pending
+``make gds DESIGN=tnr_1g2``         same DEF and   the layout of run signoff-1.6-tnr_1g2
+                                    GDS            (commit bf1b722, another machine)
+``signoff run --release``, ``tnr``  SIGNOFF PASS   32.4 minutes (run release-1.6-tnr)
+``signoff run --release``,          SIGNOFF PASS   32.2 minutes (run release-1.6-tnr_1g2)
+``tnr_1g2``
+``signoff run --release``,          SIGNOFF PASS   36.8 minutes (run release-1.6-tnr_l2)
+``tnr_l2``
+``signoff lock``                    LOCK PASS      140 locked files unchanged
+``make test-check-handoff``, each   pass, 13 bad   model within 2.6, 2.4 and 7.6 ps at SS
+design                              sets failed    and 3.1, 0.7 and 4.7 ps at FF (``tnr``,
+                                    in each        ``tnr_l2``, ``tnr_1g2``)
+=================================== ============== ==========================================
+
+The last lines of the runs of ``make signoff`` read:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   project-checks: tap-latency FAILED, listed in signoff/pending as tnr_l2_tap_latency
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tnr_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In the same calls the project's checks passed: the layer check of the LEF
+and GDS, the feed points, the scan shift through all 16 chains with every
+macro clock on every shift edge, and the four-state reset check, on the RTL
+and the final netlist. ``tnr_l2``'s tap check reads 540 of 381,722 bench
+lanes over three cycles. ``--record`` found the figures of ``tnr`` unchanged
+against runs/signoff.csv, and wrote new ones for ``tnr_l2``.
+
+The release runs read:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tnr_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tnr_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each release report is marked as a release, with no check left out. The
+release run judges sign-off's own checks, not the project's, so the tap
+count of ``tnr_l2``, which signoff/pending lists under its own key, is not
+among them and stays open.
+
+2 Figures
+=========
+
+The main figures of the three designs are listed below. Those of ``tnr``
+are from run signoff-1.6b-tnr (the same as signoff-1.6-tnr), those of
+``tnr_1g2`` from run signoff-1.6-tnr_1g2 and those of ``tnr_l2`` from run
+signoff-1.6-tnr_l2, with release 1.5 in brackets.
+
+============================== ===================== ===================== =====================
+Figure                         ``tnr``               ``tnr_l2``            ``tnr_1g2``
+============================== ===================== ===================== =====================
+setup, func, SS                +42.0 (+34.6) ps      +27.0 (+40.9) ps      +15.1 (+19.4) ps
+hold, func, FF                 +4.2 (+5.9) ps        +6.0 (+6.0) ps        +5.9 (+7.3) ps
+setup, shift, SS               +6,497.7 ps           +6,488.9 ps           +6,507 ps
+port skew, clk, SS             15.4 (28.1) ps        27.2 ps               21.8 (13.6) ps
+placed cells, final            53,978 (52,179)       64,031 (63,259)       60,049 (60,959)
+cell area                      7,954.9 (7,814.4) um2 9,298.2 (9,222.0) um2 8,712.1 (8,858.3) um2
+synthesized cells              45,889 (43,958)       54,169 (53,114)       50,147 (51,536)
+placed utilization, spares in  53.33% (52.63%)       52.99% (52.40%)       56.10% (57.00%)
+SLVT share, final              0%                    0%                    7.5% (3.0%)
+IR drop, worst rail            1.46% (1.48%)         1.52% (1.45%)         1.85% (1.66%)
+power, TT (goal at most)       31.96 (31.94) mW (34) 32.59 (32.84) mW (35) 36.26 (36.21) mW (38)
+lane use, workload             100.02% (99.91%)      99.98% (99.57%)       100.02% (99.91%)
+4K frame time                  12,638.6 us           6,421.1 (6,446.5) us  12,638.6 us
+longest scan chain             487 flops             513 (506) flops       494 flops
+hold cells                     2,706 (2,676)         2,968 (3,180)         3,251 (3,176)
+register file hold, FF         10.2 ps               10.3 ps               11.0 ps
+============================== ===================== ===================== =====================
+
+The power and IR figures rest on the typical-only SRAM views and the
+assumed macro power, and are estimates. The lane use of ``tnr_l2`` rose,
+because the read ahead takes most of the waits that held its lanes. Its
+port skew and longest chain come from the new layout, and stay within 50
+ps and 700 flops. The release 1.5 figures of ``tnr`` and ``tnr_l2`` are
+those of release 1.4, whose layouts release 1.5 kept.
+
+The power by group is listed below in mW, against release 1.5 (runs
+power-1.4-after-tnr and power-1.4-after-tnr_l2 of runs/power_1_4.rst, and
+signoff-1.5-tnr_1g2). The macro group holds the 20 mW that the
+specification assumes for the macros.
+
+================ ============ ============ ============ ============ ============ ============
+Group            ``tnr``      ``tnr``      ``tnr_l2``   ``tnr_l2``   ``tnr_1g2``  ``tnr_1g2``
+                 1.5          1.6          1.5          1.6          1.5          1.6
+================ ============ ============ ============ ============ ============ ============
+power_mw         31.94        31.96        32.84        32.59        36.21        36.26
+macro            23.50        23.64        23.71        23.87        23.89        24.05
+clock            1.96         1.78         2.00         1.63         2.48         2.55
+sequential       2.31         2.32         2.48         2.50         3.62         3.63
+combinational    4.18         4.23         4.64         4.59         6.22         6.03
+leakage          1.62         1.62         1.63         1.63         1.65         1.66
+================ ============ ============ ============ ============ ============ ============
+
+The reads ahead add macro power, 0.14 mW in ``tnr`` and 0.16 mW in
+``tnr_l2`` and ``tnr_1g2``, and the new clock trees of ``tnr`` and
+``tnr_l2`` draw less. Every power goal is met.
+
+3 Read address, hold cells and spares
+=====================================
+
+The read address from the window into the tile banks is the branch that
+the read ahead could lengthen. The flow's path classes (``make
+path-classes``) give its setup at SS on the final layouts as follows.
+
+=========== ============== ============== ===========================================
+Design      Setup at SS    Release 1.5    Endpoint
+=========== ============== ============== ===========================================
+``tnr``     +54.3 ps       not measured   ``luma_bank[0]`` ``addr_in[1]``
+``tnr_l2``  +34.9 ps       +50.0 ps       ``luma_bank[0]`` ``addr_in[3]``
+``tnr_1g2`` +26.2 ps       +39.3 ps       ``luma_bank[0]`` ``addr_in[3]``, at 0.833 ns
+=========== ============== ============== ===========================================
+
+At both lane counts the read ahead is chosen in the same cycle as the
+demand read, from the coordinate register, and its address is one more
+input of the bank address select. The plan's budget of no added logic on
+the demand read address is therefore not held. The branch lost 13 ps at SS
+in ``tnr_1g2`` and 15 ps in ``tnr_l2``, and it meets its clock in every
+design.
+
+The hold cells by the class of the worst hold path through them are listed
+below, against release 1.5.
+
+================================ ======== ======== ======== ======== ======== ========
+Class at FF                      ``tnr``  ``tnr``  tnr_l2   tnr_l2   tnr_1g2  tnr_1g2
+                                 1.5      1.6      1.5      1.6      1.5      1.6
+================================ ======== ======== ======== ======== ======== ========
+register to register (clk)       726      810      910      980      1,127    1,113
+register to scan input           408      425      449      456      543      403
+register to SRAM                 292      323      498      475      524      440
+register cfg_clk to register clk 604      575      643      533      403      575
+input to register (clk)          429      361      390      335      361      515
+input to register (cfg_clk)      113      103      100      103      85       110
+register clk to register cfg_clk 37       48       38       33       65       35
+others                           67       61       152      53       68       60
+total                            2,676    2,706    3,180    2,968    3,176    3,251
+================================ ======== ======== ======== ======== ======== ========
+
+The release 1.5 columns of ``tnr`` and ``tnr_1g2`` are those of
+runs/speed_1g2.rst section 6. That of ``tnr_l2`` is from its layout rebuilt
+from commit 54a9a74 in a clean clone, which gave the DEF and GDS checksums
+of release 1.4. A cell takes the class of the worst hold path through it,
+so cells move between classes when the slacks change. The totals moved by
++1.1%, -6.7% and +2.4%.
+
+Each design keeps its spare groups: 106 complete groups in ``tnr`` and
+``tnr_1g2`` and 121 in ``tnr_l2``, every cell within 30 um of one (19.6 um
+at worst in ``tnr_l2``), and no register word short of spares. The register
+file keeps its 10 ps hold reserve at FF in all three.
+
+The two hold buffers that release 1.5 left on the far branch of ``rst_n``
+in ``tnr_1g2`` were not moved. The flow has no step that places the hold
+delay of a branch near the pin, and the 1.6 layout was not analysed again
+for this item, so the figure of runs/speed_1g2.rst section 5 is the last
+one on record.
+
+4 Checksums
+===========
+
+The final DEF and GDS of the three designs are listed below. Two clean
+builds of each gave the same files: ``tnr`` in runs signoff-1.6-tnr and
+signoff-1.6b-tnr, on two machines, ``tnr_1g2`` in run signoff-1.6-tnr_1g2
+and in a clean clone of 9deb88b, and ``tnr_l2`` in run signoff-1.6-tnr_l2
+and in a working tree of the same sources. They are the start of a later
+metal-only change.
+
+=========== ======================== ================================================================
+Design      File                     SHA-256
+=========== ======================== ================================================================
+``tnr``     6_final.def              2531e1a281b49e4fc4f103bdf6dad1331cfecc8d0058b7f4b357b02ae2222a87
+``tnr``     6_final.gds              734a4b06d3a4651e38db647badc7127672014a97d70a732295ab0d45ba32f541
+``tnr_l2``  6_final.def              1ea98681ecbabda1c13d7d86504790940646b1c34b3113965a4f25a7a494e648
+``tnr_l2``  6_final.gds              d8bb89171ab676989a7c52d7ca3e97b9f858f04affa4de569b3729dc55688957
+``tnr_1g2`` 6_final.def              94b21635a963a183c028a67cf1d67449b96292af03644f5d3b146e853a1f726f
+``tnr_1g2`` 6_final.gds              a71082b00847b4b8b5dc62446deaa153957b08647c15ed7e2e52287700fade52
+``tnr``,    tnr.lef, 1.2 to 1.6      3c5d30583fbe809578a2a0d986bab48bd45f488cce1e38ca66407a40b46aeb99
+``tnr_1g2``
+``tnr_l2``  tnr.lef, 1.2 to 1.6      852304c85d289dd37445a47a54d1df087c662024a15100f88b8d4df40b0b20ca
+=========== ======================== ================================================================
+
+The hand-off LEF of each design equals its LEF of release 1.5 byte for
+byte, and that of ``tnr_1g2`` equals that of ``tnr``.
+
+5 Mutants
+=========
+
+Sign-off's default draw reached the new logic of ``tnr_l2`` once. Mutant 5
+sets bit 19 of the steep mark's bottom-row rise, so that nearly every tile
+is marked steep and issued one sample a group. It changes only throughput,
+and it survived run signoff-1.6-tnr_l2. The turned frame of the extra bench
+now fails under 95% lane use over its warp (98.52% in ``tnr_l2``, 100.26%
+at one lane, 60.19% on a copy that marks every tile steep), and
+``make bench DESIGN=tnr_l2`` at commit a87c5c1 catches mutant 5 there:
+28 of 30 of all mutants and 18 of 20 control mutants, against 27 and 18.
+
+Two control mutants of ``tnr_l2`` survive in the tap window:
+
+* Mutant 105 inverts entry 5's need as the condition that clears its read
+  ahead mark, which changes only which entry a later read replaces. It
+  changes latency alone: the border run has 124 lanes over three cycles
+  with it, against 128. At two lanes the tap watch fails on the unchanged
+  RTL as well, so its verdict cannot tell the two apart.
+* Mutant 108 inverts one compare of lane 0's lower-right and lower-left
+  tap words in the cover logic. It is reached only when lane 0 alone needs
+  two new words of one bank with its upper-left word present, and it then
+  lets the group go without its second read, which is a fault of function.
+  No bench run reaches that case: the twelve locked runs gave the same
+  counts with and without it. The cycle model finds such groups in random
+  legal tiles (106 in 500 at two lanes), but a frame small enough for the
+  extra bench that holds them was not found, and no test was added.
+
+The one-lane designs' default draw reaches no line of the read ahead. The
+read ahead changes latency alone, and the bad copy without it
+(``travel_ahead_removed`` of ``make test-fixed-latency``) fails the
+workload with a lane at four cycles.
+
+6 Not checked or not met
+========================
+
+* ``tnr_l2`` does not meet the tap count: 540 of 381,722 bench lanes over
+  three cycles, listed in signoff/pending, after three designs
+  (runs/tap_latency.rst section 3).
+* At one lane the count holds in every bench run but not for every legal
+  tile: the model's random test finds row and pass starts that wait.
+* No start projection is built, so the unit test of the projection and the
+  bad copies of the plan's start entries have nothing to run on.
+* The read ahead adds an input to the bank address select on the demand
+  read path, against the plan's budget (section 3), though every design
+  meets its clock there.
+* The hand-off views of ``tnr_l2`` were written and checked in a working
+  tree whose layout had the DEF and GDS of its clean clone.
+* The figures that touch the SRAMs rest on their typical-only views.
