@@ -49,6 +49,9 @@ Step                                Result         Time
 ``make test-check-handoff``, each   pass, 13 bad   model within 2.6, 2.4 and 7.6 ps at SS
 design                              sets failed    and 3.1, 0.7 and 4.7 ps at FF (``tnr``,
                                     in each        ``tnr_l2``, ``tnr_1g2``)
+``.ci/run``, empty HOME             39 of 39       29.2 minutes, from a fresh clone of
+                                    passed         7bbf272 beside the lock, the three
+                                                   designs side by side on five CPUs each
 =================================== ============== ==========================================
 
 The last lines of the runs of ``make signoff`` read:
@@ -280,4 +283,10 @@ workload with a lane at four cycles.
   meets its clock there.
 * The hand-off views of ``tnr_l2`` were written and checked in a working
   tree whose layout had the DEF and GDS of its clean clone.
+* CI took 29.2 minutes against the aim of 20. Its longest steps are the
+  sign-off bench runs with their mutants (about 12.5 minutes in each
+  design) and the floorplan check's bad layouts (5.4 to 7.2 minutes). In
+  ``tnr_l2`` its two latency steps fail as listed misses, the fixed-latency
+  step on the unchanged RTL's workload run and the tap count with 540 of
+  381,722 lanes, and every other step passes.
 * The figures that touch the SRAMs rest on their typical-only views.
