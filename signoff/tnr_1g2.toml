@@ -54,7 +54,7 @@ files     = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeram_256x64.sv", "tb/
              "tb/tnr_tb_handshake.sv", "tb/tnr_tb_memory.sv", "tb/tnr_tb_link.sv",
              "tests/extra/tnr_extra_tb.sv"]
 plusargs  = ["+test=inlier_edge", "+test=lite_back_to_back", "+test=write_ahead", "+test=read_hold",
-             "+test=turn", "+test=long_latency"]
+             "+test=turn", "+test=cover", "+test=long_latency"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------

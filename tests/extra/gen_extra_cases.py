@@ -234,6 +234,34 @@ def turn_case():
 
 
 # ----------------------------------------------------------------------
+# Steep mirrored case
+# ----------------------------------------------------------------------
+
+# A frame mirrored and turned by about 77 degrees at a zoom of 0.62, from
+# four exact pairs. At two lanes its tiles are marked steep, so each luma
+# group holds lane 0 alone. Three of its groups enter a new lower row and a
+# new word at once with their upper-left word in the window: the lane then
+# misses three words, two of them in one bank, and must wait for the second
+# read, since the lower-right word's read does not serve the lower-left
+# tap. The tap window's cycle model (model/tap_window.py) finds these
+# groups in tiles (1, 0) and (1, 1).
+COVER_MAP = (-0.1344, -0.6025, 37.4908, -0.6025, 0.1344, 44.1471, 0.0, 0.0)
+
+
+def cover_case():
+    motion = gen_cases.Projective(coefficients=COVER_MAP)
+    scene = gen_cases.frame_scene(64, 32, motion, 2)
+    corners = [(8, 6), (56, 5), (54, 27), (9, 26)]
+    beats = [(16 * x, 16 * y) + tuple(map(gen_cases.to_fixed, motion.apply(x, y))) for x, y in corners]
+    case = gen_cases.Case("extra_cover", scene, beats, hypotheses=16, seed=0x0000_5EED,
+                          collinear_min=16)
+    result, unblended, tiles, _, _ = gen_cases.run_case(case)
+    if result.fail or unblended:
+        raise SystemExit(f"cover: fit failed or {unblended} of {tiles} tiles unblended")
+    return result, case.files
+
+
+# ----------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------
 
@@ -246,6 +274,7 @@ def build():
     cases["extra_inlier_edge"] = (result, files)
     cases["extra_stall"] = stall_case()
     cases["extra_turn"] = turn_case()
+    cases["extra_cover"] = cover_case()
     return cases
 
 

@@ -921,6 +921,20 @@ module tnr_extra_tb;
     end
   endtask
 
+  // A frame mirrored and turned by about 77 degrees at a zoom of 0.62. At
+  // two lanes its tiles are marked steep and issued one sample a group.
+  // Three luma groups enter a new lower row and a new word at once with
+  // their upper-left word in the window: lane 0 misses three words, two of
+  // them in one bank, and its lower-left tap must wait for the second read
+  // of that bank. Taken early, the tap comes from another word and the
+  // output differs.
+  task automatic test_cover();
+    memory.latency = 20;
+    load_case("extra_cover");
+    run_frame();
+    check_frame();
+  endtask
+
   // ====================================================================
   // Memory latency
   // ====================================================================
@@ -1607,6 +1621,7 @@ module tnr_extra_tb;
       "write_ahead":       test_write_ahead();
       "read_hold":         test_read_hold();
       "turn":              test_turn();
+      "cover":             test_cover();
       "long_latency":      test_long_latency();
       "mask_lanes":        test_mask_lanes();
       "mask_irq":          test_mask_irq();
