@@ -138,7 +138,56 @@ foreach net $enable_tree {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$reset_far_span > 0} {
+  set before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+}
 repair_hold_at_loads $hold_margin
+
+# Hold cells of the far reset branches
+# Hold repair puts its delay in front of the load that needs it, which on
+# a far branch of rst_n is the end of the long upper-layer wire, far from
+# the pin. Each such cell is moved beside the branch's driver, so that the
+# hold delay stands on the near branch, and the long wire becomes the
+# cell's output, which takes the upper layers in its turn. The cell keeps
+# its delay and drives the wire that the driver drove before, so hold only
+# gains, and detailed placement below puts it on a legal site.
+if {$reset_far_span > 0} {
+  set moved {}
+  foreach net $far {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $before_hold [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation $driver_x $driver_y
+      $inst setPlacementStatus PLACED
+      set outputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend outputs [$term getNet]
+        }
+      }
+      route_on_layers $outputs $reset_far_layers
+      lappend moved [format "%s from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+                       [um $x] [um $y] [um $driver_x] [um $driver_y]]
+    }
+  }
+  puts "route: [llength $moved] hold cells of the far branches of $reset_port moved beside their drivers[expr {[llength $moved] ? ": [join $moved {; }]" : ""}]"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
