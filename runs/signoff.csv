@@ -17,18 +17,18 @@ tnr,wire_length_um,357191
 tnr_1g2,bench_frame_4k_us,12638.6
 tnr_1g2,bench_lane_util_pct,100.02
 tnr_1g2,bench_large_lane_util_pct,100.02
-tnr_1g2,cell_area_um2,8712.15
+tnr_1g2,cell_area_um2,8712.07
 tnr_1g2,core_area_um2,29039.7
 tnr_1g2,die_area_um2,29796.1
 tnr_1g2,excepted_endpoints,0
 tnr_1g2,exceptions,2
-tnr_1g2,hold_slack_ns,0.005915
+tnr_1g2,hold_slack_ns,0.005843
 tnr_1g2,period_ns,0.833
-tnr_1g2,power_mw,36.2644
-tnr_1g2,setup_slack_ns,0.015149
+tnr_1g2,power_mw,36.2617
+tnr_1g2,setup_slack_ns,0.015043
 tnr_1g2,synth_cells,50147
 tnr_1g2,timed_endpoints,34416
-tnr_1g2,wire_length_um,382159
+tnr_1g2,wire_length_um,382202
 tnr_l2,bench_frame_4k_us,6421.1
 tnr_l2,bench_lane_util_pct,99.98
 tnr_l2,bench_large_lane_util_pct,98.16
