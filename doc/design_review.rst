@@ -611,7 +611,7 @@ release 1.5 on by their run name.
        With four entries and the same start entries ``tnr_l2`` placed at
        57.01%. The kept design reads ahead in the direction of travel in
        both banks within three entries, and the row starts that need three
-       new words of one bank still wait (396 bench lanes).
+       new words of one bank still wait (432 bench lanes at commit 3e4f154).
      - The trial placements of runs/tap_latency.rst section 3, and its
        section 4.
    * - DR-37
@@ -635,8 +635,9 @@ release 1.5 on by their run name.
        divide and tap clamp, bit for bit, and the watch compared it with
        the lanes at every row start of every bench run (a copy one 1/32
        row off failed). It cost about 470 um2 at one lane and was not
-       kept, so row starts keep the read ahead of release 1.5. They wait in
-       none of the bench runs at one lane, in 1.0% of the random test's
-       lanes at one lane, and in 420 bench lanes at two lanes, where the
+       kept, so row starts keep the read ahead of release 1.5. At one lane
+       they wait on 26 lanes of the extra bench's steep mirrored frame and
+       in no other bench run, and on 1.0% of the random test's lanes. At
+       two lanes row and pass starts wait on 456 bench lanes, where the
        projection's 491 um2 finds no room (attempt 2).
      - runs/tap_latency.rst sections 3 to 5.

@@ -676,3 +676,13 @@ corners, with each timing model within 2.6 ps (``tnr``), 2.4 ps
 (``tnr_l2``) and 7.6 ps (``tnr_1g2``) of its netlist at SS and 3.1, 0.7 and
 4.7 ps at FF, against its bar of 10 ps. The DEF and GDS checksums of the
 three layouts are in runs/release_1_6.rst.
+
+The layout of ``tnr_1g2`` was built again at commit 34bf8ef, with the one
+hold cell of a far ``rst_n`` branch moved beside the pin (run
+signoff-1.6c-tnr_1g2). The ports, LEF and power are unchanged (36.26 mW,
+IR drop 1.85%, port register skew 21.9 ps). The figures of the tables
+above for ``tnr_1g2`` are those of the first layout: the flow's port
+report of the new layout moves the mean arrivals of the port registers at
+SS by 0.1 ps (``clk``) and 0.5 ps (``cfg_clk``), and its hand-off models
+are within 7.5 ps of the netlist at SS and 4.9 ps at FF. The chip takes
+the values from the hand-off Liberty of the new layout.

@@ -743,12 +743,13 @@ count.
 The scorer takes one inlier decision a cycle, and each decision is added
 to the running count in the next cycle.
 
-The one-lane designs meet the tap count in every run of the locked and the
-extra bench. The window of section 11.4 does not make it hold for every
-legal tile: a row or pass start whose words lie outside the row-start
-read-ahead, and a step right after such a start, can still wait. The
-cycle model's random test of legal tiles finds such lanes at one lane
-(runs/tap_latency.rst). At two lanes the count is not met in the bench
+The one-lane designs meet the tap count in every run of the locked bench
+and in every run of the extra bench but its steep mirrored frame, whose
+row starts wait on 26 lanes. The window of section 11.4 does not make the
+count hold for every legal tile: a row or pass start whose words lie
+outside the row-start read-ahead, and a step right after such a start, can
+still wait. The cycle model's random test of legal tiles finds such lanes
+at one lane (runs/tap_latency.rst). At two lanes the count is not met in the bench
 either: row and pass starts need their words read ahead from an exact
 start position, which takes a start projection that the two-lane
 placement has no room for, and a few steps of a turned frame still wait.
@@ -1459,7 +1460,13 @@ registers at SS. No register may stand on it, because the port valid and
 ready registers must fall on the first edge that samples it low. Its
 distribution is the port buffer and the gates in each unit that combine it
 with the unit's reset. Branches of 50 um or more are routed on M5 to M7,
-and run signoff-1.5-tnr_1g2 has one such branch, of about 98 um.
+and run signoff-1.5-tnr_1g2 has one such branch, of about 98 um. Hold
+cells stand on the near branches only. Hold repair puts its delay in front
+of the load that needs it, so after repair on global routes each hold cell
+whose input lies on a far branch is moved beside that branch's driver, and
+its output, now the long wire, takes M5 to M7 in its turn. In release 1.6
+``tnr_1g2`` has one such cell, in front of the core reset synchronizer's
+first flop, moved from 58 um to 4 um from the pin.
 
 ``scan_in`` keeps 303 ps in the functional mode. Each chain therefore
 starts at its flop nearest its scan_in pin, 2.5 to 26.5 um away in run

@@ -203,10 +203,23 @@ at worst in ``tnr_l2``), and no register word short of spares. The register
 file keeps its 10 ps hold reserve at FF in all three.
 
 The two hold buffers that release 1.5 left on the far branch of ``rst_n``
-in ``tnr_1g2`` were not moved. The flow has no step that places the hold
-delay of a branch near the pin, and the 1.6 layout was not analysed again
-for this item, so the figure of runs/speed_1g2.rst section 5 is the last
-one on record.
+in ``tnr_1g2`` stood there because hold repair puts its delay in front of
+the load that needs it. Commit 34bf8ef adds a step to the routing stage:
+after repair on global routes, each hold cell whose input lies on a far
+branch of ``rst_n`` is moved beside that branch's driver, and its output,
+now the long wire, takes M5 to M7. The 1.6 layout of commit 9deb88b had one
+such cell, ``hold80392``, in front of the core reset synchronizer's first
+flop ``u_core_reset.stage_n``, 58 um from the pin at the end of a branch
+that also feeds ``u_corr_store`` 104 um away. The step moved it from
+(51.5, 72.9) to (1.5, 69.1) um, 4 um from the pin, and the final layout of
+run signoff-1.6c-tnr_1g2 has no hold cell on a far branch of ``rst_n``
+(traced from the pin through its buffers in the final DEF). From
+``rst_n`` to that flop, setup at SS went from +270.8 to +241.7 ps and hold
+at FF from +17.2 to +24.7 ps (a timing query on the final databases of
+both layouts, with the flow's libraries, constraints and extraction). The
+step runs only where a design routes its far reset branches apart
+(``tnr_1g2``); ``tnr`` and ``tnr_l2`` ran the same commands as before, and
+their clean builds at the head gave their release 1.6 DEF and GDS.
 
 4 Checksums
 ===========
@@ -233,7 +246,10 @@ Design      File                     SHA-256
 =========== ======================== ================================================================
 
 The hand-off LEF of each design equals its LEF of release 1.5 byte for
-byte, and that of ``tnr_1g2`` equals that of ``tnr``.
+byte, and that of ``tnr_1g2`` equals that of ``tnr``. Commit 34bf8ef
+changes the layout of ``tnr_1g2`` (its hold cell on the far ``rst_n``
+branch), and section 7 gives its new DEF and GDS checksums; those of
+``tnr`` and ``tnr_l2`` above hold at the head.
 
 5 Mutants
 =========
@@ -255,13 +271,26 @@ Two control mutants of ``tnr_l2`` survive in the tap window:
   with it, against 128. At two lanes the tap watch fails on the unchanged
   RTL as well, so its verdict cannot tell the two apart.
 * Mutant 108 inverts one compare of lane 0's lower-right and lower-left
-  tap words in the cover logic. It is reached only when lane 0 alone needs
-  two new words of one bank with its upper-left word present, and it then
-  lets the group go without its second read, which is a fault of function.
-  No bench run reaches that case: the twelve locked runs gave the same
-  counts with and without it. The cycle model finds such groups in random
-  legal tiles (106 in 500 at two lanes), but a frame small enough for the
-  extra bench that holds them was not found, and no test was added.
+  tap words in the cover logic. It is reached only when lane 0 misses its
+  upper-right, lower-left and lower-right words with its upper-left word
+  present, the first two in one bank, and it then lets the group go
+  without its second read, which is a fault of function. No run of the
+  benches at commit 7bbf272 reached that case. The extra bench's steep
+  mirrored frame (``+test=cover``, commit 3e4f154, runs/tap_latency.rst
+  section 4.1) holds three such groups and catches it with three output
+  samples that differ from the model. In run signoff-1.6c-tnr_l2 sign-off
+  caught it with ``tnr_extra_tb.test=cover``, and counts 28 of 30 of all
+  mutants and 19 of 20 control mutants in ``tnr_l2``; mutant 105 is the
+  control mutant left. ``tnr`` and ``tnr_1g2`` also catch 28 of 30 and 19
+  of 20 in runs signoff-1.6c-tnr and signoff-1.6c-tnr_1g2. Their control
+  mutant left (107 and 106) is the change of ``tnr_l2``'s mutant 105, which
+  alters only which entry a later read replaces; it was not run alone at
+  one lane, and since the tap watch now fails there on the unchanged RTL
+  too, its verdict could not tell the two apart.
+  The two mutants of all modules left in each design are the pair store's
+  lost reset of ``beat_valid`` (no legal input, runs/mutants.rst section
+  3.1) and the tap fetch gate held open (power alone, caught by
+  ``make test-sram-gates``, runs/mutants.rst section 5.1).
 
 The one-lane designs' default draw reaches no line of the read ahead. The
 read ahead changes latency alone, and the bad copy without it
@@ -271,11 +300,12 @@ workload with a lane at four cycles.
 6 Not checked or not met
 ========================
 
-* ``tnr_l2`` does not meet the tap count: 540 of 381,722 bench lanes over
-  three cycles, listed in signoff/pending, after three designs
-  (runs/tap_latency.rst section 3).
-* At one lane the count holds in every bench run but not for every legal
-  tile: the model's random test finds row and pass starts that wait.
+* The tap count is not met in any design: 580 of 384,794 bench lanes over
+  three cycles in ``tnr_l2`` and 26 in ``tnr`` and ``tnr_1g2`` (the steep
+  mirrored frame's row starts), listed in signoff/pending after three
+  designs (runs/tap_latency.rst sections 3 to 5).
+* At one lane the count also fails for other legal tiles: the model's
+  random test finds row and pass starts that wait.
 * No start projection is built, so the unit test of the projection and the
   bad copies of the plan's start entries have nothing to run on.
 * The read ahead adds an input to the bank address select on the demand
@@ -288,5 +318,77 @@ workload with a lane at four cycles.
   design) and the floorplan check's bad layouts (5.4 to 7.2 minutes). In
   ``tnr_l2`` its two latency steps fail as listed misses, the fixed-latency
   step on the unchanged RTL's workload run and the tap count with 540 of
-  381,722 lanes, and every other step passes.
+  381,722 lanes, and every other step passes. Section 7 gives the CI run
+  of the second sign-off.
 * The figures that touch the SRAMs rest on their typical-only views.
+
+7 Second sign-off
+=================
+
+Two changes followed the release runs above. Commit 3e4f154 adds the
+steep mirrored frame to the extra bench of all three designs
+(runs/tap_latency.rst section 4.1): it catches control mutant 108 of
+``tnr_l2``, and its row starts wait at one lane, so the tap counts of
+``tnr`` and ``tnr_1g2`` are listed too. Commit 34bf8ef moves the hold
+cell of ``tnr_1g2``'s far ``rst_n`` branch beside the pin (section 3).
+The RTL is unchanged. Each design was judged again from a clean clone of
+34bf8ef beside the folder of the locked limits, with an empty build
+folder, at eight threads, one whole sign-off at a time on CPUs 0 to 7
+(the layouts of the next clone were built on CPUs 8 to 14 meanwhile).
+
+=================================== ============== ==========================================
+Step                                Result         Run and figures
+=================================== ============== ==========================================
+``make signoff DESIGN=tnr_1g2``     SIGNOFF PASS,  signoff-1.6c-tnr_1g2; new layout, setup
+                                    tap count      +15.0 ps at SS, hold +5.8 ps at FF,
+                                    listed         36.26 mW, 60,048 placed cells; mutants
+                                                   28 of 30, control 19 of 20
+``make signoff``, ``tnr``           SIGNOFF PASS,  signoff-1.6c-tnr; the DEF and GDS of
+                                    tap count      release 1.6 and its figures; mutants 28
+                                    listed         of 30, control 19 of 20
+``make signoff DESIGN=tnr_l2``      SIGNOFF PASS,  signoff-1.6c-tnr_l2; the DEF and GDS of
+                                    tap count      release 1.6 and its figures; mutants 28
+                                    listed         of 30, control 19 of 20 (108 caught by
+                                                   the extra bench's ``cover`` run)
+``signoff run --release`` tnr_1g2   SIGNOFF PASS   release-1.6c-tnr_1g2 on 5ff35e3 in the same
+                                                   clone, 29 passed, record 17 of 17, about
+                                                   26 minutes
+hand-off of ``tnr_1g2``             pass, 13 bad   ``make handoff``, ``make check-handoff``
+                                    sets failed    and ``make test-check-handoff``; LEF equal
+                                                   to that of ``tnr`` and of release 1.5
+                                                   (3c5d3058...), model within 7.5 ps at SS
+                                                   and 4.9 ps at FF
+``signoff lock``                    LOCK PASS      140 locked files unchanged (head)
+``.ci/run``, empty HOME             not yet run    the run from a fresh clone follows this
+                                                   commit
+=================================== ============== ==========================================
+
+In each ``make signoff`` call the project's checks passed but the tap
+count, which failed and is listed in signoff/pending: the layer check of
+the LEF and GDS, the feed points, the scan shift through all 16 chains and
+the four-state reset check on the RTL and the final netlist. The release
+runs of ``tnr`` and ``tnr_l2`` (release-1.6-tnr, release-1.6-tnr_l2) were
+not repeated: their layouts are unchanged byte for byte, the locked bench
+is unchanged, and a release run does not count the extra bench.
+
+The final layout of ``tnr_1g2`` differs from that of section 4 only by the
+moved hold cell and what legalization and routing did around it. Its
+figures against section 2: setup at SS +15.0 ps (+15.1), hold at FF +5.8
+ps (+5.9), 36.26 mW (36.26), placed cells 60,048 (60,049), port skew 21.9
+ps (21.8), IR drop 1.85% (1.85%), read-address branch +24.3 ps (+26.2),
+hold cells 3,251 by the same classes, register file hold at FF 10.1 ps
+(11.0) against its 10 ps reserve. Its final DEF and GDS, the same in run
+signoff-1.6c-tnr_1g2 and in a working tree of 34bf8ef, replace the
+``tnr_1g2`` rows of section 4:
+
+=========== ======================== ================================================================
+Design      File                     SHA-256
+=========== ======================== ================================================================
+``tnr_1g2`` 6_final.def              a4fbc29a798f85e432b69b72a9d79bdbb04e05da5da949c350893bdb299ad9b8
+``tnr_1g2`` 6_final.gds              abcd5b234d59b89189280dde96d6c36c075766f6d8fc99e89909719a14daa350
+=========== ======================== ================================================================
+
+The clean clones of ``tnr`` and ``tnr_l2`` at 34bf8ef gave the DEF and GDS
+checksums of section 4. Their figures, and those of ``tnr_l2``'s mutants,
+are in the table above. The power, IR drop and SRAM path figures rest on
+the typical-only SRAM views.

@@ -105,6 +105,10 @@ signoff-1.6-tnr_l2      final    +27.0      0        +6.0       0         0     
 release-1.6-tnr         final    +42.0      0        +4.2       0         0      0     7,954.9
 release-1.6-tnr_1g2     final    +15.1      0        +5.9       0         0      0     8,712.1
 release-1.6-tnr_l2      final    +27.0      0        +6.0       0         0      0     9,298.2
+signoff-1.6c-tnr_1g2    final    +15.0      0        +5.8       0         0      0     8,712.1
+signoff-1.6c-tnr        final    +42.0      0        +4.2       0         0      0     7,954.9
+signoff-1.6c-tnr_l2     final    +27.0      0        +6.0       0         0      0     9,298.2
+release-1.6c-tnr_1g2    final    +15.0      0        +5.8       0         0      0     8,712.1
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -218,3 +222,11 @@ are ``make signoff`` from clean clones of 9deb88b and 1658ef8 on another
 machine, and the release runs were made in the same clones, the one of
 ``tnr_1g2`` on 9deb88b and that of ``tnr_l2`` on 2758112
 (runs/release_1_6.rst).
+
+The runs signoff-1.6c-tnr_1g2, signoff-1.6c-tnr and signoff-1.6c-tnr_l2
+are ``make signoff`` from clean clones of 34bf8ef at eight threads, after
+the extra bench gained the steep mirrored frame and the route stage the
+move of far reset hold cells; release-1.6c-tnr_1g2 is
+``signoff run --release`` in the clone of ``tnr_1g2`` on 5ff35e3, which
+adds only the recorded figures and a model script (runs/release_1_6.rst
+section 7).

@@ -174,6 +174,9 @@ their netlists of commit bf1b722 byte for byte. ``tnr_l2`` synthesized to
 ``make tap-latency`` gives these lanes over three cycles by bench run. The
 release 1.5 column is from section 2, the middle column from the read ahead
 at two lanes without the steep mark (a working copy before commit 96803f9).
+The columns of ``tnr`` and ``tnr_1g2`` and the last column are from the RTL
+of commit 96803f9, with the extra bench of commit 3e4f154, which adds the
+steep mirrored frame (extra cover, section 4.1).
 
 ======================= ======== ======== =========== ===========
 Run                     tnr      tnr_1g2  tnr_l2,     tnr_l2,
@@ -194,17 +197,57 @@ stalls                  0        0        1,124       112
 extra write_ahead       0        0        88          4
 extra read_hold         0        0        88          4
 extra turn              0        0        432         108
+extra cover             26       26       not run     40
 extra long_latency      not run  0        not run     not run
-total                   0        0        5,530       540
-lanes followed          381,708  393,996  381,720     381,722
+total                   26       26       5,530       580
+lanes followed          384,780  397,068  381,720     384,794
 ======================= ======== ======== =========== ===========
 
 The read ahead alone at two lanes gave 1,444 lanes, 936 of them in
-large_footprint, whose steep steps the steep mark removes. The 540 lanes
-left at two lanes are row starts (396), pass starts (24), steps that cross
-a row and a word (64, 56 of them in the turned frame) and word steps over
-three rows (56, 52 in the turned frame). Every run of the locked and the
-extra bench passes in every design.
+large_footprint, whose steep steps the steep mark removes. The 580 lanes
+left at two lanes are row starts (432), pass starts (24), steps that cross
+a row and a word (68, 56 of them in the turned frame and 4 in the steep
+mirrored frame) and word steps over three rows (56, 52 in the turned
+frame). The 26 lanes at one lane are row starts of the steep mirrored
+frame, 16 in its luma pass and 10 in its chroma pass. Every run of the
+locked and the extra bench passes in every design.
+
+4.1 The steep mirrored frame
+----------------------------
+
+Control mutant 108 of ``tnr_l2`` inverts the compare of lane 0's
+lower-right and lower-left tap words in the window's cover logic, so that
+the lower-right word's read is taken to serve the lower-left tap. It is a
+fault of function, reached only when lane 0 misses its upper-right,
+lower-left and lower-right words with its upper-left word present, the
+first two in one bank. ``model/cover_probe.py`` follows the window of the
+``kept_steep`` policy and counts the groups whose wait rests on that
+compare. Run with ``--case tests/cases/extra_cover`` (80 s), it finds no
+such group in the five bench runs that the model replays and 57 in 500
+random legal tiles at two lanes (seed 1), most of them steep mirrored maps
+or strong perspective. Its search of affine 64x32 frames turned 55 to 90
+degrees at zoom 0.55 to 0.75 finds such groups in 22 of 300 draws (seed
+5), all mirrored. Each was fitted from four exact pairs, and of those
+whose fit kept every tile blended the one with the most such groups,
+turned about 77 degrees at zoom 0.62, became extra_cover
+(tests/extra/gen_extra_cases.py). With its fitted words the model finds
+three such groups, in tiles (1, 0) and (1, 1), at two lanes and none at
+one lane.
+
+The extra bench's run ``cover`` passes on the RTL of all three designs and
+fails with mutant 108 in ``tnr_l2`` (``extra_cover: 3 output samples
+differ from the model``), run alone in the simulator on a copy of the RTL
+with the mutant written in (the copy and its command line were scratch
+files and are not kept). Sign-off's own mutant run caught it with the
+same run in signoff-1.6c-tnr_l2 (runs/release_1_6.rst section 5). The
+probe counts the groups in which the same change acts, and the bench run
+shows that the output is then wrong.
+
+At one lane the frame's row starts lie outside the row-start read ahead,
+which expects the next row two rows lower at the same word, and 13 of
+them wait (26 lanes with the groups behind). This is the weakness that
+section 5 gives for random legal tiles, now in a bench run, so the tap
+counts of ``tnr`` and ``tnr_1g2`` are listed in signoff/pending as well.
 
 The cycle model's ``kept`` and ``kept_steep`` policies follow the RTL of
 commit 96803f9. A trace of the window's reads in the simulator matched the
@@ -233,15 +276,18 @@ them. In the model's replay of the bench no workload tile is marked, and
 5 Not met or not checked
 ========================
 
-* The count is met in every bench run at one lane, but not for every legal
-  tile. Row and pass starts whose words lie outside the row-start read
-  ahead still wait, 1.0% of the random test's lanes at one lane. Closing
+* At one lane the count is not met: 26 lanes of the steep mirrored frame
+  of the extra bench (section 4.1) wait at row starts, in ``tnr`` and
+  ``tnr_1g2``, listed in signoff/pending as ``tnr_tap_latency`` and
+  ``tnr_1g2_tap_latency``. Every other bench run meets it. Row and pass
+  starts whose words lie outside the row-start read ahead wait on 1.0% of
+  the random test's lanes at one lane. Closing
   them needs start entries filled from an exact start projection, which
   the first design built and which did not fit the windows of ``tnr`` and
   ``tnr_1g2``. The argument over the legal geometry that the plan asks for
   therefore holds only for steps within a row, not for row and pass
   starts, and it is not written as a proof.
-* ``tnr_l2`` does not meet the count: 540 bench lanes over three cycles,
+* ``tnr_l2`` does not meet the count: 580 bench lanes over three cycles,
   listed in signoff/pending. Three designs were tried: the first design
   (59.21%, -329 ps), the same with four entries a bank (57.01%), and the
   kept one. The cause of the remaining lanes is the start projection,
