@@ -359,8 +359,9 @@ hand-off of ``tnr_1g2``             pass, 13 bad   ``make handoff``, ``make chec
                                                    (3c5d3058...), model within 7.5 ps at SS
                                                    and 4.9 ps at FF
 ``signoff lock``                    LOCK PASS      140 locked files unchanged (head)
-``.ci/run``, empty HOME             not yet run    the run from a fresh clone follows this
-                                                   commit
+``.ci/run``, empty HOME             37 of 37       15.5 minutes (928 s), from a fresh clone
+                                    passed, 4      of c0974aa beside the lock, the three
+                                    listed misses  designs side by side on five CPUs each
 =================================== ============== ==========================================
 
 In each ``make signoff`` call the project's checks passed but the tap
@@ -370,6 +371,15 @@ the four-state reset check on the RTL and the final netlist. The release
 runs of ``tnr`` and ``tnr_l2`` (release-1.6-tnr, release-1.6-tnr_l2) were
 not repeated: their layouts are unchanged byte for byte, the locked bench
 is unchanged, and a release run does not count the extra bench.
+
+The CI run counts the tap step of ``tnr`` and ``tnr_1g2`` as listed
+misses beside the two of ``tnr_l2``, so it passes 37 steps where section 6
+passed 39, and fails none. It took 15.5 minutes, within the aim of 20,
+against 29.2 minutes for the run of section 6 with the same steps. Its
+longest steps were the sign-off bench runs with their mutants (399 to 449
+s in each design), the floorplan check's bad layouts (157 to 193 s) and
+the early sign-off run (121 to 135 s). The cause of the difference
+between the two runs was not looked into.
 
 The final layout of ``tnr_1g2`` differs from that of section 4 only by the
 moved hold cell and what legalization and routing did around it. Its
