@@ -660,6 +660,94 @@ class KeptWindow(ReleaseWindow):
         return taken
 
 
+class ProbeWindow(KeptWindow):
+    """Kept window at one lane, with each row's first sample issued twice:
+    first as a probe that only reads, then as the sample itself.
+
+    The probe goes through the lanes' own arithmetic one cycle ahead of the
+    row's first sample, so its taps are those of that sample bit for bit.
+    In its cycle it reads the first missing word of each bank, and the
+    sample, one cycle behind it, finds at most one missing word a bank.
+    The probe makes no output and is not a lane of the count. Its cycle
+    is a wait before the coordinate register, one lane cycle a row."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.probe = None
+        self.probe_emptied = False
+
+    def entry_wait(self, group):
+        if self.lanes == 1 and group.row_first and group.lanes:
+            self.probe = group
+            return 1
+        return 0
+
+    def idle(self):
+        self.read_log = []
+        group = self.probe
+        if group.pass_first and self.fresh:
+            for bank in (0, 1):
+                self.valid[bank] = [False] * self.slots
+            self.probe_emptied = True
+        needed = set()
+        demand = [None, None]
+        for lane in group.lanes:
+            for row, word in lane.taps():
+                bank = (row ^ word) & 1
+                slot = self.find(bank, row, word)
+                if slot is not None:
+                    needed.add((bank, slot))
+                elif demand[bank] is None:
+                    demand[bank] = (row, word)
+        fills = []
+        for bank in (0, 1):
+            if demand[bank] is not None:
+                slot, _ = self.best_slot(bank, needed)
+                fills.append((bank, slot, demand[bank], False))
+                needed.add((bank, slot))
+        self.write(fills)
+
+    def form(self, group):
+        # The probe emptied the window at a pass start, so the sample
+        # behind it must not empty it again
+        if group is self.probe and self.probe_emptied:
+            self.probe_emptied = False
+            group.pass_first = False
+            try:
+                taken = super().form(group)
+            finally:
+                group.pass_first = True
+            return taken
+        return super().form(group)
+
+
+class BothRowsWindow(KeptWindow):
+    """Kept window whose read ahead at one lane takes, in the leading
+    column, both the row below the lane's rows and the row above them.
+
+    The two words lie three rows apart, so in different banks, and each
+    takes the one entry of its bank that the lane's four taps leave free.
+    A step that moves a row and a word at once then needs at most one new
+    word of each bank in either row direction, and the learned row
+    direction is no longer used at one lane."""
+
+    def travel_targets(self, lanes, last_row, last_word):
+        if self.lanes != 1:
+            return super().travel_targets(lanes, last_row, last_word)
+        lane = lanes[0]
+        word = lane.word_b if self.right else lane.word_a
+        targets = []
+        if lane.row_b < last_row:
+            targets.append((lane.row_b + 1, word))
+        if lane.row_a != 0:
+            targets.append((lane.row_a - 1, word))
+        return targets
+
+
+class ProbeBothWindow(ProbeWindow, BothRowsWindow):
+    """The probe at row starts and the read ahead of both rows."""
+
+
 # ----------------------------------------------------------------------
 # Window with read ahead in the direction of travel and start entries
 # ----------------------------------------------------------------------
@@ -1178,7 +1266,8 @@ class KeptSteep(KeptWindow):
 
 POLICIES = {"release": ReleaseWindow, "no_ahead": NoReadAhead, "four_slots": FourSlots,
             "entry_wait": EntryWait, "kept": KeptWindow, "kept_steep": KeptSteep,
-            "travel_start": TravelStart, "steep_start": SteepStart}
+            "travel_start": TravelStart, "steep_start": SteepStart,
+            "kept_probe": ProbeWindow, "kept_both": BothRowsWindow, "probe_both": ProbeBothWindow}
 
 
 # ----------------------------------------------------------------------

@@ -199,6 +199,54 @@ class Kept(unittest.TestCase):
         self.assertEqual(window.read_log, [])
 
 
+COVER = os.path.join(REPOSITORY, "tests", "cases", "extra_cover")
+
+
+class Probe(unittest.TestCase):
+
+    def test_cover_closed_at_one_lane(self):
+        # The kept window, without the probe and the read ahead of both
+        # rows, is the bad input: 13 row starts wait, 26 lanes
+        kept = tap_window.case_counts([COVER], 1, tap_window.KeptWindow)
+        self.assertEqual(kept.lanes_over, 26)
+        probe = tap_window.case_counts([COVER], 1, tap_window.ProbeBothWindow)
+        self.assertEqual(probe.latency, {3: 3072})
+        # one probe cycle for each of the 24 rows of its four tiles
+        self.assertEqual((probe.entry_waits, probe.cycles), (96, 3072 + 96))
+
+    def test_one_probe_cycle_a_row(self):
+        counts = tap_window.case_counts([WORKLOAD], 1, tap_window.ProbeBothWindow)
+        self.assertEqual(counts.latency, {3: 49152})
+        self.assertEqual((counts.entry_waits, counts.wait_cycles), (64 * 24, 0))
+        self.assertEqual(counts.cycles, 49152 + 64 * 24)
+
+    def test_no_probe_at_two_lanes(self):
+        self.assertEqual(tap_window.ProbeWindow(2).entry_wait(
+            Group((0, 0), False, 1, 0, (lane(0, 0, 1), lane(0, 1, 1)), 23, 7)), 0)
+
+    def test_both_rows_in_two_banks(self):
+        window = tap_window.BothRowsWindow(1)
+        targets = window.travel_targets((lane(4, 2, 3),), 23, 7)
+        self.assertEqual(targets, [(6, 3), (3, 3)])
+        self.assertEqual(sorted((row ^ word) & 1 for row, word in targets), [0, 1])
+
+    def test_step_against_the_learned_row_direction(self):
+        # Row 0 steps down and right, so the window learns "down". Row 1
+        # starts at rows 5-6 and steps up and right to rows 4-5, words 3-4,
+        # which needs (4, 3) and (5, 4) of bank 1: with the learned
+        # direction alone one of them is read on demand after the other.
+        first = [(0, 0, 0), (0, 0, 1), (1, 1, 1), (1, 1, 2)]
+        groups = [Group((0, 0), False, 0, position, (lane(*taps),), 23, 7)
+                  for position, taps in enumerate(first)]
+        groups += [Group((0, 0), False, 1, 0, (lane(5, 2, 3),), 23, 7),
+                   Group((0, 0), False, 1, 1, (lane(5, 2, 3),), 23, 7),
+                   Group((0, 0), False, 1, 2, (lane(4, 3, 4),), 23, 7)]
+        learned = tap_window.replay(tap_window.ProbeWindow(1), groups)
+        self.assertEqual(learned.lanes_by_case, {"row and word step": 1})
+        both = tap_window.replay(tap_window.ProbeBothWindow(1), groups)
+        self.assertEqual(both.latency, {3: len(groups)})
+        self.assertEqual(both.entry_waits, 2)
+
 class RandomTiles(unittest.TestCase):
 
     def test_every_lane_counted(self):
