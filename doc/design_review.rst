@@ -639,5 +639,9 @@ release 1.5 on by their run name.
        they wait on 26 lanes of the extra bench's steep mirrored frame and
        in no other bench run, and on 1.0% of the random test's lanes. At
        two lanes row and pass starts wait on 456 bench lanes, where the
-       projection's 491 um2 finds no room (attempt 2).
+       projection's 491 um2 finds no room (attempt 2). In the cycle model
+       the early issue at one lane, as a probe of the row's first sample
+       with the read ahead of both rows in the leading column, leaves no
+       wait in 13,000 random tiles for 3.1% of lane cycles (lane use about
+       97%); it is a model study and is not built.
      - runs/tap_latency.rst sections 3 to 5.

@@ -660,7 +660,10 @@ read in that cycle:
   taken from the last row and word steps, since the map is monotonic along
   a row, and a learned direction that points out of the footprint is
   reversed. A group holds at most two of the three entries of a bank at
-  one lane, so this read always finds an entry.
+  one lane, so this read always finds an entry. The direction is carried
+  over from the row before, so a row whose source rows run the other way
+  can wait at its first step that crosses a row and a word; the cycle
+  model's random test finds 35 such waits in 3,000 legal tiles.
 * At two lanes a group spans up to three rows, and a word step can need a
   new word of each bank in its leading column. The leading column is the
   word past the group's last word in the direction of travel, and its words

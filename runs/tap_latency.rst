@@ -266,12 +266,88 @@ lanes followed                          1,536,000  768,000    1,536,000  768,000
 ======================================= ========== ========== ========== ==========
 
 At one lane 13,068 of the 15,548 ``draw_tile`` lanes are row starts and
-898 pass starts, and 1,582 are steps across a row and a word, each of
-them a step right after a row start. The random draws are far steeper and
+898 pass starts, and 1,582 are steps across a row and a word. Of those
+steps' 791 waits, 759 are the first step after a row start and 32 come
+later in the row, at the first step that crosses a row in a row whose row
+direction differs from the one learned in the row before (section 4.2).
+The steep draw has 72 and 3 such waits. The random draws are far steeper and
 more zoomed than the bench: the steep mark catches 1,460 of the 2,000
 ``draw_tile`` tiles, and lane use at two lanes drops from 91.1% to 66.5% on
 them. In the model's replay of the bench no workload tile is marked, and
 5 of the 96 tiles of large_footprint are.
+
+4.2 A probe at row starts (model study, not built)
+--------------------------------------------------
+
+The one-lane waits left by the kept design were studied in the cycle
+model for a third mechanism that needs neither a start projection unit
+nor more entries. It is not in the RTL, and no design was synthesized or
+placed with it.
+
+* Probe: at one lane the sequencer issues each row's first sample twice,
+  first as a probe and then as the sample itself. The probe goes through
+  the lanes' own arithmetic, so its taps are the sample's bit for bit. In
+  the window it reads the first missing word of each bank and neither
+  waits nor loads the tap register, and its lane makes no output. A lane's
+  four taps need two words of each bank, so the sample, one cycle behind
+  the probe, misses at most one word of each bank and does not wait. The
+  probe's cycle lies ahead of the projected-coordinate register for the
+  sample, so it is a wait at issue that the count leaves out. It costs one
+  lane cycle for each of a blended tile's 24 rows, 3.1% of the tile's 768
+  cycles.
+* Both rows: the read ahead in the direction of travel takes, in the
+  leading column, both the word below the lane's rows and the word above
+  them. The two lie three rows apart, so in different banks, and each
+  takes the one entry of its bank that the lane's taps leave free. A step
+  that crosses a row and a word then finds one of its two words of the
+  busier bank present in either row direction, and the row direction
+  learned in the row before (the cause of the later waits of section 4)
+  is no longer used. The word direction is still the learned one.
+
+``model/tap_window.py`` holds the mechanisms as the policies
+``kept_probe`` (probe alone), ``kept_both`` (both rows alone) and
+``probe_both`` (both), and ``model/test_tap_window.py`` tests them on
+constructed groups and on the cases: the kept window has 26 lanes over three
+cycles in extra_cover and ``probe_both`` none, with one probe cycle a
+row; a step against the learned row direction waits with the probe alone
+and not with both rows. The both-rows read was chosen after reading the
+waits that the probe alone left with seed 1. The draw of seed 2 was run
+only after that choice, and nothing was changed after it.
+
+======================================= ========== ========== ========== ==========
+Lanes over three cycles, one lane       kept       kept_probe kept_both  probe_both
+======================================= ========== ========== ========== ==========
+five bench runs replayed, extra_cover   26         0          26         0
+random, seed 1, 3,000 tiles             22,322     88         22,642     0
+random, seed 2, 10,000 tiles            75,136     256        76,206     0
+======================================= ========== ========== ========== ==========
+
+The random draws follow 2,304,000 lanes (seed 1) and 7,680,000 lanes
+(seed 2), two thirds from ``draw_tile`` and one third from the steep draw.
+
+The probe alone leaves steps across a row and a word at the first row step
+against the learned row direction (44 waits with seed 1, 128 with seed 2).
+Both rows without the probe change nothing at row starts, and with the
+row-start read ahead displaced they add a few waits. With both, no lane
+waits over 7,680,000 lanes of seed 2. The model's lane use at one lane goes
+to 96.97% on the workload (50,688 cycles for 49,152 lanes, from 100.00%)
+and on the turned and steep mirrored frames; the probe is spent on blended
+rows only. Scaled by the same 3.125% of cycles from the figures of run
+signoff-1.6c-tnr (lane use 100.02%, 4K frame time 12,639 us), the
+workload's lane use would be about 97.0% against the limit of 95% and its
+4K frame time about 13.0 ms against 16.7 ms. These are estimates from the
+model's cycles, not bench runs.
+
+The study is no argument over the legal geometry: the word direction is
+the one learned in the row before, and a row whose source columns run the
+other way would meet its first word step with the wrong leading column.
+The random draws found no such wait. Building it takes the probe flag
+through the lane pipeline, a window form that reads without waiting and
+without a tap load, the lane's output dropped, the tap watch and the SRAM
+gate assertions taught the probe, the second travel target at one lane,
+new layouts of ``tnr`` and ``tnr_1g2`` and their sign-off. At two lanes
+the same probe costs one group cycle a row, 6.25% of a tile, which with
+the workload's 99.57% leaves about 93.6%, under the 95% limit.
 
 5 Not met or not checked
 ========================
@@ -285,8 +361,13 @@ them. In the model's replay of the bench no workload tile is marked, and
   them needs start entries filled from an exact start projection, which
   the first design built and which did not fit the windows of ``tnr`` and
   ``tnr_1g2``. The argument over the legal geometry that the plan asks for
-  therefore holds only for steps within a row, not for row and pass
-  starts, and it is not written as a proof.
+  is therefore not met: it fails at row and pass starts, and, by the
+  model's random test, also at the first row step of a row whose row
+  direction differs from the one learned in the row before (32 of the 791
+  waits of steps across a row and a word with seed 1). It is not written
+  as a proof. A probe at row starts with the read ahead of both rows
+  removed every wait of the random test in the model (section 4.2); it is
+  not built.
 * ``tnr_l2`` does not meet the count: 580 bench lanes over three cycles,
   listed in signoff/pending. Three designs were tried: the first design
   (59.21%, -329 ps), the same with four entries a bank (57.01%), and the
