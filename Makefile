@@ -581,7 +581,7 @@ CI_STEPS := check-layers synth bench $(firstword $(FLOW_STEPS)) equivalence earl
 # Steps whose failure is a known, listed miss (signoff/pending names each
 # with its figure and cause), as DESIGN:STEP. They still run and their verdict is printed,
 # but they do not fail the integration run until they are fixed.
-CI_LISTED_MISSES := tnr_l2:test-fixed-latency tnr_l2:tap-latency tnr:tap-latency tnr_1g2:tap-latency
+CI_LISTED_MISSES := tnr_l2:test-fixed-latency tnr_l2:tap-latency
 
 # Every step runs for each design even after one fails, and the last line
 # counts them. Where the machine has CPUs for all three, the designs run

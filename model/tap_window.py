@@ -683,12 +683,16 @@ class ProbeWindow(KeptWindow):
         return 0
 
     def idle(self):
+        # As in the RTL, the probe passes the window's first stage as a
+        # group: its own read-ahead targets rank its entries, and the
+        # entries it finds are marked used, but it reads only on demand
         self.read_log = []
         group = self.probe
         if group.pass_first and self.fresh:
             for bank in (0, 1):
                 self.valid[bank] = [False] * self.slots
             self.probe_emptied = True
+        self.held = self.travel_targets(group.lanes, group.last_row, group.last_word)
         needed = set()
         demand = [None, None]
         for lane in group.lanes:
@@ -704,7 +708,8 @@ class ProbeWindow(KeptWindow):
             if demand[bank] is not None:
                 slot, _ = self.best_slot(bank, needed)
                 fills.append((bank, slot, demand[bank], False))
-                needed.add((bank, slot))
+        for bank, slot in needed:
+            self.future[bank][slot] = False
         self.write(fills)
 
     def form(self, group):

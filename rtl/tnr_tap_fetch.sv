@@ -126,6 +126,7 @@ module tnr_tap_fetch
   // ------------------------------------------------------------------
 
   warp_group_t        issue_group;
+  logic               issue_probe;
   logic               step_load;
   logic               step_hold;
   logic signed [39:0] line_u;
@@ -150,6 +151,7 @@ module tnr_tap_fetch
     .desc_unblended     (desc_unblended),
     .desc_steep         (desc_steep),
     .group              (issue_group),
+    .group_probe        (issue_probe),
     .step_load          (step_load),
     .step_hold          (step_hold),
     .line_u             (line_u),
@@ -168,6 +170,7 @@ module tnr_tap_fetch
   // Stage k holds the group whose lane registers were loaded k + 1
   // cycles after its issue; stage 5 is the projected-coordinate register
   warp_group_t [5:0] front_group;
+  logic [5:0]        front_probe;
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -175,6 +178,19 @@ module tnr_tap_fetch
     end else if (front_enable) begin
       front_group <= {front_group[4:0], issue_group};
     end
+  end
+
+  // Row start probes are issued at one lane only
+  if (LANES == 1) begin : probe_stages
+    always_ff @(posedge gated_clk) begin
+      if (!reset_n) begin
+        front_probe <= '0;
+      end else if (front_enable) begin
+        front_probe <= {front_probe[4:0], issue_probe};
+      end
+    end
+  end else begin : no_probe_stages
+    assign front_probe = '0;
   end
 
   logic [12:0] bound_x0;
@@ -273,6 +289,7 @@ module tnr_tap_fetch
     .reset_n        (reset_n),
     .advance        (advance),
     .coord_group    (front_group[5]),
+    .coord_probe    (front_probe[5]),
     .coord_word_a   (coord_word_a),
     .coord_word_b   (coord_word_b),
     .coord_place_a  (coord_place_a),

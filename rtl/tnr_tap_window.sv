@@ -13,6 +13,7 @@ module tnr_tap_window
 
   // projected-coordinate register of the lanes
   input  warp_group_t                 coord_group,
+  input  logic                        coord_probe,
   input  logic [LANES-1:0][3:0]       coord_word_a,
   input  logic [LANES-1:0][3:0]       coord_word_b,
   input  logic [LANES-1:0][2:0]       coord_place_a,
@@ -99,6 +100,14 @@ module tnr_tap_window
   assign coord_hold = skid_group.valid;
   assign t1_group   = skid_group.valid ? skid_group : coord_group;
   assign t1         = skid_group.valid ? skid : coord;
+
+  // A row start's probe (one lane only) reads the first missing word of
+  // each bank for the group behind it, which has the same taps. It never
+  // waits, reads nothing ahead, loads no taps and leaves the window as no
+  // group, so it never enters the skid register.
+  logic t1_probe;
+
+  assign t1_probe = !skid_group.valid && coord_group.valid && coord_probe;
 
   // ------------------------------------------------------------------
   // T1: tap words
@@ -212,8 +221,10 @@ module tnr_tap_window
   logic [ENTRIES-1:0]           entry_needed;
 
   // A new pass starts with an empty window, since its words lie in
-  // other banks
-  assign invalidate   = t1_group.valid && t1_group.pass_first && fresh;
+  // other banks. At one lane a blended pass start's probe empties it, and
+  // the group behind the probe finds the probe's reads.
+  assign invalidate   = t1_group.valid && t1_group.pass_first && fresh
+                        && (LANES != 1 || t1_probe || !t1_group.blend);
   assign lookup_valid = invalidate ? '0 : entry_valid;
 
   always_comb begin
@@ -342,52 +353,70 @@ module tnr_tap_window
   // ------------------------------------------------------------------
 
   // At one lane a step that crosses a row and a word at once needs three
-  // new words, and two of them share a bank: the next row's word in the
-  // leading column and the next column's word in the group's lower row.
-  // The first is read ahead for every group on a bank with no demand read,
-  // so that such a step finds one of the two in the window. The direction
-  // along a row is monotonic, so it is taken from the last row and word
-  // steps, and a learned direction that points out of the footprint is
-  // reversed.
-  logic       travel;
-  logic       travel_held;
-  logic       travel_down;
-  logic       travel_right;
-  logic [4:0] travel_row;
-  logic [3:0] travel_word;
-  logic       travel_bank;
-  logic [6:0] travel_address;
+  // new words, and two of them share a bank: the word of the next row in
+  // the leading column and the next column's word in the lane's other row.
+  // Both rows next to the lane's rows are read ahead in the leading column,
+  // target 0 below them and target 1 above, each on a bank with no demand
+  // read. The two lie three rows apart, so in different banks, and each
+  // takes the one entry of its bank that the lane's four taps leave free,
+  // so such a step finds one of its two words of that bank present in
+  // either row direction. The direction along a row is monotonic, so the
+  // leading column follows the last word step. Where the lane's two rows
+  // are one, at the footprint's top or bottom row, both targets can fall
+  // in one bank, and the one above is read first.
+  logic            travel_down;
+  logic            travel_right;
+  logic [1:0]      travel_held;
+  logic [1:0]      travel_need;
+  logic [1:0][4:0] travel_row;
+  logic [3:0]      travel_word;
+  logic [1:0]      travel_bank;
+  logic [1:0][6:0] travel_address;
+  logic [1:0]      travel;
+  logic [1:0]      travel_pick;
 
   if (LANES == 1) begin : travel_ahead
     always_comb begin
-      logic down;
-      logic bounded;
-      logic present;
-      down           = travel_down ? t1.row_b[0] < group_last_row : t1.row_a[0] == 5'd0;
-      travel_row     = down ? t1.row_b[0] + 5'd1 : t1.row_a[0] - 5'd1;
-      travel_word    = travel_right ? t1.word_b[0] : t1.word_a[0];
-      travel_bank    = travel_row[0] ^ travel_word[0];
-      travel_address = 7'(travel_row * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(travel_word[3:1]);
-      bounded        = down ? t1.row_b[0] < group_last_row : t1.row_a[0] != 5'd0;
-      present        = demand[travel_bank] && demand_row[travel_bank] == travel_row
-                       && demand_word[travel_bank] == travel_word;
-      for (int s = 0; s < SLOTS; s++) begin
-        int e;
-        e = 2 * s + int'(travel_bank);
-        if (lookup_valid[e] && entry_row[e] == travel_row && entry_word[e] == travel_word) begin
-          present = 1'b1;
+      logic [1:0] bounded;
+      travel_word = travel_right ? t1.word_b[0] : t1.word_a[0];
+      travel_row[0] = t1.row_b[0] + 5'd1;
+      travel_row[1] = t1.row_a[0] - 5'd1;
+      bounded[0]    = t1.row_b[0] < group_last_row;
+      bounded[1]    = t1.row_a[0] != 5'd0;
+      for (int k = 0; k < 2; k++) begin
+        logic present;
+        travel_bank[k]    = travel_row[k][0] ^ travel_word[0];
+        travel_address[k] = 7'(travel_row[k] * (t1_group.chroma ? 7'd5 : 7'd4)) + 7'(travel_word[3:1]);
+        present           = demand[travel_bank[k]] && demand_row[travel_bank[k]] == travel_row[k]
+                            && demand_word[travel_bank[k]] == travel_word;
+        for (int s = 0; s < SLOTS; s++) begin
+          int e;
+          e = 2 * s + int'(travel_bank[k]);
+          if (lookup_valid[e] && entry_row[e] == travel_row[k] && entry_word[e] == travel_word) begin
+            present = 1'b1;
+          end
         end
+        travel_held[k] = lane_active[0] && bounded[k];
+        travel_need[k] = travel_held[k] && !present;
       end
-      travel_held = lane_active[0] && bounded;
-      travel      = travel_held && !present;
+      for (int q = 0; q < 2; q++) begin
+        logic above;
+        logic below;
+        above          = travel_need[1] && travel_bank[1] == q[0];
+        below          = travel_need[0] && travel_bank[0] == q[0];
+        travel[q]      = above || below;
+        travel_pick[q] = above;
+      end
     end
   end else begin : no_travel_ahead
-    assign travel         = 1'b0;
-    assign travel_held    = 1'b0;
+    assign travel_held    = '0;
+    assign travel_need    = '0;
     assign travel_row     = '0;
     assign travel_word    = '0;
-    assign travel_bank    = 1'b0;
+    assign travel_bank    = '0;
     assign travel_address = '0;
+    assign travel         = '0;
+    assign travel_pick    = '0;
   end
 
   // At two lanes a group spans up to three rows, and a word step can need
@@ -488,7 +517,8 @@ module tnr_tap_window
         entry_target[e] = bank_travel_held[e % 2] && entry_row[e] == bank_travel_row[e % 2]
                           && entry_word[e] == bank_travel_word[e % 2];
       end else begin
-        entry_target[e] = travel_held && entry_row[e] == travel_row && entry_word[e] == travel_word;
+        entry_target[e] = (travel_held[0] && entry_row[e] == travel_row[0] && entry_word[e] == travel_word)
+                          || (travel_held[1] && entry_row[e] == travel_row[1] && entry_word[e] == travel_word);
       end
     end
   end
@@ -540,13 +570,15 @@ module tnr_tap_window
       end
     end
 
-    if (travel && !demand[travel_bank] && !detect) begin
-      fill[travel_bank]         = 1'b1;
-      fill_ahead[travel_bank]   = 1'b1;
-      fill_travel[travel_bank]  = 1'b1;
-      fill_row[travel_bank]     = travel_row;
-      fill_word[travel_bank]    = travel_word;
-      fill_address[travel_bank] = travel_address;
+    for (int q = 0; q < 2; q++) begin
+      if (travel[q] && !demand[q] && !detect && !t1_probe) begin
+        fill[q]         = 1'b1;
+        fill_ahead[q]   = 1'b1;
+        fill_travel[q]  = 1'b1;
+        fill_row[q]     = travel_row[travel_pick[q]];
+        fill_word[q]    = travel_word;
+        fill_address[q] = travel_address[travel_pick[q]];
+      end
     end
 
     for (int q = 0; q < 2; q++) begin
@@ -562,7 +594,7 @@ module tnr_tap_window
 
     for (int k = 0; k < 2; k++) begin
       if (ahead[k] && !demand[ahead_bank[k]] && (LANES > 2 || !fill_travel[ahead_bank[k]]) && ahead_free[ahead_bank[k]]
-          && !detect) begin
+          && !detect && !t1_probe) begin
         fill[ahead_bank[k]]         = 1'b1;
         fill_ahead[ahead_bank[k]]   = 1'b1;
         fill_row[ahead_bank[k]]     = ahead_row[k];
@@ -597,8 +629,9 @@ module tnr_tap_window
   logic t1_last;
   logic t1_take;
 
-  // In a split the group stays until its last active lane is served
-  assign t1_done = !demand_wait && !detect;
+  // In a split the group stays until its last active lane is served. A
+  // probe leaves after its reads, whatever else its taps miss.
+  assign t1_done = (!demand_wait || t1_probe) && !detect;
   assign t1_last = !split_mode || split_lane == 2'(int'(t1_group.count) - 1);
   assign t1_take = advance && t1_group.valid && t1_done && t1_last;
 
@@ -784,7 +817,7 @@ module tnr_tap_window
   descriptor_t t3_descriptor;
 
   always_comb begin
-    t1_descriptor.mask = t1_done ? lane_mask : '0;
+    t1_descriptor.mask = t1_done && !t1_probe ? lane_mask : '0;
     for (int l = 0; l < LANES; l++) begin
       t1_descriptor.slot_00[l]  = tap_slot[4 * l];
       t1_descriptor.slot_10[l]  = tap_slot[4 * l + 1];
@@ -807,7 +840,7 @@ module tnr_tap_window
       select_group <= '0;
     end else if (advance) begin
       t2_group           <= t1_group;
-      t2_group.valid     <= t1_take;
+      t2_group.valid     <= t1_take && !t1_probe;
       select_group       <= t2_group;
     end
     if (advance) begin

@@ -22,8 +22,9 @@ module tnr_warp_sequencer
   input  logic [1:0]         desc_unblended,
   input  logic [1:0]         desc_steep,
 
-  // group issued this cycle
+  // group issued this cycle, and whether it is a row start's probe
   output warp_group_t        group,
+  output logic               group_probe,
   output logic               step_load,
   output logic               step_hold,
 
@@ -124,6 +125,30 @@ module tnr_warp_sequencer
 
   logic issue_steep;
 
+  // At one lane the first group of each blended output row is issued
+  // twice: first as a probe, which the lanes project and the tap window
+  // reads for but which makes no output, then as the group itself. Both
+  // load the row start, so the probe's taps are the group's bit for bit.
+  logic probe_issue;
+
+  if (LANES == 1) begin : row_probe
+    logic probed;
+
+    assign probe_issue = issue && issue_position == 5'd0 && !desc_unblended[issue_buffer] && !probed;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || warp_start) begin
+        probed <= 1'b0;
+      end else if (enable && issue) begin
+        probed <= probe_issue;
+      end
+    end
+  end else begin : no_row_probe
+    assign probe_issue = 1'b0;
+  end
+
+  assign group_probe = probe_issue;
+
   assign steep         = LANES == 2 && desc_steep[buffer];
   assign issue_steep   = LANES == 2 && desc_steep[issue_buffer];
   assign last_position = issue_position == (issue_chroma ? 5'(CHROMA_GROUPS - 1)
@@ -180,7 +205,11 @@ module tnr_warp_sequencer
       tile_y      <= 9'd0;
     end else if (enable && issue) begin
       buffer <= issue_buffer;
-      if (last_position) begin
+      if (probe_issue) begin
+        position <= 5'd0;
+        row      <= issue_row;
+        chroma   <= issue_chroma;
+      end else if (last_position) begin
         position <= 5'd0;
         if (last_row) begin
           row    <= 4'd0;

@@ -98,9 +98,9 @@ switch $case_name {
     # row and a word at once finds two new words of one bank
     set target rtl/tnr_tap_window.sv
     set changes {
-      {      travel      = travel_held && !present;
+      {        travel[q]      = above || below;
 }
-      {      travel      = 1'b0;
+      {        travel[q]      = 1'b0;
 }
     }
     set expected {u_tap_latency: lane [0-9]+ took [4-9] cycles from the projected-coordinate register}

@@ -21,8 +21,10 @@ module tnr_tap_latency_watch
   input logic                  advance,
   input logic                  front_enable,
 
-  // projected-coordinate register
+  // projected-coordinate register; a row start's probe (one lane) makes
+  // no output and is not a lane of the count
   input warp_group_t           coord_group,
+  input logic                  coord_probe,
   input logic [LANES-1:0][3:0] coord_word_a,
   input logic [LANES-1:0][3:0] coord_word_b,
   input logic [LANES-1:0][2:0] coord_place_a,
@@ -365,9 +367,9 @@ module tnr_tap_latency_watch
         // The group in the first stage: the skid copy while the window
         // holds one, else the coordinate register
 `ifdef TAP_TRIAL_TRACE
-        $display("TRACE t1 %0d: travel %b row %0d word %0d bank %0d demand %b fill %b fill_travel %b",
-                 steps, u_window.travel, u_window.travel_row, u_window.travel_word, u_window.travel_bank,
-                 u_window.demand, u_window.fill, u_window.fill_travel);
+        $display("TRACE t1 %0d: probe %b travel %b rows %p word %0d banks %b demand %b fill %b fill_travel %b",
+                 steps, u_window.t1_probe, u_window.travel, u_window.travel_row, u_window.travel_word,
+                 u_window.travel_bank, u_window.demand, u_window.fill, u_window.fill_travel);
 `endif
         if (coord_hold === 1'b1) begin
           candidate        = held;
@@ -383,7 +385,7 @@ module tnr_tap_latency_watch
           end
           hold_seen = 1'b1;
         end else begin
-          candidate.valid      = coord_group.valid === 1'b1;
+          candidate.valid      = coord_group.valid === 1'b1 && coord_probe !== 1'b1;
           candidate.group      = coord_group;
           candidate.word_a     = coord_word_a;
           candidate.word_b     = coord_word_b;
@@ -450,6 +452,7 @@ bind tnr_tap_fetch tnr_tap_latency_watch #(
   .advance         (advance),
   .front_enable    (front_enable),
   .coord_group     (front_group[5]),
+  .coord_probe     (front_probe[5]),
   .coord_word_a    (coord_word_a),
   .coord_word_b    (coord_word_b),
   .coord_place_a   (coord_place_a),
