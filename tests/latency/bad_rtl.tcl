@@ -105,6 +105,43 @@ switch $case_name {
     }
     set expected {u_tap_latency: lane [0-9]+ took [4-9] cycles from the projected-coordinate register}
   }
+  probe_removed {
+    # No row start probe at one lane, so a row start whose words lie
+    # outside the row-start read ahead waits in the window
+    set target rtl/tnr_warp_sequencer.sv
+    set changes {
+      {    assign probe_issue = issue && issue_position == 5'd0 && !desc_unblended[issue_buffer] && !probed;
+}
+      {    assign probe_issue = 1'b0;
+}
+    }
+    set expected {u_tap_latency: lane [0-9]+ took [4-9] cycles from the projected-coordinate register}
+  }
+  probe_waits {
+    # The probe waits for every missing word like a group, so the row's
+    # first group is held behind it
+    set target rtl/tnr_tap_window.sv
+    set changes {
+      {  assign t1_done = (!demand_wait || t1_probe) && !detect;
+}
+      {  assign t1_done = !demand_wait && !detect;
+}
+    }
+    set expected {u_tap_latency: lane [0-9]+ took [4-9] cycles from the projected-coordinate register}
+  }
+  probe_unloaded {
+    # The probe does not load the row start and steps on from the last
+    # place of the row before, so it reads for another place than the
+    # row start behind it
+    set target rtl/tnr_tap_fetch.sv
+    set changes {
+      {      .step_load      (step_load),
+}
+      {      .step_load      (step_load && !issue_probe),
+}
+    }
+    set expected {u_tap_latency: probe's coordinates differ from those of the row start behind it}
+  }
   score_increment_late {
     # The decision is registered once more before the count, and the done
     # flag follows it, so every count is whole but each increment lands a

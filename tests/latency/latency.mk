@@ -16,6 +16,13 @@ LATENCY_WATCHES := tests/latency/tnr_tap_latency_watch.sv tests/latency/tnr_scor
 LATENCY_RUNS    := +test=translation +test=workload
 LATENCY_CASES   := tap_extra_stage bank_select_late travel_ahead_removed score_increment_late score_every_other
 
+# At one lane the row start probe has its own bad copies. They run the
+# extra bench's steep mirrored frame, whose row starts wait without the
+# probe, after the unchanged RTL has passed the same run.
+PROBE_CASES     := probe_removed probe_waits probe_unloaded
+LATENCY_CASES   += $(if $(filter 1,$(LANES)),$(PROBE_CASES))
+PROBE_RUN       := +test=cover
+
 # A bad copy runs the translation, or the workload where it needs steps
 # that cross a row and a word at once
 
@@ -38,15 +45,28 @@ test-fixed-latency: $(CELL_MODELS)
 	    grep -m 5 -E 'ERROR|BENCH|_latency: ' $$log; exit 1; \
 	  fi; \
 	done; \
+	if [ -n "$(filter 1,$(LANES))" ]; then \
+	  log=$(LATENCY_DIR)/extra_cover.log; \
+	  if $(call simulate,$$log,$(EXTRA_TOP),$(CELL_MODELS),$(RTL_FILES) $(LATENCY_WATCHES) $(EXTRA_FILES) $(PROBE_RUN) $(call random_start,$$seed)) \
+	      && grep -q "^BENCH PASS" $$log && grep -q -E 'u_tap_latency: [0-9]+ lanes' $$log; then \
+	    echo "ok   unchanged RTL: seed $$seed, extra cover passed"; \
+	    grep -E 'u_tap_latency: ' $$log | sed 's/^.*\.u_/     u_/'; \
+	  else \
+	    echo "FAIL unchanged RTL: extra cover failed without a bad copy ($$log)"; \
+	    grep -m 5 -E 'ERROR|BENCH|_latency: ' $$log; exit 1; \
+	  fi; \
+	fi; \
 	for case in $(LATENCY_CASES); do \
 	  log=$(LATENCY_DIR)/bad/$$case.log; \
+	  top=$(BENCH_TOP); files="$(BENCH_FILES)"; \
 	  case $$case in \
+	    probe_*) run=$(PROBE_RUN); top=$(EXTRA_TOP); files="$(EXTRA_FILES)";; \
 	    travel_ahead_removed) run=+test=workload;; \
 	    *) run=+test=translation;; \
 	  esac; \
 	  tclsh tests/latency/bad_rtl.tcl $$case $(LATENCY_DIR)/bad $(RTL_FILES) \
 	    || { echo "FAIL $$case: the bad RTL was not written"; exit 1; }; \
-	  if $(call simulate,$$log,$(BENCH_TOP),$(CELL_MODELS),$(addprefix $(LATENCY_DIR)/bad/$$case/,$(RTL_FILES)) $(LATENCY_WATCHES) $(BENCH_FILES) $$run $(call random_start,$$seed)); then \
+	  if $(call simulate,$$log,$$top,$(CELL_MODELS),$(addprefix $(LATENCY_DIR)/bad/$$case/,$(RTL_FILES)) $(LATENCY_WATCHES) $$files $$run $(call random_start,$$seed)); then \
 	    echo "FAIL $$case: the run passed a bad RTL copy"; exit 1; \
 	  fi; \
 	  line=$$(grep -E -m 1 -f $(LATENCY_DIR)/bad/$$case.expect $$log) \

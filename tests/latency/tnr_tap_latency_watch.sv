@@ -116,6 +116,9 @@ module tnr_tap_latency_watch
   coordinates_t held;
   coordinates_t candidate;
   coordinates_t formed;
+  coordinates_t probe;
+  bit           probe_valid;
+  longint       probes_matched = 0;
   bit           hold_seen;
   wait_case_t   hold_cause;
   expected_t    pending [SLOTS];
@@ -264,6 +267,7 @@ module tnr_tap_latency_watch
       held.valid       = 1'b0;
       candidate.valid  = 1'b0;
       formed.valid     = 1'b0;
+      probe_valid      = 1'b0;
       hold_seen        = 1'b0;
       read_pending     = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -400,6 +404,23 @@ module tnr_tap_latency_watch
           candidate.cause      = hold_seen ? hold_cause : OTHER_STEP;
           hold_seen            = 1'b0;
           held                 = candidate;
+
+          // A probe's projected coordinates must be those of the group
+          // behind it, the row start that it reads for
+          if (coord_group.valid === 1'b1 && coord_probe === 1'b1) begin
+            assert (!probe_valid) else $error("%m: two probes without a group between them");
+            probe_valid = 1'b1;
+            probe       = candidate;
+          end else if (candidate.valid && probe_valid) begin
+            probe_valid = 1'b0;
+            probes_matched++;
+            assert (candidate.group.row_first && candidate.word_a === probe.word_a
+                    && candidate.word_b === probe.word_b && candidate.place_a === probe.place_a
+                    && candidate.place_b === probe.place_b && candidate.row_a === probe.row_a
+                    && candidate.row_b === probe.row_b && candidate.fx === probe.fx
+                    && candidate.fy === probe.fy)
+              else $error("%m: probe's coordinates differ from those of the row start behind it");
+          end
         end
 
         steps++;
@@ -428,6 +449,9 @@ module tnr_tap_latency_watch
              lanes_checked, taps_checked, taps_unknown, reads_checked, stalls);
     $display("%m: lanes by cycles from the coordinate register:%s (%0d after a wait in the window, %0d held behind one)",
              spread, lanes_waited, lanes_behind);
+    if (LANES == 1) begin
+      $display("%m: %0d row start probes compared with the group behind them", probes_matched);
+    end
     for (int c = 0; c < CASES; c++) begin
       if (case_count[c] != 0) begin
         $display("%m: lanes over three cycles, %s: %0d", CASE_NAME[c], case_count[c]);
