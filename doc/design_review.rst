@@ -635,13 +635,16 @@ release 1.5 on by their run name.
        divide and tap clamp, bit for bit, and the watch compared it with
        the lanes at every row start of every bench run (a copy one 1/32
        row off failed). It cost about 470 um2 at one lane and was not
-       kept, so row starts keep the read ahead of release 1.5. At one lane
-       they wait on 26 lanes of the extra bench's steep mirrored frame and
-       in no other bench run, and on 1.0% of the random test's lanes. At
+       kept, so row starts kept the read ahead of release 1.5. With it
+       alone, at one lane they waited on 26 lanes of the extra bench's
+       steep mirrored frame and in no other bench run, and on 1.0% of the
+       random test's lanes. At
        two lanes row and pass starts wait on 456 bench lanes, where the
-       projection's 491 um2 finds no room (attempt 2). In the cycle model
-       the early issue at one lane, as a probe of the row's first sample
-       with the read ahead of both rows in the leading column, leaves no
-       wait in 13,000 random tiles for 3.1% of lane cycles (lane use about
-       97%); it is a model study and is not built.
+       projection's 491 um2 finds no room (attempt 2). At one lane the
+       early issue is built as a probe of each blended row's first group,
+       projected by the lanes with the group's own arithmetic, with the
+       read ahead of both rows in the leading column (commit 449b8a4):
+       ``tnr`` and ``tnr_1g2`` meet the count in every bench run, the
+       watch compares each probe's coordinates with its row start's, and
+       lane use falls to 96.99%. At two lanes it is not built.
      - runs/tap_latency.rst sections 3 to 5.

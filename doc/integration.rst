@@ -636,8 +636,12 @@ masks                           all new
 =============================== ==================================================
 
 The frame time of ``tnr_l2`` on the workload falls from 6,446.5 us to
-6,421.1 us for a 4K frame, since fewer groups wait in the tap window. The
-other designs keep their throughput. The supply figures on the workload
+6,421.1 us for a 4K frame, since fewer groups wait in the tap window. In
+``tnr`` and ``tnr_1g2`` the row start probe costs one cycle for each
+blended output row, so the workload's lane use falls from 100.02% to
+96.99% and its 4K frame time rises from 12,638.6 us to 13,027.2 us, inside
+the limits of 95% and 16,667 us (runs signoff-1.6d-tnr and
+signoff-1.6d-tnr_1g2; the frame time is counted at 1.0 GHz in both). The supply figures on the workload
 are listed below in the form of section 6, from runs signoff-1.6b-tnr,
 signoff-1.6-tnr_l2 and release-1.6-tnr_1g2, and they are estimates for the reasons
 given there.
@@ -686,3 +690,19 @@ report of the new layout moves the mean arrivals of the port registers at
 SS by 0.1 ps (``clk``) and 0.5 ps (``cfg_clk``), and its hand-off models
 are within 7.5 ps of the netlist at SS and 4.9 ps at FF. The chip takes
 the values from the hand-off Liberty of the new layout.
+
+The layouts of ``tnr`` and ``tnr_1g2`` were built again with the row start
+probe at commit 449b8a4 (runs signoff-1.6d-tnr and signoff-1.6d-tnr_1g2).
+The ports and LEF are unchanged (SHA-256 3c5d3058... in both). The tables
+above keep the figures of the earlier layouts; the new ones differ as
+follows. Workload power is 31.96 mW (SRAMs 23.7 mW) and 36.36 mW (SRAMs
+24.1 mW), and the static IR drop of the worst rail 1.49% and 1.81%; the
+rail and site currents were not computed again, and scale with the power.
+The flow's port report gives the mean clock arrival at the port registers
+at SS and FF as 280.0 and 166.2 ps (``clk``) and 315.8 and 181.5 ps
+(``cfg_clk``) in ``tnr``, and 259.9 and 152.6 ps and 311.0 and 181.4 ps in
+``tnr_1g2``, every port register within 13.8 ps and 32.7 ps of its clock's
+mean at SS (allowances 50.0 and 41.7 ps). The hand-off check passes at both
+corners with the timing models within 3.8 ps (``tnr``) and 1.3 ps
+(``tnr_1g2``) of the netlist at SS and 3.1 and 6.3 ps at FF. The
+chip takes the values from the hand-off Liberty of the new layouts.

@@ -576,6 +576,12 @@ frame_4k_us, workload           12,651.6 us   6,446.5 us    16,667 us and 8,333 
 lane use, large_footprint       99.98%        98.05%        none
 =============================== ============= ============= ============================
 
+At one lane the row start probe of section 11.4 adds a cycle for each
+blended output row, 24 a tile. Run signoff-1.6d-tnr gives lane use 96.99%
+on the workload and 98.34% on large_footprint, and a 4K frame time of
+13,027.2 us; ``tnr_1g2`` gives the same at its own clock, with the frame
+time counted at 1.0 GHz.
+
 The large_footprint run mixes footprints up to 48x24 with tiles that are
 unblended, so it is not a frame of the largest footprints. For ``tnr_l2``
 that frame is derived from the tile fetch unit bench, whose lanes hold each
@@ -654,16 +660,31 @@ read in that cycle:
   row starts find one of their words per bank.
 * At one lane a step that crosses a row and a word at once needs three new
   words, and two of them share a bank: the next row's word in the leading
-  column and the next column's word in the group's lower row. The first of
-  these is read ahead for every group and kept from replacement, so that
-  such a step finds one of the two present. The direction of travel is
-  taken from the last row and word steps, since the map is monotonic along
-  a row, and a learned direction that points out of the footprint is
-  reversed. A group holds at most two of the three entries of a bank at
-  one lane, so this read always finds an entry. The direction is carried
-  over from the row before, so a row whose source rows run the other way
-  can wait at its first step that crosses a row and a word; the cycle
-  model's random test finds 35 such waits in 3,000 legal tiles.
+  column and the next column's word in the lane's other row. Both rows next
+  to the lane's rows are read ahead in the leading column, the one below
+  and the one above, and kept from replacement, so that such a step finds
+  one of the two present in either row direction. The two words lie three
+  rows apart, so in different banks, and a lane holds at most two of the
+  three entries of a bank, so each finds an entry. Where the lane's two
+  rows are one, at the footprint's top or bottom row, both can fall in one
+  bank, and the word above is then read first. The leading column is taken
+  from the last word step, since the map is monotonic along a row. A
+  window that read only the row of the learned row direction waited at the
+  first row step of a row whose source rows run the other way (35 waits in
+  the cycle model's random test of 3,000 legal tiles).
+* At one lane each blended output row's first group is issued twice: first
+  as a probe, then as the group itself. Both load the row start, so the
+  lanes project the probe with the group's own arithmetic and its taps are
+  the group's bit for bit. In the window's first stage the probe reads the
+  first missing word of each bank and leaves, whether or not more are
+  missing; it reads nothing ahead, loads no taps and leaves the pipeline as
+  an empty cycle, so it never reaches the writer or the current-sample
+  queue. A lane's four taps lie in two words of each bank, so the group, one
+  cycle behind, misses at most one word of each bank and never waits. At a
+  pass start the probe empties the window and the group behind it does not.
+  The probe costs one cycle for each of a blended tile's 24 rows, 3.1% of
+  its 768 cycles, and it is taken ahead of the projected-coordinate
+  register, so the count of section 11.6 leaves it out.
 * At two lanes a group spans up to three rows, and a word step can need a
   new word of each bank in its leading column. The leading column is the
   word past the group's last word in the direction of travel, and its words
@@ -746,17 +767,23 @@ count.
 The scorer takes one inlier decision a cycle, and each decision is added
 to the running count in the next cycle.
 
-The one-lane designs meet the tap count in every run of the locked bench
-and in every run of the extra bench but its steep mirrored frame, whose
-row starts wait on 26 lanes. The window of section 11.4 does not make the
-count hold for every legal tile: a row or pass start whose words lie
-outside the row-start read-ahead, and a step right after such a start, can
-still wait. The cycle model's random test of legal tiles finds such lanes
-at one lane (runs/tap_latency.rst). At two lanes the count is not met in the bench
-either: row and pass starts need their words read ahead from an exact
-start position, which takes a start projection that the two-lane
-placement has no room for, and a few steps of a turned frame still wait.
-Both are listed in the README with their counts.
+The one-lane designs meet the tap count in every run of the locked and the
+extra bench, with the probe and the read ahead of both rows of section
+11.4. The reasons are these. A row or pass start misses at most two words
+of a bank, one of which its probe reads. A step within a row moves at most
+1.87 samples and 0.913 rows on a legal tile (section 11.4), so at most one
+word and one row, and only a step of both needs two new words of one bank,
+one of which the read ahead of both rows holds when the learned word
+direction is the step's. This is no proof: the word direction is the one
+learned in the row before until the row's first word step, and a row whose
+source columns run the other way would meet that step with the wrong
+leading column. The cycle model's random test of 13,000 legal tiles at one
+lane found no lane over three cycles (runs/tap_latency.rst section 4.2).
+At two lanes the count is not met: row and pass starts need their words
+read ahead from an exact start position, which takes a start projection
+that the two-lane placement has no room for (a probe would cost 6.25% of a
+tile's cycles at two lanes), and a few steps of a turned frame still wait.
+It is listed in the README with its count.
 
 12 Floorplan
 ============

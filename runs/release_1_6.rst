@@ -402,3 +402,128 @@ The clean clones of ``tnr`` and ``tnr_l2`` at 34bf8ef gave the DEF and GDS
 checksums of section 4. Their figures, and those of ``tnr_l2``'s mutants,
 are in the table above. The power, IR drop and SRAM path figures rest on
 the typical-only SRAM views.
+
+8 Third sign-off: the row start probe at one lane
+==================================================
+
+Commit 449b8a4 adds the row start probe and the read ahead of both rows at
+one lane (specification section 11.4, runs/tap_latency.rst section 4.2).
+``tnr`` and ``tnr_1g2`` get new layouts; ``tnr_l2`` synthesizes to its
+netlist of commit 96803f9 byte for byte and keeps its layout. Commit
+19eff46 adds the probe's bad copies and the watch's coordinate compare,
+and commit 5968470 the recorded figures. The steps and their results
+were these, in clean clones beside the lock at eight threads:
+
+=================================== ============== ==========================================
+Step                                Result         Run and figures
+=================================== ============== ==========================================
+``make signoff``, ``tnr``           SIGNOFF PASS,  signoff-1.6d-tnr on 449b8a4; tap count
+                                    nothing listed 0 of 384,779 lanes over three cycles;
+                                                   setup +33.5 ps at SS, hold +6.2 ps at
+                                                   FF, 31.96 mW, lane use 96.99%, 4K frame
+                                                   13,027.2 us; mutants 28 of 30, control
+                                                   19 of 20
+``make signoff DESIGN=tnr_1g2``     SIGNOFF PASS,  signoff-1.6d-tnr_1g2 on 449b8a4; tap
+                                    nothing listed count 0 of 397,067; setup +19.4 ps at
+                                                   SS (0.833 ns), hold +6.5 ps, 36.36 mW,
+                                                   lane use 96.99%; mutants 28 of 30,
+                                                   control 19 of 20
+``signoff run --release``, ``tnr``  SIGNOFF PASS   release-1.6d-tnr on 5968470 in the same
+                                                   clone, 29 passed, record 17 of 17, 18.3
+                                                   minutes
+``signoff run --release``,          SIGNOFF PASS   release-1.6d-tnr_1g2 on 5968470 in the
+``tnr_1g2``                                        same clone, 29 passed, record 17 of 17,
+                                                   19.9 minutes
+hand-off of ``tnr``                 pass, 13 bad   ``make handoff``, ``make check-handoff``
+                                    sets failed    and ``make test-check-handoff``; LEF
+                                                   equal to that of release 1.5
+                                                   (3c5d3058...), model within 3.8 ps at SS
+                                                   and 3.1 ps at FF
+hand-off of ``tnr_1g2``             pass, 13 bad   the same three commands; LEF equal to
+                                    sets failed    that of ``tnr`` and of release 1.5, model
+                                                   within 1.3 ps at SS and 6.3 ps at FF
+``make gds``, second clean clone    same DEF and   ``tnr`` and ``tnr_1g2`` built again in
+of each                             GDS            clean clones of 5968470 (checksums
+                                                   below)
+``signoff lock``                    LOCK PASS      140 locked files unchanged, no pending
+                                                   row off the locked list
+``.ci/run``, empty HOME             not yet run    the run from a fresh clone follows this
+                                                   commit
+=================================== ============== ==========================================
+
+Against the layouts of section 7 the figures moved as follows (``tnr``,
+then ``tnr_1g2``): setup at SS +42.0 to +33.5 ps and +15.0 to +19.4 ps,
+hold at FF +4.2 to +6.2 ps and +5.8 to +6.5 ps, power 31.96 to 31.96 mW
+and 36.26 to 36.36 mW, sign-off's placed cells 53,978 to 53,466 and
+60,048 to 59,824, placed utilization 52.69% to 52.49% and 55.46% to
+55.66% without spares (53.13% and 56.30% with them), IR drop 1.46% to
+1.49% and 1.85% to 1.81%, port skew by sign-off 13.3 and 31.8 ps
+(allowances 50.0 and 41.7 ps), scan chains of at most 487 and 494
+flops, and the register file's hold at FF 10.4 and 10.1 ps against its
+10 ps reserve. The SLVT cells of ``tnr_1g2`` after the tree are 3,365 of
+56,531 (6.0%, cap 15%); ``tnr`` has none. The synthesized netlists have
+45,149 and 50,700 cells. The workload's lane use falls from 100.02% to
+96.99% and its 4K frame time rises from 12,638.6 to 13,027.2 us in both
+designs, the probe's cycle a row; large_footprint's lane use is 98.34%.
+
+The read-address branch (``make path-classes``, register to SRAM at SS)
+keeps +57.1 ps in ``tnr`` (+54.3 ps in section 3) and +25.5 ps in
+``tnr_1g2`` (+24.3 ps in section 7). The probe's flag joins the choice
+between a read ahead and the demand address, and the second target at
+one lane adds an input to the read-ahead address; the branch keeps the
+read ahead's extra select input of section 3 and meets its clock.
+
+Hold cells, by the flow's class of the worst hold path through each at
+FF (``make path-classes``), number 2,680 in ``tnr`` and 2,781 in
+``tnr_1g2``, against 2,706 and 3,251 in section 3 and 7 (-1.0% and
+-14.5%). The flow's classes at FF are these:
+
+=========================================== ======== ===========
+Class at FF, with its clocks                ``tnr``  ``tnr_1g2``
+=========================================== ======== ===========
+register clk to register clk                892      1,052
+input clk to register clk                   421      495
+register clk to SRAM clk                    173      479
+register clk to scan input clk              468      417
+register cfg_clk to register clk            505      137
+input cfg_clk to register cfg_clk           86       92
+register clk to register cfg_clk            62       47
+input clk to scan input clk                 44       49
+others                                      29       13
+total                                       2,680    2,781
+=========================================== ======== ===========
+
+The route stage of ``tnr_1g2`` found three branches of ``rst_n`` over
+50 um, put them on M5 to M7, and found no hold cell on them to move.
+
+Mutants: sign-off's draw gives 28 of 30 and control 19 of 20 in both
+designs, with the survivors of section 5: mutant 0 (the reset of
+``beat_valid``), mutant 15 or 16 (the tap fetch's unit gate left open) and
+control mutant 107 (``tnr``) or 106 (``tnr_1g2``), which inverts entry 5's
+"needed" where it clears the entry's read-ahead mark. That mutant was run
+again by hand in ``tnr`` with the tap watch bound to every run of both
+benches: no lane took over three cycles and every run passed, as with the
+unchanged RTL, so it changes only which entry a later read replaces, and
+no test was found that fails it.
+
+The project's checks in each ``make signoff`` call passed, the tap count
+included: the layer check of the LEF and GDS, the feed points, the scan
+shift through all 16 chains and the four-state reset check on the RTL and
+the final netlist. ``make test-fixed-latency`` fails each of the probe's
+three bad copies on the extra bench's cover run (runs/tap_latency.rst
+section 4.2). The power, IR drop and SRAM path figures rest on the
+typical-only SRAM views.
+
+The final DEF and GDS of the two new layouts, the same in both clean
+builds of each design, replace the ``tnr`` and ``tnr_1g2`` rows of
+sections 4 and 7:
+
+=========== ======================== ================================================================
+Design      File                     SHA-256
+=========== ======================== ================================================================
+``tnr``     6_final.def              5e85a704edc50c1e3519d134ec1febfaebc9ef8a229443b2b054a3aaba18b89f
+``tnr``     6_final.gds              1ba55766f0cbca2297911be845a828297d075779b3453ca8633c05c7a60b9186
+``tnr_1g2`` 6_final.def              641cd63b656cefc54301c08a559b02db8e105a5262644c302e42e6d429afdc3a
+``tnr_1g2`` 6_final.gds              b6adf860e45dc90f8abb8bf1f4c5a8e02a02ef1c4bed2b4c03d52636fa83b1f1
+=========== ======================== ================================================================
+

@@ -109,6 +109,10 @@ signoff-1.6c-tnr_1g2    final    +15.0      0        +5.8       0         0     
 signoff-1.6c-tnr        final    +42.0      0        +4.2       0         0      0     7,954.9
 signoff-1.6c-tnr_l2     final    +27.0      0        +6.0       0         0      0     9,298.2
 release-1.6c-tnr_1g2    final    +15.0      0        +5.8       0         0      0     8,712.1
+signoff-1.6d-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
+signoff-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
+release-1.6d-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
+release-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -230,3 +234,10 @@ move of far reset hold cells; release-1.6c-tnr_1g2 is
 ``signoff run --release`` in the clone of ``tnr_1g2`` on 5ff35e3, which
 adds only the recorded figures and a model script (runs/release_1_6.rst
 section 7).
+
+The runs signoff-1.6d-tnr and signoff-1.6d-tnr_1g2 are ``make signoff``
+from clean clones of 449b8a4 at eight threads, with the row start probe
+at one lane (runs/tap_latency.rst section 4.2); release-1.6d-tnr and release-1.6d-tnr_1g2 are
+``signoff run --release`` in the same clones on 5968470, which adds the
+probe's bad copies and the recorded figures
+(runs/release_1_6.rst section 8).

@@ -174,13 +174,16 @@ their netlists of commit bf1b722 byte for byte. ``tnr_l2`` synthesized to
 ``make tap-latency`` gives these lanes over three cycles by bench run. The
 release 1.5 column is from section 2, the middle column from the read ahead
 at two lanes without the steep mark (a working copy before commit 96803f9).
-The columns of ``tnr`` and ``tnr_1g2`` and the last column are from the RTL
-of commit 96803f9, with the extra bench of commit 3e4f154, which adds the
-steep mirrored frame (extra cover, section 4.1).
+The last column is from the RTL of commit 96803f9, and the columns of
+``tnr`` and ``tnr_1g2`` from that of commit 449b8a4, which adds the row
+start probe at one lane (section 4.2), all with the extra bench of commit
+3e4f154, which adds the steep mirrored frame (extra cover, section 4.1).
+Before commit 449b8a4 the one-lane designs had 26 lanes over three cycles
+in extra cover and none in any other run.
 
 ======================= ======== ======== =========== ===========
-Run                     tnr      tnr_1g2  tnr_l2,     tnr_l2,
-                                          1.5         96803f9
+Run                     tnr,     tnr_1g2, tnr_l2,     tnr_l2,
+                        449b8a4  449b8a4  1.5         96803f9
 ======================= ======== ======== =========== ===========
 workload                0        0        436         36
 large_footprint         0        0        1,396       32
@@ -197,10 +200,10 @@ stalls                  0        0        1,124       112
 extra write_ahead       0        0        88          4
 extra read_hold         0        0        88          4
 extra turn              0        0        432         108
-extra cover             26       26       not run     40
+extra cover             0        0        not run     40
 extra long_latency      not run  0        not run     not run
-total                   26       26       5,530       580
-lanes followed          384,780  397,068  381,720     384,794
+total                   0        0        5,530       580
+lanes followed          384,779  397,067  381,720     384,794
 ======================= ======== ======== =========== ===========
 
 The read ahead alone at two lanes gave 1,444 lanes, 936 of them in
@@ -208,9 +211,12 @@ large_footprint, whose steep steps the steep mark removes. The 580 lanes
 left at two lanes are row starts (432), pass starts (24), steps that cross
 a row and a word (68, 56 of them in the turned frame and 4 in the steep
 mirrored frame) and word steps over three rows (56, 52 in the turned
-frame). The 26 lanes at one lane are row starts of the steep mirrored
-frame, 16 in its luma pass and 10 in its chroma pass. Every run of the
-locked and the extra bench passes in every design.
+frame). The 26 lanes at one lane before commit 449b8a4 were row starts of
+the steep mirrored frame, 16 in its luma pass and 10 in its chroma pass.
+The probe's cycles change the core reset run's count by one lane (49,163
+lanes followed against 49,164), since the reset cuts a tile at another
+place. Every run of the locked and the extra bench passes in every
+design.
 
 4.1 The steep mirrored frame
 ----------------------------
@@ -246,8 +252,9 @@ shows that the output is then wrong.
 At one lane the frame's row starts lie outside the row-start read ahead,
 which expects the next row two rows lower at the same word, and 13 of
 them wait (26 lanes with the groups behind). This is the weakness that
-section 5 gives for random legal tiles, now in a bench run, so the tap
-counts of ``tnr`` and ``tnr_1g2`` are listed in signoff/pending as well.
+section 5 gave for random legal tiles, in a bench run, so the tap counts of
+``tnr`` and ``tnr_1g2`` were listed in signoff/pending as well until the
+probe of section 4.2 removed the waits.
 
 The cycle model's ``kept`` and ``kept_steep`` policies follow the RTL of
 commit 96803f9. A trace of the window's reads in the simulator matched the
@@ -276,13 +283,14 @@ more zoomed than the bench: the steep mark catches 1,460 of the 2,000
 them. In the model's replay of the bench no workload tile is marked, and
 5 of the 96 tiles of large_footprint are.
 
-4.2 A probe at row starts (model study, not built)
---------------------------------------------------
+4.2 The row start probe at one lane (attempt 3 at one lane)
+-----------------------------------------------------------
 
 The one-lane waits left by the kept design were studied in the cycle
 model for a third mechanism that needs neither a start projection unit
-nor more entries. It is not in the RTL, and no design was synthesized or
-placed with it.
+nor more entries, and then built in the RTL of commit 449b8a4 for
+``tnr`` and ``tnr_1g2`` (``tnr_l2`` synthesizes to its netlist of commit
+96803f9 byte for byte).
 
 * Probe: at one lane the sequencer issues each row's first sample twice,
   first as a probe and then as the sample itself. The probe goes through
@@ -341,33 +349,49 @@ model's cycles, not bench runs.
 The study is no argument over the legal geometry: the word direction is
 the one learned in the row before, and a row whose source columns run the
 other way would meet its first word step with the wrong leading column.
-The random draws found no such wait. Building it takes the probe flag
-through the lane pipeline, a window form that reads without waiting and
-without a tap load, the lane's output dropped, the tap watch and the SRAM
-gate assertions taught the probe, the second travel target at one lane,
-new layouts of ``tnr`` and ``tnr_1g2`` and their sign-off. At two lanes
-the same probe costs one group cycle a row, 6.25% of a tile, which with
-the workload's 99.57% leaves about 93.6%, under the 95% limit.
+The random draws found no such wait. At two lanes the same probe costs one
+group cycle a row, 6.25% of a tile, which with the workload's 99.57%
+leaves about 93.6%, under the 95% limit, so it is built at one lane only.
+
+In the RTL (commit 449b8a4) the sequencer issues the probe with its own
+flag, which runs beside the group through the projection to the window.
+The probe reads the first missing word of each bank, never waits, reads
+nothing ahead and loads no taps, and it leaves the window as an empty
+cycle. At a pass start it empties the window and the group behind it does
+not. The model's probe was then made to follow the RTL's choice of entry
+(its own read-ahead targets rank the entries, and the entries it finds
+are marked used); the figures above are from that model. The tap watch
+leaves probes out of its count and compares each probe's projected
+coordinates with those of the row start behind it (96 probes in the
+cover run, 1,536 in the workload). ``make test-fixed-latency`` runs three
+bad copies on the cover run, each after the unchanged RTL has passed it:
+the probe removed and the probe that waits like a group give a lane at
+four cycles, and a probe that steps on from the row before instead of
+loading the row start gives the watch's coordinate error.
+
+With the RTL of commit 449b8a4 every run of both benches meets the count in
+``tnr`` and ``tnr_1g2`` (section 4). Run signoff-1.6d-tnr gives lane use
+96.99% on the workload (100.02% before), 98.34% on large_footprint and a
+4K frame time of 13,027.2 us (12,638.6 us before), the estimates above
+within 0.1 points and 0.1 ms. The synthesized netlist of ``tnr`` has
+45,149 cells and 11,372.5 um2 against 45,889 and 11,440.6 um2 at commit
+5ff35e3, and 7,453 registers against 7,452. Where synthesis saved the
+area was not looked into.
 
 5 Not met or not checked
 ========================
 
-* At one lane the count is not met: 26 lanes of the steep mirrored frame
-  of the extra bench (section 4.1) wait at row starts, in ``tnr`` and
-  ``tnr_1g2``, listed in signoff/pending as ``tnr_tap_latency`` and
-  ``tnr_1g2_tap_latency``. Every other bench run meets it. Row and pass
-  starts whose words lie outside the row-start read ahead wait on 1.0% of
-  the random test's lanes at one lane. Closing
-  them needs start entries filled from an exact start projection, which
-  the first design built and which did not fit the windows of ``tnr`` and
-  ``tnr_1g2``. The argument over the legal geometry that the plan asks for
-  is therefore not met: it fails at row and pass starts, and, by the
+* At one lane the count is met in every bench run with the probe of
+  section 4.2, and the cycle model finds no wait in 13,000 random legal
+  tiles. The argument over the legal geometry is not complete: the leading
+  column follows the word direction learned in the row before until a
+  row's first word step, and it is not written as a proof. The probe costs
+  3% of lane use at one lane (96.99% on the workload).
+* The window without the probe failed at row and pass starts, and, by the
   model's random test, also at the first row step of a row whose row
   direction differs from the one learned in the row before (32 of the 791
-  waits of steps across a row and a word with seed 1). It is not written
-  as a proof. A probe at row starts with the read ahead of both rows
-  removed every wait of the random test in the model (section 4.2); it is
-  not built.
+  waits of steps across a row and a word with seed 1); the read ahead of
+  both rows removed the second.
 * ``tnr_l2`` does not meet the count: 580 bench lanes over three cycles,
   listed in signoff/pending. Three designs were tried: the first design
   (59.21%, -329 ps), the same with four entries a bank (57.01%), and the
