@@ -447,8 +447,10 @@ of each                             GDS            clean clones of 5968470 (chec
                                                    below)
 ``signoff lock``                    LOCK PASS      140 locked files unchanged, no pending
                                                    row off the locked list
-``.ci/run``, empty HOME             not yet run    the run from a fresh clone follows this
-                                                   commit
+``.ci/run``, empty HOME             39 of 39       15.5 minutes (931 s), from a fresh clone
+                                    passed, 2      of 4c92f56 beside the lock; the tap count
+                                    listed misses  passes in ``tnr`` and ``tnr_1g2``, and
+                                                   ``tnr_l2``'s two latency steps are listed
 =================================== ============== ==========================================
 
 Against the layouts of section 7 the figures moved as follows (``tnr``,
