@@ -277,9 +277,13 @@ equivalence: $(EQ_DIR)/equivalent.txt
 # ----------------------------------------------------------------------
 
 # Both checks run in the simulator on the netlist written from the final
-# DEF, and the reset check also on the RTL. A check that misses writes its
-# figure into signoff/pending under its own key and fails, and a pass
-# removes that row.
+# DEF, and the reset check also on the RTL. Each of the project's checks
+# ends in one of three verdicts, written to $(VERDICT_DIR)/KEY for
+# project-checks: pass, miss (the check ran to its report and counted a
+# miss) or stopped (no report: a compile error, a crash or a run without
+# its count). A pass removes the check's row from signoff/pending. A miss
+# updates the figure of a row that is listed and adds no row. A stop
+# leaves the list as it is.
 SIM_DIR       ?= $(BUILD)/sim
 SIM_DEFINES   := TNR_LANES=$(LANES) TNR_SPEED_GRADE=$(SPEED_GRADE)
 FINAL_DEF     := $(PNR_DIR)/6_final.def
@@ -297,6 +301,15 @@ TAP_PENDING_KEY   ?= $(DESIGN)_tap_latency
 # empty FIGURE removes. FIGURE may hold shell variables.
 set_pending = { grep -v '^$1 ' $(PENDING) || true; if [ -n "$2" ]; then printf '%-20s %s\n' '$1' "$2"; fi; } \
     > $(PENDING).new && mv $(PENDING).new $(PENDING)
+
+# $(call list_miss,KEY,FIGURE): a miss takes FIGURE into the row KEY if
+# that row is listed, and is only reported if it is not
+list_miss = if grep -q '^$1 ' $(PENDING); then $(call set_pending,$1,$2); \
+    else echo "$1 is not listed in $(PENDING), so this miss fails the sign-off"; fi
+
+# $(call check_verdict,KEY,VERDICT)
+VERDICT_DIR   := $(SIM_DIR)/verdicts
+check_verdict = mkdir -p $(VERDICT_DIR) && echo $2 > $(VERDICT_DIR)/$1
 
 # The kit has cell models under the RVT names only. The other flavours
 # have the same function, so each is a renamed copy.
@@ -331,14 +344,18 @@ scan-shift: $(SCAN_INPUTS)
 	grep '^SCAN' $(SCAN_DIR)/shift.log || tail -n 20 $(SCAN_DIR)/shift.log; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log; then \
 	    $(call set_pending,$(SCAN_PENDING_KEY),); \
+	    $(call check_verdict,$(SCAN_PENDING_KEY),pass); \
+	elif ! grep -q '^SCAN FAIL:' $(SCAN_DIR)/shift.log; then \
+	    $(call check_verdict,$(SCAN_PENDING_KEY),stopped); \
+	    echo "scan-shift: the shift simulation of the final netlist stopped before its report"; exit 1; \
 	else \
 	    figure=$$(awk '/^SCAN +[0-9]+ / { chains++ } /^SCAN +[0-9]+ .* FAIL$$/ { count++; list = list sep $$2; sep = ", " } \
 	        /^SCAN macro .* FAIL$$/ { idle++; pins = pins pin_sep $$3; pin_sep = ", " } \
 	        END { if (count) printf "%d of %d chains fail the shift on the final netlist (%s)", count, chains, list; \
 	              if (idle) printf "%s%d macro clock pins miss shift edges (%s)", count ? ", " : "", idle, pins }' $(SCAN_DIR)/shift.log); \
-	    figure="$${figure:-the shift simulation of the final netlist stopped before its report}"; \
-	    $(call set_pending,$(SCAN_PENDING_KEY),$$figure); \
-	    echo "scan-shift: $$figure"; exit 1; \
+	    $(call check_verdict,$(SCAN_PENDING_KEY),miss); \
+	    echo "scan-shift: $$figure"; \
+	    $(call list_miss,$(SCAN_PENDING_KEY),$$figure); exit 1; \
 	fi
 
 # Each bad netlist must fail with the report line that it was made for
@@ -370,21 +387,30 @@ reset-known: $(CELL_MODELS) $(FINAL_NETLIST) tests/reset/tnr_reset_tb.sv
 	@mkdir -p $(RESET_DIR)
 	@$(call reset_state,$(RESET_DIR)/rtl.log,$(RTL_FILES)) || true; \
 	$(call reset_state,$(RESET_DIR)/netlist.log,-D TNR_NETLIST $(FINAL_NETLIST)) || true; \
-	figure=""; \
+	figure=""; stopped=""; \
 	for view in rtl netlist; do \
 	    log=$(RESET_DIR)/$$view.log; \
 	    grep -E '^RESET (PASS|FAIL)|UNKNOWN' $$log | sed "s/^RESET/$$view:/" || tail -n 20 $$log; \
-	    if ! grep -q '^RESET PASS' $$log; then \
+	    if grep -q '^RESET PASS' $$log; then \
+	        :; \
+	    elif grep -q '^RESET FAIL:' $$log; then \
 	        unknown=$$(awk '/^RESET .* UNKNOWN/ { list = list sep $$2; sep = ", " } END { print list }' $$log); \
-	        figure="$$figure$${figure:+, }$$view $${unknown:-stopped before its report}"; \
+	        figure="$$figure$${figure:+, }$$view $$unknown"; \
+	    else \
+	        stopped="$$stopped $$view"; \
 	    fi; \
 	done; \
-	if [ -z "$$figure" ]; then \
+	if [ -n "$$stopped" ]; then \
+	    $(call check_verdict,$(RESET_PENDING_KEY),stopped); \
+	    echo "reset-known: the reset simulation stopped before its report:$$stopped"; exit 1; \
+	elif [ -z "$$figure" ]; then \
 	    $(call set_pending,$(RESET_PENDING_KEY),); \
+	    $(call check_verdict,$(RESET_PENDING_KEY),pass); \
 	else \
 	    figure="control outputs or macro clocks unknown after reset: $$figure"; \
-	    $(call set_pending,$(RESET_PENDING_KEY),$$figure); \
-	    echo "reset-known: $$figure"; exit 1; \
+	    $(call check_verdict,$(RESET_PENDING_KEY),miss); \
+	    echo "reset-known: $$figure"; \
+	    $(call list_miss,$(RESET_PENDING_KEY),$$figure); exit 1; \
 	fi
 
 # The testbench's runs in four states, where an unknown control value
@@ -517,20 +543,29 @@ test-reset-known: $(CELL_MODELS) tests/reset/tnr_reset_tb.sv
 	  echo "ok   $$case: $$line"; \
 	done
 
-# The project's checks, each with the key of its row in signoff/pending. A
-# miss that stands there is printed and does not stop the sign-off run.
+# The project's checks, each with the key of its row in signoff/pending.
+# Each is judged against the list as it stood when project-checks began:
+# a miss whose row stood there is printed and does not stop the sign-off
+# run. Any other failure fails, and so does a check that stopped before
+# its report, listed or not.
 PROJECT_CHECKS := scan-shift:$(SCAN_PENDING_KEY) reset-known:$(RESET_PENDING_KEY) tap-latency:$(TAP_PENDING_KEY)
 
 project-checks: $(SCAN_INPUTS) tests/reset/tnr_reset_tb.sv
-	@failed=0; \
+	@mkdir -p $(VERDICT_DIR); cp $(PENDING) $(VERDICT_DIR)/pending.start; \
+	failed=0; \
 	for check in $(PROJECT_CHECKS); do \
 	    target=$${check%%:*}; key=$${check#*:}; \
-	    if $(MAKE) --no-print-directory $$target; then \
+	    rm -f $(VERDICT_DIR)/$$key; \
+	    status=0; $(MAKE) --no-print-directory $$target || status=$$?; \
+	    verdict=$$(cat $(VERDICT_DIR)/$$key 2> /dev/null || echo stopped); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = pass ]; then \
 	        echo "project-checks: $$target passed"; \
-	    elif grep -q "^$$key " $(PENDING); then \
-	        echo "project-checks: $$target FAILED, listed in $(PENDING) as $$key"; \
+	    elif [ "$$verdict" = miss ] && grep -q "^$$key " $(VERDICT_DIR)/pending.start; then \
+	        echo "project-checks: $$target FAILED, a miss listed in $(PENDING) as $$key before this run"; \
+	    elif [ "$$verdict" = miss ]; then \
+	        echo "project-checks: $$target FAILED, a miss not listed in $(PENDING) before this run"; failed=1; \
 	    else \
-	        echo "project-checks: $$target FAILED"; failed=1; \
+	        echo "project-checks: $$target FAILED, stopped before its report (exit status $$status)"; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed

@@ -81,8 +81,9 @@ test-fixed-latency: $(CELL_MODELS)
 
 # The tap watch is bound into every run of the locked bench and of the
 # extra bench, from reset. A lane over three cycles from the
-# projected-coordinate register is a miss, listed in signoff/pending
-# under its own key with the count and its cases.
+# projected-coordinate register is a miss, whose count updates the
+# design's row in signoff/pending if that row is listed. A run without a
+# count stops the check.
 TAP_DIR         := $(SIM_DIR)/tap_latency
 
 TAP_WATCH       := tests/latency/tnr_tap_latency_watch.sv
@@ -112,9 +113,13 @@ tap-latency: $(CELL_MODELS)
 	  done; \
 	done; \
 	echo "tap-latency: $$over of $$lanes lanes over three cycles$${broken:+, runs without a count:$$broken}"; \
-	if [ -z "$$broken" ] && [ $$over -eq 0 ]; then \
+	if [ -n "$$broken" ]; then \
+	  $(call check_verdict,$(TAP_PENDING_KEY),stopped); exit 1; \
+	elif [ $$over -eq 0 ]; then \
 	  $(call set_pending,$(TAP_PENDING_KEY),); \
+	  $(call check_verdict,$(TAP_PENDING_KEY),pass); \
 	else \
-	  figure="$$over of $$lanes bench lanes over three cycles from the projected-coordinate register$${broken:+, no count from$$broken}"; \
-	  $(call set_pending,$(TAP_PENDING_KEY),$$figure); exit 1; \
+	  figure="$$over of $$lanes bench lanes over three cycles from the projected-coordinate register"; \
+	  $(call check_verdict,$(TAP_PENDING_KEY),miss); \
+	  $(call list_miss,$(TAP_PENDING_KEY),$$figure); exit 1; \
 	fi
