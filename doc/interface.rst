@@ -43,7 +43,7 @@ Port                     Dir   Width  Clock   Function
 ``corr_ready``           out   1      clk     pair beat accepted
 ``corr_data``            in    64     clk     pair (doc spec section 4.1)
 ``corr_last``            in    1      clk     last beat of the frame's list
-``corr_empty``           in    1      clk     with ``corr_last``: the list is empty
+``corr_empty``           in    1      clk     with ``corr_last``: the beat holds no pair
 ``s_axil_awaddr``        in    8      cfg_clk byte address, bits 1:0 ignored
 ``s_axil_awvalid``       in    1      cfg_clk
 ``s_axil_awready``       out   1      cfg_clk
@@ -81,16 +81,19 @@ waits for a ready before raising a valid.
 
 The read master has at most 32 bursts outstanding, counted from the AR
 transfer to the last R beat. The write master raises a burst's first
-WVALID only after that burst's AWVALID has been raised, and never waits for
-AWREADY to do so. AW runs at most 4 bursts ahead of W, and at most 32 write
-bursts await their response.
+WVALID only after that burst's AWVALID has been raised, in a later cycle,
+and never waits for AWREADY to do so. AW runs at most 4 bursts ahead of W,
+counted from the raising of AWVALID to the raising of the burst's first
+WVALID, and at most 32 write bursts await their response, counted from the
+raising of AWVALID to the B transfer.
 
 On the AXI4-Lite slave, AW and W may arrive in either order or together, and
 a write completes when both have been taken. One write and one read are
 handled at a time, each with its own channels. A read and a write taken in
 the same cycle proceed independently. If they address the same register, the
 read returns the value from before the write. A write's effect is visible to
-a read taken in the cycle after its response is raised.
+a read taken in the cycle after its response is raised. A read taken at that
+edge may return either value.
 
 On the correspondence link, ``corr_ready`` is high while the store is open
 (doc spec section 4.2) and the core is out of reset. It does not depend on
@@ -110,7 +113,10 @@ Offset  Register            Access Reset           Fields
 ======= =================== ====== =============== ==========================================
 0x00    CTRL                W      0               0 START, 1 DISCARD (write 1; read 0)
 0x04    IRQ_ENABLE          RW     0               5:0 enable of each EVENTS bit
-0x08    STATUS              R      0               0 BUSY, 1 WAITING, 2 LIST_READY
+0x08    STATUS              R      0               0 BUSY (START to DONE), 1 WAITING (START
+                                                   to the start of the fit), 2 LIST_READY
+                                                   (a complete list is stored, until its fit
+                                                   ends or DISCARD drops it)
 0x0C    EVENTS              RW1C   0               0 DONE, 1 FIT_FAIL, 2 START_IGNORED,
                                                    3 READ_ERROR, 4 WRITE_ERROR, 5 LIST_OVERFLOW
 0x10    PAIR_COUNT          R      0               9:0 pairs in the list of the last fit
@@ -151,6 +157,8 @@ returns the size that the engine uses.
 Registers of the core domain (STATUS, EVENTS, the counts and the homography)
 are held by ``tnr_ctrl`` and read through ``tnr_regs``. The counts and words
 of a frame are valid once its fit has ended and stay until the next fit ends.
+FIT_UNBLENDED is updated when the frame ends and holds the previous frame's
+count until then.
 EVENTS bits are set by the core and cleared by writing 1. A write of 1 to a
 bit in the same cycle as the core sets it leaves it set.
 
@@ -171,14 +179,17 @@ Every write of IRQ_MASK answers OKAY, whatever its strobes.
 
 A reset of the register domain alone clears MASK with IRQ_ENABLE and the
 other registers, so ``irq`` stays low until software enables an event
-again. A reset of the core domain alone leaves MASK and the enables as they
-are and clears EVENTS and ``irq``. No port accepts a transfer while the
+again. A write whose response has not been raised before the first cfg_clk
+edge that samples ``cfg_rst_n`` low sends nothing to the core, so a START
+among them starts no frame. A reset of the core domain alone leaves MASK and the enables as they
+are and clears EVENTS, ``irq``, the counts and the homography words. No port accepts a transfer while the
 logic behind it is in reset (specification, section 8.2), and IRQ_MASK is
 reached only through the AXI4-Lite port, like every other register.
 
 A write of CTRL with both START and DISCARD set discards first, then starts.
 DISCARD drops a complete stored list while the engine is idle and has no
-effect otherwise.
+effect otherwise. A DISCARD that meets the last beat of a list may drop it
+or leave it stored, and STATUS.LIST_READY shows which.
 
 Addresses from 0x84 up (0x84 to 0xFC) are unmapped. Reads there answer
 SLVERR with read data 0, and writes answer SLVERR and have no effect. In

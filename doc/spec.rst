@@ -114,7 +114,8 @@ lies at luma position (2xc, 2yc).
 
 The sample at column x of row y of a plane starts at byte
 ``BASE + y * STRIDE + 2 * x``. Every plane of a frame (reference, current and
-output, luma and CbCr) uses the one STRIDE. Bases and STRIDE are multiples of
+output, luma and CbCr) uses the one STRIDE. STRIDE is at least 2 x WIDTH,
+and no output plane overlaps another plane. Bases and STRIDE are multiples of
 64 bytes. WIDTH is a multiple of 32 and HEIGHT of 16, at most 4096 each, and
 the frame holds WIDTH/32 x HEIGHT/16 tiles.
 
@@ -146,10 +147,10 @@ the left in the current frame, so a pair is then (sx, sy) = (x, y) and
 
 The pairs of one frame form a list. Beats are numbered from 0 in arrival
 order. Pairs 0 to 511 are kept, in ``corr_ram[0]`` for even and ``corr_ram[1]``
-for odd index at address index/2, and later pairs are accepted and dropped
-(event LIST_OVERFLOW). A beat with ``corr_last`` ends the list. A beat with
-both ``corr_last`` and ``corr_empty`` ends a list of no pairs and is not
-stored itself. ``corr_empty`` without ``corr_last`` is ignored.
+for odd index at address index/2, and later pairs are accepted and dropped,
+and each sets event LIST_OVERFLOW. A beat with ``corr_last`` ends the list.
+A beat with both ``corr_last`` and ``corr_empty`` ends the list with the
+pairs before it, if any, and is not stored itself. ``corr_empty`` without ``corr_last`` is ignored.
 
 The store is open from reset. Once a list is complete, ``corr_ready`` stays
 low until the fit that uses the list ends, so a later list never overwrites
@@ -328,8 +329,9 @@ It is valid if ``2^32 <= w < 2^37`` (w from 0.25 to 8). For a valid w::
 
 r0 is a 128-entry seed table (4080 down to 2052) and r1 one Newton step of
 the reciprocal of w's mantissa. r1 lies slightly below the true reciprocal,
-so the final shift rounds to nearest, and the identity map then gives
-``xq = 32x`` exactly. xq and yq are the reference position in 1/32
+so the final shift rounds to nearest. The identity map gives ``xq = 32x``
+up to x = 1024, ``32x - 1`` up to 3072 and ``32x - 2`` above, and yq
+likewise. xq and yq are the reference position in 1/32
 of a luma sample (s = 0) or of a chroma position (s = 1). The integer parts
 are ``xi = xq >> 5`` and ``yi = yq >> 5``, and the bilinear weights
 ``fx = xq & 31`` and ``fy = yq & 31``. A chroma position (xc, yc) is
@@ -412,8 +414,8 @@ footprint row reads the beats that hold its clamped columns, from the
 16-byte-aligned beat holding x0 to the one holding x1. No burst crosses a
 4 KB boundary: a row that would cross is split into two bursts at the
 boundary. Each tile writes 16 luma and 8 CbCr rows of 4 beats each. The order
-of requests within and across tiles is free, and every read lies inside the
-planes. Reads use one ID and are returned in order. The read master keeps up
+of read requests, and of the writes within a tile, is free, and every read
+lies inside the planes. Reads use one ID and are returned in order. The read master keeps up
 to 32 bursts outstanding and issues the requests of the next tiles before
 their tile buffer is free, so the memory latency is hidden. It holds RREADY
 low while the buffer that the next beat belongs to is still in use by the
@@ -434,7 +436,8 @@ moment ``tnr_ctrl`` copies every frame parameter (sizes, STRIDE, bases,
 FIT_CONFIG, SEED, COLLINEAR_MIN and the curve) into the core domain, and the
 frame uses only that copy, so later register writes or a register-domain
 reset do not change it. START while a frame runs is ignored and sets event
-START_IGNORED. A frame that has been started waits for a complete list
+START_IGNORED. A START that meets the end of a frame either starts the next
+frame or is ignored with START_IGNORED, never both. A frame that has been started waits for a complete list
 (STATUS.WAITING), fits, then warps every tile. It ends when the last write
 response has been received. The engine then sets event DONE and is idle.
 
@@ -497,14 +500,16 @@ and its flag are left out of synthesis, so the netlist does not depend on
 them.
 
 A reset of the core domain alone aborts the frame, empties the pair store and
-clears the engine, both AXI4 masters, the events and the interrupt. The
+clears the engine, both AXI4 masters, the events, the interrupt, the counts
+and the homography words. The
 register file keeps its values, IRQ_ENABLE and MASK included. ``tnr_regs`` samples ``rst_n`` itself and
 holds AWREADY, WREADY and ARREADY low from the first cfg_clk edge at which
 ``rst_n`` is low, for as long as the core's internal reset lasts and for one
 cfg_clk cycle after, so no access reaches the core in reset. Responses
 already owed are still returned. A START accepted on the cfg_clk edge at
 which ``rst_n`` is first sampled low is cleared by the reset and starts no
-frame.
+frame. A read accepted on that edge may return the values from before or
+after the reset.
 
 A reset of the register domain alone returns the registers to their reset
 values and idles the AXI4-Lite channels. A frame in progress runs to its end
