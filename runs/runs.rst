@@ -113,6 +113,7 @@ signoff-1.6d-tnr        final    +33.5      0        +6.2       0         0     
 signoff-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
 release-1.6d-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
 release-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
+signoff-gate-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -241,3 +242,8 @@ at one lane (runs/tap_latency.rst section 4.2); release-1.6d-tnr and release-1.6
 ``signoff run --release`` in the same clones on 5968470, which adds the
 probe's bad copies and the recorded figures
 (runs/release_1_6.rst section 8).
+
+signoff-gate-tnr is ``make signoff`` from a clean clone of b8cdcf3 at eight
+threads, with the project's checks judged against signoff/pending as it
+stood when they began; it built the DEF and GDS of signoff-1.6d-tnr
+(runs/project_checks.rst).
