@@ -84,6 +84,11 @@ in the same clone, before the mend, printed "scan-shift FAILED, listed in
 figure of the broken chain. Case B shows that a listed key does not let a
 stopped check through.
 
+CI from a fresh clone of 35dc3e3 with an empty HOME (``.ci/run``) passed
+39 of 39 steps in 1,009 s (16.8 minutes), with ``tap-latency`` passing
+in ``tnr`` and ``tnr_1g2`` and failing as a listed miss in ``tnr_l2``,
+as before the mend.
+
 3 Not done
 ==========
 
