@@ -103,7 +103,7 @@ On the correspondence link, ``corr_ready`` is high while the store is open
 ===========
 
 The registers are 32 bits wide, at byte offsets that are multiples of 4. The
-register map of revision 1 (releases 1.3 to 1.5) is listed below.
+register map of revision 1 (releases 1.3 to 1.6) is listed below.
 Revision 0 (release 1.2 and before) has the same map without IRQ_MASK, and
 its REVISION field reads 0 (section 4). Fields not listed read as 0 and
 ignore writes. Writes honour WSTRB byte by byte.
@@ -203,15 +203,15 @@ release 1.2 and the releases before it, whose register file is the same.
 Revision 1 adds IRQ_MASK and the REVISION field. It is the revision of
 release 1.3, which made the change in metal on the base layers of release
 1.2, of release 1.4, which has the same function on new base layers, and
-of release 1.5. The 1.2 GHz grade ``tnr_1g2`` of release 1.5 has the ports,
+of releases 1.5 and 1.6. The 1.2 GHz grade ``tnr_1g2`` of release 1.5 has the ports,
 registers and revision of ``tnr``, and exists in revision 1 only (section
 5). REVISION counts changes of the programming interface, so releases 1.3
-to 1.5 all read 1, and software cannot tell them apart by it. The ports, the
+to 1.6 all read 1, and software cannot tell them apart by it. The ports, the
 handshakes, the reset rules and every other register are the same in both
 revisions. The differences are listed below.
 
 =========================== ============================ ====================================
-Item                        Revision 0 (release 1.2)     Revision 1 (releases 1.3 to 1.5)
+Item                        Revision 0 (release 1.2)     Revision 1 (releases 1.3 to 1.6)
 =========================== ============================ ====================================
 HW_CONFIG[11:8] REVISION    0 (reserved field)           1
 HW_CONFIG, whole word       LANES                        0x100 + LANES (0x101 in ``tnr``

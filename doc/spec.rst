@@ -80,10 +80,11 @@ Release     Base layers                Register file                            
 1.4         new                        the function of 1.3, in the RTL (section 14) 1
 1.5         those of 1.4, and new      the function of 1.4 (section 16)             1
             ones for ``tnr_1g2``
+1.6         new                        the function of 1.5                          1
 =========== ========================== ============================================ ========
 
-REVISION counts changes of the programming interface, and releases 1.4 and
-1.5 have the interface of release 1.3, so all three read 1. The stepping of a part
+REVISION counts changes of the programming interface, and releases 1.4 to
+1.6 have the interface of release 1.3, so all four read 1. The stepping of a part
 is identified at the chip level, not by REVISION.
 
 2 Number formats
