@@ -54,7 +54,21 @@ Run                                              Result        Record
                                                                three, a miss listed as
                                                                ``tnr_l2_tap_latency`` before the run
 ``make project-checks DESIGN=tnr_1g2``           exit 0        all three passed (0 of 397,067 lanes)
+``make signoff DESIGN=tnr_l2``, CPUs 0 to 7      SIGNOFF PASS  the tap count a miss listed before the
+(run signoff-gate-tnr_l2)                                      run; 28 passed, setup +27.0 ps, hold
+                                                               +6.0 ps, 32.59 mW; DEF 1ea98681...
+                                                               and GDS d8bb8917..., those of release
+                                                               1.6, and runs/signoff.csv unchanged
+``make signoff DESIGN=tnr_1g2``, CPUs 0 to 7     SIGNOFF PASS  all three checks passed; 28 passed,
+(run signoff-gate-tnr_1g2)                                     setup +19.4 ps, hold +6.5 ps,
+                                                               36.36 mW; DEF 641cd63b... and GDS
+                                                               b6adf860..., those of release 1.6, and
+                                                               runs/signoff.csv unchanged
 ================================================ ============= ==========================================
+
+The two ``make signoff`` runs of ``tnr_l2`` and ``tnr_1g2`` were made one
+after the other in the clone of the ``project-checks`` runs, moved to
+commit 93a4612, which changes only documents.
 
 The gate was then run on the layout of ``tnr_1g2`` in its clone, CPUs 8 to
 14, with the list and the netlist given on the command line
@@ -92,9 +106,5 @@ as before the mend.
 3 Not done
 ==========
 
-* ``make signoff`` was run in full for ``tnr`` only. ``tnr_l2`` and
-  ``tnr_1g2`` ran ``make project-checks`` on their layouts, which the mend
-  touches, and not the sign-off run that follows it; their layouts and
-  netlists are those of release 1.6.
 * The tap count's stopped path (a run without a count from the watch) was
   not shown on a bad input here.

@@ -114,6 +114,8 @@ signoff-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0     
 release-1.6d-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
 release-1.6d-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
 signoff-gate-tnr        final    +33.5      0        +6.2       0         0      0     7,931.8
+signoff-gate-tnr_l2     final    +27.0      0        +6.0       0         0      0     9,298.2
+signoff-gate-tnr_1g2    final    +19.4      0        +6.5       0         0      0     8,717.6
 ======================= ======== ========== ======== ========== ========= ====== ===== ============
 
 The runs were made on these commits: first-synthesis-lanes2 and the placed
@@ -245,5 +247,7 @@ probe's bad copies and the recorded figures
 
 signoff-gate-tnr is ``make signoff`` from a clean clone of b8cdcf3 at eight
 threads, with the project's checks judged against signoff/pending as it
-stood when they began; it built the DEF and GDS of signoff-1.6d-tnr
+stood when they began, and signoff-gate-tnr_l2 and signoff-gate-tnr_1g2
+the same in a second clean clone, moved to 93a4612, which changes only
+documents. Each built the DEF and GDS of its design's release 1.6
 (runs/project_checks.rst).
