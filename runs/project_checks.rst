@@ -103,8 +103,9 @@ CI from a fresh clone of 35dc3e3 with an empty HOME (``.ci/run``) passed
 in ``tnr`` and ``tnr_1g2`` and failing as a listed miss in ``tnr_l2``,
 as before the mend.
 
-3 Not done
-==========
-
-* The tap count's stopped path (a run without a count from the watch) was
-  not shown on a bad input here.
+The tap count's stop was shown on the layout of ``tnr_l2``, in the same
+clone at 93a4612, with the committed list (``tnr_l2_tap_latency`` listed)
+and an empty file given as the tap watch (``TAP_WATCH=``): each of the 18
+bench runs ended without a count from the watch, ``tap-latency`` stopped
+before its report, and ``project-checks`` failed with exit status 2 and
+left the row's figure as it was.
